@@ -1,0 +1,29 @@
+// ============================================================================
+// sync_2ff.sv
+// Two-flop synchronizer into the clk domain
+// ============================================================================
+
+module sync_2ff #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  // Every bit is synchronized on its own, so a bus must be Gray coded or
+  // quasi-static when WIDTH is above one.
+  logic [WIDTH-1:0] meta;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      meta <= '0;
+      q    <= '0;
+    end else begin
+      meta <= d;
+      q    <= meta;
+    end
+  end
+
+endmodule
