@@ -1,0 +1,225 @@
+// ============================================================================
+// part_registers.sv
+// Partition registers behind the ring node
+// ============================================================================
+module part_registers (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [1:0]  part_id,
+
+  input  logic        reg_req,
+  input  logic        reg_write,
+  input  logic [15:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_done,
+  output logic [31:0] reg_rdata,
+  output logic [1:0]  reg_status,
+
+  input  logic [15:0] enable,
+  input  logic [15:0] block_number,
+  input  logic        bist_start,
+
+  output logic        stop_event,
+  output logic [3:0]  stop_channel,
+
+  output logic        load_valid,
+  output logic [3:0]  load_channel,
+  output logic [1:0]  load_word,
+  output logic [31:0] load_data,
+  output logic        start_valid,
+  output logic [3:0]  start_channel,
+  output logic [15:0] start_block,
+  input  logic        commit_load,
+  input  logic        commit_start,
+  input  logic [15:0] commit_block,
+
+  output logic        host_read_request,
+  output logic        host_write_request,
+  output logic [7:0]  host_address,
+  output logic        host_select_q,
+  output logic [31:0] host_write_data,
+  input  logic        host_read_grant,
+  input  logic        host_write_grant,
+  input  logic        data_host,
+  input  logic [31:0] read_i,
+  input  logic [31:0] read_q
+);
+
+  localparam logic [31:0] PART_ID_BASE   = 32'h46C1_0000;
+  localparam logic [15:0] ADDRESS_ID     = 16'h0000;
+  localparam logic [15:0] ADDRESS_ENABLE = 16'h0001;
+  localparam logic [15:0] ADDRESS_START  = 16'h0002;
+  localparam logic [15:0] ADDRESS_STOP   = 16'h0003;
+  localparam logic [15:0] ADDRESS_BLOCK  = 16'h0004;
+  localparam logic [9:0]  NCO_PAGE       = 10'h004;
+  localparam logic [1:0]  STATUS_DONE    = 2'd0;
+  localparam logic [1:0]  STATUS_REFUSED = 2'd1;
+  localparam logic [1:0]  STATUS_UNKNOWN = 2'd2;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    READ_ISSUE,
+    READ_WAIT,
+    WRITE_ISSUE,
+    PENDING_LOAD,
+    PENDING_START
+  } state_t;
+
+  // --------------------------------------------------------------------------
+  // Decode
+  // --------------------------------------------------------------------------
+
+  logic       nco_word_address;
+  logic [3:0] request_channel;
+  logic [1:0] request_word;
+
+  assign nco_word_address = (reg_addr[15:6] == NCO_PAGE);
+  assign request_channel  = reg_addr[5:2];
+  assign request_word     = reg_addr[1:0];
+
+  // --------------------------------------------------------------------------
+  // Request state
+  // --------------------------------------------------------------------------
+
+  // NCO word 0 and 1 live in the I macro and 2 and 3 in the Q macro, at
+  // channel word 11 for a phase and 12 for a rate.
+  state_t state;
+
+  assign host_read_request  = (state == READ_ISSUE);
+  assign host_write_request = (state == WRITE_ISSUE);
+  assign load_valid         = (state == PENDING_LOAD);
+  assign start_valid        = (state == PENDING_START);
+  assign load_data          = host_write_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state           <= IDLE;
+      reg_done        <= 1'b0;
+      reg_rdata       <= '0;
+      reg_status      <= STATUS_DONE;
+      stop_event      <= 1'b0;
+      stop_channel    <= '0;
+      load_channel    <= '0;
+      load_word       <= '0;
+      start_channel   <= '0;
+      start_block     <= '0;
+      host_address    <= '0;
+      host_select_q   <= 1'b0;
+      host_write_data <= '0;
+    end else begin
+      reg_done   <= 1'b0;
+      stop_event <= 1'b0;
+
+      if (bist_start && state != IDLE) begin
+        state      <= IDLE;
+        reg_done   <= 1'b1;
+        reg_rdata  <= '0;
+        reg_status <= STATUS_REFUSED;
+      end else begin
+        case (state)
+          IDLE: begin
+            if (reg_req) begin
+              reg_rdata       <= '0;
+              reg_status      <= STATUS_DONE;
+              host_address    <= {request_channel, request_word[0] ? 4'd12 : 4'd11};
+              host_select_q   <= request_word[1];
+              host_write_data <= reg_wdata;
+              if (nco_word_address) begin
+                if (!reg_write) begin
+                  state <= READ_ISSUE;
+                end else if (enable[request_channel]) begin
+                  state        <= PENDING_LOAD;
+                  load_channel <= request_channel;
+                  load_word    <= request_word;
+                end else begin
+                  state <= WRITE_ISSUE;
+                end
+              end else begin
+                case (reg_addr)
+                  ADDRESS_ID: begin
+                    reg_done  <= 1'b1;
+                    reg_rdata <= reg_write ? 32'h0 : PART_ID_BASE | 32'(part_id);
+                  end
+                  ADDRESS_ENABLE: begin
+                    reg_done  <= 1'b1;
+                    reg_rdata <= reg_write ? 32'h0 : 32'(enable);
+                  end
+                  ADDRESS_START: begin
+                    if (reg_write) begin
+                      state         <= PENDING_START;
+                      start_channel <= reg_wdata[3:0];
+                      start_block   <= reg_wdata[31:16];
+                    end else begin
+                      reg_done <= 1'b1;
+                    end
+                  end
+                  ADDRESS_STOP: begin
+                    reg_done     <= 1'b1;
+                    stop_event   <= reg_write;
+                    stop_channel <= reg_wdata[3:0];
+                  end
+                  ADDRESS_BLOCK: begin
+                    reg_done  <= 1'b1;
+                    reg_rdata <= reg_write ? 32'h0 : 32'(block_number);
+                  end
+                  default: begin
+                    reg_done   <= 1'b1;
+                    reg_status <= STATUS_UNKNOWN;
+                  end
+                endcase
+              end
+            end
+          end
+
+          READ_ISSUE: begin
+            if (host_read_grant) begin
+              state <= READ_WAIT;
+            end
+          end
+
+          READ_WAIT: begin
+            if (data_host) begin
+              state     <= IDLE;
+              reg_done  <= 1'b1;
+              reg_rdata <= host_select_q ? read_q : read_i;
+            end
+          end
+
+          WRITE_ISSUE: begin
+            if (host_write_grant) begin
+              state    <= IDLE;
+              reg_done <= 1'b1;
+            end
+          end
+
+          // A rate word is also written to its SRAM word after the prefetch
+          // that took it; a phase word is stored by the block's write-back.
+          PENDING_LOAD: begin
+            if (commit_load) begin
+              reg_rdata <= 32'(commit_block);
+              if (load_word[0]) begin
+                state <= WRITE_ISSUE;
+              end else begin
+                state    <= IDLE;
+                reg_done <= 1'b1;
+              end
+            end
+          end
+
+          PENDING_START: begin
+            if (commit_start) begin
+              state     <= IDLE;
+              reg_done  <= 1'b1;
+              reg_rdata <= 32'(commit_block);
+            end
+          end
+
+          default: begin
+            state <= IDLE;
+          end
+        endcase
+      end
+    end
+  end
+
+endmodule
