@@ -1,0 +1,274 @@
+.. =====================================================================
+.. design_review.rst
+.. Review findings against the Forth-CORR plan
+.. =====================================================================
+
+==========================
+Forth-CORR design review
+==========================
+
+1 Findings
+==========
+
+The plan was reviewed before any design work, by reviewers who had no
+part in it and worked concrete cases through it. A second review of the
+plan followed. The rows DR come from the first review and the rows SR
+from the second. The rows SP were found while the plan was refined into
+the specification. Every fault shown has been fixed in the
+`Forth-CORR specification <specification.rst>`__, and every high or
+medium row names the testbench run (``+test=NAME``), assertion or flow
+run that covers it. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - After reset a slot prefetches NCO words that nothing has written.
+       The X from the SRAM model reaches the flush decision and
+       ``dump_valid`` about 300 cycles later, and in silicon an
+       unconfigured channel dumps when its random phase wraps. A channel
+       moved to a new satellite mid-epoch dumps the old sums and keeps
+       the old loop state.
+     - high
+     - Channel enable, cleared by reset, BIST and stop, set by a start
+       at a named block. A disabled channel never flushes or dumps. A
+       start sets the write-without-read mark and the initial loop
+       state.
+     - four-state reset simulation, sign-off gate simulation from random
+       starts, ``+test=startstop``
+   * - DR-2
+     - A half-chip backward correction applied when the prefetched phase
+       is below 0.5 chip wraps it to 4091.x chips. That block ends an
+       epoch of 64 samples and an extra record goes out, for about 22%
+       of backward corrections.
+     - high
+     - A backward correction that would cross chip 0 waits for a later
+       prefetch. A forward one that would reach 4092 chips waits too.
+     - ``+test=epochs``
+   * - DR-3
+     - A block that starts at 0.3 chip needs chip 4091 for its very-early
+       tap, and neither word pair (0, 1) nor (63, 0) holds it in order.
+     - high
+     - The word pair follows the earliest tap phase. Below chip 0 the
+       taps are indexed at phase plus 4092 chips, at the end of the image
+       (word pair as in SP-1).
+     - ``+test=window``
+   * - DR-4
+     - A host write to a running channel's code phase in slots c-1 to c+1
+       is overwritten by the write-back (about 15% of writes). A write to
+       the address that port A reads in the same cycle gives undefined
+       read data. A host loop state write is overwritten by the epoch
+       processor.
+     - high
+     - Host NCO writes and corrections are pending loads applied at the
+       next prefetch. Port B never writes the address that port A reads
+       in that cycle. Loop state accesses wait while the processor holds
+       the channel.
+     - ``+test=ring``, assertion in the two-port SRAM wrapper
+   * - DR-5
+     - ``code_ready`` decoded from ``code_addr`` in the same cycle has
+       8.5 - 4.3 - 4.3 - 0.25 = -0.35 ns of slack. A registered ready
+       cannot refuse a single beat, so a beat that meets a window read is
+       lost or collides.
+     - high
+     - Code router with a FIFO of at least 4 beats, ``code_ready`` from a
+       register independent of the address, writes only in beats when
+       the addressed code macro is not read.
+     - sign-off timing of ``code_*`` in ``func`` and ``mbist``,
+       ``+test=codeload``, assertion in the partition
+   * - DR-6
+     - An epoch is 1838 blocks and 13 samples, so once in 64 epochs the
+       wrap falls exactly on a block's first sample. A test for a wrap
+       inside a block then gives an 8 ms epoch or puts the next block in
+       the old epoch.
+     - medium
+     - A block ends its epoch when ``p0 + rate`` reaches 4092 chips, and
+       ``p0 + rate - 4092`` chips is written back.
+     - ``+test=epochs``
+   * - DR-7
+     - ``BIST_EN`` raised by a TAP command while a flush read is in the
+       cycle before, a functional read right after ``BIST_EN`` falls, and
+       a reset during a march all break the macro's rule of no access in
+       the cycles around a ``BIST_EN`` change.
+     - medium
+     - The wrapper holds the functional ``MEN`` low around each change and
+       ``BIST_MEN`` low next to it. ``BIST_EN`` changes synchronously with
+       idle ports. A BIST run or a reset during one leaves every channel
+       disabled.
+     - assertions in both SRAM wrappers, ``+test=mbist``, memory BIST on
+       the final netlists
+   * - DR-8
+     - About 2,700 scan registers at 63.5 um2 and 14,300 other cells at
+       9.5 um2 make 0.31 mm2 before the clock tree, which is 61% of the
+       free area of a 910 um x 1180 um partition after growth.
+     - medium
+     - Outlines raised to about 960 um x 1250 um per partition and 4.0 mm
+       x 1.82 mm for the top. The outline is fixed at RTL freeze from
+       measured area.
+     - first synthesis record, utilization script on the routed partition
+   * - DR-9
+     - Along a single trunk the clock reaches ``u_part0`` and ``u_part3``
+       0.84 ns to 1.4 ns apart, so the partition registers alone exceed
+       the 0.7 ns skew.
+     - medium
+     - Balanced tree from the middle of the strip to the four partition
+       pins. Skew split into 0.2 ns between pins, 0.4 ns inside a
+       partition and 0.1 ns margin.
+     - flat insertion and skew script on every top run
+   * - DR-10
+     - With 3 lanes, 12 channels of 22 cycles take 264 cycles of a
+       256-cycle block. With 2 lanes the 16-beat broadcast does not fit
+       32-cycle slots.
+     - low
+     - ``LANES`` is 2 or 4, the 2-lane broadcast holding each beat for two
+       cycles. The design uses 4.
+     - synthesis and testbench at 4 lanes, cell count in the first
+       synthesis record
+   * - DR-11
+     - The SRAM input hold at slow is 1.03 ns to 1.2 ns on ``DIN`` and
+       ``BM`` and up to 1.38 ns on ``ADDR``, not 0.85 ns. A clock lead
+       sized on 0.85 ns misses by 0.2 ns to 0.35 ns.
+     - low
+     - Values corrected. The SRAM clock lead is sized from them and
+       checked at the fast corner too.
+     - sign-off hold at slow and fast, SRAM input hold slack in the first
+       full-pass record
+   * - DR-12
+     - Each partition counts slots and beats from its own reset release,
+       and the beat carries no index. A release that reaches ``u_part3``
+       one cycle after ``u_part0`` makes every channel there correlate
+       shifted samples until the next reset.
+     - high
+     - The broadcast carries a block-start strobe with beat 0, which
+       reloads every partition's slot and beat counters.
+     - assertion on the partition beat counter, sign-off gate simulation
+       from random starts, ``+test=resets``
+   * - DR-13
+     - SRAM clock pins were left out of the skew figure as deliberately
+       early, but skew is set across the whole hierarchy, and the 512x64
+       read path closes without a lead.
+     - low
+     - SRAM clock pins count in the skew figure. Any lead for input hold
+       stays inside the 0.7 ns window.
+     - skew script with SRAM clock pins included
+   * - SR-1
+     - With 2.3 ns + 2.3 ns of insertion and the top's registers in the
+       same window, the registers of ``dump_*`` and ``code_ready`` are
+       clocked at least 3.9 ns after the ``clk`` port, while the output
+       budget leaves 8.5 - 4.3 - 0.25 = 3.95 ns. At 4.6 ns the edge alone
+       is 0.65 ns late. Synthesis with an ideal clock passes, and
+       clocking only these registers earlier breaks the skew limit.
+     - high
+     - The north output registers get at most 3.2 ns of insertion and all
+       other registers at most 3.9 ns, split into 1.7 ns to 1.9 ns up to
+       the partition pins and 1.6 ns to 2.0 ns inside. The integration
+       notes state the clock reference of the port budgets.
+     - flat insertion and skew script, sign-off port timing of the top
+       after the clock tree
+   * - SR-2
+     - The ring has only valid and data. A host write to an NCO word stays
+       pending for up to 256 cycles and a loop state write waits, so a
+       host that sends freely loses writes. A node also cannot refuse a
+       request while ``rst_n`` is low.
+     - high
+     - One outstanding request. Every request is answered as done,
+       refused or unknown address, and a node refuses while its core is
+       in reset.
+     - ``+test=ring``, ``+test=resets``
+   * - SR-3
+     - One block advances the code by 2.23 chips, and a phase load with
+       enable takes effect at whichever prefetch comes next. The phase is
+       then wrong by 2.23 chips or more, and a BOC(1,1) loop cannot pull
+       in from there.
+     - high
+     - Readable block counters, and a start that names the block at
+       which the phases and the enable take effect. The response gives
+       the block used.
+     - ``+test=startstop``
+   * - SR-4
+     - In scan capture (``test_mode`` 1, ``scan_en`` 0) TAP data
+       registers clocked directly by ``jtag_tck`` feed core registers
+       clocked through the mux and about 4 ns of tree. The new value can
+       beat the late capture edge, so good dies fail. Paths between
+       ``clk`` and ``ring_clk`` race alike. None of the three modes times
+       this.
+     - high
+     - A capture-mode timing run with every domain on ``jtag_tck`` and no
+       asynchronous exceptions between them, with hold closed. The
+       constraints of the mode are written, and the run is not built
+       yet.
+     - capture-mode timing run (planned)
+   * - SR-5
+     - ``rst_n`` falling 0.5 ns after an edge that accesses a code SRAM
+       clears the address and control registers inside the macro's hold
+       time, which can corrupt stored words. Simulation keeps them, and a
+       host may reuse the old codes.
+     - medium
+     - A core reset leaves every SRAM undefined. The host reloads codes
+       and NCO words before it starts a channel.
+     - ``+test=resets`` (reload after each core reset), the corruption
+       itself is not simulated
+   * - SR-6
+     - A correction issued after an epoch end stays pending. The host
+       stops the channel, writes a new satellite's code phase and starts
+       it. The next prefetch has both a phase load and the correction,
+       and the new satellite starts half a chip off, on a side peak.
+     - medium
+     - A stop cancels the pending correction and discards an update
+       still in flight. A host code-phase write replaces a pending
+       correction.
+     - ``+test=startstop``
+   * - SP-1
+     - Code rates are allowed up to 0.9 chip per sample and the testbench
+       uses high rates to shorten epochs. The word pair (62, 63) used
+       below chip 0 ends at chip 4095, so a block faster than about 0.047
+       chip per sample that starts below half a chip runs out of the
+       window. The last block of an epoch at such a rate needs a word 64,
+       which does not exist.
+     - medium
+     - With the earliest tap below chip 0 the taps are indexed at plus
+       4092 chips, and a base word of 63 is followed by word 0 shifted by
+       four chips. The chips are those of the pair (62, 63) wherever that
+       pair covers the block, and true up to the rate limit.
+     - ``+test=window``
+   * - SP-2
+     - A ring packet cut by a ring reset, or sent in the first cycles
+       after one, leaves a node that counts 4-beat groups out of step,
+       and every later packet is misread. A request retried after a
+       time-out can reach a node whose core side still holds the lost
+       one.
+     - medium
+     - A node restarts its beat count after every idle cycle and drops a
+       run of fewer than 4 beats. A retry waits in the node until the
+       lost request has completed.
+     - ``+test=resets``, ``+test=ring``
+   * - SP-3
+     - An input with a minimum delay of 0 ns from the ``clk`` port edge is
+       captured 3.2 ns or more later, so hold fails by about the
+       insertion unless the SoC clocks its side with matching latency.
+     - low
+     - The integration notes give the clock reference of the budgets, and
+       the timing budgets size any hold delay on the inputs.
+     - sign-off hold at slow and fast on the top's inputs
+
+
+2 Not reviewed
+==============
+
+Nobody has yet checked the following:
+
+* the ring node's four-phase handshake and its synchronizers,
+* how the scan chains cross clock domains,
+* glitches at the test clock muxes when ``test_mode`` changes,
+* the depth of the epoch processor against the 100-cycle update (one
+  estimate gave about 90 cycles, a thin margin),
+* routing tracks in the east column of a partition,
+* IR drop against a real power figure,
+* the rules that the specification added after both reviews (ring
+  framing, the start at a named block, the rules for requests that meet).

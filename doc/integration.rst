@@ -1,0 +1,194 @@
+.. =====================================================================
+.. integration.rst
+.. Notes for integrating Forth-CORR into the SoC
+.. =====================================================================
+
+=============================
+Forth-CORR integration notes
+=============================
+
+1 Block
+=======
+
+Forth-CORR is delivered as one hard block, ``forth_corr``, in IHP SG13G2
+at 1.2 V. It contains four hardened partitions and 17 SRAMs, and it uses
+every routing layer up to TopMetal2, so the SoC routes nothing over it.
+The outline is about 4.0 mm x 1.82 mm (estimate, fixed at RTL freeze).
+Its function, ports and registers are given in the
+`Forth-CORR specification <specification.rst>`__ and the
+`Forth-CORR interface specification <interface.rst>`__.
+
+
+2 Clocks and resets
+===================
+
+The block takes three clocks, each asynchronous to the others. They are
+listed below.
+
+==============  ===============  =========  ==========================================
+Port            Frequency        Edge       Notes
+==============  ===============  =========  ==========================================
+``clk``         117.645 MHz      SW corner  115 times 1.023 MHz, from the SoC clock
+                                            generator, jitter within 0.25 ns
+``ring_clk``    50 MHz           east       register ring
+``jtag_tck``    25 MHz at most   south      TAP, and every register in scan shift
+==============  ===============  =========  ==========================================
+
+Inside the block ``clk`` reaches the registers 3.2 ns to 3.9 ns after
+the port, as budgeted in the specification and measured after the clock
+tree. The Liberty views carry the real insertion.
+
+Each reset (``rst_n``, ``ring_rst_n``, ``jtag_trst_n``) is active low,
+may be asserted at any time without a clock and is released through a
+synchronizer inside the block. It must stay low for at least three
+cycles of its own clock with that clock running. Each domain may be
+reset alone. In test mode (``test_mode`` 1) the block holds its
+synchronized resets inactive.
+
+
+3 Port timing
+=============
+
+The port budgets on the SoC side are listed below. The derivation and
+the partition budgets are in the `Forth-CORR port timing budgets <budgets.rst>`__.
+
+==========================  ============  ==========================================
+Ports                       Clock         Budget
+==========================  ============  ==========================================
+``smp_*``                   ``clk``       input delay at most 3.4 ns
+``code_*``                  ``clk``       4.3 ns each way
+``dump_*``                  ``clk``       4.3 ns each way
+``ring_in_*``               ``ring_clk``  input delay at most 9 ns
+``ring_out_*``              ``ring_clk``  output delay at most 9 ns
+``jtag_tms``, ``jtag_tdi``  ``jtag_tck``  input delay at most 10 ns
+``jtag_tdo``                ``jtag_tck``  output delay at most 10 ns
+``scan_in``, ``scan_out``   ``jtag_tck``  10 ns each way, shift mode
+==========================  ============  ==========================================
+
+The budgets are signed off from the mean clock arrival at the block's
+registers, as if the SoC clocked its interface registers with the same
+latency. On the input side the SoC must therefore balance its clock tree
+to the block's insertion delay, which the Liberty views give. Without
+that balance an input with a 0 ns minimum delay fails hold by about the
+insertion. The north outputs are also budgeted to meet 4.3 ns from the
+``clk`` port edge itself, because their registers are clocked at most
+3.2 ns after it. Every port has a buffer inside the block, and sign-off
+assumes a ``sg13g2_buf_4`` driver and a 10 fF load at each port.
+
+
+4 Supply
+========
+
+The block takes VDD (1.2 V nominal) and VSS at six taps each on
+TopMetal2, three of each on the north edge and three on the south. Their
+positions are given in the LEF abstract. The block's own budget for
+static IR drop is 24 mV on each net at 1.25 times the virus power,
+counted from the taps. The SoC grid's drop up to the taps is outside
+that budget. The virus power has not been measured yet.
+
+
+5 Hand-off views
+================
+
+The Makefile builds the views below from a clean checkout. None of them
+is kept in the repository.
+
+======================  ==================================================
+View                    Contents
+======================  ==================================================
+GDS                     merged layout of the top with its partitions
+LEF                     abstract with pins, supply taps and obstructions
+Liberty                 timing model at slow (1.08 V, 125 C), typical
+                        (1.2 V, 25 C) and fast (1.32 V, -40 C)
+Netlist                 Verilog of the final top, scan chains stitched
+SPEF                    parasitics at maximum, typical and minimum RC
+SDC                     constraints for ``func``, ``shift``, ``capture``
+                        and ``mbist``
+Partition views         LEF and Liberty of ``corr_part``
+Virus activity          switching activity of the workload run
+IR maps                 static IR drop of each level under the virus
+======================  ==================================================
+
+
+6 Host software
+===============
+
+6.1 Bring-up
+------------
+
+The host brings the block up in the order below. The register map and
+the ring packet format are in the interface specification.
+
+1. Assert ``rst_n``, ``ring_rst_n`` and ``jtag_trst_n`` with the clocks
+   running and release them. Wait at least 4 ``ring_clk`` cycles before
+   the first ring packet.
+2. Optionally run memory BIST through the TAP (section 7.2). A run
+   leaves the SRAMs undefined, so it comes before the code load.
+3. Read the ID register of nodes 0 to 4 to check the ring.
+4. Write ``BUMPJUMP`` and ``GAINS`` if other values than the reset values
+   are wanted.
+5. Load the primary code of each channel through the code port, words 0
+   to 63, with bits 60 to 63 of word 63 repeating chips 0 to 3.
+6. Read ``BLOCK`` and choose a start block a few blocks ahead. One block
+   is 2.176 us.
+7. For each channel, write the carrier phase, carrier rate, code phase
+   and code rate that hold at the first sample of the start block.
+8. Send START with that block. The response comes when the channel
+   starts. If it names another block, the named one was already past.
+   Stop the channel, compute the phases for the block given and start it
+   again.
+
+The host keeps exactly one ring request outstanding. It sends the next
+request only after the response has left ``ring_out``, and retries after
+a time-out, as the interface specification states.
+
+6.2 Operation
+-------------
+
+Dump records arrive on the dump port, two beats each, in epoch order per
+channel. The host reads ``STATUS`` and ``DROPS`` to detect dropped
+records and sample overruns, and clears them by writing.
+
+To move a channel to another satellite, the host stops it, loads the new
+code, writes the NCO words for a new start block and starts it again.
+The channel then starts from its initial loop state. A write to a
+running channel's NCO word takes effect at its next block, one word per
+request, so a full retune is done by a stop and a start instead.
+
+After a core reset or a memory BIST run every channel is stopped and the
+SRAM contents are undefined. The host repeats steps 4 to 8 for every
+channel it wants.
+
+
+7 Test access
+=============
+
+7.1 Scan
+--------
+
+The block has 20 scan chains of about 700 registers each (estimate),
+mapped to the ports as the interface specification shows. With
+``test_mode`` at 1, every clock root is driven from ``jtag_tck`` and the
+resets are held inactive. ``scan_en`` at 1 shifts the chains at up to
+25 MHz, and ``scan_en`` at 0 with one pulse of ``jtag_tck`` captures.
+The TAP controller and its instruction register are not scanned.
+
+7.2 Memory BIST
+---------------
+
+Memory BIST covers all 17 SRAMs through their BIST ports and runs on
+``clk`` with ``test_mode`` at 0. The tester or the host drives it
+through the TAP as follows.
+
+1. Load instruction 1000 (MBIST_CTRL), shift a 1 and pass Update-DR to
+   start the run. A later run needs a 0 written first, because the run
+   starts on the rise of that bit.
+2. Load instruction 1001 (MBIST_STATUS) and read its 11 bits until bit 0
+   (busy) is 0.
+3. The run passes when bits 1 to 5 (done) are all 1 and bits 6 to 10
+   (fail) are all 0. Engine 0 is the top's loop state SRAM and engines 1
+   to 4 are the partitions.
+
+A core reset aborts the run. A TAP reset does not stop it, and its
+result stays readable. The instruction codes and the status bits are
+listed in the interface specification.

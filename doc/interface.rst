@@ -1,0 +1,543 @@
+.. =====================================================================
+.. interface.rst
+.. Forth-CORR ports, registers and protocols
+.. =====================================================================
+
+===================================
+Forth-CORR interface specification
+===================================
+
+1 Interfaces
+============
+
+Forth-CORR has five interfaces besides its clocks and resets: the sample
+input, the code load port, the dump output, the register ring and the
+test access port with the scan ports. Every valid/ready port is
+registered at the boundary, and no port accepts a transfer while the
+logic behind it is in reset. The interfaces are listed below. Their
+budgets are given in the `Forth-CORR integration notes
+<integration.rst>`__ and derived in the `Forth-CORR port timing budgets
+<budgets.rst>`__. The arithmetic behind every field is given in the
+`Forth-CORR specification <specification.rst>`__.
+
+====================  ==================  ========================
+Interface             Edge                Clock
+====================  ==================  ========================
+Core clock and reset  south-west corner   ``clk``
+Sample input          west                ``clk``
+Code load             north               ``clk``
+Dump output           north               ``clk``
+Register ring         east                ``ring_clk``
+Test access port      south               ``jtag_tck``
+Scan                  south               ``jtag_tck``, shift mode
+====================  ==================  ========================
+
+
+2 Ports of forth_corr
+=====================
+
+The ports of the top level are listed below. Directions are seen from
+the block.
+
+=====================  ===  =====  ============  ===========================
+Port                   Dir  Width  Clock         Function
+=====================  ===  =====  ============  ===========================
+``clk``                in   1      none          core clock, 8.5 ns
+``rst_n``              in   1      async         core reset, active low
+``smp_valid``          in   1      ``clk``       sample valid
+``smp_data``           in   8      ``clk``       I in [7:4], Q in [3:0]
+``code_valid``         in   1      ``clk``       code beat valid
+``code_ready``         out  1      ``clk``       code beat accepted
+``code_addr``          in   12     ``clk``       ``{channel[5:0], word[5:0]}``
+``code_data``          in   64     ``clk``       64 chips of one word
+``dump_valid``         out  1      ``clk``       dump beat valid
+``dump_ready``         in   1      ``clk``       dump beat accepted
+``dump_last``          out  1      ``clk``       second beat of a record
+``dump_data``          out  64     ``clk``       dump record beat
+``ring_clk``           in   1      none          ring clock, 20 ns
+``ring_rst_n``         in   1      async         ring reset, active low
+``ring_in_valid``      in   1      ``ring_clk``  ring beat valid
+``ring_in_data``       in   16     ``ring_clk``  ring beat
+``ring_out_valid``     out  1      ``ring_clk``  ring beat valid
+``ring_out_data``      out  16     ``ring_clk``  ring beat
+``jtag_tck``           in   1      none          test clock, 40 ns
+``jtag_trst_n``        in   1      async         TAP reset, active low
+``jtag_tms``           in   1      ``jtag_tck``  test mode select
+``jtag_tdi``           in   1      ``jtag_tck``  test data in
+``jtag_tdo``           out  1      ``jtag_tck``  test data out
+``test_mode``          in   1      static        1 selects ``jtag_tck``
+``scan_en``            in   1      ``jtag_tck``  1 shifts the chains
+``scan_in``            in   20     ``jtag_tck``  chain inputs
+``scan_out``           out  20     ``jtag_tck``  chain outputs
+=====================  ===  =====  ============  ===========================
+
+``scan_in[k]`` and ``scan_out[k]`` for ``k`` = 0 to 3 are the top's own
+chains, and ``k = 4 + 4p + j`` is chain ``j`` of ``u_part<p>``.
+
+
+3 Ports of corr_part
+====================
+
+The partition has the parameter ``LANES`` (4, never overridden). Its
+ports are listed below. All data ports are on ``clk`` except the ring
+ports, and every input is registered at the boundary.
+
+======================  ===  =====  ======  ==================================
+Port                    Dir  Width  Edge    Function
+======================  ===  =====  ======  ==================================
+``clk``                 in   1      north   core clock (mux output in test)
+``ring_clk``            in   1      north   ring clock (mux output in test)
+``rst_n``               in   1      north   core reset, synchronized inside
+``ring_rst_n``          in   1      north   ring reset, synchronized inside
+``test_mode``           in   1      north   test mode
+``scan_en``             in   1      south   scan shift enable
+``scan_in``             in   4      south   chain inputs
+``scan_out``            out  4      south   chain outputs
+``part_id``             in   2      north   partition number, tied at the top
+``smp_valid``           in   1      north   broadcast beat valid
+``smp_start``           in   1      north   block start, with beat 0
+``smp_data``            in   32     north   four samples
+``smp_block``           in   16     north   block number, valid with start
+``code_valid``          in   1      north   code write
+``code_addr``           in   10     north   ``{ch[3:0], word[5:0]}``
+``code_data``           in   64     north   code word
+``nco_valid``           in   1      north   epoch update valid
+``nco_channel``         in   4      north   channel of the update
+``nco_carrier_rate``    in   32     north   new carrier rate
+``nco_code_rate``       in   32     north   new code rate
+``nco_correction``      in   2      north   00 none, 01 +1, 11 -1
+``nco_done``            out  1      north   update written or discarded
+``dump_valid``          out  1      north   dump beat valid
+``dump_channel``        out  4      north   channel of the beat
+``dump_index``          out  4      north   beat 0 to 11
+``dump_data``           out  64     north   beat data
+``dump_initial``        out  1      north   first epoch after enable
+``ring_in_valid``       in   1      west    ring beat valid
+``ring_in_data``        in   16     west    ring beat
+``ring_out_valid``      out  1      east    ring beat valid
+``ring_out_data``       out  16     east    ring beat
+``bist_start``          in   1      north   BIST start pulse
+``bist_done``           out  1      north   BIST finished
+``bist_fail``           out  1      north   BIST found a fault
+======================  ===  =====  ======  ==================================
+
+The partition's own transfers are described below.
+
+* Broadcast. ``smp_start`` comes with beat 0 of slot 0 and reloads the
+  slot and beat counters. ``smp_data`` beat ``b`` carries samples ``4b``
+  to ``4b + 3``, lane ``l`` in bits [8l+7:8l].
+* Code writes. A write is a single-cycle ``code_valid``. It is never
+  refused, because the top issues it only in cycles when the partition
+  does not read its code macros. The partition reads both code macros at
+  beat ``CODE_READ_BEAT`` of its own beat counter, a constant of the
+  partition RTL.
+* Epoch updates. ``nco_valid`` is a single-cycle pulse. The partition
+  answers each update with a single-cycle ``nco_done`` once the rate
+  words are written or the update is discarded. The top keeps at most
+  one update outstanding per partition.
+* Dump beats. The 12 beats of an epoch-ending flush come in index order
+  with no backpressure. Beats 0 to 10 are the tap sums ``{I[31:0],
+  Q[31:0]}`` in tap order and beat 11 is ``{carrier rate, code rate}``
+  in use for that block. ``dump_initial`` is set on every beat of a
+  channel's first epoch after enable.
+* BIST. ``bist_start`` is a single-cycle pulse. ``bist_done`` and
+  ``bist_fail`` are levels, cleared by the next start.
+
+
+4 Sample input
+==============
+
+``smp_data`` is taken in every cycle in which ``smp_valid`` is 1. The
+port has no ready. Samples must come at most once every four cycles
+(29.41125 Msps). A faster stream fills a buffer half while the previous
+block is still being broadcast, and that block is then dropped and the
+sample overrun flag (``STATUS[1]``) set. The first block after a core
+reset holds the first 64 samples taken after the reset is released.
+
+
+5 Code load
+===========
+
+5.1 Address and data
+--------------------
+
+A code beat writes one 64-chip word of one channel's code. The layout is
+given below.
+
+======================  =============================================
+Field                   Meaning
+======================  =============================================
+``code_addr[11:10]``    partition (0 to 3)
+``code_addr[9:6]``      channel within the partition (0 to 15)
+``code_addr[5:0]``      word ``w`` (0 to 63)
+``code_data[j]``        chip ``64w + j``, 1 for a chip value of -1
+======================  =============================================
+
+A channel's image is words 0 to 63. Bits 60 to 63 of word 63 (chips 4092
+to 4095) must repeat chips 0 to 3.
+
+5.2 Flow control
+----------------
+
+A beat is transferred in every cycle in which ``code_valid`` and
+``code_ready`` are both 1. ``code_ready`` comes from a register and does
+not depend on ``code_addr``. It is 0 while the four-beat FIFO is full,
+while the core is in reset and during a memory BIST run. The router empties the FIFO at one beat
+per cycle, except in the one cycle per slot in which the addressed
+partition reads its code macros, so it sustains 15 beats in 16 cycles.
+A full load of 64 channels takes about 4,400 cycles (37 us).
+
+Beats already in the FIFO when a BIST run starts are written after the
+run. The run leaves the SRAM contents undefined, so the host loads codes
+after it.
+
+
+6 Dump output
+=============
+
+Every epoch of an enabled channel produces one record of two beats, with
+``dump_last`` on the second. A beat is transferred in every cycle in
+which ``dump_valid`` and ``dump_ready`` are both 1. The record is given
+below.
+
+=====  ==========  ============================================
+Beat   Bits        Field
+=====  ==========  ============================================
+0      [63:32]     ``I_P``, full-BOC prompt I sum
+0      [31:0]      ``Q_P``, full-BOC prompt Q sum
+1      [63:58]     channel, ``partition * 16 + ch``
+1      [57]        mode after the update (1 full-BOC)
+1      [56:55]     correction, 00 none, 01 +1, 11 -1
+1      [54:47]     epoch count after the update
+1      [46:34]     zero
+1      [33:17]     code discriminator, 17-bit signed
+1      [16:0]      carrier discriminator, 17-bit signed
+=====  ==========  ============================================
+
+Records of one channel come out in epoch order. Records of different
+channels may interleave in any order. The dump FIFO holds at least 16
+beats. A record that does not fit whole is dropped, ``DROPS`` counts it
+and ``STATUS[0]`` is set. Tracking goes on, since the loop state and the
+NCO update do not depend on the record.
+
+
+7 Register ring
+===============
+
+7.1 Topology and packets
+------------------------
+
+The ring runs from ``ring_in`` through the top node (node 0) and the
+partitions ``u_part0`` to ``u_part3`` (nodes 1 to 4) to ``ring_out``.
+Every node registers its input and its output, two ``ring_clk`` cycles
+per node, so a packet that no node takes leaves ``ring_out`` 10 cycles
+after it entered.
+
+A packet is 4 valid beats in consecutive cycles, and packets are
+separated by at least one idle cycle. A node counts the beats of a
+packet from the first valid beat after an idle cycle, and drops a run of
+fewer than 4 beats. The beats are given below.
+
+=====  ========  ==============================================
+Beat   Bits      Field
+=====  ========  ==============================================
+0      [15:12]   type
+0      [11:8]    node number
+0      [7:0]     status, 0 in requests
+1      [15:0]    register word address
+2      [15:0]    data [31:16]
+3      [15:0]    data [15:0]
+=====  ========  ==============================================
+
+The packet types are listed below. A response carries the type of its
+request plus 8.
+
+======  ===================
+Type    Packet
+======  ===================
+1       read request
+2       write request
+9       read response
+10      write response
+======  ===================
+
+The statuses of a response are listed below.
+
+======  ======================================
+Status  Meaning
+======  ======================================
+0       done
+1       refused, nothing done
+2       unknown address, nothing done
+======  ======================================
+
+7.2 Requests and responses
+--------------------------
+
+A node consumes a request (type 1 or 2) that carries its own number.
+Every other packet passes through unchanged, and a packet with a node
+number above 4 reaches ``ring_out`` unchanged. The node carries a
+consumed request into ``clk`` by a four-phase handshake and then sends
+the response downstream in place of the request. The response carries
+the same node and address and a status. A read response carries the
+register value, or 0 if nothing was done. A write response carries the
+block number of section 9 where it applies, and 0 otherwise.
+
+A request is refused (status 1) when the core domain of the node is in
+reset or a memory BIST run is active. The refusal is sent at once,
+without crossing into ``clk``. If the core enters reset while a request
+is in flight, the node answers refused too, and whether the access took
+place is undefined.
+
+A node serves one request at a time. A packet that reaches it while it
+sends a response, and a request for it while it still serves one, are
+dropped. Neither can happen while the host keeps one request
+outstanding.
+
+7.3 Host rules
+--------------
+
+The host keeps one request outstanding. It sends the next request only
+after the response has left ``ring_out``. While blocks are broadcast a
+response comes within about 3 us (estimate), except for a start, which
+is answered when the channel starts. The longest other waits are a write
+to an enabled channel's NCO word (up to one block period) and a loop
+state access during an epoch update. A host time-out of at least 10 us,
+and longer than the wait for a named start block, is recommended. A
+write to an enabled channel's NCO word completes only while blocks are
+broadcast.
+
+A request is lost only when a ring reset drops it or its response, and
+the host then retries after its time-out. If the core side of the node
+still holds the lost request, the retry is served after that request
+completes. Note that a repeated write to an enabled channel's NCO word
+applies again at a later block, so after a lost response the host stops
+and restarts such a channel instead of repeating the write.
+
+
+8 Registers
+===========
+
+8.1 Top node
+------------
+
+The top node (node 0) holds the registers below. All registers are 32
+bits wide at word addresses. Unused bits read as 0, and writes to
+read-only registers are ignored and answered done. Any other address is
+answered with status 2.
+
+================  ==========  ======  ===============  =====================================
+Address           Name        Access  Reset            Contents
+================  ==========  ======  ===============  =====================================
+0x0000            ID          R       0x46C0_0001      block identifier
+0x0001            STATUS      R/W1C   0                [0] dump overflow, [1] sample overrun,
+                                                       both sticky
+0x0002            DROPS       R/W     0                [15:0] records dropped, saturating,
+                                                       any write clears
+0x0003            BLOCK       R       0                [15:0] block being broadcast, or the
+                                                       last one
+0x0004            BUMPJUMP    R/W     0x0800_0404      [7:0] bump-jump threshold (0 disables
+                                                       the test), [15:8] lock count, [31:16]
+                                                       lock threshold on the code
+                                                       discriminator
+0x0005            GAINS       R/W     0x0A0E_080C      [4:0] carrier proportional shift,
+                                                       [12:8] carrier integral shift,
+                                                       [20:16] code proportional shift,
+                                                       [28:24] code integral shift
+0x0006            LATENCY     R       0                [15:0] epoch update latency of the
+                                                       most recent update, in ``clk``
+                                                       cycles
+0x0100 to 0x01FF  LOOP        R/W     undefined        loop state word ``0x0100 + ch * 4 +
+                                                       word``, ``ch`` 0 to 63
+================  ==========  ======  ===============  =====================================
+
+``BUMPJUMP`` and ``GAINS`` apply to the epoch updates that start after
+the write. A loop state access waits while the epoch processor holds
+that channel.
+
+8.2 Partition nodes
+-------------------
+
+Each partition node (node ``1 + part_id``) holds the registers below.
+
+================  ==========  ======  ==================  ==================================
+Address           Name        Access  Reset               Contents
+================  ==========  ======  ==================  ==================================
+0x0000            ID          R       0x46C1_0000 + id    partition identifier
+0x0001            ENABLE      R       0                   [15:0] channel enables
+0x0002            START       W       none                ``{block[31:16], channel[3:0]}``,
+                                                          start a channel, reads 0
+0x0003            STOP        W       none                [3:0] channel, stop it, reads 0
+0x0004            BLOCK       R       0                   [15:0] block being correlated
+0x0100 to 0x013F  NCO         R/W     undefined           NCO word ``0x0100 + ch * 4 +
+                                                          word``
+================  ==========  ======  ==================  ==================================
+
+The NCO words are word 0 carrier phase, 1 carrier rate, 2 code phase and
+3 code rate. They are the words 11 and 12 of the accumulator SRAMs. A
+read returns the SRAM word.
+
+
+9 Channel control
+=================
+
+9.1 Start and stop
+------------------
+
+A channel is started by a write to ``START`` that names a block ``B``.
+The partition holds the request until the channel's first prefetch for
+block ``B`` or later, and starts the channel in that slot. If ``B`` is
+already past when the request arrives (``(B - next) mod 2^16 >= 2^15``,
+where ``next`` is the next block the channel's prefetch will serve), the
+channel starts at its next prefetch. The response is sent when the
+channel starts, and its data is the block used. The host therefore names
+a block only a few blocks ahead.
+
+A start sets the channel's enable and write-without-read mark, makes its
+first epoch dump carry ``dump_initial`` and cancels any pending
+correction. A start of a channel that is already enabled restarts it in
+the same way at block ``B``, and an epoch update of the earlier run is
+then discarded.
+
+A write of a channel number to ``STOP`` disables it at once, and the
+response follows at once with data 0. A stop cancels a start that has
+not yet taken effect, the pending correction and the pending host load, and an epoch update of the stopped
+run is discarded when it reaches the partition. A flush that is already
+under way when the stop arrives completes, with its dump.
+
+The host computes the channel's phases for the first sample of block
+``B``, writes them while the channel is disabled and then sends
+``START``. If the response names another block, the host stops the
+channel, writes phases for the block given and starts it again.
+
+9.2 NCO word writes
+-------------------
+
+A write to a disabled channel, also one whose start has not yet taken
+effect, goes to the SRAM in the next free cycle, and the response data
+is 0. A write to an enabled channel becomes
+the partition's pending host load. It is applied at the channel's next
+prefetch, and the response is sent after that prefetch with the number
+of the block that first uses the value. The NCO words of a running
+channel are therefore never overwritten by the slot that holds it.
+
+
+10 Requests that meet
+=====================
+
+Where two requests can meet on one address or resource, the outcome is
+fixed as listed below, or the order is free and both outcomes are
+allowed.
+
+=====================================  ==============================================
+Requests                               Outcome
+=====================================  ==============================================
+Host NCO write and the slot holding    The write is a pending load, applied at the
+the channel                            next prefetch. The slot's write-back never
+                                       overwrites it.
+Host code-phase write and a pending    The host phase is used and the correction is
+correction                             discarded, whichever came first.
+Host rate write and an epoch update    At a prefetch the pending host rate is used and
+                                       written to the SRAM. A later update overwrites
+                                       it with a rate from the loop integrators,
+                                       which the host write does not change.
+Code write and a window read           Code writes never use the read beat, so they
+                                       never collide. A write to an enabled channel's
+                                       word is seen from the first window read after
+                                       it (order free against the blocks).
+Ring access and flush or prefetch      Ring accesses use only free cycles and never
+                                       delay a flush or prefetch. When an update and
+                                       a ring access wait together, the update goes
+                                       first.
+Ring read and a write-back or update   The read returns the word before or after the
+of the same word                       write (order free).
+Two corrections                        A correction waits at chip 0 and at 4092 chips
+                                       as the specification states. A new correction
+                                       replaces a pending one.
+Host loop state access and the epoch   The access waits while the processor holds the
+processor                              channel. A write lands before the read (and is
+                                       used) or after the write-back (and replaces
+                                       the result). A read never sees a half-updated
+                                       state.
+Stop and an epoch update in flight     The partition discards the update and answers
+                                       ``nco_done``. The top still writes the loop
+                                       state and sends the record.
+Stop and a flush under way             The flush completes, with its dump.
+Start and stop of one channel          Requests are serialized by the one outstanding
+                                       request, so the later one wins.
+Start and a pending correction         The correction is cancelled.
+Memory BIST run and any access         Channels are disabled, ring requests are
+                                       refused and ``code_ready`` is 0.
+Retry after a ring reset and a node    The retry is served after the lost request
+still serving the lost request         completes.
+=====================================  ==============================================
+
+
+11 Resets at the ports
+======================
+
+Each reset alone has the effect at the ports given below. The internal
+effect is described in the specification.
+
+==============  ==========================  ==========================  ==========================
+Ports           ``rst_n`` low               ``ring_rst_n`` low          ``jtag_trst_n`` low
+==============  ==========================  ==========================  ==========================
+``smp_*``       ignored                     no effect                   no effect
+``code_*``      ``code_ready`` 0            no effect                   no effect
+``dump_*``      ``dump_valid`` 0, pending   no effect                   no effect
+                records lost
+``ring_*``      packets pass, requests      ``ring_out_valid`` 0,       no effect
+                refused (status 1)          beats ignored
+``jtag_*``      TAP works, BIST start       no effect                   TAP in Test-Logic-Reset,
+                ignored, status reads 0                                 IR holds IDCODE
+==============  ==========================  ==========================  ==========================
+
+The behaviour in the first cycles after each reset ends is given below.
+The synchronizers release two cycles of the domain's own clock after the
+reset port rises.
+
+==================  =============================================================
+Reset released      First access after release
+==================  =============================================================
+``rst_n``           A code beat offered in the first cycle waits for
+                    ``code_ready``. Samples in the first two cycles are ignored.
+                    A ring request is refused until the node sees the release,
+                    then served.
+``ring_rst_n``      A packet that begins in the first 3 ``ring_clk`` cycles may
+                    lose beats and is then dropped whole. The host sends its
+                    first packet 4 or more cycles after the release, or retries
+                    after its time-out.
+``jtag_trst_n``     The TAP stays in Test-Logic-Reset for two more rising edges
+                    of ``jtag_tck``. TMS must be held at 1 for them.
+==================  =============================================================
+
+After a core reset the SRAM contents are undefined. The host reloads the
+codes and the NCO words before it starts any channel.
+
+
+12 Test access port
+===================
+
+The TAP follows the IEEE 1149.1 state machine, with TDI and TMS taken on
+the rising edge of ``jtag_tck`` and TDO changed on the falling edge. It
+has no boundary-scan register. ``jtag_tdo`` is driven low outside the
+shift states. The instruction register is 4 bits long and captures
+0001. The instructions are listed below. Every other code selects
+BYPASS.
+
+=====  ==============  ======  ==============================================
+Code   Instruction     Length  Data register
+=====  ==============  ======  ==============================================
+0001   IDCODE          32      0x1F0C_0001, selected after reset
+1111   BYPASS          1       bypass
+1000   MBIST_CTRL      1       start request, a level set in Update-DR
+1001   MBIST_STATUS    11      [0] busy, [5:1] done, [10:6] fail, per engine
+=====  ==============  ======  ==============================================
+
+Engine 0 is the top's loop state SRAM and engines 1 to 4 are the
+partitions ``u_part0`` to ``u_part3``. MBIST_STATUS is captured in
+Capture-DR from synchronized copies. The TAP registers update on the
+rising edge of ``jtag_tck``. A run starts when the MBIST_CTRL level
+rises from 0 to 1, so a second run needs a 0 written first. A rise while
+a run is busy or while the core is in reset is ignored. A run passes
+when ``busy`` is 0, every done bit is 1 and every fail bit is 0.

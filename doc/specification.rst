@@ -1,0 +1,914 @@
+.. =====================================================================
+.. specification.rst
+.. Forth-CORR block specification
+.. =====================================================================
+
+=========================
+Forth-CORR specification
+=========================
+
+1 Design
+========
+
+Forth-CORR is the BOC(1,1) correlator and pull-in engine of a
+multi-constellation GNSS receiver SoC. It tracks 64 Galileo E1 channels
+in IHP SG13G2 at a core clock of 117.645 MHz (8.5 ns), which is 115 times
+the chip rate of 1.023 MHz. The top level, ``forth_corr``, contains four
+identical hardened partitions, ``corr_part`` (instances ``u_part0`` to
+``u_part3``), its own logic and one SRAM. Each partition serves 16
+channels with four SRAMs, so the block has 17 SRAMs.
+
+The block has about 82,000 cells (estimate), of which about 17,000 are
+in each partition and 14,000 in the top's own logic. Figures marked as
+estimates are replaced by measured ones at the first synthesis and at
+RTL freeze.
+
+The port list, the register map and the protocols are given in the
+`Forth-CORR interface specification <interface.rst>`__. The port
+budgets are derived in the
+`Forth-CORR port timing budgets <budgets.rst>`__.
+
+
+2 Data flow and rates
+=====================
+
+2.1 Samples and blocks
+----------------------
+
+Samples arrive on the west edge, one 8-bit sample (4-bit I and Q) every
+fourth cycle. The top collects 64 samples into one half of a ping-pong
+buffer while the other half is broadcast to the partitions. A block of 64
+samples lasts 256 cycles (2.176 us).
+
+The broadcast sends one 32-bit beat (4 samples) per cycle. A channel slot
+is 16 beats long, and the whole block is sent again in each of the 16
+slots of a block period. All four partitions take the same beat in the
+same cycle, so they run in lock-step. Beat 0 of slot 0 carries a
+block-start strobe (``smp_start``) and the block number (``smp_block``),
+and every partition loads its slot and beat counters from that strobe.
+Lock-step therefore never depends on when the reset synchronizer of each
+level releases.
+
+2.2 Slot schedule
+-----------------
+
+Each partition works on three channels in every slot. The schedule of
+slot ``c`` is given in the table below.
+
+===============  ====================================================
+Channel          Work in slot ``c``
+===============  ====================================================
+``c``            correlation of the block against channel ``c``
+``c - 1``        flush of the block sums into the accumulator SRAMs
+``c + 1``        prefetch of the NCO words and the code window read
+===============  ====================================================
+
+Channel 15 is flushed in slot 0 of the next frame, which runs even when
+no new block follows. Channel 0 is prefetched in slot 15 of the previous
+frame. Every flush and prefetch happens exactly once per correlated
+block. Flags decide this, not counter positions, so a late strobe never
+repeats one.
+
+2.3 Rates
+---------
+
+The rates that follow from the clock are listed below.
+
+=========================================  ===========================
+Quantity                                   Value
+=========================================  ===========================
+Samples per chip                           28.75
+Code advance per block (nominal)           2.226 chips
+Epoch (4 ms, 4092 chips)                   117,645 samples
+Blocks per epoch                           1838 blocks and 13 samples
+Throughput (64 x 64 samples / 256 cycles)  16,000 per 1000 cycles
+Epochs per block period, aligned           64 (4 every 16 cycles)
+Dump port load, aligned                    8 beats per 16 cycles
+=========================================  ===========================
+
+2.4 Lane count
+--------------
+
+The sizing parameter ``LANES`` of ``corr_part`` is 4 in this design.
+A partition serves ``4 x LANES`` channels and a channel-block takes
+``64 / LANES`` cycles. Only 2 and 4 divide the 64-sample block. Three
+lanes would give 12 channels of 22 cycles, 264 cycles in a 256-cycle
+block. Two lanes would hold each beat for two cycles and serve 32
+channels, which misses the 64-channel throughput.
+
+
+3 Partition (corr_part)
+=======================
+
+3.1 Units
+---------
+
+The partition units are listed in data-flow order.
+
+=====================  =================================================
+Unit                   Function
+=====================  =================================================
+Slot sequencer         slot and beat counters, frame valid, flush and
+                       prefetch flags, epoch flag per channel
+NCO unit               NCO words of the current channel, per-lane phases,
+                       pending loads and corrections
+Code window            one even and one odd 64-chip word per slot, held
+                       as a 128-chip window
+Replica generator      per lane, 5 full-BOC signs and 6 sideband phasors
+Sample lane (x 4)      carrier wipe-off and 11 tap products
+Adder trees            11 complex sums over the lanes
+Block accumulators     11 complex sums over the 16 beats of a slot
+Flush unit             read, add and write of 11 I and 11 Q words, dump
+                       of the last block of an epoch to the top
+Code load              code port to code SRAM writes
+NCO update             epoch update words into the SRAM rate words
+Ring node              register ring node, handshake into ``clk``
+Memory BIST engine     March C- on the four partition SRAMs
+=====================  =================================================
+
+3.2 Correlator pipeline
+-----------------------
+
+The pipeline runs on every beat. Its stages are listed below.
+
+=====  ==============================================================
+Stage  Work
+=====  ==============================================================
+1      input registers (beat, strobe, block number) and NCO state
+2      carrier LUT index and code chip select for every tap
+3      carrier wipe-off
+4      tap products
+5      first adder stage (4 lanes to 2)
+6      second adder stage (2 to 1)
+7      block accumulators
+=====  ==============================================================
+
+Every SRAM output is captured by a register placed at the macro pins,
+with no logic in between. The flush is pipelined as read, capture, add
+and write. The same channel is never flushed in two adjacent slots, so
+the flush needs no bypass. The first dump beat of a flush leaves the
+partition a fixed number of cycles after the first flush read. That
+constant is part of the epoch update latency (section 4.3).
+
+3.3 Channel enable
+------------------
+
+Every channel has an enable. It is cleared by a core reset, by a memory
+BIST run and by the host's stop command. It is set by the host's start
+command at the block that the command names (see the interface
+specification). A disabled channel is not correlated, flushed or
+written back, and it never dumps.
+
+Enabling a channel sets its write-without-read mark, so its first flush
+writes the block sums without reading the SRAM. The first epoch after
+enable is dumped with ``dump_initial`` set, and the epoch processor then
+starts from the initial loop state (section 6.13) instead of reading the
+loop state SRAM. No SRAM word is therefore read before it is written,
+and a channel moved to a new satellite starts clean.
+
+Disabling a channel cancels its pending half-chip correction and its
+pending host load. An epoch update is applied only if the channel has
+been neither stopped nor started again since the flush that ended the
+epoch. Otherwise the partition discards it and still answers
+``nco_done``, so a stop followed by a quick restart never applies the
+old satellite's update to the new one.
+
+3.4 Pending loads
+-----------------
+
+A half-chip correction from the bump-jump test and a host write to an
+enabled channel's NCO word are not written into the SRAM directly. Each
+is held as a pending load and applied by the NCO unit at the channel's
+next prefetch, so a slot that holds the channel never overwrites it. The
+rules are given in section 6.9.
+
+The epoch update writes the new carrier and code rates straight into the
+accumulator SRAMs, because no slot ever writes a rate word. Its
+correction becomes the channel's pending correction. The update of an
+epoch ended by block ``n`` reaches the partition before the channel's
+prefetch for block ``n + 1``, so the new rates apply from block
+``n + 1``. An assertion in the partition checks this.
+
+
+4 Top (forth_corr)
+==================
+
+4.1 Units
+---------
+
+The top's own logic (about 14,000 cells, estimate) consists of the units
+below.
+
+========================  =============================================
+Unit                      Function
+========================  =============================================
+Sample buffer             ping-pong 2 x 64 x 8 bits, block broadcast,
+                          block counter
+Epoch front ends (x 4)    one per partition, magnitudes and sideband
+                          envelopes formed as the dump words arrive
+Epoch processor           discriminators, loop filters, bump-jump test,
+                          NCO update, initiation interval 4 cycles
+Dump output               FIFO of at least 16 beats, drop counter
+Code router               FIFO of at least 4 beats, write scheduling
+Ring node and registers   the shared ring node design, top registers
+TAP                       IEEE 1149.1 controller
+Memory BIST sequencer     starts the five engines, collects results
+Test clock muxes          ``jtag_tck`` on both clock roots in test mode
+========================  =============================================
+
+4.2 Sample buffer
+-----------------
+
+Samples fill one half of the buffer. When that half holds 64 samples,
+the block starts at once if the broadcast is idle, and filling continues
+in the other half. The block goes out with the current count of the
+block counter, which is then incremented. The counter is cleared by a
+core reset, so the first block after the reset is number 0. If a half
+fills while the previous broadcast still runs (samples faster than one
+per four cycles), the new block is dropped, the sample overrun flag is
+set and the half is refilled. A dropped block takes no number.
+
+4.3 Epoch processing
+--------------------
+
+With epochs aligned, every partition ends one epoch per slot, so four
+epochs arrive every 16 cycles. The front ends and the initiation interval
+of 4 cycles absorb them without loss and without stalling a partition.
+The bump-jump decision (magnitude compares, threshold, counter and mode)
+is one pipeline stage.
+
+The epoch update latency counts from the first accumulator read of a
+channel's last flush of the epoch to ``nco_done``. It must be at most
+100 cycles without contention. The budget is shown below.
+
+=========================================  ========
+Step                                       Cycles
+=========================================  ========
+Last flush, dump beats and front end       15
+Epoch processor back end                   60
+Update transfer and rate word write        25
+Total without contention                   100
+Queueing with all epochs aligned           12
+=========================================  ========
+
+The flush of block ``n`` starts 224 cycles before the channel's prefetch
+for block ``n + 1``. An update that takes 112 cycles including queueing
+therefore arrives with 112 cycles to spare. The ``LATENCY`` register
+reports the figure of the most recent update. The top counts from the
+first dump beat, and the partition's fixed delay from its first flush
+read to that beat is added.
+
+A host access to the loop state waits while the epoch processor holds
+that channel, which is from its loop state read to its write-back. A
+dump record that does not fit whole into the dump FIFO is dropped and
+counted, but the NCO update and the loop state write still take place.
+
+4.4 Code router
+---------------
+
+The code router buffers at least 4 beats and drives ``code_ready`` from a
+register that does not depend on ``code_addr``. It issues a write to the
+addressed partition only in cycles when that partition does not read its
+code macros. The partitions run in lock-step, so the top knows that beat
+(the constant ``CODE_READ_BEAT`` of the partition RTL, one cycle later at
+the partition because of its input registers). An assertion in the
+partition checks that no code write meets a code read.
+
+
+5 Memories
+==========
+
+5.1 Macros
+----------
+
+Every SRAM sits behind a wrapper that ties ``A_DLY`` and ``B_DLY`` to 1
+and ``BM`` to all ones, and has its BIST ports driven by a memory BIST
+engine. The macros are listed below.
+
+=================  ================================  =====  ==================
+Memory             Macro                             Count  Size (um)
+=================  ================================  =====  ==================
+Accumulator I      RM_IHPSG13_2P_256x32_c2_bm_bist   4      702.83 x 136.97
+Accumulator Q      RM_IHPSG13_2P_256x32_c2_bm_bist   4      702.83 x 136.97
+Code even          RM_IHPSG13_1P_512x64_c2_bm_bist   4      784.48 x 191.34
+Code odd           RM_IHPSG13_1P_512x64_c2_bm_bist   4      784.48 x 191.34
+Loop state (top)   RM_IHPSG13_2P_256x32_c2_bm_bist   1      702.83 x 136.97
+=================  ================================  =====  ==================
+
+5.2 Accumulator word map
+------------------------
+
+Each channel owns 16 words at address ``{ch[3:0], word[3:0]}`` in both
+accumulator SRAMs. The word map is given below. The tap order is VE, E,
+P, L, VL, USB_E, USB_P, USB_L, LSB_E, LSB_P, LSB_L.
+
+========  ===============  ===============
+Word      Accumulator I    Accumulator Q
+========  ===============  ===============
+0 to 10   tap I sums       tap Q sums
+11        carrier phase    code phase
+12        carrier rate     code rate
+13 to 15  spare            spare
+========  ===============  ===============
+
+5.3 Code and loop state word maps
+---------------------------------
+
+A channel's code image is 64 words of 64 chips. Word ``w`` holds chips
+``64w`` to ``64w + 63``, and bit ``j`` of the word is chip ``64w + j``.
+Chips 4092 to 4095 (bits 60 to 63 of word 63) repeat chips 0 to 3, and
+the host writes them so. Even words are stored in the even code SRAM at
+address ``{ch[3:0], w[5:1]}``, and odd words in the odd code SRAM at the
+same address. Any two consecutive words therefore lie in different
+macros, so a slot reads each macro once.
+
+The loop state SRAM holds four words per channel at address
+``ch * 4 + word``, where ``ch`` is 0 to 63 (partition times 16 plus the
+channel). The words are listed in section 6.11.
+
+5.4 Access schedule
+-------------------
+
+Port A of each accumulator SRAM reads and port B writes. In every slot,
+port A makes 11 flush reads and 2 prefetch reads. Port B makes 11 flush
+writes and the phase write-back. At least 3 read and 3 write cycles per
+slot remain free, and they serve the epoch updates and the ring
+accesses. The code SRAMs are read once each per slot at a fixed beat, and
+code writes use the other 15 beats.
+
+Port B never writes the address that port A reads in the same cycle,
+because the macro has no conflict handling. An assertion in the two-port
+wrapper checks this.
+
+5.5 Timing of the macros
+------------------------
+
+At the slow corner the clock-to-output time is 5.32 ns for the 2P
+256x32 and 6.48 ns for the 1P 512x64, of an 8.5 ns period. These paths
+close only with capture registers at the pins and no logic on the SRAM
+outputs. The 512x64 read path has about 0.4 ns of slack at the worst
+table point without any clock lead.
+
+The hold time on SRAM inputs at the slow corner is 1.03 ns to 1.2 ns on
+``DIN`` and ``BM``, and up to 1.38 ns on ``ADDR`` at large slews (0.46 ns
+at the fast corner). A lead of the SRAM clock and hold buffers cover it.
+The SRAM clock pins count in the skew figure, so the lead stays inside
+the 0.7 ns window of section 7.2. Note that the fast Liberty views of the
+macros are characterized at -55 C, against -40 C for the standard
+cells.
+
+5.6 BIST access and contents
+----------------------------
+
+The wrapper holds the functional ``MEN`` low from one cycle before
+``BIST_EN`` rises until one cycle after it falls, and ``BIST_MEN`` is low
+in the cycles next to a change, as the macro datasheet requires.
+``BIST_EN`` changes only synchronously, after the engine has idled the
+ports. An assertion in each wrapper checks these rules.
+
+The SRAM contents are undefined after a memory BIST run and after a core
+reset. An asynchronous reset that falls inside the macro's hold window
+can corrupt the word being accessed, which simulation does not show. The
+host must therefore reload a channel's code and NCO words before it
+starts the channel again.
+
+
+6 Arithmetic
+============
+
+Everything in this section is bit exact. The reference model and the RTL
+implement it alike.
+
+6.1 Number formats
+------------------
+
+The formats are listed below.
+
+==============  ===================================================
+Quantity        Format
+==============  ===================================================
+Sample          8 bits, I in [7:4], Q in [3:0], 4-bit two's
+                complement each (-8 to 7)
+Broadcast beat  32 bits, lane ``l`` takes bits [8l+7:8l], which is
+                sample ``4b + l`` of the block in beat ``b``
+Code phase      32-bit unsigned, 12.20 chips, [31:20] chip 0 to 4091
+Code rate       32-bit unsigned, chips per sample in units of 2^-26
+Carrier phase   32-bit unsigned, cycles as a 0.32 fraction
+Carrier rate    32-bit two's complement, cycles per sample as 0.32
+==============  ===================================================
+
+Sixty-four samples advance the code phase by exactly ``rate`` units of
+2^-20. The nominal code rate is 2,334,221 (1/28.75 chip per sample).
+Valid code rates are below 0.9 chip per sample. The testbench uses high
+rates to shorten epochs, and every rule below holds up to that limit.
+
+6.2 Phases
+----------
+
+For a block with start phases ``p0`` (code) and ``f0`` (carrier), the
+phases of sample ``k`` (0 to 63) are::
+
+    q_k   = (p0 << 6) + k * rate               12.26 chips, exact
+    phi_k = (f0 + k * frate)  mod 2^32
+
+At the end of the block the code phase is ``p0 + rate`` (12.20, exact)
+and the carrier phase is ``(f0 + 64 * frate) mod 2^32``. Code and tap
+phases do not wrap inside a block. They lie between -0.5 chip and about
+4150 chips, so a signed 14.26 value (40 bits) holds them.
+
+6.3 Carrier wipe-off
+--------------------
+
+Each sample is rotated with an 8-entry LUT indexed by
+``m = phi_k[31:29]``::
+
+    cos_lut[m] = { 5,  2, -2, -5, -5, -2,  2,  5 }
+    sin_lut[m] = { 2,  5,  5,  2, -2, -5, -5, -2 }
+
+    WI = I * cos_lut[m] + Q * sin_lut[m]
+    WQ = Q * cos_lut[m] - I * sin_lut[m]
+
+``WI`` and ``WQ`` are at most 56 in magnitude and are held as 8-bit
+signed values.
+
+6.4 Full-BOC taps
+-----------------
+
+The five full-BOC taps (0 to 4) sit at these code phases, in 12.26
+units::
+
+    VE = q - 2^25    E = q - 2^24    P = q    L = q + 2^24    VL = q + 2^25
+
+For a tap phase ``t`` the half chip is ``h = t[25]``, the fraction's top
+bit. The code bit ``b`` is read from the window (section 6.8). The chip
+value is ``c = b ? -1 : +1`` and the BOC sign is ``s = h ? -c : c``. The
+tap product is ``(s * WI, s * WQ)``.
+
+6.5 Sideband taps
+-----------------
+
+The six sideband taps (5 to 10) are USB_E, USB_P, USB_L, LSB_E, LSB_P
+and LSB_L. E sits at ``q - 2^25``, P at ``q`` and L at ``q + 2^25``. The
+chip value ``c`` is found as for the full-BOC taps. The subcarrier
+quadrant ``u = t[25:24]`` selects the phasor ``(x, y)``, which is
+``(1, 1)``, ``(-1, 1)``, ``(-1, -1)`` or ``(1, -1)`` for ``u`` = 0 to 3
+(45 + 90u degrees). The products are::
+
+    upper sideband:  c * (WI*x + WQ*y,  WQ*x - WI*y)
+    lower sideband:  c * (WI*x - WQ*y,  WQ*x + WI*y)
+
+6.6 Block and epoch sums
+------------------------
+
+A block sum is the sum of the 64 products of one tap, I and Q
+separately, kept as 16-bit signed values (the largest magnitude is
+7168). The accumulator words are 32-bit two's complement and wrap. The
+epoch sum of a tap is the wrapping sum of its sign-extended block sums.
+
+6.7 Epoch rule
+--------------
+
+A block belongs to the epoch of its first sample. The block is the last
+of its epoch when ``p0 + rate >= 4092 * 2^20``, computed with 33 bits.
+Its write-back code phase is then ``p0 + rate - 4092 * 2^20``, and
+otherwise ``p0 + rate``. The rule also covers an epoch boundary that
+falls exactly on the next block's first sample (``p0 + rate`` equal to
+``4092 * 2^20``). The carrier write-back is the end phase of
+section 6.2.
+
+The flush of the last block sends the epoch's 11 complex sums (the
+accumulated words plus this block) to the top instead of writing them
+back, together with the two rates in use. It sets the channel's
+write-without-read mark for the next flush. The phase words are written
+back as usual.
+
+6.8 Window rule
+---------------
+
+The window of a block is chosen from its earliest tap phase, which is
+``e = p0 - 2^19`` (half a chip before ``p0``, in 12.20). If ``e`` is
+below 0, every tap of the block is indexed at ``t' = t + 4092`` chips
+and ``e' = e + 4092`` chips. Otherwise ``t' = t`` and ``e' = e``.
+
+The base word is ``w = floor(e' / 64 chips)`` (0 to 63), and a tap reads
+window chip ``floor(t') - 64w``. The window is formed as follows.
+
+* For ``w`` below 63, window chips 0 to 127 are words ``w`` and
+  ``w + 1``, so window chip ``i`` is code chip ``64w + i``.
+* For ``w`` = 63, window chips 0 to 63 are word 63 and window chips 64
+  to 123 are bits 4 to 63 of word 0. Chip ``4096 + j`` is chip ``4 + j``
+  of the code, because bits 60 to 63 of word 63 already repeat chips 0
+  to 3. Window chips 124 to 127 are never used.
+
+The code SRAM reads of a slot are therefore words ``w`` and ``w + 1``,
+or words 63 (odd macro) and 0 (even macro) for ``w`` = 63. A tap half a
+chip before chip 0 reads chip 4091 in order, which a word pair of (0, 1)
+cannot give. Below 0.9 chip per sample every window index stays below
+124, and every tap reads its true code chip.
+
+6.9 Pending loads and corrections
+---------------------------------
+
+The NCO unit applies pending loads at the channel's prefetch. The rules
+are listed below in the order in which they are applied.
+
+1. A pending host code-phase load replaces the prefetched code phase and
+   discards any pending correction, whichever came first.
+2. A pending host load of another NCO word replaces that word. A rate
+   loaded this way is also written into the SRAM rate word.
+3. A pending correction of -1 subtracts ``2^19`` (half a chip) from the
+   prefetched code phase, and +1 adds it. A backward correction that
+   would take the phase below chip 0 stays pending and is applied at the
+   first later prefetch where it can be, to avoid a one-block epoch. A
+   forward correction that would take the phase to 4092 chips or beyond
+   waits in the same way.
+4. The correction of a new epoch update replaces one that is still
+   waiting, and an update without a correction clears it.
+
+A pending load is cancelled when the channel is disabled. The block
+number that a load applies to is reported in the ring response of the
+write (see the interface specification).
+
+6.10 Epoch front end
+--------------------
+
+For each dump beat the front end forms the magnitude::
+
+    mag(I, Q) = max(|I|, |Q|) + (min(|I|, |Q|) >> 1)
+
+as a 32-bit unsigned saturating value, with ``|-2^31| = 2^31``. From the
+11 taps it forms ``magVE``, ``magE``, ``magP``, ``magL``, ``magVL`` and the
+sideband envelopes ``envE = mag(USB_E) + mag(LSB_E)`` and
+``envL = mag(USB_L) + mag(LSB_L)``, each saturating at 32 bits. The
+prompt envelope feeds no output and is not kept. The front end also
+keeps the full-BOC prompt sums ``I_P`` and ``Q_P`` and the two dumped
+rates.
+
+6.11 Epoch processor
+--------------------
+
+The loop state of a channel is held in four words. They are listed
+below.
+
+======  ==============================================================
+Word    Contents
+======  ==============================================================
+w0      carrier integrator, in carrier rate units
+w1      code integrator, in code rate units
+w2      ``{epoch_count[31:24], lock_cnt[23:16], vl_cnt[15:8],
+        ve_cnt[7:0]}``
+w3      ``{31'b0, mode}``, mode 1 is full-BOC lock
+======  ==============================================================
+
+The normalization of a signed value ``x`` by an unsigned sum ``s`` is
+``norm(x, s) = x >>> max(0, bitlength(s) - 16)``. The sums
+``dE + dL`` and ``|I_P| + |Q_P|`` are formed with 33 bits and do not
+saturate. ``sat17`` saturates to
+17-bit signed. The discriminators are::
+
+    (dE, dL)  = mode ? (magE, magL) : (envE, envL)
+    d         = dL - dE                                  34-bit signed
+    code_disc = sat17(norm(d, dE + dL))
+
+    x         = (I_P < 0) ? -Q_P : Q_P                   33-bit signed
+    carr_disc = sat17(norm(x, |I_P| + |Q_P|))
+
+The loop filters use wrapping 32-bit arithmetic, with
+``term(d, sh) = ((d sign-extended to 48 bits) << 16) >>> sh`` taken to
+its low 32 bits::
+
+    w0'          = w0  + term(carr_disc, Ki_c)
+    carrier_rate = w0' + term(carr_disc, Kp_c)
+    w1'          = w1  + term(code_disc, Ki_d)
+    code_rate    = w1' + term(code_disc, Kp_d)
+
+The shifts come from the ``GAINS`` register. The update sends the two
+rates and the correction to the partition, writes the loop state back
+and queues one dump record.
+
+6.12 Bump-jump decision and mode
+--------------------------------
+
+The decision takes one cycle. ``thr``, ``lock_count`` and ``lock_thr``
+come from the ``BUMPJUMP`` register, and ``sat8`` saturates at 255::
+
+    if mode == 1 and thr != 0:
+        ve' = (magVE > magP) ? sat8(ve + 1) : max(ve - 1, 0)
+        vl' = (magVL > magP) ? sat8(vl + 1) : max(vl - 1, 0)
+        if ve' >= thr:    correction = -1, ve' = 0, vl' = 0
+        elif vl' >= thr:  correction = +1, ve' = 0, vl' = 0
+        else:             correction = 0
+    else:
+        ve' = 0, vl' = 0, correction = 0
+
+    if mode == 0:
+        lock' = (|code_disc| < lock_thr) ? sat8(lock + 1) : 0
+        if lock_count != 0 and lock' >= lock_count:  mode' = 1, lock' = 0
+    else:
+        lock' = 0
+
+    epoch_count' = epoch_count + 1  (mod 256)
+
+A correction of -1 moves the replica half a chip back and +1 half a
+chip forward (section 6.9).
+
+6.13 Initial state
+------------------
+
+When a dump carries ``dump_initial``, the loop state is not read. The
+processor starts from ``w0`` = the dumped carrier rate, ``w1`` = the
+dumped code rate, ``w2 = 0`` and ``w3 = 0`` (sideband pull-in).
+
+
+7 Clocks
+========
+
+7.1 Clock domains
+-----------------
+
+The block has three clocks, each asynchronous to the others. Setup
+uncertainty is 0.25 ns and hold uncertainty 0.05 ns. The clocks are
+listed below.
+
+==============  ========  ===================================================
+Clock (port)    Period    Domain
+==============  ========  ===================================================
+``clk``         8.5 ns    correlator, epoch processor, memory BIST
+``ring_clk``    20 ns     ring nodes
+``jtag_tck``    40 ns     TAP, and every scanned register in shift mode
+==============  ========  ===================================================
+
+Test clock muxes at the top's ``clk`` and ``ring_clk`` roots select
+``jtag_tck`` when ``test_mode`` is 1, so a partition sees only ``clk``
+and ``ring_clk``. In a partition's shift mode both carry 40 ns. Every
+crossing between domains goes through a two-flop synchronizer or the
+ring node's four-phase handshake.
+
+7.2 Clock tree budget
+---------------------
+
+The core clock enters at the south-west corner. A buffered trunk runs
+north in the west margin and east to the middle of the top strip. From
+there a balanced tree of equal branches reaches the four partition
+``clk`` pins (the middle of each north edge), and the top's registers
+hang on the same levels.
+
+The north-edge outputs set the insertion budget. The output budget of
+4.3 ns leaves ``8.5 - 4.3 - 0.25 = 3.95 ns`` from the ``clk`` port edge
+to the output pin. The registers that drive ``dump_*`` and
+``code_ready`` are therefore clocked at most 3.2 ns after the port edge,
+which leaves about 0.75 ns for clock-to-output, the output buffer and
+the wire. All other registers and SRAM clock pins lie within the 0.7 ns
+skew window above them, so none is clocked later than 3.9 ns. That is
+1.2 ns inside the 5.1 ns cap. The split is shown below.
+
+=====================================================  ===============
+Segment                                                Insertion
+=====================================================  ===============
+``clk`` port to the partition ``clk`` pins             1.7 to 1.9 ns
+Partition ``clk`` pin to its registers and SRAMs       1.6 to 2.0 ns
+Partition registers from the ``clk`` port              3.3 to 3.9 ns
+Top registers from the ``clk`` port                    3.2 to 3.9 ns
+North output registers from the ``clk`` port           at most 3.2 ns
+=====================================================  ===============
+
+The 0.7 ns skew is split into 0.2 ns between the four partition pins,
+0.4 ns inside a partition and 0.1 ns margin, which the north output
+registers use. With a mean arrival near 3.6 ns they sit about 0.4 ns
+early, inside the 0.5 ns that sign-off allows port registers in a
+layout with macros. Any lead given to SRAM clock pins for input hold stays
+inside the window. The port budgets count from the mean clock arrival
+at the block's registers, so the SoC balances its own clock to the
+block's insertion (see the integration notes).
+
+The ``ring_clk`` tree is small and has no insertion cap. Its port
+budgets are met from the ring nodes' own registers.
+
+
+8 Resets
+========
+
+Each clock domain has its own reset (``rst_n``, ``ring_rst_n``,
+``jtag_trst_n``). A reset is asserted asynchronously and released
+through a synchronizer in each level. In test mode the synchronized
+resets are held inactive. No port accepts a transfer while the logic
+behind it is in reset. The effect of each reset alone is given below.
+What the ports show is listed in the interface specification.
+
+=================  ===================================================
+Reset              Effect
+=================  ===================================================
+``rst_n``          Every channel disabled, a pending start and the
+                   pending loads cancelled, FIFOs emptied, registers
+                   at reset values, block counter cleared. SRAM contents are
+                   undefined and must be reloaded. A BIST run is
+                   aborted. Ring requests for any node are refused.
+``ring_rst_n``     Ring nodes drop every packet in transit. A request
+                   in flight is lost and the host times out and
+                   retries. The core goes on tracking.
+``jtag_trst_n``    The TAP goes to Test-Logic-Reset. A BIST run is
+                   not stopped and its result stays readable.
+=================  ===================================================
+
+
+9 Modes and test
+================
+
+9.1 Modes
+---------
+
+The block has three signed-off modes. They are listed below.
+
+=========  ===============  ===========  ==============================
+Mode       ``test_mode``    ``scan_en``  Clocks
+=========  ===============  ===========  ==============================
+``func``   0                0            ``clk``, ``ring_clk``,
+                                         ``jtag_tck``
+``shift``  1                1            ``jtag_tck`` on every root
+``mbist``  0                0            BIST at 8.5 ns on ``clk``,
+                                         TAP on ``jtag_tck``
+=========  ===============  ===========  ==============================
+
+In ``shift`` every clock gate is open through its test enable and the
+asynchronous resets are held inactive. Scan capture (``test_mode`` 1,
+``scan_en`` 0) runs every domain on ``jtag_tck``. The TAP data
+registers are clocked by ``jtag_tck`` directly while the core registers
+get it through the mux and the tree. Capture is therefore timed as a
+fourth mode, ``capture``, with no asynchronous exception between the
+domains, and hold must be closed in it.
+
+9.2 Scan chains
+---------------
+
+Every register is scanned except the TAP controller and the instruction
+register, which control the test. Each partition has 4 chains and the
+top 4, 20 in all (port map in the interface specification). The chains
+are stitched by location after placement, with lock-up elements where a
+chain crosses a tree or a domain. In the RTL the scan outputs are tied
+low. A chain holds about 700 registers (estimate).
+
+9.3 Memory BIST
+---------------
+
+Five engines test the 17 SRAMs. Engine 0, inside the top's sequencer,
+tests the loop state SRAM, and engines 1 to 4 test the four SRAMs of
+``u_part0`` to ``u_part3``. Each runs March C- through the BIST ports,
+with an all-0 background and then an all-1 background. It writes a
+two-port macro on port B and reads it on port A. The sequencer starts
+the five engines together on a TAP command and collects done and fail.
+An engine begins its march 16 cycles after its start, and the partition
+stops its functional SRAM accesses within those cycles. Done rises when
+the wrappers are back in functional use. A run disables every channel
+and leaves the contents undefined. A core reset aborts it. A run takes
+about 10,000 ``clk`` cycles (estimate).
+
+
+10 Floorplan
+============
+
+10.1 Sizes
+----------
+
+The first estimates below set the outlines. The outline is fixed at RTL
+freeze from measured area.
+
+===================================  =========================  ==========
+Item                                 Value                      Basis
+===================================  =========================  ==========
+Partition cells                      17,000                     estimate
+Partition scan registers             2,700 at 63.5 um2          estimate
+Other partition cells                14,300 at 9.5 um2          estimate
+Partition cell area                  0.307 mm2                  derived
+Partition macro area                 0.493 mm2                  kit LEF
+Partition outline                    960 um x 1250 um           derived
+Partition free area                  0.707 mm2                  derived
+Top cells                            14,000                     estimate
+Block cells                          82,000                     estimate
+Top outline                          4.0 mm x 1.82 mm           derived
+===================================  =========================  ==========
+
+Utilization is standard-cell area over core area less macro area, and
+the target is 52% per partition after routing. The cell area of 0.307
+mm2 is 43% of the free area before the clock tree and repair. About 15%
+growth from the tree, timing repair and hold buffers brings it to about
+50%, and the outline is then trimmed to reach 52%. The flow's own
+utilization figure counts the macros too (about 74% for the same
+layout), so the project's script measures this definition.
+
+The outline is 1250 / 960 = 1.30 for a partition. Four partitions with
+three 25 um channels are 3915 um wide, which leaves 85 um for the west
+and east margins in 4.0 mm. The partitions and a 0.5 mm strip take 1.75
+mm of the 1.82 mm height. The top outline is 2.20:1. The strip height
+follows from that ratio and not from the top's own area, so the strip
+is sparse (under 20% even if a third of the top cells are scan
+registers). The room is left to the broadcast and dump buses and the
+clock tree.
+
+10.2 Partition
+--------------
+
+SRAM pins are on the bottom edge, and Metal1 to Metal4 are blocked over
+the macros. The macros are therefore placed in pairs that face one logic
+band. The stack from north to south is given below. The macros are flush
+with the west edge, and the east column beside them (about 175 um)
+carries the north-south buses.
+
+=========================  ===========  ===========  =====================
+Row                        Orientation  Height (um)  Contents
+=========================  ===========  ===========  =====================
+Port band                  none         about 80     input registers, ring
+                                                     node, code load, NCO
+                                                     update, BIST engine
+Code SRAM even             R0           191.34       pins face south
+Correlator band            none         about 320    code window, replica
+                                                     generator, lanes,
+                                                     adder trees,
+                                                     accumulators
+Code SRAM odd              MX           191.34       pins face north
+Accumulator SRAM I         R0           136.97       pins face south
+Flush band                 none         about 190    flush unit, NCO unit,
+                                                     slot sequencer
+Accumulator SRAM Q         MX           136.97       pins face north
+=========================  ===========  ===========  =====================
+
+The macros take 656.6 um of the 1250 um height, and the three bands share
+the remaining 593 um (heights estimated). The partition's ports to the
+top are on its north edge, with ``clk`` in the middle. The scan ports
+are on the south edge. ``ring_in`` is on the west edge and ``ring_out``
+on the east edge.
+
+10.3 Top
+--------
+
+The four partitions stand in a row along the south, 25 um apart, with
+``u_part0`` at the west. The top's own logic is a strip along the north.
+The sample buffer is at the west end of the strip, near the sample
+input. The epoch processor and the loop state SRAM are at its middle,
+with the code router and the dump output near the north edge. The ring
+node is at the east end. The ring runs from the east edge to the top
+node, west to ``u_part0``, through the partitions in order and out from
+``u_part3`` on the east edge. The TAP and the BIST sequencer sit in the
+strip, and their south-edge ports reach it through a channel, which the
+40 ns test clock allows.
+
+
+11 Power grid and IR drop
+=========================
+
+A partition carries its grid on Metal5 (horizontal straps, which also
+cross the SRAMs' Metal4 supply pins) and TopMetal1 (vertical straps,
+which are its supply pins). The top has TopMetal2 straps over the strip
+and along the south margin. They are fed at six VDD and six VSS taps,
+three of each on the north edge and three on the south, and they connect
+the partitions' TopMetal1 straps at their north and south ends.
+
+The limit is 24 mV (2% of 1.2 V) at 1.25 times the virus power, which is
+19.2 mV (1.6%) at the virus power. The drops of the two levels add, so
+the limit is split as shown below.
+
+===========================================  ==============  =============
+Level                                        At virus power  At 1.25 times
+===========================================  ==============  =============
+Top, from the taps to the partition feeds    0.8%, 9.6 mV    12 mV
+Partition, from its feed points to cells     0.8%, 9.6 mV    12 mV
+Total                                        1.6%, 19.2 mV   24 mV
+===========================================  ==============  =============
+
+A partition's own analysis therefore takes its sources at the north and
+south ends of its TopMetal1 straps, not along their whole length.
+
+The virus is the testbench's workload run: all 64 channels in full-BOC
+lock with epochs aligned, full-scale alternating samples, alternating
+code chips, ``dump_ready`` always high and every clock gate open. Scan
+shift with alternating chain loads is measured too, and the larger
+power sets the virus. Neither power has been measured yet.
+
+
+12 Targets
+==========
+
+The targets are signed off at the slow corner (1.08 V, 125 C) with 5%
+OCV, and hold also at the fast corner. They are listed below.
+
+=================  ====================================================
+Target             Value
+=================  ====================================================
+Setup and hold     closed in every mode
+Insertion delay    at most 5.1 ns from ``clk`` to every register
+Skew               at most 0.7 ns across the hierarchy
+Utilization        52% per partition
+Outline            top 2.2:1, partitions 1.3:1, channels at most 25 um
+Layers             partition signals Metal1 to Metal5, grid Metal5 and
+                   TopMetal1, top signals up to TopMetal1, TopMetal2 for
+                   power
+Static IR drop     24 mV on VDD and VSS at 1.25 times the virus power
+Throughput         16,000 channel-samples per 1000 cycles
+Epoch update       at most 100 cycles without contention
+=================  ====================================================
+
+
+13 RTL freeze
+=============
+
+The RTL is not frozen yet. The outline, the measured cell counts and the
+freeze commit will be entered here when it is.
