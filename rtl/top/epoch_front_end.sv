@@ -1,0 +1,316 @@
+// ============================================================================
+// epoch_front_end.sv
+// Magnitudes and sideband envelopes of one partition's dumps
+// ============================================================================
+
+module epoch_front_end
+  import epoch_pkg::*;
+#(
+  parameter logic [1:0] PARTITION = 2'd0
+) (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          scan_en,
+
+  input  logic          dump_valid,
+  input  logic [3:0]    dump_channel,
+  input  logic [3:0]    dump_index,
+  input  logic [63:0]   dump_data,
+  input  logic          dump_initial,
+
+  input  logic [15:0]   cycle_count,
+
+  output logic          record_valid,
+  output epoch_record_t record,
+  input  logic          record_take,
+  output logic          record_lost
+);
+
+  // Every data register group below loads only on its own clock gate, so it
+  // needs no load multiplexer. The valid flags stay on the free clock.
+
+  // --------------------------------------------------------------------------
+  // Port registers
+  // --------------------------------------------------------------------------
+
+  // The dump returns cross the die, so they are registered before any logic.
+  logic        in_valid;
+  logic [3:0]  in_channel;
+  logic [3:0]  in_index;
+  logic [63:0] in_data;
+  logic        in_initial;
+  logic        in_clk;
+
+  clock_gate u_in_gate (
+    .clk         (clk),
+    .enable      (dump_valid),
+    .test_enable (scan_en),
+    .gclk        (in_clk)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= dump_valid;
+    end
+  end
+
+  always_ff @(posedge in_clk) begin
+    in_channel <= dump_channel;
+    in_index   <= dump_index;
+    in_data    <= dump_data;
+    in_initial <= dump_initial;
+  end
+
+  // --------------------------------------------------------------------------
+  // Magnitude pipeline
+  // --------------------------------------------------------------------------
+
+  logic        abs_valid;
+  logic [3:0]  abs_index;
+  logic [31:0] abs_i;
+  logic [31:0] abs_q;
+  logic        abs_clk;
+
+  logic        order_valid;
+  logic [3:0]  order_index;
+  logic [31:0] larger;
+  logic [30:0] smaller_half;
+  logic        order_clk;
+
+  logic        mag_valid;
+  logic [3:0]  mag_index;
+  logic [31:0] mag;
+  logic        mag_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      abs_valid   <= 1'b0;
+      order_valid <= 1'b0;
+      mag_valid   <= 1'b0;
+    end else begin
+      abs_valid   <= in_valid;
+      order_valid <= abs_valid;
+      mag_valid   <= order_valid;
+    end
+  end
+
+  // absolute values
+  clock_gate u_abs_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gclk        (abs_clk)
+  );
+
+  always_ff @(posedge abs_clk) begin
+    abs_index <= in_index;
+    abs_i     <= abs32(in_data[63:32]);
+    abs_q     <= abs32(in_data[31:0]);
+  end
+
+  // larger and smaller
+  clock_gate u_order_gate (
+    .clk         (clk),
+    .enable      (abs_valid),
+    .test_enable (scan_en),
+    .gclk        (order_clk)
+  );
+
+  always_ff @(posedge order_clk) begin
+    order_index <= abs_index;
+    if (abs_i >= abs_q) begin
+      larger       <= abs_i;
+      smaller_half <= abs_q[31:1];
+    end else begin
+      larger       <= abs_q;
+      smaller_half <= abs_i[31:1];
+    end
+  end
+
+  // max + min / 2 stays below 2^32, so it needs no saturation
+  clock_gate u_mag_gate (
+    .clk         (clk),
+    .enable      (order_valid),
+    .test_enable (scan_en),
+    .gclk        (mag_clk)
+  );
+
+  always_ff @(posedge mag_clk) begin
+    mag_index <= order_index;
+    mag       <= larger + {1'b0, smaller_half};
+  end
+
+  // --------------------------------------------------------------------------
+  // Working record
+  // --------------------------------------------------------------------------
+
+  logic [31:0] work_mag [5];
+  logic [31:0] work_sideband [3];
+  logic [31:0] work_i_prompt;
+  logic [31:0] work_q_prompt;
+  logic [31:0] work_carrier_rate;
+  logic [31:0] work_code_rate;
+  logic [3:0]  work_channel;
+  logic        work_initial;
+  logic [15:0] work_stamp;
+
+  // raw words straight from the port registers
+  logic stamp_clk;
+  logic prompt_clk;
+  logic rates_clk;
+
+  clock_gate u_stamp_gate (
+    .clk         (clk),
+    .enable      (in_valid && in_index == 4'd0),
+    .test_enable (scan_en),
+    .gclk        (stamp_clk)
+  );
+
+  clock_gate u_prompt_gate (
+    .clk         (clk),
+    .enable      (in_valid && in_index == 4'd2),
+    .test_enable (scan_en),
+    .gclk        (prompt_clk)
+  );
+
+  clock_gate u_rates_gate (
+    .clk         (clk),
+    .enable      (in_valid && in_index == 4'd11),
+    .test_enable (scan_en),
+    .gclk        (rates_clk)
+  );
+
+  always_ff @(posedge stamp_clk) begin
+    work_stamp <= cycle_count;
+  end
+
+  always_ff @(posedge prompt_clk) begin
+    work_i_prompt <= in_data[63:32];
+    work_q_prompt <= in_data[31:0];
+  end
+
+  always_ff @(posedge rates_clk) begin
+    work_carrier_rate <= in_data[63:32];
+    work_code_rate    <= in_data[31:0];
+    work_channel      <= in_channel;
+    work_initial      <= in_initial;
+  end
+
+  // Taps 0 to 4 keep their magnitude. The upper sideband taps (5 to 7) park
+  // theirs, and the lower sideband taps (8 to 10) add to it in place, which
+  // leaves the envelopes. The loops read no prompt envelope, so synthesis
+  // drops that one.
+  for (genvar tap = 0; tap < 5; tap++) begin : g_tap
+
+    logic tap_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (mag_valid && mag_index == 4'(tap)),
+      .test_enable (scan_en),
+      .gclk        (tap_clk)
+    );
+
+    logic [31:0] tap_mag;
+
+    always_ff @(posedge tap_clk) begin
+      tap_mag <= mag;
+    end
+
+    assign work_mag[tap] = tap_mag;
+
+  end
+
+  for (genvar slot = 0; slot < 3; slot++) begin : g_sideband
+
+    logic sideband_clk;
+    logic upper;
+
+    assign upper = (mag_index == 4'(slot + 5));
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (mag_valid && (upper || mag_index == 4'(slot + 8))),
+      .test_enable (scan_en),
+      .gclk        (sideband_clk)
+    );
+
+    logic [31:0] sideband;
+
+    always_ff @(posedge sideband_clk) begin
+      sideband <= upper ? mag : add_sat32(sideband, mag);
+    end
+
+    assign work_sideband[slot] = sideband;
+
+  end
+
+  // --------------------------------------------------------------------------
+  // Finished record
+  // --------------------------------------------------------------------------
+
+  // Beat 11 leaves the magnitude pipeline last, so it marks a whole record.
+  logic          record_done;
+  logic          record_clk;
+  logic          record_contended;
+  epoch_record_t held;
+
+  assign record_done = mag_valid & (mag_index == 4'd11);
+  assign record_lost = record_done & record_valid & ~record_take;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_valid     <= 1'b0;
+      record_contended <= 1'b0;
+    end else if (record_done) begin
+      record_valid     <= 1'b1;
+      record_contended <= 1'b0;
+    end else if (record_take) begin
+      record_valid <= 1'b0;
+    end else if (record_valid) begin
+      record_contended <= 1'b1;
+    end
+  end
+
+  clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (record_done),
+    .test_enable (scan_en),
+    .gclk        (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    held <= '{channel:        {PARTITION, work_channel},
+              first_epoch:    work_initial,
+              mag_very_early: work_mag[0],
+              mag_early:      work_mag[1],
+              mag_prompt:     work_mag[2],
+              mag_late:       work_mag[3],
+              mag_very_late:  work_mag[4],
+              env_early:      work_sideband[0],
+              env_late:       work_sideband[2],
+              i_prompt:       work_i_prompt,
+              q_prompt:       work_q_prompt,
+              carrier_rate:   work_carrier_rate,
+              code_rate:      work_code_rate,
+              stamp:          work_stamp,
+              contended:      1'b0};
+  end
+
+  always_comb begin
+    record           = held;
+    record.contended = record_contended;
+  end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  // The back end takes one record every four cycles and a partition ends at
+  // most one epoch per 16-cycle slot, so a held record is always gone in time.
+  record_not_lost : assert property (@(posedge clk)
+    !rst_n || !record_lost);
+
+endmodule
