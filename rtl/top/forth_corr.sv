@@ -339,9 +339,7 @@ module forth_corr
   logic [15:0]     update_stamp;
   logic            update_contended;
 
-  corr_part #(
-    .LANES (4)
-  ) u_part0 (
+  corr_part u_part0 (
     .clk              (core_clk),
     .ring_clk         (node_clk),
     .rst_n            (rst_n),
@@ -378,9 +376,7 @@ module forth_corr
     .bist_fail        (part_bist_fail[0])
   );
 
-  corr_part #(
-    .LANES (4)
-  ) u_part1 (
+  corr_part u_part1 (
     .clk              (core_clk),
     .ring_clk         (node_clk),
     .rst_n            (rst_n),
@@ -417,9 +413,7 @@ module forth_corr
     .bist_fail        (part_bist_fail[1])
   );
 
-  corr_part #(
-    .LANES (4)
-  ) u_part2 (
+  corr_part u_part2 (
     .clk              (core_clk),
     .ring_clk         (node_clk),
     .rst_n            (rst_n),
@@ -456,9 +450,7 @@ module forth_corr
     .bist_fail        (part_bist_fail[2])
   );
 
-  corr_part #(
-    .LANES (4)
-  ) u_part3 (
+  corr_part u_part3 (
     .clk              (core_clk),
     .ring_clk         (node_clk),
     .rst_n            (rst_n),
