@@ -1,0 +1,59 @@
+{
+  "top": "corr_part",
+  "files": ["rtl/common/*.sv", "rtl/part/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 8.5, "target_ns": 8.5},
+    {"port": "ring_clk", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "ring_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "forth_corr_tb",
+    "files": [
+      "rtl/top/epoch_pkg.sv",
+      "rtl/top/bump_jump.sv",
+      "rtl/top/code_router.sv",
+      "rtl/top/dump_output.sv",
+      "rtl/top/epoch_front_end.sv",
+      "rtl/top/epoch_processor.sv",
+      "rtl/top/forth_corr.sv",
+      "rtl/top/mbist_sequencer.sv",
+      "rtl/top/nco_update_port.sv",
+      "rtl/top/sample_buffer.sv",
+      "rtl/top/tap_controller.sv",
+      "rtl/top/top_registers.sv",
+      "model/corr_model_pkg.sv",
+      "tb/*.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_part0",
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=epoch",
+      "+test=tracking",
+      "+test=ring",
+      "+test=dump",
+      "+test=mbist",
+      "+test=resets",
+      "+test=blockstart",
+      "+test=codeload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/corr_model_pkg.sv",
+  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/corr_part/config.mk",
+    "sdc": ["constraints/corr_part_func.sdc"]
+  },
+  "goal": {"figure": "setup_slack_ns", "claimed": null},
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

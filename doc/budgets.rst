@@ -1,0 +1,179 @@
+.. ============================================================================
+.. budgets.rst : port budgets of the partition and the top
+.. ============================================================================
+
+==============================
+Forth-CORR port timing budgets
+==============================
+
+The four partitions (``corr_part``) are hardened once and placed in a row
+along the south edge of the top (``forth_corr``). Every path between a
+partition and the top's own logic, and every path from a partition to a top
+port, is therefore timed in two separate runs. This document derives the
+partition's port budgets from the specification's port limits for the top and
+from the clock budget, so that the two runs together close the whole path.
+
+1 Clock budget
+==============
+
+The core clock enters at the south-west corner. A trunk and a balanced tree
+carry it to the middle of each partition's north edge, and the partition's
+own tree carries it to its registers. The top's registers hang on the same
+levels, so every register of the hierarchy sits in one skew window. The
+budget is given in the table below.
+
+=============================================  ======
+Item                                           Budget
+=============================================  ======
+Insertion, ``clk`` port to partition pins      2.3 ns
+Insertion, partition pin to registers          2.3 ns
+Insertion limit, ``clk`` port to any register  5.1 ns
+Skew between the four partition pins           0.2 ns
+Skew inside one partition                      0.4 ns
+Margin                                         0.1 ns
+Skew across the hierarchy                      0.7 ns
+=============================================  ======
+
+2 Reference of a port budget
+============================
+
+A port budget is counted from the mean clock arrival at the level's own
+registers, and not from the edge at the clock port. The constraints obtain
+this reference from the sign-off procedure ``at_mean_arrival``, which gives
+the bare clock before the tree is built and a reference pin at the mean
+arrival after it. The registers that launch or capture at a port must lie within
+500 ps of that mean, which is the larger of 3% of the period and 500 ps for a
+layout that holds macros.
+
+Two consequences follow. The insertion delay of a level drops out of its own
+budgets. The insertion delays of two levels also drop out of a path between
+them, but the difference between the two arrivals does not. Both arrivals lie
+inside the 0.7 ns window of section 1, so that difference is charged to the
+top's share of every path that crosses the boundary.
+
+3 Top ports
+===========
+
+The specification's limits fix the budgets of the top's ports, given in the
+table below. Every valid/ready port is registered at the boundary, so these
+budgets reach into a partition only through the register ring and the scan
+chains, which pass the top without a register of their own.
+
+================  ========================================  ========  ======  =========  ==========
+Interface         Ports                                     Clock     Period  Input max  Output max
+================  ========================================  ========  ======  =========  ==========
+Sample input      ``smp_*``                                 clk       8.5 ns  3.4 ns     none
+Code load         ``code_*``                                clk       8.5 ns  4.3 ns     4.3 ns
+Dump output       ``dump_*``                                clk       8.5 ns  4.3 ns     4.3 ns
+Register ring     ``ring_in_*``, ``ring_out_*``             ring_clk  20 ns   9.0 ns     9.0 ns
+Test access port  ``jtag_tms``, ``jtag_tdi``, ``jtag_tdo``  jtag_tck  40 ns   10.0 ns    10.0 ns
+Scan (shift)      ``scan_in*``, ``scan_out*``               jtag_tck  40 ns   10.0 ns    10.0 ns
+================  ========================================  ========  ======  =========  ==========
+
+Every minimum delay is 0 ns. Every port is driven by ``sg13g2_buf_4`` and
+loaded with 10 fF.
+
+4 North-edge outputs and the clock insertion
+============================================
+
+The outputs ``code_ready`` and ``dump_*`` leave the top on its north edge with
+4.3 ns of the 8.5 ns period taken outside. With 0.25 ns of setup uncertainty,
+8.5 - 4.3 - 0.25 = 3.95 ns remain for the launching register's clock to
+output, the output buffer and the route to the pin.
+
+Counted from the edge at the ``clk`` port, the same registers are clocked
+about 4.6 ns late (section 1), so the path would miss by 0.65 ns before any
+cell delay. This cannot be mended inside the block. Clocking only the output
+registers 1.4 ns earlier would break both the 0.7 ns skew limit and the rule
+of section 2 that port registers lie within 500 ps of the mean.
+
+The budget is therefore counted from the mean register arrival, as section 2
+states. It holds only when the SoC clocks the far side of these ports at that
+same arrival, which is the usual integration of a hardened block: the SoC's
+tree is balanced to the block's insertion delay, at most 5.1 ns, as the
+block's timing view reports it. This is a requirement on the SoC, and the
+integration notes must state it. Every 0.1 ns by which the SoC's far-side
+clock leads the block's mean arrival comes off the 3.95 ns. The same holds for
+every other top port.
+
+5 Partition budgets
+===================
+
+A path that crosses the boundary is split into the partition's share and the
+top's share. For a period T, a setup uncertainty of 0.25 ns and a partition
+port delay D, the partition keeps T - 0.25 - D for its own side (pin to
+register or register to pin). The top keeps D - 0.7 ns for its side, or
+D - 0.7 ns - B where the path also ends on a top port with budget B.
+
+The top's share is the larger one on the core clock, since the sample
+broadcast and the dump returns span the die. The sample buffer sits at the
+west end of the strip and the farthest partition pin about 3.4 mm east of it,
+while every partition port is registered in the port band behind its pin.
+The budgets are given in the table below.
+
+================  ========================================  ==========  ===========  ===============  =========
+Interface         Partition ports                           Clock       Delay D      Partition keeps  Top keeps
+================  ========================================  ==========  ===========  ===============  =========
+Sample broadcast  ``smp_*``                                 clk         in 5.0 ns    3.25 ns          4.3 ns
+Code load         ``code_*``                                clk         in 5.0 ns    3.25 ns          4.3 ns
+NCO update        ``nco_*``                                 clk         5.0 ns       3.25 ns          4.3 ns
+Epoch dump        ``dump_*``                                clk         out 5.0 ns   3.25 ns          4.3 ns
+Memory BIST       ``bist_*``                                clk         5.0 ns       3.25 ns          4.3 ns
+Ring input        ``ring_in_*``                             ring_clk    in 11.0 ns   8.75 ns          10.3 ns
+Ring output       ``ring_out_*``                            ring_clk    out 11.0 ns  8.75 ns          1.3 ns
+Scan, test modes  ``scan_in*``, ``scan_out*``, ``scan_en``  test clock  20.0 ns      19.75 ns         9.3 ns
+================  ========================================  ==========  ===========  ===============  =========
+
+The register ring sets the ring budgets. The last partition drives the top's
+``ring_out_*`` without a register in between, so its output budget must cover
+the top's 9.0 ns, the 0.7 ns window and the route to the east edge, which
+leaves 1.3 ns for that route. Between two partitions the ring crosses the
+25 um channel. With 8.75 ns kept on each side, 20 - 0.25 - 0.7 - 2 x 8.75 =
+1.55 ns is left for that hop. From the top's ring node to the first partition
+the top keeps 10.3 ns.
+
+The scan ports follow the same rule on the 40 ns test clock. The tester takes
+10.0 ns, the window 0.7 ns and the top's south-edge wiring up to 9.3 ns, which
+gives 20.0 ns at the partition.
+
+In the test modes the functional ports keep the delays of the functional
+modes, because the top's wires are no slower when the clock is.
+
+6 Minimum delays and hold
+=========================
+
+Every minimum port delay is 0 ns at both levels. Each level therefore closes
+hold on its own side as if the other side added no delay. A register pair
+across the boundary whose arrivals differ is timed at the top, where the
+partition's timing view meets the real arrival at each partition pin.
+
+7 Asynchronous inputs and crossings
+===================================
+
+The three clocks (``clk``, ``ring_clk``, ``jtag_tck``) are asynchronous in the
+functional and memory BIST modes. Each crossing between them, each reset input
+and the tied ``part_id`` is bounded by a maximum delay of 8.5 ns with clock
+latency ignored, and has no hold check. The value is the core period, which is
+the longest bound that the specification allows and at most one period of
+either clock in every crossing. No clock groups are declared, so every
+crossing keeps a bound.
+
+8 Modes
+=======
+
+The constraints cover four modes at each level, listed in the table below.
+Capture is timed in addition to the three modes of the plan. In it every
+domain runs on ``jtag_tck`` with no exception between the domains, so hold
+between them is closed there.
+
+=======  =============  ===========  ========================================================
+Mode     ``test_mode``  ``scan_en``  Clocks
+=======  =============  ===========  ========================================================
+func     0              0            clk 8.5 ns, ring_clk 20 ns, jtag_tck 40 ns
+mbist    0              0            clk 8.5 ns, ring_clk 20 ns, jtag_tck 40 ns
+shift    1              1            jtag_tck 40 ns (partition: clk and ring_clk, both 40 ns)
+capture  1              timed        jtag_tck 40 ns (partition: clk and ring_clk, both 40 ns)
+=======  =============  ===========  ========================================================
+
+Outside the test modes the SoC holds ``scan_in`` low. The scan outputs carry
+data only in shift, so in the other modes each is bounded like a crossing.

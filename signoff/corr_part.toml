@@ -1,0 +1,155 @@
+# ==============================================================================
+# corr_part.toml : sign-off configuration of the partition
+# ==============================================================================
+
+include = "signoff/corr_part.limits.toml"
+design  = "designs/corr_part.json"
+
+# In the test modes both clock pins carry jtag_tck from the top's test clock
+# muxes. The functional modes bound every path between them instead.
+related_clocks = [["clk", "ring_clk"]]
+
+[files]
+synth = "build/synth_corr_part/corr_part.v"
+def   = "build/corr_part/results/6_final.def"
+gds   = "build/corr_part/results/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/corr_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/corr_part_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/corr_part_mbist.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/corr_part_capture.sdc"]
+
+# ------------------------------------------------------------------------------
+# Capture clocks
+# ------------------------------------------------------------------------------
+# Capture runs on the test clock, which the top's test clock muxes put on both
+# pins exactly as in shift.
+[[timing.clock]]
+name      = "clk"
+modes     = ["capture"]
+period_ns = 40.0
+
+[[timing.clock]]
+name      = "ring_clk"
+modes     = ["capture"]
+period_ns = 40.0
+
+# ------------------------------------------------------------------------------
+# Port budgets, from the top's port limits and clock budget
+# ------------------------------------------------------------------------------
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name     = "smp_*"
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name     = "code_*"
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = "nco_*"
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = "dump_*"
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = "bist_*"
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name     = "ring_in_*"
+input_ns = [0.0, 11.0]
+
+[[timing.port]]
+name      = "ring_out_*"
+output_ns = [0.0, 11.0]
+
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["shift", "capture"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift", "capture"]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name     = "scan_en"
+modes    = ["capture"]
+input_ns = [0.0, 20.0]
+
+# ------------------------------------------------------------------------------
+# SRAMs
+# ------------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# ------------------------------------------------------------------------------
+# Crossings and asynchronous inputs
+# ------------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+reason = "asserted asynchronously and released through reset_sync in the domain of each"
+
+[[crossing]]
+scheme = "static"
+from   = ["part_id"]
+reason = "tied to the partition number at the top"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.req", "u_ring_node.ack", "u_ring_node.core_alive", "u_ring_node.core_accepting"]
+reason = "handshake and status levels of the ring node, each taken through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.request_write", "u_ring_node.request_addr", "u_ring_node.request_wdata"]
+reason = "request words stay held from the rise of req until ack, and clk loads them on the synchronized req"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.core_status", "u_ring_node.core_rdata"]
+reason = "response words stay held while ack is high, and ring_clk loads them on the synchronized ack"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+[power]
+workload = "test=workload"
+mode     = "func"

@@ -1,0 +1,117 @@
+# ==============================================================================
+# forth_corr.toml : sign-off configuration of the top level
+# ==============================================================================
+
+include = "signoff/forth_corr.limits.toml"
+design  = "designs/forth_corr.json"
+
+[files]
+synth = "build/synth_forth_corr/forth_corr.v"
+def   = "build/forth_corr/results/6_final.def"
+gds   = "build/forth_corr/results/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/forth_corr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/forth_corr_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/forth_corr_mbist.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/forth_corr_capture.sdc"]
+
+# ------------------------------------------------------------------------------
+# Port budgets in the test modes
+# ------------------------------------------------------------------------------
+# The tester drives and strobes every port with the timing of the test access
+# port, 10 ns of the 40 ns test clock.
+[[timing.port]]
+name      = ["smp_*", "code_*", "dump_*", "ring_in_*", "ring_out_*"]
+modes     = ["shift", "capture"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name      = ["jtag_tms", "jtag_tdi", "jtag_tdo", "scan_en", "scan_in*", "scan_out*"]
+modes     = ["capture"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# ------------------------------------------------------------------------------
+# SRAMs and the hardened partition
+# ------------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "corr_part"
+lef  = "build/corr_part/results/corr_part.lef"
+gds  = "build/corr_part/results/6_final.gds"
+lib  = { slow = "build/corr_part/results/corr_part_slow.lib", typical = "build/corr_part/results/corr_part_typ.lib", fast = "build/corr_part/results/corr_part_fast.lib" }
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# ------------------------------------------------------------------------------
+# Crossings and asynchronous inputs
+# ------------------------------------------------------------------------------
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+to     = ["u_part*"]
+reason = "the raw resets enter each partition, which releases them through reset_sync of its own"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n", "jtag_trst_n"]
+reason = "asserted asynchronously and released through reset_sync in the domain of each"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.req", "u_ring_node.ack", "u_ring_node.core_alive", "u_ring_node.core_accepting"]
+reason = "handshake and status levels of the ring node, each taken through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.request_write", "u_ring_node.request_addr", "u_ring_node.request_wdata"]
+reason = "request words stay held from the rise of req until ack, and clk loads them on the synchronized req"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.core_status", "u_ring_node.core_rdata"]
+reason = "response words stay held while ack is high, and ring_clk loads them on the synchronized ack"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tap.mbist_start_request"]
+reason = "memory BIST start level from the TAP, taken into clk through sync_2ff"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_mbist.bist_active", "u_mbist.done_seen", "u_mbist.fail_seen"]
+reason = "memory BIST status bits, each taken into jtag_tck through sync_2ff; they settle before busy falls and hold until the next start"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+[power]
+workload = "test=workload"
+mode     = "func"
