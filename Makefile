@@ -1,0 +1,230 @@
+# ==============================================================================
+# Makefile : synthesis, floorplan and placement of both levels
+# ==============================================================================
+
+include tools/tools.mk
+
+SHELL       := /usr/bin/env bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD     ?= build
+THREADS   ?= 8
+PDK_ROOT  ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS        = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# ------------------------------------------------------------------------------
+# Sources and constraints
+# ------------------------------------------------------------------------------
+COMMON_RTL = $(sort $(wildcard rtl/common/*.sv))
+PART_RTL  ?= $(COMMON_RTL) $(sort $(wildcard rtl/part/*.sv))
+TOP_RTL   ?= $(COMMON_RTL) $(sort $(wildcard rtl/part/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+PART_SDC  ?= constraints/corr_part_func.sdc
+TOP_SDC   ?= constraints/forth_corr_func.sdc
+SDC_DIRS  ?= /opt/signoff
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+# A stamp is rewritten only when the content of its files changes, so a stage
+# runs again only when one of its inputs has new content, whatever the dates.
+define content_stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(1) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+LIBS_SLOW = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+            $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+LEFS      = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+            $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+
+# Scan flops come in after the floorplan, and the platform's barred cells
+# stay barred.
+SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf*
+
+SYNTH_EFFORT ?= medium
+SYNTH_DERATE ?= 0.05
+export SYNTH_EFFORT SYNTH_DERATE
+
+SYNTH_PART = $(BUILD)/synth_corr_part
+SYNTH_TOP  = $(BUILD)/synth_forth_corr
+
+# The partition's placed abstract gives the top its view of each partition.
+PART_RESULTS  = $(BUILD)/corr_part/results
+PART_ABSTRACT = $(PART_RESULTS)/corr_part.lef $(PART_RESULTS)/corr_part_slow.lib
+
+$(SYNTH_PART)/inputs.stamp: $(PART_RTL) $(PART_SDC) $(TOOLS_DIR)/synth.tcl FORCE
+	$(call content_stamp,$(PART_RTL) $(PART_SDC) $(TOOLS_DIR)/synth.tcl)
+
+$(SYNTH_PART)/corr_part.v: $(SYNTH_PART)/inputs.stamp
+	SYNTH_TOP=corr_part SYNTH_OUT=$(SYNTH_PART) NUM_CORES=$(THREADS) \
+	SYNTH_LIBS="$(LIBS_SLOW)" SYNTH_LEFS="$(LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_FILES="$(PART_RTL)" SYNTH_SDC=$(PART_SDC) SYNTH_SDC_DIRS="$(SDC_DIRS)" \
+	  $(SYNTH_RUN) 2>&1 | tee $(SYNTH_PART)/synth.log
+
+$(SYNTH_TOP)/inputs.stamp: $(TOP_RTL) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl $(PART_ABSTRACT) FORCE
+	$(call content_stamp,$(TOP_RTL) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl $(PART_ABSTRACT))
+
+$(SYNTH_TOP)/forth_corr.v: $(SYNTH_TOP)/inputs.stamp
+	SYNTH_TOP=forth_corr SYNTH_OUT=$(SYNTH_TOP) NUM_CORES=$(THREADS) \
+	SYNTH_LIBS="$(LIBS_SLOW) $(PART_RESULTS)/corr_part_slow.lib" \
+	SYNTH_LEFS="$(LEFS) $(PART_RESULTS)/corr_part.lef" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_BLACKBOXES=corr_part SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIRS="$(SDC_DIRS)" \
+	  $(SYNTH_RUN) 2>&1 | tee $(SYNTH_TOP)/synth.log
+
+.PHONY: synth-part synth-top
+synth-part: $(SYNTH_PART)/corr_part.v
+synth-top:  $(SYNTH_TOP)/forth_corr.v
+
+# ------------------------------------------------------------------------------
+# Floorplan and placement
+# ------------------------------------------------------------------------------
+# Each level runs the flow's stages one by one. A stage saves its database
+# and a DEF, and runs again only when the content of an input has changed.
+
+# The files that each stage reads besides the previous database.
+stage_files.1_synth               = common/check_constraints.tcl
+stage_files.2_1_floorplan         = LEVEL/outline.tcl LEVEL/pins.tcl LEVEL/bands.tcl common/scan_swap.tcl \
+                                    common/tracks.tcl common/layers.tcl
+stage_files.2_2_floorplan_macro   = LEVEL/macros.tcl LEVEL/bands.tcl common/check_macros.tcl
+stage_files.2_3_floorplan_tapcell = common/rows.tcl
+stage_files.2_4_floorplan_pdn     = LEVEL/grid.tcl LEVEL/taps.tcl common/post_grid.tcl
+stage_files.3_1_place_gp_skip_io  = common/scan_stitch.tcl
+stage_files.3_2_place_iop         =
+stage_files.3_3_place_gp          = common/post_global_place.tcl
+stage_files.3_4_place_resized     = common/post_resize.tcl
+stage_files.3_5_place_dp          = common/report_placement.tcl
+
+# $(1) level, $(2) netlist, $(3) constraints, $(4) views of blocks that it holds
+define level_rules
+$(1)_DIR     = $(BUILD)/$(1)
+$(1)_RESULTS = $(BUILD)/$(1)/results
+$(1)_STAMPS  = $(BUILD)/$(1)/stamps
+$(1)_ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                 DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) FLOW_VARIANT=base \
+                 WORK_HOME=$(abspath $(BUILD)/$(1)) RESULTS_DIR=$(abspath $(BUILD)/$(1)/results) \
+                 LOG_DIR=$(abspath $(BUILD)/$(1)/logs) REPORTS_DIR=$(abspath $(BUILD)/$(1)/reports) \
+                 OBJECTS_DIR=$(abspath $(BUILD)/$(1)/objects) NUM_CORES=$(THREADS) $(ORFS_TOOLS) \
+                 PART_RESULTS=$(abspath $(PART_RESULTS))
+
+$$($(1)_STAMPS)/1_synth.stamp: $(2) $(3) $(4) flow/$(1)/config.mk FORCE
+	$$(call content_stamp,$(2) $(3) $(4) flow/$(1)/config.mk $(wildcard $(addprefix flow/,$(subst LEVEL,$(1),$(stage_files.1_synth)))))
+
+$$($(1)_STAMPS)/1_synth.done: $$($(1)_STAMPS)/1_synth.stamp
+	@mkdir -p $$($(1)_RESULTS)
+	cp $(2) $$($(1)_RESULTS)/1_2_yosys.v
+	cp $(3) $$($(1)_RESULTS)/1_2_yosys.sdc
+	$$($(1)_ORFS) do-1_synth
+	touch $$@
+endef
+
+# $(1) level, $(2) stage, $(3) previous stage, $(4) copies that the next stage reads
+define stage_rules
+$$($(1)_STAMPS)/$(2).stamp: $$($(1)_STAMPS)/$(3).done FORCE
+	$$(call content_stamp,$$($(1)_RESULTS)/$(3).odb flow/$(1)/config.mk \
+	  $(wildcard $(addprefix flow/,$(subst LEVEL,$(1),$(stage_files.$(2))))))
+
+$$($(1)_STAMPS)/$(2).done: $$($(1)_STAMPS)/$(2).stamp
+	$$($(1)_ORFS) do-$(2) $(4)
+	ODB_FILE=$$($(1)_RESULTS)/$(2).odb DEF_FILE=$$($(1)_RESULTS)/$(2).def \
+	  $(PNR_RUN) $(FLOW_HOME)/scripts/write_def.tcl > $$($(1)_DIR)/logs/$(2)_def.log
+	touch $$@
+endef
+
+define level_stages
+$(eval $(call level_rules,$(1),$(2),$(3),$(4)))
+$(eval $(call stage_rules,$(1),2_1_floorplan,1_synth))
+$(eval $(call stage_rules,$(1),2_2_floorplan_macro,2_1_floorplan))
+$(eval $(call stage_rules,$(1),2_3_floorplan_tapcell,2_2_floorplan_macro))
+$(eval $(call stage_rules,$(1),2_4_floorplan_pdn,2_3_floorplan_tapcell,do-2_floorplan do-2_floorplan.sdc))
+$(eval $(call stage_rules,$(1),3_1_place_gp_skip_io,2_4_floorplan_pdn))
+$(eval $(call stage_rules,$(1),3_2_place_iop,3_1_place_gp_skip_io))
+$(eval $(call stage_rules,$(1),3_3_place_gp,3_2_place_iop))
+$(eval $(call stage_rules,$(1),3_4_place_resized,3_3_place_gp))
+$(eval $(call stage_rules,$(1),3_5_place_dp,3_4_place_resized,do-3_place do-3_place.sdc))
+endef
+
+$(eval $(call level_stages,corr_part,$(SYNTH_PART)/corr_part.v,$(PART_SDC)))
+$(eval $(call level_stages,forth_corr,$(SYNTH_TOP)/forth_corr.v,$(TOP_SDC),$(PART_ABSTRACT)))
+
+.PHONY: floorplan-part gpl-part place-part floorplan-top place-top
+floorplan-part: $(corr_part_STAMPS)/2_4_floorplan_pdn.done
+gpl-part:       $(corr_part_STAMPS)/3_3_place_gp.done
+place-part:     $(corr_part_STAMPS)/3_5_place_dp.done
+floorplan-top:  $(forth_corr_STAMPS)/2_4_floorplan_pdn.done
+place-top:      $(forth_corr_STAMPS)/3_5_place_dp.done
+
+# ------------------------------------------------------------------------------
+# Partition abstract
+# ------------------------------------------------------------------------------
+# The top reads the placed partition as a LEF abstract and a slow-corner
+# timing view, written from its own session.
+$(corr_part_STAMPS)/abstract.stamp: $(corr_part_STAMPS)/3_5_place_dp.done FORCE
+	$(call content_stamp,$(PART_RESULTS)/3_place.odb $(PART_RESULTS)/3_place.sdc)
+
+$(PART_ABSTRACT) &: $(corr_part_STAMPS)/abstract.stamp
+	$(corr_part_ORFS) do-generate_abstract
+
+.PHONY: abstract-part
+abstract-part: $(PART_ABSTRACT)
+
+# ------------------------------------------------------------------------------
+# Equivalence of the placed partition with its RTL
+# ------------------------------------------------------------------------------
+# The netlist of the last stage that CI runs (global placement) is proved
+# against the RTL with scan_en held low.
+EQ_PART = $(BUILD)/eqcheck_corr_part
+comma  := ,
+
+.PHONY: eqcheck-part
+eqcheck-part: $(corr_part_STAMPS)/3_3_place_gp.done $(SYNTH_PART)/corr_part.v
+	rm -rf $(EQ_PART)
+	mkdir -p $(EQ_PART)/in
+	ODB_FILE=$(corr_part_RESULTS)/3_3_place_gp.odb NETLIST_FILE=$(EQ_PART)/in/netlist.v \
+	  $(PNR_RUN) $(EQCHECK_NETLIST) > $(EQ_PART)/netlist.log
+	$(REF_RUN) --top corr_part $(addprefix --lib ,$(LIBS_SLOW)) --remove-port scan_out \
+	  -o $(EQ_PART)/in/reference.v $(PART_RTL) > $(EQ_PART)/reference.log 2>&1
+	cp -r $(SYNTH_PART)/stages $(EQ_PART)/in/stages
+	sed -e 's|@TOP@|corr_part|' -e 's|@THREADS@|$(THREADS)|' \
+	    -e "s|@LIBS@|$(subst $(eval) ,$(comma) ,$(foreach f,$(LIBS_SLOW),'$(f)'))|" \
+	    -e "s|@CLOCKS@|'clk', 'ring_clk'|" $(EQCHECK_JOB) > $(EQ_PART)/job.yaml
+	cd $$(realpath $(EQ_PART)) && $(EQCHECK_RUN) job.yaml
+
+# ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
+# Drawn by OpenROAD from the DEF of the floorplan and of the placement. The
+# top needs the partition abstract, and a coarser scale for its 4 mm width.
+# $(1) level, $(2) picture, $(3) stage
+define image_rules
+$(BUILD)/$(1)/$(2).png: $(BUILD)/$(1)/stamps/$(3).done
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(LEFS) $(if $(filter forth_corr,$(1)),$(PART_RESULTS)/corr_part.lef)" \
+	IMAGE_DEF=$(BUILD)/$(1)/results/$(3).def IMAGE_FILE=$$@ IMAGE_RESOLUTION=$(if $(filter forth_corr,$(1)),4.0,1.0) \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/common/image.tcl > $(BUILD)/$(1)/logs/$(2)_image.log 2>&1
+endef
+
+$(foreach level,corr_part forth_corr,$(eval $(call image_rules,$(level),floorplan,2_4_floorplan_pdn)))
+$(foreach level,corr_part forth_corr,$(eval $(call image_rules,$(level),placed,3_5_place_dp)))
+
+.PHONY: images
+images: $(foreach level,corr_part forth_corr,$(BUILD)/$(level)/floorplan.png $(BUILD)/$(level)/placed.png)
+
+# ------------------------------------------------------------------------------
+# Clean
+# ------------------------------------------------------------------------------
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)/synth_corr_part $(BUILD)/synth_forth_corr $(BUILD)/corr_part $(BUILD)/forth_corr \
+	  $(BUILD)/eqcheck_corr_part

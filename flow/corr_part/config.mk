@@ -1,0 +1,91 @@
+# ==============================================================================
+# config.mk : flow settings of the partition corr_part
+# ==============================================================================
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export DESIGN_NAME     = corr_part
+export DESIGN_NICKNAME = corr_part
+export PLATFORM        = ihp-sg13g2
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+SRAM_DIR   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_CELLS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+
+export ADDITIONAL_LEFS      = $(foreach m,$(SRAM_CELLS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS       = $(foreach m,$(SRAM_CELLS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+
+# Placement is timed at the slow corner alone.
+export CORNERS = slow
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+# The outline is sized so that cells fill CELL_UTILIZATION of the core less
+# the SRAMs once PLACE_GROWTH (tree, repair) is added to the scan netlist.
+# BAND_SHARES divide the height left by the SRAMs among the port,
+# correlator and flush bands.
+export PLACE_SITE       = CoreSite
+export ASPECT_RATIO     = 1.3
+export CELL_UTILIZATION = 0.52
+export PLACE_GROWTH     = 0.10
+export BAND_SHARES      = 0.25 0.45 0.30
+export MACRO_GAP        = 5.0
+export MACRO_PLACE_HALO = 10 10
+export SRAM_PIN_BAND    = 20.0
+export CORE_MARGIN      = 7.56
+
+# SRAMs from north to south, each with the orientation that turns its pins
+# (on its bottom edge) to a logic band
+export SRAM_SLOTS = *code_even* R0 *code_odd* MX *acc_i* R0 *acc_q* MX
+
+export POST_SYNTH_TCL       = $(FLOW_DIR)/common/check_constraints.tcl
+export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/corr_part/outline.tcl
+export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/common/scan_swap.tcl
+export MAKE_TRACKS          = $(FLOW_DIR)/common/tracks.tcl
+export FASTROUTE_TCL        = $(FLOW_DIR)/common/layers.tcl
+export IO_CONSTRAINTS       = $(FLOW_DIR)/corr_part/pins.tcl
+export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/corr_part/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/common/check_macros.tcl
+export TAPCELL_TCL          = $(FLOW_DIR)/common/rows.tcl
+export PDN_TCL              = $(FLOW_DIR)/corr_part/grid.tcl
+export POST_PDN_TCL         = $(FLOW_DIR)/common/post_grid.tcl
+
+# Scan flops replace the plain ones one for one.
+export SCAN_CELLS = sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2 \
+                    sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2
+export SCAN_CHAINS     = 4
+export LOCKUP_CELL     = sg13g2_dllrq_1
+export LOCKUP_TIE_CELL = sg13g2_tiehi L_HI
+
+export SCAN_ENABLE_BUFFER     = sg13g2_buf_4
+export SCAN_ENABLE_BUFFER_IN  = A
+export SCAN_ENABLE_BUFFER_OUT = X
+export SCAN_ENABLE_FANOUT     = 8
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export IO_PLACER_H       = Metal3
+export IO_PLACER_V       = Metal2
+
+export PLACE_DENSITY_LB_ADDON = 0.20
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SKIP_REPORT_METRICS    = 1
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/common/post_global_place.tcl
+export POST_RESIZE_TCL               = $(FLOW_DIR)/common/post_resize.tcl
+export PLACE_SETUP_MARGIN            = 0.0
+export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/common/report_placement.tcl
+
+# Abstract views come from the placed block until it is routed.
+export ABSTRACT_SOURCE = 3_place

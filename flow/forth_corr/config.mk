@@ -1,0 +1,82 @@
+# ==============================================================================
+# config.mk : flow settings of the top level forth_corr
+# ==============================================================================
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export DESIGN_NAME     = forth_corr
+export DESIGN_NICKNAME = forth_corr
+export PLATFORM        = ihp-sg13g2
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+# The partitions come in as their placed abstract, a LEF and a slow Liberty
+# view written from the partition's own flow.
+SRAM_DIR      = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_CELL     = RM_IHPSG13_2P_256x32_c2_bm_bist
+PART_RESULTS ?= $(FLOW_DIR)/../build/corr_part/results
+
+export ADDITIONAL_LEFS      = $(SRAM_DIR)/lef/$(SRAM_CELL).lef $(PART_RESULTS)/corr_part.lef
+export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(SRAM_CELL).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_CELL)_slow_1p08V_125C.lib $(PART_RESULTS)/corr_part_slow.lib
+
+export CORNERS = slow
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+export PLACE_SITE       = CoreSite
+export ASPECT_RATIO     = 2.2
+export PARTITION_GAP    = 25.0
+export SIDE_MARGIN      = 40.0
+export SOUTH_MARGIN     = 60.0
+export CORE_MARGIN      = 7.56
+export MACRO_PLACE_HALO = 5 5
+export SRAM_PIN_BAND    = 20.0
+
+export POST_SYNTH_TCL       = $(FLOW_DIR)/common/check_constraints.tcl
+export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/forth_corr/outline.tcl
+export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/common/scan_swap.tcl
+export MAKE_TRACKS          = $(FLOW_DIR)/common/tracks.tcl
+export FASTROUTE_TCL        = $(FLOW_DIR)/common/layers.tcl
+export IO_CONSTRAINTS       = $(FLOW_DIR)/forth_corr/pins.tcl
+export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/forth_corr/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/common/check_macros.tcl
+export TAPCELL_TCL          = $(FLOW_DIR)/common/rows.tcl
+export PDN_TCL              = $(FLOW_DIR)/forth_corr/grid.tcl
+export POST_PDN_TCL         = $(FLOW_DIR)/forth_corr/taps.tcl
+
+# Four chains of the top's own registers. The TAP controller, its
+# instruction register and the TDO flop stay out of the chains, since they
+# run the test.
+export SCAN_CELLS = sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2 \
+                    sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2
+export SCAN_CHAINS     = 4
+export SCAN_EXCLUDE    = *u_tap.tap_state* *u_tap.instruction* *u_tap.jtag_tdo*
+export LOCKUP_CELL     = sg13g2_dllrq_1
+export LOCKUP_TIE_CELL = sg13g2_tiehi L_HI
+
+export SCAN_ENABLE_BUFFER     = sg13g2_buf_4
+export SCAN_ENABLE_BUFFER_IN  = A
+export SCAN_ENABLE_BUFFER_OUT = X
+export SCAN_ENABLE_FANOUT     = 8
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export IO_PLACER_H       = Metal3
+export IO_PLACER_V       = Metal2
+
+export PLACE_DENSITY_LB_ADDON = 0.20
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SKIP_REPORT_METRICS    = 1
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/common/post_global_place.tcl
+export POST_RESIZE_TCL               = $(FLOW_DIR)/common/post_resize.tcl
+export PLACE_SETUP_MARGIN            = 0.0
+export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/common/report_placement.tcl

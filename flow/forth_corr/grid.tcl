@@ -1,0 +1,50 @@
+# ==============================================================================
+# grid.tcl : top grid on TopMetal2 over strip and south margin
+# ==============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set core  [$block getCoreArea]
+set core_h [expr { double([$core dy]) / $dbu }]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "corr_part" } {
+    set part_h [expr { double([[$inst getMaster] getHeight]) / $dbu }]
+  }
+}
+set strip_offset [expr { $::env(SOUTH_MARGIN) + $part_h }]
+
+# supply connections
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid
+# Rails rise to TopMetal1 straps, which stop at the partitions. TopMetal2
+# straps cross the strip and the south margin. The straps of the margin lie
+# over the south ends of the partitions, and those of the strip start over
+# their north ends, so both sets land on the partitions' TopMetal1 pins.
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 5.0  -pitch 60.0 -offset 20.0
+add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 50.0 -offset 15.0 -number_of_straps 3
+add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 50.0 -offset [expr { $strip_offset - 30.0 }]
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# partitions
+# Their supply pins are TopMetal1 straps, joined where TopMetal2 crosses.
+define_pdn_grid -name partitions -macro -cells {corr_part} -grid_over_boundary \
+  -voltage_domains CORE -starts_with POWER
+add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
+
+# SRAM
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_.*} -grid_over_boundary \
+  -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid sram -layer Metal5 -width 1.60 -pitch 30.24 -offset 1.89
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
