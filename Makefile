@@ -63,7 +63,8 @@ SYNTH_TOP  = $(BUILD)/synth_forth_corr
 
 # The partition's placed abstract gives the top its view of each partition.
 PART_RESULTS  = $(BUILD)/corr_part/results
-PART_ABSTRACT = $(PART_RESULTS)/corr_part.lef $(PART_RESULTS)/corr_part_slow.lib
+PART_CORNERS  = slow typ fast
+PART_ABSTRACT = $(PART_RESULTS)/corr_part.lef $(foreach c,$(PART_CORNERS),$(PART_RESULTS)/corr_part_$(c).lib)
 
 $(SYNTH_PART)/inputs.stamp: $(PART_RTL) $(PART_SDC) $(TOOLS_DIR)/synth.tcl FORCE
 	$(call content_stamp,$(PART_RTL) $(PART_SDC) $(TOOLS_DIR)/synth.tcl)
@@ -169,13 +170,14 @@ place-top:      $(forth_corr_STAMPS)/3_5_place_dp.done
 # ------------------------------------------------------------------------------
 # Partition abstract
 # ------------------------------------------------------------------------------
-# The top reads the placed partition as a LEF abstract and a slow-corner
-# timing view, written from its own session.
+# The top reads the placed partition as a LEF abstract and a timing view
+# for each corner. Each view is written in a session of its own, because with
+# several corners loaded the fast view takes the slow clock-to-output.
 $(corr_part_STAMPS)/abstract.stamp: $(corr_part_STAMPS)/3_5_place_dp.done FORCE
 	$(call content_stamp,$(PART_RESULTS)/3_place.odb $(PART_RESULTS)/3_place.sdc)
 
 $(PART_ABSTRACT) &: $(corr_part_STAMPS)/abstract.stamp
-	$(corr_part_ORFS) do-generate_abstract
+	$(foreach c,$(PART_CORNERS),$(corr_part_ORFS) CORNERS=$(c) do-generate_abstract &&) true
 
 .PHONY: abstract-part
 abstract-part: $(PART_ABSTRACT)
@@ -201,6 +203,40 @@ eqcheck-part: $(corr_part_STAMPS)/3_3_place_gp.done $(SYNTH_PART)/corr_part.v
 	    -e "s|@LIBS@|$(subst $(eval) ,$(comma) ,$(foreach f,$(LIBS_SLOW),'$(f)'))|" \
 	    -e "s|@CLOCKS@|'clk', 'ring_clk'|" $(EQCHECK_JOB) > $(EQ_PART)/job.yaml
 	cd $$(realpath $(EQ_PART)) && $(EQCHECK_RUN) job.yaml
+
+# ------------------------------------------------------------------------------
+# Sign-off checks that need no routed layout
+# ------------------------------------------------------------------------------
+# Each run gets its own folder, because a run empties its folder first.
+SIGNOFF_OUT = $(BUILD)/signoff_ci
+SIGNOFF_J  ?= 4
+
+.PHONY: check-function check-early-part check-early-top check-floorplan ci
+
+check-function:
+	signoff run signoff/corr_part.toml -j $(SIGNOFF_J) --only lock,design,bench,mutants \
+	  --out $(SIGNOFF_OUT)/corr_part_function
+	signoff run signoff/forth_corr.toml -j $(SIGNOFF_J) --only lock,design,bench,mutants \
+	  --out $(SIGNOFF_OUT)/forth_corr_function
+
+check-early-part: $(corr_part_STAMPS)/3_3_place_gp.done
+	signoff run signoff/corr_part.toml -j $(SIGNOFF_J) --early $(corr_part_RESULTS)/3_3_place_gp.def \
+	  --out $(SIGNOFF_OUT)/corr_part_early
+
+check-early-top: $(SYNTH_TOP)/forth_corr.v
+	signoff run signoff/forth_corr.toml -j $(SIGNOFF_J) --early $(SYNTH_TOP)/forth_corr.v \
+	  --out $(SIGNOFF_OUT)/forth_corr_early
+
+# The check must pass on the placed partition and fail on the bad floorplan.
+check-floorplan: $(corr_part_STAMPS)/3_3_place_gp.done
+	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py \
+	  $(corr_part_RESULTS)/3_3_place_gp.def
+	if openroad -no_init -no_splash -exit -python scripts/check_floorplan.py \
+	  tests/cases/floorplan_bad.def > $(BUILD)/floorplan_bad.log 2>&1; then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
+
+# The README's test command.
+ci: gpl-part check-floorplan eqcheck-part check-early-part check-early-top check-function
 
 # ------------------------------------------------------------------------------
 # Pictures

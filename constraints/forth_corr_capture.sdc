@@ -66,3 +66,8 @@ set_output_delay {*}$tck -min  0.0 $tester_out
 # resets released. Only that wire is bounded, with no removal check.
 set_max_delay 8.5 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n jtag_trst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n jtag_trst_n}]
+
+# The partitions' timing views check their reset pins against their clock
+# pins, which carry jtag_tck in this mode, so the reset ports carry a zero
+# input delay on it. The maximum delay above still sets the bound.
+set_input_delay 0.0 -clock jtag_tck [get_ports {rst_n ring_rst_n}]

@@ -102,6 +102,12 @@ set_max_delay 8.5 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set_max_delay 8.5 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n jtag_trst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n jtag_trst_n}]
 
+# The partitions' timing views check their reset pins against the clock of
+# each, so the reset ports carry a zero input delay on that clock. The
+# maximum delay above still sets the bound.
+set_input_delay 0.0 -clock clk [get_ports rst_n]
+set_input_delay 0.0 -clock ring_clk [get_ports ring_rst_n]
+
 # ------------------------------------------------------------------------------
 # Crossings between clk and ring_clk
 # ------------------------------------------------------------------------------
