@@ -242,20 +242,26 @@ ci: gpl-part check-floorplan eqcheck-part check-early-part check-early-top check
 # Pictures
 # ------------------------------------------------------------------------------
 # Drawn by OpenROAD from the DEF of the floorplan and of the placement. The
-# top needs the partition abstract, and a coarser scale for its 4 mm width.
+# top needs the partition abstract.
 # $(1) level, $(2) picture, $(3) stage
 define image_rules
 $(BUILD)/$(1)/$(2).png: $(BUILD)/$(1)/stamps/$(3).done
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(LEFS) $(if $(filter forth_corr,$(1)),$(PART_RESULTS)/corr_part.lef)" \
-	IMAGE_DEF=$(BUILD)/$(1)/results/$(3).def IMAGE_FILE=$$@ IMAGE_RESOLUTION=$(if $(filter forth_corr,$(1)),4.0,1.0) \
+	IMAGE_DEF=$(BUILD)/$(1)/results/$(3).def IMAGE_FILE=$$(abspath $$@) IMAGE_WIDTH=1200 \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/common/image.tcl > $(BUILD)/$(1)/logs/$(2)_image.log 2>&1
 endef
 
 $(foreach level,corr_part forth_corr,$(eval $(call image_rules,$(level),floorplan,2_4_floorplan_pdn)))
 $(foreach level,corr_part forth_corr,$(eval $(call image_rules,$(level),placed,3_5_place_dp)))
 
-.PHONY: images
+.PHONY: images pictures
 images: $(foreach level,corr_part forth_corr,$(BUILD)/$(level)/floorplan.png $(BUILD)/$(level)/placed.png)
+
+# The committed pictures of the README and the run records, reduced to a
+# 32-colour palette.
+pictures: images
+	mkdir -p doc/images
+	$(foreach level,corr_part forth_corr,convert $(BUILD)/$(level)/placed.png -colors 32 PNG8:doc/images/$(level)_placed.png &&) true
 
 # ------------------------------------------------------------------------------
 # Clean

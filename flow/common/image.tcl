@@ -7,4 +7,8 @@ foreach lef $::env(IMAGE_LEFS) {
 }
 read_def $::env(IMAGE_DEF)
 
-save_image -resolution $::env(IMAGE_RESOLUTION) $::env(IMAGE_FILE)
+# Supply straps hidden, so that the cells show through the grid
+save_image -width $::env(IMAGE_WIDTH) \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  $::env(IMAGE_FILE)

@@ -1,0 +1,24 @@
+.. =====================================================================
+.. runs.rst
+.. Table of implementation runs
+.. =====================================================================
+
+============
+Run table
+============
+
+Every run that decided something is listed below, newest last. WNS, TNS
+and hold are at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns
+setup uncertainty, in ns, against the 8.5 ns clock. Before the clock tree
+they use ideal clocks. Overflow and DRC count stay empty until the layout
+is routed. Area is the standard-cell area without macros.
+
+===  ===========================  ====================  =======  ======  ======  ========  =====  ==========  =============================
+No.  Run                          Stage reached         WNS      TNS     Hold    Overflow  DRC    Area um2    Record
+===  ===========================  ====================  =======  ======  ======  ========  =====  ==========  =============================
+1    corr_part trial, stand-in    detailed placement    -1.222   -16.07  -0.643  --        --     361,995     none (stand-in logic)    
+2    corr_part trial, real RTL    detailed placement    +0.740   0.000   -0.376  --        --     366,095     Trial placement  
+3    forth_corr trial, first      detailed placement    -0.501   -7.33   --      --        --     --          Trial placement  
+4    forth_corr trial, repaired   detailed placement    +1.459   0.000   -0.448  --        --     808,422     Trial placement  
+===  ===========================  ====================  =======  ======  ======  ========  =====  ==========  =============================
+
