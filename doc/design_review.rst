@@ -15,7 +15,7 @@ part in it and worked concrete cases through it. A second review of the
 plan followed. The rows DR come from the first review and the rows SR
 from the second. The rows SP were found while the plan was refined into
 the specification. Every fault shown has been fixed in the
-`Forth-CORR specification <specification.rst>`__, and every high or
+*Forth-CORR specification*, and every high or
 medium row names the testbench run (``+test=NAME``), assertion or flow
 run that covers it. The findings are listed below.
 

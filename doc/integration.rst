@@ -15,8 +15,8 @@ at 1.2 V. It contains four hardened partitions and 17 SRAMs, and it uses
 every routing layer up to TopMetal2, so the SoC routes nothing over it.
 The outline is about 4.0 mm x 1.82 mm (estimate, fixed at RTL freeze).
 Its function, ports and registers are given in the
-`Forth-CORR specification <specification.rst>`__ and the
-`Forth-CORR interface specification <interface.rst>`__.
+*Forth-CORR specification* and the
+*Forth-CORR interface specification*.
 
 
 2 Clocks and resets
@@ -50,7 +50,7 @@ synchronized resets inactive.
 =============
 
 The port budgets on the SoC side are listed below. The derivation and
-the partition budgets are in the `Forth-CORR port timing budgets <budgets.rst>`__.
+the partition budgets are in the *Forth-CORR port timing budgets*.
 
 ==========================  ============  ==========================================
 Ports                       Clock         Budget

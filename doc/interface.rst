@@ -15,10 +15,8 @@ input, the code load port, the dump output, the register ring and the
 test access port with the scan ports. Every valid/ready port is
 registered at the boundary, and no port accepts a transfer while the
 logic behind it is in reset. The interfaces are listed below. Their
-budgets are given in the `Forth-CORR integration notes
-<integration.rst>`__ and derived in the `Forth-CORR port timing budgets
-<budgets.rst>`__. The arithmetic behind every field is given in the
-`Forth-CORR specification <specification.rst>`__.
+budgets are given in the *Forth-CORR integration notes* and derived in the *Forth-CORR port timing budgets*. The arithmetic behind every field is given in the
+*Forth-CORR specification*.
 
 ====================  ==================  ========================
 Interface             Edge                Clock

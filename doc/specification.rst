@@ -24,9 +24,9 @@ estimates are replaced by measured ones at the first synthesis and at
 RTL freeze.
 
 The port list, the register map and the protocols are given in the
-`Forth-CORR interface specification <interface.rst>`__. The port
+*Forth-CORR interface specification*. The port
 budgets are derived in the
-`Forth-CORR port timing budgets <budgets.rst>`__.
+*Forth-CORR port timing budgets*.
 
 
 2 Data flow and rates

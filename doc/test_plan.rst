@@ -12,8 +12,8 @@ Forth-CORR test plan
 
 The top-level testbench drives ``forth_corr`` through its ports only and
 checks every dump record and ring response against the reference model.
-It is written from the `Forth-CORR specification <specification.rst>`__
-and the `Forth-CORR interface specification <interface.rst>`__ by
+It is written from the *Forth-CORR specification*
+and the *Forth-CORR interface specification* by
 someone other than the author of the RTL. The model works on blocks,
 not cycles, and the testbench matches records per channel, since
 records of different channels may interleave.
