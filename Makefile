@@ -270,3 +270,8 @@ pictures: images
 clean:
 	rm -rf $(BUILD)/synth_corr_part $(BUILD)/synth_forth_corr $(BUILD)/corr_part $(BUILD)/forth_corr \
 	  $(BUILD)/eqcheck_corr_part
+
+# ------------------------------------------------------------------------------
+# Simulation checks of the netlists
+# ------------------------------------------------------------------------------
+include tools/sim.mk
