@@ -29,6 +29,7 @@ Figures come from the runs named in the table (records in `runs/`), on the commi
 | Static IR drop at 1.25 x virus power | at most 24 mV (0.8% per level) | not measured | -- |
 | Throughput | 16,000 channel-samples per 1000 cycles | not measured: the workload run fails (see `signoff/pending`) | bench `+test=workload` |
 | Epoch update latency | at most 100 cycles | 31 cycles | bench `+test=epoch`, `ae27760` |
+| Scan shift and memory BIST in simulation on the final netlists | pass | pass on the placed netlists of both levels; routed netlists not yet | `make sim-checks`, `83eb974` |
 | Cells (estimate) | about 82,000 | about 99,400 after synthesis | Trial placement |
 
 ## Building and checking
@@ -48,7 +49,8 @@ constraints that match nothing, illegal macros, unconnected supplies), the floor
 partition against the RTL, `signoff run --early` on both levels, and `signoff run --only
 lock,design,bench,mutants` on both levels.
 
-Other targets: `make place-part`, `make abstract-part`, `make place-top`, `make images`, `make pictures`
+Other targets: `make place-part`, `make abstract-part`, `make place-top`, `make sim-checks` (scan shift
+through every chain, a four-state start from X and memory BIST on the placed netlists), `make images`, `make pictures`
 (the committed PNGs, reduced to 32 colours), `make clean`. Results go to `build/`, which is never committed.
 
 ## Layout of the repository
