@@ -126,8 +126,9 @@ run that covers it. The findings are listed below.
        256-cycle block. With 2 lanes the 16-beat broadcast does not fit
        32-cycle slots.
      - low
-     - ``LANES`` is 2 or 4, the 2-lane broadcast holding each beat for two
-       cycles. The design uses 4.
+     - ``LANES`` may be 2 or 4, where 2 needs a broadcast that holds each
+       beat for two cycles. The design uses 4, and the RTL implements only
+       4.
      - synthesis and testbench at 4 lanes, cell count in the first
        synthesis record
    * - DR-11

@@ -13,7 +13,8 @@ Forth-CORR integration notes
 Forth-CORR is delivered as one hard block, ``forth_corr``, in IHP SG13G2
 at 1.2 V. It contains four hardened partitions and 17 SRAMs, and it uses
 every routing layer up to TopMetal2, so the SoC routes nothing over it.
-The outline is about 4.0 mm x 1.82 mm (estimate, fixed at RTL freeze).
+The outline was about 4.1 mm x 1.9 mm in the trial placement (the
+specification, section 10.1), and it is fixed at RTL freeze.
 Its function, ports and registers are given in the
 *Forth-CORR specification* and the
 *Forth-CORR interface specification*.
@@ -120,8 +121,9 @@ The host brings the block up in the order below. The register map and
 the ring packet format are in the interface specification.
 
 1. Assert ``rst_n``, ``ring_rst_n`` and ``jtag_trst_n`` with the clocks
-   running and release them. Wait at least 4 ``ring_clk`` cycles before
-   the first ring packet.
+   running and release them. Keep to the first accesses that the
+   interface specification allows after each release (section 11),
+   which include the ring's first packet and TMS after the TAP reset.
 2. Optionally run memory BIST through the TAP (section 7.2). A run
    leaves the SRAMs undefined, so it comes before the code load.
 3. Read the ID register of nodes 0 to 4 to check the ring.
@@ -134,9 +136,9 @@ the ring packet format are in the interface specification.
 7. For each channel, write the carrier phase, carrier rate, code phase
    and code rate that hold at the first sample of the start block.
 8. Send START with that block. The response comes when the channel
-   starts. If it names another block, the named one was already past.
-   Stop the channel, compute the phases for the block given and start it
-   again.
+   starts, which needs samples flowing. If it names another block, the
+   named one was already past. Stop the channel, compute the phases for
+   the block given and start it again.
 
 The host keeps exactly one ring request outstanding. It sends the next
 request only after the response has left ``ring_out``, and retries after
@@ -166,8 +168,10 @@ channel it wants.
 7.1 Scan
 --------
 
-The block has 20 scan chains of about 700 registers each (estimate),
-mapped to the ports as the interface specification shows. With
+The block has 20 scan chains, mapped to the ports as the interface
+specification shows. The longest chain, at the top, sets the shift
+length of a pattern (chain lengths in the specification, section 9.2).
+The chains are fixed after RTL freeze. With
 ``test_mode`` at 1, every clock root is driven from ``jtag_tck`` and the
 resets are held inactive. ``scan_en`` at 1 shifts the chains at up to
 25 MHz, and ``scan_en`` at 0 with one pulse of ``jtag_tck`` captures.
@@ -181,10 +185,10 @@ Memory BIST covers all 17 SRAMs through their BIST ports and runs on
 through the TAP as follows.
 
 1. Load instruction 1000 (MBIST_CTRL), shift a 1 and pass Update-DR to
-   start the run. A later run needs a 0 written first, because the run
-   starts on the rise of that bit.
+   start the run. A later run is started the same way.
 2. Load instruction 1001 (MBIST_STATUS) and read its 11 bits until bit 0
-   (busy) is 0.
+   (busy) is 0. A run takes about 88 us, set by the partitions' engines
+   (cycle counts in the specification, section 9.3).
 3. The run passes when bits 1 to 5 (done) are all 1 and bits 6 to 10
    (fail) are all 0. Engine 0 is the top's loop state SRAM and engines 1
    to 4 are the partitions.

@@ -76,9 +76,10 @@ chains, and ``k = 4 + 4p + j`` is chain ``j`` of ``u_part<p>``.
 3 Ports of corr_part
 ====================
 
-The partition has the parameter ``LANES`` (4, never overridden). Its
-ports are listed below. All data ports are on ``clk`` except the ring
-ports, and every input is registered at the boundary.
+The partition has the parameter ``LANES`` (4, never overridden, and the
+only value the RTL implements). Its ports are listed below. All data
+ports are on ``clk`` except the ring ports, and every input is
+registered at the boundary.
 
 ======================  ===  =====  ======  ==================================
 Port                    Dir  Width  Edge    Function
@@ -122,24 +123,55 @@ Port                    Dir  Width  Edge    Function
 The partition's own transfers are described below.
 
 * Broadcast. ``smp_start`` comes with beat 0 of slot 0 and reloads the
-  slot and beat counters. ``smp_data`` beat ``b`` carries samples ``4b``
-  to ``4b + 3``, lane ``l`` in bits [8l+7:8l].
+  slot and beat counters, and the frame then runs for 256 cycles.
+  ``smp_data`` beat ``b`` carries samples ``4b`` to ``4b + 3``, lane
+  ``l`` in bits [8l+7:8l]. A beat with ``smp_valid`` low is taken as
+  zero samples.
 * Code writes. A write is a single-cycle ``code_valid``. It is never
   refused, because the top issues it only in cycles when the partition
-  does not read its code macros. The partition reads both code macros at
-  beat ``CODE_READ_BEAT`` of its own beat counter, a constant of the
-  partition RTL.
-* Epoch updates. ``nco_valid`` is a single-cycle pulse. The partition
-  answers each update with a single-cycle ``nco_done`` once the rate
-  words are written or the update is discarded. The top keeps at most
-  one update outstanding per partition.
+  does not read its code macros. The partition reads them only in
+  running frames, once per slot, and the cycle is given in the table
+  below.
+* Epoch updates. ``nco_valid`` is a single-cycle pulse, and the update
+  words stay stable until ``nco_done``. The partition answers each
+  update with a single-cycle ``nco_done`` once the rate words are
+  written or the update is discarded. It queues up to two updates, and
+  the top keeps at most one outstanding per partition.
 * Dump beats. The 12 beats of an epoch-ending flush come in index order
   with no backpressure. Beats 0 to 10 are the tap sums ``{I[31:0],
   Q[31:0]}`` in tap order and beat 11 is ``{carrier rate, code rate}``
   in use for that block. ``dump_initial`` is set on every beat of a
-  channel's first epoch after enable.
+  channel's first epoch after enable. The beats of a record normally
+  come in consecutive cycles. After a strobe that follows an idle frame
+  a flush step can wait one cycle for the prefetch, which leaves a gap
+  inside the record, so the receiver takes the beats by ``dump_index``.
 * BIST. ``bist_start`` is a single-cycle pulse. ``bist_done`` and
   ``bist_fail`` are levels, cleared by the next start.
+
+The timing of these transfers at the partition pins is fixed by the
+partition's schedule. It is given below in ``clk`` cycles.
+
+====================================================  ======================
+Event at the partition pins                           Timing
+====================================================  ======================
+Code macro read (``CODE_READ_BEAT``)                  beat 4 of the
+                                                      partition's beat
+                                                      counter
+Code write, rule at the pins                          ``code_valid`` low in
+                                                      the cycle when
+                                                      ``smp_data`` carries
+                                                      beat 5 of a running
+                                                      frame
+``smp_start`` to the first flush read of channel      20 + 16c
+``c`` of that block
+First flush read to ``dump_valid`` with index 0       3 (flush-to-dump
+                                                      delay)
+``nco_valid`` to ``nco_done``                         2 with port B free,
+                                                      at most about 14
+====================================================  ======================
+
+A code beat at the pins is written one cycle later, so the write rule
+names beat 5. The top's code router keeps to it for every partition.
 
 
 4 Sample input
@@ -180,9 +212,10 @@ to 4095) must repeat chips 0 to 3.
 A beat is transferred in every cycle in which ``code_valid`` and
 ``code_ready`` are both 1. ``code_ready`` comes from a register and does
 not depend on ``code_addr``. It is 0 while the four-beat FIFO is full,
-while the core is in reset and during a memory BIST run. The router empties the FIFO at one beat
-per cycle, except in the one cycle per slot in which the addressed
-partition reads its code macros, so it sustains 15 beats in 16 cycles.
+while the core is in reset and during a memory BIST run. The router
+empties the FIFO at one beat per cycle, except in the one cycle per
+slot that the code write rule of section 3 excludes, so it sustains 15
+beats in 16 cycles.
 A full load of 64 channels takes about 4,400 cycles (37 us).
 
 Beats already in the FIFO when a BIST run starts are written after the
@@ -217,6 +250,10 @@ channels may interleave in any order. The dump FIFO holds at least 16
 beats. A record that does not fit whole is dropped, ``DROPS`` counts it
 and ``STATUS[0]`` is set. Tracking goes on, since the loop state and the
 NCO update do not depend on the record.
+
+``dump_valid``, ``dump_last`` and ``dump_data`` come straight from
+flip-flops. ``dump_ready`` enables only the output register and the
+FIFO read, so it has no path to an output in the same cycle.
 
 
 7 Register ring
@@ -287,10 +324,12 @@ without crossing into ``clk``. If the core enters reset while a request
 is in flight, the node answers refused too, and whether the access took
 place is undefined.
 
-A node serves one request at a time. A packet that reaches it while it
-sends a response, and a request for it while it still serves one, are
-dropped. Neither can happen while the host keeps one request
-outstanding.
+A response waits for a cycle with no input beat and then goes out as
+four beats. It carries the node's own number and echoes the address. A
+refused response carries data 0. A node serves one request at a time. A
+packet that reaches it while it sends a response, and a request for it
+while it still serves one, are dropped. Neither can happen while the
+host keeps one request outstanding.
 
 7.3 Host rules
 --------------
@@ -300,17 +339,19 @@ after the response has left ``ring_out``. While blocks are broadcast a
 response comes within about 3 us (estimate), except for a start, which
 is answered when the channel starts. The longest other waits are a write
 to an enabled channel's NCO word (up to one block period) and a loop
-state access during an epoch update. A host time-out of at least 10 us,
-and longer than the wait for a named start block, is recommended. A
-write to an enabled channel's NCO word completes only while blocks are
-broadcast.
+state access while epoch records are being processed. A host time-out
+of at least 10 us, and longer than the wait for a named start block, is
+recommended. A start and a write to an enabled channel's NCO word are
+applied at a prefetch, so both wait, and get no response, while no
+blocks are broadcast.
 
 A request is lost only when a ring reset drops it or its response, and
-the host then retries after its time-out. If the core side of the node
-still holds the lost request, the retry is served after that request
-completes. Note that a repeated write to an enabled channel's NCO word
-applies again at a later block, so after a lost response the host stops
-and restarts such a channel instead of repeating the write.
+the host then retries after its time-out. The core side of the node
+still completes a request that it holds and discards its response. A
+retry that arrives meanwhile is served after that request completes.
+Note that a repeated write to an enabled channel's NCO word applies
+again at a later block, so after a lost response the host stops and
+restarts such a channel instead of repeating the write.
 
 
 8 Registers
@@ -320,9 +361,9 @@ and restarts such a channel instead of repeating the write.
 ------------
 
 The top node (node 0) holds the registers below. All registers are 32
-bits wide at word addresses. Unused bits read as 0, and writes to
-read-only registers are ignored and answered done. Any other address is
-answered with status 2.
+bits wide at word addresses. Unused bits read as 0. Writes to the
+read-only registers (``ID``, ``BLOCK``, ``LATENCY``) are answered done
+and change nothing. Any other address is answered with status 2.
 
 ================  ==========  ======  ===============  =====================================
 Address           Name        Access  Reset            Contents
@@ -331,9 +372,9 @@ Address           Name        Access  Reset            Contents
 0x0001            STATUS      R/W1C   0                [0] dump overflow, [1] sample overrun,
                                                        both sticky
 0x0002            DROPS       R/W     0                [15:0] records dropped, saturating,
-                                                       any write clears
-0x0003            BLOCK       R       0                [15:0] block being broadcast, or the
-                                                       last one
+                                                       a write clears whatever the data
+0x0003            BLOCK       R       0                [15:0] last block started, 0 before
+                                                       any
 0x0004            BUMPJUMP    R/W     0x0800_0404      [7:0] bump-jump threshold (0 disables
                                                        the test), [15:8] lock count, [31:16]
                                                        lock threshold on the code
@@ -344,19 +385,24 @@ Address           Name        Access  Reset            Contents
                                                        [28:24] code integral shift
 0x0006            LATENCY     R       0                [15:0] epoch update latency of the
                                                        most recent update, in ``clk``
-                                                       cycles
+                                                       cycles, counted as the
+                                                       specification states (section 4.3)
 0x0100 to 0x01FF  LOOP        R/W     undefined        loop state word ``0x0100 + ch * 4 +
                                                        word``, ``ch`` 0 to 63
 ================  ==========  ======  ===============  =====================================
 
 ``BUMPJUMP`` and ``GAINS`` apply to the epoch updates that start after
-the write. A loop state access waits while the epoch processor holds
-that channel.
+the write. A drop or status event in the same cycle as a clear is kept,
+so the bit stays set or ``DROPS`` reads 1. A loop state access waits
+until no epoch record is held at the top or in the epoch processor.
 
 8.2 Partition nodes
 -------------------
 
 Each partition node (node ``1 + part_id``) holds the registers below.
+Writes to the read-only registers (``ID``, ``ENABLE``, ``BLOCK``) are
+answered done and change nothing, and reads of ``START`` and ``STOP``
+return 0. Any other address is answered with status 2.
 
 ================  ==========  ======  ==================  ==================================
 Address           Name        Access  Reset               Contents
@@ -364,9 +410,10 @@ Address           Name        Access  Reset               Contents
 0x0000            ID          R       0x46C1_0000 + id    partition identifier
 0x0001            ENABLE      R       0                   [15:0] channel enables
 0x0002            START       W       none                ``{block[31:16], channel[3:0]}``,
-                                                          start a channel, reads 0
-0x0003            STOP        W       none                [3:0] channel, stop it, reads 0
-0x0004            BLOCK       R       0                   [15:0] block being correlated
+                                                          start a channel
+0x0003            STOP        W       none                [3:0] channel, stop it
+0x0004            BLOCK       R       0                   [15:0] block number of the last
+                                                          strobe
 0x0100 to 0x013F  NCO         R/W     undefined           NCO word ``0x0100 + ch * 4 +
                                                           word``
 ================  ==========  ======  ==================  ==================================
@@ -399,9 +446,9 @@ then discarded.
 
 A write of a channel number to ``STOP`` disables it at once, and the
 response follows at once with data 0. A stop cancels a start that has
-not yet taken effect, the pending correction and the pending host load, and an epoch update of the stopped
-run is discarded when it reaches the partition. A flush that is already
-under way when the stop arrives completes, with its dump.
+not yet taken effect, the pending correction and the pending host load.
+An epoch update of the stopped run is discarded when it reaches the
+partition. A stop during a flush is covered in section 10.
 
 The host computes the channel's phases for the first sample of block
 ``B``, writes them while the channel is disabled and then sends
@@ -413,11 +460,13 @@ channel, writes phases for the block given and starts it again.
 
 A write to a disabled channel, also one whose start has not yet taken
 effect, goes to the SRAM in the next free cycle, and the response data
-is 0. A write to an enabled channel becomes
-the partition's pending host load. It is applied at the channel's next
-prefetch, and the response is sent after that prefetch with the number
-of the block that first uses the value. The NCO words of a running
-channel are therefore never overwritten by the slot that holds it.
+is 0. A write to an enabled channel becomes the partition's pending host
+load. It is applied at the channel's next prefetch, in the order that
+the specification gives (section 6.9). A rate is also written to its
+SRAM word after that prefetch, and a phase is stored by the block's
+write-back. The response is sent after that, with the number of the
+block that first uses the value. The NCO words of a running channel are
+therefore never overwritten by the slot that holds it.
 
 
 10 Requests that meet
@@ -435,10 +484,12 @@ the channel                            next prefetch. The slot's write-back neve
                                        overwrites it.
 Host code-phase write and a pending    The host phase is used and the correction is
 correction                             discarded, whichever came first.
-Host rate write and an epoch update    At a prefetch the pending host rate is used and
-                                       written to the SRAM. A later update overwrites
-                                       it with a rate from the loop integrators,
-                                       which the host write does not change.
+Host rate write and an epoch update    The update's rate is written before the
+                                       prefetch, and the host rate at the prefetch
+                                       after it, so the host rate is used. A later
+                                       update overwrites it with a rate from the
+                                       loop integrators, which the host write does
+                                       not change.
 Code write and a window read           Code writes never use the read beat, so they
                                        never collide. A write to an enabled channel's
                                        word is seen from the first window read after
@@ -450,22 +501,33 @@ Ring access and flush or prefetch      Ring accesses use only free cycles and ne
 Ring read and a write-back or update   The read returns the word before or after the
 of the same word                       write (order free).
 Two corrections                        A correction waits at chip 0 and at 4092 chips
-                                       as the specification states. A new correction
-                                       replaces a pending one.
-Host loop state access and the epoch   The access waits while the processor holds the
-processor                              channel. A write lands before the read (and is
-                                       used) or after the write-back (and replaces
-                                       the result). A read never sees a half-updated
+                                       as the specification states. Every update
+                                       replaces a pending correction, also with none.
+Host loop state access and the epoch   The access waits until no record is held at
+processor                              the top or in the processor. A write lands
+                                       before a record is taken (and is used) or
+                                       after its write-back (and replaces the
+                                       result). A read never sees a half-updated
                                        state.
 Stop and an epoch update in flight     The partition discards the update and answers
                                        ``nco_done``. The top still writes the loop
                                        state and sends the record.
-Stop and a flush under way             The flush completes, with its dump.
+Stop and a flush under way             The tap words and the 12 dump beats are
+                                       completed, and the phase write-back is
+                                       dropped, so a host write to the stopped
+                                       channel's phase words is kept.
 Start and stop of one channel          Requests are serialized by the one outstanding
                                        request, so the later one wins.
 Start and a pending correction         The correction is cancelled.
-Memory BIST run and any access         Channels are disabled, ring requests are
-                                       refused and ``code_ready`` is 0.
+Memory BIST run and any access         The start disables every channel, answers a
+                                       ring request in flight in a partition with
+                                       status 1 and cuts off the dump beats still
+                                       to come. A cut record never reaches the
+                                       epoch processor. During the run every node
+                                       refuses requests (status 1),
+                                       ``code_ready`` is 0 and the epoch processor
+                                       takes no record. A record already held at
+                                       the top is processed after the run.
 Retry after a ring reset and a node    The retry is served after the lost request
 still serving the lost request         completes.
 =====================================  ==============================================
@@ -528,14 +590,20 @@ Code   Instruction     Length  Data register
 =====  ==============  ======  ==============================================
 0001   IDCODE          32      0x1F0C_0001, selected after reset
 1111   BYPASS          1       bypass
-1000   MBIST_CTRL      1       start request, a level set in Update-DR
+1000   MBIST_CTRL      1       start request, a level set by an update of 1
 1001   MBIST_STATUS    11      [0] busy, [5:1] done, [10:6] fail, per engine
 =====  ==============  ======  ==============================================
 
 Engine 0 is the top's loop state SRAM and engines 1 to 4 are the
-partitions ``u_part0`` to ``u_part3``. MBIST_STATUS is captured in
-Capture-DR from synchronized copies. The TAP registers update on the
-rising edge of ``jtag_tck``. A run starts when the MBIST_CTRL level
-rises from 0 to 1, so a second run needs a 0 written first. A rise while
-a run is busy or while the core is in reset is ignored. A run passes
-when ``busy`` is 0, every done bit is 1 and every fail bit is 0.
+partitions ``u_part0`` to ``u_part3``. One 32-bit shift register serves
+every data register, with the length of the table. MBIST_STATUS is
+captured in Capture-DR from synchronized copies. The TAP registers
+update on the rising edge of ``jtag_tck``.
+
+An Update-DR of MBIST_CTRL with a 1 raises the start request level. The
+level falls at the next Capture-DR or Capture-IR and in
+Test-Logic-Reset, so every new write of a 1 gives a new rise. The
+sequencer starts a run on a rise that it sees while it is idle, and
+ignores a rise during a run. A level that is still high when a core
+reset ends is seen as a rise and starts a run. A run passes when
+``busy`` is 0, every done bit is 1 and every fail bit is 0.

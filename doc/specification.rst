@@ -18,10 +18,22 @@ identical hardened partitions, ``corr_part`` (instances ``u_part0`` to
 ``u_part3``), its own logic and one SRAM. Each partition serves 16
 channels with four SRAMs, so the block has 17 SRAMs.
 
-The block has about 82,000 cells (estimate), of which about 17,000 are
-in each partition and 14,000 in the top's own logic. Figures marked as
-estimates are replaced by measured ones at the first synthesis and at
-RTL freeze.
+The plan estimated about 82,000 cells for the block, about 17,000 in
+each partition and 14,000 in the top's own logic. The first synthesis,
+made for the trial placement (run record *Trial placement*), measured
+the sizes in the table below.
+
+==========================  ==============  ===============  ============
+Level                       Plan estimate   Cells measured   Registers
+==========================  ==============  ===============  ============
+``corr_part`` (each)        17,000          18,379           3,073
+``forth_corr`` (own logic)  14,000          25,912           9,623
+Block                       82,000          about 99,400     21,915
+==========================  ==============  ===============  ============
+
+Most of the top's excess is registers in the sample buffer, the dump
+FIFO and the epoch front ends. Other figures marked as estimates are
+replaced by measured ones at RTL freeze.
 
 The port list, the register map and the protocols are given in the
 *Forth-CORR interface specification*. The port
@@ -63,11 +75,16 @@ Channel          Work in slot ``c``
 ``c + 1``        prefetch of the NCO words and the code window read
 ===============  ====================================================
 
+A frame is running for the 256 cycles after a strobe. The counters run
+on between blocks with the frame idle, and the next strobe reloads them.
 Channel 15 is flushed in slot 0 of the next frame, which runs even when
-no new block follows. Channel 0 is prefetched in slot 15 of the previous
-frame. Every flush and prefetch happens exactly once per correlated
-block. Flags decide this, not counter positions, so a late strobe never
-repeats one.
+no new block follows. Prefetches take place only in running frames.
+Channel 0 is prefetched in slot 15 of the previous frame, and the words
+are held over an idle gap until the next block starts. Every flush and
+prefetch happens once per correlated block. Flags decide this, not
+counter positions, so a late strobe never repeats one. The cycle at
+which each step reaches the partition pins is given in the interface
+specification (section 3).
 
 2.3 Rates
 ---------
@@ -93,8 +110,9 @@ The sizing parameter ``LANES`` of ``corr_part`` is 4 in this design.
 A partition serves ``4 x LANES`` channels and a channel-block takes
 ``64 / LANES`` cycles. Only 2 and 4 divide the 64-sample block. Three
 lanes would give 12 channels of 22 cycles, 264 cycles in a 256-cycle
-block. Two lanes would hold each beat for two cycles and serve 32
-channels, which misses the 64-channel throughput.
+block. Two lanes would serve 32 channels, which misses the 64-channel
+throughput, and would need a broadcast that holds each beat for two
+cycles. The RTL implements 4 lanes only.
 
 
 3 Partition (corr_part)
@@ -145,10 +163,14 @@ Stage  Work
 
 Every SRAM output is captured by a register placed at the macro pins,
 with no logic in between. The flush is pipelined as read, capture, add
-and write. The same channel is never flushed in two adjacent slots, so
-the flush needs no bypass. The first dump beat of a flush leaves the
-partition a fixed number of cycles after the first flush read. That
-constant is part of the epoch update latency (section 4.3).
+and write, in 12 steps: steps 0 to 10 handle the tap words and step 11
+the phase write-back and the rate beat of the dump. The same channel is
+never flushed in two adjacent slots, so the flush needs no bypass. A
+flush step waits while the prefetch holds port A, which happens only
+after a strobe that follows an idle frame. The first dump beat leaves
+the partition a fixed delay after the first flush read (the
+flush-to-dump delay, interface specification section 3), which is part
+of the epoch update latency (section 4.3).
 
 3.3 Channel enable
 ------------------
@@ -166,12 +188,12 @@ starts from the initial loop state (section 6.13) instead of reading the
 loop state SRAM. No SRAM word is therefore read before it is written,
 and a channel moved to a new satellite starts clean.
 
-Disabling a channel cancels its pending half-chip correction and its
-pending host load. An epoch update is applied only if the channel has
-been neither stopped nor started again since the flush that ended the
-epoch. Otherwise the partition discards it and still answers
-``nco_done``, so a stop followed by a quick restart never applies the
-old satellite's update to the new one.
+An epoch update is applied only while the channel is enabled and
+expects one. The flush that ends an epoch sets that expectation, and a
+stop, a start or a memory BIST run before the update arrives clears it. The partition then discards the update and still
+answers ``nco_done``, so a stop followed by a quick restart never
+applies the old satellite's update to the new one. What a stop does to
+a flush under way is given in the interface specification (section 10).
 
 3.4 Pending loads
 -----------------
@@ -196,14 +218,14 @@ prefetch for block ``n + 1``, so the new rates apply from block
 4.1 Units
 ---------
 
-The top's own logic (about 14,000 cells, estimate) consists of the units
-below.
+The top's own logic, whose size is given in section 1, consists of the
+units below.
 
 ========================  =============================================
 Unit                      Function
 ========================  =============================================
-Sample buffer             ping-pong 2 x 64 x 8 bits, block broadcast,
-                          block counter
+Sample buffer             ping-pong 2 x 64 x 8 bits as two shift
+                          registers, block broadcast, block counter
 Epoch front ends (x 4)    one per partition, magnitudes and sideband
                           envelopes formed as the dump words arrive
 Epoch processor           discriminators, loop filters, bump-jump test,
@@ -219,7 +241,9 @@ Test clock muxes          ``jtag_tck`` on both clock roots in test mode
 4.2 Sample buffer
 -----------------
 
-Samples fill one half of the buffer. When that half holds 64 samples,
+Samples fill one half of the buffer. Each half is a shift register
+behind its own clock gate, and a sample shifts the whole half by one
+place, so no write decoder is needed. When that half holds 64 samples,
 the block starts at once if the broadcast is idle, and filling continues
 in the other half. The block goes out with the current count of the
 block counter, which is then incremented. The counter is cleared by a
@@ -239,29 +263,49 @@ is one pipeline stage.
 
 The epoch update latency counts from the first accumulator read of a
 channel's last flush of the epoch to ``nco_done``. It must be at most
-100 cycles without contention. The budget is shown below.
+100 cycles without contention. The plan's budget and the steps of the
+RTL as built are shown below. Two of the steps are partition constants
+given in the interface specification (section 3).
 
-=========================================  ========
-Step                                       Cycles
-=========================================  ========
-Last flush, dump beats and front end       15
-Epoch processor back end                   60
-Update transfer and rate word write        25
-Total without contention                   100
-Queueing with all epochs aligned           12
-=========================================  ========
+===========================================  ===========  =================
+Step                                         Plan budget  RTL as built
+===========================================  ===========  =================
+First flush read to dump beat 0              15           flush-to-dump
+                                                          delay
+Dump beat 0 to the finished record           (above)      16
+Finished record to ``nco_valid`` at the pin  60           10
+``nco_valid`` to ``nco_done``                25           with port B free
+Total without contention                     100          31
+Queueing with all epochs aligned             12           --
+===========================================  ===========  =================
 
-The flush of block ``n`` starts 224 cycles before the channel's prefetch
-for block ``n + 1``. An update that takes 112 cycles including queueing
-therefore arrives with 112 cycles to spare. The ``LATENCY`` register
-reports the figure of the most recent update. The top counts from the
-first dump beat, and the partition's fixed delay from its first flush
-read to that beat is added.
+The 16 cycles of the front end are the 12 dump beats, its port register
+and three magnitude stages. The flush of block ``n`` starts 224 cycles
+before the channel's prefetch for block ``n + 1``, so even the plan's
+112 cycles with queueing leave 112 cycles to spare.
 
-A host access to the loop state waits while the epoch processor holds
-that channel, which is from its loop state read to its write-back. A
-dump record that does not fit whole into the dump FIFO is dropped and
-counted, but the NCO update and the loop state write still take place.
+The ``LATENCY`` register gives the figure of the most recent update. The
+top counts from dump beat 0 to ``nco_done``, both at the partition pins,
+and adds the partition's flush-to-dump delay, so the count starts at
+the first flush read as defined above. An assertion checks the 100-cycle
+bound on every update that never waited behind another, which is the
+case without contention.
+
+Each front end holds one finished record while it builds the next. The
+back end takes a record every 4 cycles at most, in turn among the
+partitions. It takes a partition's record only while that partition has
+fewer than two updates queued at the top or in the processor, because
+the top queues at most two updates per partition. A record that finds
+its front end's holding register still full is lost, counted in
+``DROPS`` and ``STATUS[0]``, and fires an assertion. This cannot happen
+while each partition ends at most one epoch per slot. A dump record that
+does not fit whole into the dump FIFO is dropped and counted, but the
+NCO update and the loop state write still take place.
+
+A host access to the loop state waits until no record is held in any
+front end or in the processor and no memory BIST run is active. This is
+stricter than a wait per channel, and it means the access never meets
+the processor on a port or on a channel.
 
 4.4 Code router
 ---------------
@@ -269,10 +313,11 @@ counted, but the NCO update and the loop state write still take place.
 The code router buffers at least 4 beats and drives ``code_ready`` from a
 register that does not depend on ``code_addr``. It issues a write to the
 addressed partition only in cycles when that partition does not read its
-code macros. The partitions run in lock-step, so the top knows that beat
-(the constant ``CODE_READ_BEAT`` of the partition RTL, one cycle later at
-the partition because of its input registers). An assertion in the
-partition checks that no code write meets a code read.
+code macros. The partitions run in lock-step, and the top's beat counter
+runs on between blocks as theirs do, so the top knows that beat at all
+times. The rule at the partition pins is given in the interface
+specification (section 3). Assertions in the router and in the partition
+check that no code write meets a code read.
 
 
 5 Memories
@@ -360,11 +405,29 @@ cells.
 5.6 BIST access and contents
 ----------------------------
 
-The wrapper holds the functional ``MEN`` low from one cycle before
-``BIST_EN`` rises until one cycle after it falls, and ``BIST_MEN`` is low
-in the cycles next to a change, as the macro datasheet requires.
-``BIST_EN`` changes only synchronously, after the engine has idled the
-ports. An assertion in each wrapper checks these rules.
+The macro datasheet forbids an access in the cycles around a change of
+``BIST_EN``. The wrappers therefore keep a guard band around every change
+of ``bist_en``, as listed below. ``bist_en`` changes only synchronously,
+after the engine has idled the ports.
+
+==============================  ==============================================
+Signal                          Rule in the wrapper
+==============================  ==============================================
+Macro ``BIST_EN``               takes ``bist_en`` one cycle late
+Any access                      only when ``bist_en`` has had the same value
+                                for three samples
+Functional ``MEN``              held low from the cycle ``bist_en`` rises
+                                until two cycles after it falls
+``BIST_MEN``                    held low while ``bist_en`` has not been high
+                                for three samples
+Read data                       valid two edges after the request edge,
+                                because the capture register has no enable
+Single-port ``REN``             the inverse of ``WE``, so a write never
+                                reads through
+==============================  ==============================================
+
+Assertions in each wrapper check that no access falls inside the guard
+band.
 
 The SRAM contents are undefined after a memory BIST run and after a core
 reset. An asynchronous reset that falls inside the macro's hold window
@@ -461,9 +524,10 @@ quadrant ``u = t[25:24]`` selects the phasor ``(x, y)``, which is
 ------------------------
 
 A block sum is the sum of the 64 products of one tap, I and Q
-separately, kept as 16-bit signed values (the largest magnitude is
-7168). The accumulator words are 32-bit two's complement and wrap. The
-epoch sum of a tap is the wrapping sum of its sign-extended block sums.
+separately. Its largest magnitude is 7168, below 2^13, so the RTL keeps
+it as a 14-bit signed value with the same result as wider arithmetic.
+The accumulator words are 32-bit two's complement and wrap. The epoch
+sum of a tap is the wrapping sum of its sign-extended block sums.
 
 6.7 Epoch rule
 --------------
@@ -495,10 +559,10 @@ window chip ``floor(t') - 64w``. The window is formed as follows.
 
 * For ``w`` below 63, window chips 0 to 127 are words ``w`` and
   ``w + 1``, so window chip ``i`` is code chip ``64w + i``.
-* For ``w`` = 63, window chips 0 to 63 are word 63 and window chips 64
-  to 123 are bits 4 to 63 of word 0. Chip ``4096 + j`` is chip ``4 + j``
-  of the code, because bits 60 to 63 of word 63 already repeat chips 0
-  to 3. Window chips 124 to 127 are never used.
+* For ``w`` = 63, window chips 0 to 59 are bits 0 to 59 of word 63
+  (chips 4032 to 4091) and window chips 60 to 123 are word 0. Chip
+  ``4092 + j`` is therefore read as chip ``j``, and the window runs on
+  modulo 4092 chips. Window chips 124 to 127 are never used.
 
 The code SRAM reads of a slot are therefore words ``w`` and ``w + 1``,
 or words 63 (odd macro) and 0 (even macro) for ``w`` = 63. A tap half a
@@ -509,25 +573,33 @@ cannot give. Below 0.9 chip per sample every window index stays below
 6.9 Pending loads and corrections
 ---------------------------------
 
-The NCO unit applies pending loads at the channel's prefetch. The rules
-are listed below in the order in which they are applied.
+A channel can hold one pending correction, and a partition one pending
+host load. The NCO unit applies them at the channel's prefetch, in the
+order below.
 
-1. A pending host code-phase load replaces the prefetched code phase and
-   discards any pending correction, whichever came first.
-2. A pending host load of another NCO word replaces that word. A rate
-   loaded this way is also written into the SRAM rate word.
-3. A pending correction of -1 subtracts ``2^19`` (half a chip) from the
+1. A pending host load replaces the prefetched word. A host code-phase
+   load also cancels the pending correction, whichever of the two came
+   first.
+2. A pending correction of -1 subtracts ``2^19`` (half a chip) from the
    prefetched code phase, and +1 adds it. A backward correction that
-   would take the phase below chip 0 stays pending and is applied at the
-   first later prefetch where it can be, to avoid a one-block epoch. A
-   forward correction that would take the phase to 4092 chips or beyond
-   waits in the same way.
-4. The correction of a new epoch update replaces one that is still
-   waiting, and an update without a correction clears it.
+   would take the phase below chip 0 stays pending, to avoid a one-block
+   epoch. A forward correction waits in the same way when the phase plus
+   half a chip would reach 4092 chips. Either wait repeats at every
+   prefetch until the correction fits.
 
-A pending load is cancelled when the channel is disabled. The block
-number that a load applies to is reported in the ring response of the
-write (see the interface specification).
+The epoch update writes its rates into the SRAM before the prefetch of
+the next block (section 3.4). A host rate load applied at that prefetch
+is written to its SRAM word after the prefetch, so it overwrites the
+update's rate, and the ring response follows that write. A host phase
+load is stored by the block's write-back like any phase.
+
+Every epoch update replaces the channel's pending correction with its
+own, also when its own is none. A stop or a memory BIST run cancels
+the pending correction and the pending host load, and a start cancels
+the pending correction. Prefetches take place only while blocks flow,
+so a pending load waits while none do.
+The block number that a load applies to is reported in the ring
+response of the write (see the interface specification).
 
 6.10 Epoch front end
 --------------------
@@ -540,7 +612,7 @@ as a 32-bit unsigned saturating value, with ``|-2^31| = 2^31``. From the
 11 taps it forms ``magVE``, ``magE``, ``magP``, ``magL``, ``magVL`` and the
 sideband envelopes ``envE = mag(USB_E) + mag(LSB_E)`` and
 ``envL = mag(USB_L) + mag(LSB_L)``, each saturating at 32 bits. The
-prompt envelope feeds no output and is not kept. The front end also
+prompt envelope feeds no output and is not formed. The front end also
 keeps the full-BOC prompt sums ``I_P`` and ``Q_P`` and the two dumped
 rates.
 
@@ -690,9 +762,12 @@ budgets are met from the ring nodes' own registers.
 
 Each clock domain has its own reset (``rst_n``, ``ring_rst_n``,
 ``jtag_trst_n``). A reset is asserted asynchronously and released
-through a synchronizer in each level. In test mode the synchronized
-resets are held inactive. No port accepts a transfer while the logic
-behind it is in reset. The effect of each reset alone is given below.
+through a synchronizer in each level. The partitions receive the raw
+``rst_n`` and ``ring_rst_n`` and synchronize them themselves. In test
+mode the synchronized resets are held inactive. Control and port
+registers have asynchronous resets, and data registers behind clock
+gates have none. No port accepts a transfer while the logic behind it
+is in reset. The effect of each reset alone is given below.
 What the ports show is listed in the interface specification.
 
 =================  ===================================================
@@ -706,8 +781,9 @@ Reset              Effect
 ``ring_rst_n``     Ring nodes drop every packet in transit. A request
                    in flight is lost and the host times out and
                    retries. The core goes on tracking.
-``jtag_trst_n``    The TAP goes to Test-Logic-Reset. A BIST run is
-                   not stopped and its result stays readable.
+``jtag_trst_n``    The TAP goes to Test-Logic-Reset, and its reset is
+                   released through a two-stage synchronizer. A BIST
+                   run is not stopped and its result stays readable.
 =================  ===================================================
 
 
@@ -729,9 +805,10 @@ Mode       ``test_mode``    ``scan_en``  Clocks
                                          TAP on ``jtag_tck``
 =========  ===============  ===========  ==============================
 
-In ``shift`` every clock gate is open through its test enable and the
-asynchronous resets are held inactive. Scan capture (``test_mode`` 1,
-``scan_en`` 0) runs every domain on ``jtag_tck``. The TAP data
+In ``shift`` every clock gate is open, because ``scan_en`` drives its
+test enable, and the asynchronous resets are held inactive. Scan
+capture (``test_mode`` 1, ``scan_en`` 0) runs every domain on
+``jtag_tck``. The TAP data
 registers are clocked by ``jtag_tck`` directly while the core registers
 get it through the mux and the tree. Capture is therefore timed as a
 fourth mode, ``capture``, with no asynchronous exception between the
@@ -745,7 +822,10 @@ register, which control the test. Each partition has 4 chains and the
 top 4, 20 in all (port map in the interface specification). The chains
 are stitched by location after placement, with lock-up elements where a
 chain crosses a tree or a domain. In the RTL the scan outputs are tied
-low. A chain holds about 700 registers (estimate).
+low. The plan estimated about 700 registers per chain. In the trial
+placement a partition chain holds 766 to 769 registers and a top chain
+2,400 to 2,404, because the top's own logic holds three times the
+registers of a partition on the same number of chains.
 
 9.3 Memory BIST
 ---------------
@@ -756,11 +836,31 @@ tests the loop state SRAM, and engines 1 to 4 test the four SRAMs of
 with an all-0 background and then an all-1 background. It writes a
 two-port macro on port B and reads it on port A. The sequencer starts
 the five engines together on a TAP command and collects done and fail.
-An engine begins its march 16 cycles after its start, and the partition
-stops its functional SRAM accesses within those cycles. Done rises when
-the wrappers are back in functional use. A run disables every channel
-and leaves the contents undefined. A core reset aborts it. A run takes
-about 10,000 ``clk`` cycles (estimate).
+A run disables every channel and leaves the contents undefined, and a
+core reset aborts it. What a run does at the ports is given in the
+interface specification (section 10).
+
+An engine drives all its memories from one 9-bit address counter, and
+the two-port macros take part only below address 256. Its steps are
+listed below, in ``clk`` cycles.
+
+===================================================  ============
+Step                                                 Cycles
+===================================================  ============
+Start to ``bist_en`` high (functional accesses end)  16
+``bist_en`` high to the first march operation        5
+Compare after the port registers                     2
+Last operation to ``bist_en`` low                    6
+``bist_en`` low to done                              3
+Whole run, partition engine (four SRAMs)             about 10,270
+Whole run, top engine (loop state SRAM)              about 5,150
+===================================================  ============
+
+The sequencer ignores done for 8 cycles after its start, because the
+engines clear done only on the start and the partitions add port
+registers. Its busy flag falls 4 cycles after every done and fail bit
+has settled, so a status read that sees busy low also sees the final
+result.
 
 
 10 Floorplan
@@ -769,23 +869,25 @@ about 10,000 ``clk`` cycles (estimate).
 10.1 Sizes
 ----------
 
-The first estimates below set the outlines. The outline is fixed at RTL
-freeze from measured area.
+The plan's estimates below set the first outlines. Until RTL freeze the
+flow sizes the outlines from the synthesized netlist, and the figures of
+the trial placement are given beside the plan's. The outline is fixed at
+RTL freeze from measured area.
 
-===================================  =========================  ==========
-Item                                 Value                      Basis
-===================================  =========================  ==========
-Partition cells                      17,000                     estimate
-Partition scan registers             2,700 at 63.5 um2          estimate
-Other partition cells                14,300 at 9.5 um2          estimate
-Partition cell area                  0.307 mm2                  derived
-Partition macro area                 0.493 mm2                  kit LEF
-Partition outline                    960 um x 1250 um           derived
-Partition free area                  0.707 mm2                  derived
-Top cells                            14,000                     estimate
-Block cells                          82,000                     estimate
-Top outline                          4.0 mm x 1.82 mm           derived
-===================================  =========================  ==========
+=========================  ==================  =========  ======================
+Item                       Plan                Basis      Trial placement
+=========================  ==================  =========  ======================
+Partition cells            17,000              estimate   section 1
+Partition scan registers   2,700 at 63.5 um2   estimate   section 1
+Other partition cells      14,300 at 9.5 um2   estimate   15,306
+Partition cell area        0.307 mm2           derived    0.366 mm2 (placed)
+Partition macro area       0.493 mm2           kit LEF    0.493 mm2
+Partition outline          960 um x 1250 um    derived    987.84 um x 1285.20 um
+Partition free area        0.707 mm2           derived    not recorded
+Top cells                  14,000              estimate   section 1
+Block cells                82,000              estimate   section 1
+Top outline                4.0 mm x 1.82 mm    derived    4121.76 um x 1871.10 um
+=========================  ==================  =========  ======================
 
 Utilization is standard-cell area over core area less macro area, and
 the target is 52% per partition after routing. The cell area of 0.307
@@ -800,9 +902,9 @@ three 25 um channels are 3915 um wide, which leaves 85 um for the west
 and east margins in 4.0 mm. The partitions and a 0.5 mm strip take 1.75
 mm of the 1.82 mm height. The top outline is 2.20:1. The strip height
 follows from that ratio and not from the top's own area, so the strip
-is sparse (under 20% even if a third of the top cells are scan
-registers). The room is left to the broadcast and dump buses and the
-clock tree.
+is sparse. The plan expected under 20% utilization, and the trial
+placement gave 33.0% with the measured top logic. The room is left to
+the broadcast and dump buses and the clock tree.
 
 10.2 Partition
 --------------
@@ -907,7 +1009,47 @@ Epoch update       at most 100 cycles without contention
 =================  ====================================================
 
 
-13 RTL freeze
+13 Netlist checks
+=================
+
+Three short simulations of the project check the netlists with scan
+stitched, at each level. They run in the four-state simulator on the
+kit's cell and SRAM models, with every register and SRAM word unknown
+at the start. Each check is listed below with its make target.
+
+=========================================  ================================
+Target                                     Check
+=========================================  ================================
+``scan-shift-part``, ``scan-shift-top``    Shift mode through every chain
+                                           (4 at the partition, 20 at the
+                                           top ports). A random pattern,
+                                           the alternating load of the scan
+                                           virus and zeros are shifted in
+                                           and out, and every scan register
+                                           is checked against the
+                                           stitching report.
+``xprop-part``, ``xprop-top``              Start from X with samples
+                                           flowing. After reset no control
+                                           output (valid, ready, ring
+                                           valid, TDO) is unknown. The
+                                           SRAMs must start unknown for the
+                                           run to count.
+``mbist-part``, ``mbist-top``              Memory BIST on the netlists, at
+                                           the partition through its BIST
+                                           ports and at the top through the
+                                           TAP. Every engine must report
+                                           done without a fail.
+=========================================  ================================
+
+``make sim-checks`` runs all six. ``make sim-cases`` runs the partition
+checks on bad netlists (swapped or bypassed scan registers, an open
+control output, a stuck SRAM output), on each of which its check must
+fail. All six checks ran on the placed netlists of both levels and
+passed. They have not run on routed netlists, because no level has been
+routed yet.
+
+
+14 RTL freeze
 =============
 
 The RTL is not frozen yet. The outline, the measured cell counts and the

@@ -88,42 +88,65 @@ Run                Checks                                                      R
 3 Assertions
 ============
 
-The assertions below sit in the RTL and run in every simulation.
+The assertions below sit in the RTL and run in every simulation. Those
+in the shared units fire only on a known 1, so unknown values before the
+first reset do not stop a four-state run.
 
-=============================  ===================================================  ===========
-Where                          Property                                             Rows
-=============================  ===================================================  ===========
-two-port SRAM wrapper          port B never writes the address that port A reads    DR-4
-                               in the same cycle
-both SRAM wrappers             functional ``MEN`` low one cycle around a            DR-7
-                               ``BIST_EN`` change, ``BIST_MEN`` low next to it
-partition                      the beat counter equals the broadcast beat           DR-12
-partition                      no code write in a code read cycle                   DR-5
-partition                      an epoch update arrives before the channel's next    none
-                               prefetch
-partition                      a disabled channel is never flushed, written back    DR-1
-                               or dumped
-top                            the bump-jump decision takes one cycle               none
-ring node                      at most one request held in the core side            SP-2
-=============================  ===================================================  ===========
+==================================  ===================================================  ===========
+Where                               Property                                             Rows
+==================================  ===================================================  ===========
+two-port SRAM wrapper               port B never writes the address that port A reads    DR-4
+                                    in the same cycle
+both SRAM wrappers                  no functional or BIST access inside the guard band   DR-7
+                                    around a ``bist_en`` change
+partition accumulator port          no same-address read and write, and a flush write    DR-4
+                                    never meets the prefetch read of its word
+partition                           a strobe comes only outside a running frame or at    DR-12
+                                    its last cycle
+partition code load                 no code write in a code read cycle                   DR-5
+top code router                     no code write issued for the code read beat          DR-5
+partition flush unit                a flush never starts while the previous one runs     none
+partition NCO unit                  an epoch update arrives before the channel's next    none
+                                    prefetch
+partition and top NCO queues        neither two-entry queue overflows                    none
+top bump-jump unit                  the decision takes one cycle, from registered        none
+                                    inputs
+top epoch processor                 the decision is made in its pipeline step            none
+top epoch front end                 no record is lost at a full holding register         none
+top NCO update port                 an update that never waited takes at most 100        none
+                                    cycles
+ring node                           the request fields are stable while ``req`` is       none
+                                    high, and ``reg_done`` comes only for a waiting
+                                    request
+==================================  ===================================================  ===========
+
+Two assertions of the first plan are not in the RTL: a disabled channel
+never flushed, written back or dumped (DR-1), and at most one request
+held in a ring node's core side (SP-2). DR-1 is covered by the four-state
+netlist check and ``+test=startstop``, and SP-2 by ``+test=ring`` and
+``+test=resets``.
 
 
 4 Project scripts
 =================
 
 The project's own short checks cover what the sign-off command does not
-measure. The floorplan and scan target check is being written with the
-flow, and the others are planned. Each fails when it cannot run.
+measure. The netlist checks and the floorplan and scan target check are
+written, and the others are planned. Each fails when it cannot run, and
+each written one has been seen to fail on a bad input.
 
 =====================================================  ===================================
 Script                                                 Rows
 =====================================================  ===================================
 Four-state reset simulation with the SRAMs at X and    DR-1
 samples flowing, in which no control output is
-unknown after reset
+unknown after reset (``xprop-part``, ``xprop-top``)
 Scan shift simulation through every chain on the       none
 final netlists, with a known pattern and the
-alternating virus load
+alternating virus load (``scan-shift-part``,
+``scan-shift-top``)
+Memory BIST on the final netlists (``mbist-part``,     DR-7
+``mbist-top``)
 Flat timing across the hierarchy, at slow and fast,    none
 in every mode
 Flat insertion delay and skew from the ``clk`` port    DR-9, DR-13, SR-1
@@ -159,5 +182,10 @@ Size of the synthesized netlist                       DR-8, DR-10
 6 Status
 ========
 
-When this plan was written, none of its runs, assertions or scripts had
-a recorded result. Results are kept with the run records.
+The six netlist checks ran on the placed netlists of both levels and
+passed, and each partition check failed on its bad netlist as it must.
+They have not run on routed netlists, since no level is routed yet. The
+floorplan and scan target check runs in CI. On the current RTL most
+testbench runs fail, and the open sign-off items give the first failure.
+The other scripts of section 4 have not run. Results are kept with the
+run records.
