@@ -22,17 +22,22 @@ own tree carries it to its registers. The top's registers hang on the same
 levels, so every register of the hierarchy sits in one skew window. The
 budget is given in the table below.
 
-=============================================  ======
+=============================================  ===============
 Item                                           Budget
-=============================================  ======
-Insertion, ``clk`` port to partition pins      2.3 ns
-Insertion, partition pin to registers          2.3 ns
+=============================================  ===============
+Insertion, ``clk`` port to partition pins      1.7 to 1.9 ns
+Insertion, partition pin to registers          1.6 to 2.0 ns
+Insertion, ``clk`` port to north output regs   at most 3.2 ns
+Insertion, ``clk`` port to any other register  at most 3.9 ns
 Insertion limit, ``clk`` port to any register  5.1 ns
 Skew between the four partition pins           0.2 ns
 Skew inside one partition                      0.4 ns
 Margin                                         0.1 ns
 Skew across the hierarchy                      0.7 ns
-=============================================  ======
+=============================================  ===============
+
+The split is derived in the *Forth-CORR specification*, section 7, from the
+north-edge outputs of section 4 below.
 
 2 Reference of a port budget
 ============================
@@ -81,20 +86,23 @@ The outputs ``code_ready`` and ``dump_*`` leave the top on its north edge with
 8.5 - 4.3 - 0.25 = 3.95 ns remain for the launching register's clock to
 output, the output buffer and the route to the pin.
 
-Counted from the edge at the ``clk`` port, the same registers are clocked
-about 4.6 ns late (section 1), so the path would miss by 0.65 ns before any
-cell delay. This cannot be mended inside the block. Clocking only the output
-registers 1.4 ns earlier would break both the 0.7 ns skew limit and the rule
-of section 2 that port registers lie within 500 ps of the mean.
+With the plan's first split of 2.3 ns to the partition pins and 2.3 ns inside,
+every register would be clocked about 4.6 ns after the edge at the ``clk``
+port, and these paths would miss by 0.65 ns before any cell delay. The
+insertion is therefore budgeted from these outputs: their registers are
+clocked at most 3.2 ns after the port edge, which leaves about 0.75 ns for
+clock to output, buffer and wire, and every other register lies within the
+0.7 ns window above them, so no register is clocked later than 3.9 ns.
 
-The budget is therefore counted from the mean register arrival, as section 2
-states. It holds only when the SoC clocks the far side of these ports at that
-same arrival, which is the usual integration of a hardened block: the SoC's
-tree is balanced to the block's insertion delay, at most 5.1 ns, as the
-block's timing view reports it. This is a requirement on the SoC, and the
-integration notes must state it. Every 0.1 ns by which the SoC's far-side
-clock leads the block's mean arrival comes off the 3.95 ns. The same holds for
-every other top port.
+Sign-off counts the budget from the mean register arrival, as section 2
+states, so the output registers, about 0.4 ns ahead of a mean near 3.6 ns,
+also stay inside its 500 ps rule for port registers. A budget counted from
+the mean holds at the SoC only when the SoC clocks the far side of these
+ports at that mean arrival, that is with its tree balanced to the block's
+insertion delay as the block's timing view reports it. The integration notes
+state this requirement. Every 0.1 ns by which the SoC's far-side clock leads
+the block's mean arrival comes off the 3.95 ns. The same holds for every
+other top port.
 
 5 Partition budgets
 ===================
