@@ -294,8 +294,7 @@ module corr_part #(
   logic [3:0]  load_channel;
   logic [1:0]  load_word;
   logic [31:0] load_data;
-  logic        start_valid;
-  logic [3:0]  start_channel;
+  logic [15:0] start_mask;
   logic [15:0] start_block;
 
   ring_node u_ring_node (
@@ -338,12 +337,12 @@ module corr_part #(
     .load_channel       (load_channel),
     .load_word          (load_word),
     .load_data          (load_data),
-    .start_valid        (start_valid),
-    .start_channel      (start_channel),
+    .start_mask         (start_mask),
     .start_block        (start_block),
     .commit_load        (commit_load),
     .commit_start       (commit_start),
     .commit_block       (commit_block),
+    .commit_channel     (commit_channel),
     .host_read_request  (host_read_request),
     .host_write_request (host_write_request),
     .host_address       (host_address),
@@ -399,8 +398,7 @@ module corr_part #(
     .load_channel        (load_channel),
     .load_word           (load_word),
     .load_data           (load_data),
-    .start_valid         (start_valid),
-    .start_channel       (start_channel),
+    .start_mask          (start_mask),
     .start_block         (start_block),
     .commit_load         (commit_load),
     .commit_start        (commit_start),

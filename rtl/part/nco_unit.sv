@@ -28,8 +28,7 @@ module nco_unit #(
   input  logic [3:0]             load_channel,
   input  logic [1:0]             load_word,
   input  logic [31:0]            load_data,
-  input  logic                   start_valid,
-  input  logic [3:0]             start_channel,
+  input  logic [15:0]            start_mask,
   input  logic [15:0]            start_block,
 
   output logic                   commit_load,
@@ -83,7 +82,7 @@ module nco_unit #(
   assign commit_block     = (prefetch_channel == 4'd0) ? block_number + 16'd1 : block_number;
 
   assign load_hit        = load_valid & (load_channel == prefetch_channel);
-  assign start_hit       = start_valid & (start_channel == prefetch_channel)
+  assign start_hit       = start_mask[prefetch_channel]
                          & ((commit_block - start_block) < 16'h8000);
   assign code_phase_load = load_hit & (load_word == 2'd2);
 
@@ -390,5 +389,10 @@ module nco_unit #(
   // prefetch reads its rate words.
   update_before_prefetch : assert property (@(posedge clk) disable iff (!rst_n)
     data_prefetch_phase |-> !update_expected[prefetch_channel]);
+
+  // A pending start is answered with a block whose prefetch is still ahead
+  // for every channel in the mask, so no prefetch serves a later block.
+  start_not_late : assert property (@(posedge clk) disable iff (!rst_n)
+    data_prefetch_phase && start_mask[prefetch_channel] |-> (start_block - commit_block) < 16'h8000);
 
 endmodule

@@ -26,12 +26,12 @@ module part_registers (
   output logic [3:0]  load_channel,
   output logic [1:0]  load_word,
   output logic [31:0] load_data,
-  output logic        start_valid,
-  output logic [3:0]  start_channel,
+  output logic [15:0] start_mask,
   output logic [15:0] start_block,
   input  logic        commit_load,
   input  logic        commit_start,
   input  logic [15:0] commit_block,
+  input  logic [3:0]  commit_channel,
 
   output logic        host_read_request,
   output logic        host_write_request,
@@ -62,7 +62,8 @@ module part_registers (
     READ_WAIT,
     WRITE_ISSUE,
     PENDING_LOAD,
-    PENDING_START
+    PENDING_START,
+    HELD_START
   } state_t;
 
   // --------------------------------------------------------------------------
@@ -88,8 +89,27 @@ module part_registers (
   assign host_read_request  = (state == READ_ISSUE);
   assign host_write_request = (state == WRITE_ISSUE);
   assign load_valid         = (state == PENDING_LOAD);
-  assign start_valid        = (state == PENDING_START);
   assign load_data          = host_write_data;
+
+  // --------------------------------------------------------------------------
+  // Start block choice
+  // --------------------------------------------------------------------------
+
+  // A named block less than two blocks ahead is moved to two ahead, because
+  // channel 0's prefetch for the next block may already have run.
+  logic [3:0]  start_channel;
+  logic [15:0] named_block;
+  logic [15:0] named_ahead;
+  logic [15:0] used_block;
+  logic        start_accept;
+
+  assign start_channel = host_write_data[3:0];
+  assign named_block   = host_write_data[31:16];
+  assign named_ahead   = named_block - block_number;
+  assign used_block    = (named_ahead >= 16'd2 && named_ahead < 16'h8000) ? named_block
+                                                                          : block_number + 16'd2;
+  assign start_accept  = (start_mask == 16'h0)
+                       || (state == PENDING_START && used_block == start_block);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -101,7 +121,7 @@ module part_registers (
       stop_channel    <= '0;
       load_channel    <= '0;
       load_word       <= '0;
-      start_channel   <= '0;
+      start_mask      <= '0;
       start_block     <= '0;
       host_address    <= '0;
       host_select_q   <= 1'b0;
@@ -109,6 +129,10 @@ module part_registers (
     end else begin
       reg_done   <= 1'b0;
       stop_event <= 1'b0;
+
+      if (commit_start) begin
+        start_mask[commit_channel] <= 1'b0;
+      end
 
       if (bist_start && state != IDLE) begin
         state      <= IDLE;
@@ -146,9 +170,7 @@ module part_registers (
                   end
                   ADDRESS_START: begin
                     if (reg_write) begin
-                      state         <= PENDING_START;
-                      start_channel <= reg_wdata[3:0];
-                      start_block   <= reg_wdata[31:16];
+                      state <= PENDING_START;
                     end else begin
                       reg_done <= 1'b1;
                     end
@@ -157,6 +179,9 @@ module part_registers (
                     reg_done     <= 1'b1;
                     stop_event   <= reg_write;
                     stop_channel <= reg_wdata[3:0];
+                    if (reg_write) begin
+                      start_mask[reg_wdata[3:0]] <= 1'b0;
+                    end
                   end
                   ADDRESS_BLOCK: begin
                     reg_done  <= 1'b1;
@@ -206,11 +231,19 @@ module part_registers (
             end
           end
 
-          PENDING_START: begin
-            if (commit_start) begin
-              state     <= IDLE;
-              reg_done  <= 1'b1;
-              reg_rdata <= 32'(commit_block);
+          // A start for another block is held until every pending start has
+          // taken effect, since only one start block is kept. Its block is
+          // chosen again when it is accepted.
+          PENDING_START,
+          HELD_START: begin
+            if (start_accept) begin
+              state                     <= IDLE;
+              reg_done                  <= 1'b1;
+              reg_rdata                 <= 32'(used_block);
+              start_block               <= used_block;
+              start_mask[start_channel] <= 1'b1;
+            end else begin
+              state <= HELD_START;
             end
           end
 
@@ -218,6 +251,10 @@ module part_registers (
             state <= IDLE;
           end
         endcase
+      end
+
+      if (bist_start) begin
+        start_mask <= '0;
       end
     end
   end
