@@ -189,8 +189,9 @@ run that covers it. The findings are listed below.
        in from there.
      - high
      - Readable block counters, and a start that names the block at
-       which the phases and the enable take effect. The response gives
-       the block used.
+       which the phases and the enable take effect. The response, sent at
+       once, gives the block used, so every channel can start at one
+       block.
      - ``+test=startstop``
    * - SR-4
      - In scan capture (``test_mode`` 1, ``scan_en`` 0) TAP data

@@ -131,14 +131,15 @@ the ring packet format are in the interface specification.
    are wanted.
 5. Load the primary code of each channel through the code port, words 0
    to 63, with bits 60 to 63 of word 63 repeating chips 0 to 3.
-6. Read ``BLOCK`` and choose a start block a few blocks ahead. One block
-   is 2.176 us.
+6. Read ``BLOCK`` and choose a start block far enough ahead for every
+   START that follows (about one block per two requests; ``BLOCK + 40``
+   covers 64 channels). One block is 2.176 us.
 7. For each channel, write the carrier phase, carrier rate, code phase
    and code rate that hold at the first sample of the start block.
-8. Send START with that block. The response comes when the channel
-   starts, which needs samples flowing. If it names another block, the
-   named one was already past. Stop the channel, compute the phases for
-   the block given and start it again.
+8. Send START with that block for each channel. Each is answered at once
+   with the block used. If the answer names another block, the named one
+   was too near; write the phases for the block given, which still go
+   straight to the SRAM because the channel starts only at that block.
 
 The host keeps exactly one ring request outstanding. It sends the next
 request only after the response has left ``ring_out``, and retries after

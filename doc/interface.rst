@@ -336,13 +336,13 @@ host keeps one request outstanding.
 
 The host keeps one request outstanding. It sends the next request only
 after the response has left ``ring_out``. While blocks are broadcast a
-response comes within about 3 us (estimate), except for a start, which
-is answered when the channel starts. The longest other waits are a write
-to an enabled channel's NCO word (up to one block period) and a loop
-state access while epoch records are being processed. A host time-out
-of at least 10 us, and longer than the wait for a named start block, is
-recommended. A start and a write to an enabled channel's NCO word are
-applied at a prefetch, so both wait, and get no response, while no
+response comes within about 3 us (estimate). The longest waits are a
+write to an enabled channel's NCO word (up to one block period), a start
+that is held behind pending starts for another block (section 9.1), and
+a loop state access while epoch records are being processed. A host
+time-out of at least 10 us, and longer than the wait for a held start, is
+recommended. A write to an enabled channel's NCO word and a held start
+complete at a prefetch, so both wait, and get no response, while no
 blocks are broadcast.
 
 A request is lost only when a ring reset drops it or its response, and
@@ -413,7 +413,7 @@ Address           Name        Access  Reset               Contents
                                                           start a channel
 0x0003            STOP        W       none                [3:0] channel, stop it
 0x0004            BLOCK       R       0                   [15:0] block number of the last
-                                                          strobe
+                                                          strobe (``BLOCK`` of section 9.1)
 0x0100 to 0x013F  NCO         R/W     undefined           NCO word ``0x0100 + ch * 4 +
                                                           word``
 ================  ==========  ======  ==================  ==================================
@@ -430,13 +430,23 @@ read returns the SRAM word.
 ------------------
 
 A channel is started by a write to ``START`` that names a block ``B``.
-The partition holds the request until the channel's first prefetch for
-block ``B`` or later, and starts the channel in that slot. If ``B`` is
-already past when the request arrives (``(B - next) mod 2^16 >= 2^15``,
-where ``next`` is the next block the channel's prefetch will serve), the
-channel starts at its next prefetch. The response is sent when the
-channel starts, and its data is the block used. The host therefore names
-a block only a few blocks ahead.
+The partition holds one pending start block and a 16-bit mask of the
+channels that start at it. The block used is ``B`` if
+``(B - BLOCK) mod 2^16`` lies in [2, 2^15), and ``BLOCK + 2`` otherwise,
+where ``BLOCK`` is the partition's register of section 8.2. When no start
+is pending, or the block used equals the pending block, the channel's bit
+is set in the mask and the write is answered at once with status 0 and
+the block used as data. A start for another block while starts are
+pending is held and answered only once every pending start has taken
+effect; its block used is then worked out from ``BLOCK`` at that time.
+Each channel in the mask starts at its prefetch for the pending block,
+and its bit then clears. ``ENABLE`` reads 0 for a channel whose start is
+still pending.
+
+The host can therefore start many channels at one block. All 64 channels
+start together when the host names a block far enough ahead for all 64
+writes, for example ``BLOCK + 40``, since each write is answered within
+about a microsecond.
 
 A start sets the channel's enable and write-without-read mark, makes its
 first epoch dump carry ``dump_initial`` and cancels any pending
@@ -445,15 +455,18 @@ the same way at block ``B``, and an epoch update of the earlier run is
 then discarded.
 
 A write of a channel number to ``STOP`` disables it at once, and the
-response follows at once with data 0. A stop cancels a start that has
-not yet taken effect, the pending correction and the pending host load.
+response follows at once with data 0. A stop clears the channel's bit in
+the pending start mask, and cancels its pending correction and the
+pending host load.
 An epoch update of the stopped run is discarded when it reaches the
 partition. A stop during a flush is covered in section 10.
 
 The host computes the channel's phases for the first sample of block
 ``B``, writes them while the channel is disabled and then sends
-``START``. If the response names another block, the host stops the
-channel, writes phases for the block given and starts it again.
+``START``. If the response names another block, the host writes phases
+for the block given while the start is still pending, since the channel
+is not yet enabled and the writes go straight to the SRAM. A channel
+that is already running is stopped first.
 
 9.2 NCO word writes
 -------------------
@@ -519,8 +532,12 @@ Stop and a flush under way             The tap words and the 12 dump beats are
 Start and stop of one channel          Requests are serialized by the one outstanding
                                        request, so the later one wins.
 Start and a pending correction         The correction is cancelled.
-Memory BIST run and any access         The start disables every channel, answers a
-                                       ring request in flight in a partition with
+Starts for two blocks                  The second is held until every start for the
+                                       first block has taken effect, then answered
+                                       with a block worked out at that time.
+Memory BIST run and any access         The start disables every channel, clears the
+                                       pending starts, answers a ring request in
+                                       flight in a partition (a held start too) with
                                        status 1 and cuts off the dump beats still
                                        to come. A cut record never reaches the
                                        epoch processor. During the run every node
