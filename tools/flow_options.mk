@@ -1,0 +1,7 @@
+# ==============================================================================
+# flow_options.mk : layout tool options passed on by the flow
+# ==============================================================================
+
+# The tree builder spends skew on timing unless a limit is given, so each
+# level's skew budget is passed to it.
+CTS_TOOL_ARGS = -max_skew $(CTS_SKEW_LIMIT)
