@@ -1,5 +1,5 @@
 # ==============================================================================
-# Makefile : synthesis, floorplan and placement of both levels
+# Makefile : synthesis, layout and checks of both levels
 # ==============================================================================
 
 include tools/tools.mk
@@ -168,6 +168,43 @@ floorplan-top:  $(forth_corr_STAMPS)/2_4_floorplan_pdn.done
 place-top:      $(forth_corr_STAMPS)/3_5_place_dp.done
 
 # ------------------------------------------------------------------------------
+# Clock tree, routing and finish of the partition
+# ------------------------------------------------------------------------------
+# These stages run at both corners. Detailed routing starts only on a good
+# verdict of the global route, and the final report gives the verdict on the
+# routed result. The final report writes its own DEF, without the routing
+# keep-outs, so it has a rule of its own.
+stage_files.4_1_cts      = common/post_cts.tcl common/stage_report.tcl ../tools/flow_options.mk
+stage_files.5_1_grt      = common/pre_global_route.tcl common/post_global_route.tcl common/stage_report.tcl
+stage_files.5_2_route    = common/pre_detail_route.tcl
+stage_files.5_3_fillcell =
+stage_files.6_1_fill     =
+
+$(eval $(call stage_rules,corr_part,4_1_cts,3_5_place_dp,do-4_cts))
+$(eval $(call stage_rules,corr_part,5_1_grt,4_1_cts))
+$(eval $(call stage_rules,corr_part,5_2_route,5_1_grt))
+$(eval $(call stage_rules,corr_part,5_3_fillcell,5_2_route,do-5_route do-5_route.sdc))
+$(eval $(call stage_rules,corr_part,6_1_fill,5_3_fillcell,do-6_1_fill.sdc do-6_final.sdc))
+
+$(corr_part_STAMPS)/6_report.stamp: $(corr_part_STAMPS)/6_1_fill.done FORCE
+	$(call content_stamp,$(corr_part_RESULTS)/6_1_fill.odb flow/corr_part/config.mk \
+	  flow/common/post_final_report.tcl flow/common/stage_report.tcl)
+
+$(corr_part_STAMPS)/6_report.done: $(corr_part_STAMPS)/6_report.stamp
+	$(corr_part_ORFS) do-6_report
+	touch $@
+
+$(corr_part_STAMPS)/gds.done: $(corr_part_STAMPS)/6_report.done
+	$(corr_part_ORFS) do-gds
+	touch $@
+
+.PHONY: cts-part grt-part route-part final-part
+cts-part:   $(corr_part_STAMPS)/4_1_cts.done
+grt-part:   $(corr_part_STAMPS)/5_1_grt.done
+route-part: $(corr_part_STAMPS)/5_3_fillcell.done
+final-part: $(corr_part_STAMPS)/gds.done
+
+# ------------------------------------------------------------------------------
 # Partition abstract
 # ------------------------------------------------------------------------------
 # The top reads the placed partition as a LEF abstract and a timing view
@@ -181,6 +218,32 @@ $(PART_ABSTRACT) &: $(corr_part_STAMPS)/abstract.stamp
 
 .PHONY: abstract-part
 abstract-part: $(PART_ABSTRACT)
+
+# ------------------------------------------------------------------------------
+# Partition views from the routed layout
+# ------------------------------------------------------------------------------
+# The views are written in a folder of their own from the routed database,
+# its parasitics and its constraints less set_driving_cell, which the timing
+# model would otherwise count into every arc from the clock port. Each corner
+# has a session of its own. The views replace the placed ones only when the
+# verdict on the routed result is good.
+ROUTED_VIEWS = $(BUILD)/corr_part/views
+
+.PHONY: abstract-routed-part
+abstract-routed-part: $(corr_part_STAMPS)/gds.done
+	rm -rf $(ROUTED_VIEWS)
+	mkdir -p $(ROUTED_VIEWS)/logs $(ROUTED_VIEWS)/reports
+	cp $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.spef $(ROUTED_VIEWS)/
+	grep -v '^set_driving_cell' $(PART_RESULTS)/6_final.sdc > $(ROUTED_VIEWS)/6_final.sdc
+	$(foreach c,$(PART_CORNERS),$(corr_part_ORFS) RESULTS_DIR=$(abspath $(ROUTED_VIEWS)) \
+	  LOG_DIR=$(abspath $(ROUTED_VIEWS))/logs REPORTS_DIR=$(abspath $(ROUTED_VIEWS))/reports \
+	  ABSTRACT_SOURCE=6_final CORNERS=$(c) do-generate_abstract &&) true
+	if grep -qx good $(corr_part_DIR)/reports/6_final_verdict.txt; then \
+	  cp $(ROUTED_VIEWS)/corr_part.lef $(foreach c,$(PART_CORNERS),$(ROUTED_VIEWS)/corr_part_$(c).lib) $(PART_RESULTS)/; \
+	else \
+	  echo "The routed partition is not good (reports/6_final_verdict.txt), so the placed views stay."; \
+	  exit 1; \
+	fi
 
 # ------------------------------------------------------------------------------
 # Equivalence of the placed partition with its RTL
@@ -243,16 +306,20 @@ ci: gpl-part check-floorplan eqcheck-part check-early-part check-early-top check
 # ------------------------------------------------------------------------------
 # Drawn by OpenROAD from the DEF of the floorplan and of the placement. The
 # top needs the partition abstract.
-# $(1) level, $(2) picture, $(3) stage
+# $(1) level, $(2) picture, $(3) stage, $(4) DEF where it is not named after the stage
 define image_rules
 $(BUILD)/$(1)/$(2).png: $(BUILD)/$(1)/stamps/$(3).done
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(LEFS) $(if $(filter forth_corr,$(1)),$(PART_RESULTS)/corr_part.lef)" \
-	IMAGE_DEF=$(BUILD)/$(1)/results/$(3).def IMAGE_FILE=$$(abspath $$@) IMAGE_WIDTH=1200 \
+	IMAGE_DEF=$(BUILD)/$(1)/results/$(or $(4),$(3)).def IMAGE_FILE=$$(abspath $$@) IMAGE_WIDTH=1200 \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/common/image.tcl > $(BUILD)/$(1)/logs/$(2)_image.log 2>&1
 endef
 
 $(foreach level,corr_part forth_corr,$(eval $(call image_rules,$(level),floorplan,2_4_floorplan_pdn)))
 $(foreach level,corr_part forth_corr,$(eval $(call image_rules,$(level),placed,3_5_place_dp)))
+$(eval $(call image_rules,corr_part,routed,6_report,6_final))
+
+.PHONY: image-routed-part
+image-routed-part: $(BUILD)/corr_part/routed.png
 
 .PHONY: images pictures
 images: $(foreach level,corr_part forth_corr,$(BUILD)/$(level)/floorplan.png $(BUILD)/$(level)/placed.png)

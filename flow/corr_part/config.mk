@@ -20,8 +20,13 @@ export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(m)_slo
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 
-# Placement is timed at the slow corner alone.
+# Placement is timed at the slow corner alone. From the clock tree on, hold
+# is repaired at the fast corner too, with the SRAM views of both.
+ifneq ($(filter do-4_% do-5_% do-6_%,$(MAKECMDGOALS)),)
+export CORNERS = slow fast
+else
 export CORNERS = slow
+endif
 
 # ------------------------------------------------------------------------------
 # Floorplan
@@ -86,6 +91,63 @@ export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/common/post_global_place.tcl
 export POST_RESIZE_TCL               = $(FLOW_DIR)/common/post_resize.tcl
 export PLACE_SETUP_MARGIN            = 0.0
 export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/common/report_placement.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# Liberty's fanout limit of 8 binds the tree as well. The tree builder keeps
+# its own skew to CTS_SKEW_LIMIT, which leaves room for routing within the
+# partition's 0.4 ns.
+export CTS_SKEW_LIMIT = 0.25
+include $(FLOW_DIR)/../tools/flow_options.mk
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 $(CTS_TOOL_ARGS)
+
+# SRAM clock lead and root delay (slow corner, ns)
+export SRAM_CLOCK_LEAD_MAX    = 0.05
+export SRAM_CLOCK_BUFFER      = sg13g2_buf_2
+export CLOCK_ROOT_PORT        = clk
+export CLOCK_MATCHED_PORTS    = ring_clk
+export CLOCK_ROOT_BUFFER      = sg13g2_buf_4
+export CLOCK_ROOT_BUFFERS_MAX = 16
+export CLOCK_INSERTION_TARGET = 1.80
+export INPUT_PORT_BUFFER      = sg13g2_buf_4
+
+# Timing is repaired once the constraints have been read again against the
+# built tree, because the port budgets follow its mean arrival.
+export SKIP_CTS_REPAIR_TIMING = 1
+export CONSTRAINTS_SDC        = $(RESULTS_DIR)/1_2_yosys.sdc
+export HOLD_SLACK_MARGIN      = 0.10
+export POST_CTS_TCL           = $(FLOW_DIR)/common/post_cts.tcl
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+export ROUTING_LAYER_ADJUSTMENT = 0.30
+export PIN_EDGE_CLEARANCE       = 1.0
+export PRE_GLOBAL_ROUTE_TCL     = $(FLOW_DIR)/common/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/common/post_global_route.tcl
+
+# Sign-off extracts the slow corner with the maximum RC, about 11% above the
+# flow's nominal rules, and found a few routed nets up to 10% over the
+# capacitance limit. The repair on the global routes therefore keeps a
+# margin. Placement repairs without one. With 15% on slew and capacitance,
+# setup at global routing fell 1.3 ns short in a trial.
+ifneq ($(filter do-5_%,$(MAKECMDGOALS)),)
+export CAP_MARGIN = 12
+endif
+
+# Setup read 0.01 to 0.76 ns better once routed and extracted than at
+# global routing in the trial runs, so a small miss there still routes.
+export ROUTE_SETUP_LIMIT    = 0.25
+export ROUTE_HOLD_LIMIT     = 0.05
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/common/pre_detail_route.tcl
+
+# ------------------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------------------
+# Fill cells only, because the kit's decap cells break rule M1.b.
+export FILL_CELLS            = sg13g2_fill_1 sg13g2_fill_2
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/common/post_final_report.tcl
 
 # Abstract views come from the placed block until it is routed.
 export ABSTRACT_SOURCE = 3_place

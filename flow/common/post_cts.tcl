@@ -1,0 +1,185 @@
+# ==============================================================================
+# post_cts.tcl : SRAM lead, root delay, constraints and repair
+# ==============================================================================
+
+source [file join [file dirname [info script]] stage_report.tcl]
+
+# ------------------------------------------------------------------------------
+# SRAM clock lead
+# ------------------------------------------------------------------------------
+# The tree clocks the SRAMs ahead of the registers, which helps the read paths
+# and input hold, but the SRAM pins count in the partition's skew. Where an
+# SRAM leads the earliest register by more than SRAM_CLOCK_LEAD_MAX at the
+# slow corner, a buffer is put in front of its clock pins.
+proc sink_arrivals { clock corner } {
+  set block [ord::get_db_block]
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
+    set time [clock_arrival_at $pin $clock $corner]
+    if { $time eq "" } { continue }
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    lappend arrivals [list $time [$inst getName] [[$inst getMaster] isBlock] [get_full_name $pin]]
+  }
+  return $arrivals
+}
+
+proc earliest_register { arrivals } {
+  set earliest 1e9
+  foreach sink $arrivals {
+    lassign $sink time - macro
+    if { !$macro } { set earliest [expr { min($earliest, $time) }] }
+  }
+  return $earliest
+}
+
+set block [ord::get_db_block]
+set clock $::env(CLOCK_ROOT_PORT)
+
+estimate_parasitics -placement
+set arrivals [sink_arrivals $clock slow]
+set registers_from [earliest_register $arrivals]
+foreach sink [lsort -real -index 0 $arrivals] {
+  lassign $sink time name macro pin
+  if { !$macro || [info exists delayed($pin)] } { continue }
+  set lead [expr { $registers_from - $time }]
+  if { $lead <= $::env(SRAM_CLOCK_LEAD_MAX) } { continue }
+
+  # every pin of the macro on this clock net goes behind the buffer
+  set net [[[$block findInst $name] findITerm [lindex [split $pin /] end]] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [[$iterm getInst] getName] eq $name } {
+      set load $name/[[$iterm getMTerm] getName]
+      set delayed($load) 1
+      lappend loads [get_pins $load]
+    }
+  }
+  insert_buffer -load_pins $loads -buffer_cell $::env(SRAM_CLOCK_BUFFER) \
+    -buffer_name ${name}_clock_delay -net_name ${name}_clock
+  puts [format "SRAM clock: %s led the registers by %.3f ns, %d pins buffered" $name $lead [llength $loads]]
+}
+
+# ------------------------------------------------------------------------------
+# Root delay
+# ------------------------------------------------------------------------------
+# The top balances its own tree against the partition's share of the
+# insertion budget. Buffers of the tree's own family are added between the
+# clock pin and the tree while the mean arrival at the slow corner is more
+# than half a buffer delay below CLOCK_INSERTION_TARGET. In the trial runs
+# the routed mean came within 0.05 ns of this estimate, while the latest
+# sink moved about 0.1 ns later.
+proc mean_arrival { arrivals } {
+  set sum 0.0
+  foreach sink $arrivals { set sum [expr { $sum + [lindex $sink 0] }] }
+  return [expr { $sum / [llength $arrivals] }]
+}
+
+proc add_root_delay { clock target } {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDefUnits]
+  set port   [$block findBTerm $clock]
+  set port_x [expr { ([[$port getBBox] xMin] + [[$port getBBox] xMax]) / 2.0 / $dbu }]
+  set port_y [expr { [[$port getBBox] yMin] / double($dbu) }]
+
+  estimate_parasitics -placement
+  set mean [mean_arrival [sink_arrivals $clock slow]]
+  puts [format "Clock root: mean arrival of %s at %.3f ns before root buffers" $clock $mean]
+  set step 0.0
+  set added 0
+  while { $mean + $step / 2.0 < $target && $added < $::env(CLOCK_ROOT_BUFFERS_MAX) } {
+    insert_buffer -net [[$port getNet] getName] -buffer_cell $::env(CLOCK_ROOT_BUFFER) \
+      -buffer_name ${clock}_root_delay_$added -net_name ${clock}_root_$added \
+      -location [list $port_x [expr { $port_y - 10.0 }]]
+    incr added
+    estimate_parasitics -placement
+    set previous $mean
+    set mean [mean_arrival [sink_arrivals $clock slow]]
+    set step [expr { $mean - $previous }]
+  }
+  puts [format "Clock root: %s has %d root buffers, mean arrival at %.3f ns" $clock $added $mean]
+  return $mean
+}
+
+set core_mean [add_root_delay $clock $::env(CLOCK_INSERTION_TARGET)]
+
+# In the test modes the top puts the test clock on every clock pin, and the
+# paths between the domains are then timed for hold. The other trees are
+# therefore delayed to the core clock's mean arrival.
+foreach other $::env(CLOCK_MATCHED_PORTS) {
+  add_root_delay $other $core_mean
+}
+
+# ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+# The flow's port buffering passes over inputs under case analysis, such as
+# the scan inputs, so each input that still drives logic directly gets a
+# buffer here. Timing repair removed port buffers in a trial, so every buffer
+# right at a port is then kept from the repairs.
+proc is_buffer_master { master } {
+  return [get_property [lindex [get_lib_cells */[$master getName]] 0] is_buffer]
+}
+
+set clock_ports {}
+foreach each_clock [all_clocks] {
+  foreach source [get_property $each_clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach bterm [$block getBTerms] {
+  if { [$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports } { continue }
+  set net [$bterm getNet]
+  if { $net eq "NULL" } { continue }
+  set direct 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && ![is_buffer_master [[$iterm getInst] getMaster]] } {
+      set direct 1
+    }
+  }
+  if { !$direct } { continue }
+  set stem [string map {[ _ ] {}} [$bterm getName]]
+  insert_buffer -net [$net getName] -buffer_cell $::env(INPUT_PORT_BUFFER) \
+    -buffer_name ${stem}_input -net_name ${stem}_buffered
+  puts "Input port [$bterm getName]: buffered"
+}
+detailed_placement
+
+set kept 0
+foreach bterm [$block getBTerms] {
+  if { [$bterm getName] in $clock_ports || [$bterm getNet] eq "NULL" } { continue }
+  if { [$bterm getIoType] ni {INPUT OUTPUT} || [$bterm getSigType] in {POWER GROUND} } { continue }
+  set iterms [[$bterm getNet] getITerms]
+  if { [$bterm getIoType] eq "INPUT" && [llength $iterms] != 1 } { continue }
+  foreach iterm $iterms {
+    if { [$bterm getIoType] eq "OUTPUT" && ![$iterm isOutputSignal] } { continue }
+    set inst [$iterm getInst]
+    if { [is_buffer_master [$inst getMaster]] } {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+}
+puts "Port buffers: $kept kept from the repairs."
+
+# ------------------------------------------------------------------------------
+# Constraints on the built tree
+# ------------------------------------------------------------------------------
+# Port budgets count from the mean register arrival, which the constraints
+# take from the tree only once it is marked as built. The flow has dropped
+# its own path to the constraints by this stage.
+set ::clock_tree_built 1
+source $::env(CONSTRAINTS_SDC)
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+report_stage 4_1_cts_tree
+
+# ------------------------------------------------------------------------------
+# Setup and hold repair
+# ------------------------------------------------------------------------------
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage 4_1_cts
