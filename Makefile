@@ -326,9 +326,10 @@ images: $(foreach level,corr_part forth_corr,$(BUILD)/$(level)/floorplan.png $(B
 
 # The committed pictures of the README and the run records, reduced to a
 # 32-colour palette.
-pictures: images
+pictures: images image-routed-part
 	mkdir -p doc/images
 	$(foreach level,corr_part forth_corr,convert $(BUILD)/$(level)/placed.png -colors 32 PNG8:doc/images/$(level)_placed.png &&) true
+	convert $(BUILD)/corr_part/routed.png -resize 50% -colors 32 PNG8:doc/images/corr_part_routed.png
 
 # ------------------------------------------------------------------------------
 # Clean

@@ -20,5 +20,12 @@ No.  Run                          Stage reached         WNS      TNS     Hold   
 2    corr_part trial, real RTL    detailed placement    +0.740   0.000   -0.376  --        --     366,095     Trial placement  
 3    forth_corr trial, first      detailed placement    -0.501   -7.33   --      --        --     --          Trial placement  
 4    forth_corr trial, repaired   detailed placement    +1.459   0.000   -0.448  --        --     808,422     Trial placement  
+5    corr_part, clock tree        clock tree            +0.987   0.000   +0.100  --        --     --          Partition routing trial
+6    corr_part, global route      global route          +0.290   0.000   +0.075  0         --     --          Partition routing trial
+7    corr_part, routed            GDS                   +0.468   0.000   +0.018  0         0      384,339     Partition routing trial
 ===  ===========================  ====================  =======  ======  ======  ========  =====  ==========  =============================
+
+From run 5 on, hold is the worse of the slow and fast corners, and run 7
+gives the sign-off command's figures on the extracted layout. The DRC
+count of run 7 is the router's own; the kit's DRC deck has not run.
 
