@@ -5,6 +5,7 @@
 
 module sram_1p_512x64 (
   input  logic        clk,
+  input  logic        rst_n,
 
   input  logic        en,
   input  logic        we,
@@ -29,9 +30,15 @@ module sram_1p_512x64 (
   logic bist_en_pin;
   logic bist_en_last;
 
-  always_ff @(posedge clk) begin
-    bist_en_pin  <= bist_en;
-    bist_en_last <= bist_en_pin;
+  // Reset keeps the macro's BIST_EN pins low from the first cycle on.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_en_pin  <= 1'b0;
+      bist_en_last <= 1'b0;
+    end else begin
+      bist_en_pin  <= bist_en;
+      bist_en_last <= bist_en_pin;
+    end
   end
 
   logic functional_free;
@@ -82,10 +89,10 @@ module sram_1p_512x64 (
   // Each check fires only on a known 1, so that unknown values before the
   // first reset edge do not stop a four-state simulation.
 
-  functional_access_in_guard : assert property (@(posedge clk)
+  functional_access_in_guard : assert property (@(posedge clk) disable iff (!rst_n)
     ((guard && en) !== 1'b1));
 
-  bist_access_in_guard : assert property (@(posedge clk)
+  bist_access_in_guard : assert property (@(posedge clk) disable iff (!rst_n)
     ((guard && bist_en_access) !== 1'b1));
 
 endmodule

@@ -5,6 +5,7 @@
 
 module sram_2p_256x32 (
   input  logic        clk,
+  input  logic        rst_n,
 
   input  logic        a_en,
   input  logic [7:0]  a_addr,
@@ -32,9 +33,15 @@ module sram_2p_256x32 (
   logic bist_en_pin;
   logic bist_en_last;
 
-  always_ff @(posedge clk) begin
-    bist_en_pin  <= bist_en;
-    bist_en_last <= bist_en_pin;
+  // Reset keeps the macro's BIST_EN pins low from the first cycle on.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_en_pin  <= 1'b0;
+      bist_en_last <= 1'b0;
+    end else begin
+      bist_en_pin  <= bist_en;
+      bist_en_last <= bist_en_pin;
+    end
   end
 
   logic functional_free;
@@ -107,13 +114,13 @@ module sram_2p_256x32 (
   // first reset edge do not stop a four-state simulation.
 
   // The macro has no conflict handling between its ports.
-  same_address_read_write : assert property (@(posedge clk)
+  same_address_read_write : assert property (@(posedge clk) disable iff (!rst_n)
     ((a_en && b_en && (a_addr == b_addr)) !== 1'b1));
 
-  functional_access_in_guard : assert property (@(posedge clk)
+  functional_access_in_guard : assert property (@(posedge clk) disable iff (!rst_n)
     ((guard && (a_en || b_en)) !== 1'b1));
 
-  bist_access_in_guard : assert property (@(posedge clk)
+  bist_access_in_guard : assert property (@(posedge clk) disable iff (!rst_n)
     ((guard && (bist_a_ren || bist_b_wen)) !== 1'b1));
 
 endmodule

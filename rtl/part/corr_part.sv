@@ -249,6 +249,7 @@ module corr_part #(
 
   sram_2p_256x32 u_acc_i (
     .clk         (clk),
+    .rst_n       (core_rst_n),
     .a_en        (acc_a_en),
     .a_addr      (acc_a_addr),
     .a_dout      (acc_read_i),
@@ -265,6 +266,7 @@ module corr_part #(
 
   sram_2p_256x32 u_acc_q (
     .clk         (clk),
+    .rst_n       (core_rst_n),
     .a_en        (acc_a_en),
     .a_addr      (acc_a_addr),
     .a_dout      (acc_read_q),
@@ -465,6 +467,7 @@ module corr_part #(
 
   sram_1p_512x64 u_code_even (
     .clk            (clk),
+    .rst_n          (core_rst_n),
     .en             (code_even_en),
     .we             (code_even_we),
     .addr           (code_even_addr),
@@ -479,6 +482,7 @@ module corr_part #(
 
   sram_1p_512x64 u_code_odd (
     .clk            (clk),
+    .rst_n          (core_rst_n),
     .en             (code_odd_en),
     .we             (code_odd_we),
     .addr           (code_odd_addr),

@@ -215,6 +215,7 @@ module epoch_processor
 
   sram_2p_256x32 u_loop_state (
     .clk         (clk),
+    .rst_n       (rst_n),
     .a_en        (port_a_en),
     .a_addr      (port_a_addr),
     .a_dout      (loop_dout),
