@@ -71,6 +71,14 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
 # ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lock-up latches that the scan stitching puts where a chain passes from one clock tree to another"
+
+# ------------------------------------------------------------------------------
 # Crossings and asynchronous inputs
 # ------------------------------------------------------------------------------
 [[crossing]]
