@@ -143,7 +143,28 @@ module ring_node (
     end
   end
 
-  assign beat_route = (beat == 2'd0) ? header_route : route;
+  // After a ring reset the input may be in the middle of a packet, so beats
+  // are dropped until a cycle without one. A packet cut by the reset is then
+  // dropped whole instead of leaving the node as a fragment.
+  logic framed;
+
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      framed <= 1'b0;
+    end else if (!ring_in_valid) begin
+      framed <= 1'b1;
+    end
+  end
+
+  always_comb begin
+    if (!framed) begin
+      beat_route = ROUTE_DROP;
+    end else if (beat == 2'd0) begin
+      beat_route = header_route;
+    end else begin
+      beat_route = route;
+    end
+  end
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin

@@ -59,7 +59,19 @@ module mbist_sequencer (
     end
   end
 
-  assign request_rise = request_clk && !request_last;
+  // A request raised while the core was in reset is ignored: no rise counts
+  // until the synchronizer has carried the level through after the release.
+  logic [1:0] settle;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle <= 2'd0;
+    end else if (settle != 2'd3) begin
+      settle <= settle + 2'd1;
+    end
+  end
+
+  assign request_rise = request_clk && !request_last && (settle == 2'd3);
 
   // --------------------------------------------------------------------------
   // Run sequence
