@@ -1,14 +1,33 @@
 {
   "top": "corr_part",
-  "files": ["rtl/common/*.sv", "rtl/part/*.sv"],
+  "files": [
+    "rtl/common/*.sv",
+    "rtl/part/*.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.5, "target_ns": 8.5},
-    {"port": "ring_clk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 8.5,
+      "target_ns": 8.5
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "forth_corr_tb",
@@ -33,25 +52,35 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=epoch",
-      "+test=tracking",
-      "+test=ring",
+      "+test=epoch_latency",
+      "+test=pullin",
+      "+test=codeload",
       "+test=dump",
+      "+test=ring",
       "+test=mbist",
       "+test=resets",
-      "+test=blockstart",
-      "+test=codeload"
+      "+test=window",
+      "+test=epochs",
+      "+test=startstop"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/corr_model_pkg.sv",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/corr_part/config.mk",
-    "sdc": ["constraints/corr_part_func.sdc"]
+    "sdc": [
+      "constraints/corr_part_func.sdc"
+    ]
   },
-  "goal": {"figure": "setup_slack_ns", "claimed": null},
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
   "lineage": {
     "kind": "own",
     "documents": []

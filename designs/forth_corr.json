@@ -18,30 +18,59 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.5, "target_ns": 8.5},
-    {"port": "ring_clk", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "jtag_tck", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk",
+      "period_ns": 8.5,
+      "target_ns": 8.5
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "jtag_tck",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false},
-    {"port": "jtag_trst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "jtag_trst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "forth_corr_tb",
-    "files": ["model/corr_model_pkg.sv", "tb/*.sv"],
+    "files": [
+      "model/corr_model_pkg.sv",
+      "tb/*.sv"
+    ],
     "inc": [],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=epoch",
-      "+test=tracking",
-      "+test=ring",
+      "+test=epoch_latency",
+      "+test=pullin",
+      "+test=codeload",
       "+test=dump",
+      "+test=ring",
       "+test=mbist",
       "+test=resets",
-      "+test=blockstart",
-      "+test=codeload"
+      "+test=window",
+      "+test=epochs",
+      "+test=startstop"
     ]
   },
   "spec": "doc/specification.rst",
@@ -54,9 +83,14 @@
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/forth_corr/config.mk",
-    "sdc": ["constraints/forth_corr_func.sdc"]
+    "sdc": [
+      "constraints/forth_corr_func.sdc"
+    ]
   },
-  "goal": {"figure": "bench_channel_samples_per_kcycle", "claimed": null},
+  "goal": {
+    "figure": "bench_channel_samples_per_kcycle",
+    "claimed": null
+  },
   "lineage": {
     "kind": "own",
     "documents": []

@@ -270,8 +270,10 @@ after it entered.
 
 A packet is 4 valid beats in consecutive cycles, and packets are
 separated by at least one idle cycle. A node counts the beats of a
-packet from the first valid beat after an idle cycle, and drops a run of
-fewer than 4 beats. The beats are given below.
+packet from the first valid beat after an idle cycle. After a ring reset
+a node drops every beat until it has seen an idle cycle at its input, so
+a packet cut by the reset is dropped whole. The host sends only whole
+packets. The beats are given below.
 
 =====  ========  ==============================================
 Beat   Bits      Field
@@ -621,6 +623,7 @@ An Update-DR of MBIST_CTRL with a 1 raises the start request level. The
 level falls at the next Capture-DR or Capture-IR and in
 Test-Logic-Reset, so every new write of a 1 gives a new rise. The
 sequencer starts a run on a rise that it sees while it is idle, and
-ignores a rise during a run. A level that is still high when a core
-reset ends is seen as a rise and starts a run. A run passes when
+ignores a rise during a run. A level raised while the core is in reset,
+or still high when a core reset ends, starts no run: the sequencer
+counts no rise until three cycles after the core reset ends. A run passes when
 ``busy`` is 0, every done bit is 1 and every fail bit is 0.

@@ -60,28 +60,30 @@ Run                Checks                                                      R
                    record from a disabled channel.
 ``ring``           Every register read and written, unknown address and node,  DR-4, SR-2, SP-2
                    NCO writes to an enabled channel at every slot offset,
-                   loop state writes during an update, a rate write against
-                   an update, back-to-back requests, and a retry after a ring
-                   reset.
+                   loop state writes mid-epoch and right after an update, a
+                   rate write against an update, and back-to-back requests.
 ``mbist``          Memory BIST through the TAP on all 17 SRAMs, channels       DR-7
-                   disabled and ring requests refused during the run, and
-                   each reset alone in the middle of a run.
+                   disabled and ring requests refused during the run, each
+                   reset alone in the middle of a run, a start raised in a
+                   core reset, and TAP scans through the Pause states.
 ``resets``         Each reset alone in mid-traffic, with an access in the      DR-12, SR-2, SR-5,
-                   first cycle after it ends. ``rst_n`` released at many       SP-2
+                   first cycle after it ends. ``rst_n`` released at four       SP-2
                    phases of the block, requests refused during a core reset,
-                   codes and NCO words reloaded after it, and a ring reset in
-                   the middle of a packet.
+                   codes and NCO words reloaded after it, a ring reset in
+                   the middle of a packet and the retry after it.
 ``window``         Block starts below half a chip with a code image whose      DR-3, SP-1
                    chips 4088 to 4095 and 0 to 3 all differ, blocks that end
                    past chip 4092, and high code rates.
 ``epochs``         A block with ``p0 + rate`` exactly 4092 chips, a backward   DR-2, DR-6
                    correction with the phase below half a chip, a forward
-                   correction near 4092 chips, and exactly one record per
-                   epoch with its epoch count.
-``startstop``      Starts at named, past and far blocks, stops, a channel      DR-1, SR-3, SR-6
-                   moved to a new satellite mid-epoch, a stop between an
-                   epoch's end and its update, and a code-phase write against
-                   a pending correction.
+                   correction, and exactly one record per epoch with its
+                   epoch count. A forward correction that waits at 4092
+                   chips cannot occur below the rate limit.
+``startstop``      Starts at named, past and far blocks, a start held behind   DR-1, SR-3, SR-6
+                   pending starts for another block, stops, a stop clearing a
+                   pending start, a channel moved to a new satellite
+                   mid-epoch, a stop between an epoch's end and its update,
+                   and a code-phase write against a pending correction.
 =================  ==========================================================  ==================
 
 

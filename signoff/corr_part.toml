@@ -161,3 +161,8 @@ reason = "response words stay held while ack is high, and ring_clk loads them on
 [power]
 workload = "test=workload"
 mode     = "func"
+
+# The workload prints the window in which all 64 channels run in full-BOC
+# lock with their epochs aligned.
+from_ns  = "virus_from_ns"
+to_ns    = "virus_to_ns"

@@ -123,3 +123,8 @@ reason = "memory BIST status bits, each taken into jtag_tck through sync_2ff; th
 [power]
 workload = "test=workload"
 mode     = "func"
+
+# The workload prints the window in which all 64 channels run in full-BOC
+# lock with their epochs aligned.
+from_ns  = "virus_from_ns"
+to_ns    = "virus_to_ns"

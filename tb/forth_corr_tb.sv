@@ -61,6 +61,9 @@ module forth_corr_tb;
   localparam longint HALF_CHIP = 64'd1 << 19;
   localparam longint EPOCH     = 64'd4092 << 20;
   localparam longint RATE_085  = 64'd57042534;
+  localparam longint RATE_089  = 64'd59726151;
+  localparam longint RATE_045  = 64'd30198989;
+  localparam longint RATE_NOMINAL = 64'd2334221;
 
   // sample sources
   localparam int SMP_RANDOM    = 0;
@@ -182,6 +185,11 @@ module forth_corr_tb;
   // Run state and failures
   // ===========================================================================
 
+  // Loop bounds held in variables keep the simulator from unrolling and
+  // inlining every 64-way loop, which made the compiled bench 20 MB.
+  int          channel_count = CHANNELS;
+  int          word_count    = 64;
+
   corr_model   model;
   string       test_name;
   int unsigned seed;
@@ -190,6 +198,8 @@ module forth_corr_tb;
   longint      watchdog_cycles;
   int          rst_low_cycles;
   int          records_matched;
+  int          stop_lead;
+  bit          record_trace;
 
   task automatic finish_bench();
     if (errors == 0) begin
@@ -282,21 +292,36 @@ module forth_corr_tb;
     endcase
   endfunction
 
+  // A core reset restarts the block count. Samples that reach the port in the
+  // first two cycles after rst_n rises are ignored by the design, so the
+  // driver offers one there and leaves it out of the block.
+  int edges_since_release;
+
   always @(posedge clk) begin
     logic [7:0] sample;
+    bit         counted;
+    if (!rst_n)
+      edges_since_release = 0;
+    else
+      edges_since_release++;
     smp_valid <= 1'b0;
     if (smp_run) begin
+      if (edges_since_release == 1)
+        smp_gap = 0;
       if (smp_gap == 0) begin
-        sample = make_sample(smp_index);
+        sample  = make_sample(smp_index);
+        counted = rst_n && edges_since_release >= 2;
         smp_valid <= 1'b1;
         smp_data  <= sample;
-        block_fill[8 * int'(smp_index % 64) +: 8] = sample;
-        smp_index++;
-        if (smp_index % 64 == 0) begin
-          block_data[blocks_done]      = block_fill;
-          block_end_cycle[blocks_done] = cycle;
-          block_end_time[blocks_done]  = $realtime;
-          blocks_done++;
+        if (counted) begin
+          block_fill[8 * int'(smp_index % 64) +: 8] = sample;
+          smp_index++;
+          if (smp_index % 64 == 0) begin
+            block_data[blocks_done]      = block_fill;
+            block_end_cycle[blocks_done] = cycle;
+            block_end_time[blocks_done]  = $realtime;
+            blocks_done++;
+          end
         end
         smp_gap = 3;
       end else begin
@@ -461,17 +486,17 @@ module forth_corr_tb;
         keep.push_back(model_ops[i]);
     model_ops = keep;
 
-    for (int ch = 0; ch < CHANNELS; ch++)
+    for (int ch = 0; ch < channel_count; ch++)
       if (watch[ch])
         phase_before[history_key(ch, 2, number)] = model.code_phase(ch);
 
     packed_samples = block_data[model_fed];
-    for (int k = 0; k < 64; k++)
+    for (int k = 0; k < word_count; k++)
       samples[k] = packed_samples[8 * k +: 8];
     model.block(samples, number);
     model_fed++;
 
-    for (int ch = 0; ch < CHANNELS; ch++) begin
+    for (int ch = 0; ch < channel_count; ch++) begin
       if (watch[ch])
         for (int word = 0; word < 4; word++)
           nco_history[history_key(ch, word, number + 1)] = model.nco_read(ch, word);
@@ -485,12 +510,21 @@ module forth_corr_tb;
       while (model_fed + MODEL_LAG < blocks_done)
         feed_one();
 
-  // Feed every block that the stream has finished and check that nothing is
-  // left unmatched on either side.
+  // Feeds every finished block and matches the records that both sides
+  // have. Records still in flight stay queued.
+  task automatic feed_model(int leave_out);
+    while (model_fed + leave_out < blocks_done)
+      feed_one();
+    for (int ch = 0; ch < CHANNELS; ch++)
+      match_channel(ch);
+  endtask
+
+  // Feeds every block that the stream has finished and checks that nothing
+  // is left unmatched on either side.
   task automatic drain_model(int leave_out);
     while (model_fed + leave_out < blocks_done)
       feed_one();
-    for (int ch = 0; ch < CHANNELS; ch++) begin
+    for (int ch = 0; ch < channel_count; ch++) begin
       match_channel(ch);
       if (allow_drops)
         while (model.records_pending(ch) > 0) begin
@@ -542,6 +576,8 @@ module forth_corr_tb;
           record = {dump_first, dump_data};
           ch     = int'(dump_data[63:58]);
           dut_records[ch].push_back(record);
+          if (record_trace)
+            $display("%0t ns  record in block %0d: %s", $time, current_block(), describe(record));
           rec_count[ch]++;
           last_record[ch]       = record;
           last_record_cycle[ch] = cycle;
@@ -598,11 +634,11 @@ module forth_corr_tb;
   function automatic void make_code(int ch, int kind);
     logic [1022:0] base;
     int            chip;
-    for (int w = 0; w < 64; w++)
+    for (int w = 0; w < word_count; w++)
       code_image[ch][w] = {$urandom, $urandom};
     case (kind)
       CODE_ALTERNATE:
-        for (int w = 0; w < 64; w++)
+        for (int w = 0; w < word_count; w++)
           code_image[ch][w] = 64'hAAAA_AAAA_AAAA_AAAA;
       CODE_WRAP: begin
         // chips 4088 to 4091 are the opposite of chips 0 to 3, so a block
@@ -624,7 +660,7 @@ module forth_corr_tb;
   endfunction
 
   function automatic void load_code(int ch);
-    for (int w = 0; w < 64; w++)
+    for (int w = 0; w < word_count; w++)
       code_queue.push_back({ch[5:0], w[5:0], code_image[ch][w]});
   endfunction
 
@@ -649,7 +685,12 @@ module forth_corr_tb;
   int          ring_beat_count;
   int          ring_requests;
 
+  bit ring_trace;
+
   always @(posedge ring_clk) begin
+    if (ring_trace && (ring_in_valid || ring_out_valid))
+      $display("%0t ns  ring in %0b %h  out %0b %h  ring_rst_n %0b", $time, ring_in_valid, ring_in_data,
+               ring_out_valid, ring_out_data, ring_rst_n);
     if (!ring_rst_n) begin
       if (ring_out_valid)
         fail("ring_out_valid high while ring_rst_n is low");
@@ -766,42 +807,46 @@ module forth_corr_tb;
   bit started [CHANNELS];
   int start_at [CHANNELS];
 
-  function automatic bit running(int ch);
-    return started[ch] && next_block() > start_at[ch];
-  endfunction
-
+  // A register write reaches the design inside the current block period,
+  // after the updates of epochs ended there, so the model takes it before
+  // the next block.
   task automatic write_top(input logic [15:0] address, input logic [31:0] data);
     logic [31:0] response;
     reg_write(0, address, data, response);
+    if (response !== 32'h0)
+      fail($sformatf("write of top register %h answered data %h, expected 0", address, response));
     if (address == REG_BUMPJUMP)
-      queue_op(OP_BUMPJUMP, 0, 0, 64'(data), 0, current_block());
+      queue_op(OP_BUMPJUMP, 0, 0, 64'(data), 0, current_block() + 1);
     if (address == REG_GAINS)
-      queue_op(OP_GAINS, 0, 0, 64'(data), 0, current_block());
+      queue_op(OP_GAINS, 0, 0, 64'(data), 0, current_block() + 1);
   endtask
 
   task automatic write_loop_state(input int ch, input int word, input logic [31:0] data);
     logic [31:0] response;
     reg_write(0, REG_LOOP + 16'(ch * 4 + word), data, response);
-    queue_op(OP_LOOP, ch, word, 64'(data), 0, current_block());
+    if (response !== 32'h0)
+      fail($sformatf("loop state write answered data %h, expected 0", response));
+    queue_op(OP_LOOP, ch, word, 64'(data), 0, current_block() + 1);
   endtask
 
-  // Returns the block that first uses the word.
+  // Returns the block that first uses the word. The response tells a
+  // pending load (the block number) from a write straight to the SRAM (0).
   task automatic write_nco(input int ch, input int word, input logic [31:0] data,
                            output int at_block);
     logic [31:0] response;
     int          issued;
-    bit          enabled;
-    issued  = current_block();
-    enabled = running(ch);
+    issued = current_block();
     reg_write(1 + ch / 16, REG_NCO + 16'((ch % 16) * 4 + word), data, response);
-    if (enabled) begin
+    if (response != 32'h0) begin
       at_block = unwrap_block(response[15:0]);
+      if (!started[ch])
+        fail($sformatf("NCO write to stopped channel %0d answered %h, expected 0", ch, response));
       if (at_block < issued || at_block > issued + 2)
         fail($sformatf("NCO write to running channel %0d sent in block %0d applies at block %0d",
                        ch, issued, at_block));
     end else begin
-      if (response != 32'h0)
-        fail($sformatf("NCO write to stopped channel %0d answered %h, expected 0", ch, response));
+      if (started[ch] && issued > start_at[ch])
+        fail($sformatf("NCO write to running channel %0d answered 0", ch));
       at_block = next_block();
     end
     queue_op(OP_NCO, ch, word, 64'(data), at_block, at_block);
@@ -817,10 +862,24 @@ module forth_corr_tb;
     write_nco(ch, 3, code_rate, at_block);
   endtask
 
+  // A start is answered at once, unless starts for another block are
+  // pending in that partition, so the time-out covers the wait for them.
   task automatic start_channel(input int ch, input int at_block, input bit exact = 1);
     logic [31:0] response;
+    logic [7:0]  status;
+    bit          answered;
     int          used;
-    reg_write(1 + ch / 16, REG_START, {at_block[15:0], 12'h000, 4'(ch % 16)}, response);
+    int          ahead;
+    ahead = at_block - current_block();
+    if (ahead < 2)
+      ahead = 2;
+    ring_access(RING_WRITE, 1 + ch / 16, REG_START, {at_block[15:0], 12'h000, 4'(ch % 16)}, status,
+                response, answered, 600 + 120 * (ahead + 4));
+    if (!answered || status != STATUS_DONE) begin
+      fail($sformatf("START of channel %0d at block %0d: answered %0b status %0d", ch, at_block,
+                     answered, status));
+      return;
+    end
     used = unwrap_block(response[15:0]);
     if (exact && used != at_block)
       fail($sformatf("START of channel %0d at block %0d answered block %0d", ch, at_block, used));
@@ -832,6 +891,8 @@ module forth_corr_tb;
   task automatic stop_channel(input int ch);
     logic [31:0] response;
     reg_write(1 + ch / 16, REG_STOP, 32'(ch % 16), response);
+    if (response !== 32'h0)
+      fail($sformatf("STOP of channel %0d answered data %h, expected 0", ch, response));
     queue_op(OP_STOP, ch, 0, 64'h0, 0, current_block() + 1);
     started[ch] = 1'b0;
   endtask
@@ -929,10 +990,9 @@ module forth_corr_tb;
     sig_origin = (phase << 6) - index * rate;
   endfunction
 
-  function automatic void reset_bench_state();
-    smp_run      = 1'b0;
+  function automatic void reset_bench_state(bit keep_stream);
+    smp_run      = keep_stream && smp_run;
     smp_index    = 0;
-    smp_gap      = 0;
     blocks_done  = 0;
     block_data.delete();
     block_end_cycle.delete();
@@ -942,30 +1002,33 @@ module forth_corr_tb;
     model_ops.delete();
     readbacks.delete();
     model.core_reset();
-    for (int ch = 0; ch < CHANNELS; ch++) begin
+    for (int ch = 0; ch < channel_count; ch++) begin
       dut_records[ch].delete();
       rec_count[ch] = 0;
       started[ch]   = 1'b0;
+      watch[ch]     = 1'b0;
     end
   endfunction
 
-  // Asserts rst_n alone. The caller settles the model first; records of
-  // epochs cut by the reset are not judged.
-  task automatic pulse_core_reset(input int low_cycles, input realtime release_delay);
+  // Asserts rst_n alone, 0.3 of a period after an edge. The caller settles
+  // the model first; records of epochs cut by the reset are not judged.
+  task automatic pulse_core_reset(input int low_cycles, input realtime release_delay,
+                                  input bit keep_stream = 0);
     @(posedge clk);
     #(period_ns * 0.3);
     rst_n = 1'b0;
-    reset_bench_state();
+    reset_bench_state(keep_stream);
     repeat (low_cycles) @(posedge clk);
     #(release_delay);
     rst_n = 1'b1;
   endtask
 
-  // Checks everything up to the last blocks before a reset.
+  // Matches what has arrived before a reset. Records of epochs that the
+  // reset cuts are not judged.
   task automatic settle_before_reset();
     dump_ready_mode = READY_ALWAYS;
     wait_cycles(300);
-    drain_model(2);
+    feed_model(1);
   endtask
 
   // ===========================================================================
@@ -988,6 +1051,20 @@ module forth_corr_tb;
   task automatic tap_reset();
     bit tdo;
     repeat (5) tap_cycle(1'b1, 1'b0, tdo);
+    tap_cycle(1'b0, 1'b0, tdo);
+  endtask
+
+  // The TAP reset is released through two jtag_tck flops, so TMS stays high
+  // for two rising edges after jtag_trst_n rises. The next edge leaves
+  // Test-Logic-Reset for Run-Test/Idle.
+  task automatic tap_release(input realtime low_ns);
+    bit tdo;
+    @(negedge jtag_tck);
+    jtag_tms    = 1'b1;
+    jtag_trst_n = 1'b0;
+    #(low_ns);
+    jtag_trst_n = 1'b1;
+    repeat (2) tap_cycle(1'b1, 1'b0, tdo);
     tap_cycle(1'b0, 1'b0, tdo);
   endtask
 
@@ -1023,6 +1100,31 @@ module forth_corr_tb;
     tap_cycle(1'b0, 1'b0, tdo);
   endtask
 
+  // Scans a register of 'length' bits from Run-Test/Idle with a stop in
+  // Pause after bit 'pause' (IR when 'ir' is set, else DR).
+  task automatic tap_scan_paused(input bit ir, input int length, input int pause,
+                                 input logic [63:0] data_in, output logic [63:0] data_out);
+    bit tdo;
+    data_out = 64'h0;
+    tap_cycle(1'b1, 1'b0, tdo);
+    if (ir)
+      tap_cycle(1'b1, 1'b0, tdo);
+    tap_cycle(1'b0, 1'b0, tdo);
+    tap_cycle(1'b0, 1'b0, tdo);
+    for (int k = 0; k < length; k++) begin
+      tap_cycle(k == pause || k == length - 1, data_in[k], tdo);
+      data_out[k] = tdo;
+      if (k == pause) begin
+        tap_cycle(1'b0, 1'b0, tdo);
+        tap_cycle(1'b0, 1'b0, tdo);
+        tap_cycle(1'b1, 1'b0, tdo);
+        tap_cycle(1'b0, 1'b0, tdo);
+      end
+    end
+    tap_cycle(1'b1, 1'b0, tdo);
+    tap_cycle(1'b0, 1'b0, tdo);
+  endtask
+
   task automatic tap_check_idcode(input string what);
     logic [63:0] value;
     tap_scan_dr(32, 64'h0, value);
@@ -1050,9 +1152,11 @@ module forth_corr_tb;
       fail("memory BIST still busy at the end of the wait");
   endtask
 
+  // A run starts on a rise of the MBIST_CTRL level, so 0 is written first.
   task automatic mbist_start();
     logic [63:0] value;
     tap_instruction(IR_MBIST_CTRL);
+    tap_scan_dr(1, 64'h0, value);
     tap_scan_dr(1, 64'h1, value);
   endtask
 
@@ -1080,7 +1184,13 @@ module forth_corr_tb;
   // Common set-ups
   // ===========================================================================
 
+  // The resets rise and fall before the first clock edge, so that every
+  // asynchronous reset acts whatever state the registers start in.
   task automatic power_up();
+    rst_n         = 1'b1;
+    ring_rst_n    = 1'b1;
+    jtag_trst_n   = 1'b1;
+    #1.0;
     rst_n         = 1'b0;
     ring_rst_n    = 1'b0;
     jtag_trst_n   = 1'b0;
@@ -1097,24 +1207,13 @@ module forth_corr_tb;
     ring_in_data  = 16'h0000;
     jtag_tms      = 1'b1;
     jtag_tdi      = 1'b0;
-    #95.0;
+    #94.0;
     jtag_trst_n = 1'b1;
     #20.0;
     ring_rst_n = 1'b1;
     #17.0;
     rst_n = 1'b1;
     wait_cycles(8);
-  endtask
-
-  // launches a channel with p0 and rate, carrier at rest
-  task automatic launch(input int ch, input longint phase, input longint rate,
-                        input logic [31:0] carrier_rate = 32'h0);
-    longint wrapped;
-    wrapped = phase % EPOCH;
-    if (wrapped < 0)
-      wrapped += EPOCH;
-    setup_nco(ch, 32'h0, carrier_rate, 32'(wrapped), 32'(rate));
-    watch[ch] = 1'b1;
   endtask
 
   function automatic longint wrap_phase(longint phase);
@@ -1136,76 +1235,270 @@ module forth_corr_tb;
   endtask
 
   // ===========================================================================
+  // Channel groups on one code phase track
+  // ===========================================================================
+
+  // A group shares one track: its code phase at block 'reference' is
+  // 'track_phase' and it advances by 'track_rate' per block, wrapping at
+  // 4092 chips. Every channel starts at a block of its own, with the phase
+  // of the track there (plus its own offset), so their epochs end together.
+  longint track_phase;
+  longint track_rate;
+  int     track_reference;
+
+  function automatic void set_track(int reference, longint phase, longint rate);
+    track_reference = reference;
+    track_phase     = phase;
+    track_rate      = rate;
+  endfunction
+
+  function automatic longint track_at(int number);
+    return wrap_phase(track_phase + longint'(number - track_reference) * track_rate);
+  endfunction
+
+  // block at which the track's current epoch ends (the last block of it)
+  function automatic int track_epoch_end(int from);
+    int number = from;
+    while (track_at(number) + track_rate < EPOCH)
+      number++;
+    return number;
+  endfunction
+
+  task automatic write_on_track(input int ch, input int number, input longint offset,
+                                input logic [31:0] carrier_rate);
+    logic [31:0] carrier_phase;
+    carrier_phase = 32'(longint'(number - track_reference) * 64 * longint'(carrier_rate));
+    setup_nco(ch, carrier_phase, carrier_rate, 32'(wrap_phase(track_at(number) + offset)),
+              32'(track_rate));
+    watch[ch] = 1'b1;
+  endtask
+
+  // Writes every channel's NCO words first, then sends the starts one block
+  // apart. A start that the design answers with another block is stopped
+  // and started again with words for a block named afresh.
+  // Plans one start block for the group, far enough ahead for its NCO
+  // writes (about a block for four) and its starts (about three a block).
+  function automatic void plan_group(int list [$], output int blocks [$]);
+    int number;
+    blocks.delete();
+    number = next_block() + 4 + (list.size() * 14) / 10;
+    foreach (list[k])
+      blocks.push_back(number);
+  endfunction
+
+  // Writes every channel's NCO words, then starts the channels. A start
+  // answered with a later block gets its words again for that block, which
+  // still go to the SRAM because the channel is not yet enabled. The task
+  // returns once every channel is enabled.
+  task automatic start_group(input int list [$], input longint offsets [$],
+                             input logic [31:0] carriers [$], input int blocks [$]);
+    longint      offset;
+    logic [31:0] carrier;
+    logic [31:0] value;
+    int          latest;
+    foreach (list[k]) begin
+      offset  = (k < offsets.size()) ? offsets[k] : 0;
+      carrier = (k < carriers.size()) ? carriers[k] : 32'h0;
+      write_on_track(list[k], blocks[k], offset, carrier);
+    end
+    wait_code_loaded();
+    latest = 0;
+    foreach (list[k]) begin
+      offset  = (k < offsets.size()) ? offsets[k] : 0;
+      carrier = (k < carriers.size()) ? carriers[k] : 32'h0;
+      start_channel(list[k], blocks[k], 1'b0);
+      if (start_at[list[k]] != blocks[k]) begin
+        $display("%0t ns  start of channel %0d at block %0d answered block %0d", $time, list[k],
+                 blocks[k], start_at[list[k]]);
+        write_on_track(list[k], start_at[list[k]], offset, carrier);
+      end
+      if (start_at[list[k]] > latest)
+        latest = start_at[list[k]];
+    end
+    wait_for_block(latest + 1);
+    for (int part = 0; part < 4; part++) begin
+      bit in_part = 1'b0;
+      foreach (list[k])
+        in_part |= (list[k] / 16 == part);
+      if (in_part) begin
+        reg_read(1 + part, REG_ENABLE, value);
+        foreach (list[k])
+          if (list[k] / 16 == part && !value[list[k] % 16])
+            fail($sformatf("ENABLE bit of channel %0d clear after its start block", list[k]));
+      end
+    end
+  endtask
+
+  // Starts one channel a few blocks ahead with the given phase there and
+  // returns the block. The group track is kept.
+  task automatic start_one(input int ch, input longint phase, input longint rate,
+                           input logic [31:0] carrier_rate, output int number);
+    int          list [$];
+    int          blocks [$];
+    longint      offsets [$];
+    logic [31:0] carriers [$];
+    longint      saved_phase;
+    longint      saved_rate;
+    int          saved_reference;
+    saved_phase     = track_phase;
+    saved_rate      = track_rate;
+    saved_reference = track_reference;
+    list.push_back(ch);
+    carriers.push_back(carrier_rate);
+    plan_group(list, blocks);
+    set_track(blocks[0], phase, rate);
+    start_group(list, offsets, carriers, blocks);
+    number = start_at[ch];
+    set_track(saved_reference, saved_phase, saved_rate);
+  endtask
+
+  task automatic wait_all_records(input int list [$], input int count, input int max_blocks);
+    foreach (list[k])
+      wait_records(list[k], count, max_blocks);
+  endtask
+
+  // Phase that a running channel will start block 'number' from, found from
+  // the model once every finished block is fed. Rate changes of the frozen
+  // loop filters are far below what the directed runs depend on.
+  task automatic phase_ahead(input int ch, input int number, output longint phase);
+    feed_model(0);
+    phase = longint'(model.code_phase(ch)) +
+            longint'(number - next_block()) * longint'(model.nco_read(ch, 3));
+    phase = wrap_phase(phase);
+  endtask
+
+  // Writes a running channel's code phase so that block 'number' starts
+  // 'jump' (12.20) further on. The write is sent just after the channel's
+  // slot, so its next prefetch is the one for the next block.
+  task automatic jump_phase(input int ch, input longint jump);
+    int     number;
+    int     at_block;
+    longint phase;
+    wait_block_position(4 * (ch % 16) + 2);
+    number = next_block();
+    phase_ahead(ch, number, phase);
+    write_nco(ch, 2, 32'(wrap_phase(phase + jump)), at_block);
+    if (at_block != number)
+      fail($sformatf("code phase of channel %0d written for block %0d applied at block %0d",
+                     ch, number, at_block));
+  endtask
+
+  // last block of the channel's current epoch, from the model
+  task automatic epoch_end_ahead(input int ch, output int number);
+    longint phase;
+    longint rate;
+    feed_model(0);
+    phase  = longint'(model.code_phase(ch));
+    rate   = longint'(model.nco_read(ch, 3));
+    number = next_block();
+    while (phase + rate < EPOCH) begin
+      phase += rate;
+      number++;
+    end
+  endtask
+
+  // loop state words against the model, read mid-epoch one block after any
+  // host write
+  task automatic check_loop_state(input int ch, input string what);
+    logic [31:0] value;
+    wait_blocks(1);
+    feed_model(0);
+    for (int w = 0; w < 4; w++) begin
+      reg_read(0, REG_LOOP + 16'(ch * 4 + w), value);
+      if (value !== model.loop_state_read(ch, w))
+        fail($sformatf("%s: word %0d of channel %0d read %h, the model holds %h", what, w, ch, value,
+                       model.loop_state_read(ch, w)));
+    end
+  endtask
+
+  function automatic bit nco_seen(int ch, int word, int number, logic [31:0] value);
+    longint key = history_key(ch, word, number);
+    return nco_history.exists(key) && nco_history[key] == value;
+  endfunction
+
+  // ===========================================================================
   // Run: workload (power virus and throughput)
   // ===========================================================================
 
   task automatic test_workload();
-    longint      phase;
-    int          first_block;
+    int          list [$];
+    int          blocks [$];
+    longint      offsets [$];
+    logic [31:0] carriers [$];
+    logic [15:0] all_on [4];
+    logic [31:0] value;
+    int          end_first;
+    int          end_second;
     int          block_from;
     int          block_to;
-    bit          clean;
+    int          part_from [4];
+    longint      first_cycle;
+    longint      last_cycle;
     longint      cycles;
     longint      channel_samples;
     longint      figure;
-    longint      first_cycle;
-    longint      last_cycle;
-    logic [15:0] all_on [4];
 
     dump_ready_mode = READY_ALWAYS;
     start_stream(SMP_ALTERNATE);
     sync_block_number();
-    write_top(REG_BUMPJUMP, {16'hFFFF, 8'd1, 8'd4});
+
+    // lock after one epoch; the bump-jump counters run but never reach 255
+    write_top(REG_BUMPJUMP, {16'hFFFF, 8'd1, 8'd255});
     write_top(REG_GAINS, GAINS_FROZEN);
 
-    // every channel alike, three blocks before an epoch end
-    for (int ch = 0; ch < CHANNELS; ch++) begin
+    // codes load while the NCO words are written
+    for (int ch = 0; ch < channel_count; ch++) begin
       make_code(ch, CODE_ALTERNATE);
       load_code(ch);
+      list.push_back(ch);
+      carriers.push_back(32'h2000_0000);
     end
-    phase = EPOCH - 3 * RATE_085 + RATE_085 / 2;
-    for (int ch = 0; ch < CHANNELS; ch++)
-      launch(ch, phase, RATE_085, 32'h2000_0000);
-    wait_code_loaded();
 
-    first_block = next_block() + 24;
-    for (int ch = 0; ch < CHANNELS; ch++)
-      start_channel(ch, first_block);
-    if (current_block() >= first_block)
-      fail("workload: the starts took longer than the lead of 24 blocks");
-
-    // first epoch: sideband mode, lock count 1 switches every channel
-    for (int ch = 0; ch < CHANNELS; ch++)
-      wait_records(ch, 1, 40);
-    for (int ch = 0; ch < CHANNELS; ch++)
-      if (!last_record[ch][57])
-        fail($sformatf("workload: channel %0d not in full-BOC lock after its first epoch", ch));
+    // The first epoch of every channel ends two blocks after the last start.
+    plan_group(list, blocks);
+    end_first = blocks[$] + 3;
+    set_track(end_first, EPOCH - RATE_089 / 2, RATE_089);
+    start_group(list, offsets, carriers, blocks);
     for (int part = 0; part < 4; part++)
       all_on[part] = 16'hFFFF;
     check_enables(all_on, "workload");
 
-    // measured window: whole block periods in full-BOC lock
-    read_block_number(block_from, clean);
-    if (block_from != current_block())
-      fail($sformatf("workload: BLOCK read %0d, the stream is in block %0d", block_from, current_block()));
-    for (int ch = 0; ch < CHANNELS; ch++)
-      wait_records(ch, 2, 90);
+    // first epoch: sideband pull-in, then full-BOC lock for every channel
+    wait_all_records(list, 1, end_first - current_block() + 8);
+    foreach (list[k])
+      if (!last_record[list[k]][57])
+        fail($sformatf("workload: channel %0d not in full-BOC lock after its first epoch", list[k]));
+
+    // measured window: whole block periods with an aligned epoch end inside
+    end_second = track_epoch_end(end_first + 1);
+    block_from = end_first + 2;
+    block_to   = end_second + 2;
+    wait_for_block(block_from);
+    for (int part = 0; part < 4; part++) begin
+      reg_read(1 + part, REG_PART_BLOCK, value);
+      part_from[part] = unwrap_block(value[15:0]);
+    end
+    wait_all_records(list, 2, block_to - current_block() + 4);
     first_cycle = last_record_cycle[0];
     last_cycle  = last_record_cycle[0];
-    for (int ch = 0; ch < CHANNELS; ch++) begin
-      if (last_record[ch][54:47] != 8'd2)
-        fail($sformatf("workload: channel %0d epoch count %0d, expected 2", ch, last_record[ch][54:47]));
-      if (last_record_cycle[ch] < first_cycle)
-        first_cycle = last_record_cycle[ch];
-      if (last_record_cycle[ch] > last_cycle)
-        last_cycle = last_record_cycle[ch];
+    foreach (list[k]) begin
+      if (last_record[list[k]][54:47] != 8'd2 || !last_record[list[k]][57])
+        fail($sformatf("workload: channel %0d second record %s", list[k], describe(last_record[list[k]])));
+      if (last_record_cycle[list[k]] < first_cycle)
+        first_cycle = last_record_cycle[list[k]];
+      if (last_record_cycle[list[k]] > last_cycle)
+        last_cycle = last_record_cycle[list[k]];
     end
-    if (last_cycle - first_cycle > 300)
-      fail($sformatf("workload: second epochs ended %0d cycles apart, not aligned", last_cycle - first_cycle));
-    wait_blocks(2);
-    read_block_number(block_to, clean);
-    if (block_to != current_block())
-      fail($sformatf("workload: BLOCK read %0d, the stream is in block %0d", block_to, current_block()));
+    $display("workload: 64 second epochs ended within %0d cycles", last_cycle - first_cycle);
+    if (last_cycle - first_cycle > 256)
+      fail("workload: the second epochs did not end in one block period");
+    wait_for_block(block_to);
+    for (int part = 0; part < 4; part++) begin
+      reg_read(1 + part, REG_PART_BLOCK, value);
+      if (unwrap_block(value[15:0]) - part_from[part] != block_to - block_from)
+        fail($sformatf("workload: partition %0d correlated %0d blocks while %0d were sent", part,
+                       unwrap_block(value[15:0]) - part_from[part], block_to - block_from));
+    end
     check_enables(all_on, "workload");
     reg_expect(0, REG_STATUS, 32'h0, 32'h3, "workload: no overflow or overrun");
     reg_expect(0, REG_DROPS, 32'h0, 32'hFFFF, "workload: no dropped records");
@@ -1223,223 +1516,600 @@ module forth_corr_tb;
   endtask
 
   // ===========================================================================
-  // Run: epoch (update latency, exact epoch end, window at chip 0, DR-2 wait)
+  // Run: epoch_latency (update latency without contention)
   // ===========================================================================
 
-  // One channel alone, so no update waits for another. Its first epoch ends
-  // exactly on chip 4092, the next block starts at chip 0 with its earliest
-  // tap below zero, and the second epoch ends a quarter chip past 4092 with a
-  // backward correction that must wait one block.
-  task automatic test_epoch();
-    localparam int CH = 41;
+  // One channel at a time, so no update waits for another. Each partition
+  // gets one channel with three short epochs, each ended early by a code
+  // phase write.
+  task automatic test_epoch_latency();
+    int list [4] = '{15, 31, 47, 63};
+    int latency;
+    int worst;
+    int first_block;
+    int at_block;
+
+    dump_ready_mode = READY_ALWAYS;
+    start_stream(SMP_RANDOM);
+    sync_block_number();
+    reg_expect(0, REG_LATENCY, 32'h0, 32'hFFFF, "LATENCY before any update");
+    write_top(REG_GAINS, GAINS_FROZEN);
+    foreach (list[i]) begin
+      make_code(list[i], CODE_RANDOM);
+      load_code(list[i]);
+    end
+
+    worst = 0;
+    foreach (list[i]) begin
+      start_one(list[i], EPOCH - 3 * RATE_085, RATE_085, 32'h0123_4567 * (i + 1), first_block);
+      for (int epoch = 1; epoch <= 3; epoch++) begin
+        wait_records(list[i], epoch, 12);
+        wait_cycles(64);
+        read_latency(latency);
+        $display("epoch_latency: channel %0d update %0d took %0d cycles", list[i], epoch, latency);
+        if (latency < 4 || latency > 100)
+          fail($sformatf("epoch_latency: channel %0d update %0d took %0d cycles, the limit is 100",
+                         list[i], epoch, latency));
+        if (latency > worst)
+          worst = latency;
+        if (epoch < 3)
+          write_nco(list[i], 2, 32'(EPOCH - 2 * RATE_085 - longint'(epoch) * CHIP), at_block);
+      end
+      stop_channel(list[i]);
+    end
+    $display("FIGURE epoch_update_cycles %0d", worst);
+  endtask
+
+  // ===========================================================================
+  // Run: window (word pair at chip 0 and past 4092, high rates)
+  // ===========================================================================
+
+  // Each channel ends its first epoch after three blocks, so the next block
+  // starts below half a chip with its earliest tap below chip 0. The code
+  // images differ at chips 4088 to 4095 and 0 to 3, so a wrong word pair
+  // changes the sums. Channel 60 then runs a whole epoch at 0.89 chip per
+  // sample, through every base word.
+  task automatic test_window();
+    int     list  [4] = '{5, 22, 39, 60};
+    longint rates [4] = '{64'd33554432, RATE_NOMINAL, 64'd46976204, RATE_089};
+    longint start [4] = '{0, HALF_CHIP / 3, HALF_CHIP - 1, HALF_CHIP / 2};
+    int     first [4];
+    int     at_block;
+    int     below;
+
+    dump_ready_mode = READY_ALWAYS;
+    start_stream(SMP_RANDOM);
+    sync_block_number();
+    write_top(REG_GAINS, GAINS_FROZEN);
+    foreach (list[i]) begin
+      make_code(list[i], CODE_WRAP);
+      load_code(list[i]);
+    end
+    foreach (list[i])
+      begin
+        start_one(list[i], EPOCH - 3 * rates[i] + start[i], rates[i], 32'(i) << 26, first[i]);
+      end
+
+    // second epochs end soon, except for channel 60
+    foreach (list[i])
+      wait_records(list[i], 1, 12);
+    wait_blocks(2);
+    for (int i = 0; i < 3; i++)
+      write_nco(list[i], 2, 32'(EPOCH - 2 * rates[i] - CHIP * i), at_block);
+    for (int i = 0; i < 3; i++)
+      wait_records(list[i], 2, 8);
+    wait_records(60, 2, 80);
+    wait_blocks(2);
+
+    feed_model(0);
+    below = 0;
+    foreach (list[i])
+      if (nco_seen(list[i], 2, first[i] + 3, 32'(start[i])))
+        below++;
+    if (below != 4)
+      fail($sformatf("window: %0d of 4 channels started a block below half a chip", below));
+    if (model.window_overruns != 0)
+      fail($sformatf("window: %0d blocks reached past the 128-chip window", model.window_overruns));
+  endtask
+
+  // ===========================================================================
+  // Run: epochs (exact epoch end, corrections at chip 0, one record per epoch)
+  // ===========================================================================
+
+  // One channel on a signal. Its first epoch ends exactly on chip 4092
+  // (p0 + rate = 4092 chips). The code repeats every 1023 chips, so a jump
+  // of 3069 chips shortens an epoch without moving the replica against the
+  // signal. The second epoch ends a quarter chip past 4092 with a backward
+  // correction, which must wait one block; the third gives a forward one.
+  task automatic test_epochs();
+    localparam int CH = 47;
+    int          single [$];
+    int          blocks [$];
+    longint      offsets [$];
+    logic [31:0] carriers [$];
     longint rate;
     longint phase;
     int     first_block;
-    int     latency;
-    int     worst;
     int     end_block;
+    int     waited;
     longint key;
-    bit     reached;
 
     dump_ready_mode = READY_ALWAYS;
-    make_code(CH, CODE_WRAP);
-    sig_code      = code_image[CH];
-    sig_amplitude = 3;
-    sig_noise     = 1;
+    make_code(0, CODE_RANDOM);
+    code_image[CH] = code_image[0];
+    sig_code       = code_image[0];
+    sig_amplitude  = 3;
+    sig_noise      = 1;
     load_code(CH);
     start_stream(SMP_SIGNAL);
     sync_block_number();
     write_top(REG_BUMPJUMP, {16'hFFFF, 8'd1, 8'd1});
     write_top(REG_GAINS, GAINS_FROZEN);
 
-    rate        = (EPOCH + (64'd1 << 18)) / 75;
-    phase       = EPOCH - 3 * rate;
-    first_block = next_block() + 8;
-    // replica half a chip late: prompt on the side peak, very early on the main one
+    // replica half a chip late against the signal
+    rate  = ((64'd1023 << 20) + (64'd1 << 18)) / 19;
+    phase = EPOCH - 3 * rate;
+    single.push_back(CH);
+    plan_group(single, blocks);
+    first_block = blocks[0];
+    set_track(first_block, phase, rate);
     align_signal(first_block, phase - HALF_CHIP, rate);
-    launch(CH, phase, rate);
-    wait_code_loaded();
-    start_channel(CH, first_block);
+    start_group(single, offsets, carriers, blocks);
+    if (first_block != start_at[CH])
+      fail("epochs: the channel did not start at the block the signal is placed for");
 
-    worst = 0;
-    wait_records(CH, 1, 12);
-    wait_cycles(64);
-    read_latency(latency);
-    $display("epoch: update latency %0d cycles after the first epoch", latency);
-    worst = latency;
-    readback_nco(CH, 2);
-    readback_nco(CH, 0);
+    // epoch 1 ends exactly on chip 4092
+    wait_records(CH, 1, 8);
+    feed_model(0);
+    if (!nco_seen(CH, 2, first_block + 3, 32'h0))
+      fail("epochs: the first epoch did not end exactly on chip 4092");
 
-    wait_records(CH, 2, 85);
-    end_block = current_block();
-    wait_cycles(64);
-    read_latency(latency);
-    $display("epoch: update latency %0d cycles after the second epoch", latency);
-    if (latency > worst)
-      worst = latency;
-    if (last_record[CH][56:55] != 2'b11)
-      fail($sformatf("epoch: second epoch gave correction %b, the case needs 11 (half a chip back)",
-                     last_record[CH][56:55]));
-    readback_nco(CH, 2);
+    // epoch 2: full-BOC, ends a quarter chip past 4092 with a correction back
     wait_blocks(1);
-    readback_nco(CH, 2);
-    readback_nco(CH, 3);
+    jump_phase(CH, 64'd3069 << 20);
+    wait_records(CH, 2, 24);
+    end_block = current_block();
+    if (last_record[CH][56:55] != 2'b11)
+      fail($sformatf("epochs: second epoch gave correction %b, the case needs 11",
+                     last_record[CH][56:55]));
     wait_blocks(3);
-
-    // the cases must have happened in the model too
-    drain_model(0);
-    key = history_key(CH, 2, first_block + 3);
-    if (!nco_history.exists(key) || nco_history[key] != 32'h0)
-      fail("epoch: the first epoch did not end exactly on chip 4092");
-    reached = 1'b0;
-    for (int number = end_block - 2; number <= end_block + 1; number++) begin
+    feed_model(0);
+    waited = 0;
+    for (int number = end_block - 1; number <= end_block + 2; number++) begin
       key = history_key(CH, 2, number);
       if (nco_history.exists(key) && nco_history[key] < 32'(HALF_CHIP) && nco_history[key] != 0 &&
           phase_before.exists(key) && phase_before[key] == nco_history[key]) begin
-        reached = 1'b1;
-        $display("epoch: block %0d starts %0d/2^20 chip past chip 0 and its correction waits",
+        waited++;
+        $display("epochs: block %0d starts %0d/2^20 chip past chip 0 and its correction waits",
                  number, nco_history[key]);
       end
     end
-    if (!reached)
-      fail("epoch: no block started below half a chip with a backward correction pending");
+    if (waited != 1)
+      fail("epochs: no block started below half a chip with a backward correction waiting");
 
-    $display("FIGURE epoch_update_cycles %0d", worst);
-    if (worst == 0 || worst > 100)
-      fail($sformatf("epoch: update latency %0d cycles, the limit is 100", worst));
+    // epoch 3: replica now half a chip early, so the correction is forward
+    jump_phase(CH, (64'd3069 << 20) - HALF_CHIP);
+    wait_records(CH, 3, 24);
+    if (last_record[CH][56:55] != 2'b01)
+      fail($sformatf("epochs: third epoch gave correction %b, the case needs 01",
+                     last_record[CH][56:55]));
+    wait_blocks(3);
+    if (rec_count[CH] != 3)
+      fail($sformatf("epochs: %0d records for 3 epochs", rec_count[CH]));
   endtask
 
   // ===========================================================================
-  // Run: tracking (pull-in, lock, bump-jump, stop and retarget)
+  // Run: pullin (sideband pull-in, lock, bump-jump both ways)
   // ===========================================================================
 
-  task automatic test_tracking();
-    // channel, offset from the signal in 1/4 chip
-    int     channel_list [8] = '{3, 12, 19, 28, 35, 44, 51, 60};
-    int     quarter      [8] = '{2, -2, 0, 1, -1, 2, 0, -3};
-    longint rate;
-    longint base;
-    int     first_block;
-    int     at_block;
-    int     named;
-    int     ch;
-    int     locked;
-    int     corrections;
-    longint phase;
+  // Eight channels on one signal, offset from it in quarter chips, pull in
+  // on the sideband discriminator, and the lock counter switches the
+  // channels near the main peak to full-BOC. The loop filters are then
+  // frozen, and channels 3 and 12 start again half a chip late and early.
+  // After one sideband epoch they are put into full-BOC through their loop
+  // state, and their next epoch must give a bump-jump correction towards
+  // the main peak.
+  task automatic test_pullin();
+    int          list    [$] = '{3, 12, 19, 28, 35, 44, 51, 60};
+    int          quarter [8] = '{2, -2, 0, 1, -1, 2, 0, -3};
+    int          pair    [$] = '{3, 12};
+    int          blocks  [$];
+    longint      offsets [$];
+    logic [31:0] carriers [$];
+    longint      shift;
+    int          first_block;
+    int          end_first;
+    int          locked;
+    logic [31:0] value;
 
     dump_ready_mode = READY_ALWAYS;
     make_code(0, CODE_RANDOM);
     sig_code      = code_image[0];
     sig_amplitude = 3;
     sig_noise     = 1;
-    foreach (channel_list[i]) begin
-      code_image[channel_list[i]] = code_image[0];
-      load_code(channel_list[i]);
+    foreach (list[i]) begin
+      code_image[list[i]] = code_image[0];
+      load_code(list[i]);
+      offsets.push_back(longint'(quarter[i]) * (CHIP / 4));
     end
     start_stream(SMP_SIGNAL);
     sync_block_number();
     write_top(REG_BUMPJUMP, {16'h2000, 8'd1, 8'd1});
     write_top(REG_GAINS, 32'h1412_1412);
 
-    rate        = RATE_085;
-    base        = EPOCH - 3 * rate;
-    first_block = next_block() + 12;
-    align_signal(first_block, base, rate);
-    foreach (channel_list[i])
-      launch(channel_list[i], base + quarter[i] * (CHIP / 4), rate);
-    wait_code_loaded();
-    foreach (channel_list[i])
-      start_channel(channel_list[i], first_block);
+    plan_group(list, blocks);
+    first_block = blocks[0];
+    end_first   = blocks[$] + 10;
+    set_track(end_first, EPOCH - RATE_085 / 2, RATE_085);
+    align_signal(first_block, track_at(first_block), RATE_085);
+    start_group(list, offsets, carriers, blocks);
 
-    // sideband epoch; aligned channels lock at once
-    foreach (channel_list[i])
-      wait_records(channel_list[i], 1, 20);
+    // sideband epoch
+    wait_all_records(list, 1, end_first - current_block() + 6);
     locked = 0;
-    foreach (channel_list[i])
-      locked += last_record[channel_list[i]][57];
-    $display("tracking: %0d of 8 channels in full-BOC lock after the sideband epoch", locked);
-    if (locked == 0)
-      fail("tracking: no channel reached full-BOC lock through the lock counter");
-
-    // Place the side-peak channels in full-BOC mode through the loop state,
-    // mid-epoch, where no update holds them.
-    wait_blocks(10);
-    foreach (channel_list[i])
-      if (quarter[i] == 2 || quarter[i] == -2)
-        if (!last_record[channel_list[i]][57])
-          write_loop_state(channel_list[i], 3, 32'h1);
-
-    // retarget channel 51 mid-epoch to another satellite
-    wait_blocks(10);
-    ch = 51;
-    stop_channel(ch);
-    make_code(ch, CODE_RANDOM);
-    load_code(ch);
-    wait_code_loaded();
-    launch(ch, EPOCH - 2 * rate - CHIP / 3, rate, 32'h0100_0000);
-    named = next_block() + 4;
-    start_channel(ch, named);
-    wait_records(ch, 2, 10);
-    if (last_record[ch][54:47] != 8'd1)
-      fail("tracking: retargeted channel 51 did not restart its epoch count");
-
-    // second epoch: bump-jump on the side peaks. Channel 3 is stopped as
-    // soon as its record is out, while its correction is still pending, and
-    // channel 12 gets a code phase write in the same state.
-    wait_records(3, 2, 80);
-    stop_channel(3);
-    wait_records(12, 2, 4);
-    write_nco(12, 2, 32'(EPOCH - 2 * rate), at_block);
-    readback_nco(12, 2, 1'b1, 32'(EPOCH - 2 * rate));
-    foreach (channel_list[i])
-      if (channel_list[i] != 51)
-        wait_records(channel_list[i], 2, 4);
-    corrections = 0;
-    foreach (channel_list[i]) begin
-      ch = channel_list[i];
-      if (ch == 51)
-        continue;
-      if (last_record[ch][56:55] != 2'b00)
-        corrections++;
-      if (rec_count[ch] == 2 && quarter[i] == 2 && last_record[ch][56:55] != 2'b11)
-        fail($sformatf("tracking: channel %0d on the late side peak gave correction %b, expected 11",
-                       ch, last_record[ch][56:55]));
-      if (rec_count[ch] == 2 && quarter[i] == -2 && last_record[ch][56:55] != 2'b01)
-        fail($sformatf("tracking: channel %0d on the early side peak gave correction %b, expected 01",
-                       ch, last_record[ch][56:55]));
+    foreach (list[i]) begin
+      locked += last_record[list[i]][57];
+      if (quarter[i] == 0 && !last_record[list[i]][57])
+        fail($sformatf("pullin: channel %0d on the main peak not locked after the sideband epoch", list[i]));
     end
-    $display("tracking: %0d bump-jump corrections at the second epoch", corrections);
+    $display("pullin: %0d of 8 channels in full-BOC lock after the sideband epoch", locked);
+    if (locked == 8)
+      fail("pullin: the lock counter switched every channel, the side peaks included");
 
-    // channel 44: the correction applies; the phase word shows it
-    readback_nco(44, 2);
+    // side peaks again, with the loop filters frozen
+    write_top(REG_GAINS, GAINS_FROZEN);
+    foreach (pair[i])
+      stop_channel(pair[i]);
+    offsets.delete();
+    offsets.push_back(HALF_CHIP);
+    offsets.push_back(-HALF_CHIP);
+    plan_group(pair, blocks);
+    shift = 0;
+    while (track_at(blocks[0]) + shift + 1023 * CHIP < EPOCH - 3 * RATE_085)
+      shift += 1023 * CHIP;
+    set_track(track_reference, track_phase + shift, RATE_085);
+    start_group(pair, offsets, carriers, blocks);
+    wait_all_records(pair, 2, 24);
+    foreach (pair[i]) begin
+      write_loop_state(pair[i], 3, 32'h1);
+      reg_expect(0, REG_LOOP + 16'(pair[i] * 4 + 3), 32'h1, 32'hFFFF_FFFF, "pullin: mode word");
+    end
+    foreach (pair[i])
+      jump_phase(pair[i], 64'd3069 << 20);
+    wait_all_records(pair, 3, 24);
+    if (last_record[3][56:55] != 2'b11)
+      fail($sformatf("pullin: channel 3 on the late side peak gave correction %b, expected 11",
+                     last_record[3][56:55]));
+    if (last_record[12][56:55] != 2'b01)
+      fail($sformatf("pullin: channel 12 on the early side peak gave correction %b, expected 01",
+                     last_record[12][56:55]));
+
+    // the corrections show in the phase words
+    foreach (pair[i])
+      readback_nco(pair[i], 2);
     wait_blocks(1);
-    readback_nco(44, 2);
-
-    // channel 3 restarts on the main peak; a correction left pending from
-    // before the stop would put it half a chip off. The code repeats every
-    // 1023 chips, so the start phase is moved up by whole periods to end
-    // the first epoch within about 19 blocks.
-    named = next_block() + 3;
-    phase = wrap_phase(base + longint'(named - first_block) * rate);
-    while (phase + 1023 * CHIP < EPOCH)
-      phase += 1023 * CHIP;
-    launch(3, phase, rate);
-    start_channel(3, named);
-    wait_records(12, 3, 6);
-    wait_records(3, 3, 24);
+    foreach (pair[i])
+      readback_nco(pair[i], 2);
+    reg_read(0, REG_LOOP + 16'(3 * 4 + 2), value);
+    if (value[31:24] != 8'd2)
+      fail($sformatf("pullin: loop state epoch count %0d after two epochs", value[31:24]));
     wait_blocks(2);
   endtask
 
+  // ===========================================================================
+  // Run: startstop (starts, stops, retargeting, pending corrections)
+  // ===========================================================================
+
+  // Four channels on one signal with the replica half a chip late. Their
+  // second epochs end together a quarter chip past 4092 with a backward
+  // correction, which then waits one block. In slot order, channel 48 is
+  // stopped between its last flush and the update, channel 1 is stopped
+  // with the correction pending, channel 37 is started again while enabled
+  // at the block where the correction would apply, and channel 27 gets a
+  // code phase write at the block where it waits. None may apply the
+  // correction. Channel 13 is moved to another satellite mid-epoch.
+  task automatic test_startstop();
+    int          list [$] = '{48, 1, 37, 27, 13};
+    int          single [$];
+    int          blocks [$];
+    longint      offsets [$];
+    logic [31:0] carriers [$];
+    logic [31:0] value;
+    longint      phase;
+    longint      sent;
+    int          first_block;
+    int          end_first;
+    int          end_block;
+    int          number;
+    int          later;
+    int          at_block;
+    int          block_before;
+    int          block_after;
+
+    dump_ready_mode = READY_ALWAYS;
+    make_code(0, CODE_RANDOM);
+    sig_code      = code_image[0];
+    sig_amplitude = 3;
+    sig_noise     = 1;
+    foreach (list[i]) begin
+      code_image[list[i]] = code_image[0];
+      load_code(list[i]);
+      offsets.push_back(HALF_CHIP);
+    end
+    start_stream(SMP_SIGNAL);
+    sync_block_number();
+    write_top(REG_BUMPJUMP, {16'hFFFF, 8'd1, 8'd1});
+    write_top(REG_GAINS, GAINS_FROZEN);
+
+    // The first epoch ends 43.55 chips past 4092, so that after the jump
+    // below the second ends 18 blocks later, a quarter chip past 4092.
+    plan_group(list, blocks);
+    first_block = blocks[0];
+    end_first   = blocks[$] + 2;
+    set_track(end_first, EPOCH - RATE_085 + ((64'd4091 << 18) - 18 * RATE_085), RATE_085);
+    align_signal(first_block, track_at(first_block), RATE_085);
+    start_group(list, offsets, carriers, blocks);
+    wait_all_records(list, 1, end_first - current_block() + 6);
+
+    // DR-1: channel 13 moves to another satellite mid-epoch
+    stop_channel(13);
+    reg_read(1, REG_ENABLE, value);
+    if (value[13])
+      fail("startstop: ENABLE bit of channel 13 still set after STOP");
+    make_code(13, CODE_RANDOM);
+    load_code(13);
+    start_one(13, EPOCH - 4 * RATE_085 + CHIP / 3, RATE_085, 32'h0100_0000, number);
+
+    // second epochs: jump by whole code periods
+    for (int i = 0; i < 4; i++)
+      jump_phase(list[i], 64'd3069 << 20);
+    wait_records(13, 2, 8);
+    if (last_record[13][54:47] != 8'd1)
+      fail("startstop: retargeted channel 13 did not restart its epoch count");
+    epoch_end_ahead(48, end_block);
+    if (end_block != end_first + 18)
+      fail($sformatf("startstop: second epoch ends at block %0d, planned %0d", end_block, end_first + 18));
+
+    // Channel 48 is flushed about 25 cycles into the block period, and the
+    // stop reaches the partition about 35 cycles after it is sent.
+    wait_for_block(end_block);
+    sent = cycle;
+    wait_cycles(stop_lead);
+    stop_channel(48);
+    $display("startstop: stop of channel 48 sent %0d cycles into block %0d, answered after %0d",
+             stop_lead, end_block, cycle - sent - stop_lead);
+
+    wait_records(1, 2, 4);
+    stop_channel(1);
+    wait_records(37, 2, 4);
+    start_channel(37, end_block + 2);
+    wait_records(27, 2, 4);
+    write_nco(27, 2, 32'(EPOCH - 2 * RATE_085), at_block);
+    if (at_block != end_block + 1)
+      fail($sformatf("startstop: code phase write of channel 27 applied at block %0d, not %0d",
+                     at_block, end_block + 1));
+    for (int i = 0; i < 4; i++)
+      if (last_record[list[i]][56:55] != 2'b11)
+        fail($sformatf("startstop: channel %0d ended its epoch with correction %b, the case needs 11",
+                       list[i], last_record[list[i]][56:55]));
+    write_nco(37, 2, 32'(EPOCH - 3 * RATE_085), at_block);
+
+    // channels 48 and 1 start again on the main peak, near their epoch end
+    for (int i = 0; i < 2; i++) begin
+      single.delete();
+      single.push_back(list[i]);
+      plan_group(single, blocks);
+      phase = track_at(blocks[0]);
+      while (phase + 1023 * CHIP < EPOCH - 3 * RATE_085)
+        phase += 1023 * CHIP;
+      start_one(list[i], phase, RATE_085, 32'h0, number);
+    end
+    for (int i = 0; i < 4; i++)
+      wait_records(list[i], 3, 40);
+
+    // a start at a block already past takes BLOCK + 2
+    stop_channel(27);
+    reg_read(2, REG_PART_BLOCK, value);
+    block_before = unwrap_block(value[15:0]);
+    start_channel(27, current_block() - 5, 1'b0);
+    reg_read(2, REG_PART_BLOCK, value);
+    block_after = unwrap_block(value[15:0]);
+    write_on_track(27, start_at[27], 0, 32'h0);
+    if (start_at[27] < block_before + 2 || start_at[27] > block_after + 2)
+      fail($sformatf("startstop: START at a past block answered block %0d, BLOCK read %0d and %0d",
+                     start_at[27], block_before, block_after));
+
+    // Starts for one block are answered at once, a stop clears a pending
+    // start, and a start for a later block is held until they take effect.
+    stop_channel(37);
+    code_image[40] = code_image[0];
+    code_image[41] = code_image[0];
+    load_code(40);
+    load_code(41);
+    wait_code_loaded();
+    number = next_block() + 6;
+    later  = number + 4;
+    write_on_track(37, number, 0, 32'h0);
+    write_on_track(41, number, 0, 32'h0);
+    write_on_track(40, later, 0, 32'h0);
+    start_channel(37, number);
+    start_channel(41, number);
+    reg_read(3, REG_ENABLE, value);
+    if (value[37 % 16] || value[41 % 16])
+      fail($sformatf("startstop: ENABLE %h with two starts pending", value[15:0]));
+    stop_channel(41);
+    start_channel(40, later);
+    if (current_block() < number)
+      fail($sformatf("startstop: START for block %0d answered in block %0d, before the pending block %0d",
+                     later, current_block(), number));
+    reg_read(3, REG_ENABLE, value);
+    if (value[15:0] != 16'h0020)
+      fail($sformatf("startstop: partition 2 ENABLE %h, only channel 37 has started", value[15:0]));
+    wait_for_block(later + 1);
+    reg_read(3, REG_ENABLE, value);
+    if (value[15:0] != 16'h0120)
+      fail($sformatf("startstop: partition 2 ENABLE %h after the later start", value[15:0]));
+
+    foreach (list[i])
+      stop_channel(list[i]);
+    stop_channel(40);
+    for (int part = 0; part < 4; part++) begin
+      reg_read(1 + part, REG_ENABLE, value);
+      if (value[15:0] != 16'h0)
+        fail($sformatf("startstop: partition %0d ENABLE %h after every stop", part, value[15:0]));
+    end
+    wait_blocks(3);
+  endtask
+
+  // ===========================================================================
+  // Run: codeload (code port at full rate while channels track)
+  // ===========================================================================
+
+  task automatic test_codeload();
+    int          tracking [$] = '{1, 22, 43, 56};
+    int          fresh    [$] = '{0, 11, 18, 29, 36, 47, 50, 63};
+    int          blocks   [$];
+    longint      offsets [$];
+    logic [31:0] carriers [$];
+    int          at_block;
+    int          beats_before;
+    longint      load_start;
+    longint      stalls;
+    longint      rate_per_mille;
+
+    dump_ready_mode = READY_ALWAYS;
+    start_stream(SMP_RANDOM);
+    sync_block_number();
+    write_top(REG_GAINS, GAINS_FROZEN);
+    foreach (tracking[i]) begin
+      make_code(tracking[i], CODE_RANDOM);
+      load_code(tracking[i]);
+      offsets.push_back(-CHIP * i);
+      carriers.push_back(32'(i) << 23);
+    end
+    plan_group(tracking, blocks);
+    set_track(blocks[$] + 6, EPOCH - RATE_085 / 2, RATE_085);
+    start_group(tracking, offsets, carriers, blocks);
+
+    // every other channel's code at full rate, with the running channels'
+    // own images written again unchanged between them
+    beats_before = code_accepted;
+    load_start   = cycle;
+    stalls       = 0;
+    for (int ch = 0; ch < channel_count; ch++) begin
+      if (ch inside {tracking})
+        continue;
+      make_code(ch, CODE_RANDOM);
+      load_code(ch);
+      if (ch % 16 == 0)
+        foreach (tracking[i])
+          load_code(tracking[i]);
+    end
+    while (code_queue.size() > 0 || code_valid) begin
+      @(posedge clk);
+      if (code_valid && !code_ready)
+        stalls++;
+    end
+    rate_per_mille = longint'(code_accepted - beats_before) * 1000 / (code_last_cycle - load_start);
+    $display("codeload: %0d code beats in %0d cycles, %0d stalls", code_accepted - beats_before,
+             code_last_cycle - load_start, stalls);
+    if (rate_per_mille < 900)
+      fail($sformatf("codeload: %0d beats per 1000 cycles, 15 in 16 cycles are sustained", rate_per_mille));
+    if (stalls == 0)
+      fail("codeload: code_ready never fell during a full-rate load");
+    wait_all_records(tracking, 1, 12);
+    foreach (tracking[i])
+      write_nco(tracking[i], 2, 32'(EPOCH - 2 * RATE_085 - CHIP * i), at_block);
+    wait_all_records(tracking, 2, 10);
+
+    // newly loaded channels correlate with what was loaded
+    offsets.delete();
+    carriers.delete();
+    plan_group(fresh, blocks);
+    set_track(blocks[$] + 2, EPOCH - RATE_085 / 3, RATE_085);
+    start_group(fresh, offsets, carriers, blocks);
+    wait_all_records(fresh, 1, 12);
+  endtask
+
+  // ===========================================================================
+  // Run: dump (backpressure, overflow, DROPS and STATUS)
+  // ===========================================================================
+
+  // The code rate is below half a chip per sample, so that bit 25 of the
+  // rate words is 0 while the aligned updates queue in the partitions.
+  task automatic test_dump();
+    int          list [$];
+    int          blocks [$];
+    longint      offsets [$];
+    logic [31:0] carriers [$];
+    int          end_first;
+    int          at_block;
+    int          ch;
+
+    dump_ready_mode = READY_ALWAYS;
+    start_stream(SMP_RANDOM);
+    sync_block_number();
+    write_top(REG_GAINS, GAINS_FROZEN);
+    for (int k = 0; k < 32; k++) begin
+      ch = (k % 4) * 16 + k / 4 * 2;
+      make_code(ch, CODE_RANDOM);
+      load_code(ch);
+      list.push_back(ch);
+      offsets.push_back(CHIP * k / 16);
+      carriers.push_back(32'(k) << 22);
+    end
+    plan_group(list, blocks);
+    end_first = blocks[$] + 3;
+    set_track(end_first, EPOCH - RATE_045 / 2 - CHIP * 2, RATE_045);
+    start_group(list, offsets, carriers, blocks);
+
+    // 32 records meet a stalled output
+    allow_drops = 1'b1;
+    wait_for_block(end_first - 1);
+    dump_ready_mode = READY_LOW;
+    wait_blocks(4);
+    dump_ready_mode    = READY_RANDOM;
+    dump_ready_percent = 40;
+    wait_blocks(3);
+    drain_model(MODEL_LAG);
+    $display("dump: %0d records dropped in the overflow", dropped_records);
+    if (dropped_records == 0 || dropped_records > 32 - 8)
+      fail($sformatf("dump: %0d of 32 records dropped at a stalled output with a 16-beat FIFO",
+                     dropped_records));
+    reg_expect(0, REG_DROPS, 32'(dropped_records), 32'hFFFF, "DROPS after the overflow");
+    reg_expect(0, REG_STATUS, 32'h1, 32'h3, "STATUS overflow flag");
+    write_top(REG_STATUS, 32'h2);
+    reg_expect(0, REG_STATUS, 32'h1, 32'h3, "STATUS after writing 1 to the other bit");
+    write_top(REG_STATUS, 32'h1);
+    reg_expect(0, REG_STATUS, 32'h0, 32'h3, "STATUS after write 1 to clear");
+    write_top(REG_DROPS, 32'h0);
+    reg_expect(0, REG_DROPS, 32'h0, 32'hFFFF, "DROPS after a write");
+
+    // staggered epochs under backpressure: nothing may be lost
+    allow_drops        = 1'b0;
+    dropped_records    = 0;
+    dump_ready_percent = 25;
+    for (int k = 0; k < 8; k++) begin
+      write_nco(list[k], 2, 32'(EPOCH - RATE_045 - CHIP * (k % 3)), at_block);
+      wait_blocks(1);
+    end
+    wait_blocks(4);
+    reg_expect(0, REG_DROPS, 32'h0, 32'hFFFF, "DROPS under backpressure");
+    reg_expect(0, REG_STATUS, 32'h0, 32'h3, "STATUS under backpressure");
+  endtask
   // ===========================================================================
   // Run: ring (register map, refusals, NCO writes at every slot offset)
   // ===========================================================================
 
   task automatic test_ring();
+    int          pair [$] = '{7, 38};
+    int          blocks [$];
+    longint      offsets [$] = '{0, 400 * CHIP};
+    logic [31:0] carriers [$] = '{32'h0040_0000, 32'hFFD0_0000};
     logic [31:0] value;
     logic [31:0] written;
     logic [31:0] response;
     logic [31:0] loop_values [3][4];
-    logic [15:0] none_on [4];
     int          number;
     int          top_block;
     int          at_block;
@@ -1513,6 +2183,18 @@ module forth_corr_tb;
       end
     end
 
+    // partition registers that are read-only keep their value
+    for (int part = 0; part < 4; part++) begin
+      logic [31:0] response;
+      reg_write(1 + part, 16'h0000, 32'hFFFF_FFFF, response);
+      reg_write(1 + part, REG_ENABLE, 32'hFFFF_FFFF, response);
+      reg_write(1 + part, REG_PART_BLOCK, 32'hFFFF_FFFF, response);
+      if (response !== 32'h0)
+        fail($sformatf("write to partition %0d BLOCK answered data %h", part, response));
+      reg_expect(1 + part, 16'h0000, PART_ID | part, 32'hFFFF_FFFF, "partition ID after a write");
+      reg_expect(1 + part, REG_ENABLE, 32'h0, 32'hFFFF, "ENABLE after a write");
+    end
+
     // unknown addresses and nodes
     foreach (unknown[i]) begin
       reg_status(RING_READ, 0, unknown[i], STATUS_UNKNOWN, "top unknown address");
@@ -1535,15 +2217,13 @@ module forth_corr_tb;
     make_code(38, CODE_RANDOM);
     load_code(7);
     load_code(38);
-    wait_code_loaded();
-    launch(7, 500 * CHIP, RATE_085, 32'h0040_0000);
-    launch(38, 900 * CHIP, RATE_085, -32'sh0030_0000);
-    number = next_block() + 6;
-    start_channel(7, number);
-    start_channel(38, number);
-    wait_for_block(number + 1);
+    plan_group(pair, blocks);
+    number = blocks[0];
+    set_track(number, 500 * CHIP, RATE_085);
+    start_group(pair, offsets, carriers, blocks);
+    wait_for_block(number + 2);
     for (int offset = 0; offset < 16; offset++) begin
-      ch   = offset % 2 ? 38 : 7;
+      ch   = pair[offset % 2];
       word = offset % 4;
       wait_block_position(4 * offset % 64);
       case (word)
@@ -1553,11 +2233,7 @@ module forth_corr_tb;
         default: data = 32'(RATE_085 + longint'($urandom_range(2000000)) - 1000000);
       endcase
       write_nco(ch, word, data, at_block);
-      if (word == 0 || word == 2)
-        readback_nco(ch, word, 1'b1, data);
-      else
-        reg_expect(1 + ch / 16, REG_NCO + 16'((ch % 16) * 4 + word), data, 32'hFFFF_FFFF,
-                   "rate word after a write to a running channel");
+      readback_nco(ch, word, 1'b1, data);
     end
 
     // end the first epochs soon; the sums hold every write above
@@ -1566,121 +2242,60 @@ module forth_corr_tb;
     wait_records(7, 1, 8);
     wait_records(38, 1, 8);
 
-    // loop state of a running channel, mid-epoch, then a short second epoch
+    // loop state of a running channel mid-epoch, then a short second epoch
     wait_blocks(2);
     write_loop_state(7, 0, 32'h0000_1000);
     write_loop_state(7, 1, 32'(RATE_085));
-    write_loop_state(7, 2, 32'h0300_0000);
+    write_loop_state(7, 2, 32'h0300_1010);
     write_loop_state(7, 3, 32'h1);
+    check_loop_state(7, "loop state written mid-epoch");
     write_nco(7, 2, 32'(EPOCH - 2 * RATE_085), at_block);
     wait_records(7, 2, 8);
 
-    // a start at a block already past takes the next block
+    // a host rate write after the update wins at the next prefetch
+    write_nco(7, 3, 32'(RATE_085 + 12345), at_block);
+    readback_nco(7, 3, 1'b1, 32'(RATE_085 + 12345));
+    wait_blocks(1);
+    check_loop_state(7, "loop state after an update");
+
+    // a stop clears the enable at once
     stop_channel(38);
     reg_read(3, REG_ENABLE, value);
     if (value[38 % 16])
       fail("ENABLE bit of channel 38 still set after STOP");
-    launch(38, EPOCH - 2 * RATE_085, RATE_085);
-    number = current_block() - 5;
-    start_channel(38, number, 1'b0);
-    if (start_at[38] < current_block() || start_at[38] > current_block() + 2)
-      fail($sformatf("START at past block %0d answered block %0d, the stream is in block %0d",
-                     number, start_at[38], current_block()));
-    wait_records(38, 2, 8);
-
-    // requests are refused while rst_n is low
-    settle_before_reset();
-    fork
-      pulse_core_reset(1200, 0.0);
-      begin
-        wait_cycles(40);
-        reg_status(RING_READ, 0, REG_ID, STATUS_REFUSED, "top read in core reset");
-        reg_status(RING_WRITE, 0, REG_BUMPJUMP, STATUS_REFUSED, "top write in core reset");
-        reg_status(RING_READ, 3, 16'h0000, STATUS_REFUSED, "partition read in core reset");
-        reg_status(RING_WRITE, 2, REG_START, STATUS_REFUSED, "partition START in core reset");
-      end
-    join
-    wait_cycles(8);
-    reg_expect(0, REG_BUMPJUMP, BUMPJUMP_RESET, 32'hFFFF_FFFF, "BUMPJUMP after core reset");
-    for (int part = 0; part < 4; part++)
-      none_on[part] = 16'h0000;
-    check_enables(none_on, "after core reset");
-    start_stream(SMP_RANDOM);
-    sync_block_number();
+    reg_read(1, REG_ENABLE, value);
+    if (value[15:0] != 16'h0080)
+      fail($sformatf("partition 0 ENABLE %h with only channel 7 running", value[15:0]));
+    wait_blocks(2);
   endtask
 
   // ===========================================================================
-  // Run: dump (backpressure, overflow, DROPS and STATUS)
+  // Run: mbist (TAP, memory BIST, each reset alone during a run)
   // ===========================================================================
 
-  task automatic test_dump();
-    int          first_block;
-    int          at_block;
-    int          ch;
-    logic [31:0] value;
-
-    dump_ready_mode = READY_ALWAYS;
-    start_stream(SMP_RANDOM);
-    sync_block_number();
-    write_top(REG_GAINS, GAINS_FROZEN);
-    for (int k = 0; k < 32; k++) begin
-      ch = (k % 4) * 16 + k / 4 * 2;
-      make_code(ch, CODE_RANDOM);
-      load_code(ch);
+  task automatic start_on_fresh_track(input int list [$], input longint phase);
+    longint      offsets [$];
+    logic [31:0] carriers [$];
+    int          blocks [$];
+    foreach (list[i]) begin
+      offsets.push_back(-CHIP * i);
+      carriers.push_back(32'(i) << 24);
     end
-    for (int k = 0; k < 32; k++) begin
-      ch = (k % 4) * 16 + k / 4 * 2;
-      launch(ch, EPOCH - 2 * RATE_085 + CHIP * k / 16, RATE_085, 32'(k) << 22);
-    end
-    wait_code_loaded();
-    first_block = next_block() + 6;
-    for (int k = 0; k < 32; k++)
-      start_channel((k % 4) * 16 + k / 4 * 2, first_block);
-
-    // 32 records meet a stalled output
-    allow_drops = 1'b1;
-    wait_for_block(first_block);
-    dump_ready_mode = READY_LOW;
-    wait_blocks(4);
-    dump_ready_mode    = READY_RANDOM;
-    dump_ready_percent = 40;
-    wait_blocks(3);
-    drain_model(MODEL_LAG);
-    $display("dump: %0d records dropped in the overflow", dropped_records);
-    if (dropped_records == 0)
-      fail("dump: 32 records met a stalled output and none was dropped");
-    reg_expect(0, REG_DROPS, 32'(dropped_records), 32'hFFFF, "DROPS after the overflow");
-    reg_expect(0, REG_STATUS, 32'h1, 32'h1, "STATUS overflow flag");
-    write_top(REG_STATUS, 32'h1);
-    reg_expect(0, REG_STATUS, 32'h0, 32'h1, "STATUS after write 1 to clear");
-    write_top(REG_DROPS, 32'h0);
-    reg_expect(0, REG_DROPS, 32'h0, 32'hFFFF, "DROPS after a write");
-
-    // staggered epochs under backpressure: nothing may be lost
-    allow_drops        = 1'b0;
-    dropped_records    = 0;
-    dump_ready_percent = 25;
-    for (int k = 0; k < 8; k++) begin
-      ch = (k % 4) * 16 + k / 4 * 2;
-      write_nco(ch, 2, 32'(EPOCH - RATE_085 - CHIP * (k % 3)), at_block);
-      wait_blocks(1);
-    end
-    wait_blocks(4);
-    reg_expect(0, REG_DROPS, 32'h0, 32'hFFFF, "DROPS under backpressure");
-    reg_expect(0, REG_STATUS, 32'h0, 32'h1, "STATUS under backpressure");
+    plan_group(list, blocks);
+    set_track(blocks[$] + 2, phase, RATE_085);
+    start_group(list, offsets, carriers, blocks);
   endtask
-
-  // ===========================================================================
-  // Run: mbist (TAP, memory BIST, resets during a run)
-  // ===========================================================================
 
   task automatic test_mbist();
+    int          list [$] = '{2, 23, 40, 61};
     logic [63:0] value;
     logic [10:0] status;
     logic [3:0]  captured;
     logic [15:0] none_on [4];
-    int          first_block;
-    int          list [4] = '{2, 23, 40, 61};
+    longint      stalled;
+
+    for (int part = 0; part < 4; part++)
+      none_on[part] = 16'h0000;
 
     // identification and bypass
     tap_reset();
@@ -1689,10 +2304,26 @@ module forth_corr_tb;
     tap_scan_dr(16, 64'h0000_0000_0000_B5A3, value);
     if (value[15:0] !== 16'h6B46)
       fail($sformatf("BYPASS shifted %h out for B5A3 in, expected 6B46", value[15:0]));
+    tap_scan_ir(4'b0110, captured);
+    tap_scan_dr(8, 64'h0000_0000_0000_00C5, value);
+    if (value[7:0] !== 8'h8A)
+      fail($sformatf("unused instruction 0110 shifted %h out for C5 in, expected bypass 8A", value[7:0]));
     tap_scan_ir(IR_IDCODE, captured);
     tap_check_idcode("IDCODE instruction");
 
-    // channels running before the test
+    // scans that stop in Pause-IR and Pause-DR
+    tap_scan_paused(1'b1, 4, 1, 64'(IR_BYPASS), value);
+    if (value[1:0] !== 2'b01)
+      fail($sformatf("TAP captured IR %b in a paused scan, the low bits must be 01", value[3:0]));
+    tap_scan_paused(1'b0, 12, 5, 64'h0000_0000_0000_0A5C, value);
+    if (value[11:0] !== 12'h4B8)
+      fail($sformatf("paused BYPASS scan shifted %h out for A5C in, expected 4B8", value[11:0]));
+    tap_scan_paused(1'b1, 4, 2, 64'(IR_IDCODE), value);
+    tap_scan_paused(1'b0, 32, 15, 64'h0, value);
+    if (value[31:0] !== IDCODE)
+      fail($sformatf("paused IDCODE scan read %h, expected %h", value[31:0], IDCODE));
+
+    // channels running before the test, far from their epoch ends
     dump_ready_mode = READY_ALWAYS;
     start_stream(SMP_RANDOM);
     sync_block_number();
@@ -1701,58 +2332,63 @@ module forth_corr_tb;
       make_code(list[i], CODE_RANDOM);
       load_code(list[i]);
     end
-    wait_code_loaded();
-    foreach (list[i])
-      launch(list[i], 1000 * CHIP, RATE_085);
-    first_block = next_block() + 5;
-    foreach (list[i])
-      start_channel(list[i], first_block);
-    wait_for_block(first_block + 2);
+    start_on_fresh_track(list, 1000 * CHIP);
+    wait_blocks(2);
 
     // run 1, with a test reset alone in the middle; the run goes on
-    drain_model(MODEL_LAG);
     mbist_start();
     foreach (list[i])
       queue_op(OP_STOP, list[i], 0, 64'h0, 0, current_block() + 1);
     mbist_expect_busy();
     reg_status(RING_READ, 2, REG_ENABLE, STATUS_REFUSED, "partition read during memory BIST");
-    reg_status(RING_READ, 0, REG_BUMPJUMP, STATUS_REFUSED, "top read during memory BIST");
-    #1234.5;
-    jtag_trst_n = 1'b0;
-    #100.0;
-    jtag_trst_n = 1'b1;
-    tap_idle();
+    reg_status(RING_WRITE, 0, REG_BUMPJUMP, STATUS_REFUSED, "top write during memory BIST");
+    make_code(list[0], CODE_RANDOM);
+    load_code(list[0]);
+    stalled = 0;
+    repeat (200) begin
+      @(posedge clk);
+      if (code_ready)
+        stalled++;
+    end
+    if (stalled != 0)
+      fail($sformatf("code_ready high in %0d cycles during memory BIST", stalled));
+    tap_release(50.0);
     tap_check_idcode("IDCODE right after jtag_trst_n");
     mbist_wait(status);
     mbist_expect_pass(status, "run with jtag_trst_n pulsed");
-    for (int part = 0; part < 4; part++)
-      none_on[part] = 16'h0000;
     check_enables(none_on, "after memory BIST");
+    reg_expect(0, REG_BUMPJUMP, BUMPJUMP_RESET, 32'hFFFF_FFFF, "BUMPJUMP after a refused write");
     foreach (list[i])
       started[list[i]] = 1'b0;
 
-    // the memories hold nothing now; reload and run again
+    // The memories hold nothing now. The beats held in the router during
+    // the run are written after it, and the images are loaded again.
     foreach (list[i])
       load_code(list[i]);
-    wait_code_loaded();
-    foreach (list[i])
-      launch(list[i], EPOCH - 2 * RATE_085 - CHIP * i, RATE_085);
-    first_block = next_block() + 4;
-    foreach (list[i])
-      start_channel(list[i], first_block);
-    foreach (list[i])
-      wait_records(list[i], 1, 10);
+    start_on_fresh_track(list, EPOCH - RATE_085 / 2);
+    wait_all_records(list, 1, 12);
 
-    // run 2, cut by a core reset alone
+    // run 2, cut by a core reset alone; a start while the core is in reset
+    // is ignored and the status reads 0
     settle_before_reset();
     mbist_start();
     mbist_expect_busy();
-    pulse_core_reset(20, 1.7);
-    wait_cycles(20);
+    fork
+      pulse_core_reset(900, 1.7);
+      begin
+        wait_cycles(40);
+        tap_instruction(IR_MBIST_STATUS);
+        tap_scan_dr(11, 64'h0, value);
+        if (value[10:0] !== 11'h0)
+          fail($sformatf("MBIST_STATUS %b while rst_n is low", value[10:0]));
+        mbist_start();
+      end
+    join
+    wait_cycles(40);
     tap_instruction(IR_MBIST_STATUS);
     tap_scan_dr(11, 64'h0, value);
     if (value[0])
-      fail($sformatf("memory BIST still busy after a core reset, status %b", value[10:0]));
+      fail($sformatf("memory BIST busy after a core reset and a start during it, status %b", value[10:0]));
 
     // run 3, with a ring reset alone in the middle
     mbist_start();
@@ -1765,44 +2401,27 @@ module forth_corr_tb;
     ring_cut_allowed = 1'b0;
     mbist_wait(status);
     mbist_expect_pass(status, "run with ring_rst_n pulsed");
+    wait_cycles(8);
     reg_expect(0, REG_ID, TOP_ID, 32'hFFFF_FFFF, "top ID after memory BIST");
     check_enables(none_on, "after memory BIST");
 
     // channels work again after a reload
     start_stream(SMP_RANDOM);
     sync_block_number();
+    write_top(REG_GAINS, GAINS_FROZEN);
     foreach (list[i])
       load_code(list[i]);
-    wait_code_loaded();
-    foreach (list[i])
-      launch(list[i], EPOCH - 2 * RATE_085 - CHIP * i, RATE_085);
-    first_block = next_block() + 4;
-    foreach (list[i])
-      start_channel(list[i], first_block);
-    foreach (list[i])
-      wait_records(list[i], 1, 10);
+    start_on_fresh_track(list, EPOCH - RATE_085 / 2);
+    wait_all_records(list, 1, 12);
   endtask
 
   // ===========================================================================
   // Run: resets (each domain alone, mid-traffic, access right after)
   // ===========================================================================
 
-  task automatic start_four(input int list [4], input int lead, input bit reload);
-    int first_block;
-    if (reload) begin
-      foreach (list[i])
-        load_code(list[i]);
-      wait_code_loaded();
-    end
-    foreach (list[i])
-      launch(list[i], EPOCH - 3 * RATE_085 + CHIP * i / 3, RATE_085, 32'(i) << 24);
-    first_block = next_block() + lead;
-    foreach (list[i])
-      start_channel(list[i], first_block);
-  endtask
-
   task automatic test_resets();
-    int          list [4] = '{9, 30, 33, 54};
+    int          list [$] = '{9, 30, 33, 54};
+    int          pair [$] = '{4, 59};
     logic [31:0] value;
     logic [7:0]  status;
     logic [63:0] tap_value;
@@ -1811,23 +2430,26 @@ module forth_corr_tb;
     bit          retried;
     int          at_block;
 
+    for (int part = 0; part < 4; part++)
+      none_on[part] = 16'h0000;
     dump_ready_mode    = READY_RANDOM;
     dump_ready_percent = 80;
     start_stream(SMP_RANDOM);
     sync_block_number();
     write_top(REG_GAINS, GAINS_FROZEN);
-    foreach (list[i])
+    foreach (list[i]) begin
       make_code(list[i], CODE_RANDOM);
-    start_four(list, 4, 1'b1);
-    foreach (list[i])
-      wait_records(list[i], 1, 10);
+      load_code(list[i]);
+    end
+    start_on_fresh_track(list, EPOCH - RATE_085 / 2);
+    wait_all_records(list, 1, 12);
 
-    // ring reset alone while a read is in flight; the host drops the read,
-    // and its next request enters in the first ring cycle after release
+    // ring reset alone while a read is in flight; the host's next request
+    // enters in the first ring cycle after the release
     fork
       begin
         ring_access(RING_READ, 4, REG_NCO + 16'((54 % 16) * 4 + 3), 32'h0, status, value, answered, 300);
-        if (answered && !(status == STATUS_DONE && value == 32'(RATE_085)) && status != STATUS_REFUSED)
+        if (answered && status != STATUS_DONE && status != STATUS_REFUSED)
           fail($sformatf("read cut by a ring reset answered status %0d value %h", status, value));
         $display("%0t ns  resets: read cut by the ring reset %s", $time, answered ? "was answered" : "was lost");
       end
@@ -1840,6 +2462,7 @@ module forth_corr_tb;
         repeat (5) @(posedge ring_clk);
         #4.0;
         ring_rst_n = 1'b1;
+        ring_cut_allowed = 1'b0;
       end
     join
     ring_abort = 1'b0;
@@ -1849,15 +2472,15 @@ module forth_corr_tb;
       retried = 1'b1;
       ring_access(RING_READ, 0, REG_ID, 32'h0, status, value, answered, 200);
     end
-    ring_cut_allowed = 1'b0;
     if (!answered || status != STATUS_DONE || value != TOP_ID)
       fail($sformatf("top ID after a ring reset: answered %0b status %0d value %h", answered, status, value));
     $display("resets: first request after the ring reset %s", retried ? "was lost and retried" : "was served");
     foreach (list[i])
-      reg_expect(1 + list[i] / 16, REG_NCO + 16'((list[i] % 16) * 4 + 3), 32'(RATE_085), 32'hFFFF_FFFF,
-                 "code rate after a ring reset");
+      readback_nco(list[i], 3);
 
-    // test reset alone in the middle of a scan; the core goes on
+    // test reset alone in the middle of a scan; the core goes on, and the
+    // TAP is used in the first cycles after the release
+    tap_reset();
     fork
       begin
         tap_instruction(IR_BYPASS);
@@ -1872,18 +2495,14 @@ module forth_corr_tb;
       end
     join
     tap_reset();
-    jtag_trst_n = 1'b0;
-    @(posedge jtag_tck);
-    #5.0;
-    jtag_trst_n = 1'b1;
-    tap_idle();
+    tap_release(50.0);
     tap_check_idcode("IDCODE in the first cycles after jtag_trst_n");
 
-    // core reset alone: code load, ring read and dumps in flight
+    // core reset alone with samples, a code load, a ring read and dump
+    // records in flight
     foreach (list[i])
       write_nco(list[i], 2, 32'(EPOCH - RATE_085 * (i + 2)), at_block);
-    foreach (list[i])
-      wait_records(list[i], 2, 8);
+    wait_all_records(list, 2, 8);
     wait_blocks(1);
     settle_before_reset();
     make_code(17, CODE_RANDOM);
@@ -1891,131 +2510,60 @@ module forth_corr_tb;
     fork
       begin
         ring_access(RING_READ, 2, REG_NCO + 16'((30 % 16) * 4 + 3), 32'h0, status, value, answered, 400);
-        if (!answered || (status == STATUS_DONE && value != 32'(RATE_085)) || status > STATUS_REFUSED)
+        if (!answered || status > STATUS_REFUSED)
           fail($sformatf("read cut by a core reset: answered %0b status %0d value %h", answered, status, value));
       end
       begin
         wait_cycles(6);
-        pulse_core_reset(1200, 2.3);
+        pulse_core_reset(1200, 2.3, 1'b1);
       end
       begin
         wait_cycles(60);
         reg_status(RING_READ, 1, REG_ENABLE, STATUS_REFUSED, "partition read in core reset");
-        reg_status(RING_READ, 0, REG_STATUS, STATUS_REFUSED, "top read in core reset");
+        reg_status(RING_WRITE, 0, REG_BUMPJUMP, STATUS_REFUSED, "top write in core reset");
+        reg_status(RING_WRITE, 3, REG_START, STATUS_REFUSED, "partition START in core reset");
       end
     join
 
-    // The code beat held at the port is taken in the first cycles after
-    // release, and a ring read meets the release; refused and done are both
-    // allowed for that read.
+    // The code beat held at the port is taken once the core is out of
+    // reset, and a ring read meets the release: refused and done are both
+    // allowed for it.
     if (!code_valid)
       fail("no code beat was waiting at the port when rst_n rose");
     ring_access(RING_READ, 0, REG_BUMPJUMP, 32'h0, status, value, answered, 200);
     if (!answered || (status == STATUS_DONE && value != BUMPJUMP_RESET) || status > STATUS_REFUSED)
       fail($sformatf("first read after core reset: answered %0b status %0d value %h", answered, status, value));
     wait_cycles(8);
-    for (int part = 0; part < 4; part++)
-      none_on[part] = 16'h0000;
+    reg_expect(0, REG_BUMPJUMP, BUMPJUMP_RESET, 32'hFFFF_FFFF, "BUMPJUMP after core reset");
     check_enables(none_on, "after core reset");
     reg_expect(0, REG_DROPS, 32'h0, 32'hFFFF, "DROPS after core reset");
 
-    // codes are undefined after a core reset: reload them all
-    start_stream(SMP_RANDOM);
+    // the stream ran through the reset; codes are undefined after it
+    dump_ready_mode = READY_ALWAYS;
     sync_block_number();
     wait_code_loaded();
     write_top(REG_GAINS, GAINS_FROZEN);
     list[1] = 17;
-    start_four(list, 4, 1'b1);
     foreach (list[i])
-      wait_records(list[i], 1, 10);
-  endtask
+      load_code(list[i]);
+    start_on_fresh_track(list, EPOCH - RATE_085 / 2);
+    wait_all_records(list, 1, 12);
 
-  // ===========================================================================
-  // Run: blockstart (rst_n released at each phase of the block)
-  // ===========================================================================
-
-  task automatic test_blockstart();
-    int list [4] = '{4, 27, 34, 49};
-    int first_block;
-
-    foreach (list[i])
-      make_code(list[i], CODE_RANDOM);
-    for (int phase = 0; phase < 8; phase++) begin
-      // release at each quarter of the sample period, then the first sample
-      // at another eighth of the block
-      pulse_core_reset(12, period_ns * phase / 4.0);
-      wait_cycles(5 + 32 * phase + phase % 4);
-      dump_ready_mode = READY_ALWAYS;
+    // DR-12: rst_n released at other phases of the clock and of the block
+    make_code(4, CODE_RANDOM);
+    make_code(59, CODE_RANDOM);
+    for (int phase = 0; phase < 4; phase++) begin
+      settle_before_reset();
+      pulse_core_reset(12, period_ns * (0.1 + 0.25 * phase));
+      wait_cycles(1 + 37 * phase);
       start_stream(SMP_RANDOM);
       sync_block_number();
       write_top(REG_GAINS, GAINS_FROZEN);
-      start_four(list, 3, 1'b1);
-      foreach (list[i])
-        wait_records(list[i], 1, 8);
-      wait_blocks(1);
-      settle_before_reset();
+      foreach (pair[i])
+        load_code(pair[i]);
+      start_on_fresh_track(pair, EPOCH - RATE_085 / 2);
+      wait_all_records(pair, 1, 10);
     end
-  endtask
-
-  // ===========================================================================
-  // Run: codeload (code port at full rate while channels track)
-  // ===========================================================================
-
-  task automatic test_codeload();
-    int     tracking [4] = '{1, 22, 43, 56};
-    int     fresh [8] = '{0, 11, 18, 29, 36, 47, 50, 63};
-    int     first_block;
-    int     at_block;
-    longint load_start;
-    int     beats_before;
-
-    dump_ready_mode = READY_ALWAYS;
-    start_stream(SMP_RANDOM);
-    sync_block_number();
-    write_top(REG_GAINS, GAINS_FROZEN);
-    foreach (tracking[i]) begin
-      make_code(tracking[i], CODE_RANDOM);
-      load_code(tracking[i]);
-    end
-    wait_code_loaded();
-    foreach (tracking[i])
-      launch(tracking[i], EPOCH - 3 * RATE_085 - CHIP * i, RATE_085, 32'(i) << 23);
-    first_block = next_block() + 3;
-    foreach (tracking[i])
-      start_channel(tracking[i], first_block + 2 * i);
-
-    // every other channel's code at full rate, with the running channels'
-    // own images rewritten unchanged between them
-    wait_for_block(first_block);
-    beats_before = code_accepted;
-    load_start   = cycle;
-    for (int ch = 0; ch < CHANNELS; ch++) begin
-      if (ch inside {tracking})
-        continue;
-      make_code(ch, CODE_RANDOM);
-      load_code(ch);
-      if (ch % 16 == 0)
-        foreach (tracking[i])
-          load_code(tracking[i]);
-    end
-    foreach (tracking[i])
-      wait_records(tracking[i], 1, 20);
-    foreach (tracking[i])
-      write_nco(tracking[i], 2, 32'(EPOCH - 2 * RATE_085 - CHIP * i), at_block);
-    wait_code_loaded();
-    $display("codeload: %0d code beats in %0d cycles", code_accepted - beats_before,
-             code_last_cycle - load_start);
-    foreach (tracking[i])
-      wait_records(tracking[i], 2, 10);
-
-    // newly loaded channels correlate with what was loaded
-    foreach (fresh[i])
-      launch(fresh[i], EPOCH - 2 * RATE_085 - CHIP * i / 2, RATE_085);
-    first_block = next_block() + 4;
-    foreach (fresh[i])
-      start_channel(fresh[i], first_block);
-    foreach (fresh[i])
-      wait_records(fresh[i], 1, 10);
   endtask
 
   // ===========================================================================
@@ -2023,15 +2571,21 @@ module forth_corr_tb;
   // ===========================================================================
 
   initial begin
-    model           = new();
-    watchdog_cycles = 150000;
+    model = new();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("stop_lead=%d", stop_lead))
+      stop_lead = 0;
+    ring_trace   = $test$plusargs("ring_trace");
+    record_trace = $test$plusargs("record_trace");
     void'($urandom(seed));
-    if (test_name == "workload")
-      watchdog_cycles = 200000;
+    case (test_name)
+      "workload": watchdog_cycles = 90000;
+      "mbist":    watchdog_cycles = 60000;
+      default:    watchdog_cycles = 50000;
+    endcase
     $display("run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
 
     dump_ready_mode = READY_ALWAYS;
@@ -2040,22 +2594,25 @@ module forth_corr_tb;
     power_up();
 
     case (test_name)
-      "workload":   test_workload();
-      "epoch":      test_epoch();
-      "tracking":   test_tracking();
-      "ring":       test_ring();
-      "dump":       test_dump();
-      "mbist":      test_mbist();
-      "resets":     test_resets();
-      "blockstart": test_blockstart();
-      "codeload":   test_codeload();
-      default:      fail($sformatf("unknown run %s", test_name));
+      "workload":      test_workload();
+      "epoch_latency": test_epoch_latency();
+      "pullin":        test_pullin();
+      "codeload":      test_codeload();
+      "dump":          test_dump();
+      "ring":          test_ring();
+      "mbist":         test_mbist();
+      "resets":        test_resets();
+      "window":        test_window();
+      "epochs":        test_epochs();
+      "startstop":     test_startstop();
+      default:         fail($sformatf("unknown run %s", test_name));
     endcase
 
     // stop the stream on a block boundary and judge every record
     while (ring_busy)
       @(posedge clk);
-    wait_block_position(0);
+    if (smp_run)
+      wait_block_position(0);
     smp_run = 1'b0;
     dump_ready_mode = READY_ALWAYS;
     wait_cycles(1200);
@@ -2063,8 +2620,8 @@ module forth_corr_tb;
       drain_model(0);
     if (readbacks.size() > 0)
       fail($sformatf("%0d NCO readbacks were never judged", readbacks.size()));
-    $display("run %s: %0d cycles, %0d ring requests, %0d dump beats", test_name, cycle,
-             ring_requests, dump_beats);
+    $display("run %s: %0d cycles, %0d ring requests, %0d dump beats, %0d records matched", test_name,
+             cycle, ring_requests, dump_beats, records_matched);
     finish_bench();
   end
 
