@@ -276,10 +276,18 @@ SIGNOFF_J  ?= 4
 
 .PHONY: check-function check-early-part check-early-top check-floorplan ci
 
+# The two levels draw their mutants from different RTL, so both run, side by
+# side.
 check-function:
-	signoff run signoff/corr_part.toml -j $(SIGNOFF_J) --only lock,design,bench,mutants \
+	$(MAKE) -j 2 check-function-part check-function-top
+
+.PHONY: check-function-part check-function-top
+check-function-part:
+	signoff run signoff/corr_part.toml -j $(SIGNOFF_J) --only lock,design,bench,coverage,mutants \
 	  --out $(SIGNOFF_OUT)/corr_part_function
-	signoff run signoff/forth_corr.toml -j $(SIGNOFF_J) --only lock,design,bench,mutants \
+
+check-function-top:
+	signoff run signoff/forth_corr.toml -j $(SIGNOFF_J) --only lock,design,bench,coverage,mutants \
 	  --out $(SIGNOFF_OUT)/forth_corr_function
 
 check-early-part: $(corr_part_STAMPS)/3_3_place_gp.done

@@ -9,8 +9,10 @@ protocols are in `doc/interface.rst`.
 
 ![Placed top level, supply straps hidden](doc/images/forth_corr_placed.png)
 
-The block is **not signed off**. It has been synthesized and placed at full size at both levels; clock trees,
-routing, GDS and the sign-off run are the next work. Open items are listed in `signoff/pending`.
+The block is **not signed off**. Both levels are synthesized and placed at full size; the partition has also been
+taken through clock tree, routing and GDS as a trial and passed the layout checks of a whole sign-off run. The top's
+clock tree, routing and GDS, the IR-drop analysis and a whole sign-off run of both levels are the next work. Open
+items are listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -18,19 +20,20 @@ Figures come from the runs named in the table (records in `runs/`), on the commi
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV (placed, ideal clocks) | closed in every mode | partition +0.740 ns, top +1.459 ns (func) | Trial placement, `ae27760` |
-| Hold, slow and fast | closed in every mode | not measured (no clock tree) | -- |
-| Core clock insertion delay | at most 5.1 ns | not measured (no clock tree) | -- |
-| Skew across the hierarchy | at most 0.7 ns | not measured (no clock tree) | -- |
-| Partition utilization | 52% | 49.3% placed, with a 10% reserve for tree and repair | Trial placement |
+| Setup, slow corner, 5% OCV | closed in every mode | partition routed: +0.468 ns (all four modes, sign-off); top placed: +1.459 ns (func, ideal clocks) | Partition routing trial, `d07116e`; Trial placement, `ae27760` |
+| Hold, slow and fast | closed in every mode | partition routed: +0.018 ns at fast (sign-off); top: no clock tree yet | Partition routing trial |
+| Core clock insertion delay | at most 5.1 ns | partition share 1.96 ns mean (budget 1.6 to 2.0 ns); top tree not built | Partition routing trial |
+| Skew across the hierarchy | at most 0.7 ns | inside the partition 0.284 ns (budget 0.4 ns); top tree not built | Partition routing trial |
+| Partition utilization | 52% | 51.8% routed | Partition routing trial |
 | Outline | top 2.2:1, partitions 1.3:1 | 2.203:1 (4121.76 x 1871.10 um), 1.301:1 (987.84 x 1285.20 um) | Trial placement |
 | Channels between partitions | at most 25 um | 25 um | Trial placement |
-| Layers | partition signals Metal1 to Metal5, top to TopMetal1 | set in the flow, not yet routed | -- |
+| Layers | partition signals Metal1 to Metal5, top to TopMetal1 | partition routed on Metal2 to Metal5, grid on Metal5 and TopMetal1; top not routed | Partition routing trial |
+| DRC and LVS | clean, no waiver | partition: clean with the kit's decks (SRAMs as black boxes, density not checked); top not routed | Partition first sign-off run, `2a1dde9` |
 | Static IR drop at 1.25 x virus power | at most 24 mV (0.8% per level) | not measured | -- |
-| Throughput | 16,000 channel-samples per 1000 cycles | not measured: the workload run fails (see `signoff/pending`) | bench `+test=workload` |
-| Epoch update latency | at most 100 cycles | 31 cycles | bench `+test=epoch`, `ae27760` |
+| Throughput | 16,000 channel-samples per 1000 cycles | 16,000 | bench `+test=workload`, `5df716b` |
+| Epoch update latency | at most 100 cycles | 31 cycles | bench `+test=epoch_latency`, `5df716b` |
 | Scan shift and memory BIST in simulation on the final netlists | pass | pass on the placed netlists of both levels; routed netlists not yet | `make sim-checks`, `83eb974` |
-| Cells (estimate) | about 82,000 | about 99,400 after synthesis | Trial placement |
+| Cells (estimate) | about 82,000 | about 99,400 after synthesis (partition 18,620, top's own logic 25,912) | Trial placement; partition after `6e0c85f` |
 
 ## Building and checking
 
@@ -47,9 +50,10 @@ It runs the flow through global placement of the partition with its fatal checks
 constraints that match nothing, illegal macros, unconnected supplies), the floorplan and scan check
 (`scripts/check_floorplan.py`, also on a bad floorplan, which must fail), the equivalence check of the placed
 partition against the RTL, `signoff run --early` on both levels, and `signoff run --only
-lock,design,bench,mutants` on both levels.
+lock,design,bench,coverage,mutants` on both levels.
 
-Other targets: `make place-part`, `make abstract-part`, `make place-top`, `make sim-checks` (scan shift
+Other targets: `make place-part`, `make abstract-part`, `make place-top`, `make final-part` (partition clock
+tree, routing, fill and GDS), `make abstract-routed-part`, `make sim-checks` (scan shift
 through every chain, a four-state start from X and memory BIST on the placed netlists), `make images`, `make pictures`
 (the committed PNGs, reduced to 32 colours), `make clean`. Results go to `build/`, which is never committed.
 
