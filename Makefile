@@ -96,7 +96,7 @@ synth-top:  $(SYNTH_TOP)/forth_corr.v
 # and a DEF, and runs again only when the content of an input has changed.
 
 # The files that each stage reads besides the previous database.
-stage_files.1_synth               = common/check_constraints.tcl
+stage_files.1_synth               = common/check_constraints.tcl common/parasitics.tcl
 stage_files.2_1_floorplan         = LEVEL/outline.tcl LEVEL/pins.tcl LEVEL/bands.tcl common/scan_swap.tcl \
                                     common/tracks.tcl common/layers.tcl
 stage_files.2_2_floorplan_macro   = LEVEL/macros.tcl LEVEL/bands.tcl common/check_macros.tcl
@@ -188,7 +188,7 @@ $(eval $(call stage_rules,corr_part,6_1_fill,5_3_fillcell,do-6_1_fill.sdc do-6_f
 
 $(corr_part_STAMPS)/6_report.stamp: $(corr_part_STAMPS)/6_1_fill.done FORCE
 	$(call content_stamp,$(corr_part_RESULTS)/6_1_fill.odb flow/corr_part/config.mk \
-	  flow/common/post_final_report.tcl flow/common/stage_report.tcl)
+	  flow/common/post_final_report.tcl flow/common/stage_report.tcl flow/common/parasitics.tcl)
 
 $(corr_part_STAMPS)/6_report.done: $(corr_part_STAMPS)/6_report.stamp
 	$(corr_part_ORFS) do-6_report
@@ -203,6 +203,45 @@ cts-part:   $(corr_part_STAMPS)/4_1_cts.done
 grt-part:   $(corr_part_STAMPS)/5_1_grt.done
 route-part: $(corr_part_STAMPS)/5_3_fillcell.done
 final-part: $(corr_part_STAMPS)/gds.done
+
+# ------------------------------------------------------------------------------
+# ECO on the routed partition
+# ------------------------------------------------------------------------------
+# The ECO repairs what a sign-off run of the routed partition left, on the
+# routed database and with that run's parasitics (ECO_SIGNOFF, the folder of
+# a slack run on the present 6_final.def). It saves 6_2_eco.odb and its DEF,
+# and the final report and GDS are then made from it in eco/, with the flow's
+# functional constraints, since the clock tree is not changed. Its final files
+# take the place of the flow's 6_final files, so that sign-off and the routed
+# views read the repaired layout. make final-part writes the flow's own again
+# when an input of the flow changes.
+ECO_SIGNOFF ?= $(BUILD)/signoff_corr_part_routed
+ECO_DIR      = $(corr_part_DIR)/eco
+ECO_FINAL    = 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef 6_final.gds
+
+$(corr_part_STAMPS)/6_2_eco.stamp: $(corr_part_STAMPS)/gds.done FORCE
+	@test -n "$$(ls $(ECO_SIGNOFF)/parasitics/*.spef 2>/dev/null)" || \
+	  { echo "No sign-off parasitics in $(ECO_SIGNOFF)/parasitics: run sign-off on the routed partition first."; exit 1; }
+	$(call content_stamp,$(corr_part_RESULTS)/6_1_fill.odb flow/corr_part/config.mk flow/common/eco.tcl constraints/corr_part_capture.sdc \
+	  flow/common/stage_report.tcl flow/common/parasitics.tcl $(wildcard $(ECO_SIGNOFF)/parasitics/*.spef))
+
+$(corr_part_STAMPS)/6_2_eco.done: $(corr_part_STAMPS)/6_2_eco.stamp
+	$(corr_part_ORFS) CORNERS="slow fast" ECO_PARASITICS=$(abspath $(ECO_SIGNOFF))/parasitics \
+	  RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=6_2_eco run
+	rm -rf $(ECO_DIR)
+	mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
+	cp $(corr_part_RESULTS)/6_2_eco.odb $(ECO_DIR)/6_1_fill.odb
+	cp $(corr_part_RESULTS)/6_1_fill.sdc $(ECO_DIR)/6_1_fill.sdc
+	cp $(corr_part_DIR)/reports/6_2_eco_drc.rpt $(ECO_DIR)/reports/5_route_drc.rpt
+	$(corr_part_ORFS) CORNERS="slow fast" RESULTS_DIR=$(abspath $(ECO_DIR)) LOG_DIR=$(abspath $(ECO_DIR))/logs \
+	  REPORTS_DIR=$(abspath $(ECO_DIR))/reports do-6_report do-gds
+	cp $(corr_part_RESULTS)/6_1_fill.sdc $(ECO_DIR)/6_final.sdc
+	cp $(addprefix $(ECO_DIR)/,$(ECO_FINAL)) $(corr_part_RESULTS)/
+	cp $(ECO_DIR)/reports/6_final_summary.txt $(ECO_DIR)/reports/6_final_verdict.txt $(corr_part_DIR)/reports/
+	touch $@
+
+.PHONY: eco-part
+eco-part: $(corr_part_STAMPS)/6_2_eco.done
 
 # ------------------------------------------------------------------------------
 # Partition abstract

@@ -4,6 +4,21 @@
 
 source [file join [file dirname [info script]] stage_report.tcl]
 
+# ------------------------------------------------------------------------------
+# Capacitance after timing repair
+# ------------------------------------------------------------------------------
+# The flow repairs capacitance on the global routes before it repairs timing,
+# and timing repair then removes, resizes and adds buffers without the
+# capacitance margin. That left two nets 0.5% and 1.7% over the limit in the
+# routed result, and 12.6% and 7.3% over at sign-off. Design repair is
+# therefore run again on the final global routes, and the guides rewritten.
+global_route -start_incremental
+repair_design -cap_margin $::env(CAP_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_cap_repair.rpt
+estimate_parasitics -global_routing
+write_guides $::env(RESULTS_DIR)/route.guide
+
 set figures [report_stage 5_1_grt]
 
 # congestion left over the adjusted capacity
@@ -12,7 +27,7 @@ set figures [report_stage 5_1_grt]
 # congestion report of its last pass and only recorded.
 set excess 0
 set gcells 0
-foreach name {congestion_post_recover_power congestion_post_repair_timing congestion_post_repair_design congestion} {
+foreach name {congestion_post_cap_repair congestion_post_recover_power congestion_post_repair_timing congestion_post_repair_design congestion} {
   set file $::env(REPORTS_DIR)/$name.rpt
   if { ![file exists $file] } { continue }
   set stream [open $file]

@@ -14,7 +14,8 @@ set_global_routing_layer_adjustment \
 
 # The verdict after global routing reads the router's last congestion
 # report, so those of an earlier run are removed first.
-foreach name {congestion congestion_post_repair_design congestion_post_repair_timing congestion_post_recover_power} {
+foreach name {congestion congestion_post_repair_design congestion_post_repair_timing congestion_post_recover_power
+              congestion_post_cap_repair} {
   file delete -force $::env(REPORTS_DIR)/$name.rpt
 }
 

@@ -20,6 +20,9 @@ export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(m)_slo
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 
+# The platform's wire values, with the via resistance of the technology LEF
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/common/parasitics.tcl
+
 # Placement is timed at the slow corner alone. From the clock tree on, hold
 # is repaired at the fast corner too, with the SRAM views of both.
 ifneq ($(filter do-4_% do-5_% do-6_%,$(MAKECMDGOALS)),)
@@ -127,11 +130,12 @@ export PIN_EDGE_CLEARANCE       = 1.0
 export PRE_GLOBAL_ROUTE_TCL     = $(FLOW_DIR)/common/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/common/post_global_route.tcl
 
-# Sign-off extracts the slow corner with the maximum RC, about 11% above the
-# flow's nominal rules, and found a few routed nets up to 10% over the
-# capacitance limit. The repair on the global routes therefore keeps a
-# margin. Placement repairs without one. With 15% on slew and capacitance,
-# setup at global routing fell 1.3 ns short in a trial.
+# Sign-off extracts the slow corner with 1.12 times the nominal capacitance,
+# so a net at 300 fF there has at most 268 fF in the flow, 10.7% under the
+# limit. The repairs on the global routes keep 12%, and the last of them runs
+# after timing repair (post_global_route.tcl). Placement repairs without a
+# margin. With 15% on slew and capacitance, setup at global routing fell
+# 1.3 ns short in a trial.
 ifneq ($(filter do-5_%,$(MAKECMDGOALS)),)
 export CAP_MARGIN = 12
 endif
@@ -141,6 +145,22 @@ endif
 export ROUTE_SETUP_LIMIT    = 0.25
 export ROUTE_HOLD_LIMIT     = 0.05
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/common/pre_detail_route.tcl
+
+# ------------------------------------------------------------------------------
+# ECO on the routed partition
+# ------------------------------------------------------------------------------
+# The ECO times the routed database with the sign-off run's own parasitics,
+# so its margins cover only the nets that it routes again.
+export ECO_HOLD_MARGIN = 0.03
+export ECO_CAP_MARGIN  = 5
+
+# The flow repairs against the functional constraints, which bound the paths
+# between clk and ring_clk without a hold check. In capture both pins carry
+# the test clock, and sign-off then found 31 such paths up to 0.2 ns short of
+# hold. The ECO therefore repairs against the capture constraints, which
+# time every register path of the functional mode for hold, and these too. Setup
+# is not judged in that mode (40 ns), so sign-off must follow the ECO.
+export ECO_SDC = $(FLOW_DIR)/../constraints/corr_part_capture.sdc
 
 # ------------------------------------------------------------------------------
 # Finish

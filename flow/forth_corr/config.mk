@@ -8,6 +8,9 @@ export DESIGN_NAME     = forth_corr
 export DESIGN_NICKNAME = forth_corr
 export PLATFORM        = ihp-sg13g2
 
+# Via resistance from the technology LEF, as sign-off extracts it
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/common/parasitics.tcl
+
 # ------------------------------------------------------------------------------
 # Libraries
 # ------------------------------------------------------------------------------
