@@ -246,8 +246,9 @@ run that covers it. The findings are listed below.
        time-out can reach a node whose core side still holds the lost
        one.
      - medium
-     - A node restarts its beat count after every idle cycle and drops a
-       run of fewer than 4 beats. A retry waits in the node until the
+     - A node restarts its beat count after every idle cycle, and after
+       its reset drops every beat until it has seen an idle cycle, so a
+       cut packet is dropped whole. A retry waits in the node until the
        lost request has completed.
      - ``+test=resets``, ``+test=ring``
    * - SP-3
@@ -258,6 +259,27 @@ run that covers it. The findings are listed below.
      - The integration notes give the clock reference of the budgets, and
        the timing budgets size any hold delay on the inputs.
      - sign-off hold at slow and fast on the top's inputs
+   * - SP-4
+     - A START was answered only when the channel started. With one
+       request outstanding, the host could start one channel per block,
+       so the 64 channels of the power virus could not start at one block
+       and align their epochs, and a far start held the ring for many
+       blocks.
+     - high
+     - A START is answered at once with the block used, from one pending
+       start block and channel mask per partition. A start for another
+       block waits until the pending starts have taken effect.
+     - ``+test=workload``, ``+test=startstop``
+   * - SP-5
+     - The sideband prompt taps (upper and lower) are correlated, summed
+       and dumped to the top, but the top forms no prompt envelope from
+       them and no output depends on them, so their logic serves no
+       function and no test can see a fault in it.
+     - low
+     - Open. Either the carrier loop uses the sideband prompts in
+       pull-in, or the dump record carries the prompt envelope; the
+       choice waits for the next review of the epoch processor.
+     - none yet (a surviving mutant of the testbench, see the test plan)
 
 
 2 Not reviewed

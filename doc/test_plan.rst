@@ -181,7 +181,30 @@ Size of the synthesized netlist                       DR-8, DR-10
 ====================================================  ======================================
 
 
-6 Status
+6 Surviving mutants
+===================
+
+The mutant check of the top level passed its bars (26 of 30 caught in the
+draw over all modules, 16 of 20 in control logic). The survivors are
+listed below with the test that each still needs.
+
+=========================================================  ==================================================
+Survivor                                                   Test needed
+=========================================================  ==================================================
+bump-jump counter compare, bit 4 stuck at 0                a bump-jump threshold above 16, reached
+1P wrapper BIST read enable held during a BIST write       none in simulation: the macro model ignores it
+USB_P product sign stuck                                   none until the sideband prompts feed an output
+                                                           (review row SP-5)
+NCO update port ``done_seen`` inverted                     two updates of one partition in flight at once
+NCO update port second-entry push stuck at 1               the same (the second queue entry is not covered)
+STOP register load stuck                                   a STOP of one channel after a STOP of another
+correction update for every channel                        pending corrections on two channels of one
+                                                           partition when only one is updated
+BIST engine exit constant bit                              BIST status read at the cycle the engine leaves
+=========================================================  ==================================================
+
+
+7 Status
 ========
 
 The six netlist checks ran on the placed netlists of both levels and
