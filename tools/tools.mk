@@ -32,6 +32,6 @@ PNR_RUN    = $(PNR_EXE) -no_init -no_splash -threads $(THREADS) -exit
 # ------------------------------------------------------------------------------
 # The checker takes no path through a symbolic link and no input in its own
 # folder, so it runs in the real folder with its inputs in in/.
-EQCHECK_RUN     = $(EQCHECK_EXE) --config
-EQCHECK_JOB     = $(TOOLS_DIR)/eqcheck.yaml.in
-EQCHECK_NETLIST = $(TOOLS_DIR)/eqcheck_netlist.tcl
+EQUIV_RUN       = $(EQCHECK_EXE) --config
+EQUIV_JOB       = $(TOOLS_DIR)/eqcheck.yaml.in
+EQUIV_NETLIST   = $(TOOLS_DIR)/eqcheck_netlist.tcl
