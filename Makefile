@@ -289,22 +289,22 @@ abstract-routed-part: $(corr_part_STAMPS)/gds.done
 # ------------------------------------------------------------------------------
 # The netlist of the last stage that CI runs (global placement) is proved
 # against the RTL with scan_en held low.
-EQ_PART = $(BUILD)/eqcheck_corr_part
+EQ_PART = $(BUILD)/equiv_corr_part
 comma  := ,
 
-.PHONY: eqcheck-part
-eqcheck-part: $(corr_part_STAMPS)/3_3_place_gp.done $(SYNTH_PART)/corr_part.v
+.PHONY: equiv-part
+equiv-part: $(corr_part_STAMPS)/3_3_place_gp.done $(SYNTH_PART)/corr_part.v
 	rm -rf $(EQ_PART)
 	mkdir -p $(EQ_PART)/in
 	ODB_FILE=$(corr_part_RESULTS)/3_3_place_gp.odb NETLIST_FILE=$(EQ_PART)/in/netlist.v \
-	  $(PNR_RUN) $(EQCHECK_NETLIST) > $(EQ_PART)/netlist.log
+	  $(PNR_RUN) $(EQUIV_NETLIST) > $(EQ_PART)/netlist.log
 	$(REF_RUN) --top corr_part $(addprefix --lib ,$(LIBS_SLOW)) --remove-port scan_out \
 	  -o $(EQ_PART)/in/reference.v $(PART_RTL) > $(EQ_PART)/reference.log 2>&1
 	cp -r $(SYNTH_PART)/stages $(EQ_PART)/in/stages
 	sed -e 's|@TOP@|corr_part|' -e 's|@THREADS@|$(THREADS)|' \
 	    -e "s|@LIBS@|$(subst $(eval) ,$(comma) ,$(foreach f,$(LIBS_SLOW),'$(f)'))|" \
-	    -e "s|@CLOCKS@|'clk', 'ring_clk'|" $(EQCHECK_JOB) > $(EQ_PART)/job.yaml
-	cd $$(realpath $(EQ_PART)) && $(EQCHECK_RUN) job.yaml
+	    -e "s|@CLOCKS@|'clk', 'ring_clk'|" $(EQUIV_JOB) > $(EQ_PART)/job.yaml
+	cd $$(realpath $(EQ_PART)) && $(EQUIV_RUN) job.yaml
 
 # ------------------------------------------------------------------------------
 # Sign-off checks that need no routed layout
@@ -346,7 +346,7 @@ check-floorplan: $(corr_part_STAMPS)/3_3_place_gp.done
 	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
 
 # The README's test command.
-ci: gpl-part check-floorplan eqcheck-part check-early-part check-early-top check-function
+ci: gpl-part check-floorplan equiv-part check-early-part check-early-top check-function
 
 # ------------------------------------------------------------------------------
 # Pictures
@@ -384,7 +384,7 @@ pictures: images image-routed-part
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)/synth_corr_part $(BUILD)/synth_forth_corr $(BUILD)/corr_part $(BUILD)/forth_corr \
-	  $(BUILD)/eqcheck_corr_part
+	  $(BUILD)/equiv_corr_part
 
 # ------------------------------------------------------------------------------
 # Simulation checks of the netlists
