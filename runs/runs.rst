@@ -23,6 +23,8 @@ No.  Run                          Stage reached         WNS      TNS     Hold   
 5    corr_part, clock tree        clock tree            +0.987   0.000   +0.100  --        --     --          Partition routing trial
 6    corr_part, global route      global route          +0.290   0.000   +0.075  0         --     --          Partition routing trial
 7    corr_part, routed            GDS                   +0.468   0.000   +0.018  0         0      384,339     Partition routing trial
+8    corr_part, ECO               ECO and GDS           +0.196   0.000   +0.086  0         0      --          Partition closure and reroute
+9    corr_part, current RTL       global route (stop)   -0.483   -5.432  -0.132  0         --     --          Partition closure and reroute
 ===  ===========================  ====================  =======  ======  ======  ========  =====  ==========  =============================
 
 From run 5 on, hold is the worse of the slow and fast corners, and run 7
