@@ -12,9 +12,8 @@ protocols are in `doc/interface.rst`.
 The block is **not signed off**. Both levels are synthesized and placed at full size; the partition has also been
 taken through clock tree, routing and GDS as a trial and passed the layout checks of a whole sign-off run. On the
 current RTL the partition's global route misses setup by 0.483 ns, so the flow stops before detailed routing (record
-"Partition closure and reroute"). The top's
-clock tree, routing and GDS, the IR-drop analysis and a whole sign-off run of both levels are the next work. Open
-items are listed in `signoff/pending`.
+"Partition closure and reroute"). The top's clock tree, routing and GDS, the IR-drop analysis and a whole sign-off
+run of both levels are the next work. Open items are listed in `signoff/pending`.
 
 ## Targets and results
 
