@@ -240,6 +240,7 @@ module forth_corr_tb;
   bit           smp_run;
   int           smp_mode;
   int           smp_gap;
+  int           smp_stretch;
   longint       smp_index;
   int           blocks_done;
   logic [511:0] block_fill;
@@ -323,7 +324,8 @@ module forth_corr_tb;
             blocks_done++;
           end
         end
-        smp_gap = 3;
+        smp_gap = 3 + smp_stretch;
+        smp_stretch = 0;
       end else begin
         smp_gap--;
       end
@@ -888,12 +890,21 @@ module forth_corr_tb;
     start_at[ch] = used;
   endtask
 
+  // A stop also clears a start still pending for a later block, so the
+  // model must not see that start either.
   task automatic stop_channel(input int ch);
     logic [31:0] response;
+    model_op_t   keep [$];
+    int          number;
     reg_write(1 + ch / 16, REG_STOP, 32'(ch % 16), response);
     if (response !== 32'h0)
       fail($sformatf("STOP of channel %0d answered data %h, expected 0", ch, response));
-    queue_op(OP_STOP, ch, 0, 64'h0, 0, current_block() + 1);
+    number = current_block() + 1;
+    foreach (model_ops[i])
+      if (!(model_ops[i].kind == OP_START && model_ops[i].ch == ch && model_ops[i].apply_block > number))
+        keep.push_back(model_ops[i]);
+    model_ops = keep;
+    queue_op(OP_STOP, ch, 0, 64'h0, 0, number);
     started[ch] = 1'b0;
   endtask
 
@@ -1713,6 +1724,7 @@ module forth_corr_tb;
     int          list    [$] = '{3, 12, 19, 28, 35, 44, 51, 60};
     int          quarter [8] = '{2, -2, 0, 1, -1, 2, 0, -3};
     int          pair    [$] = '{3, 12};
+    int          side    [$] = '{7, 10, 13};
     int          blocks  [$];
     longint      offsets [$];
     logic [31:0] carriers [$];
@@ -1794,6 +1806,38 @@ module forth_corr_tb;
     if (value[31:24] != 8'd2)
       fail($sformatf("pullin: loop state epoch count %0d after two epochs", value[31:24]));
     wait_blocks(2);
+
+    // Three side-peak channels of partition 0 end a whole epoch in one
+    // block. The update of channel 13 (early, forward) lands while the
+    // backward corrections of channels 7 and 10 are still pending.
+    foreach (side[i]) begin
+      code_image[side[i]] = code_image[0];
+      load_code(side[i]);
+    end
+    offsets.delete();
+    offsets.push_back(HALF_CHIP);
+    offsets.push_back(HALF_CHIP);
+    offsets.push_back(-HALF_CHIP);
+    plan_group(side, blocks);
+    shift = 0;
+    while (track_at(blocks[0]) + shift + 1023 * CHIP < EPOCH - 3 * RATE_085)
+      shift += 1023 * CHIP;
+    set_track(track_reference, track_phase + shift, RATE_085);
+    start_group(side, offsets, carriers, blocks);
+    wait_all_records(side, 1, 24);
+    foreach (side[i])
+      write_loop_state(side[i], 3, 32'h1);
+    wait_all_records(side, 2, 90);
+    foreach (side[i])
+      if (last_record[side[i]][56:55] != ((i < 2) ? 2'b11 : 2'b01))
+        fail($sformatf("pullin: side-peak channel %0d gave correction %b in its full epoch", side[i],
+                       last_record[side[i]][56:55]));
+    foreach (side[i])
+      readback_nco(side[i], 2);
+    wait_blocks(2);
+    foreach (side[i])
+      readback_nco(side[i], 2);
+    wait_blocks(1);
   endtask
 
   // ===========================================================================
@@ -1959,6 +2003,51 @@ module forth_corr_tb;
         fail($sformatf("startstop: partition %0d ENABLE %h after every stop", part, value[15:0]));
     end
     wait_blocks(3);
+
+    // slower stream and restart mid-epoch
+    test_slow_stream();
+  endtask
+
+  // Channel 20 runs epochs over a stream that is one cycle late once, which
+  // is allowed because samples may come slower than one in four cycles. Its
+  // second epoch must carry the loop state on, and a start while it is
+  // enabled must give a first epoch again. The carrier phase word is read
+  // back against the model, with a rate whose low bits are set.
+  task automatic test_slow_stream();
+    int number;
+    int at_block;
+
+    make_code(20, CODE_RANDOM);
+    load_code(20);
+    start_one(20, EPOCH - 3 * RATE_085, RATE_085, 32'h0004_2D00, number);
+    wait_records(20, 1, 8);
+    if (last_record[20][54:47] != 8'd1)
+      fail($sformatf("slow stream: first record of channel 20 gave epoch %0d", last_record[20][54:47]));
+
+    // second epoch over a late sample
+    wait_blocks(1);
+    smp_stretch = 1;
+    write_nco(20, 2, 32'(EPOCH - 2 * RATE_085), at_block);
+    readback_nco(20, 0);
+    wait_records(20, 2, 8);
+    if (last_record[20][54:47] != 8'd2)
+      fail($sformatf("slow stream: second record of channel 20 gave epoch %0d", last_record[20][54:47]));
+    wait_blocks(2);
+    readback_nco(20, 0);
+    readback_nco(20, 1);
+
+    // restart while enabled, a late sample again
+    start_channel(20, next_block() + 2, 1'b0);
+    wait_for_block(start_at[20] + 1);
+    smp_stretch = 1;
+    wait_blocks(1);
+    write_nco(20, 2, 32'(EPOCH - 2 * RATE_085), at_block);
+    wait_records(20, 3, 8);
+    if (last_record[20][54:47] != 8'd1)
+      fail($sformatf("slow stream: record after the restart gave epoch %0d", last_record[20][54:47]));
+    readback_nco(20, 0);
+    stop_channel(20);
+    wait_blocks(2);
   endtask
 
   // ===========================================================================
@@ -2293,6 +2382,8 @@ module forth_corr_tb;
     logic [3:0]  captured;
     logic [15:0] none_on [4];
     longint      stalled;
+    longint      run_start;
+    longint      run_cycles;
 
     for (int part = 0; part < 4; part++)
       none_on[part] = 16'h0000;
@@ -2392,6 +2483,7 @@ module forth_corr_tb;
 
     // run 3, with a ring reset alone in the middle
     mbist_start();
+    run_start = cycle;
     mbist_expect_busy();
     ring_cut_allowed = 1'b1;
     @(posedge ring_clk);
@@ -2401,6 +2493,13 @@ module forth_corr_tb;
     ring_cut_allowed = 1'b0;
     mbist_wait(status);
     mbist_expect_pass(status, "run with ring_rst_n pulsed");
+
+    // The status scans sample busy about every 80 cycles, which the
+    // bounds allow for on top of the partition engine's 10,270 cycles.
+    run_cycles = cycle - run_start;
+    $display("%0t ns  mbist: busy for %0d cycles up to the scan that saw it low", $time, run_cycles);
+    if (run_cycles < 10200 || run_cycles > 10700)
+      fail($sformatf("memory BIST ran %0d cycles, the partition engine's run is about 10270", run_cycles));
     wait_cycles(8);
     reg_expect(0, REG_ID, TOP_ID, 32'hFFFF_FFFF, "top ID after memory BIST");
     check_enables(none_on, "after memory BIST");
