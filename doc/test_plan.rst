@@ -204,6 +204,26 @@ BIST engine exit constant bit                              BIST status read at t
 =========================================================  ==================================================
 
 
+The partition's own draw over all modules caught 25 of 30 (the bar is 26)
+and its control draw 20 of 20. Its five survivors are listed below with
+the reason why no test at the ports sees them.
+
+=========================================================  ==================================================
+Survivor                                                   Reason
+=========================================================  ==================================================
+flush accept, ``~bist_active`` term stuck at 1             redundant: a BIST start clears every enable on
+                                                           the same edge
+update write grant, ``~bist_active`` term stuck at 1       redundant: a BIST start clears the expected
+                                                           updates on the same edge
+BIST march element order                                   fault-free SRAM models give the same result in
+                                                           either order
+1P wrapper BIST read enable during a BIST write            the engine never compares write cycles
+update and prefetch read conflict interlock                the kit's SRAM model returns the old word on a
+                                                           same-cycle read and write, so only ``nco_done``
+                                                           moves by one cycle
+=========================================================  ==================================================
+
+
 7 Status
 ========
 
