@@ -174,35 +174,49 @@ place-top:      $(forth_corr_STAMPS)/3_5_place_dp.done
 # verdict of the global route, and the final report gives the verdict on the
 # routed result. The final report writes its own DEF, without the routing
 # keep-outs, so it has a rule of its own.
-stage_files.4_1_cts      = common/post_cts.tcl common/stage_report.tcl ../tools/flow_options.mk
-stage_files.5_1_grt      = common/pre_global_route.tcl common/post_global_route.tcl common/stage_report.tcl
+stage_files.4_1_cts      = LEVEL/trunk.tcl LEVEL/early_clock.tcl common/post_cts.tcl common/stage_report.tcl ../tools/flow_options.mk
+stage_files.5_1_grt      = ../tools/route_hooks.tcl common/pre_global_route.tcl common/post_global_route.tcl common/stage_report.tcl
 stage_files.5_2_route    = common/pre_detail_route.tcl
 stage_files.5_3_fillcell =
 stage_files.6_1_fill     =
 
-$(eval $(call stage_rules,corr_part,4_1_cts,3_5_place_dp,do-4_cts))
-$(eval $(call stage_rules,corr_part,5_1_grt,4_1_cts))
-$(eval $(call stage_rules,corr_part,5_2_route,5_1_grt))
-$(eval $(call stage_rules,corr_part,5_3_fillcell,5_2_route,do-5_route do-5_route.sdc))
-$(eval $(call stage_rules,corr_part,6_1_fill,5_3_fillcell,do-6_1_fill.sdc do-6_final.sdc))
+# $(1) level
+define finish_stages
+$(eval $(call stage_rules,$(1),4_1_cts,3_5_place_dp,do-4_cts))
+$(eval $(call stage_rules,$(1),5_1_grt,4_1_cts))
+$(eval $(call stage_rules,$(1),5_2_route,5_1_grt))
+$(eval $(call stage_rules,$(1),5_3_fillcell,5_2_route,do-5_route do-5_route.sdc))
+$(eval $(call stage_rules,$(1),6_1_fill,5_3_fillcell,do-6_1_fill.sdc do-6_final.sdc))
+endef
 
-$(corr_part_STAMPS)/6_report.stamp: $(corr_part_STAMPS)/6_1_fill.done FORCE
-	$(call content_stamp,$(corr_part_RESULTS)/6_1_fill.odb flow/corr_part/config.mk \
+define report_rules
+$$($(1)_STAMPS)/6_report.stamp: $$($(1)_STAMPS)/6_1_fill.done FORCE
+	$$(call content_stamp,$$($(1)_RESULTS)/6_1_fill.odb flow/$(1)/config.mk \
 	  flow/common/post_final_report.tcl flow/common/stage_report.tcl flow/common/parasitics.tcl)
 
-$(corr_part_STAMPS)/6_report.done: $(corr_part_STAMPS)/6_report.stamp
-	$(corr_part_ORFS) do-6_report
-	touch $@
+$$($(1)_STAMPS)/6_report.done: $$($(1)_STAMPS)/6_report.stamp
+	$$($(1)_ORFS) do-6_report
+	touch $$@
 
-$(corr_part_STAMPS)/gds.done: $(corr_part_STAMPS)/6_report.done
-	$(corr_part_ORFS) do-gds
-	touch $@
+$$($(1)_STAMPS)/gds.done: $$($(1)_STAMPS)/6_report.done
+	$$($(1)_ORFS) do-gds
+	touch $$@
+endef
 
-.PHONY: cts-part grt-part route-part final-part
+$(eval $(call finish_stages,corr_part))
+$(eval $(call finish_stages,forth_corr))
+$(eval $(call report_rules,corr_part))
+$(eval $(call report_rules,forth_corr))
+
+.PHONY: cts-part grt-part route-part final-part cts-top grt-top route-top final-top
 cts-part:   $(corr_part_STAMPS)/4_1_cts.done
 grt-part:   $(corr_part_STAMPS)/5_1_grt.done
 route-part: $(corr_part_STAMPS)/5_3_fillcell.done
 final-part: $(corr_part_STAMPS)/gds.done
+cts-top:    $(forth_corr_STAMPS)/4_1_cts.done
+grt-top:    $(forth_corr_STAMPS)/5_1_grt.done
+route-top:  $(forth_corr_STAMPS)/5_3_fillcell.done
+final-top:  $(forth_corr_STAMPS)/gds.done
 
 # ------------------------------------------------------------------------------
 # ECO on the routed partition

@@ -109,7 +109,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 export SRAM_CLOCK_LEAD_MAX    = 0.05
 export SRAM_CLOCK_BUFFER      = sg13g2_buf_2
 export CLOCK_ROOT_PORT        = clk
-export CLOCK_MATCHED_PORTS    = ring_clk
+# ring_clk keeps its own tree: delayed to the core clock's mean it reached
+# 2.47 ns, beyond the 1.6 to 2.0 ns share. The test-mode hold between the
+# two trees is repaired in the capture mode instead (post_cts.tcl, eco.tcl).
+export CLOCK_MATCHED_PORTS    =
 export CLOCK_ROOT_BUFFER      = sg13g2_buf_4
 export CLOCK_ROOT_BUFFERS_MAX = 16
 export CLOCK_INSERTION_TARGET = 1.80
@@ -127,6 +130,9 @@ export POST_CTS_TCL           = $(FLOW_DIR)/common/post_cts.tcl
 # ------------------------------------------------------------------------------
 export ROUTING_LAYER_ADJUSTMENT = 0.30
 export PIN_EDGE_CLEARANCE       = 1.0
+export LONG_NET_LAYERS          = Metal3-Metal5
+export LONG_NET_LENGTH          = 250
+export CLOCK_NET_LENGTH         = 60
 export PRE_GLOBAL_ROUTE_TCL     = $(FLOW_DIR)/common/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/common/post_global_route.tcl
 
