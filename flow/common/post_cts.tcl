@@ -109,6 +109,12 @@ foreach other $::env(CLOCK_MATCHED_PORTS) {
   add_root_delay $other $core_mean
 }
 
+# Registers that drive ports with a tighter clock budget get an earlier
+# branch (top only).
+if { [info exists ::env(EARLY_CLOCK_TCL)] && $::env(EARLY_CLOCK_TCL) ne "" } {
+  source $::env(EARLY_CLOCK_TCL)
+}
+
 # ------------------------------------------------------------------------------
 # Port buffers
 # ------------------------------------------------------------------------------

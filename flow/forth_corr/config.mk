@@ -23,8 +23,16 @@ PART_RESULTS ?= $(FLOW_DIR)/../build/corr_part/results
 export ADDITIONAL_LEFS      = $(SRAM_DIR)/lef/$(SRAM_CELL).lef $(PART_RESULTS)/corr_part.lef
 export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(SRAM_CELL).gds
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_CELL)_slow_1p08V_125C.lib $(PART_RESULTS)/corr_part_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_CELL)_fast_1p32V_m55C.lib $(PART_RESULTS)/corr_part_fast.lib
+export ADDITIONAL_TYP_LIBS  = $(SRAM_DIR)/lib/$(SRAM_CELL)_typ_1p20V_25C.lib $(PART_RESULTS)/corr_part_typ.lib
 
+# Placement is timed at the slow corner alone. From the clock tree on, hold
+# is repaired at the fast corner too.
+ifneq ($(filter do-4_% do-5_% do-6_%,$(MAKECMDGOALS)),)
+export CORNERS = slow fast
+else
 export CORNERS = slow
+endif
 
 # ------------------------------------------------------------------------------
 # Floorplan
@@ -83,3 +91,77 @@ export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/common/post_global_place.tcl
 export POST_RESIZE_TCL               = $(FLOW_DIR)/common/post_resize.tcl
 export PLACE_SETUP_MARGIN            = 0.0
 export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/common/report_placement.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# The core clock's test mux is the root of a balanced tree in the middle of
+# the strip, fed by a buffered trunk from the south-west port (trunk.tcl).
+# The tree builder balances the partitions' clk pins, whose views carry the
+# partition's own insertion, against the top's registers.
+export CLOCK_ROOT_PORT    = clk
+export CLOCK_ROOT_CELL    = u_core_clock_mux.u_cell
+export CLOCK_ROOT_OFFSET  = 12.0
+export CLOCK_TRUNK_WEST   = 12.0
+export CLOCK_TRUNK_STEP   = 450.0
+export CLOCK_TRUNK_BUFFER = sg13g2_buf_16
+export CLOCK_TRUNK_LAYERS = Metal4-TopMetal1
+export PRE_CTS_TCL        = $(FLOW_DIR)/forth_corr/trunk.tcl
+
+export CTS_SKEW_LIMIT = 0.20
+include $(FLOW_DIR)/../tools/flow_options.mk
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 $(CTS_TOOL_ARGS)
+
+# No root delay at the top: the partitions' share is fixed by their own
+# root buffers.
+export SRAM_CLOCK_LEAD_MAX    = 0.05
+export SRAM_CLOCK_BUFFER      = sg13g2_buf_2
+export CLOCK_MATCHED_PORTS    =
+export CLOCK_ROOT_BUFFER      = sg13g2_buf_4
+export CLOCK_ROOT_BUFFERS_MAX = 0
+export CLOCK_INSERTION_TARGET = 0.0
+export INPUT_PORT_BUFFER      = sg13g2_buf_4
+
+# The registers of the north outputs are clocked early, within the skew
+# window (specification section 7).
+export EARLY_CLOCK_TCL        = $(FLOW_DIR)/forth_corr/early_clock.tcl
+export EARLY_CLOCK_PORTS      = dump_valid dump_last dump_data[*] code_ready
+export EARLY_CLOCK_TARGET     = 3.05
+export EARLY_CLOCK_ROOM       = 0.30
+export EARLY_CLOCK_FANOUT     = 8
+export EARLY_CLOCK_PIN        = CLK
+export EARLY_CLOCK_BUFFER     = sg13g2_buf_8
+export EARLY_CLOCK_BUFFER_IN  = A
+export EARLY_CLOCK_BUFFER_OUT = X
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export CONSTRAINTS_SDC        = $(RESULTS_DIR)/1_2_yosys.sdc
+export HOLD_SLACK_MARGIN      = 0.10
+export POST_CTS_TCL           = $(FLOW_DIR)/common/post_cts.tcl
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+# The sample broadcast and the dump returns span the die, so long nets keep
+# to the upper layers.
+export ROUTING_LAYER_ADJUSTMENT = 0.30
+export PIN_EDGE_CLEARANCE       = 1.0
+export LONG_NET_LAYERS          = Metal3-TopMetal1
+export LONG_NET_LENGTH          = 400
+export CLOCK_NET_LENGTH         = 100000
+export PRE_GLOBAL_ROUTE_TCL     = $(FLOW_DIR)/common/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/common/post_global_route.tcl
+
+ifneq ($(filter do-5_%,$(MAKECMDGOALS)),)
+export CAP_MARGIN = 12
+endif
+
+export ROUTE_SETUP_LIMIT    = 0.25
+export ROUTE_HOLD_LIMIT     = 0.05
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/common/pre_detail_route.tcl
+
+# ------------------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------------------
+export FILL_CELLS            = sg13g2_fill_1 sg13g2_fill_2
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/common/post_final_report.tcl

@@ -1,0 +1,128 @@
+# ==============================================================================
+# early_clock.tcl : earlier clock for the north output registers
+# ==============================================================================
+
+# The registers that drive the north outputs must be clocked at most
+# EARLY_CLOCK_TARGET after the port edge, while the balanced tree clocks the
+# top near the partitions' mean. Each group of up to EARLY_CLOCK_FANOUT such
+# registers gets a buffer of its own, fed from the first net of its clock
+# path whose arrival leaves room for that buffer.
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+proc pin_arrival { pin_name } {
+  return [clock_arrival_at [get_pins $pin_name] $::env(CLOCK_ROOT_PORT) slow]
+}
+
+proc driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] || [[$iterm getMTerm] getIoType] eq "OUTPUT" } { return $iterm }
+  }
+  return NULL
+}
+
+# ------------------------------------------------------------------------------
+# North output registers
+# ------------------------------------------------------------------------------
+set ports [get_ports $::env(EARLY_CLOCK_PORTS)]
+set registers {}
+foreach pin [get_fanin -to $ports -startpoints_only -flat] {
+  if { [get_property $pin is_port] } { continue }
+  set inst [$block findInst [get_full_name [$pin instance]]]
+  if { $inst eq "NULL" || [[$inst getMaster] isBlock] } { continue }
+  lappend registers $inst
+}
+set registers [lsort -unique $registers]
+if { [llength $registers] == 0 } {
+  utl::error FLW 962 "No registers drive $::env(EARLY_CLOCK_PORTS)."
+}
+
+estimate_parasitics -placement
+set late {}
+foreach inst $registers {
+  set clock_pin [$inst findITerm $::env(EARLY_CLOCK_PIN)]
+  if { $clock_pin eq "NULL" } { continue }
+  set arrival [pin_arrival [$inst getName]/$::env(EARLY_CLOCK_PIN)]
+  if { $arrival ne "" && $arrival > $::env(EARLY_CLOCK_TARGET) } {
+    lappend late [list $inst $arrival]
+  }
+}
+puts "Early clock: [llength $registers] north output registers, [llength $late] clocked after $::env(EARLY_CLOCK_TARGET) ns."
+
+# ------------------------------------------------------------------------------
+# Groups by place
+# ------------------------------------------------------------------------------
+# Registers are taken from west to east, so each group stays close together.
+set ordered {}
+foreach entry $late {
+  lassign [[lindex $entry 0] getLocation] x y
+  lappend ordered [list $x $y {*}$entry]
+}
+set ordered [lsort -integer -index 0 $ordered]
+
+set buffer_master [[ord::get_db] findMaster $::env(EARLY_CLOCK_BUFFER)]
+set group 0
+for { set first 0 } { $first < [llength $ordered] } { incr first $::env(EARLY_CLOCK_FANOUT) } {
+  set members [lrange $ordered $first [expr { $first + $::env(EARLY_CLOCK_FANOUT) - 1 }]]
+
+  # feed net: walk up the clock path of the first member
+  set inst [lindex $members 0 2]
+  set net [[$inst findITerm $::env(EARLY_CLOCK_PIN)] getNet]
+  set feed NULL
+  while { $net ne "NULL" } {
+    set driver [driver_of $net]
+    if { $driver eq "NULL" } { break }
+    set driver_inst [$driver getInst]
+    set arrival [pin_arrival [$driver_inst getName]/[[$driver getMTerm] getName]]
+    if { $arrival ne "" && $arrival <= $::env(EARLY_CLOCK_TARGET) - $::env(EARLY_CLOCK_ROOM) } {
+      set feed $net
+      break
+    }
+    set input NULL
+    foreach iterm [$driver_inst getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" } {
+        set input $iterm
+      }
+    }
+    if { $input eq "NULL" } { break }
+    set net [$input getNet]
+  }
+  if { $feed eq "NULL" } {
+    utl::error FLW 963 "No clock net early enough for [$inst getName]."
+  }
+
+  # buffer at the members' centre
+  set sum_x 0
+  set sum_y 0
+  foreach member $members {
+    incr sum_x [lindex $member 0]
+    incr sum_y [lindex $member 1]
+  }
+  set name early_clock_$group
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set leaf [odb::dbNet_create $block ${name}_net]
+  $leaf setSigType CLOCK
+  $buffer setLocation [expr { $sum_x / [llength $members] }] [expr { $sum_y / [llength $members] }]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm $::env(EARLY_CLOCK_BUFFER_IN)] connect $feed
+  [$buffer findITerm $::env(EARLY_CLOCK_BUFFER_OUT)] connect $leaf
+  foreach member $members {
+    set clock_pin [[lindex $member 2] findITerm $::env(EARLY_CLOCK_PIN)]
+    $clock_pin disconnect
+    $clock_pin connect $leaf
+  }
+  puts [format "Early clock: %s from %s for %d registers" $name [$feed getName] [llength $members]]
+  incr group
+}
+
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+set latest 0.0
+foreach inst $registers {
+  set arrival [pin_arrival [$inst getName]/$::env(EARLY_CLOCK_PIN)]
+  if { $arrival ne "" } { set latest [expr { max($latest, $arrival) }] }
+}
+puts [format "Early clock: north output registers now clocked at most %.3f ns after the port edge." $latest]
