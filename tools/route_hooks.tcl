@@ -18,3 +18,12 @@ proc keep_nets_on_layers { nets layers } {
 proc widen_late_nets {} {
   set_opt_config -wide_late_nets 1
 }
+
+# Repairs setup, hold, slew and capacitance on the routed database with
+# its own extraction, routes each round again and keeps a round only where
+# it gains. It may also move late long nets to faster layers.
+proc repair_routed_layout { setup_margin hold_margin rules min_layer max_layer } {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -all_gains \
+    -extract_args [list -ext_model_file $rules] \
+    -route_args [list -bottom_routing_layer $min_layer -top_routing_layer $max_layer]
+}
