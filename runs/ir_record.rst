@@ -1,0 +1,166 @@
+.. =====================================================================
+.. ir_record.rst
+.. Record of the virus power and IR drop runs
+.. =====================================================================
+
+==========================
+Virus power and IR drop
+==========================
+
+1 Record
+========
+
+Each level is analysed on its routed layout. The two viruses are
+simulated on the routed netlist, and their power is taken at the typical
+corner (1.2 V, 25 C) of the sign-off power check, with the flow's
+extracted parasitics. The larger virus sets the virus power. The static
+drop is solved at 1.25 times that power, with every instance's power
+scaled, against the specification's 12 mV per level and net (section
+11). The table below lists every run, newest last. Drops are at 1.25
+times the virus power.
+
+===  ==============================  ========  ========  ========  ======  ======  ========================================
+No.  Layout                          Scan mW   Work mW   Virus mW  VDD mV  VSS mV  Hot spots
+===  ==============================  ========  ========  ========  ======  ======  ========================================
+1    corr_part, routed on the        18.62     36.84     36.84     3.65    3.12    VDD: sample lane 2 stage flops in the
+     current RTL (setup -1.061 ns                                                  east column (x 945 to 975 um, y 646 to
+     at slow)                                                                      661 um); VSS: ``clkbuf_leaf_2_clk`` and
+                                                                                   the accumulator logic beside it (x 727
+                                                                                   to 755 um, y 378 um)
+===  ==============================  ========  ========  ========  ======  ======  ========================================
+
+The targets are ``make virus-power-part ir-part`` and, for the top,
+``make virus-power-top ir-top``. Each run writes the power report, the
+worst drop, the ten worst instances of each net and a drop map of each
+net into ``build/virus`` and ``build/ir``.
+
+2 Run 1: the routed partition
+=============================
+
+2.1 Viruses
+-----------
+
+The scan virus shifts 0101... into all four chains on the 40 ns test
+clock, which drives both ``clk`` and ``ring_clk``. Its window opens one
+shift after the longest chain (772 flops) is full and lasts 200 shifts
+(30,960 to 38,960 ns). The bench checks that every flop holds the
+alternating value when the window opens and that every chain output
+toggles on every shift in it. SRAM words start from random values,
+because unknown read data would leave the logic behind the macros
+without toggles.
+
+The workload virus is the bench's workload run, with the top's RTL
+around four copies of the routed partition netlist. It passed on the
+netlist and gave the same window as on the RTL, from 217,766 to 374,438
+ns (blocks 99 to 171, 18,432 cycles), in which all 64 channels are in
+full-BOC lock. A second run records ``u_part0`` over exactly that window.
+The power of each virus at the typical corner, in mW, is given below.
+
+=========  ===========  =========  ======  ======  ======  ======  ===========
+Virus      Window (ns)  Total mW   Seq.    Comb.   Clock   Macro   Activity %
+=========  ===========  =========  ======  ======  ======  ======  ===========
+Scan       8,000        18.62      8.22    6.94    1.96    1.50    100.0
+Workload   156,672      36.84      9.27    9.77    5.17    12.60   99.1
+=========  ===========  =========  ======  ======  ======  ======  ===========
+
+The workload virus is twice the scan virus, mostly because the clock
+runs 4.7 times faster and the two accumulator SRAMs are read on 13 and
+written on 12 of every 16 cycles (5.6 mW each). The activity column is the share of the
+connected pins whose net was known for at least 99% of the window. In the
+workload, 766 pins (0.9%) lie on nets that are unknown for part of it,
+mostly behind the ``nco_*`` inputs, which the top leaves unknown while
+``nco_valid`` is low, and they count no toggles there.
+
+The simulator records only the nets of the partition's own level, and
+the script gives each net's toggles to every pin on it. The scan power
+was recomputed from a VCD of the same run through the layout tool's own
+net reader and gave the same 18.6 mW, group by group.
+
+2.2 IR drop
+-----------
+
+The partition is fed at the north and south ends of its sixteen
+TopMetal1 straps of each net, 32 points a net, where the top's TopMetal2
+straps land on them. The layer resistances are put back to the
+technology LEF's values before the solve, because the database holds
+the flow's estimate values, ten times the LEF's sheet resistance on
+Metal1 and five times on Metal2. The drops at 46.05 mW are given below.
+
+=========================================  ========  ========
+Resistance                                 VDD mV    VSS mV
+=========================================  ========  ========
+Database values (flow estimate)            11.14     11.69
+Technology LEF values (as recorded)        3.65      3.12
+=========================================  ========  ========
+
+The lines below are from the report.
+
+.. code-block:: text
+
+   IR drop of corr_part at 1.25 times the virus power (46.054 mW), limit 12 mV a net
+     net       drop mV    at virus mV      feeds
+     VDD          3.65           2.92         32
+     VSS          3.12           2.50         32
+     Hot spots on VDD (x, y in um):
+       g_lane\[2\].u_sample_lane.stage_i\[4\]$_DFF_PP0_         sg13g2_sdfrbpq_1        974.0    654.4    3.65 mV
+     Hot spots on VSS (x, y in um):
+       clkbuf_leaf_2_clk                                        sg13g2_buf_16           727.0    378.4    3.12 mV
+
+The worst VDD drop is in the east column, beyond the last VDD strap
+(x 925 to 930 um), 58 um from it. The partition meets its 12 mV share
+with more than 8 mV to spare on each net.
+
+A grid with 14 of the 16 VDD straps removed (the test case
+``ir_straps_removed``) gives 38.53 mV on VDD and the check fails at the
+limit, as it must (``make ir-case-part``).
+
+2.3 Runtime
+-----------
+
+The whole chain took 3.5 minutes on four threads: 20 s for the scan
+virus, 11 s for the passing workload run, 166 s for the workload run that
+records activity, and a few seconds each for the power and the grid.
+
+3 Trial of the top's scripts
+============================
+
+The top targets were run on the top's global-route database with
+parasitics estimated from the placement, only to exercise them, so the
+figures below are not recorded as a run. The partition's virus power of
+each kind is added to each of the four instances. The workload sets the
+virus at 162.3 mW against 115.0 mW for the scan shift, and the top's own
+logic draws 40.5 mW in the shift and 14.9 mW in the workload. The six
+taps of each net were found on TopMetal2, three on each edge. The chain
+took 12 minutes, eight of them in the scan virus, whose top chains of
+2,404 flops must fill first. The drops are given below.
+
+==========================================  ========  ========
+Top at 1.25 times the virus (202.8 mW)      VDD mV    VSS mV
+==========================================  ========  ========
+With the partitions' power                  38.23     917.46
+With the partitions' power left out         6.70      6.12
+==========================================  ========  ========
+
+The partitions' current therefore finds no low-resistance path to the
+taps. On VSS the taps feed the TopMetal2 straps at y 42.56 um in the
+south margin and from y 1396.54 um up in the strip, and none of these
+crosses the partitions' pins (y 74.9 to 1349.6 um). No VSS TopMetal1
+strap of the top runs from the south margin past the pins' south ends,
+while four VDD straps do (in both margins and in two channels), and VDD
+still misses the limit. The top grid must join the taps to the straps
+over the partitions before its IR check can pass. The voltage file gives
+each partition one node at its centre, and whether the solver spreads a
+partition's current over its pins was not established.
+
+4 Not checked
+=============
+
+The analysis is static and takes the average power over each window.
+The per-cycle peak of the shift, which the thesis "IR-Drop-Aware Testing
+for Mitigating Test-Induced Yield Loss" (chapter 3) shows to set the
+shift drop, is not analysed. The simulation has no delays, so glitches
+are not counted, which "Glitch-Aware Pattern Generation and Optimization
+Framework for Power-Safe Scan Test" (abstract) shows to matter for peak
+power. Scan capture is not a virus here. The sign-off command's own power
+and IR checks have not run on this layout. The top has no routed layout
+yet, so no top figures are recorded.
