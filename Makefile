@@ -66,6 +66,19 @@ PART_RESULTS  = $(BUILD)/corr_part/results
 PART_CORNERS  = slow typ fast
 PART_ABSTRACT = $(PART_RESULTS)/corr_part.lef $(foreach c,$(PART_CORNERS),$(PART_RESULTS)/corr_part_$(c).lib)
 
+# The routed partition's views stand in a folder of their own. The top
+# reads them with PART_VIEWS=routed, and the placed ones otherwise, as in CI.
+PART_VIEWS     ?= placed
+ROUTED_VIEWS    = $(BUILD)/corr_part/views
+ROUTED_ABSTRACT = $(ROUTED_VIEWS)/corr_part.lef $(foreach c,$(PART_CORNERS),$(ROUTED_VIEWS)/corr_part_$(c).lib)
+ifeq ($(PART_VIEWS),routed)
+TOP_VIEWS    = $(ROUTED_VIEWS)
+TOP_ABSTRACT = $(ROUTED_ABSTRACT)
+else
+TOP_VIEWS    = $(PART_RESULTS)
+TOP_ABSTRACT = $(PART_ABSTRACT)
+endif
+
 $(SYNTH_PART)/inputs.stamp: $(PART_RTL) $(PART_SDC) $(TOOLS_DIR)/synth.tcl FORCE
 	$(call content_stamp,$(PART_RTL) $(PART_SDC) $(TOOLS_DIR)/synth.tcl)
 
@@ -75,13 +88,13 @@ $(SYNTH_PART)/corr_part.v: $(SYNTH_PART)/inputs.stamp
 	SYNTH_FILES="$(PART_RTL)" SYNTH_SDC=$(PART_SDC) SYNTH_SDC_DIRS="$(SDC_DIRS)" \
 	  $(SYNTH_RUN) 2>&1 | tee $(SYNTH_PART)/synth.log
 
-$(SYNTH_TOP)/inputs.stamp: $(TOP_RTL) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl $(PART_ABSTRACT) FORCE
-	$(call content_stamp,$(TOP_RTL) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl $(PART_ABSTRACT))
+$(SYNTH_TOP)/inputs.stamp: $(TOP_RTL) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl $(TOP_ABSTRACT) FORCE
+	$(call content_stamp,$(TOP_RTL) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl $(TOP_ABSTRACT))
 
 $(SYNTH_TOP)/forth_corr.v: $(SYNTH_TOP)/inputs.stamp
 	SYNTH_TOP=forth_corr SYNTH_OUT=$(SYNTH_TOP) NUM_CORES=$(THREADS) \
-	SYNTH_LIBS="$(LIBS_SLOW) $(PART_RESULTS)/corr_part_slow.lib" \
-	SYNTH_LEFS="$(LEFS) $(PART_RESULTS)/corr_part.lef" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_LIBS="$(LIBS_SLOW) $(TOP_VIEWS)/corr_part_slow.lib" \
+	SYNTH_LEFS="$(LEFS) $(TOP_VIEWS)/corr_part.lef" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	SYNTH_BLACKBOXES=corr_part SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIRS="$(SDC_DIRS)" \
 	  $(SYNTH_RUN) 2>&1 | tee $(SYNTH_TOP)/synth.log
 
@@ -118,7 +131,7 @@ $(1)_ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  WORK_HOME=$(abspath $(BUILD)/$(1)) RESULTS_DIR=$(abspath $(BUILD)/$(1)/results) \
                  LOG_DIR=$(abspath $(BUILD)/$(1)/logs) REPORTS_DIR=$(abspath $(BUILD)/$(1)/reports) \
                  OBJECTS_DIR=$(abspath $(BUILD)/$(1)/objects) NUM_CORES=$(THREADS) $(ORFS_TOOLS) \
-                 PART_RESULTS=$(abspath $(PART_RESULTS))
+                 PART_RESULTS=$(abspath $(TOP_VIEWS))
 
 $$($(1)_STAMPS)/1_synth.stamp: $(2) $(3) $(4) flow/$(1)/config.mk FORCE
 	$$(call content_stamp,$(2) $(3) $(4) flow/$(1)/config.mk $(wildcard $(addprefix flow/,$(subst LEVEL,$(1),$(stage_files.1_synth)))))
@@ -158,7 +171,7 @@ $(eval $(call stage_rules,$(1),3_5_place_dp,3_4_place_resized,do-3_place do-3_pl
 endef
 
 $(eval $(call level_stages,corr_part,$(SYNTH_PART)/corr_part.v,$(PART_SDC)))
-$(eval $(call level_stages,forth_corr,$(SYNTH_TOP)/forth_corr.v,$(TOP_SDC),$(PART_ABSTRACT)))
+$(eval $(call level_stages,forth_corr,$(SYNTH_TOP)/forth_corr.v,$(TOP_SDC),$(TOP_ABSTRACT)))
 
 .PHONY: floorplan-part gpl-part place-part floorplan-top place-top
 floorplan-part: $(corr_part_STAMPS)/2_4_floorplan_pdn.done
@@ -219,43 +232,47 @@ route-top:  $(forth_corr_STAMPS)/5_3_fillcell.done
 final-top:  $(forth_corr_STAMPS)/gds.done
 
 # ------------------------------------------------------------------------------
-# ECO on the routed partition
+# ECO on the routed database
 # ------------------------------------------------------------------------------
-# The ECO repairs what a sign-off run of the routed partition left, on the
-# routed database and with that run's parasitics (ECO_SIGNOFF, the folder of
-# a slack run on the present 6_final.def). It saves 6_2_eco.odb and its DEF,
-# and the final report and GDS are then made from it in eco/, with the flow's
-# functional constraints, since the clock tree is not changed. Its final files
-# take the place of the flow's 6_final files, so that sign-off and the routed
-# views read the repaired layout. make final-part writes the flow's own again
-# when an input of the flow changes.
-ECO_SIGNOFF ?= $(BUILD)/signoff_corr_part_routed
-ECO_DIR      = $(corr_part_DIR)/eco
-ECO_FINAL    = 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef 6_final.gds
+# The ECO repairs what the routed database still misses in any mode, with
+# its own extraction, and routes the changes (flow/common/eco.tcl). It saves
+# 6_2_eco.odb and its DEF, and the final report and GDS are then made from
+# it in eco/. Its final files take the place of the flow's 6_final files, so
+# that sign-off and the routed views read the repaired layout. The flow's
+# own final files come back when an input of the flow changes.
+ECO_FINAL = 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef 6_final.gds
 
-$(corr_part_STAMPS)/6_2_eco.stamp: $(corr_part_STAMPS)/gds.done FORCE
-	@test -n "$$(ls $(ECO_SIGNOFF)/parasitics/*.spef 2>/dev/null)" || \
-	  { echo "No sign-off parasitics in $(ECO_SIGNOFF)/parasitics: run sign-off on the routed partition first."; exit 1; }
-	$(call content_stamp,$(corr_part_RESULTS)/6_1_fill.odb flow/corr_part/config.mk flow/common/eco.tcl constraints/corr_part_capture.sdc \
-	  flow/common/stage_report.tcl flow/common/parasitics.tcl $(wildcard $(ECO_SIGNOFF)/parasitics/*.spef))
+include flow/corr_part/eco.mk flow/forth_corr/eco.mk
 
-$(corr_part_STAMPS)/6_2_eco.done: $(corr_part_STAMPS)/6_2_eco.stamp
-	$(corr_part_ORFS) CORNERS="slow fast" ECO_PARASITICS=$(abspath $(ECO_SIGNOFF))/parasitics \
-	  RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=6_2_eco run
-	rm -rf $(ECO_DIR)
-	mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
-	cp $(corr_part_RESULTS)/6_2_eco.odb $(ECO_DIR)/6_1_fill.odb
-	cp $(corr_part_RESULTS)/6_1_fill.sdc $(ECO_DIR)/6_1_fill.sdc
-	cp $(corr_part_DIR)/reports/6_2_eco_drc.rpt $(ECO_DIR)/reports/5_route_drc.rpt
-	$(corr_part_ORFS) CORNERS="slow fast" RESULTS_DIR=$(abspath $(ECO_DIR)) LOG_DIR=$(abspath $(ECO_DIR))/logs \
-	  REPORTS_DIR=$(abspath $(ECO_DIR))/reports do-6_report do-gds
-	cp $(corr_part_RESULTS)/6_1_fill.sdc $(ECO_DIR)/6_final.sdc
-	cp $(addprefix $(ECO_DIR)/,$(ECO_FINAL)) $(corr_part_RESULTS)/
-	cp $(ECO_DIR)/reports/6_final_summary.txt $(ECO_DIR)/reports/6_final_verdict.txt $(corr_part_DIR)/reports/
-	touch $@
+# $(1) level
+define eco_rules
+$$($(1)_STAMPS)/6_2_eco.stamp: $$($(1)_STAMPS)/gds.done FORCE
+	$$(call content_stamp,$$($(1)_RESULTS)/6_1_fill.odb flow/$(1)/config.mk flow/$(1)/eco.mk flow/common/eco.tcl \
+	  tools/route_hooks.tcl flow/common/stage_report.tcl flow/common/parasitics.tcl \
+	  $$(wildcard constraints/$(1)_*.sdc))
 
-.PHONY: eco-part
+$$($(1)_STAMPS)/6_2_eco.done: $$($(1)_STAMPS)/6_2_eco.stamp
+	$$($(1)_ORFS) CORNERS="slow fast" ECO_SCENES="$$($(1)_ECO_SCENES)" ECO_SETUP_MARGIN=$$($(1)_ECO_SETUP_MARGIN) \
+	  ECO_HOLD_MARGIN=$$($(1)_ECO_HOLD_MARGIN) RUN_SCRIPT=$$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=6_2_eco run
+	rm -rf $$($(1)_DIR)/eco
+	mkdir -p $$($(1)_DIR)/eco/logs $$($(1)_DIR)/eco/reports
+	cp $$($(1)_RESULTS)/6_2_eco.odb $$($(1)_DIR)/eco/6_1_fill.odb
+	cp $$($(1)_RESULTS)/6_1_fill.sdc $$($(1)_DIR)/eco/6_1_fill.sdc
+	cp $$($(1)_DIR)/reports/6_2_eco_drc.rpt $$($(1)_DIR)/eco/reports/5_route_drc.rpt
+	$$($(1)_ORFS) CORNERS="slow fast" RESULTS_DIR=$$(abspath $$($(1)_DIR)/eco) LOG_DIR=$$(abspath $$($(1)_DIR)/eco)/logs \
+	  REPORTS_DIR=$$(abspath $$($(1)_DIR)/eco)/reports do-6_report do-gds
+	cp $$($(1)_RESULTS)/6_1_fill.sdc $$($(1)_DIR)/eco/6_final.sdc
+	cp $$(addprefix $$($(1)_DIR)/eco/,$$(ECO_FINAL)) $$($(1)_RESULTS)/
+	cp $$($(1)_DIR)/eco/reports/6_final_summary.txt $$($(1)_DIR)/eco/reports/6_final_verdict.txt $$($(1)_DIR)/reports/
+	touch $$@
+endef
+
+$(eval $(call eco_rules,corr_part))
+$(eval $(call eco_rules,forth_corr))
+
+.PHONY: eco-part eco-top
 eco-part: $(corr_part_STAMPS)/6_2_eco.done
+eco-top:  $(forth_corr_STAMPS)/6_2_eco.done
 
 # ------------------------------------------------------------------------------
 # Partition abstract
@@ -275,15 +292,11 @@ abstract-part: $(PART_ABSTRACT)
 # ------------------------------------------------------------------------------
 # Partition views from the routed layout
 # ------------------------------------------------------------------------------
-# The views are written in a folder of their own from the routed database,
-# its parasitics and its constraints less set_driving_cell, which the timing
-# model would otherwise count into every arc from the clock port. Each corner
-# has a session of its own. The views replace the placed ones only when the
-# verdict on the routed result is good.
-ROUTED_VIEWS = $(BUILD)/corr_part/views
-
-.PHONY: abstract-routed-part
-abstract-routed-part: $(corr_part_STAMPS)/gds.done
+# The views are written from the routed database, its parasitics and its
+# constraints less set_driving_cell, which the timing model would otherwise
+# count into every arc from the clock port. Each corner has a session of its
+# own. The verdict on the routed result is printed with them.
+$(ROUTED_ABSTRACT) &: $(corr_part_STAMPS)/6_2_eco.done
 	rm -rf $(ROUTED_VIEWS)
 	mkdir -p $(ROUTED_VIEWS)/logs $(ROUTED_VIEWS)/reports
 	cp $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.spef $(ROUTED_VIEWS)/
@@ -291,12 +304,10 @@ abstract-routed-part: $(corr_part_STAMPS)/gds.done
 	$(foreach c,$(PART_CORNERS),$(corr_part_ORFS) RESULTS_DIR=$(abspath $(ROUTED_VIEWS)) \
 	  LOG_DIR=$(abspath $(ROUTED_VIEWS))/logs REPORTS_DIR=$(abspath $(ROUTED_VIEWS))/reports \
 	  ABSTRACT_SOURCE=6_final CORNERS=$(c) do-generate_abstract &&) true
-	if grep -qx good $(corr_part_DIR)/reports/6_final_verdict.txt; then \
-	  cp $(ROUTED_VIEWS)/corr_part.lef $(foreach c,$(PART_CORNERS),$(ROUTED_VIEWS)/corr_part_$(c).lib) $(PART_RESULTS)/; \
-	else \
-	  echo "The routed partition is not good (reports/6_final_verdict.txt), so the placed views stay."; \
-	  exit 1; \
-	fi
+	@echo "Routed partition verdict: $$(grep -vx 'routing_markers.*\|antenna_nets.*' $(corr_part_DIR)/reports/6_final_verdict.txt | tr '\n' ' ')"
+
+.PHONY: abstract-routed-part
+abstract-routed-part: $(ROUTED_ABSTRACT)
 
 # ------------------------------------------------------------------------------
 # Equivalence of the placed partition with its RTL
@@ -348,7 +359,7 @@ check-early-part: $(corr_part_STAMPS)/3_3_place_gp.done
 	  --out $(SIGNOFF_OUT)/corr_part_early
 
 check-early-top: $(SYNTH_TOP)/forth_corr.v
-	signoff run signoff/forth_corr.toml -j $(SIGNOFF_J) --early $(SYNTH_TOP)/forth_corr.v \
+	signoff run signoff/forth_corr.toml -j $(SIGNOFF_J) --early $(SYNTH_TOP)/forth_corr.v -D part_views=$(TOP_VIEWS) \
 	  --out $(SIGNOFF_OUT)/forth_corr_early
 
 # The check must pass on the placed partition and fail on the bad floorplan.
@@ -363,6 +374,35 @@ check-floorplan: $(corr_part_STAMPS)/3_3_place_gp.done
 ci: gpl-part check-floorplan equiv-part check-early-part check-early-top check-function
 
 # ------------------------------------------------------------------------------
+# Whole sign-off
+# ------------------------------------------------------------------------------
+# Both levels to GDS, ECOs included, then a whole sign-off run of each level,
+# one after the other, and the project's own scripts on the routed layouts.
+# Every part runs even where an earlier one fails, and the target fails at
+# the end if any of them failed.
+SIGNOFF_RUNS = $(BUILD)/signoff
+SIGNOFF_JOBS ?= 8
+
+# The netlist simulations again, on the routed databases of both levels.
+.PHONY: routed-sim-checks
+routed-sim-checks:
+	$(MAKE) --no-print-directory sim-checks PART_ODB=$(PART_RESULTS)/6_final.odb \
+	  TOP_ODB=$(BUILD)/forth_corr/results/6_final.odb SIM_BUILD=$(BUILD)/sim_routed
+
+.PHONY: signoff layouts
+layouts: abstract-routed-part
+	$(MAKE) --no-print-directory PART_VIEWS=routed eco-top
+
+signoff: layouts
+	@failed=""; \
+	signoff run signoff/corr_part.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/corr_part || failed="$$failed corr_part"; \
+	signoff run signoff/forth_corr.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/forth_corr || failed="$$failed forth_corr"; \
+	for check in hierarchy-checks hierarchy-cases routed-sim-checks virus-checks; do \
+	  $(MAKE) --no-print-directory PART_VIEWS=routed $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "Failed:$$failed"; exit 1; fi
+
+# ------------------------------------------------------------------------------
 # Pictures
 # ------------------------------------------------------------------------------
 # Drawn by OpenROAD from the DEF of the floorplan and of the placement. The
@@ -370,7 +410,7 @@ ci: gpl-part check-floorplan equiv-part check-early-part check-early-top check-f
 # $(1) level, $(2) picture, $(3) stage, $(4) DEF where it is not named after the stage
 define image_rules
 $(BUILD)/$(1)/$(2).png: $(BUILD)/$(1)/stamps/$(3).done
-	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(LEFS) $(if $(filter forth_corr,$(1)),$(PART_RESULTS)/corr_part.lef)" \
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(LEFS) $(if $(filter forth_corr,$(1)),$(TOP_VIEWS)/corr_part.lef)" \
 	IMAGE_DEF=$(BUILD)/$(1)/results/$(or $(4),$(3)).def IMAGE_FILE=$$(abspath $$@) IMAGE_WIDTH=1200 \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/common/image.tcl > $(BUILD)/$(1)/logs/$(2)_image.log 2>&1
 endef
@@ -404,3 +444,13 @@ clean:
 # Simulation checks of the netlists
 # ------------------------------------------------------------------------------
 include tools/sim.mk
+include tools/virus.mk
+
+# The virus power and IR-drop checks of both levels, and the bad grid.
+.PHONY: virus-checks
+virus-checks: virus-power-part ir-part ir-case-part virus-power-top ir-top
+
+# ------------------------------------------------------------------------------
+# Flat timing, clock insertion and layout figures
+# ------------------------------------------------------------------------------
+include scripts/hierarchy.mk

@@ -5,6 +5,11 @@
 include = "signoff/forth_corr.limits.toml"
 design  = "designs/forth_corr.json"
 
+# The routed partition's views; the early check before routing reads the
+# placed ones (-D part_views=build/corr_part/results).
+[vars]
+part_views = "build/corr_part/views"
+
 [files]
 synth = "build/synth_forth_corr/forth_corr.v"
 def   = "build/forth_corr/results/6_final.def"
@@ -57,9 +62,9 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "corr_part"
-lef  = "build/corr_part/results/corr_part.lef"
+lef  = "$part_views/corr_part.lef"
 gds  = "build/corr_part/results/6_final.gds"
-lib  = { slow = "build/corr_part/results/corr_part_slow.lib", typical = "build/corr_part/results/corr_part_typ.lib", fast = "build/corr_part/results/corr_part_fast.lib" }
+lib  = { slow = "$part_views/corr_part_slow.lib", typical = "$part_views/corr_part_typ.lib", fast = "$part_views/corr_part_fast.lib" }
 
 # ------------------------------------------------------------------------------
 # Scan
