@@ -38,9 +38,16 @@ set clock $::env(CLOCK_ROOT_PORT)
 estimate_parasitics -placement
 set arrivals [sink_arrivals $clock slow]
 set registers_from [earliest_register $arrivals]
+# Where SRAM_CLOCK_CELLS is given, only those masters count as SRAMs here,
+# so that a hardened partition, whose own tree comes behind its pin, keeps
+# its lead.
 foreach sink [lsort -real -index 0 $arrivals] {
   lassign $sink time name macro pin
   if { !$macro || [info exists delayed($pin)] } { continue }
+  if { [info exists ::env(SRAM_CLOCK_CELLS)] &&
+       ![string match $::env(SRAM_CLOCK_CELLS) [[[$block findInst $name] getMaster] getName]] } {
+    continue
+  }
   set lead [expr { $registers_from - $time }]
   if { $lead <= $::env(SRAM_CLOCK_LEAD_MAX) } { continue }
 

@@ -45,6 +45,7 @@ export SOUTH_MARGIN     = 60.0
 export CORE_MARGIN      = 7.56
 export MACRO_PLACE_HALO = 5 5
 export SRAM_PIN_BAND    = 20.0
+export STRAP_PITCH      = 60.0
 
 export POST_SYNTH_TCL       = $(FLOW_DIR)/common/check_constraints.tcl
 export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/forth_corr/outline.tcl
@@ -114,6 +115,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 
 # No root delay at the top: the partitions' share is fixed by their own
 # root buffers.
+export SRAM_CLOCK_CELLS      = RM_IHPSG13_*
 export SRAM_CLOCK_LEAD_MAX    = 0.05
 export SRAM_CLOCK_BUFFER      = sg13g2_buf_2
 export CLOCK_MATCHED_PORTS    =

@@ -13,6 +13,24 @@ foreach inst [$block getInsts] {
 }
 set strip_offset [expr { $::env(SOUTH_MARGIN) + $part_h }]
 
+# TopMetal1 pairs
+# The VSS straps of the south margin and over the partitions' ends were
+# joined to nothing, since the TopMetal1 straps that fell into the channels
+# were cut short by the partitions' halo. The strap pitch now divides the
+# partitions' pitch, so that a VDD and VSS pair stands in the middle of
+# every channel and of both side margins and runs the whole height.
+set edges {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "corr_part" } {
+    lappend edges [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+  }
+}
+set edges [lsort -integer $edges]
+set part_pitch   [expr { double([lindex $edges 2] - [lindex $edges 0]) / $dbu }]
+set strap_pitch  [expr { $part_pitch / round($part_pitch / $::env(STRAP_PITCH)) }]
+set channel_x    [expr { ([lindex $edges 1] + [lindex $edges 2]) / 2.0 / $dbu }]
+set strap_offset [expr { fmod($channel_x - 4.5 - double([$core xMin]) / $dbu, $strap_pitch) }]
+
 # supply connections
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -24,13 +42,14 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
-# Rails rise to TopMetal1 straps, which stop at the partitions. TopMetal2
+# Rails rise to TopMetal1 straps, which stop at the partitions except in
+# the channels and side margins. TopMetal2
 # straps cross the strip and the south margin. The straps of the margin lie
 # over the south ends of the partitions, and those of the strip start over
 # their north ends, so both sets land on the partitions' TopMetal1 pins.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 5.0  -pitch 60.0 -offset 20.0
+add_pdn_stripe -grid core -layer TopMetal1 -width 5.0  -spacing 4.0 -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 50.0 -offset 15.0 -number_of_straps 3
 add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 50.0 -offset [expr { $strip_offset - 30.0 }]
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}

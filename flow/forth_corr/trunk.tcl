@@ -70,8 +70,10 @@ foreach place $places {
   insert_buffer -net $net -buffer_cell $::env(CLOCK_TRUNK_BUFFER) \
     -buffer_name clk_trunk_$index -net_name clk_trunk_$index \
     -location [list [um $x] [um $y]]
-  set_dont_touch [get_cells clk_trunk_$index]
-  lappend trunk_nets clk_trunk_$index
+  set buffer [lindex [get_cells clk_trunk_$index*] end]
+  set_dont_touch $buffer
+  [$block findInst [get_full_name $buffer]] setPlacementStatus FIRM
+  lappend trunk_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]]
   incr index
 }
 lappend trunk_nets [[$port getNet] getName]
