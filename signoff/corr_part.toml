@@ -166,3 +166,43 @@ mode     = "func"
 # lock with their epochs aligned.
 from_ns  = "virus_from_ns"
 to_ns    = "virus_to_ns"
+
+# The top feeds the partition at the north and south ends of its sixteen
+# TopMetal1 straps of each net (flow/corr_part/grid.tcl: offset 20 um, pitch
+# 60 um, VSS 30 um beside VDD), and the drop is judged from those points.
+sources.VDD = [
+  ["TopMetal1", 27.68, 9.84], ["TopMetal1", 27.68, 1279.55],
+  ["TopMetal1", 87.68, 9.84], ["TopMetal1", 87.68, 1279.55],
+  ["TopMetal1", 147.68, 9.84], ["TopMetal1", 147.68, 1279.55],
+  ["TopMetal1", 207.68, 9.84], ["TopMetal1", 207.68, 1279.55],
+  ["TopMetal1", 267.68, 9.84], ["TopMetal1", 267.68, 1279.55],
+  ["TopMetal1", 327.68, 9.84], ["TopMetal1", 327.68, 1279.55],
+  ["TopMetal1", 387.68, 9.84], ["TopMetal1", 387.68, 1279.55],
+  ["TopMetal1", 447.68, 9.84], ["TopMetal1", 447.68, 1279.55],
+  ["TopMetal1", 507.68, 9.84], ["TopMetal1", 507.68, 1279.55],
+  ["TopMetal1", 567.68, 9.84], ["TopMetal1", 567.68, 1279.55],
+  ["TopMetal1", 627.68, 9.84], ["TopMetal1", 627.68, 1279.55],
+  ["TopMetal1", 687.68, 9.84], ["TopMetal1", 687.68, 1279.55],
+  ["TopMetal1", 747.68, 9.84], ["TopMetal1", 747.68, 1279.55],
+  ["TopMetal1", 807.68, 9.84], ["TopMetal1", 807.68, 1279.55],
+  ["TopMetal1", 867.68, 9.84], ["TopMetal1", 867.68, 1279.55],
+  ["TopMetal1", 927.68, 9.84], ["TopMetal1", 927.68, 1279.55],
+]
+sources.VSS = [
+  ["TopMetal1", 57.68, 9.84], ["TopMetal1", 57.68, 1279.14],
+  ["TopMetal1", 117.68, 9.84], ["TopMetal1", 117.68, 1279.14],
+  ["TopMetal1", 177.68, 9.84], ["TopMetal1", 177.68, 1279.14],
+  ["TopMetal1", 237.68, 9.84], ["TopMetal1", 237.68, 1279.14],
+  ["TopMetal1", 297.68, 9.84], ["TopMetal1", 297.68, 1279.14],
+  ["TopMetal1", 357.68, 9.84], ["TopMetal1", 357.68, 1279.14],
+  ["TopMetal1", 417.68, 9.84], ["TopMetal1", 417.68, 1279.14],
+  ["TopMetal1", 477.68, 9.84], ["TopMetal1", 477.68, 1279.14],
+  ["TopMetal1", 537.68, 9.84], ["TopMetal1", 537.68, 1279.14],
+  ["TopMetal1", 597.68, 9.84], ["TopMetal1", 597.68, 1279.14],
+  ["TopMetal1", 657.68, 9.84], ["TopMetal1", 657.68, 1279.14],
+  ["TopMetal1", 717.68, 9.84], ["TopMetal1", 717.68, 1279.14],
+  ["TopMetal1", 777.68, 9.84], ["TopMetal1", 777.68, 1279.14],
+  ["TopMetal1", 837.68, 9.84], ["TopMetal1", 837.68, 1279.14],
+  ["TopMetal1", 897.68, 9.84], ["TopMetal1", 897.68, 1279.14],
+  ["TopMetal1", 957.68, 9.84], ["TopMetal1", 957.68, 1279.14],
+]

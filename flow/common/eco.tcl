@@ -28,6 +28,12 @@ foreach { mode sdc corners } $::env(ECO_SCENES) {
   set_mode $mode
   read_sdc $sdc
   set_propagated_clock [all_clocks]
+
+  # Sign-off extracts the slow corner with about 11% more resistance and
+  # capacitance than nominal, and the fast one with 11% less, while the
+  # repair extracts nominal values. The wire delays are scaled to match.
+  set_timing_derate -late  -net_delay [expr { 1.05 * $::env(ECO_WIRE_LATE) }]
+  set_timing_derate -early -net_delay [expr { 0.95 * $::env(ECO_WIRE_EARLY) }]
   foreach corner [split $corners ,] {
     set scene [expr { $mode eq "func" ? $corner : "${mode}_$corner" }]
     define_scene $scene -mode $mode -liberty $::env([string toupper $corner]_LIB_FILES)
@@ -50,6 +56,15 @@ foreach scene $scenes {
 # The repair extracts, repairs, routes again and keeps a round only where it
 # gains.
 remove_fillers
+
+# Slew and capacitance are repaired first with the margin that the 11%
+# of sign-off's slow extraction needs, and the changed nets routed again.
+global_route -start_incremental
+repair_design -cap_margin $::env(ECO_LOAD_MARGIN) -slew_margin $::env(ECO_LOAD_MARGIN)
+detailed_placement
+global_route -end_incremental
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+
 repair_routed_layout $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $rules \
   $::env(MIN_ROUTING_LAYER) $::env(MAX_ROUTING_LAYER)
 

@@ -5,9 +5,16 @@
 # The flow repairs against the functional constraints, which bound the paths
 # between clk and ring_clk without a hold check. In capture and shift both
 # pins carry the test clock, and sign-off found such paths up to 0.2 ns
-# short of hold, so the ECO repairs in those modes too, at the fast corner.
+# short of hold, so the ECO repairs in those modes too, at both corners.
 corr_part_ECO_SCENES = func    $(abspath constraints/corr_part_func.sdc)    slow,fast \
-                       capture $(abspath constraints/corr_part_capture.sdc) fast \
-                       shift   $(abspath constraints/corr_part_shift.sdc)   fast
+                       capture $(abspath constraints/corr_part_capture.sdc) slow,fast \
+                       shift   $(abspath constraints/corr_part_shift.sdc)   slow,fast
 corr_part_ECO_SETUP_MARGIN = 0.03
 corr_part_ECO_HOLD_MARGIN  = 0.03
+
+# Wire delay scale of sign-off's extraction against nominal (1.11 squared
+# and 0.89 squared for resistance and capacitance together), and the load
+# margin in percent.
+corr_part_ECO_WIRE_LATE   = 1.23
+corr_part_ECO_WIRE_EARLY  = 0.79
+corr_part_ECO_LOAD_MARGIN = 15
