@@ -1052,5 +1052,25 @@ routed yet.
 14 RTL freeze
 =============
 
-The RTL is not frozen yet. The outline, the measured cell counts and the
-freeze commit will be entered here when it is.
+The RTL is frozen at the sources of commit ``19906fa``, the last commit that
+changed ``rtl/``. The first routing of both levels called for no RTL change,
+so every later fix is made in the constraints, the floorplan, the clock
+tree and the ECO. A later RTL change needs a reason from a report, a review
+finding or a failing test. The one open review finding that would change
+the RTL is SP-5 (sideband prompt taps that feed no output).
+
+The routed outlines and the measured cell counts at the freeze are given
+below. Cells are counted after synthesis, before scan, the clock tree and
+repair.
+
+==========================  ======================  ==========  ==============  =========
+Level                       Die (um)                Area (mm2)  Cells measured  Registers
+==========================  ======================  ==========  ==============  =========
+``corr_part`` (each)        990.24 x 1288.98        1.276       18,711          3,086
+``forth_corr`` (own logic)  4131.36 x 1874.88       7.746       25,960          9,626
+Block                       4131.36 x 1874.88       7.746       about 100,800   21,970
+==========================  ======================  ==========  ==============  =========
+
+The plan estimated 17,000 cells for a partition, 14,000 for the top's own
+logic and 82,000 for the block. Most of the top's excess is registers in
+the sample buffer, the dump FIFO and the epoch front ends.

@@ -133,3 +133,15 @@ mode     = "func"
 # lock with their epochs aligned.
 from_ns  = "virus_from_ns"
 to_ns    = "virus_to_ns"
+
+# The SoC grid feeds the block at six VDD and six VSS taps on TopMetal2,
+# three of each on the north edge and three on the south
+# (flow/forth_corr/taps.tcl).
+sources.VDD = [
+  ["TopMetal2", 668.70, 5.00], ["TopMetal2", 2045.68, 5.00], ["TopMetal2", 3422.66, 5.00],
+  ["TopMetal2", 668.70, 1869.88], ["TopMetal2", 2045.68, 1869.88], ["TopMetal2", 3422.66, 1869.88],
+]
+sources.VSS = [
+  ["TopMetal2", 708.70, 5.00], ["TopMetal2", 2085.68, 5.00], ["TopMetal2", 3462.66, 5.00],
+  ["TopMetal2", 708.70, 1869.88], ["TopMetal2", 2085.68, 1869.88], ["TopMetal2", 3462.66, 1869.88],
+]

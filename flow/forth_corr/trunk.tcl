@@ -63,6 +63,7 @@ while { $y - $step > [$core yMin] + $step / 2 } {
 }
 
 set trunk_nets {}
+set trunk_buffers {}
 set index 0
 foreach place $places {
   lassign $place x y
@@ -72,16 +73,20 @@ foreach place $places {
     -location [list [um $x] [um $y]]
   set buffer [lindex [get_cells clk_trunk_$index*] end]
   set_dont_touch $buffer
-  [$block findInst [get_full_name $buffer]] setPlacementStatus FIRM
+  lappend trunk_buffers [$block findInst [get_full_name $buffer]]
   lappend trunk_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]]
   incr index
 }
 lappend trunk_nets [[$port getNet] getName]
 
-# The tree builder and the repairs keep the trunk as it stands, and the
-# routers keep it on the upper layers.
+# The repairs keep the trunk as it stands, and the routers keep it on the
+# upper layers. The tree builder moved unfixed trunk buffers next to the
+# root, so they are fixed once they are legal.
 set_dont_touch [get_nets $trunk_nets]
 keep_nets_on_layers $trunk_nets $::env(CLOCK_TRUNK_LAYERS)
 detailed_placement
+foreach buffer $trunk_buffers {
+  $buffer setPlacementStatus FIRM
+}
 puts [format "Clock trunk: %d buffers from %s to %s at (%.1f, %.1f)" $index \
   $::env(CLOCK_ROOT_PORT) $::env(CLOCK_ROOT_CELL) [um $root_x] [um $root_y]]
