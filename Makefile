@@ -296,15 +296,23 @@ abstract-part: $(PART_ABSTRACT)
 # The views are written from the routed database, its parasitics and its
 # constraints less set_driving_cell, which the timing model would otherwise
 # count into every arc from the clock port. Each corner has a session of its
-# own. The verdict on the routed result is printed with them.
-$(ROUTED_ABSTRACT) &: $(corr_part_STAMPS)/6_2_eco.done
+# own. The verdict on the routed result is printed with them, and the GDS
+# goes beside them for the top's merge.
+# The LEF keeps the block's own shapes within ABSTRACT_EDGE of the boundary:
+# with every layer closed up to the edge, the top's wires to the pins
+# touched the obstruction (70 router shorts).
+ABSTRACT_EDGE = 2.0
+
+$(ROUTED_ABSTRACT) &: $(corr_part_STAMPS)/6_2_eco.done flow/common/abstract.tcl tools/abstract_hooks.tcl
 	rm -rf $(ROUTED_VIEWS)
 	mkdir -p $(ROUTED_VIEWS)/logs $(ROUTED_VIEWS)/reports
 	cp $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.spef $(ROUTED_VIEWS)/
 	grep -v '^set_driving_cell' $(PART_RESULTS)/6_final.sdc > $(ROUTED_VIEWS)/6_final.sdc
+	cp $(PART_RESULTS)/6_final.gds $(ROUTED_VIEWS)/corr_part.gds
 	$(foreach c,$(PART_CORNERS),$(corr_part_ORFS) RESULTS_DIR=$(abspath $(ROUTED_VIEWS)) \
 	  LOG_DIR=$(abspath $(ROUTED_VIEWS))/logs REPORTS_DIR=$(abspath $(ROUTED_VIEWS))/reports \
-	  ABSTRACT_SOURCE=6_final CORNERS=$(c) do-generate_abstract &&) true
+	  VIEW_CORNER=$(c) ABSTRACT_EDGE=$(ABSTRACT_EDGE) ABSTRACT_HOOKS=$(abspath tools/abstract_hooks.tcl) RUN_SCRIPT=$(abspath flow/common/abstract.tcl) \
+	  RUN_LOG_NAME_STEM=abstract_$(c) run &&) true
 	@echo "Routed partition verdict: $$(grep -vx 'routing_markers.*\|antenna_nets.*' $(corr_part_DIR)/reports/6_final_verdict.txt | tr '\n' ' ')"
 
 .PHONY: abstract-routed-part

@@ -21,7 +21,7 @@ SRAM_CELL     = RM_IHPSG13_2P_256x32_c2_bm_bist
 PART_RESULTS ?= $(FLOW_DIR)/../build/corr_part/results
 
 export ADDITIONAL_LEFS      = $(SRAM_DIR)/lef/$(SRAM_CELL).lef $(PART_RESULTS)/corr_part.lef
-export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(SRAM_CELL).gds
+export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(SRAM_CELL).gds $(PART_RESULTS)/corr_part.gds
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_CELL)_slow_1p08V_125C.lib $(PART_RESULTS)/corr_part_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_CELL)_fast_1p32V_m55C.lib $(PART_RESULTS)/corr_part_fast.lib
 export ADDITIONAL_TYP_LIBS  = $(SRAM_DIR)/lib/$(SRAM_CELL)_typ_1p20V_25C.lib $(PART_RESULTS)/corr_part_typ.lib
@@ -111,7 +111,11 @@ export PRE_CTS_TCL        = $(FLOW_DIR)/forth_corr/trunk.tcl
 
 export CTS_SKEW_LIMIT = 0.20
 include $(FLOW_DIR)/../tools/flow_options.mk
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 $(CTS_TOOL_ARGS)
+# Buffers of the tree are at least buf_4: after routing, buf_1 and buf_2
+# cells that the tree builder had chosen to balance against the partitions
+# drove up to 0.38 pF and took the top's registers from 5.17 to 5.85 ns.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+                  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} $(CTS_TOOL_ARGS)
 
 # No root delay at the top: the partitions' share is fixed by their own
 # root buffers.

@@ -77,14 +77,15 @@ foreach name {VDD VSS} {
 }
 
 # Three taps of each net on each edge, VDD and VSS side by side at one sixth,
-# one half and five sixths of the width.
+# one half and five sixths of the width. The centres keep to a 10 nm grid,
+# or the tap edges fall off the manufacturing grid.
 set die_w [$die dx]
 set count 0
 foreach edge {north south} {
   set vdd_range [edge_strap [$block findNet VDD] $layer $edge]
   set vss_range [edge_strap [$block findNet VSS] $layer $edge]
   foreach share {0.1667 0.5 0.8333} {
-    set centre [expr { round($share * $die_w) }]
+    set centre [expr { round($share * $die_w / 10.0) * 10 }]
     foreach name {VDD VSS} other {VSS VDD} shift {-20 20} {
       set x0 [expr { $centre + round($shift * $dbu) - $width / 2 }]
       set x1 [expr { $x0 + $width }]
