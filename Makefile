@@ -426,20 +426,21 @@ endef
 
 $(foreach level,corr_part forth_corr,$(eval $(call image_rules,$(level),floorplan,2_4_floorplan_pdn)))
 $(foreach level,corr_part forth_corr,$(eval $(call image_rules,$(level),placed,3_5_place_dp)))
-$(eval $(call image_rules,corr_part,routed,6_report,6_final))
+$(foreach level,corr_part forth_corr,$(eval $(call image_rules,$(level),routed,6_2_eco,6_final)))
 
-.PHONY: image-routed-part
+.PHONY: image-routed-part image-routed-top
 image-routed-part: $(BUILD)/corr_part/routed.png
+image-routed-top:  $(BUILD)/forth_corr/routed.png
 
 .PHONY: images pictures
 images: $(foreach level,corr_part forth_corr,$(BUILD)/$(level)/floorplan.png $(BUILD)/$(level)/placed.png)
 
 # The committed pictures of the README and the run records, reduced to a
 # 32-colour palette.
-pictures: images image-routed-part
+pictures: images image-routed-part image-routed-top
 	mkdir -p doc/images
 	$(foreach level,corr_part forth_corr,convert $(BUILD)/$(level)/placed.png -colors 32 PNG8:doc/images/$(level)_placed.png &&) true
-	convert $(BUILD)/corr_part/routed.png -resize 50% -colors 32 PNG8:doc/images/corr_part_routed.png
+	$(foreach level,corr_part forth_corr,convert $(BUILD)/$(level)/routed.png -resize 50% -colors 32 PNG8:doc/images/$(level)_routed.png &&) true
 
 # ------------------------------------------------------------------------------
 # Clean

@@ -84,3 +84,125 @@ Router markers                      --           --           0            0
 
 The ECO column is the ECO's own reading. Sign-off on that layout gave the
 misses quoted above.
+
+3 Partition sign-off
+====================
+
+With the ECO scaled to sign-off's corners, it repaired slew and
+capacitance first and closed its own reading at +0.037 ns setup and
++0.049 ns hold in every mode. The whole sign-off run of the routed
+partition (``signoff run signoff/corr_part.toml``, 35 minutes) passed
+every layout item, DRC and LVS with the kit's decks among them, and left
+these misses::
+
+    FAIL  slack        74 of 78 items passed
+      fail setup/func/slow_1p08V_125C: -0.012851 ns, u_flush_unit.tag_add_step[2] to u_acc_port.b_din_i[14]; 2 of 6682 endpoints miss
+      fail recovery/func/slow_1p08V_125C: -0.00066 ns, u_core_reset.stage2 to u_adder_tree.sum_i[102]/RESET_B; 2 of 2728 endpoints miss
+    FAIL  electrical   33 of 37 items passed
+      fail slew/func/slow_1p08V_125C: 5 pins over; worst rebuffer2633/A 2.688 ns (at most 2.507)
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          11 of 11 items passed
+    SIGNOFF FAIL corr_part (not signed off): 22 passed; failed: rtl, power, ir, slack, electrical
+
+The rtl, power and ir items failed only because their pending rows no
+longer had anything to hold: the routed partition now meets them. Hold
+passes in every mode at every corner (worst +0.067 ns at fast). Mutants
+and the record stay open. The sign-off figures are given below.
+
+======================================  ==================
+Figure (sign-off)                       Value
+======================================  ==================
+Setup WNS, slow                         -0.013 ns
+Hold WNS, fast                          +0.067 ns
+Clock latency, skew                     2.012 ns, 0.631 ns
+Port skew                               0.463 ns
+Power, workload at typical              41.16 mW
+IR drop at that power, 32 feed points   2.45 mV (0.20%)
+Cells placed, logic cells               24,764, 18,130
+Wire length, vias                       2.465 m, 266,548
+Router markers                          0
+======================================  ==================
+
+The utilization by the project's definition is 54.9% (411,355 um2 of
+749,123 um2), over the 50 to 54% band round the 52% target. The 1,627
+hold buffers from global route, where the tree read up to 0.9 ns late,
+and the ECO's load repair account for most of it. Scan shift through all
+four chains, the four-state start and memory BIST pass on the routed
+netlist (``make routed-sim-checks``, partition runs).
+
+4 Top clock tree and routing
+============================
+
+The top's core clock enters at the south-west port and runs through six
+fixed ``buf_16`` trunk buffers, north in the west margin and east along
+the strip, to the test clock mux in the middle of the strip (1.12 ns).
+The first attempts showed three faults, each fixed before the next run:
+
+* The tree builder moved the unfixed trunk buffers next to the root, and
+  the port then drove 3.4 mm of wire (1.34 ns).
+* The tree took ``buf_1`` and ``buf_2`` cells to balance the top against
+  the partitions' own trees, and once routed they drove up to 0.38 pF:
+  the top's registers came at 5.85 ns. With ``buf_4`` and larger they
+  come at 4.64 ns (mean, flat) and 4.84 ns at most.
+* The router left 124 markers: 70 shorts where wires to the partitions'
+  south pins touched the abstract's obstruction and the top's own
+  keep-outs, and 48 off-grid tap edges. The routed views now keep the
+  block's shapes within 2 um of its edge, the keep-outs over the
+  partitions are taken off, and the taps keep to a 10 nm grid.
+
+The top grid's VSS straps of the south margin and over the partitions'
+ends had been joined to nothing (917 mV in a trial IR solve). The
+TopMetal1 pitch now divides the partitions' pitch, so a VDD and VSS pair
+runs the whole height in every channel and side margin.
+
+The routed top has no router marker. Its ECO repaired test-mode hold
+from -0.469 ns to +0.049 ns (its own reading, scaled to sign-off's
+corners) in one round.
+
+5 Flat timing and clock insertion
+=================================
+
+The project's flat scripts read both routed netlists with their own
+parasitics (``make clock-insertion flat-timing layout-figures
+PART_VIEWS=routed``). The clock figures are given below.
+
+=====================================  ========  =======  ======
+Figure (flat, slow, func)              Measured  Limit    Result
+=====================================  ========  =======  ======
+Insertion, every register and SRAM     4.835 ns  5.1 ns   pass
+Insertion, north output registers      3.232 ns  3.2 ns   miss
+Insertion, any other register          4.835 ns  3.9 ns   miss
+Skew across the hierarchy              1.629 ns  0.7 ns   miss
+Partition ``clk`` pins                 1.978 to 2.014 ns  --  --
+Partition registers                    3.874 to 4.468 ns  --  --
+Top registers (without north outputs)  up to 4.835 ns     --  --
+=====================================  ========  =======  ======
+
+The tree builder balances the top's registers against the partitions'
+own trees, whose latest registers come 2.45 ns after their pin, while the
+routed partition spreads its registers over 0.56 ns (budget 0.4 ns). The
+top's registers therefore sit about 0.6 ns after the partitions' mean,
+and the north output registers, held at 3.2 ns by their own branches,
+1.4 ns before the top's mean.
+
+Flat timing meets setup in every mode (worst +0.210 ns at slow) and hold
+in the functional and BIST modes, but misses hold in shift and capture by
+0.078 ns at slow and 0.300 ns at fast (TNS -13.68 ns), where each level
+alone meets it. In the test modes the top delivers ``ring_clk`` to each
+partition pin about 0.6 ns before ``clk``, and the partitions' paths
+between the two domains are then short of hold. The top has to match its
+``ring_clk`` branches to the partitions' ``clk`` pins in the test modes.
+
+The layout figures are: partition 990.24 x 1288.98 um (1.302:1), top
+4131.36 x 1874.88 um (2.204:1), three channels of 25.00 um, and partition
+utilization 54.9%.
+
+6 Virus power and IR drop
+=========================
+
+On the routed partition the workload virus (36.91 mW at typical) is
+larger than the scan-shift virus (18.67 mW), and at 1.25 times it the
+partition drops 3.65 mV on VDD and 3.14 mV on VSS from its 32 feed points
+a net, against 12 mV (``make virus-power-part ir-part``; record in the
+IR record). Sign-off's own power of the same workload is 41.16 mW; scaled
+to it, the drop is 4.1 mV.

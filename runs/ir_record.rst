@@ -27,6 +27,10 @@ No.  Layout                          Scan mW   Work mW   Virus mW  VDD mV  VSS m
      at slow)                                                                      661 um); VSS: ``clkbuf_leaf_2_clk`` and
                                                                                    the accumulator logic beside it (x 727
                                                                                    to 755 um, y 378 um)
+2    corr_part, after the ECO        18.67     36.91     36.91     3.65    3.14    the same places: VDD at the lane 2
+     scaled to sign-off's corners                                                  stage flops (974, 654 um), VSS at
+     (grid and tree unchanged,                                                     ``clkbuf_leaf_2_clk`` (727, 378 um)
+     timing no worse)
 ===  ==============================  ========  ========  ========  ======  ======  ========================================
 
 The targets are ``make virus-power-part ir-part`` and, for the top,

@@ -25,9 +25,18 @@ No.  Run                          Stage reached         WNS      TNS     Hold   
 7    corr_part, routed            GDS                   +0.468   0.000   +0.018  0         0      384,339     Partition routing trial
 8    corr_part, ECO               ECO and GDS           +0.196   0.000   +0.086  0         0      --          Partition closure and reroute
 9    corr_part, current RTL       global route (stop)   -0.483   -5.432  -0.132  0         --     --          Partition closure and reroute
+10   corr_part, frozen RTL        global route (stop)   -1.705   -24.15  -0.495  0         --     --          First full pass
+11   corr_part, upper layers      global route          -0.238   --      -0.036  0         --     --          First full pass
+12   corr_part, routed            GDS                   -1.061   -14.79  +0.072  0         0      --          First full pass
+13   corr_part, ECO (nominal)     ECO and GDS           -0.379   --      -0.078  0         0      --          First full pass
+14   corr_part, ECO (sign-off)    whole sign-off        -0.013   -0.021  +0.067  0         0      411,355     First full pass
+15   forth_corr, first routed     GDS (merge stopped)   -0.539   --      -0.331  0         124    --          First full pass
+16   forth_corr, routed, ECO      GDS                   +0.281   0.000   +0.110  0         0      --          First full pass
 ===  ===========================  ====================  =======  ======  ======  ========  =====  ==========  =============================
 
-From run 5 on, hold is the worse of the slow and fast corners, and run 7
-gives the sign-off command's figures on the extracted layout. The DRC
+From run 5 on, hold is the worse of the slow and fast corners, and runs
+7, 13 and 14 give the sign-off command's figures on the extracted layout
+(run 13: hold in shift and capture). Run 16 gives the flow's own figures;
+its sign-off run is in the record. The DRC
 count of run 7 is the router's own; the kit's DRC deck has not run.
 

@@ -14,7 +14,7 @@ HIER_TOP_DEF      ?= $(BUILD)/forth_corr/results/6_final.def
 HIER_PART_NETLIST ?= $(BUILD)/corr_part/results/6_final.v
 HIER_PART_SPEF    ?= $(BUILD)/corr_part/results/6_final.spef
 HIER_PART_DEF     ?= $(BUILD)/corr_part/results/6_final.def
-HIER_PART_VIEWS   ?= $(BUILD)/corr_part/results
+HIER_PART_VIEWS   ?= $(TOP_VIEWS)
 
 HIER_MODES   ?= func shift mbist capture
 HIER_CORNERS ?= slow fast

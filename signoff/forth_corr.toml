@@ -5,6 +5,10 @@
 include = "signoff/forth_corr.limits.toml"
 design  = "designs/forth_corr.json"
 
+# The top is about 100,000 cells and 7.7 mm2, so every tool gets four times
+# its usual time.
+patience = 4
+
 # The routed partition's views; the early check before routing reads the
 # placed ones (-D part_views=build/corr_part/results).
 [vars]
