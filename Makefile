@@ -383,6 +383,41 @@ check-floorplan: $(corr_part_STAMPS)/3_3_place_gp.done
 ci: gpl-part check-floorplan equiv-part check-early-part check-early-top check-function
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# The views of the block for chip integration, gathered in one folder: the
+# merged GDS, the top's LEF and timing views (written as the partition's,
+# one corner a session, from constraints without set_driving_cell), the
+# final netlist, parasitics and constraints, the partition views, the virus
+# activity and the IR maps.
+HANDOFF     = $(BUILD)/handoff
+TOP_RESULTS = $(BUILD)/forth_corr/results
+
+.PHONY: handoff
+# The virus and IR runs are checks of their own, which make signoff judges.
+# Here only their activity files and maps are needed, so a miss of the IR
+# limit does not stop the hand-off, while a missing file does.
+handoff: layouts
+	-$(MAKE) --no-print-directory PART_VIEWS=routed virus-checks
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/views/logs $(HANDOFF)/views/reports $(HANDOFF)/partition $(HANDOFF)/virus $(HANDOFF)/ir
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(HANDOFF)/views/
+	grep -v '^set_driving_cell' $(TOP_RESULTS)/6_final.sdc > $(HANDOFF)/views/6_final.sdc
+	$(foreach c,$(PART_CORNERS),$(forth_corr_ORFS) PART_RESULTS=$(abspath $(ROUTED_VIEWS)) RESULTS_DIR=$(abspath $(HANDOFF))/views \
+	  LOG_DIR=$(abspath $(HANDOFF))/views/logs REPORTS_DIR=$(abspath $(HANDOFF))/views/reports VIEW_CORNER=$(c) \
+	  ABSTRACT_EDGE=$(ABSTRACT_EDGE) ABSTRACT_HOOKS=$(abspath tools/abstract_hooks.tcl) \
+	  RUN_SCRIPT=$(abspath flow/common/abstract.tcl) RUN_LOG_NAME_STEM=abstract_$(c) run &&) true
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/forth_corr.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/forth_corr.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/forth_corr.spef
+	cp constraints/forth_corr_*.sdc $(HANDOFF)/
+	cp $(ROUTED_VIEWS)/corr_part.lef $(ROUTED_VIEWS)/corr_part.gds $(ROUTED_VIEWS)/corr_part_*.lib $(HANDOFF)/partition/
+	cp $(PART_RESULTS)/6_final.v $(HANDOFF)/partition/corr_part.v
+	cp $(BUILD)/virus/*.saif $(HANDOFF)/virus/
+	cp $(BUILD)/ir/corr_part/*.png $(BUILD)/ir/forth_corr/*.png $(HANDOFF)/ir/
+	mv $(HANDOFF)/views/forth_corr.lef $(HANDOFF)/views/forth_corr_*.lib $(HANDOFF)/
+
+# ------------------------------------------------------------------------------
 # Whole sign-off
 # ------------------------------------------------------------------------------
 # Both levels to GDS, ECOs included, then a whole sign-off run of each level,

@@ -85,14 +85,18 @@ TopMetal2, three of each on the north edge and three on the south. Their
 positions are given in the LEF abstract. The block's own budget for
 static IR drop is 24 mV on each net at 1.25 times the virus power,
 counted from the taps. The SoC grid's drop up to the taps is outside
-that budget. The virus power has not been measured yet.
+that budget. In the first full pass the workload virus was the larger in
+each partition (36.9 mW at typical, against 18.7 mW for scan shift), and
+the top's drop still exceeded its 12 mV share (see the IR record).
 
 
 5 Hand-off views
 ================
 
-The Makefile builds the views below from a clean checkout. None of them
-is kept in the repository.
+``make handoff`` builds the views below from a clean checkout and gathers
+them in ``build/handoff``. None of them is kept in the repository. The
+LEF abstracts keep each block's own shapes within 2 um of its boundary, so
+that wires from outside reach the pins.
 
 ======================  ==================================================
 View                    Contents

@@ -7,34 +7,37 @@ the epoch processor with its bump-jump test and loop filters, the dump and code-
 the TAP and the memory BIST sequencer. The specification is `doc/specification.rst`; ports, registers and
 protocols are in `doc/interface.rst`.
 
-![Placed top level, supply straps hidden](doc/images/forth_corr_placed.png)
+![Routed top level, supply straps hidden](doc/images/forth_corr_routed.png)
 
-The block is **not signed off**. Both levels are synthesized and placed at full size; the partition has also been
-taken through clock tree, routing and GDS as a trial and passed the layout checks of a whole sign-off run. On the
-current RTL the partition's global route misses setup by 0.483 ns, so the flow stops before detailed routing (record
-"Partition closure and reroute"). The top's clock tree, routing and GDS, the IR-drop analysis and a whole sign-off
-run of both levels are the next work. Open items are listed in `signoff/pending`.
+The block is **not signed off**. The RTL is frozen (sources of commit `19906fa`), and both levels have been taken
+through clock tree, routing, ECO and GDS at full size and through a whole sign-off run each (record "First full
+pass"). The partition passes every layout item, DRC and LVS with the kit's decks, hold in every mode, power and IR,
+and misses setup at slow by 0.013 ns on two endpoints, recovery by 0.0007 ns and the slew limit on five pins. The
+top meets setup and hold in every mode and both corners; it misses the port skew of its north output registers,
+one clock fanout, two antenna ratios at partition pins and the IR limit. Every miss is listed in `signoff/pending`
+with its figure.
 
 ## Targets and results
 
-Figures come from the runs named in the table (records in `runs/`), on the commit given there.
+Figures come from the runs named in the table (records in `runs/`). "First full pass" is the routed layout of
+both levels on the frozen RTL, with the flow at commit `dc190ec`.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV | closed in every mode | partition routed: +0.468 ns (all four modes, sign-off); top placed: +1.459 ns (func, ideal clocks) | Partition routing trial, `d07116e`; Trial placement, `ae27760` |
-| Hold, slow and fast | closed in every mode | partition routed: +0.018 ns at fast (sign-off); top: no clock tree yet | Partition routing trial |
-| Core clock insertion delay | at most 5.1 ns | partition share 1.96 ns mean (budget 1.6 to 2.0 ns); top tree not built | Partition routing trial |
-| Skew across the hierarchy | at most 0.7 ns | inside the partition 0.284 ns (budget 0.4 ns); top tree not built | Partition routing trial |
-| Partition utilization | 52% | 51.8% routed | Partition routing trial |
-| Outline | top 2.2:1, partitions 1.3:1 | 2.203:1 (4121.76 x 1871.10 um), 1.301:1 (987.84 x 1285.20 um) | Trial placement |
-| Channels between partitions | at most 25 um | 25 um | Trial placement |
-| Layers | partition signals Metal1 to Metal5, top to TopMetal1 | partition routed on Metal2 to Metal5, grid on Metal5 and TopMetal1; top not routed | Partition routing trial |
-| DRC and LVS | clean, no waiver | partition: clean with the kit's decks (SRAMs as black boxes, density not checked); top not routed | Partition first sign-off run, `2a1dde9` |
-| Static IR drop at 1.25 x virus power | at most 24 mV (0.8% per level) | not measured | -- |
-| Throughput | 16,000 channel-samples per 1000 cycles | 16,000 | bench `+test=workload`, `5df716b` |
-| Epoch update latency | at most 100 cycles | 31 cycles | bench `+test=epoch_latency`, `5df716b` |
-| Scan shift and memory BIST in simulation on the final netlists | pass | pass on the placed netlists of both levels; routed netlists not yet | `make sim-checks`, `83eb974` |
-| Cells (estimate) | about 82,000 | about 99,400 after synthesis (partition 18,620, top's own logic 25,912) | Trial placement; partition after `6e0c85f` |
+| Setup, slow corner, 5% OCV | closed in every mode | partition -0.013 ns (2 endpoints, sign-off); top +0.130 ns (sign-off); flat +0.210 ns | First full pass |
+| Hold, slow and fast | closed in every mode | partition +0.067 ns, top +0.109 ns (sign-off); flat -0.300 ns in shift and capture, inside the partitions | First full pass |
+| Core clock insertion delay | at most 5.1 ns | 4.835 ns at most (flat, slow) | First full pass, `make clock-insertion` |
+| Skew across the hierarchy | at most 0.7 ns | 1.629 ns (flat, north output registers included); 0.96 ns without them | First full pass |
+| Partition utilization | 52% | 54.9% routed | First full pass, `make layout-figures` |
+| Outline | top 2.2:1, partitions 1.3:1 | 2.204:1 (4131.36 x 1874.88 um), 1.302:1 (990.24 x 1288.98 um) | First full pass |
+| Channels between partitions | at most 25 um | 25.00 um | First full pass |
+| Layers | partition signals Metal1 to Metal5, top to TopMetal1 | partition routed on Metal2 to Metal5, grid on Metal5 and TopMetal1; top signals to TopMetal1, TopMetal2 for power | First full pass |
+| DRC and LVS | clean, no waiver | partition clean with the kit's decks (SRAMs as black boxes, density not checked); top: see the record | First full pass |
+| Static IR drop at 1.25 x virus power | at most 24 mV (12 mV per level) | partition 3.65 mV VDD, 3.14 mV VSS; top 23.18 mV VDD, 21.87 mV VSS | First full pass, IR record |
+| Throughput | 16,000 channel-samples per 1000 cycles | 16,000 | bench `+test=workload` |
+| Epoch update latency | at most 100 cycles | 31 cycles | bench `+test=epoch_latency` |
+| Scan shift and memory BIST in simulation on the final netlists | pass | pass on the routed netlists of both levels | `make routed-sim-checks`, First full pass |
+| Cells (estimate) | about 82,000 | about 100,800 after synthesis (partition 18,711, top's own logic 25,960) | First full pass |
 
 ## Building and checking
 
@@ -53,10 +56,17 @@ constraints that match nothing, illegal macros, unconnected supplies), the floor
 partition against the RTL, `signoff run --early` on both levels, and `signoff run --only
 lock,design,bench,coverage,mutants` on both levels.
 
-Other targets: `make place-part`, `make abstract-part`, `make place-top`, `make final-part` (partition clock
-tree, routing, fill and GDS), `make abstract-routed-part`, `make sim-checks` (scan shift
-through every chain, a four-state start from X and memory BIST on the placed netlists), `make images`, `make pictures`
-(the committed PNGs, reduced to 32 colours), `make clean`. Results go to `build/`, which is never committed.
+Other targets: `make place-part`, `make abstract-part`, `make place-top`, `make final-part` and `make final-top`
+(clock tree, routing, fill and GDS), `make eco-part` and `make eco-top` (the routed repair in every mode),
+`make abstract-routed-part` (the partition's routed views), `make layouts` (both levels to GDS, ECOs included),
+`make handoff` (GDS, LEF, Liberty, netlist, SPEF, SDC, partition views, virus activity and IR maps in
+`build/handoff`), `make sim-checks` and `make routed-sim-checks` (scan shift through every chain, a four-state
+start from X and memory BIST on the placed or routed netlists), `make clock-insertion`, `make flat-timing` and
+`make layout-figures` (the hierarchy scripts, with bad inputs in `make hierarchy-cases`), `make virus-checks`
+(virus power and IR drop at 1.25 times the larger virus), `make images`, `make pictures` (the committed PNGs,
+reduced to 32 colours), `make clean`. The routed top reads the routed partition views with `PART_VIEWS=routed`.
+`make signoff` rebuilds both levels to GDS and runs the sign-off command whole on each, one after the other, and
+the project's scripts. Results go to `build/`, which is never committed.
 
 ## Layout of the repository
 
