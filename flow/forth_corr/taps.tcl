@@ -110,3 +110,24 @@ foreach edge {north south} {
 puts "Taps: $count supply taps on TopMetal2, three of each net on the north and south edges."
 
 source [file join [file dirname [info script]] .. common post_grid.tcl]
+
+# partition keep-outs
+# A partition's abstract closes its layers by itself and keeps its own
+# shapes along its edges, where its pins are. The keep-outs over the
+# partitions also covered their south pins, and the router left 57 shorts
+# there, so they are taken off again.
+set removed 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "corr_part" } { continue }
+  set box [$inst getBBox]
+  foreach obstruction [$block getObstructions] {
+    set area [$obstruction getBBox]
+    if { [$area xMin] == [$box xMin] && [$area yMin] == [$box yMin] &&
+         [$area xMax] == [$box xMax] && [$area yMax] == [$box yMax] } {
+      odb::dbObstruction_destroy $obstruction
+      incr removed
+    }
+  }
+}
+puts "Partition keep-outs: $removed removed."
+
