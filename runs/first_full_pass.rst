@@ -206,3 +206,64 @@ partition drops 3.65 mV on VDD and 3.14 mV on VSS from its 32 feed points
 a net, against 12 mV (``make virus-power-part ir-part``; record in the
 IR record). Sign-off's own power of the same workload is 41.16 mW; scaled
 to it, the drop is 4.1 mV.
+
+7 Top sign-off
+==============
+
+The whole sign-off run of the routed top (``signoff run
+signoff/forth_corr.toml``, flow at commit ``ea2f556``) met setup and hold
+in every mode at every corner (worst setup +0.130 ns at slow, worst hold
++0.109 ns at fast), and passed equivalence, crossings, the bench on the
+netlist, gate simulation, coverage, mutants, routing, power and LVS. The
+failing items were these::
+
+    FAIL  antenna      0 of 1 items passed
+      fail nets: 2 nets break an antenna rule: net11590 on Metal4 at u_part0/smp_data[25] (ratio 255.88, at most 200.00),
+           net12426 on Metal3 at u_part1/code_data[53] (ratio 231.91, at most 200.00)
+    FAIL  electrical   25 of 37 items passed
+      fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_9_0_0__00437_/X 10 (at most 8)
+    FAIL  clocks       24 of 32 items passed
+      fail port_skew/func/slow_1p08V_125C/clk: 1.3906 ns (at most 0.5), u_dump_output.dump_data[38]/CLK at 3.117, mean 4.507
+    FAIL  ir           0 of 2 items passed
+      fail drop/VDD: 1.7526 % (at most 0.8), 21 mV at u_part3 (3571.08, 712.255)
+      fail drop/VSS: 1.6297 % (at most 0.8), 19.6 mV at u_part0 (555.36, 711.998)
+
+The fanout miss is the tree buffer from which the north output registers'
+own branches are fed. The port skew is the clock budget's conflict seen
+in section 5: the north output registers are held at 3.12 ns for the
+4.3 ns output budget, while the top's registers, balanced against the
+partitions' own trees, come at 4.51 ns. The antenna misses are at
+partition input pins, where the flow's own check found none. The IR
+figure is at the workload power against the top's 0.8% share, with the
+partitions' current drawn at their centres.
+
+8 A second top pass that was not kept
+=====================================
+
+A second pass of the top tried three fixes at once: the test clock's
+input of the core clock mux delayed by ten ``buf_4`` cells, which brought
+the partitions' ``clk`` pins within 0.063 ns of their ``ring_clk`` pins in
+the test modes (the ring pins had come 1.29 ns later at slow); the early
+branches fed only from nets with fewer than eight loads; and antenna
+repair with a 30% margin after global route. The north output registers
+then came at 3.30 ns, the router left two markers and one antenna net, and
+test-mode hold at the top fell to -1.87 ns at slow, since the delayed test
+clock now reaches the core tree after the test clock's own registers. The
+ECO undid its first three rounds, and the pass was stopped. The flow was
+set back to the first pass, whose sign-off runs are recorded above.
+
+9 Open
+======
+
+Every miss is listed in ``signoff/pending`` with its figure. The next pass
+has to bring the top's registers to the partitions' mean (a tighter
+partition tree, whose routed spread of 0.56 ns exceeds its 0.4 ns share,
+and a top tree balanced to the partitions' mean rather than their latest
+register), match the test clock at the partitions' two clock pins without
+delaying the core tree after the TAP, feed the early branches within the
+fanout limit, repair antennas at the partition pins, and lower the top's
+IR drop. The partition needs a second ECO round for its last 0.013 ns and
+five slew pins, and more room for its 54.9% utilization. The ECO's wire
+delay scale stands in for sign-off's corner extraction and left 0.05 ns
+between the two readings. Neither whole run was written to
+``runs/signoff.csv`` (``--record`` was not given).

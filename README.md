@@ -20,7 +20,7 @@ with its figure.
 ## Targets and results
 
 Figures come from the runs named in the table (records in `runs/`). "First full pass" is the routed layout of
-both levels on the frozen RTL, with the flow at commit `dc190ec`.
+both levels on the frozen RTL, with the flow at commit `ea2f556`.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
