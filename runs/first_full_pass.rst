@@ -188,10 +188,14 @@ and the north output registers, held at 3.2 ns by their own branches,
 Flat timing meets setup in every mode (worst +0.210 ns at slow) and hold
 in the functional and BIST modes, but misses hold in shift and capture by
 0.078 ns at slow and 0.300 ns at fast (TNS -13.68 ns), where each level
-alone meets it. In the test modes the top delivers ``ring_clk`` to each
-partition pin about 0.6 ns before ``clk``, and the partitions' paths
-between the two domains are then short of hold. The top has to match its
-``ring_clk`` branches to the partitions' ``clk`` pins in the test modes.
+alone meets it. In the test modes the test clock passes the ring clock
+mux 0.6 ns after the core clock mux, so inside each partition it reaches
+the ``ring_clk`` registers about 0.6 ns after the ``clk`` registers, and
+the paths from ``clk`` to ``ring_clk`` are then short of hold. The worst
+path in shift at fast runs from ``u_part0/u_ring_node.core_alive``
+(clocked at 1.996 ns) to the first stage of its synchronizer (2.589 ns).
+The top has to bring the test clock to the two pins of each partition
+together.
 
 The layout figures are: partition 990.24 x 1288.98 um (1.302:1), top
 4131.36 x 1874.88 um (2.204:1), three channels of 25.00 um, and partition
