@@ -13,9 +13,9 @@ The block is **not signed off**. The RTL is frozen (sources of commit `19906fa`)
 through clock tree, routing, ECO and GDS at full size and through a whole sign-off run each (record "First full
 pass"). The partition passes every layout item, DRC and LVS with the kit's decks, hold in every mode, power and IR,
 and misses setup at slow by 0.013 ns on two endpoints, recovery by 0.0007 ns and the slew limit on five pins. The
-top meets setup and hold in every mode and both corners; it misses the port skew of its north output registers,
-one clock fanout, two antenna ratios at partition pins and the IR limit. Every miss is listed in `signoff/pending`
-with its figure.
+top meets setup and hold in every mode and both corners and passes LVS; it misses the port skew of its north output
+registers, one clock fanout, two antenna ratios at partition pins and the IR limit, and its DRC run had not ended
+(three minimum-area markers so far). Every miss is listed in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -32,7 +32,7 @@ both levels on the frozen RTL, with the flow at commit `ea2f556`.
 | Outline | top 2.2:1, partitions 1.3:1 | 2.204:1 (4131.36 x 1874.88 um), 1.302:1 (990.24 x 1288.98 um) | First full pass |
 | Channels between partitions | at most 25 um | 25.00 um | First full pass |
 | Layers | partition signals Metal1 to Metal5, top to TopMetal1 | partition routed on Metal2 to Metal5, grid on Metal5 and TopMetal1; top signals to TopMetal1, TopMetal2 for power | First full pass |
-| DRC and LVS | clean, no waiver | partition clean with the kit's decks (SRAMs as black boxes, density not checked); top: see the record | First full pass |
+| DRC and LVS | clean, no waiver | partition clean with the kit's decks (SRAMs as black boxes, density not checked); top LVS clean, DRC incomplete: three minimum-area markers at partition edges, three extra decks unfinished | First full pass |
 | Static IR drop at 1.25 x virus power | at most 24 mV (12 mV per level) | partition 3.65 mV VDD, 3.14 mV VSS; top 23.18 mV VDD, 21.87 mV VSS | First full pass, IR record |
 | Throughput | 16,000 channel-samples per 1000 cycles | 16,000 | bench `+test=workload` |
 | Epoch update latency | at most 100 cycles | 31 cycles | bench `+test=epoch_latency` |
