@@ -232,13 +232,13 @@ failing items were these::
       fail drop/VDD: 1.7526 % (at most 0.8), 21 mV at u_part3 (3571.08, 712.255)
       fail drop/VSS: 1.6297 % (at most 0.8), 19.6 mV at u_part0 (555.36, 711.998)
 
-DRC had not ended when the run was stopped for the session's end, 85
-minutes into it. The main, front-end and well decks and extra decks 1, 2
-and 5 had run, and only extra deck 5 had markers, three minimum-area
+DRC had not ended when the run was stopped for the session's end, 100
+minutes into it. The main, front-end and well decks and extra decks 1, 2,
+3 and 5 had run, and only extra deck 5 had markers, three minimum-area
 faults at partition edges (M4.d at 1343.6, 1354.7 um; M5.d at 3066.2,
-1248.1 um and 2048.5, 1249.3 um). Extra decks 0, 3 and 4, which run on
-one core each, had not ended, so the top's DRC verdict and the run's
-final line are missing. The partition's extra decks took 35 minutes on
+1248.1 um and 2048.5, 1249.3 um). Extra decks 0 and 4, which run on one
+core each, had not ended, so the top's DRC verdict and the run's final
+line are missing. The partition's extra decks took 35 minutes on
 a sixth of the area.
 
 The fanout miss is the tree buffer from which the north output registers'

@@ -32,7 +32,7 @@ both levels on the frozen RTL, with the flow at commit `ea2f556`.
 | Outline | top 2.2:1, partitions 1.3:1 | 2.204:1 (4131.36 x 1874.88 um), 1.302:1 (990.24 x 1288.98 um) | First full pass |
 | Channels between partitions | at most 25 um | 25.00 um | First full pass |
 | Layers | partition signals Metal1 to Metal5, top to TopMetal1 | partition routed on Metal2 to Metal5, grid on Metal5 and TopMetal1; top signals to TopMetal1, TopMetal2 for power | First full pass |
-| DRC and LVS | clean, no waiver | partition clean with the kit's decks (SRAMs as black boxes, density not checked); top LVS clean, DRC incomplete: three minimum-area markers at partition edges, three extra decks unfinished | First full pass |
+| DRC and LVS | clean, no waiver | partition clean with the kit's decks (SRAMs as black boxes, density not checked); top LVS clean, DRC incomplete: three minimum-area markers at partition edges, two extra decks unfinished | First full pass |
 | Static IR drop at 1.25 x virus power | at most 24 mV (12 mV per level) | partition 3.65 mV VDD, 3.14 mV VSS; top 23.18 mV VDD, 21.87 mV VSS | First full pass, IR record |
 | Throughput | 16,000 channel-samples per 1000 cycles | 16,000 | bench `+test=workload` |
 | Epoch update latency | at most 100 cycles | 31 cycles | bench `+test=epoch_latency` |
