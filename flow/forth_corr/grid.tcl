@@ -1,17 +1,11 @@
 # ==============================================================================
-# grid.tcl : top grid on TopMetal2 over strip and south margin
+# grid.tcl : top grid with TopMetal2 over the whole core
 # ==============================================================================
 
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 set core  [$block getCoreArea]
 set core_h [expr { double([$core dy]) / $dbu }]
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] eq "corr_part" } {
-    set part_h [expr { double([[$inst getMaster] getHeight]) / $dbu }]
-  }
-}
-set strip_offset [expr { $::env(SOUTH_MARGIN) + $part_h }]
 
 # TopMetal1 pairs
 # The VSS straps of the south margin and over the partitions' ends were
@@ -43,15 +37,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
 # Rails rise to TopMetal1 straps, which stop at the partitions except in
-# the channels and side margins. TopMetal2
-# straps cross the strip and the south margin. The straps of the margin lie
-# over the south ends of the partitions, and those of the strip start over
-# their north ends, so both sets land on the partitions' TopMetal1 pins.
+# the channels and side margins. TopMetal2 straps cross the whole core and
+# land on the partitions' TopMetal1 pins wherever they cross them. With
+# TopMetal2 over the strip and the south margin only, the first whole
+# sign-off read 21 mV on VDD against the top's 0.8% (9.6 mV), since the
+# partitions' current came along their straps from both ends.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 5.0  -spacing 4.0 -pitch $strap_pitch -offset $strap_offset
-add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 50.0 -offset 15.0 -number_of_straps 3
-add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 50.0 -offset [expr { $strip_offset - 30.0 }]
+add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 50.0 -offset 15.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
