@@ -130,15 +130,18 @@ export INPUT_PORT_BUFFER      = sg13g2_buf_4
 
 # The registers of the north outputs are clocked early, within the skew
 # window (specification section 7).
-export EARLY_CLOCK_TCL        = $(FLOW_DIR)/forth_corr/early_clock.tcl
-export EARLY_CLOCK_PORTS      = dump_valid dump_last dump_data[*] code_ready
-export EARLY_CLOCK_TARGET     = 3.05
-export EARLY_CLOCK_ROOM       = 0.30
-export EARLY_CLOCK_FANOUT     = 8
-export EARLY_CLOCK_PIN        = CLK
-export EARLY_CLOCK_BUFFER     = sg13g2_buf_8
-export EARLY_CLOCK_BUFFER_IN  = A
-export EARLY_CLOCK_BUFFER_OUT = X
+export EARLY_CLOCK_TCL         = $(FLOW_DIR)/forth_corr/early_clock.tcl
+export EARLY_CLOCK_PORTS       = dump_valid dump_last dump_data[*] code_ready
+export EARLY_CLOCK_TARGET      = 3.15
+export EARLY_CLOCK_ROOM        = 0.60
+export EARLY_CLOCK_FANOUT      = 8
+export EARLY_CLOCK_PIN         = CLK
+export EARLY_CLOCK_BUFFER      = sg13g2_buf_8
+export EARLY_CLOCK_ROOT_BUFFER = sg13g2_buf_16
+export EARLY_CLOCK_BUFFER_IN   = A
+export EARLY_CLOCK_BUFFER_OUT  = X
+export EARLY_CLOCK_FEED_MAX    = 8
+export EARLY_CLOCK_PASSES      = 3
 
 export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_SDC        = $(RESULTS_DIR)/1_2_yosys.sdc
@@ -155,7 +158,11 @@ export PIN_EDGE_CLEARANCE       = 1.0
 export LONG_NET_LAYERS          = Metal3-TopMetal1
 export LONG_NET_LENGTH          = 400
 export CLOCK_NET_LENGTH         = 100000
-export PRE_GLOBAL_ROUTE_TCL     = $(FLOW_DIR)/common/pre_global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL     = $(FLOW_DIR)/forth_corr/pre_global_route.tcl
+export BLOCK_DIODE_MASTERS      = corr_part
+export BLOCK_DIODE_CELL         = sg13g2_antennanp
+export BLOCK_DIODE_PIN          = A
+export PARTITION_HOP_LAYERS     = Metal3-Metal3
 export POST_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/common/post_global_route.tcl
 
 ifneq ($(filter do-5_%,$(MAKECMDGOALS)),)

@@ -61,38 +61,55 @@ foreach entry $late {
 }
 set ordered [lsort -integer -index 0 $ordered]
 
+proc clock_input { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" } {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# The first full pass hung nine branch buffers on one net of the tree, which
+# then drove ten pins (the kit's fanout limit is 8), and each branch drew a
+# long wire from wherever that net lay. The branches now hang on one root
+# buffer of their own, placed beside the driver of the feed net, which is
+# the first net of the clock path with an arrival that leaves
+# EARLY_CLOCK_ROOM for the root and the branch.
+if { [llength $ordered] == 0 } { return }
+set inst [lindex $ordered 0 2]
+set net [[$inst findITerm $::env(EARLY_CLOCK_PIN)] getNet]
+set feed NULL
+while { $net ne "NULL" } {
+  set driver [driver_of $net]
+  if { $driver eq "NULL" } { break }
+  set arrival [pin_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+  if { $arrival ne "" && $arrival <= $::env(EARLY_CLOCK_TARGET) - $::env(EARLY_CLOCK_ROOM) &&
+       [$net getITermCount] - 1 < $::env(EARLY_CLOCK_FEED_MAX) } {
+    set feed $net
+    break
+  }
+  set net [clock_input [$driver getInst]]
+}
+if { $feed eq "NULL" } {
+  utl::error FLW 963 "No clock net early enough for [$inst getName]."
+}
+
+set root_master [[ord::get_db] findMaster $::env(EARLY_CLOCK_ROOT_BUFFER)]
+set root [odb::dbInst_create $block $root_master early_clock_root]
+set root_net [odb::dbNet_create $block early_clock_root_net]
+$root_net setSigType CLOCK
+$root setLocation {*}[[[driver_of $feed] getInst] getLocation]
+$root setPlacementStatus PLACED
+[$root findITerm $::env(EARLY_CLOCK_BUFFER_IN)] connect $feed
+[$root findITerm $::env(EARLY_CLOCK_BUFFER_OUT)] connect $root_net
+puts "Early clock: root buffer on [$feed getName]"
+
+# branches of up to EARLY_CLOCK_FANOUT registers
 set buffer_master [[ord::get_db] findMaster $::env(EARLY_CLOCK_BUFFER)]
 set group 0
 for { set first 0 } { $first < [llength $ordered] } { incr first $::env(EARLY_CLOCK_FANOUT) } {
   set members [lrange $ordered $first [expr { $first + $::env(EARLY_CLOCK_FANOUT) - 1 }]]
-
-  # feed net: walk up the clock path of the first member
-  set inst [lindex $members 0 2]
-  set net [[$inst findITerm $::env(EARLY_CLOCK_PIN)] getNet]
-  set feed NULL
-  while { $net ne "NULL" } {
-    set driver [driver_of $net]
-    if { $driver eq "NULL" } { break }
-    set driver_inst [$driver getInst]
-    set arrival [pin_arrival [$driver_inst getName]/[[$driver getMTerm] getName]]
-    if { $arrival ne "" && $arrival <= $::env(EARLY_CLOCK_TARGET) - $::env(EARLY_CLOCK_ROOM) } {
-      set feed $net
-      break
-    }
-    set input NULL
-    foreach iterm [$driver_inst getITerms] {
-      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" } {
-        set input $iterm
-      }
-    }
-    if { $input eq "NULL" } { break }
-    set net [$input getNet]
-  }
-  if { $feed eq "NULL" } {
-    utl::error FLW 963 "No clock net early enough for [$inst getName]."
-  }
-
-  # buffer at the members' centre
   set sum_x 0
   set sum_y 0
   foreach member $members {
@@ -105,20 +122,52 @@ for { set first 0 } { $first < [llength $ordered] } { incr first $::env(EARLY_CL
   $leaf setSigType CLOCK
   $buffer setLocation [expr { $sum_x / [llength $members] }] [expr { $sum_y / [llength $members] }]
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm $::env(EARLY_CLOCK_BUFFER_IN)] connect $feed
+  [$buffer findITerm $::env(EARLY_CLOCK_BUFFER_IN)] connect $root_net
   [$buffer findITerm $::env(EARLY_CLOCK_BUFFER_OUT)] connect $leaf
   foreach member $members {
     set clock_pin [[lindex $member 2] findITerm $::env(EARLY_CLOCK_PIN)]
     $clock_pin disconnect
     $clock_pin connect $leaf
   }
-  puts [format "Early clock: %s from %s for %d registers" $name [$feed getName] [llength $members]]
   incr group
 }
+puts "Early clock: $group branches of up to $::env(EARLY_CLOCK_FANOUT) registers"
 
 global_connect
 detailed_placement
 estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Root still late
+# ------------------------------------------------------------------------------
+# The root moves up the tree, a level at a time, while the latest of these
+# registers comes after the target.
+proc latest_of { registers } {
+  set latest 0.0
+  foreach inst $registers {
+    set arrival [pin_arrival [$inst getName]/$::env(EARLY_CLOCK_PIN)]
+    if { $arrival ne "" } { set latest [expr { max($latest, $arrival) }] }
+  }
+  return $latest
+}
+
+set input [$root findITerm $::env(EARLY_CLOCK_BUFFER_IN)]
+for { set pass 0 } { $pass < $::env(EARLY_CLOCK_PASSES) } { incr pass } {
+  set latest [latest_of $registers]
+  if { $latest <= $::env(EARLY_CLOCK_TARGET) } { break }
+  set net [$input getNet]
+  while { 1 } {
+    set driver [driver_of $net]
+    if { $driver eq "NULL" } { set net NULL; break }
+    set net [clock_input [$driver getInst]]
+    if { $net eq "NULL" || [$net getITermCount] - 1 < $::env(EARLY_CLOCK_FEED_MAX) } { break }
+  }
+  if { $net eq "NULL" } { break }
+  $input disconnect
+  $input connect $net
+  puts [format "Early clock: latest at %.3f ns, root moved up to %s" $latest [$net getName]]
+  estimate_parasitics -placement
+}
 
 set latest 0.0
 foreach inst $registers {
