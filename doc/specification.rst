@@ -748,7 +748,11 @@ The 0.7 ns skew is split into 0.2 ns between the four partition pins,
 0.4 ns inside a partition and 0.1 ns margin, which the north output
 registers use. With a mean arrival near 3.6 ns they sit about 0.4 ns
 early, inside the 0.5 ns that sign-off allows port registers in a
-layout with macros. Any lead given to SRAM clock pins for input hold stays
+layout with macros. They hang on branches of their own, fed by one root
+buffer from the first net of the core tree that leaves room for it. The
+sign-off configuration lists them as registers clocked apart for pin
+timing, since the built tree clocks the top's other registers later than
+this plan. Any lead given to SRAM clock pins for input hold stays
 inside the window. The port budgets count from the mean clock arrival
 at the block's registers, so the SoC balances its own clock to the
 block's insertion (see the integration notes).
@@ -959,10 +963,11 @@ strip, and their south-edge ports reach it through a channel, which the
 
 A partition carries its grid on Metal5 (horizontal straps, which also
 cross the SRAMs' Metal4 supply pins) and TopMetal1 (vertical straps,
-which are its supply pins). The top has TopMetal2 straps over the strip
-and along the south margin. They are fed at six VDD and six VSS taps,
-three of each on the north edge and three on the south, and they connect
-the partitions' TopMetal1 straps at their north and south ends.
+which are its supply pins). The top has TopMetal2 straps across the whole
+core, 10 um wide with a VDD and VSS pair every 50 um. They are fed at six
+VDD and six VSS taps, three of each on the north edge and three on the
+south, and they connect the partitions' TopMetal1 straps wherever they
+cross them, at their north and south ends and along their length.
 
 The limit is 24 mV (2% of 1.2 V) at 1.25 times the virus power, which is
 19.2 mV (1.6%) at the virus power. The drops of the two levels add, so
@@ -976,8 +981,9 @@ Partition, from its feed points to cells     0.8%, 9.6 mV    12 mV
 Total                                        1.6%, 19.2 mV   24 mV
 ===========================================  ==============  =============
 
-A partition's own analysis therefore takes its sources at the north and
-south ends of its TopMetal1 straps, not along their whole length.
+A partition's own analysis takes its sources at the north and south ends
+of its TopMetal1 straps only. The crossings along the straps feed it as
+well, so that analysis is the worse case.
 
 The virus is the testbench's workload run: all 64 channels in full-BOC
 lock with epochs aligned, full-scale alternating samples, alternating

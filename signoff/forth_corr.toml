@@ -56,6 +56,17 @@ input_ns  = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
 # ------------------------------------------------------------------------------
+# Registers clocked apart for pin timing
+# ------------------------------------------------------------------------------
+# The registers of the dump output and of code_ready hang on early branches of
+# the core tree, so that they are clocked at most 3.2 ns after the clk port
+# edge and meet the 4.3 ns output budget (specification section 7.2).
+[[timing.offset]]
+name   = ["u_dump_output.dump_data*", "u_dump_output.dump_valid*", "u_dump_output.dump_last*",
+          "u_code_router.code_ready*"]
+reason = "north output registers on early branches of the core tree, clocked at most 3.2 ns after the clk port edge for the 4.3 ns output budget, whatever the mean arrival of the other registers"
+
+# ------------------------------------------------------------------------------
 # SRAMs and the hardened partition
 # ------------------------------------------------------------------------------
 [[macro]]
