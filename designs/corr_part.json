@@ -53,6 +53,7 @@
     "plusargs": [
       "+test=workload",
       "+test=epoch_latency",
+      "+test=update_read",
       "+test=pullin",
       "+test=codeload",
       "+test=dump",

@@ -62,6 +62,7 @@
     "plusargs": [
       "+test=workload",
       "+test=epoch_latency",
+      "+test=update_read",
       "+test=pullin",
       "+test=codeload",
       "+test=dump",

@@ -514,7 +514,10 @@ Ring access and flush or prefetch      Ring accesses use only free cycles and ne
                                        a ring access wait together, the update goes
                                        first.
 Ring read and a write-back or update   The read returns the word before or after the
-of the same word                       write (order free).
+of the same word                       write (order free). A read that takes port A
+                                       in the cycle in which an update would write
+                                       the word goes first, and the update is
+                                       written one cycle later.
 Two corrections                        A correction waits at chip 0 and at 4092 chips
                                        as the specification states. Every update
                                        replaces a pending correction, also with none.

@@ -50,6 +50,13 @@ Run                Checks                                                      R
                    of the last flush to ``nco_done``. Prints ``FIGURE
                    epoch_update_cycles`` (goal at most 100) and checks the
                    ``LATENCY`` register against it.
+``update_read``    A ring read of channel 6's code rate, swept in 4 ns steps   DR-4
+                   across the cycle in which its epoch update writes the
+                   word. Channel 54 ends its epochs in the same block, so
+                   the update of channel 6 waits one record and meets port
+                   A in a cycle without a prefetch. Every read returns the
+                   old or the new rate, and exactly the reads that meet the
+                   update delay it by one cycle, which ``LATENCY`` shows.
 ``pullin``         Sideband pull-in from the initial state, the switch to      none
                    full-BOC lock after the lock count, and bump-jump
                    corrections in both directions from a side peak.
@@ -204,23 +211,30 @@ BIST engine exit constant bit                              BIST status read at t
 =========================================================  ==================================================
 
 
-The partition's own draw over all modules caught 25 of 30 (the bar is 26)
-and its control draw 20 of 20. Its five survivors are listed below with
-the reason why no test at the ports sees them.
+The partition's own draw over all modules caught 25 of 30 (the bar is
+26) before ``+test=update_read`` was added. The conflict interlock of the
+accumulator port survived because it changes only when an epoch update
+is written. The kit's SRAM model returns the old word on a same-cycle
+read and write, and no run put a ring read of a rate word on the cycle
+of its update. The wrapper assertion that would catch the same-cycle
+access is not part of the mutated RTL. The new run places that read
+and sees the one cycle in ``LATENCY``. With it,
+``signoff run signoff/corr_part.toml --only bench,mutants -j 4`` caught
+26 of 30 in the draw over all modules and 20 of 20 in control logic,
+and mutant 29 (``read_next`` stuck at 0 in ``update_conflict``) was
+caught by ``update_read``. The four survivors left are listed below
+with the reason why no test at the ports sees them.
 
 =========================================================  ==================================================
 Survivor                                                   Reason
 =========================================================  ==================================================
-flush accept, ``~bist_active`` term stuck at 1             redundant: a BIST start clears every enable on
-                                                           the same edge
-update write grant, ``~bist_active`` term stuck at 1       redundant: a BIST start clears the expected
+flush accept, ``~bist_active`` term stuck at 1             redundant, since a BIST start clears every enable
+                                                           on the same edge
+update write grant, ``~bist_active`` term stuck at 1       redundant, since a BIST start clears the expected
                                                            updates on the same edge
 BIST march element order                                   fault-free SRAM models give the same result in
                                                            either order
 1P wrapper BIST read enable during a BIST write            the engine never compares write cycles
-update and prefetch read conflict interlock                the kit's SRAM model returns the old word on a
-                                                           same-cycle read and write, so only ``nco_done``
-                                                           moves by one cycle
 =========================================================  ==================================================
 
 

@@ -1572,6 +1572,110 @@ module forth_corr_tb;
   endtask
 
   // ===========================================================================
+  // Run: update_read (ring read of a rate word against its epoch update)
+  // ===========================================================================
+
+  // Channels 6 and 54 hold slot 6 of partitions 0 and 3 and end their epochs
+  // in the same block. The back end takes partition 3's record first, so
+  // channel 6's update meets port A in a cycle with no prefetch. A read of
+  // channel 6's code rate is swept across that cycle in 4 ns steps. The
+  // block period is 16 ns short of a whole number of ring_clk periods, so
+  // end blocks five apart in number give five phases of ring_clk against
+  // the partition. Exactly the reads that meet the update delay it by one
+  // cycle, and LATENCY shows it.
+  task automatic test_update_read();
+    localparam int CH      = 6;
+    localparam int PARTNER = 54;
+    localparam int TRIALS  = 20;
+
+    // Reads launched 53 to 56 ring_clk periods after the end block's last
+    // sample reach port A from a few cycles before the update to a few after
+    // it. The read that meets it lies one ring_clk period later in Verilator
+    // than in the four-state simulator, so the sweep spans four periods.
+    localparam int FIRST_EDGE = 53;
+    int          pair [$] = '{CH, PARTNER};
+    int          blocks [$];
+    longint      offsets [$] = '{0, RATE_085};
+    logic [31:0] carriers [$] = '{32'h0012_3456, 32'hFFE0_0000};
+    int          latency [TRIALS];
+    int          at_block;
+    int          number;
+    int          lowest;
+    int          highest;
+    int          delayed;
+    realtime     reference;
+    realtime     launch;
+
+    dump_ready_mode = READY_ALWAYS;
+    start_stream(SMP_RANDOM);
+    sync_block_number();
+    write_top(REG_GAINS, GAINS_FROZEN);
+    foreach (pair[i]) begin
+      make_code(pair[i], CODE_RANDOM);
+      load_code(pair[i]);
+    end
+
+    // Channel 54 ends its first epoch one block before channel 6, which
+    // leaves the back end's turn after partition 0 for every later pair.
+    plan_group(pair, blocks);
+    set_track(blocks[0], EPOCH - 3 * RATE_085 + CHIP / 3, RATE_085);
+    start_group(pair, offsets, carriers, blocks);
+    wait_records(PARTNER, 1, 12);
+    wait_records(CH, 1, 12);
+
+    for (int trial = 0; trial < TRIALS; trial++) begin
+
+      // both epochs end in block 'number', of ring phase class trial mod 5
+      do
+        wait_block_position(4 * CH + 2);
+      while ((next_block() + 2) % 5 != trial % 5);
+      write_nco(CH, 2, 32'(EPOCH - 2 * RATE_085 - CHIP / 4), at_block);
+      number = at_block + 2;
+      write_nco(PARTNER, 2, 32'(EPOCH - RATE_085 - CHIP / 4), at_block);
+      if (at_block != number - 1)
+        fail($sformatf("update_read: code phase of channel %0d applied at block %0d, expected %0d",
+                       PARTNER, at_block, number - 1));
+
+      // read on a ring_clk edge counted from the end of the block's last sample
+      wait_for_block(number);
+      reference = block_end_time[number - block_offset];
+      do
+        @(posedge ring_clk);
+      while ($realtime < reference + 20.0 * (FIRST_EDGE + trial / 5));
+      launch = $realtime - reference;
+      readback_nco(CH, 3);
+
+      wait_records(CH, trial + 2, 8);
+      wait_records(PARTNER, trial + 2, 8);
+      wait_cycles(64);
+      read_latency(latency[trial]);
+      $display("update_read: end block %0d, read launched %0.1f ns after its last sample, LATENCY %0d",
+               number, launch, latency[trial]);
+    end
+
+    // every update takes the same time, or one cycle more where the read met it
+    lowest  = latency[0];
+    highest = latency[0];
+    foreach (latency[i]) begin
+      if (latency[i] < lowest)
+        lowest = latency[i];
+      if (latency[i] > highest)
+        highest = latency[i];
+    end
+    delayed = 0;
+    foreach (latency[i])
+      if (latency[i] == lowest + 1)
+        delayed++;
+    if (highest > lowest + 1 || highest > 100)
+      fail($sformatf("update_read: LATENCY ranged from %0d to %0d", lowest, highest));
+    if (delayed == 0)
+      fail($sformatf("update_read: no read delayed the update, LATENCY %0d in all %0d trials",
+                     lowest, TRIALS));
+    $display("update_read: %0d of %0d reads met the update and delayed it by one cycle", delayed,
+             TRIALS);
+  endtask
+
+  // ===========================================================================
   // Run: window (word pair at chip 0 and past 4092, high rates)
   // ===========================================================================
 
@@ -2695,6 +2799,7 @@ module forth_corr_tb;
     case (test_name)
       "workload":      test_workload();
       "epoch_latency": test_epoch_latency();
+      "update_read":   test_update_read();
       "pullin":        test_pullin();
       "codeload":      test_codeload();
       "dump":          test_dump();
