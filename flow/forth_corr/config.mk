@@ -132,7 +132,7 @@ export INPUT_PORT_BUFFER      = sg13g2_buf_4
 # window (specification section 7).
 export EARLY_CLOCK_TCL         = $(FLOW_DIR)/forth_corr/early_clock.tcl
 export EARLY_CLOCK_PORTS       = dump_valid dump_last dump_data[*] code_ready
-export EARLY_CLOCK_TARGET      = 3.15
+export EARLY_CLOCK_TARGET      = 3.05
 export EARLY_CLOCK_ROOM        = 0.60
 export EARLY_CLOCK_FANOUT      = 8
 export EARLY_CLOCK_PIN         = CLK

@@ -72,11 +72,13 @@ proc clock_input { inst } {
 
 # The first full pass hung nine branch buffers on one net of the tree, which
 # then drove ten pins (the kit's fanout limit is 8), and each branch drew a
-# long wire from wherever that net lay. The branches now hang on one root
-# buffer of their own, placed beside the driver of the feed net, which is
+# long wire from wherever that net lay. The branches now hang on root
+# buffers of their own, placed beside the driver of the feed net, which is
 # the first net of the clock path with an arrival that leaves
 # EARLY_CLOCK_ROOM for the root and the branch.
 if { [llength $ordered] == 0 } { return }
+set branch_count [expr { ([llength $ordered] + $::env(EARLY_CLOCK_FANOUT) - 1) / $::env(EARLY_CLOCK_FANOUT) }]
+set root_count [expr { ($branch_count + $::env(EARLY_CLOCK_FEED_MAX) - 1) / $::env(EARLY_CLOCK_FEED_MAX) }]
 set inst [lindex $ordered 0 2]
 set net [[$inst findITerm $::env(EARLY_CLOCK_PIN)] getNet]
 set feed NULL
@@ -85,7 +87,7 @@ while { $net ne "NULL" } {
   if { $driver eq "NULL" } { break }
   set arrival [pin_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]]
   if { $arrival ne "" && $arrival <= $::env(EARLY_CLOCK_TARGET) - $::env(EARLY_CLOCK_ROOM) &&
-       [$net getITermCount] - 1 < $::env(EARLY_CLOCK_FEED_MAX) } {
+       [$net getITermCount] - 1 + $root_count <= $::env(EARLY_CLOCK_FEED_MAX) } {
     set feed $net
     break
   }
@@ -95,15 +97,22 @@ if { $feed eq "NULL" } {
   utl::error FLW 963 "No clock net early enough for [$inst getName]."
 }
 
+# Each root drives at most EARLY_CLOCK_FEED_MAX branches.
 set root_master [[ord::get_db] findMaster $::env(EARLY_CLOCK_ROOT_BUFFER)]
-set root [odb::dbInst_create $block $root_master early_clock_root]
-set root_net [odb::dbNet_create $block early_clock_root_net]
-$root_net setSigType CLOCK
-$root setLocation {*}[[[driver_of $feed] getInst] getLocation]
-$root setPlacementStatus PLACED
-[$root findITerm $::env(EARLY_CLOCK_BUFFER_IN)] connect $feed
-[$root findITerm $::env(EARLY_CLOCK_BUFFER_OUT)] connect $root_net
-puts "Early clock: root buffer on [$feed getName]"
+set roots {}
+set root_nets {}
+for { set index 0 } { $index < $root_count } { incr index } {
+  set root [odb::dbInst_create $block $root_master early_clock_root_$index]
+  set root_net [odb::dbNet_create $block early_clock_root_${index}_net]
+  $root_net setSigType CLOCK
+  $root setLocation {*}[[[driver_of $feed] getInst] getLocation]
+  $root setPlacementStatus PLACED
+  [$root findITerm $::env(EARLY_CLOCK_BUFFER_IN)] connect $feed
+  [$root findITerm $::env(EARLY_CLOCK_BUFFER_OUT)] connect $root_net
+  lappend roots $root
+  lappend root_nets $root_net
+}
+puts "Early clock: $root_count root buffers on [$feed getName]"
 
 # branches of up to EARLY_CLOCK_FANOUT registers
 set buffer_master [[ord::get_db] findMaster $::env(EARLY_CLOCK_BUFFER)]
@@ -122,7 +131,7 @@ for { set first 0 } { $first < [llength $ordered] } { incr first $::env(EARLY_CL
   $leaf setSigType CLOCK
   $buffer setLocation [expr { $sum_x / [llength $members] }] [expr { $sum_y / [llength $members] }]
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm $::env(EARLY_CLOCK_BUFFER_IN)] connect $root_net
+  [$buffer findITerm $::env(EARLY_CLOCK_BUFFER_IN)] connect [lindex $root_nets [expr { $group * $root_count / $branch_count }]]
   [$buffer findITerm $::env(EARLY_CLOCK_BUFFER_OUT)] connect $leaf
   foreach member $members {
     set clock_pin [[lindex $member 2] findITerm $::env(EARLY_CLOCK_PIN)]
@@ -138,9 +147,9 @@ detailed_placement
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
-# Root still late
+# Roots still late
 # ------------------------------------------------------------------------------
-# The root moves up the tree, a level at a time, while the latest of these
+# The roots move up the tree, a level at a time, while the latest of these
 # registers comes after the target.
 proc latest_of { registers } {
   set latest 0.0
@@ -151,21 +160,23 @@ proc latest_of { registers } {
   return $latest
 }
 
-set input [$root findITerm $::env(EARLY_CLOCK_BUFFER_IN)]
 for { set pass 0 } { $pass < $::env(EARLY_CLOCK_PASSES) } { incr pass } {
   set latest [latest_of $registers]
   if { $latest <= $::env(EARLY_CLOCK_TARGET) } { break }
-  set net [$input getNet]
+  set net [[[lindex $roots 0] findITerm $::env(EARLY_CLOCK_BUFFER_IN)] getNet]
   while { 1 } {
     set driver [driver_of $net]
     if { $driver eq "NULL" } { set net NULL; break }
     set net [clock_input [$driver getInst]]
-    if { $net eq "NULL" || [$net getITermCount] - 1 < $::env(EARLY_CLOCK_FEED_MAX) } { break }
+    if { $net eq "NULL" || [$net getITermCount] - 1 + $root_count <= $::env(EARLY_CLOCK_FEED_MAX) } { break }
   }
   if { $net eq "NULL" } { break }
-  $input disconnect
-  $input connect $net
-  puts [format "Early clock: latest at %.3f ns, root moved up to %s" $latest [$net getName]]
+  foreach root $roots {
+    set input [$root findITerm $::env(EARLY_CLOCK_BUFFER_IN)]
+    $input disconnect
+    $input connect $net
+  }
+  puts [format "Early clock: latest at %.3f ns, roots moved up to %s" $latest [$net getName]]
   estimate_parasitics -placement
 }
 
