@@ -169,13 +169,16 @@ run that covers it. The findings are listed below.
      - The north output registers get at most 3.2 ns of insertion and all
        other registers at most 3.9 ns, split into 1.7 ns to 1.9 ns up to
        the partition pins and 1.6 ns to 2.0 ns inside. The integration
-       notes state the clock reference of the port budgets. In the first
-       full pass the north output registers were held at 3.12 ns by
-       branches of their own, but the top's other registers came at
-       4.51 ns mean, 1.39 ns later (port skew, at most 0.5 ns), so the
-       case is still open.
+       notes state the clock reference of the port budgets. In the second
+       pass the north output registers are clocked at most 2.889 ns
+       after the port edge on branches of their own, and sign-off lists
+       them as clocked apart for pin timing. The top's other registers
+       still come at up to 4.86 ns (3.9 ns planned) and the partitions'
+       at up to 4.50 ns, so the skew across the hierarchy is 2.045 ns and
+       the case is still open.
      - flat insertion and skew script (``make clock-insertion``), sign-off
-       port timing of the top (first full pass: fails)
+       port timing of the top (second pass: insertion and skew fail,
+       sign-off clocks pass)
        after the clock tree
    * - SR-2
      - The ring has only valid and data. A host write to an NCO word stays
@@ -212,10 +215,13 @@ run that covers it. The findings are listed below.
        level met capture hold alone (partition +0.067 ns, top +0.109 ns),
        but flat timing found -0.300 ns inside the partitions between
        ``clk`` and ``ring_clk``, where the test clock reaches the
-       ``ring_clk`` registers 0.6 ns after the ``clk`` registers at fast,
-       so the case is still open.
+       ``ring_clk`` registers 0.6 ns after the ``clk`` registers at fast
+       (-0.255 ns in the second pass). Feeding both clock muxes from one
+       test clock net aligned the partitions' pins but put the top's
+       ring-domain registers 2 ns before its core registers, so the case
+       is still open.
      - sign-off capture mode of both levels, flat timing in capture
-       (``make flat-timing``; first full pass: fails flat)
+       (``make flat-timing``; second pass: fails flat)
    * - SR-5
      - ``rst_n`` falling 0.5 ns after an edge that accesses a code SRAM
        clears the address and control registers inside the macro's hold

@@ -85,9 +85,10 @@ TopMetal2, three of each on the north edge and three on the south. Their
 positions are given in the LEF abstract. The block's own budget for
 static IR drop is 24 mV on each net at 1.25 times the virus power,
 counted from the taps. The SoC grid's drop up to the taps is outside
-that budget. In the first full pass the workload virus was the larger in
-each partition (36.9 mW at typical, against 18.7 mW for scan shift), and
-the top's drop still exceeded its 12 mV share (see the IR record).
+that budget. In the second pass the workload virus was the larger in each
+partition (36.9 mW at typical, against 18.7 mW for scan shift) and at the
+top (159.6 mW, against 116.4 mW), and the top's drop of 19.4 mV still
+exceeded its 12 mV share (see the IR record).
 
 
 5 Hand-off views

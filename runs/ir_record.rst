@@ -31,7 +31,21 @@ No.  Layout                          Scan mW   Work mW   Virus mW  VDD mV  VSS m
      scaled to sign-off's corners                                                  stage flops (974, 654 um), VSS at
      (grid and tree unchanged,                                                     ``clkbuf_leaf_2_clk`` (727, 378 um)
      timing no worse)
+3    forth_corr, first full pass     --        --        --        23.18   21.87   the partitions' centres, where the drop
+     (TopMetal2 over the strip and                                                 analysis puts each partition's current
+     the south margin only)
+4    forth_corr, second pass         116.38    159.61    159.61    19.40   18.39   the partitions' centres, and clock
+     (TopMetal2 across the core)                                                   trunk and repair buffers in the side
+                                                                                   margins at mid height (x 26 and 4092 um,
+                                                                                   y 470 to 920 um)
 ===  ==============================  ========  ========  ========  ======  ======  ========================================
+
+The top's rows count each partition at its own workload power. The first
+full pass's record gives no top virus power, only the drops. At the
+workload power sign-off read 21.0 and 19.6 mV (first full pass) and 19.2
+and 18.1 mV (second pass) against the top's 9.6 mV share. A trial with
+the south taps moved onto the strap over the partitions' ends read 14.1
+and 10.6 mV (record "Second pass", section 7).
 
 The targets are ``make virus-power-part ir-part`` and, for the top,
 ``make virus-power-top ir-top``. Each run writes the power report, the

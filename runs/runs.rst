@@ -32,6 +32,13 @@ No.  Run                          Stage reached         WNS      TNS     Hold   
 14   corr_part, ECO (sign-off)    whole sign-off        -0.013   -0.021  +0.067  0         0      411,355     First full pass
 15   forth_corr, first routed     GDS (merge stopped)   -0.539   --      -0.331  0         124    --          First full pass
 16   forth_corr, routed, ECO      GDS                   +0.281   0.000   +0.110  0         0      --          First full pass
+17   corr_part, second ECO round  ECO (stopped)         +0.108   --      +0.048  28        52     --          Second pass
+18   forth_corr, one test clock   ECO (stopped)         --       --      -1.402  0         1      --          Second pass
+19   forth_corr, one early root   GDS                   +0.054   --      +0.030  0         0      --          Second pass
+20   forth_corr, second pass      whole sign-off        +0.208   0.000   +0.075  0         60     --           Second pass
+21   forth_corr, trial            GDS                   +0.061   --      +0.032  0         0      --          Second pass
+22   forth_corr, abstract as      GDS                   +0.039   --      +0.029  0         0      --          Second pass
+     before, hops free
 ===  ===========================  ====================  =======  ======  ======  ========  =====  ==========  =============================
 
 From run 5 on, hold is the worse of the slow and fast corners, and runs
@@ -39,4 +46,8 @@ From run 5 on, hold is the worse of the slow and fast corners, and runs
 (run 13: hold in shift and capture). Run 16 gives the flow's own figures;
 its sign-off run is in the record. The DRC
 count of run 7 is the router's own; the kit's DRC deck has not run.
+Runs 17 to 22 give the flow's own figures after the ECO (run 17: its
+timing repair's last kept round; run 18: hold before the ECO), except run
+20, whose figures are sign-off's, with the kit's main DRC deck's count. The sign-off command writes the whole
+runs' figures to ``runs/signoff.csv`` when it is given ``--record``.
 
