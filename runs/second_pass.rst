@@ -11,7 +11,7 @@ The pass kept the partition of the first full pass as it was (its routed
 and repaired database, RTL of commit ``19906fa``) and took the top through
 clock tree, routing, ECO and GDS again, with the fixes that the first
 pass's sign-off called for. Both levels then ran sign-off whole with
-``--record``. The flow's threads stayed at eight. A top run at four
+``--record``, and the top's run had not ended at the session's stop. The flow's threads stayed at eight. A top run at four
 threads gave the same figures in every stage, so the top's results do not
 depend on the thread count.
 
@@ -141,7 +141,10 @@ shift, fast     +6.406         -0.301        +6.619       +0.031
 ==============  =============  ============  ===========  ==========
 
 The top's whole run (``signoff run signoff/forth_corr.toml --record``)
-passed every timing item: setup +0.208 ns at slow and hold +0.075 ns at
+had not ended when the session stopped, 2 hours and 43 minutes after its
+start, since its extra DRC decks 0 and 4 were still running. It has no
+final line and wrote no figures to ``runs/signoff.csv``. Every other
+check had ended. It passed every timing item: setup +0.208 ns at slow and hold +0.075 ns at
 fast in every mode, clocks (the north output registers listed as clocked
 apart), electrical (every clock buffer within the fanout of 8), antenna,
 power, LVS and the function checks, among them mutants and gate

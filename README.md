@@ -26,7 +26,8 @@ partition utilization (54.9%) and the top's IR at 1.25 times the virus power. Ev
 Figures come from the runs named in the table (records in `runs/`). "Second pass" is the routed layout of both
 levels on the frozen RTL: the partition of the first full pass and the top routed again with the flow at commit
 `21d0aa0`. The next commit set the partition abstract and the ring hops back, and that top has had no sign-off
-run yet. `runs/signoff.csv` holds the figures of the whole runs (`signoff run ... --record`).
+run yet. `runs/signoff.csv` holds the figures of the partition's whole run (`signoff run ... --record`); the top's
+whole run had not ended when its session stopped (two DRC decks still running).
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
