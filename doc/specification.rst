@@ -946,8 +946,10 @@ on the east edge.
 10.3 Top
 --------
 
-The four partitions stand in a row along the south, 25 um apart, with
-``u_part0`` at the west. The top's own logic is a strip along the north.
+The four partitions stand in a row along the south, 24.96 um apart, with
+``u_part0`` at the west. Each stands on the routing track grid (0.48 um
+across, 0.42 um up), so that its pins lie on the top's tracks, and the
+channel is the widest whole number of tracks within 25 um. The top's own logic is a strip along the north.
 The sample buffer is at the west end of the strip, near the sample
 input. The epoch processor and the loop state SRAM are at its middle,
 with the code router and the dump output near the north edge. The ring

@@ -11,8 +11,9 @@ set core_h [expr { double([$core dy]) / $dbu }]
 # The VSS straps of the south margin and over the partitions' ends were
 # joined to nothing, since the TopMetal1 straps that fell into the channels
 # were cut short by the partitions' halo. The strap pitch now divides the
-# partitions' pitch, so that a VDD and VSS pair stands in the middle of
-# every channel and of both side margins and runs the whole height.
+# partitions' pitch, to the manufacturing grid, so that a VDD and VSS pair
+# stands in the middle of every channel and of both side margins and runs
+# the whole height.
 set edges {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] eq "corr_part" } {
@@ -21,7 +22,9 @@ foreach inst [$block getInsts] {
 }
 set edges [lsort -integer $edges]
 set part_pitch   [expr { double([lindex $edges 2] - [lindex $edges 0]) / $dbu }]
+set grid_step    [expr { double([[ord::get_db_tech] getManufacturingGrid]) / $dbu }]
 set strap_pitch  [expr { $part_pitch / round($part_pitch / $::env(STRAP_PITCH)) }]
+set strap_pitch  [expr { round($strap_pitch / $grid_step) * $grid_step }]
 set channel_x    [expr { ([lindex $edges 1] + [lindex $edges 2]) / 2.0 / $dbu }]
 set strap_offset [expr { fmod($channel_x - 4.5 - double([$core xMin]) / $dbu, $strap_pitch) }]
 

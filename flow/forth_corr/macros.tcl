@@ -21,17 +21,27 @@ foreach inst [$block getInsts] {
 }
 
 # partitions from u_part0 in the west to u_part3 in the east
-set x [expr { $lx + $::env(SIDE_MARGIN) }]
-set y [expr { $ly + $::env(SOUTH_MARGIN) }]
+# Each partition stands on the routing grid (0.48 um across, 0.42 um up),
+# so that its pins lie on the top's tracks. Placed off the grid, the router
+# reached 64 pins with 5 nm jogs that broke M2.b and M3.b, and the channels
+# come to 24.96 um.
+set track_x 0.48
+set track_y 0.42
+set gap [expr { floor($::env(PARTITION_GAP) / $track_x + 1e-6) * $track_x }]
+set x [expr { floor(($lx + $::env(SIDE_MARGIN)) / $track_x + 1e-6) * $track_x }]
+set y [expr { floor(($ly + $::env(SOUTH_MARGIN)) / $track_y + 1e-6) * $track_y }]
 foreach entry [lsort -dictionary -index 0 $partitions] {
   set inst [lindex $entry 1]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
-  $inst setPlacementStatus FIRM
   set part_w [expr { double([[$inst getMaster] getWidth]) / $dbu }]
   set part_h [expr { double([[$inst getMaster] getHeight]) / $dbu }]
-  set x [expr { $x + $part_w + $::env(PARTITION_GAP) }]
+  if { abs($part_w / $track_x - round($part_w / $track_x)) > 1e-6 } {
+    utl::error FLW 973 "The partition's width $part_w um is not a whole number of tracks."
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+  $inst setPlacementStatus FIRM
+  set x [expr { $x + $part_w + $gap }]
 }
-set strip_y [expr { $ly + $::env(SOUTH_MARGIN) + $part_h }]
+set strip_y [expr { $y + $part_h }]
 
 # loop state SRAM in the middle of the strip
 if { [llength $srams] != 1 } {
