@@ -114,7 +114,7 @@ stage_files.2_1_floorplan         = LEVEL/outline.tcl LEVEL/pins.tcl LEVEL/bands
                                     common/tracks.tcl common/layers.tcl
 stage_files.2_2_floorplan_macro   = LEVEL/macros.tcl LEVEL/bands.tcl common/check_macros.tcl
 stage_files.2_3_floorplan_tapcell = common/rows.tcl
-stage_files.2_4_floorplan_pdn     = LEVEL/grid.tcl LEVEL/taps.tcl common/post_grid.tcl
+stage_files.2_4_floorplan_pdn     = LEVEL/grid.tcl LEVEL/taps.tcl LEVEL/joins.tcl common/post_grid.tcl
 stage_files.3_1_place_gp_skip_io  = common/scan_stitch.tcl
 stage_files.3_2_place_iop         =
 stage_files.3_3_place_gp          = common/post_global_place.tcl

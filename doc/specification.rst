@@ -966,10 +966,15 @@ strip, and their south-edge ports reach it through a channel, which the
 A partition carries its grid on Metal5 (horizontal straps, which also
 cross the SRAMs' Metal4 supply pins) and TopMetal1 (vertical straps,
 which are its supply pins). The top has TopMetal2 straps across the whole
-core, 10 um wide with a VDD and VSS pair every 50 um. They are fed at six
-VDD and six VSS taps, three of each on the north edge and three on the
-south, and they connect the partitions' TopMetal1 straps wherever they
-cross them, at their north and south ends and along their length.
+core, 15 um wide with a VDD and VSS pair every 50 um, so that they cover
+60% of the layer. They are fed at six VDD and six VSS taps, three of each
+on the north edge and three on the south, and they connect the
+partitions' TopMetal1 straps wherever they cross them. Each TopMetal1
+strap of a partition is also drawn on past both ends of the partition to
+the nearest TopMetal2 strap of its net in the south margin and in the
+strip, where a via joins the two. Without these joins the margin and the
+strip reach the partitions' straps only through the TopMetal1 pairs of the
+channels and side margins.
 
 The limit is 24 mV (2% of 1.2 V) at 1.25 times the virus power, which is
 19.2 mV (1.6%) at the virus power. The drops of the two levels add, so
@@ -991,7 +996,9 @@ The virus is the testbench's workload run: all 64 channels in full-BOC
 lock with epochs aligned, full-scale alternating samples, alternating
 code chips, ``dump_ready`` always high and every clock gate open. Scan
 shift with alternating chain loads is measured too, and the larger
-power sets the virus. Neither power has been measured yet.
+power sets the virus. On the routed layout of both levels the workload is
+the larger (record "Second pass": 159.6 mW against 116.4 mW for scan shift
+at the top, each partition counted at its own workload power).
 
 
 12 Targets

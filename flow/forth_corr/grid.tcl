@@ -44,11 +44,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # land on the partitions' TopMetal1 pins wherever they cross them. With
 # TopMetal2 over the strip and the south margin only, the first whole
 # sign-off read 21 mV on VDD against the top's 0.8% (9.6 mV), since the
-# partitions' current came along their straps from both ends.
+# partitions' current came along their straps from both ends. TopMetal2
+# carries no signal here, so its straps take 60% of the layer (the rule's
+# ceiling is 70%): with 10 um straps the taps' current spread along the
+# edge straps lost 5 mV before it reached the first TopMetal1 straps.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 5.0  -spacing 4.0 -pitch $strap_pitch -offset $strap_offset
-add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 50.0 -offset 15.0
+add_pdn_stripe -grid core -layer TopMetal2 -width 15.0 -spacing 10.0 -pitch 50.0 -offset 12.5
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

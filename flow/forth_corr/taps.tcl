@@ -109,6 +109,7 @@ foreach edge {north south} {
 }
 puts "Taps: $count supply taps on TopMetal2, three of each net on the north and south edges."
 
+source [file join [file dirname [info script]] joins.tcl]
 source [file join [file dirname [info script]] .. common post_grid.tcl]
 
 # partition keep-outs
