@@ -82,12 +82,43 @@ while { [check_antennas] > 0 && $rounds < 3 } {
   incr rounds
 }
 
-set markers 0
-set stream [open $::env(REPORTS_DIR)/6_2_eco_drc.rpt]
-foreach line [split [read $stream] "\n"] {
-  if { [string match "violation type:*" [string trim $line]] } { incr markers }
+proc route_markers { report } {
+  set markers 0
+  set nets {}
+  set stream [open $report]
+  foreach line [split [read $stream] "\n"] {
+    set line [string trim $line]
+    if { [string match "violation type:*" $line] } { incr markers }
+    if { [string match "srcs:*" $line] } {
+      foreach source [lrange $line 1 end] {
+        if { [string match "net:*" $source] } { lappend nets [string range $source 4 end] }
+      }
+    }
+  }
+  close $stream
+  return [list $markers [lsort -unique $nets]]
 }
-close $stream
+
+# Markers left at a partition's pins
+# The router can end a wire too close to a partition's obstruction beside a
+# pin and not mend it in its own passes. The nets named in the report lose
+# their wires and are routed again, at most twice.
+lassign [route_markers $::env(REPORTS_DIR)/6_2_eco_drc.rpt] markers nets
+set retries 0
+while { $markers > 0 && [llength $nets] > 0 && $retries < 2 } {
+  puts "ECO routing: $markers markers, routing [llength $nets] nets again: $nets"
+  global_route -start_incremental
+  foreach name $nets {
+    set net [[ord::get_db_block] findNet $name]
+    if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$route_args
+  lassign [route_markers $::env(REPORTS_DIR)/6_2_eco_drc.rpt] markers nets
+  incr retries
+}
 if { $markers > 0 } {
   utl::error FLW 983 "ECO routing left $markers violations (6_2_eco_drc.rpt)."
 }

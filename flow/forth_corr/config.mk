@@ -162,6 +162,7 @@ export PRE_GLOBAL_ROUTE_TCL     = $(FLOW_DIR)/forth_corr/pre_global_route.tcl
 export BLOCK_DIODE_MASTERS      = corr_part
 export BLOCK_DIODE_CELL         = sg13g2_antennanp
 export BLOCK_DIODE_PIN          = A
+export PARTITION_HOP_LAYERS     = Metal3-Metal3
 export POST_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/common/post_global_route.tcl
 
 ifneq ($(filter do-5_%,$(MAKECMDGOALS)),)
