@@ -85,10 +85,11 @@ TopMetal2, three of each on the north edge and three on the south. Their
 positions are given in the LEF abstract. The block's own budget for
 static IR drop is 24 mV on each net at 1.25 times the virus power,
 counted from the taps. The SoC grid's drop up to the taps is outside
-that budget. In the second pass the workload virus was the larger in each
+that budget. In the third pass the workload virus was the larger in each
 partition (36.9 mW at typical, against 18.7 mW for scan shift) and at the
-top (159.6 mW, against 116.4 mW), and the top's drop of 19.4 mV still
-exceeded its 12 mV share (see the IR record).
+top (159.9 mW, against 116.7 mW). At 1.25 times that power the drop was
+3.65 mV in a partition and 7.26 mV at the top, each within its 12 mV
+share (see the IR record).
 
 
 5 Hand-off views
@@ -97,7 +98,9 @@ exceeded its 12 mV share (see the IR record).
 ``make handoff`` builds the views below from a clean checkout and gathers
 them in ``build/handoff``. None of them is kept in the repository. The
 LEF abstracts keep each block's own shapes within 2 um of its boundary, so
-that wires from outside reach the pins.
+that wires from outside reach the pins. The partition's abstract also
+leaves TopMetal1 open beyond the span of its supply straps, where the top
+draws each strap on to its own grid.
 
 ======================  ==================================================
 View                    Contents

@@ -38,6 +38,10 @@ No.  Layout                          Scan mW   Work mW   Virus mW  VDD mV  VSS m
      (TopMetal2 across the core)                                                   trunk and repair buffers in the side
                                                                                    margins at mid height (x 26 and 4092 um,
                                                                                    y 470 to 920 um)
+5    forth_corr, third pass          116.72    159.85    159.85    6.73    7.26    clock trunk and test clock buffers in
+     (partition straps joined past                                                 the west side margin at mid height (x 25
+     their ends, 15 um TopMetal2,                                                  to 36 um, y 798 to 964 um), then the
+     partitions on the track grid)                                                 partitions' centres (6.5 mV on VDD)
 ===  ==============================  ========  ========  ========  ======  ======  ========================================
 
 The top's rows count each partition at its own workload power. The first
@@ -45,7 +49,11 @@ full pass's record gives no top virus power, only the drops. At the
 workload power sign-off read 21.0 and 19.6 mV (first full pass) and 19.2
 and 18.1 mV (second pass) against the top's 9.6 mV share. A trial with
 the south taps moved onto the strap over the partitions' ends read 14.1
-and 10.6 mV (record "Second pass", section 7).
+and 10.6 mV (record "Second pass", section 7). The grid trials of the
+third pass and sign-off's figures on its layout are in the record "Third
+pass", sections 2 and 4. Timing on the third pass's layout is no worse
+than on the second pass's: sign-off's slack check passes in every mode
+and corner on both.
 
 The targets are ``make virus-power-part ir-part`` and, for the top,
 ``make virus-power-top ir-top``. Each run writes the power report, the

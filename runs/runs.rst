@@ -39,6 +39,18 @@ No.  Run                          Stage reached         WNS      TNS     Hold   
 21   forth_corr, trial            GDS                   +0.061   --      +0.032  0         0      --          Second pass
 22   forth_corr, abstract as      GDS                   +0.039   --      +0.029  0         0      --          Second pass
      before, hops free
+23   forth_corr, run 22 layout    whole sign-off        +0.266   0.000   +0.099  0         64     --          Third pass
+                                  (stopped in DRC)
+24   forth_corr, joins, 15 um     GDS                   -0.037   --      +0.071  0         0      --          Third pass
+     TopMetal2
+25   forth_corr, long nets on     GDS                   -0.182   --      +0.070  0         0      --          Third pass
+     Metal4
+26   forth_corr, on track grid,   whole sign-off        +0.360   0.000   +0.064  0         0      --          Third pass
+     ECO margin 0.30
+27   forth_corr, ECO load         GDS                   +0.441   --      +0.067  0         0      --          Third pass
+     margin 25%
+28   corr_part, ECO margin 0.08,  ECO (stopped)         +0.108   --      +0.048  0         3      --          Third pass
+     load repair at the limit
 ===  ===========================  ====================  =======  ======  ======  ========  =====  ==========  =============================
 
 From run 5 on, hold is the worse of the slow and fast corners, and runs
@@ -48,6 +60,9 @@ its sign-off run is in the record. The DRC
 count of run 7 is the router's own; the kit's DRC deck has not run.
 Runs 17 to 22 give the flow's own figures after the ECO (run 17: its
 timing repair's last kept round; run 18: hold before the ECO), except run
-20, whose figures are sign-off's, with the kit's main DRC deck's count. The sign-off command writes the whole
-runs' figures to ``runs/signoff.csv`` when it is given ``--record``.
+20, whose figures are sign-off's, with the kit's main DRC deck's count. Runs 23 to 27 give sign-off's
+figures (runs 24, 25 and 27 from ``signoff run --only`` on the trial layout), with the kit's main DRC deck's
+count for the whole runs and the router's for the others, and run 28 its ECO's own reading and the router's
+count. The sign-off command writes
+the whole runs' figures to ``runs/signoff.csv`` when it is given ``--record``.
 

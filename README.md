@@ -10,40 +10,42 @@ protocols are in `doc/interface.rst`.
 ![Routed top level, supply straps hidden](doc/images/forth_corr_routed.png)
 
 The block is **not signed off**. The RTL is frozen (sources of commit `19906fa`), and both levels have been taken
-through clock tree, routing, ECO and GDS at full size and through whole sign-off runs (records "First full pass"
-and "Second pass"). The partition passes every item but two: setup at slow by 0.013 ns on two endpoints with
-recovery by 0.0007 ns, and the slew limit on five pins. The top passes setup and hold in every mode and corner,
-clocks, electrical, antenna, power, LVS and the function checks; it misses the IR limit (19.2 mV against its
-9.6 mV share at the workload power) and DRC (60 spacing markers at partition pins, caused by a change to the
-partition abstract that was taken out after the run; two extra decks had not ended). The project's own checks
-miss the clock skew across the hierarchy (2.045 ns against 0.7 ns), the insertion of the registers other than
-the north outputs (4.860 ns against 3.9 ns), flat hold in the test modes inside the partitions (-0.255 ns),
-partition utilization (54.9%) and the top's IR at 1.25 times the virus power. Every miss is listed in
-`signoff/pending` with its figure.
+through clock tree, routing, ECO and GDS at full size and through whole sign-off runs (records "First full pass",
+"Second pass" and "Third pass"). The partition passes every item but two: setup at slow by 0.013 ns on two
+endpoints with recovery by 0.0007 ns, and the slew limit on five pins. The top's layout of the third pass (flow
+of commit `1188da2`) passes setup and hold in every mode and corner, clocks, power, the IR limit (7.53 mV against
+its 9.6 mV share at the workload power), the kit's main, front-end and well DRC decks, LVS and the function
+checks. It misses the antenna rule on one net (ratio 453.9 against 200) and the capacitance limit on one pin
+(310.3 fF against 300 fF), and its levels item fails because the partition is not signed off.
+
+The top's sign-off runs leave out the kit's extra DRC rules, as the command's release run does above 10,000
+cells. Its extra decks 0 and 4 were still running after 2.4 and 3.2 hours in two whole runs, the partition passes
+every extra deck, and the top passed extra decks 1, 2, 3 and 5 on the second pass's layout. The project's own
+checks miss the clock skew across the hierarchy (1.684 ns against 0.7 ns), the insertion of the registers other
+than the north outputs (4.614 ns against 3.9 ns), flat hold in the test modes inside the partitions (-0.296 ns)
+and partition utilization (54.9%). Every miss is listed in `signoff/pending` with its figure.
 
 ## Targets and results
 
-Figures come from the runs named in the table (records in `runs/`). "Second pass" is the routed layout of both
+Figures come from the runs named in the table (records in `runs/`). "Third pass" is the routed layout of both
 levels on the frozen RTL: the partition of the first full pass and the top routed again with the flow at commit
-`21d0aa0`. The next commit set the partition abstract and the ring hops back, and that top has had no sign-off
-run yet. `runs/signoff.csv` holds the figures of the partition's whole run (`signoff run ... --record`); the top's
-whole run had not ended when its session stopped (two DRC decks still running).
+`1188da2`. `runs/signoff.csv` holds the figures of both levels' whole runs (`signoff run ... --record`).
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV | closed in every mode | partition -0.013 ns (2 endpoints, sign-off); top +0.208 ns (sign-off); flat +0.210 ns | Second pass |
-| Hold, slow and fast | closed in every mode | partition +0.067 ns, top +0.075 ns (sign-off); flat -0.255 ns in shift and capture, inside the partitions | Second pass |
-| Core clock insertion delay | at most 5.1 ns | 4.860 ns at most (flat, slow) | Second pass, `make clock-insertion` |
-| Skew across the hierarchy | at most 0.7 ns | 2.045 ns (flat, north output registers at 2.889 ns included) | Second pass |
-| Partition utilization | 52% | 54.9% routed | Second pass, `make layout-figures` |
-| Outline | top 2.2:1, partitions 1.3:1 | 2.204:1 (4131.36 x 1874.88 um), 1.302:1 (990.24 x 1288.98 um) | Second pass |
-| Channels between partitions | at most 25 um | 25.00 um | Second pass |
-| Layers | partition signals Metal1 to Metal5, top to TopMetal1 | partition routed on Metal2 to Metal5, grid on Metal5 and TopMetal1; top signals to TopMetal1, TopMetal2 for power | Second pass |
-| DRC and LVS | clean, no waiver | partition clean with the kit's decks; top LVS clean; DRC: 60 spacing markers at partition pins from an abstract change since taken out, extra decks 0 and 4 unfinished | Second pass |
-| Static IR drop at 1.25 x virus power | at most 24 mV (12 mV per level) | partition 3.65 mV VDD, 3.14 mV VSS; top 19.40 mV VDD, 18.39 mV VSS | Second pass, IR record |
+| Setup, slow corner, 5% OCV | closed in every mode | partition -0.013 ns (2 endpoints, sign-off of the same layout in the second pass); top +0.360 ns (sign-off); flat +0.210 ns | Third pass |
+| Hold, slow and fast | closed in every mode | partition +0.067 ns (second pass), top +0.064 ns (sign-off); flat -0.296 ns in shift and capture, inside the partitions | Third pass |
+| Core clock insertion delay | at most 5.1 ns | 4.614 ns at most (flat, slow) | Third pass, `make clock-insertion` |
+| Skew across the hierarchy | at most 0.7 ns | 1.684 ns (flat, north output registers at 3.043 ns included) | Third pass |
+| Partition utilization | 52% | 54.9% routed | Third pass, `make layout-figures` |
+| Outline | top 2.2:1, partitions 1.3:1 | 2.204:1 (4131.36 x 1874.88 um), 1.302:1 (990.24 x 1288.98 um) | Third pass |
+| Channels between partitions | at most 25 um | 24.96 um | Third pass |
+| Layers | partition signals Metal1 to Metal5, top to TopMetal1 | partition routed on Metal2 to Metal5, grid on Metal5 and TopMetal1; top signals to TopMetal1, TopMetal2 for power | Third pass |
+| DRC and LVS | clean, no waiver | partition clean with the kit's decks; top clean with the main, front-end and well decks (extra rules left out, see above) and LVS clean | Third pass |
+| Static IR drop at 1.25 x virus power | at most 24 mV (12 mV per level) | partition 3.65 mV VDD, 3.14 mV VSS; top 6.73 mV VDD, 7.26 mV VSS (sign-off at the workload power: 7.53 and 7.31 mV against 9.6 mV) | Third pass, IR record |
 | Throughput | 16,000 channel-samples per 1000 cycles | 16,000 | bench `+test=workload` |
 | Epoch update latency | at most 100 cycles | 31 cycles | bench `+test=epoch_latency` |
-| Scan shift and memory BIST in simulation on the final netlists | pass | pass on the routed netlists of both levels | `make routed-sim-checks`, Second pass |
+| Scan shift and memory BIST in simulation on the final netlists | pass | pass on the routed netlists of both levels | `make routed-sim-checks`, Third pass |
 | Cells (estimate) | about 82,000 | about 100,800 after synthesis (partition 18,707, top's own logic 25,960) | First full pass |
 
 ## Building and checking
