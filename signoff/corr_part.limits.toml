@@ -45,3 +45,9 @@ uncertainty_ns = [0.05, 0.25]
 [[timing.clock]]
 name           = "*"
 uncertainty_ns = [0.05, 0.25]
+
+# outline at RTL freeze, 990.24 um x 1288.98 um (1.3:1), sized for 52%
+# utilization of the core less the SRAMs
+[[goal]]
+figure = "die_area_um2"
+max    = 1277000

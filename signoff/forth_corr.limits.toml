@@ -105,6 +105,12 @@ name    = "*"
 driver  = "sg13g2_buf_4"
 load_ff = 10
 
+# outline at RTL freeze, 4131.36 um x 1874.88 um (2.2:1): four partitions
+# in a row with 25 um channels below the top's own strip
+[[goal]]
+figure = "die_area_um2"
+max    = 7746000
+
 # 64 channels x 64 samples every 256 cycles, from the workload run
 [[goal]]
 figure = "bench_channel_samples_per_kcycle"
