@@ -16,28 +16,57 @@ from the clock budget, so that the two runs together close the whole path.
 1 Clock budget
 ==============
 
-The core clock enters at the south-west corner. A trunk and a balanced tree
-carry it to the middle of each partition's north edge, and the partition's
-own tree carries it to its registers. The top's registers hang on the same
-levels, so every register of the hierarchy sits in one skew window. The
-budget is given in the table below.
+The core clock enters at the south-west corner. A trunk of fixed buffers
+carries it to the core clock mux at the middle of the top strip, an H-tree
+of fixed buffers carries it on to the middle of each partition's north edge,
+and the partition's own tree carries it to its registers and SRAMs. The
+top's own registers hang on a separate tree from the mux, delayed to the
+partitions' mean arrival, so every register of the hierarchy sits in one
+window. The budget is given in the table below.
 
 =============================================  ===============
 Item                                           Budget
 =============================================  ===============
-Insertion, ``clk`` port to partition pins      1.7 to 1.9 ns
-Insertion, partition pin to registers          1.6 to 2.0 ns
+Insertion, ``clk`` port to core clock mux      1.0 to 1.2 ns
+Insertion, mux to partition pins (H-tree)      0.4 to 0.6 ns
+Insertion, partition pin to registers, SRAMs   1.45 to 1.95 ns
 Insertion, ``clk`` port to north output regs   at most 3.2 ns
-Insertion, ``clk`` port to any other register  at most 3.9 ns
+Insertion, ``clk`` port to any register        at most 3.9 ns
 Insertion limit, ``clk`` port to any register  5.1 ns
-Skew between the four partition pins           0.2 ns
-Skew inside one partition                      0.4 ns
-Margin                                         0.1 ns
-Skew across the hierarchy                      0.7 ns
+Skew between the four partition pins           0.05 ns
+Skew inside one partition, SRAM pins included  0.5 ns
+Top registers about the partitions' mean       0.15 ns
+Window across the hierarchy                    0.7 ns
 =============================================  ===============
 
-The split is derived in the *Forth-CORR specification*, section 7, from the
-north-edge outputs of section 4 below.
+The split follows from the layouts of the third pass (run table row 26,
+flat clock figures of that layout), which the table below compares with
+this budget. There the tree builder took the clock from the mux to the
+partition pins in 0.74 ns, each partition added a root buffer to bring its
+mean to 1.8 ns, and the top's registers were balanced to the partitions'
+latest register rather than to their mean.
+
+=============================================  ===========  ==========
+Segment (slow corner)                          Third pass   Budget
+=============================================  ===========  ==========
+Port to mux (6 fixed ``sg13g2_buf_16``, 3.4 mm)  1.12 ns    1.0-1.2 ns
+Mux to partition pins                          0.74 ns      0.4-0.6 ns
+Partition pins, latest                         1.91 ns      1.4-1.8 ns
+Partition pin to registers                     1.87-2.47    1.45-1.95
+Partition root delay                           0.12 ns      none
+Top registers                                  2.93-4.61    window
+=============================================  ===========  ==========
+
+The H-tree has two levels of equal branches, 1,015 um from the mux to the
+middle of each pair of partitions and 508 um on to each pin, on the upper
+layers with a fixed ``sg13g2_buf_16`` at each branch point and at most
+500 um between buffers. At the trunk's 0.33 ns per mm that is about 0.5 ns.
+Before its root buffer the partition's tree had a mean of 1.65 ns at
+placement, and its routed spread was 0.42 ns but for 15 registers behind a
+slow leaf buffer, so 1.45 to 1.95 ns holds the whole partition with its
+SRAM pins. The window then runs from about 2.9 to 3.7 ns, which meets the
+3.9 ns limit. Its end cannot be held to 3.2 ns, so the north output
+registers keep their early branches (section 4) inside the window.
 
 2 Reference of a port budget
 ============================

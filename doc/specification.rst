@@ -711,49 +711,59 @@ Clock (port)    Period    Domain
 ==============  ========  ===================================================
 
 Test clock muxes at the top's ``clk`` and ``ring_clk`` roots select
-``jtag_tck`` when ``test_mode`` is 1, so a partition sees only ``clk``
-and ``ring_clk``. In a partition's shift mode both carry 40 ns. Every
-crossing between domains goes through a two-flop synchronizer or the
-ring node's four-phase handshake.
+``jtag_tck`` when ``test_mode`` is 1, so a partition's ``clk`` pin carries
+the test clock in the test modes. Inside a partition the ``ring_clk`` tree
+starts at a clock mux of its own, which selects the partition's ``clk``
+pin when ``test_mode`` is 1. In shift and capture both trees of a
+partition therefore start at its ``clk`` pin, and the partition's own
+timing run closes hold between them. Its ``ring_clk`` pin is unused in
+the test modes. Every crossing between domains goes through a two-flop
+synchronizer or the ring node's four-phase handshake.
 
 7.2 Clock tree budget
 ---------------------
 
-The core clock enters at the south-west corner. A buffered trunk runs
-north in the west margin and east to the middle of the top strip. From
-there a balanced tree of equal branches reaches the four partition
-``clk`` pins (the middle of each north edge), and the top's registers
-hang on the same levels.
+The core clock enters at the south-west corner. A trunk of fixed buffers
+runs north in the west margin and east along the south edge of the top
+strip to the core clock mux at the middle of the strip. From the mux an
+H-tree of fixed buffers reaches the four partition ``clk`` pins (the
+middle of each north edge): one branch to the middle of each pair of
+partitions and one to each pin, all four paths of equal length and equal
+buffers. The top's own registers hang on a separate tree from the same
+mux, whose root delay brings their mean arrival to the mean arrival of
+the partitions' registers. A partition's tree starts at its pin with no
+added delay.
 
-The north-edge outputs set the insertion budget. The output budget of
-4.3 ns leaves ``8.5 - 4.3 - 0.25 = 3.95 ns`` from the ``clk`` port edge
-to the output pin. The registers that drive ``dump_*`` and
+Every register and SRAM clock pin of both levels lies in one window of
+at most 0.7 ns that ends no later than 3.9 ns after the port edge at the
+slow corner. The north-edge outputs set the earlier limit. The output
+budget of 4.3 ns leaves ``8.5 - 4.3 - 0.25 = 3.95 ns`` from the ``clk``
+port edge to the output pin. The registers that drive ``dump_*`` and
 ``code_ready`` are therefore clocked at most 3.2 ns after the port edge,
 which leaves about 0.75 ns for clock-to-output, the output buffer and
-the wire. All other registers and SRAM clock pins lie within the 0.7 ns
-skew window above them, so none is clocked later than 3.9 ns. That is
-1.2 ns inside the 5.1 ns cap. The split is shown below.
+the wire. The split is given below.
 
 =====================================================  ===============
 Segment                                                Insertion
 =====================================================  ===============
-``clk`` port to the partition ``clk`` pins             1.7 to 1.9 ns
-Partition ``clk`` pin to its registers and SRAMs       1.6 to 2.0 ns
-Partition registers from the ``clk`` port              3.3 to 3.9 ns
-Top registers from the ``clk`` port                    3.2 to 3.9 ns
+``clk`` port to the core clock mux output (trunk)      1.0 to 1.2 ns
+Mux output to the partition ``clk`` pins (H-tree)      0.4 to 0.6 ns
+Partition ``clk`` pin to its registers and SRAMs       1.45 to 1.95 ns
+Partition registers from the ``clk`` port              2.85 to 3.75 ns
+Top registers from the ``clk`` port                    the same window
 North output registers from the ``clk`` port           at most 3.2 ns
 =====================================================  ===============
 
-The 0.7 ns skew is split into 0.2 ns between the four partition pins,
-0.4 ns inside a partition and 0.1 ns margin, which the north output
-registers use. With a mean arrival near 3.6 ns they sit about 0.4 ns
-early, inside the 0.5 ns that sign-off allows port registers in a
-layout with macros. They hang on branches of their own, fed by one root
-buffer from the first net of the core tree that leaves room for it. The
-sign-off configuration lists them as registers clocked apart for pin
-timing, since the built tree clocks the top's other registers later than
-this plan. Any lead given to SRAM clock pins for input hold stays
-inside the window. The port budgets count from the mean clock arrival
+The 0.7 ns window is split into 0.05 ns between the four partition pins,
+0.5 ns inside a partition and 0.15 ns for the top's own tree around the
+partitions' mean. The partition's share includes its SRAM clock pins,
+whose lead for input hold stays inside it. The window's end depends on
+where the partitions' trees fall in their share, so it is not expected
+to reach 3.2 ns. The north output registers therefore hang on early
+branches of their own, fed by one root buffer from the first net of the
+top's tree that leaves room for them, and they lie at the early end of
+the window. The sign-off configuration lists them as registers clocked
+apart for pin timing. The port budgets count from the mean clock arrival
 at the block's registers, so the SoC balances its own clock to the
 block's insertion (see the integration notes).
 
