@@ -27,8 +27,8 @@ window. The budget is given in the table below.
 =============================================  ===============
 Item                                           Budget
 =============================================  ===============
-Insertion, ``clk`` port to core clock mux      1.0 to 1.2 ns
-Insertion, mux to partition pins (H-tree)      0.4 to 0.6 ns
+Insertion, ``clk`` port to core clock mux out  1.1 to 1.3 ns
+Insertion, mux to partition pins (H-tree)      0.4 to 0.5 ns
 Insertion, partition pin to registers, SRAMs   1.45 to 1.95 ns
 Insertion, ``clk`` port to north output regs   at most 3.2 ns
 Insertion, ``clk`` port to any register        at most 3.9 ns
@@ -39,6 +39,8 @@ Top registers about the partitions' mean       0.15 ns
 Window across the hierarchy                    0.7 ns
 =============================================  ===============
 
+The window is the spread of the late arrivals, with the 5% derate, over
+every register and SRAM clock pin, as the flat clock check measures it.
 The split follows from the layouts of the third pass (run table row 26,
 flat clock figures of that layout), which the table below compares with
 this budget. There the tree builder took the clock from the mux to the
@@ -49,8 +51,8 @@ latest register rather than to their mean.
 =============================================  ===========  ==========
 Segment (slow corner)                          Third pass   Budget
 =============================================  ===========  ==========
-Port to mux (6 fixed ``sg13g2_buf_16``, 3.4 mm)  1.12 ns    1.0-1.2 ns
-Mux to partition pins                          0.74 ns      0.4-0.6 ns
+Port to mux output (trunk and mux, 3.4 mm)     1.12 ns      1.1-1.3 ns
+Mux to partition pins                          0.74 ns      0.4-0.5 ns
 Partition pins, latest                         1.91 ns      1.4-1.8 ns
 Partition pin to registers                     1.87-2.47    1.45-1.95
 Partition root delay                           0.12 ns      none
@@ -59,8 +61,13 @@ Top registers                                  2.93-4.61    window
 
 The H-tree has two levels of equal branches, 1,015 um from the mux to the
 middle of each pair of partitions and 508 um on to each pin, on the upper
-layers with a fixed ``sg13g2_buf_16`` at each branch point and at most
-500 um between buffers. At the trunk's 0.33 ns per mm that is about 0.5 ns.
+layers. A kit buffer takes about 0.15 ns at slow, while a millimetre of
+the upper layers adds a few tens of picoseconds, so the H-tree has only a
+buffer beside the mux and one at the middle of each pair, and the trunk
+has a buffer every 900 um. A trial of this structure on the third pass's
+placement (placement parasitics, slow corner) gave the mux output at
+about 1.2 ns and the partition pins at 1.65 ns, against 1.98 ns with a
+buffer every 450 um and at each branch point.
 Before its root buffer the partition's tree had a mean of 1.65 ns at
 placement, and its routed spread was 0.42 ns but for 15 registers behind a
 slow leaf buffer, so 1.45 to 1.95 ns holds the whole partition with its

@@ -727,16 +727,19 @@ The core clock enters at the south-west corner. A trunk of fixed buffers
 runs north in the west margin and east along the south edge of the top
 strip to the core clock mux at the middle of the strip. From the mux an
 H-tree of fixed buffers reaches the four partition ``clk`` pins (the
-middle of each north edge): one branch to the middle of each pair of
-partitions and one to each pin, all four paths of equal length and equal
-buffers. The top's own registers hang on a separate tree from the same
+middle of each north edge): a buffer beside the mux drives one branch to
+the middle of each pair of partitions, where a second buffer drives the
+two pins, so all four paths have equal length and equal buffers. The top's own registers hang on a separate tree from the same
 mux, whose root delay brings their mean arrival to the mean arrival of
 the partitions' registers. A partition's tree starts at its pin with no
 added delay.
 
 Every register and SRAM clock pin of both levels lies in one window of
 at most 0.7 ns that ends no later than 3.9 ns after the port edge at the
-slow corner. The north-edge outputs set the earlier limit. The output
+slow corner. The window is the spread of the late arrivals, with the 5%
+derate, over all these pins. The difference between the early and the
+late arrival on one register pair's clock path is charged to that pair's
+setup and hold checks, not to the window. The north-edge outputs set the earlier limit. The output
 budget of 4.3 ns leaves ``8.5 - 4.3 - 0.25 = 3.95 ns`` from the ``clk``
 port edge to the output pin. The registers that drive ``dump_*`` and
 ``code_ready`` are therefore clocked at most 3.2 ns after the port edge,
@@ -746,8 +749,8 @@ the wire. The split is given below.
 =====================================================  ===============
 Segment                                                Insertion
 =====================================================  ===============
-``clk`` port to the core clock mux output (trunk)      1.0 to 1.2 ns
-Mux output to the partition ``clk`` pins (H-tree)      0.4 to 0.6 ns
+``clk`` port to the core clock mux output (trunk)      1.1 to 1.3 ns
+Mux output to the partition ``clk`` pins (H-tree)      0.4 to 0.5 ns
 Partition ``clk`` pin to its registers and SRAMs       1.45 to 1.95 ns
 Partition registers from the ``clk`` port              2.85 to 3.75 ns
 Top registers from the ``clk`` port                    the same window

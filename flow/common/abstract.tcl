@@ -14,6 +14,30 @@ set_propagated_clock [all_clocks]
 
 # The timing model counts the source latency into its arcs.
 set_clock_latency -source 0 [all_clocks]
+
+# mean register arrival of the core clock
+# The top sets its own registers at the partitions' mean arrival, which
+# the timing model does not give, so it is written beside the model.
+set block [ord::get_db_block]
+set sum 0.0
+set count 0
+foreach pin [all_registers -clock $::env(CLOCK_ROOT_PORT) -rise_clock $::env(CLOCK_ROOT_PORT) -clock_pins] {
+  set inst [$block findInst [get_full_name [$pin instance]]]
+  if { [[$inst getMaster] isBlock] } { continue }
+  with_output_to_variable text [list report_arrival -digits 6 $pin]
+  if { ![regexp "\\($::env(CLOCK_ROOT_PORT) \\^\\) r (\\S+):(\\S+)" $text -> early late] } {
+    utl::error FLW 985 "No clock arrival at [get_full_name $pin]."
+  }
+  set sum [expr { $sum + ($early + $late) / 2.0 }]
+  incr count
+}
+if { $count == 0 } { utl::error FLW 986 "No registers on $::env(CLOCK_ROOT_PORT)." }
+set stream [open $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_clock_$::env(VIEW_CORNER).txt w]
+puts $stream [format "clock_mean_ns %.4f" [expr { $sum / $count }]]
+puts $stream [format "clock_registers %d" $count]
+close $stream
+puts [format "Abstract: %d registers on %s, mean arrival %.3f ns" $count $::env(CLOCK_ROOT_PORT) [expr { $sum / $count }]]
+
 write_timing_model $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$::env(VIEW_CORNER).lib
 
 if { $::env(VIEW_CORNER) eq "typ" } {

@@ -77,43 +77,103 @@ foreach sink [lsort -real -index 0 $arrivals] {
 # sink moved about 0.1 ns later.
 proc mean_arrival { arrivals } {
   set sum 0.0
-  foreach sink $arrivals { set sum [expr { $sum + [lindex $sink 0] }] }
-  return [expr { $sum / [llength $arrivals] }]
+  set count 0
+  foreach sink $arrivals {
+    lassign $sink time - macro
+    if { $macro } { continue }
+    set sum [expr { $sum + $time }]
+    incr count
+  }
+  if { $count == 0 } { utl::error FLW 970 "No register sinks for the mean clock arrival." }
+  return [expr { $sum / $count }]
 }
 
-proc add_root_delay { clock target } {
+# The buffers go in front of the loads of the root net, beside its driver.
+proc add_root_delay { clock net_name target } {
   set block  [ord::get_db_block]
   set dbu    [$block getDefUnits]
-  set port   [$block findBTerm $clock]
-  set port_x [expr { ([[$port getBBox] xMin] + [[$port getBBox] xMax]) / 2.0 / $dbu }]
-  set port_y [expr { [[$port getBBox] yMin] / double($dbu) }]
+  set net    [$block findNet $net_name]
+  set driver [lindex [$net getITerms] 0]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } { set driver $iterm }
+  }
+  if { [$net getBTerms] ne "" } {
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+    set y [expr { [$box yMin] / double($dbu) - 10.0 }]
+  } else {
+    lassign [$driver getAvgXY] - x y
+    set x [expr { $x / double($dbu) }]
+    set y [expr { $y / double($dbu) }]
+  }
 
   estimate_parasitics -placement
   set mean [mean_arrival [sink_arrivals $clock slow]]
-  puts [format "Clock root: mean arrival of %s at %.3f ns before root buffers" $clock $mean]
+  puts [format "Clock root: mean register arrival of %s at %.3f ns before root buffers, target %.3f ns" $clock $mean $target]
   set step 0.0
   set added 0
   while { $mean + $step / 2.0 < $target && $added < $::env(CLOCK_ROOT_BUFFERS_MAX) } {
-    insert_buffer -net [[$port getNet] getName] -buffer_cell $::env(CLOCK_ROOT_BUFFER) \
+    insert_buffer -net $net_name -buffer_cell $::env(CLOCK_ROOT_BUFFER) \
       -buffer_name ${clock}_root_delay_$added -net_name ${clock}_root_$added \
-      -location [list $port_x [expr { $port_y - 10.0 }]]
+      -location [list $x $y]
     incr added
     estimate_parasitics -placement
     set previous $mean
     set mean [mean_arrival [sink_arrivals $clock slow]]
     set step [expr { $mean - $previous }]
   }
-  puts [format "Clock root: %s has %d root buffers, mean arrival at %.3f ns" $clock $added $mean]
+  puts [format "Clock root: %s has %d root buffers, mean register arrival at %.3f ns" $clock $added $mean]
   return $mean
 }
 
-set core_mean [add_root_delay $clock $::env(CLOCK_INSERTION_TARGET)]
+# The top aims its own registers at the partitions' mean arrival: the
+# arrival at their clk pins plus the mean inside a partition, which the
+# partition's timing view records.
+set root_net [[$block findBTerm $clock] getNet]
+set root_net [$root_net getName]
+set target $::env(CLOCK_INSERTION_TARGET)
+if { [info exists ::env(CLOCK_DELAY_PIN)] && $::env(CLOCK_DELAY_PIN) ne "" } {
+  set root_net [get_full_name [get_nets -of_objects [get_pins $::env(CLOCK_DELAY_PIN)]]]
+}
+if { [info exists ::env(PARTITION_CLOCK_FILE)] && $::env(PARTITION_CLOCK_FILE) ne "" } {
+  if { ![file exists $::env(PARTITION_CLOCK_FILE)] } {
+    utl::error FLW 971 "No partition clock figures in $::env(PARTITION_CLOCK_FILE)."
+  }
+  set stream [open $::env(PARTITION_CLOCK_FILE)]
+  set inside ""
+  foreach line [split [read $stream] "\n"] {
+    regexp {^clock_mean_ns\s+(\S+)} $line -> inside
+  }
+  close $stream
+  if { ![string is double -strict $inside] } {
+    utl::error FLW 972 "No clock_mean_ns in $::env(PARTITION_CLOCK_FILE)."
+  }
+  estimate_parasitics -placement
+  set pin_sum 0.0
+  set pin_count 0
+  foreach sink [sink_arrivals $clock slow] {
+    lassign $sink time name macro
+    if { $macro && [[[$block findInst $name] getMaster] getName] eq $::env(PARTITION_CELL) } {
+      set pin_sum [expr { $pin_sum + $time }]
+      incr pin_count
+    }
+  }
+  if { $pin_count == 0 } { utl::error FLW 973 "No $::env(PARTITION_CELL) clock pins found." }
+  set target [expr { $pin_sum / $pin_count + $inside }]
+  puts [format "Clock root: partitions' pins at %.3f ns, their registers at %.3f ns mean" \
+    [expr { $pin_sum / $pin_count }] $target]
+}
+
+set core_mean $target
+if { $target > 0 } {
+  set core_mean [add_root_delay $clock $root_net $target]
+}
 
 # In the test modes the top puts the test clock on every clock pin, and the
 # paths between the domains are then timed for hold. The other trees are
 # therefore delayed to the core clock's mean arrival.
 foreach other $::env(CLOCK_MATCHED_PORTS) {
-  add_root_delay $other $core_mean
+  add_root_delay $other [[[$block findBTerm $other] getNet] getName] $core_mean
 }
 
 # Registers that drive ports with a tighter clock budget get an earlier

@@ -115,7 +115,7 @@ export CLOCK_ROOT_PORT        = clk
 export CLOCK_MATCHED_PORTS    =
 export CLOCK_ROOT_BUFFER      = sg13g2_buf_4
 export CLOCK_ROOT_BUFFERS_MAX = 16
-export CLOCK_INSERTION_TARGET = 1.80
+export CLOCK_INSERTION_TARGET = 0.0
 export INPUT_PORT_BUFFER      = sg13g2_buf_4
 
 # Timing is repaired once the constraints have been read again against the

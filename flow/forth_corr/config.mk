@@ -96,36 +96,44 @@ export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/common/report_placement.tcl
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
-# The core clock's test mux is the root of a balanced tree in the middle of
-# the strip, fed by a buffered trunk from the south-west port (trunk.tcl).
-# The tree builder balances the partitions' clk pins, whose views carry the
-# partition's own insertion, against the top's registers.
+# The core clock's test mux stands in the middle of the strip, fed by a
+# trunk of fixed buffers from the south-west port. An H-tree of fixed
+# buffers takes it on to the partitions' clk pins, and the tree builder
+# builds the top's own tree behind clk_top_root (trunk.tcl).
 export CLOCK_ROOT_PORT    = clk
 export CLOCK_ROOT_CELL    = u_core_clock_mux.u_cell
+export CLOCK_ROOT_PIN     = X
 export CLOCK_ROOT_OFFSET  = 12.0
 export CLOCK_TRUNK_WEST   = 12.0
-export CLOCK_TRUNK_STEP   = 450.0
+export CLOCK_TRUNK_STEP   = 900.0
 export CLOCK_TRUNK_BUFFER = sg13g2_buf_16
 export CLOCK_TRUNK_LAYERS = Metal4-TopMetal1
+export CLOCK_H_OFFSET     = 24.0
+export CLOCK_TOP_ROOT_BUFFER = sg13g2_buf_16
+export CLOCK_TOP_NET      = clk_top
 export PRE_CTS_TCL        = $(FLOW_DIR)/forth_corr/trunk.tcl
 
+# The tree builder ignores the partitions' insertion in their views, since
+# the H-tree feeds them, and the root delay then sets the top's registers at
+# the partitions' mean arrival.
 export CTS_SKEW_LIMIT = 0.20
 include $(FLOW_DIR)/../tools/flow_options.mk
 # Buffers of the tree are at least buf_4: after routing, buf_1 and buf_2
 # cells that the tree builder had chosen to balance against the partitions
 # drove up to 0.38 pF and took the top's registers from 5.17 to 5.85 ns.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -no_insertion_delay \
                   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} $(CTS_TOOL_ARGS)
 
-# No root delay at the top: the partitions' share is fixed by their own
-# root buffers.
-export SRAM_CLOCK_CELLS      = RM_IHPSG13_*
+export SRAM_CLOCK_CELLS       = RM_IHPSG13_*
 export SRAM_CLOCK_LEAD_MAX    = 0.05
 export SRAM_CLOCK_BUFFER      = sg13g2_buf_2
 export CLOCK_MATCHED_PORTS    =
-export CLOCK_ROOT_BUFFER      = sg13g2_buf_4
-export CLOCK_ROOT_BUFFERS_MAX = 0
+export CLOCK_ROOT_BUFFER      = sg13g2_buf_8
+export CLOCK_ROOT_BUFFERS_MAX = 12
 export CLOCK_INSERTION_TARGET = 0.0
+export CLOCK_DELAY_PIN        = clk_top_root*/X
+export PARTITION_CELL         = corr_part
+export PARTITION_CLOCK_FILE   = $(PART_RESULTS)/corr_part_clock_slow.txt
 export INPUT_PORT_BUFFER      = sg13g2_buf_4
 
 # The registers of the north outputs are clocked early, within the skew

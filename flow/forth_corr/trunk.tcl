@@ -90,3 +90,65 @@ foreach buffer $trunk_buffers {
 }
 puts [format "Clock trunk: %d buffers from %s to %s at (%.1f, %.1f)" $index \
   $::env(CLOCK_ROOT_PORT) $::env(CLOCK_ROOT_CELL) [um $root_x] [um $root_y]]
+
+# ------------------------------------------------------------------------------
+# H-tree to the partition clk pins
+# ------------------------------------------------------------------------------
+# The mux feeds the partitions through fixed buffers of equal branches: one
+# at the mux and one between each pair of partitions. A buffer of the kit
+# takes about 0.15 ns at slow, while a millimetre of the upper layers takes
+# a few tens of picoseconds, so the branches are long and the buffers few. The top's own registers get a tree of their own
+# from the mux, behind the buffer clk_top_root, which the tree builder builds
+# alone (CTS_ARGS names its net).
+set pins {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "corr_part" } { continue }
+  set iterm [$inst findITerm $::env(CLOCK_ROOT_PORT)]
+  lassign [$iterm getAvgXY] found x y
+  lappend pins [list $x [$inst getName]/$::env(CLOCK_ROOT_PORT)]
+}
+set pins [lsort -integer -index 0 $pins]
+if { [llength $pins] != 4 } {
+  utl::error FLW 963 "The H-tree expects four partition clk pins, found [llength $pins]."
+}
+
+set h_y    [expr { $part_top + round($::env(CLOCK_H_OFFSET) * $dbu) }]
+set ::h_nets  {}
+set ::h_insts {}
+
+proc h_buffer_at { name loads x y } {
+  insert_buffer -load_pins [get_pins $loads] -buffer_cell $::env(CLOCK_TRUNK_BUFFER) \
+    -buffer_name $name -net_name $name -location [list [um $x] [um $y]]
+  set cell [lindex [get_cells $name*] end]
+  lappend ::h_insts [[ord::get_db_block] findInst [get_full_name $cell]]
+  lappend ::h_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $cell]/X]]]
+  return [get_full_name $cell]
+}
+
+# pairs first, then the root
+set west_x [expr { ([lindex $pins 0 0] + [lindex $pins 1 0]) / 2 }]
+set east_x [expr { ([lindex $pins 2 0] + [lindex $pins 3 0]) / 2 }]
+set west   [h_buffer_at clk_h_west [list [lindex $pins 0 1] [lindex $pins 1 1]] $west_x $h_y]
+set east   [h_buffer_at clk_h_east [list [lindex $pins 2 1] [lindex $pins 3 1]] $east_x $h_y]
+set h_root [h_buffer_at clk_h_root [list $west/A $east/A] $root_x $h_y]
+
+# the top's own tree starts behind a buffer of its own
+set top_loads {}
+foreach iterm [[[$mux findITerm $::env(CLOCK_ROOT_PIN)] getNet] getITerms] {
+  if { [$iterm getInst] eq $mux || [[$iterm getInst] getName] eq $h_root } { continue }
+  lappend top_loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+insert_buffer -load_pins [get_pins $top_loads] -buffer_cell $::env(CLOCK_TOP_ROOT_BUFFER) \
+  -buffer_name clk_top_root -net_name $::env(CLOCK_TOP_NET) -location [list [um $root_x] [um $h_y]]
+
+foreach inst $::h_insts {
+  set_dont_touch [get_cells [$inst getName]]
+}
+set_dont_touch [get_nets $::h_nets]
+keep_nets_on_layers $::h_nets $::env(CLOCK_TRUNK_LAYERS)
+detailed_placement
+foreach inst $::h_insts {
+  $inst setPlacementStatus FIRM
+}
+puts [format "Clock H-tree: %d buffers to %d partition pins, top tree on %s with %d loads" \
+  [llength $::h_insts] [llength $pins] $::env(CLOCK_TOP_NET) [llength $top_loads]]
