@@ -118,7 +118,7 @@ stage_files.2_4_floorplan_pdn     = LEVEL/grid.tcl LEVEL/taps.tcl LEVEL/joins.tc
 stage_files.3_1_place_gp_skip_io  = common/scan_stitch.tcl
 stage_files.3_2_place_iop         =
 stage_files.3_3_place_gp          = common/post_global_place.tcl
-stage_files.3_4_place_resized     = common/post_resize.tcl
+stage_files.3_4_place_resized     = common/post_resize.tcl LEVEL/diodes.tcl
 stage_files.3_5_place_dp          = common/report_placement.tcl
 
 # $(1) level, $(2) netlist, $(3) constraints, $(4) views of blocks that it holds

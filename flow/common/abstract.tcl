@@ -64,6 +64,23 @@ if { $::env(VIEW_CORNER) eq "typ" } {
     utl::error FLW 983 "No TopMetal1 supply straps in [$block getName]."
   }
 
+  # input diodes
+  # The diodes inside the block stand on the abstract's input pins, so that
+  # the top's antenna checks count them.
+  set diode_area [dict create]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { $net eq "NULL" } { continue }
+    foreach iterm [$net getITerms] {
+      if { [string match port_diode_* [[$iterm getInst] getName]] } {
+        foreach entry [[$iterm getMTerm] getDiffArea] {
+          lassign $entry area diode_layer
+          dict set diode_area [$bterm getName] [list $area [$diode_layer getName]]
+        }
+      }
+    }
+  }
+
   set file  [open $lef]
   set lines [split [read $file] "\n"]
   close $file
@@ -71,7 +88,23 @@ if { $::env(VIEW_CORNER) eq "typ" } {
   set layer ""
   set trimmed 0
   set out {}
+  # pins that the abstract already gives a diode area
+  set pin ""
+  set marked {}
   foreach line $lines {
+    regexp {^\s*PIN\s+(\S+)\s*$} $line -> pin
+    if { [regexp {^\s*ANTENNADIFFAREA\s} $line] } { lappend marked $pin }
+  }
+  set pin ""
+  set diodes [llength [lsort -unique $marked]]
+  foreach line $lines {
+    regexp {^\s*PIN\s+(\S+)\s*$} $line -> pin
+    if { [regexp {^(\s*)DIRECTION\s+INPUT\s*;} $line -> indent] && [dict exists $diode_area $pin] && $pin ni $marked } {
+      lassign [dict get $diode_area $pin] area diode_layer
+      lappend out $line
+      set line [format "%sANTENNADIFFAREA %.4f LAYER %s ;" $indent $area $diode_layer]
+      incr diodes
+    }
     if { [regexp {^\s*OBS\s*$} $line] } { set section OBS }
     if { [regexp {^\s*END\s*$} $line] } { set section "" }
     regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer
@@ -84,11 +117,14 @@ if { $::env(VIEW_CORNER) eq "typ" } {
     }
     lappend out $line
   }
+  if { $diodes != [dict size $diode_area] } {
+    utl::error FLW 987 "[dict size $diode_area] input diodes, but $diodes pins marked in the abstract."
+  }
   if { $trimmed == 0 } {
     utl::error FLW 984 "The abstract has no TopMetal1 obstruction to cut back."
   }
   set file [open $lef w]
   puts -nonewline $file [join $out "\n"]
   close $file
-  puts "Abstract: TopMetal1 obstruction held to $span_low to $span_high um ($trimmed shapes)."
+  puts "Abstract: TopMetal1 obstruction held to $span_low to $span_high um ($trimmed shapes), $diodes input pins with diodes."
 }

@@ -7,3 +7,8 @@
 # waits for the clock tree.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -repair_tns 100
+
+# antenna diodes at the inputs (partition only)
+if { [info exists ::env(PORT_DIODE_TCL)] } {
+  source $::env(PORT_DIODE_TCL)
+}

@@ -92,6 +92,10 @@ export SKIP_REPORT_METRICS    = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/common/post_global_place.tcl
 export POST_RESIZE_TCL               = $(FLOW_DIR)/common/post_resize.tcl
+export PORT_DIODE_TCL                = $(FLOW_DIR)/corr_part/diodes.tcl
+export PORT_DIODE_CELL               = sg13g2_antennanp
+export PORT_DIODE_PIN                = A
+export PORT_DIODE_INSET              = 4.0
 export PLACE_SETUP_MARGIN            = 0.0
 export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/common/report_placement.tcl
 

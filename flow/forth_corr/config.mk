@@ -140,7 +140,7 @@ export INPUT_PORT_BUFFER      = sg13g2_buf_4
 # window (specification section 7).
 export EARLY_CLOCK_TCL         = $(FLOW_DIR)/forth_corr/early_clock.tcl
 export EARLY_CLOCK_PORTS       = dump_valid dump_last dump_data[*] code_ready
-export EARLY_CLOCK_TARGET      = 3.05
+export EARLY_CLOCK_TARGET      = 3.12
 export EARLY_CLOCK_ROOM        = 0.60
 export EARLY_CLOCK_FANOUT      = 8
 export EARLY_CLOCK_PIN         = CLK
@@ -167,9 +167,7 @@ export LONG_NET_LAYERS          = Metal3-TopMetal1
 export LONG_NET_LENGTH          = 400
 export CLOCK_NET_LENGTH         = 100000
 export PRE_GLOBAL_ROUTE_TCL     = $(FLOW_DIR)/forth_corr/pre_global_route.tcl
-export BLOCK_DIODE_MASTERS      = corr_part
-export BLOCK_DIODE_CELL         = sg13g2_antennanp
-export BLOCK_DIODE_PIN          = A
+export PARTITION_MASTERS        = corr_part
 export PARTITION_HOP_LAYERS     = Metal3-Metal3
 export POST_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/common/post_global_route.tcl
 
