@@ -75,12 +75,29 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/6_2_eco_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1]
 detailed_route {*}$route_args
 
-set rounds 0
-while { [check_antennas] > 0 && $rounds < 3 } {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr rounds
+proc repair_antenna_nets { route_args } {
+  set rounds 0
+  while { [check_antennas] > 0 && $rounds < 3 } {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
+  }
 }
+repair_antenna_nets $route_args
+
+# Loads after the antenna repair
+# A diode that the antenna repair adds after the load repair lengthens its
+# net. On the third pass's top one such net of a buf_1 came to 282 fF here,
+# 275 fF at sign-off's typical extraction and 310 fF at its slow one, which
+# scales the typical capacitance by 1.12. Loads are therefore repaired
+# again on the final routes, with the margin that covers that scale.
+extract_parasitics -for_timing -ext_model_file $rules
+global_route -start_incremental
+repair_design -cap_margin $::env(ECO_LOAD_MARGIN) -slew_margin $::env(ECO_LOAD_MARGIN)
+detailed_placement
+global_route -end_incremental
+detailed_route {*}$route_args
+repair_antenna_nets $route_args
 
 proc route_markers { report } {
   set markers 0
