@@ -169,6 +169,59 @@ if { $target > 0 } {
   set core_mean [add_root_delay $clock $root_net $target]
 }
 
+# Band trees (partition)
+# Each band's tree hangs on a tap of the spine (spine.tcl), and the bands
+# nearer the pin are delayed in front of their taps to the latest band's
+# mean. A small buffer there drives the tap alone, which gives steps of
+# about 0.1 ns, where one behind the tap drove the band's tree (0.3 ns).
+proc pins_mean { clock pins } {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set time [clock_arrival_at [get_pins $pin] $clock slow]
+    if { $time eq "" } { continue }
+    set sum [expr { $sum + $time }]
+    incr count
+  }
+  if { $count == 0 } { utl::error FLW 974 "No clock arrivals at the band's sinks." }
+  return [expr { $sum / $count }]
+}
+
+if { [info exists ::clock_bands] } {
+  estimate_parasitics -placement
+  set band_means [dict create]
+  dict for { name entry } $::clock_bands {
+    dict set band_means $name [pins_mean $clock [lindex $entry 1]]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $band_means]]
+  dict for { name entry } $::clock_bands {
+    lassign $entry tap pins
+    set mean [dict get $band_means $name]
+    set inst [$block findInst $tap]
+    lassign [$inst getLocation] x y
+    set x [expr { double($x) / [$block getDefUnits] }]
+    set y [expr { double($y) / [$block getDefUnits] }]
+    set step $::env(CLOCK_DELAY_STEP)
+    set added 0
+    set load $tap/A
+    while { $mean + $step / 2.0 < $latest && $added < $::env(CLOCK_ROOT_BUFFERS_MAX) } {
+      set feed [get_nets -of_objects [get_pins $load]]
+      unset_dont_touch $feed
+      insert_buffer -load_pins [get_pins $load] -buffer_cell $::env(CLOCK_DELAY_BUFFER) \
+        -buffer_name ${tap}_delay_$added -net_name ${tap}_delayed_$added -location [list $x $y]
+      set_dont_touch $feed
+      set load [get_full_name [lindex [get_cells ${tap}_delay_$added*] end]]/A
+      incr added
+      estimate_parasitics -placement
+      set previous $mean
+      set mean [pins_mean $clock $pins]
+      set step [expr { $mean - $previous }]
+    }
+    puts [format "Clock band %s: %d delay buffers, mean arrival %.3f ns (latest band %.3f ns)" \
+      $name $added $mean $latest]
+  }
+}
+
 # In the test modes the top puts the test clock on every clock pin, and the
 # paths between the domains are then timed for hold. The other trees are
 # therefore delayed to the core clock's mean arrival.

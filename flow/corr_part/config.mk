@@ -103,24 +103,32 @@ export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/common/report_placement.tcl
 # Clock tree
 # ------------------------------------------------------------------------------
 # Liberty's fanout limit of 8 binds the tree as well. The tree builder keeps
-# its own skew to CTS_SKEW_LIMIT, which leaves room for routing within the
-# partition's 0.4 ns.
-export CTS_SKEW_LIMIT = 0.25
+# each band's tree to CTS_SKEW_LIMIT, which leaves room for routing within the
+# partition's 0.5 ns.
+export CTS_SKEW_LIMIT = 0.15
 include $(FLOW_DIR)/../tools/flow_options.mk
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 $(CTS_TOOL_ARGS)
 
-# SRAM clock lead and root delay (slow corner, ns)
-export SRAM_CLOCK_LEAD_MAX    = 0.05
-export SRAM_CLOCK_BUFFER      = sg13g2_buf_2
+# The clock runs from the pin down a spine of fixed buffers in the east
+# column to one tap per logic band (spine.tcl), and each band gets its own
+# tree. The bands nearer the pin are delayed in front of their taps to the
+# latest band's mean, and the partition adds no root delay of its own. In
+# the test modes the ring_clk tree starts at the clk pin through its clock
+# mux, so both trees take the test clock from one pin.
 export CLOCK_ROOT_PORT        = clk
-# ring_clk keeps its own tree: delayed to the core clock's mean it reached
-# 2.47 ns, beyond the 1.6 to 2.0 ns share. The test-mode hold between the
-# two trees is repaired in the capture mode instead (post_cts.tcl, eco.tcl).
-export CLOCK_MATCHED_PORTS    =
-export CLOCK_ROOT_BUFFER      = sg13g2_buf_4
+export PRE_CTS_TCL            = $(FLOW_DIR)/corr_part/spine.tcl
+export CLOCK_SPINE_BUFFER     = sg13g2_buf_16
+export CLOCK_SPINE_LAYERS     = Metal4-Metal5
+export CLOCK_DELAY_BUFFER     = sg13g2_buf_2
+export CLOCK_DELAY_STEP       = 0.08
 export CLOCK_ROOT_BUFFERS_MAX = 16
 export CLOCK_INSERTION_TARGET = 0.0
-export INPUT_PORT_BUFFER      = sg13g2_buf_4
+export CLOCK_MATCHED_PORTS    =
+
+# SRAM clock lead (slow corner, ns) and port buffers
+export SRAM_CLOCK_LEAD_MAX = 0.05
+export SRAM_CLOCK_BUFFER   = sg13g2_buf_2
+export INPUT_PORT_BUFFER   = sg13g2_buf_4
 
 # Timing is repaired once the constraints have been read again against the
 # built tree, because the port budgets follow its mean arrival.
