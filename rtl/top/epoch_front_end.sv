@@ -1,6 +1,6 @@
 // ============================================================================
 // epoch_front_end.sv
-// Magnitudes and sideband envelopes of one partition's dumps
+// Magnitudes, envelopes and prompt terms of one partition's dumps
 // ============================================================================
 
 module epoch_front_end
@@ -71,6 +71,7 @@ module epoch_front_end
   logic [3:0]  abs_index;
   logic [31:0] abs_i;
   logic [31:0] abs_q;
+  logic        abs_negate;
   logic        abs_clk;
 
   logic        order_valid;
@@ -104,10 +105,12 @@ module epoch_front_end
     .gclk        (abs_clk)
   );
 
+  // The Costas term of a beat is -|Q| where I and Q differ in sign.
   always_ff @(posedge abs_clk) begin
-    abs_index <= in_index;
-    abs_i     <= abs32(in_data[63:32]);
-    abs_q     <= abs32(in_data[31:0]);
+    abs_index  <= in_index;
+    abs_i      <= abs32(in_data[63:32]);
+    abs_q      <= abs32(in_data[31:0]);
+    abs_negate <= in_data[63] ^ in_data[31];
   end
 
   // larger and smaller
@@ -143,11 +146,55 @@ module epoch_front_end
   end
 
   // --------------------------------------------------------------------------
+  // Sideband prompt carrier terms
+  // --------------------------------------------------------------------------
+
+  // USB_P (tap 6) starts the Costas sum and the absolute sum, and LSB_P
+  // (tap 9) adds to both in place. The shift follows one cycle later.
+  logic        sideband_upper;
+  logic [33:0] sideband_x_base;
+  logic [33:0] sideband_sum_base;
+  logic [33:0] sideband_x;
+  logic [33:0] sideband_sum;
+  logic [4:0]  sideband_shift;
+  logic        sideband_clk;
+  logic        sideband_shift_clk;
+
+  assign sideband_upper    = (abs_index == 4'd6);
+  assign sideband_x_base   = sideband_upper ? 34'd0 : sideband_x;
+  assign sideband_sum_base = sideband_upper ? 34'd0 : sideband_sum;
+
+  clock_gate u_sideband_gate (
+    .clk         (clk),
+    .enable      (abs_valid && (sideband_upper || abs_index == 4'd9)),
+    .test_enable (scan_en),
+    .gclk        (sideband_clk)
+  );
+
+  // -|Q| is taken as the inverted word plus a carry in, so one adder serves
+  // both signs.
+  always_ff @(posedge sideband_clk) begin
+    sideband_x   <= sideband_x_base + ({2'b00, abs_q} ^ {34{abs_negate}}) + 34'(abs_negate);
+    sideband_sum <= sideband_sum_base + {2'b00, abs_i} + {2'b00, abs_q};
+  end
+
+  clock_gate u_sideband_shift_gate (
+    .clk         (clk),
+    .enable      (order_valid && order_index == 4'd9),
+    .test_enable (scan_en),
+    .gclk        (sideband_shift_clk)
+  );
+
+  always_ff @(posedge sideband_shift_clk) begin
+    sideband_shift <= norm_shift(sideband_sum);
+  end
+
+  // --------------------------------------------------------------------------
   // Working record
   // --------------------------------------------------------------------------
 
   logic [31:0] work_mag [5];
-  logic [31:0] work_sideband [3];
+  logic [31:0] work_envelope [2];
   logic [31:0] work_i_prompt;
   logic [31:0] work_q_prompt;
   logic [31:0] work_carrier_rate;
@@ -198,10 +245,9 @@ module epoch_front_end
     work_initial      <= in_initial;
   end
 
-  // Taps 0 to 4 keep their magnitude. The upper sideband taps (5 to 7) park
-  // theirs, and the lower sideband taps (8 to 10) add to it in place, which
-  // leaves the envelopes. The loops read no prompt envelope, so synthesis
-  // drops that one.
+  // Taps 0 to 4 keep their magnitude. USB_E and USB_L (taps 5 and 7) park
+  // theirs, and LSB_E and LSB_L (taps 8 and 10) add to it in place, which
+  // leaves the envelopes.
   for (genvar tap = 0; tap < 5; tap++) begin : g_tap
 
     logic tap_clk;
@@ -223,27 +269,27 @@ module epoch_front_end
 
   end
 
-  for (genvar slot = 0; slot < 3; slot++) begin : g_sideband
+  for (genvar side = 0; side < 2; side++) begin : g_envelope
 
-    logic sideband_clk;
+    logic envelope_clk;
     logic upper;
 
-    assign upper = (mag_index == 4'(slot + 5));
+    assign upper = (mag_index == 4'(2 * side + 5));
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (mag_valid && (upper || mag_index == 4'(slot + 8))),
+      .enable      (mag_valid && (upper || mag_index == 4'(2 * side + 8))),
       .test_enable (scan_en),
-      .gclk        (sideband_clk)
+      .gclk        (envelope_clk)
     );
 
-    logic [31:0] sideband;
+    logic [31:0] envelope;
 
-    always_ff @(posedge sideband_clk) begin
-      sideband <= upper ? mag : add_sat32(sideband, mag);
+    always_ff @(posedge envelope_clk) begin
+      envelope <= upper ? mag : add_sat32(envelope, mag);
     end
 
-    assign work_sideband[slot] = sideband;
+    assign work_envelope[side] = envelope;
 
   end
 
@@ -282,21 +328,23 @@ module epoch_front_end
   );
 
   always_ff @(posedge record_clk) begin
-    held <= '{channel:        {PARTITION, work_channel},
-              first_epoch:    work_initial,
-              mag_very_early: work_mag[0],
-              mag_early:      work_mag[1],
-              mag_prompt:     work_mag[2],
-              mag_late:       work_mag[3],
-              mag_very_late:  work_mag[4],
-              env_early:      work_sideband[0],
-              env_late:       work_sideband[2],
-              i_prompt:       work_i_prompt,
-              q_prompt:       work_q_prompt,
-              carrier_rate:   work_carrier_rate,
-              code_rate:      work_code_rate,
-              stamp:          work_stamp,
-              contended:      1'b0};
+    held <= '{channel:                {PARTITION, work_channel},
+              first_epoch:            work_initial,
+              mag_very_early:         work_mag[0],
+              mag_early:              work_mag[1],
+              mag_prompt:             work_mag[2],
+              mag_late:               work_mag[3],
+              mag_very_late:          work_mag[4],
+              env_early:              work_envelope[0],
+              env_late:               work_envelope[1],
+              i_prompt:               work_i_prompt,
+              q_prompt:               work_q_prompt,
+              sideband_carrier_x:     sideband_x,
+              sideband_carrier_shift: sideband_shift,
+              carrier_rate:           work_carrier_rate,
+              code_rate:              work_code_rate,
+              stamp:                  work_stamp,
+              contended:              1'b0};
   end
 
   always_comb begin

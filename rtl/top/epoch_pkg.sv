@@ -21,6 +21,8 @@ package epoch_pkg;
     logic [31:0] env_late;
     logic [31:0] i_prompt;
     logic [31:0] q_prompt;
+    logic [33:0] sideband_carrier_x;
+    logic [4:0]  sideband_carrier_shift;
     logic [31:0] carrier_rate;
     logic [31:0] code_rate;
     logic [15:0] stamp;
@@ -46,12 +48,12 @@ package epoch_pkg;
     add_sat32 = sum[32] ? 32'hFFFF_FFFF : sum[31:0];
   endfunction
 
-  // Shift that brings a sum of up to 33 bits down to 16: bit length less 16,
+  // Shift that brings a sum of up to 34 bits down to 16: bit length less 16,
   // never below zero.
-  function automatic logic [4:0] norm_shift(input logic [32:0] sum);
+  function automatic logic [4:0] norm_shift(input logic [33:0] sum);
     logic [4:0] shift;
     shift = 5'd0;
-    for (int bit_index = 16; bit_index <= 32; bit_index++) begin
+    for (int bit_index = 16; bit_index <= 33; bit_index++) begin
       if (sum[bit_index]) begin
         shift = 5'(bit_index - 15);
       end

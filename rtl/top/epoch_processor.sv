@@ -236,15 +236,29 @@ module epoch_processor
 
   assign loop_capture = loop_dout;
 
+  // The mode word is read first and arrives in stage 2.
+  logic mode_read;
+  logic mode;
+
+  assign mode_read = ~bank0.first_epoch & loop_capture[0];
+
+  always_ff @(posedge stage_clk[2]) begin
+    mode <= mode_read;
+  end
+
   // --------------------------------------------------------------------------
   // Carrier discriminator
   // --------------------------------------------------------------------------
 
+  // The sideband prompt terms come ready from the front end. The mode word
+  // picks the shift in stage 2, and the mode register picks the term in
+  // stage 3.
   logic [31:0] carrier_abs_i;
   logic [31:0] carrier_abs_q;
   logic [32:0] carrier_x;
   logic [32:0] carrier_sum;
   logic [4:0]  carrier_shift;
+  logic [33:0] carrier_x_chosen;
   logic [16:0] carrier_disc;
 
   always_ff @(posedge stage_clk[0]) begin
@@ -262,21 +276,20 @@ module epoch_processor
   end
 
   always_ff @(posedge stage_clk[2]) begin
-    carrier_shift <= norm_shift(carrier_sum);
+    carrier_shift <= mode_read ? norm_shift({1'b0, carrier_sum}) : bank0.sideband_carrier_shift;
   end
 
+  assign carrier_x_chosen = mode ? {carrier_x[32], carrier_x} : bank0.sideband_carrier_x;
+
   always_ff @(posedge stage_clk[3]) begin
-    carrier_disc <= sat17(34'($signed(carrier_x) >>> carrier_shift));
+    carrier_disc <= sat17($signed(carrier_x_chosen) >>> carrier_shift);
   end
 
   // --------------------------------------------------------------------------
   // Code discriminator
   // --------------------------------------------------------------------------
 
-  // The mode word arrives in stage 2 and picks full-BOC magnitudes or
-  // sideband envelopes.
-  logic        mode_read;
-  logic        mode;
+  // The mode word picks full-BOC magnitudes or sideband envelopes.
   logic [33:0] code_diff;
   logic [32:0] code_sum;
   logic [4:0]  code_shift;
@@ -284,18 +297,16 @@ module epoch_processor
   logic [31:0] disc_early;
   logic [31:0] disc_late;
 
-  assign mode_read  = ~bank0.first_epoch & loop_capture[0];
   assign disc_early = mode_read ? bank0.mag_early : bank0.env_early;
   assign disc_late  = mode_read ? bank0.mag_late : bank0.env_late;
 
   always_ff @(posedge stage_clk[2]) begin
-    mode      <= mode_read;
     code_diff <= {2'b00, disc_late} - {2'b00, disc_early};
     code_sum  <= {1'b0, disc_late} + {1'b0, disc_early};
   end
 
   always_ff @(posedge stage_clk[3]) begin
-    code_shift <= norm_shift(code_sum);
+    code_shift <= norm_shift({1'b0, code_sum});
   end
 
   always_ff @(posedge stage_clk[4]) begin
