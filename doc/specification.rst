@@ -1091,11 +1091,16 @@ constraints, the floorplan, the clock tree and the ECO. A later RTL change
 needs a reason from a report, a review finding or a failing test.
 
 Review finding SP-5 (sideband prompt taps that fed no output) is the one
-such reason so far. Its fix lets the sideband prompt sums drive the
-carrier discriminator in pull-in (sections 6.10 and 6.11). It changes the
-epoch front ends and the epoch processor of the top, and leaves the
-partition, the ports, the dump record and the update latency as they
-were.
+such reason so far. Its fix, in commit ``9e1d47b``, lets the sideband
+prompt sums drive the carrier discriminator in pull-in (sections 6.10
+and 6.11). It changes the epoch front ends and the epoch processor of the
+top, and leaves the partition, the ports, the dump record and the update
+latency as they were. Synthesis of the top alone, with the partition as
+a black box, gave 25,995 cells (9,626 registers) on the frozen sources
+and 29,323 cells (10,117 registers) with the fix. Each front end forms
+two 34-bit sums and a shift, and carries 39 more bits in its record. No
+layout has yet been built from the fixed sources, so the table below and
+every layout figure still come from the frozen ones.
 
 The routed outlines and the measured cell counts at the freeze are given
 below. Cells are counted after synthesis, before scan, the clock tree and
