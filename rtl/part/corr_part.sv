@@ -55,7 +55,18 @@ module corr_part #(
 
   logic core_rst_n;
   logic node_rst_n;
+  logic ring_clock;
   logic test_enable;
+
+  // In the test modes the ring tree is fed from the clk pin, so that both
+  // trees take the test clock from one pin and their hold is closed inside
+  // the partition. The ring_clk pin is then unused.
+  clock_mux u_ring_clock_mux (
+    .clk0    (ring_clk),
+    .clk1    (clk),
+    .select  (test_mode),
+    .clk_out (ring_clock)
+  );
 
   reset_sync u_core_reset (
     .clk       (clk),
@@ -65,7 +76,7 @@ module corr_part #(
   );
 
   reset_sync u_ring_reset (
-    .clk       (ring_clk),
+    .clk       (ring_clock),
     .rst_in_n  (ring_rst_n),
     .test_mode (test_mode),
     .rst_out_n (node_rst_n)
@@ -300,7 +311,7 @@ module corr_part #(
   logic [15:0] start_block;
 
   ring_node u_ring_node (
-    .ring_clk       (ring_clk),
+    .ring_clk       (ring_clock),
     .ring_rst_n     (node_rst_n),
     .clk            (clk),
     .rst_n          (core_rst_n),
