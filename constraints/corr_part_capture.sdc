@@ -5,10 +5,11 @@
 # ------------------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------------------
-# The top's test clock muxes drive both clock pins from jtag_tck in the test
-# modes, so clk and ring_clk are one clock of 40 ns here and are timed together.
-create_clock -name clk      -period 40.0 [get_ports clk]
-create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
+# The top's test clock mux puts jtag_tck on the clk pin in the test modes,
+# and the partition's ring clock mux passes clk to the ring tree, so one clock
+# of 40 ns on clk reaches both trees. The ring_clk pin is unused and carries
+# no clock.
+create_clock -name clk -period 40.0 [get_ports clk]
 
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold  0.05 [all_clocks]
@@ -35,7 +36,6 @@ set_load 0.010 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
-set ring [at_mean_arrival ring_clk]
 
 # ------------------------------------------------------------------------------
 # clk: scan chains and scan enable
@@ -60,14 +60,14 @@ set_output_delay {*}$core -max 5.0 $to_top
 set_output_delay {*}$core -min 0.0 $to_top
 
 # ------------------------------------------------------------------------------
-# ring_clk: register ring
+# clk: register ring
 # ------------------------------------------------------------------------------
 set ring_in  [get_ports {ring_in_valid ring_in_data[*]}]
 set ring_out [get_ports {ring_out_valid ring_out_data[*]}]
-set_input_delay  {*}$ring -max 11.0 $ring_in
-set_input_delay  {*}$ring -min  0.0 $ring_in
-set_output_delay {*}$ring -max 11.0 $ring_out
-set_output_delay {*}$ring -min  0.0 $ring_out
+set_input_delay  {*}$core -max 11.0 $ring_in
+set_input_delay  {*}$core -min  0.0 $ring_in
+set_output_delay {*}$core -max 11.0 $ring_out
+set_output_delay {*}$core -min  0.0 $ring_out
 
 # ------------------------------------------------------------------------------
 # Resets and straps
