@@ -5,10 +5,6 @@
 include = "signoff/corr_part.limits.toml"
 design  = "designs/corr_part.json"
 
-# In the test modes both clock pins carry jtag_tck from the top's test clock
-# muxes. The functional modes bound every path between them instead.
-related_clocks = [["clk", "ring_clk"]]
-
 [files]
 synth = "build/synth_corr_part/corr_part.v"
 def   = "build/corr_part/results/6_final.def"
@@ -34,17 +30,13 @@ name = "capture"
 sdc  = ["constraints/corr_part_capture.sdc"]
 
 # ------------------------------------------------------------------------------
-# Capture clocks
+# Capture clock
 # ------------------------------------------------------------------------------
-# Capture runs on the test clock, which the top's test clock muxes put on both
-# pins exactly as in shift.
+# Capture runs on the 40 ns test clock, which the top puts on the clk pin and
+# the ring clock mux passes on to the ring tree, exactly as in shift. The
+# ring_clk pin carries no clock in either test mode, so it has no entry here.
 [[timing.clock]]
 name      = "clk"
-modes     = ["capture"]
-period_ns = 40.0
-
-[[timing.clock]]
-name      = "ring_clk"
 modes     = ["capture"]
 period_ns = 40.0
 
@@ -130,6 +122,8 @@ reason = "lock-up latches that the scan stitching puts where a chain passes from
 # ------------------------------------------------------------------------------
 # Crossings and asynchronous inputs
 # ------------------------------------------------------------------------------
+# clk and ring_clk are asynchronous in the functional and BIST modes, and the
+# test modes have clk alone, so no clocks are declared related.
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
