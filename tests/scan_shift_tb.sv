@@ -25,7 +25,8 @@ module scan_shift_tb;
   // --------------------------------------------------------------------------
 
   // Resets stay high, since the reset synchronizers are scanned and a low
-  // reset pin would hold them. Functional inputs stay low.
+  // reset pin would hold them. Functional inputs stay low. A partition's
+  // ring_clk stays low too, because its ring registers must shift on clk.
 `ifdef LEVEL_TOP
   forth_corr dut (
     .clk            (1'b0),
@@ -59,7 +60,7 @@ module scan_shift_tb;
 `else
   corr_part dut (
     .clk              (tck),
-    .ring_clk         (tck),
+    .ring_clk         (1'b0),
     .rst_n            (1'b1),
     .ring_rst_n       (1'b1),
     .test_mode        (1'b1),
