@@ -208,9 +208,13 @@ Mode     ``test_mode``  ``scan_en``  Clocks
 =======  =============  ===========  ========================================================
 func     0              0            clk 8.5 ns, ring_clk 20 ns, jtag_tck 40 ns
 mbist    0              0            clk 8.5 ns, ring_clk 20 ns, jtag_tck 40 ns
-shift    1              1            jtag_tck 40 ns (partition: clk and ring_clk, both 40 ns)
-capture  1              timed        jtag_tck 40 ns (partition: clk and ring_clk, both 40 ns)
+shift    1              1            jtag_tck 40 ns (partition: clk 40 ns, both trees)
+capture  1              timed        jtag_tck 40 ns (partition: clk 40 ns, both trees)
 =======  =============  ===========  ========================================================
+
+In the partition's test modes the ring clock mux passes ``clk`` to the ring
+tree, and ``ring_clk`` carries no clock. The ring ports keep their delays of
+section 5 there, counted from the mean arrival of ``clk``.
 
 Outside the test modes the SoC holds ``scan_in`` low. The scan outputs carry
 data only in shift, so in the other modes each is bounded like a crossing.

@@ -85,7 +85,7 @@ registered at the boundary.
 Port                    Dir  Width  Edge    Function
 ======================  ===  =====  ======  ==================================
 ``clk``                 in   1      north   core clock (mux output in test)
-``ring_clk``            in   1      north   ring clock (mux output in test)
+``ring_clk``            in   1      north   ring clock, unused in test
 ``rst_n``               in   1      north   core reset, synchronized inside
 ``ring_rst_n``          in   1      north   ring reset, synchronized inside
 ``test_mode``           in   1      north   test mode

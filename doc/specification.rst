@@ -809,20 +809,24 @@ Reset              Effect
 
 The block has three signed-off modes. They are listed below.
 
-=========  ===============  ===========  ==============================
+=========  ===============  ===========  ==================================
 Mode       ``test_mode``    ``scan_en``  Clocks
-=========  ===============  ===========  ==============================
+=========  ===============  ===========  ==================================
 ``func``   0                0            ``clk``, ``ring_clk``,
                                          ``jtag_tck``
-``shift``  1                1            ``jtag_tck`` on every root
+``shift``  1                1            ``jtag_tck`` on every root of the
+                                         top, and in each partition on the
+                                         ``clk`` pin for both trees
 ``mbist``  0                0            BIST at 8.5 ns on ``clk``,
                                          TAP on ``jtag_tck``
-=========  ===============  ===========  ==============================
+=========  ===============  ===========  ==================================
 
 In ``shift`` every clock gate is open, because ``scan_en`` drives its
 test enable, and the asynchronous resets are held inactive. Scan
 capture (``test_mode`` 1, ``scan_en`` 0) runs every domain on
-``jtag_tck``. The TAP data
+``jtag_tck``. In both test modes a partition's ring registers take the
+test clock from its ``clk`` pin through its ring clock mux, and its
+``ring_clk`` pin is unused. The TAP data
 registers are clocked by ``jtag_tck`` directly while the core registers
 get it through the mux and the tree. Capture is therefore timed as a
 fourth mode, ``capture``, with no asynchronous exception between the
