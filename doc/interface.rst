@@ -218,9 +218,8 @@ slot that the code write rule of section 3 excludes, so it sustains 15
 beats in 16 cycles.
 A full load of 64 channels takes about 4,400 cycles (37 us).
 
-Beats already in the FIFO when a BIST run starts are written after the
-run. The run leaves the SRAM contents undefined, so the host loads codes
-after it.
+What a memory BIST run does to beats already accepted is given in
+section 10.3.
 
 
 6 Dump output
@@ -246,10 +245,10 @@ Beat   Bits        Field
 =====  ==========  ============================================
 
 Records of one channel come out in epoch order. Records of different
-channels may interleave in any order. The dump FIFO holds at least 16
-beats. A record that does not fit whole is dropped, ``DROPS`` counts it
-and ``STATUS[0]`` is set. Tracking goes on, since the loop state and the
-NCO update do not depend on the record.
+channels may interleave in any order. The dump FIFO holds 8 records
+(16 beats). A record that does not fit whole is dropped, ``DROPS``
+counts it and ``STATUS[0]`` is set. Tracking goes on, since the loop
+state and the NCO update do not depend on the record.
 
 ``dump_valid``, ``dump_last`` and ``dump_data`` come straight from
 flip-flops. ``dump_ready`` enables only the output register and the
@@ -453,14 +452,11 @@ about a microsecond.
 A start sets the channel's enable and write-without-read mark, makes its
 first epoch dump carry ``dump_initial`` and cancels any pending
 correction. A start of a channel that is already enabled restarts it in
-the same way at block ``B``, and an epoch update of the earlier run is
-then discarded.
+the same way at block ``B`` (section 10.2).
 
 A write of a channel number to ``STOP`` disables it at once, and the
 response follows at once with data 0. A stop clears the channel's bit in
-the pending start mask, and cancels its pending correction and the
-pending host load.
-An epoch update of the stopped run is discarded when it reaches the
+the pending start mask and cancels its pending correction. An epoch update of the stopped run is discarded when it reaches the
 partition. A stop during a flush is covered in section 10.
 
 The host computes the channel's phases for the first sample of block
@@ -487,92 +483,263 @@ therefore never overwritten by the slot that holds it.
 10 Requests that meet
 =====================
 
-Where two requests can meet on one address or resource, the outcome is
-fixed as listed below, or the order is free and both outcomes are
-allowed.
+Ring requests meet one another only after a ring reset (section 7.3),
+because the host keeps one request outstanding. Every other case in
+which two requests can meet on one address or resource is given in this
+section. Where the order is free, the outcome of each order is given.
 
-=====================================  ==============================================
-Requests                               Outcome
-=====================================  ==============================================
-Host NCO write and the slot holding    The write is a pending load, applied at the
-the channel                            next prefetch. The slot's write-back never
-                                       overwrites it.
-Host code-phase write and a pending    The host phase is used and the correction is
-correction                             discarded, whichever came first.
-Host rate write and an epoch update    The update's rate is written before the
-                                       prefetch, and the host rate at the prefetch
-                                       after it, so the host rate is used. A later
-                                       update overwrites it with a rate from the
-                                       loop integrators, which the host write does
-                                       not change.
-Code write and a window read           Code writes never use the read beat, so they
-                                       never collide. A write to an enabled channel's
-                                       word is seen from the first window read after
-                                       it (order free against the blocks).
-Ring access and flush or prefetch      Ring accesses use only free cycles and never
-                                       delay a flush or prefetch. When an update and
-                                       a ring access wait together, the update goes
-                                       first.
-Ring read and a write-back or update   The read returns the word before or after the
-of the same word                       write (order free). A read that takes port A
-                                       in the cycle in which an update would write
-                                       the word goes first, and the update is
-                                       written one cycle later.
-Two corrections                        A correction waits at chip 0 and at 4092 chips
-                                       as the specification states. Every update
-                                       replaces a pending correction, also with none.
-Host loop state access and the epoch   The access waits until no record is held at
-processor                              the top or in the processor. A write lands
-                                       before a record is taken (and is used) or
-                                       after its write-back (and replaces the
-                                       result). A read never sees a half-updated
-                                       state.
-Stop and an epoch update in flight     The partition discards the update and answers
-                                       ``nco_done``. The top still writes the loop
-                                       state and sends the record.
-Stop and a flush under way             The tap words and the 12 dump beats are
-                                       completed, and the phase write-back is
-                                       dropped, so a host write to the stopped
-                                       channel's phase words is kept.
-Start and stop of one channel          Requests are serialized by the one outstanding
-                                       request, so the later one wins.
-Start and a pending correction         The correction is cancelled.
-Starts for two blocks                  The second is held until every start for the
-                                       first block has taken effect, then answered
-                                       with a block worked out at that time.
-Memory BIST run and any access         The start disables every channel, clears the
-                                       pending starts, answers a ring request in
-                                       flight in a partition (a held start too) with
-                                       status 1 and cuts off the dump beats still
-                                       to come. A cut record never reaches the
-                                       epoch processor. During the run every node
-                                       refuses requests (status 1),
-                                       ``code_ready`` is 0 and the epoch processor
-                                       takes no record. A record already held at
-                                       the top is processed after the run.
-Retry after a ring reset and a node    The retry is served after the lost request
-still serving the lost request         completes.
-=====================================  ==============================================
+10.1 NCO words
+--------------
+
+A channel's NCO words are written by its slot's write-back, by epoch
+updates and by the host, and read by the prefetch and by the host. The
+cases are listed below.
+
+==================================  ================================================
+Requests                            Outcome
+==================================  ================================================
+Host write, running channel         The write is a pending load, applied at the
+                                    channel's next prefetch (section 9.2). The
+                                    slot's write-back never overwrites it.
+Host write, pending start           Order free. A write that reaches the SRAM
+                                    before the start's prefetch reads the word is
+                                    used from block ``B``. A phase written later
+                                    is overwritten by the write-back of block
+                                    ``B``, and a rate written later is used from
+                                    block ``B + 1``. Both orders answer with data
+                                    0. Every write was in time if a read of
+                                    ``ENABLE`` after the last one still shows the
+                                    channel disabled.
+Code-phase load, correction         The host phase is used and the correction is
+                                    discarded, whichever came first, also when the
+                                    correction waits at chip 0 or 4092.
+Other host load, correction         A carrier phase or rate load leaves the
+                                    correction pending, and both apply at the
+                                    same prefetch.
+Host rate load, epoch update        The update's rate is written before the
+                                    prefetch and the host rate at the prefetch
+                                    after it, so the host rate is used. A later
+                                    update overwrites it with a rate from the
+                                    loop integrators, which the host write does
+                                    not change.
+Epoch update, correction            Every update replaces the pending correction
+                                    with its own, also with none.
+Ring read, write of the word        Order free. The read returns the word before
+                                    or after a write-back, an epoch update or a
+                                    host rate write. A read that takes port A in
+                                    the cycle in which an update would write the
+                                    word goes first, and the update is written
+                                    one cycle later.
+Ring read, running channel phase    The read returns the start phase of a block
+                                    not yet flushed, as the last write-back left
+                                    it, without a correction or host load that is
+                                    pending or was applied at that block's
+                                    prefetch. The response does not name the
+                                    block.
+Ring access, flush or prefetch      Ring accesses use only free port cycles and
+                                    never delay a flush or a prefetch. When an
+                                    update and a ring access wait together, the
+                                    update goes first.
+==================================  ================================================
+
+10.2 Channel control
+--------------------
+
+Starts, stops and pending loads of one partition meet as listed below.
+
+==================================  ================================================
+Requests                            Outcome
+==================================  ================================================
+Start and stop of one channel       The one outstanding request serializes them,
+                                    so the later one wins. A stop clears the
+                                    channel's bit in the pending start mask.
+Start, pending correction           The correction is cancelled at the start's
+                                    prefetch.
+Start of a running channel          The channel runs on until block ``B``. From
+                                    ``B`` it continues from the NCO words that its
+                                    slot last wrote back, with the fresh loop
+                                    state, mark and ``dump_initial`` of a start,
+                                    so its first epoch runs from ``B`` to the next
+                                    epoch end. An update of the earlier run that
+                                    arrives before the start's prefetch is
+                                    applied and its correction then cancelled. A
+                                    later one is discarded. An NCO write before
+                                    ``B`` is a pending load, applied at the
+                                    channel's next prefetch whichever run that
+                                    serves, so a host that wants new phases at
+                                    ``B`` stops the channel first.
+Starts for two blocks               The second is held until every start for the
+                                    first block has taken effect, then answered
+                                    with a block worked out at that time.
+Stop, epoch update in flight        The partition discards the update and answers
+                                    ``nco_done``. The top still writes the loop
+                                    state and sends the record.
+Stop, flush under way               The tap words and the 12 dump beats are
+                                    completed, and the phase write-back is
+                                    dropped, so a host write to the stopped
+                                    channel's phase words is kept.
+Stop, pending host load             They never meet. The load holds the
+                                    partition's register block until it is
+                                    applied, so a stop sent after it (a retry
+                                    after a lost response) is served after the
+                                    load.
+==================================  ================================================
+
+10.3 Code memory
+----------------
+
+The code macros of a partition are written by code beats and read once
+per slot for a window. The cases are listed below.
+
+==================================  ================================================
+Requests                            Outcome
+==================================  ================================================
+Code write, window read             They never meet, because code writes skip the
+                                    read beat (section 3).
+Code load, running channel          A block uses the two words present at its
+                                    window read, and a write is seen from the
+                                    first window read after it. While a channel's
+                                    image is loaded, a block can use one new and
+                                    one old word, and the epoch that spans the
+                                    load correlates against both codes. The host
+                                    stops a channel before it loads its code.
+Two beats for one word              Words are written in the order in which the
+                                    beats were accepted, so the later beat wins.
+Code beats, memory BIST start       A beat still in the FIFO is written after the
+                                    run. The beat that the router issues in the
+                                    last cycle before the start is dropped, and
+                                    earlier beats are written before the run,
+                                    whose patterns overwrite them. The host
+                                    therefore loads codes after a run.
+==================================  ================================================
+
+10.4 Epoch processor and top registers
+--------------------------------------
+
+The epoch processor shares the loop state SRAM and the top's settings
+with the host. The cases are listed below.
+
+==================================  ================================================
+Requests                            Outcome
+==================================  ================================================
+Loop state access, processor        The access waits until no record is held at
+                                    the top or in the processor. A write lands
+                                    before a record is taken (and is used) or
+                                    after its write-back (and replaces the
+                                    result). A first-epoch record reads no loop
+                                    state, so its write-back replaces a write
+                                    that landed before it. A read never sees a
+                                    half-updated state.
+``BUMPJUMP`` or ``GAINS`` write     Records that the processor takes after the
+                                    write use the new value. A record already in
+                                    the processor can use the old value for some
+                                    fields and the new value for others.
+Two updates retire in one cycle     ``LATENCY`` takes the figure of the lower
+                                    partition number.
+Loop state access, BIST run         An access that waits when a run starts is
+                                    served after the run, on the contents that
+                                    the run left, and is answered only then.
+==================================  ================================================
+
+10.5 Dump output
+----------------
+
+The epoch processor never waits for the dump port. How the port meets
+its own stalls is listed below.
+
+==================================  ================================================
+Requests                            Outcome
+==================================  ================================================
+Dump stall, new records             While ``dump_ready`` is low, ``dump_valid``,
+                                    ``dump_last`` and ``dump_data`` hold their
+                                    values. The FIFO keeps 8 records, counting
+                                    the one whose first beat waits at the port. A
+                                    record leaves the FIFO when its second beat
+                                    moves to the port, and a record that arrives
+                                    while 8 are kept is dropped whole and
+                                    counted, also in that cycle.
+Records of two channels             The two beats of a record follow each other
+                                    and are never separated by a beat of another
+                                    record.
+==================================  ================================================
+
+10.6 Memory BIST
+----------------
+
+A memory BIST run starts in the top and in every partition in the same
+cycle. What it does to requests and traffic under way is listed below.
+
+==================================  ================================================
+Requests                            Outcome
+==================================  ================================================
+Run start, channels running         Every channel is disabled, and the pending
+                                    starts, corrections and host load are
+                                    cleared. Dump beats still to come are cut,
+                                    and a cut record never reaches the epoch
+                                    processor. Epoch updates still queued are
+                                    discarded and answered.
+Run start, partition request        A request in flight in a partition's core
+                                    side, a held start or a pending host load
+                                    too, is answered with status 1.
+Run start, top request              A register access is served as usual. A loop
+                                    state access waits for the end of the run
+                                    (section 10.4).
+Run start, record in processor      The record is finished. Its loop state is
+                                    written before the SRAM is tested, its dump
+                                    record is sent and the partition discards
+                                    its update.
+Run start, record held at top       The record is processed after the run, from
+                                    the loop state that the run left unless it
+                                    is a first-epoch record. Its dump record is
+                                    sent with the fields that this gives, and
+                                    the partition discards its update.
+Requests during the run             Every node refuses requests (status 1),
+                                    ``code_ready`` is 0 and the processor takes
+                                    no record. A partition node serves requests
+                                    again once its own engine is done, a few
+                                    cycles before ``busy`` falls.
+==================================  ================================================
 
 
 11 Resets at the ports
 ======================
 
-Each reset alone has the effect at the ports given below. The internal
-effect is described in the specification.
+The partitions take the block's ``rst_n`` and ``ring_rst_n`` directly,
+so no partition is reset alone. Each reset of the block alone has the
+effect at the ports given below. The internal effect is described in the
+specification.
 
-==============  ==========================  ==========================  ==========================
-Ports           ``rst_n`` low               ``ring_rst_n`` low          ``jtag_trst_n`` low
-==============  ==========================  ==========================  ==========================
-``smp_*``       ignored                     no effect                   no effect
-``code_*``      ``code_ready`` 0            no effect                   no effect
-``dump_*``      ``dump_valid`` 0, pending   no effect                   no effect
-                records lost
-``ring_*``      packets pass, requests      ``ring_out_valid`` 0,       no effect
-                refused (status 1)          beats ignored
-``jtag_*``      TAP works, BIST start       no effect                   TAP in Test-Logic-Reset,
-                ignored, status reads 0                                 IR holds IDCODE
-==============  ==========================  ==========================  ==========================
+==============  ==============================  ==============================  ==============================
+Ports           ``rst_n`` low                   ``ring_rst_n`` low              ``jtag_trst_n`` low
+==============  ==============================  ==============================  ==============================
+``smp_*``       ignored, the block being        no effect                       no effect
+                filled is lost
+``code_*``      ``code_ready`` 0, beats not     no effect                       no effect
+                yet written are lost
+``dump_*``      ``dump_valid`` 0, records not   no effect                       no effect
+                yet sent are lost
+``ring_*``      packets pass, requests          ``ring_out_valid`` 0 at once,   no effect
+                refused (status 1)              beats ignored
+``jtag_*``      TAP works, a BIST run is        no effect                       TAP in Test-Logic-Reset, IR
+                aborted, status reads 0                                         holds IDCODE, a BIST run goes
+                                                                                on
+==============  ==============================  ==============================  ==============================
+
+A reset in mid-traffic also has the effects below.
+
+* A core reset answers a ring request in flight with status 1, and
+  whether its access took place is undefined (section 7.2). It can cut a
+  record after its first beat, so a beat without ``dump_last`` may be
+  followed by the first beat of a later record. A reset that falls
+  during an SRAM access can corrupt the word.
+* A ring reset drops every packet in transit. A packet that was leaving
+  ``ring_out`` stops with fewer than four beats, and the host discards
+  it. The core side of a node completes a request that it holds and
+  discards its response (section 7.3).
+* A TAP reset abandons an instruction or data scan in progress and ends
+  the start request
+  level. If that level had risen less than two ``clk`` cycles before, a
+  run may or may not start, and ``busy`` in MBIST_STATUS shows which.
 
 The behaviour in the first cycles after each reset ends is given below.
 The synchronizers release two cycles of the domain's own clock after the
@@ -584,7 +751,8 @@ Reset released      First access after release
 ``rst_n``           A code beat offered in the first cycle waits for
                     ``code_ready``. Samples in the first two cycles are ignored.
                     A ring request is refused until the node sees the release,
-                    then served.
+                    then served. A BIST start request counts from the third
+                    cycle after the release (section 12).
 ``ring_rst_n``      A packet that begins in the first 3 ``ring_clk`` cycles may
                     lose beats and is then dropped whole. The host sends its
                     first packet 4 or more cycles after the release, or retries
