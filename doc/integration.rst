@@ -13,41 +13,167 @@ Forth-CORR integration notes
 Forth-CORR is delivered as one hard block, ``forth_corr``, in IHP SG13G2
 at 1.2 V. It contains four hardened partitions and 17 SRAMs, and it uses
 every routing layer up to TopMetal2, so the SoC routes nothing over it.
-The outline was about 4.1 mm x 1.9 mm in the trial placement (the
-specification, section 10.1), and it is fixed at RTL freeze.
 Its function, ports and registers are given in the
 *Forth-CORR specification* and the
 *Forth-CORR interface specification*.
 
+The outline was fixed at RTL freeze (the specification, section 14). The
+layout of record "Third pass" (run 26 of the run table) has the outline
+below.
 
-2 Clocks and resets
+==========================  ======================  ==========
+Level                       Outline (um)            Ratio
+==========================  ======================  ==========
+``forth_corr``              4131.36 x 1874.88       2.204:1
+``corr_part`` (each)        990.24 x 1288.98        1.302:1
+==========================  ======================  ==========
+
+The four partitions stand in a row along the south edge, and the top's
+own logic fills a strip along the north edge.
+
+
+2 Pins and supply
+=================
+
+2.1 Pins
+--------
+
+Every signal pin lies on the edge listed below. The pin placer sets each
+pin's position within its span, and the LEF abstract gives the final
+positions. The north and south pins are on Metal2 and the west and east
+pins on Metal3.
+
+=================================================  ======  =========================
+Ports                                              Edge    Span (um)
+=================================================  ======  =========================
+``clk``                                            south   x = 20.00
+``rst_n``                                          south   x 25 to 60
+``smp_*``                                          west    y 1356.54 to 1874.88
+``code_*``, ``dump_*``                             north   whole edge
+``ring_*`` (``ring_clk`` and ``ring_rst_n`` too)   east    y 1356.54 to 1874.88
+``jtag_*``, ``test_mode``, ``scan_*``              south   x 80 to 4111.36
+=================================================  ======  =========================
+
+2.2 Supply taps
+---------------
+
+The block takes VDD (1.2 V nominal) and VSS at six taps each on
+TopMetal2, three of each on the north edge and three on the south, at
+the same x on both edges. Each tap is 10 um wide and sits on the edge.
+Their centres are listed below.
+
+=====  ===================================
+Net    Tap centres, x (um)
+=====  ===================================
+VDD    668.70, 2045.68, 3422.66
+VSS    708.70, 2085.68, 3462.66
+=====  ===================================
+
+2.3 IR drop share
+-----------------
+
+The limit for static IR drop is 24 mV (2%) on each net at 1.25 times the
+virus power, counted from the taps. The specification (section 11)
+shares it between the block's two levels, 12 mV for the top from the
+taps to the partitions and 12 mV inside a partition. None of it is left
+to the SoC grid, so the SoC's own drop up to the taps adds to the
+block's and must fit the SoC's own budget.
+
+On the layout of record "Third pass" the drops of the two levels add up
+to 10.4 mV at most. The rest of the 24 mV is margin of the present
+layout only, and the figures are estimates (section 8). They are listed
+below at 1.25 times the virus power, with the runs of the record "Virus
+power and IR drop" that made them.
+
+===========================  ========  ========  =================================
+Level                        VDD mV    VSS mV    Run
+===========================  ========  ========  =================================
+Top, taps to partitions      6.73      7.26      run 5 (layout of "Third pass")
+Partition, feeds to cells    3.65      3.14      run 2
+Sum                          10.38     10.40     both rows
+Limit                        24        24        specification, section 11
+===========================  ========  ========  =================================
+
+
+3 Clocks and resets
 ===================
+
+3.1 Clocks
+----------
 
 The block takes three clocks, each asynchronous to the others. They are
 listed below.
 
-==============  ===============  =========  ==========================================
-Port            Frequency        Edge       Notes
-==============  ===============  =========  ==========================================
-``clk``         117.645 MHz      SW corner  115 times 1.023 MHz, from the SoC clock
-                                            generator, jitter within 0.25 ns
-``ring_clk``    50 MHz           east       register ring
-``jtag_tck``    25 MHz at most   south      TAP, and every register in scan shift
-==============  ===============  =========  ==========================================
+==============  ===============  ==========================================
+Port            Frequency        Notes
+==============  ===============  ==========================================
+``clk``         117.645 MHz      115 times 1.023 MHz, from the SoC clock
+                                 generator, jitter within 0.25 ns
+``ring_clk``    50 MHz           register ring
+``jtag_tck``    25 MHz at most   TAP, and every register in scan shift
+==============  ===============  ==========================================
 
-Inside the block ``clk`` reaches the registers 3.2 ns to 3.9 ns after
-the port, as budgeted in the specification and measured after the clock
-tree. The Liberty views carry the real insertion.
+``test_mode`` is static. It selects the test clock at the two clock
+roots through plain multiplexer cells, so it changes only while
+``clk`` and ``ring_clk`` are stopped.
 
-Each reset (``rst_n``, ``ring_rst_n``, ``jtag_trst_n``) is active low,
-may be asserted at any time without a clock and is released through a
-synchronizer inside the block. It must stay low for at least three
-cycles of its own clock with that clock running. Each domain may be
-reset alone. In test mode (``test_mode`` 1) the block holds its
-synchronized resets inactive.
+3.2 Clock latency and the timing model
+--------------------------------------
+
+The insertion of ``clk`` from its port to the block's registers at the
+slow corner is budgeted and measured as shown below, where the north
+output registers are those of ``dump_*`` and ``code_ready``. The measured
+figures come from the flat insertion script on the routed netlists of
+record "Third pass" (section 5, ``make clock-insertion``). They will
+change with the next layout, whose clock tree is to bring the window
+back within its budget, and the record gives no mean arrival.
+
+=======================================  ==============  =====================
+Registers                                Budget          Third pass
+=======================================  ==============  =====================
+North output registers                   at most 3.2 ns  at most 3.043 ns
+Every other register and SRAM            at most 3.9 ns  at most 4.614 ns
+Window, earliest to latest               0.7 ns          1.684 ns (2.930 to
+                                                         4.614 ns)
+=======================================  ==============  =====================
+
+The Liberty views of the block count this insertion into their timing
+arcs at the ``clk`` pin. The layout tool writes them from the routed
+database with propagated clocks and a source latency of 0, one view per
+corner. An SoC timing run with these views therefore sees the latency
+inside every setup, hold and clock-to-output arc. Section 4 gives the
+clock reference of the port budgets. No run record covers ``make handoff`` on the layout of record "Third pass", so
+the views' own figures are not given here.
+
+3.3 Resets
+----------
+
+Each clock domain has its own active-low reset. A reset may be asserted
+at any time without a clock and is released through a two-stage
+synchronizer of its own clock in each level. The resets are listed
+below.
+
+=================  ============  ==============================  =======================================
+Reset              Clock         Low for at least                Scope
+=================  ============  ==============================  =======================================
+``rst_n``          ``clk``       3 cycles with ``clk`` running   core logic of the top and the
+                                                                 partitions, memory BIST
+``ring_rst_n``     ``ring_clk``  3 cycles with ``ring_clk``      ring side of the five ring nodes
+                                 running
+``jtag_trst_n``    ``jtag_tck``  3 cycles with ``jtag_tck``      TAP
+                                 running
+=================  ============  ==============================  =======================================
+
+No order among the three is required, and each domain may be reset
+alone. The partitions take ``rst_n`` and ``ring_rst_n`` from the block's
+pins, so no partition is reset alone. At power-up the clocks run with
+``test_mode`` at 0 while all three resets are low, and the resets are
+then released in any order. The first accesses allowed after each
+release are given in the interface specification (section 11). In test
+mode the block holds its synchronized resets inactive.
 
 
-3 Port timing
+4 Port timing
 =============
 
 The port budgets on the SoC side are listed below. The derivation and
@@ -75,21 +201,6 @@ insertion. The north outputs are also budgeted to meet 4.3 ns from the
 ``clk`` port edge itself, because their registers are clocked at most
 3.2 ns after it. Every port has a buffer inside the block, and sign-off
 assumes a ``sg13g2_buf_4`` driver and a 10 fF load at each port.
-
-
-4 Supply
-========
-
-The block takes VDD (1.2 V nominal) and VSS at six taps each on
-TopMetal2, three of each on the north edge and three on the south. Their
-positions are given in the LEF abstract. The block's own budget for
-static IR drop is 24 mV on each net at 1.25 times the virus power,
-counted from the taps. The SoC grid's drop up to the taps is outside
-that budget. In the third pass the workload virus was the larger in each
-partition (36.9 mW at typical, against 18.7 mW for scan shift) and at the
-top (159.9 mW, against 116.7 mW). At 1.25 times that power the drop was
-3.65 mV in a partition and 7.26 mV at the top, each within its 12 mV
-share (see the IR record).
 
 
 5 Hand-off views
@@ -129,9 +240,10 @@ The host brings the block up in the order below. The register map and
 the ring packet format are in the interface specification.
 
 1. Assert ``rst_n``, ``ring_rst_n`` and ``jtag_trst_n`` with the clocks
-   running and release them. Keep to the first accesses that the
-   interface specification allows after each release (section 11),
-   which include the ring's first packet and TMS after the TAP reset.
+   running and release them (section 3.3). Keep to the first accesses
+   that the interface specification allows after each release (section
+   11), which include the ring's first packet and TMS after the TAP
+   reset.
 2. Optionally run memory BIST through the TAP (section 7.2). A run
    leaves the SRAMs undefined, so it comes before the code load.
 3. Read the ID register of nodes 0 to 4 to check the ring.
@@ -167,8 +279,8 @@ running channel's NCO word takes effect at its next block, one word per
 request, so a full retune is done by a stop and a start instead.
 
 After a core reset or a memory BIST run every channel is stopped and the
-SRAM contents are undefined. The host repeats steps 4 to 8 for every
-channel it wants.
+SRAM contents are undefined (section 7.3). The host repeats steps 4 to 8
+for every channel it wants.
 
 
 7 Test access
@@ -178,20 +290,40 @@ channel it wants.
 --------
 
 The block has 20 scan chains, mapped to the ports as the interface
-specification shows. The longest chain, at the top, sets the shift
-length of a pattern (chain lengths in the specification, section 9.2).
-The chains are fixed after RTL freeze. With
+specification shows (section 2). Chains 0 to 3 are the top's own and
+chains 4 to 19 are the partitions' four chains each. Their lengths are
+listed below.
+
+=====================  ======  ===============  ====================================
+Chains                 Count   Registers each   Run
+=====================  ======  ===============  ====================================
+Top, ``scan_in[3:0]``  4       up to 2,404      "Virus power and IR drop", section
+                                                3 (top stitched on its
+                                                global-route database)
+Partition              16      up to 772        "Virus power and IR drop", section
+                                                2.1 (routed partition)
+=====================  ======  ===============  ====================================
+
+All 20 chains shift together, so a pattern load takes 2,404 shifts
+(96.2 us at 25 MHz). The stitching of the routed top was not recorded
+with its lengths. Scan shift through every chain passed on the routed
+netlists of both levels (record "Third pass", section 5). With
 ``test_mode`` at 1, every clock root is driven from ``jtag_tck`` and the
 resets are held inactive. ``scan_en`` at 1 shifts the chains at up to
 25 MHz, and ``scan_en`` at 0 with one pulse of ``jtag_tck`` captures.
 The TAP controller and its instruction register are not scanned.
 
-7.2 Memory BIST
----------------
+7.2 TAP and memory BIST
+-----------------------
+
+The TAP has a 4-bit instruction register and no boundary-scan register.
+Its instructions are IDCODE (0001, selected after reset), BYPASS (1111
+and every unused code), MBIST_CTRL (1000) and MBIST_STATUS (1001). Their
+registers are listed in the interface specification (section 12).
 
 Memory BIST covers all 17 SRAMs through their BIST ports and runs on
-``clk`` with ``test_mode`` at 0. The tester or the host drives it
-through the TAP as follows.
+``clk`` with ``test_mode`` at 0 and the core out of reset. The tester or
+the host drives it through the TAP as follows.
 
 1. Load instruction 1000 (MBIST_CTRL), shift a 1 and pass Update-DR to
    start the run. A later run is started the same way.
@@ -203,5 +335,49 @@ through the TAP as follows.
    to 4 are the partitions.
 
 A core reset aborts the run. A TAP reset does not stop it, and its
-result stays readable. The instruction codes and the status bits are
-listed in the interface specification.
+result stays readable. Memory BIST passed on the routed netlists of both
+levels (record "Third pass", section 5).
+
+7.3 SRAM contents
+-----------------
+
+A core reset does not clear the SRAMs, and a reset that falls during an
+access can corrupt the word being accessed, so the contents are
+undefined after it. A memory BIST run writes its own patterns into every
+word of all 17 SRAMs, and the contents are undefined after it too. In the
+RTL a fault-free run ends with every word at all ones, the last march
+background, but the host relies on neither case. It reloads the codes
+and the NCO words of every channel before starting it. The loop state
+needs no reload, because the first epoch after a start does not read it.
+
+
+8 Estimates
+===========
+
+Some figures of these notes rest on a partition abstract or on a model
+at the typical corner only, and they are therefore estimates. They are
+listed below.
+
+==========================  ===================  ====================================================
+Figure                      Run                  Basis
+==========================  ===================  ====================================================
+Top IR drop                 "Virus power and IR  Each partition is an abstract whose current is
+                            drop" run 5, "Third  drawn at one node at its centre. This holds for
+                            pass" section 4      6.73 and 7.26 mV and for sign-off's 7.53 and
+                                                 7.31 mV.
+Virus power and IR drops    "Virus power and IR  Power at the typical corner (1.2 V, 25 C) only,
+                            drop" runs 2 and 5   with the typical views of the cells and SRAMs
+                                                 (partition 36.91 mW, top 159.85 mW).
+Top sign-off timing         Third pass, run 26   The partitions enter through their Liberty timing
+                                                 model and LEF abstract, so paths into them are
+                                                 estimated (setup +0.360 ns, hold +0.064 ns). The
+                                                 flat run of the same layout reads both netlists
+                                                 and gives setup +0.210 ns and hold -0.296 ns
+                                                 (shift and capture, inside the partitions).
+Liberty views of the block  not run yet          A timing model of the routed block, whose arcs
+                                                 stand in for the netlist.
+==========================  ===================  ====================================================
+
+The outline, the pins, the taps, the clock insertion and the flat timing
+are measured on the routed netlists and layouts, and none of them rests
+on such a model.
