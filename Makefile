@@ -303,10 +303,26 @@ abstract-part: $(PART_ABSTRACT)
 # touched the obstruction (70 router shorts).
 ABSTRACT_EDGE = 2.0
 
-$(ROUTED_ABSTRACT) &: $(corr_part_STAMPS)/6_2_eco.done flow/common/abstract.tcl tools/abstract_hooks.tcl
+# Sign-off extracts the slow corner with 1.12 times the nominal capacitance
+# and the fast corner with 0.88 times, at nominal resistance. The corner
+# files are the final extraction with that factor in their C_UNIT, as in
+# sign-off's own files.
+SPEF_SCALE.slow = 1.12
+SPEF_SCALE.typ  = 1
+SPEF_SCALE.fast = 0.88
+
+# $(1) nominal SPEF, $(2) corner, $(3) corner SPEF
+corner_spef = sed '1,/^\*C_UNIT/s/^\*C_UNIT 1 PF$$/*C_UNIT $(SPEF_SCALE.$(2)) PF/' $(1) > $(3) && \
+  { test "$$(grep -m 1 '^\*C_UNIT' $(3))" = '*C_UNIT $(SPEF_SCALE.$(2)) PF' || \
+    { echo "$(1): no '*C_UNIT 1 PF' line to scale"; false; }; }
+
+ROUTED_SPEF = $(foreach c,$(PART_CORNERS),$(ROUTED_VIEWS)/corr_part_$(c).spef)
+
+$(ROUTED_ABSTRACT) $(ROUTED_SPEF) &: $(corr_part_STAMPS)/6_2_eco.done flow/common/abstract.tcl tools/abstract_hooks.tcl
 	rm -rf $(ROUTED_VIEWS)
 	mkdir -p $(ROUTED_VIEWS)/logs $(ROUTED_VIEWS)/reports
 	cp $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.spef $(ROUTED_VIEWS)/
+	$(foreach c,$(PART_CORNERS),$(call corner_spef,$(PART_RESULTS)/6_final.spef,$(c),$(ROUTED_VIEWS)/corr_part_$(c).spef) &&) true
 	grep -v '^set_driving_cell' $(PART_RESULTS)/6_final.sdc > $(ROUTED_VIEWS)/6_final.sdc
 	cp $(PART_RESULTS)/6_final.gds $(ROUTED_VIEWS)/corr_part.gds
 	$(foreach c,$(PART_CORNERS),$(corr_part_ORFS) RESULTS_DIR=$(abspath $(ROUTED_VIEWS)) \
@@ -317,6 +333,60 @@ $(ROUTED_ABSTRACT) &: $(corr_part_STAMPS)/6_2_eco.done flow/common/abstract.tcl 
 
 .PHONY: abstract-routed-part
 abstract-routed-part: $(ROUTED_ABSTRACT)
+
+# ------------------------------------------------------------------------------
+# Partition timing model against flat timing
+# ------------------------------------------------------------------------------
+# A few port paths are timed at slow and fast through the routed views and
+# flat on the routed netlist with the corner's parasitics, one session each,
+# and compared. The case model has the setup and hold arcs of one input
+# swapped by a sed recipe and must fail at the comparison.
+MODEL_CHECK   = $(BUILD)/timing_model
+MODEL_CORNERS = slow fast
+MODEL_CASE    = tests/cases/timing_model_swapped.sed
+MODEL_RUN     = $(PNR_RUN) scripts/timing_model.tcl
+
+# $(1) session log
+model_session = > $(1) 2>&1 || { tail -n 20 $(1); echo "timing model session failed, see $(1)"; exit 1; }
+
+# $(1) folder of the model sessions
+model_compare = MODEL_COMPARE=1 MODEL_FLAT_DIR=$(MODEL_CHECK) MODEL_DIR=$(1) MODEL_CORNERS="$(MODEL_CORNERS)" \
+  tclsh scripts/timing_model.tcl
+
+$(MODEL_CHECK)/flat_%.txt: $(PART_RESULTS)/6_final.v $(ROUTED_VIEWS)/corr_part_%.spef scripts/timing_model.tcl
+	@mkdir -p $(dir $@)
+	MODEL_VIEW=flat MODEL_CORNER=$* FIGURES_FILE=$@ PART_NETLIST=$(PART_RESULTS)/6_final.v \
+	PART_SPEF=$(ROUTED_VIEWS)/corr_part_$*.spef $(MODEL_RUN) $(call model_session,$(MODEL_CHECK)/flat_$*.log)
+
+$(MODEL_CHECK)/model_%.txt: $(PART_RESULTS)/6_final.v $(ROUTED_VIEWS)/corr_part_%.lib $(ROUTED_VIEWS)/corr_part.lef \
+                            scripts/timing_model.tcl
+	@mkdir -p $(dir $@)
+	MODEL_VIEW=model MODEL_CORNER=$* FIGURES_FILE=$@ PART_NETLIST=$(PART_RESULTS)/6_final.v \
+	PART_LIB=$(ROUTED_VIEWS)/corr_part_$*.lib PART_LEF=$(ROUTED_VIEWS)/corr_part.lef \
+	  $(MODEL_RUN) $(call model_session,$(MODEL_CHECK)/model_$*.log)
+
+$(MODEL_CHECK)/cases/corr_part_%.lib: $(ROUTED_VIEWS)/corr_part_%.lib $(MODEL_CASE)
+	@mkdir -p $(dir $@)
+	sed -f $(MODEL_CASE) $< > $@
+	@if cmp -s $< $@; then echo "$(MODEL_CASE) changed nothing in $<"; exit 1; fi
+
+$(MODEL_CHECK)/cases/model_%.txt: $(PART_RESULTS)/6_final.v $(MODEL_CHECK)/cases/corr_part_%.lib \
+                                  $(ROUTED_VIEWS)/corr_part.lef scripts/timing_model.tcl
+	MODEL_VIEW=model MODEL_CORNER=$* FIGURES_FILE=$@ PART_NETLIST=$(PART_RESULTS)/6_final.v \
+	PART_LIB=$(MODEL_CHECK)/cases/corr_part_$*.lib PART_LEF=$(ROUTED_VIEWS)/corr_part.lef \
+	  $(MODEL_RUN) $(call model_session,$(MODEL_CHECK)/cases/model_$*.log)
+
+.PHONY: timing-model-check timing-model-case
+timing-model-check: $(foreach c,$(MODEL_CORNERS),$(MODEL_CHECK)/flat_$(c).txt $(MODEL_CHECK)/model_$(c).txt)
+	$(call model_compare,$(MODEL_CHECK)) 2>&1 | tee $(MODEL_CHECK)/compare.txt
+
+timing-model-case: $(foreach c,$(MODEL_CORNERS),$(MODEL_CHECK)/flat_$(c).txt $(MODEL_CHECK)/cases/model_$(c).txt)
+	@status=0; $(call model_compare,$(MODEL_CHECK)/cases) > $(MODEL_CHECK)/cases/compare.txt 2>&1 || status=$$?; \
+	grep '^FAIL' $(MODEL_CHECK)/cases/compare.txt || true; \
+	if [ $$status -eq 0 ]; then echo "timing_model_swapped: the altered model passed"; exit 1; fi; \
+	if ! grep -q '^FAIL  slow setup smp_valid' $(MODEL_CHECK)/cases/compare.txt; then \
+	  echo "timing_model_swapped: failed before its check"; tail -n 20 $(MODEL_CHECK)/cases/compare.txt; exit 1; fi; \
+	echo "timing_model_swapped: failed as it must"
 
 # ------------------------------------------------------------------------------
 # Equivalence of the placed partition with its RTL
