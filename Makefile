@@ -293,10 +293,12 @@ abstract-part: $(PART_ABSTRACT)
 # ------------------------------------------------------------------------------
 # Partition views from the routed layout
 # ------------------------------------------------------------------------------
-# The views are written from the routed database, its parasitics and its
-# constraints less set_driving_cell, which the timing model would otherwise
-# count into every arc from the clock port. Each corner has a session of its
-# own. The verdict on the routed result is printed with them, and the GDS
+# The views are written from the routed database, the corner's parasitics
+# and its constraints less set_driving_cell, which the timing model would
+# otherwise count into every arc from the clock port. Each corner has a
+# session of its own. Written from the nominal parasitics at every corner,
+# the slow view was up to 0.233 ns optimistic for setup and the fast one
+# 0.113 ns for hold against flat timing (timing-model-check). The verdict on the routed result is printed with them, and the GDS
 # goes beside them for the top's merge.
 # The LEF keeps the block's own shapes within ABSTRACT_EDGE of the boundary:
 # with every layer closed up to the edge, the top's wires to the pins
@@ -321,7 +323,7 @@ ROUTED_SPEF = $(foreach c,$(PART_CORNERS),$(ROUTED_VIEWS)/corr_part_$(c).spef)
 $(ROUTED_ABSTRACT) $(ROUTED_SPEF) &: $(corr_part_STAMPS)/6_2_eco.done flow/common/abstract.tcl tools/abstract_hooks.tcl
 	rm -rf $(ROUTED_VIEWS)
 	mkdir -p $(ROUTED_VIEWS)/logs $(ROUTED_VIEWS)/reports
-	cp $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.spef $(ROUTED_VIEWS)/
+	cp $(PART_RESULTS)/6_final.odb $(ROUTED_VIEWS)/
 	$(foreach c,$(PART_CORNERS),$(call corner_spef,$(PART_RESULTS)/6_final.spef,$(c),$(ROUTED_VIEWS)/corr_part_$(c).spef) &&) true
 	grep -v '^set_driving_cell' $(PART_RESULTS)/6_final.sdc > $(ROUTED_VIEWS)/6_final.sdc
 	cp $(PART_RESULTS)/6_final.gds $(ROUTED_VIEWS)/corr_part.gds
@@ -375,6 +377,8 @@ $(MODEL_CHECK)/cases/model_%.txt: $(PART_RESULTS)/6_final.v $(MODEL_CHECK)/cases
 	MODEL_VIEW=model MODEL_CORNER=$* FIGURES_FILE=$@ PART_NETLIST=$(PART_RESULTS)/6_final.v \
 	PART_LIB=$(MODEL_CHECK)/cases/corr_part_$*.lib PART_LEF=$(ROUTED_VIEWS)/corr_part.lef \
 	  $(MODEL_RUN) $(call model_session,$(MODEL_CHECK)/cases/model_$*.log)
+
+.SECONDARY: $(foreach c,$(MODEL_CORNERS),$(MODEL_CHECK)/cases/corr_part_$(c).lib)
 
 .PHONY: timing-model-check timing-model-case
 timing-model-check: $(foreach c,$(MODEL_CORNERS),$(MODEL_CHECK)/flat_$(c).txt $(MODEL_CHECK)/model_$(c).txt)
@@ -471,7 +475,8 @@ handoff: layouts
 	-$(MAKE) --no-print-directory PART_VIEWS=routed virus-checks
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/views/logs $(HANDOFF)/views/reports $(HANDOFF)/partition $(HANDOFF)/virus $(HANDOFF)/ir
-	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(HANDOFF)/views/
+	cp $(TOP_RESULTS)/6_final.odb $(HANDOFF)/views/
+	$(foreach c,$(PART_CORNERS),$(call corner_spef,$(TOP_RESULTS)/6_final.spef,$(c),$(HANDOFF)/views/forth_corr_$(c).spef) &&) true
 	grep -v '^set_driving_cell' $(TOP_RESULTS)/6_final.sdc > $(HANDOFF)/views/6_final.sdc
 	$(foreach c,$(PART_CORNERS),$(forth_corr_ORFS) PART_RESULTS=$(abspath $(ROUTED_VIEWS)) RESULTS_DIR=$(abspath $(HANDOFF))/views \
 	  LOG_DIR=$(abspath $(HANDOFF))/views/logs REPORTS_DIR=$(abspath $(HANDOFF))/views/reports VIEW_CORNER=$(c) \
@@ -479,13 +484,12 @@ handoff: layouts
 	  RUN_SCRIPT=$(abspath flow/common/abstract.tcl) RUN_LOG_NAME_STEM=abstract_$(c) run &&) true
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/forth_corr.gds
 	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/forth_corr.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/forth_corr.spef
 	cp constraints/forth_corr_*.sdc $(HANDOFF)/
 	cp $(ROUTED_VIEWS)/corr_part.lef $(ROUTED_VIEWS)/corr_part.gds $(ROUTED_VIEWS)/corr_part_*.lib $(HANDOFF)/partition/
 	cp $(PART_RESULTS)/6_final.v $(HANDOFF)/partition/corr_part.v
 	cp $(BUILD)/virus/*.saif $(HANDOFF)/virus/
 	cp $(BUILD)/ir/corr_part/*.png $(BUILD)/ir/forth_corr/*.png $(HANDOFF)/ir/
-	mv $(HANDOFF)/views/forth_corr.lef $(HANDOFF)/views/forth_corr_*.lib $(HANDOFF)/
+	mv $(HANDOFF)/views/forth_corr.lef $(HANDOFF)/views/forth_corr_*.lib $(HANDOFF)/views/forth_corr_*.spef $(HANDOFF)/
 
 # ------------------------------------------------------------------------------
 # Whole sign-off

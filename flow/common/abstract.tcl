@@ -9,7 +9,9 @@ foreach file $::env([string toupper $::env(VIEW_CORNER)]_LIB_FILES) {
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
 read_sdc $::env(RESULTS_DIR)/6_final.sdc
-read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# Each corner's parasitics, as sign-off extracts them
+read_spef $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$::env(VIEW_CORNER).spef
 set_propagated_clock [all_clocks]
 
 # The timing model counts the source latency into its arcs.
