@@ -159,12 +159,31 @@ IR_RUN = IR_LEVEL=$(1) IR_DIR=$(5) ODB_FILE=$(2).odb IR_LIBS="$(3)" TECH_LEF=$(P
          IR_INSTANCE_POWER=$(VIRUS_BUILD)/$(1)_virus_instances.txt IR_SCALE=$(IR_SCALE) IR_LIMIT_MV=$(IR_LIMIT_MV) \
          IR_SUPPLY_V=$(IR_SUPPLY_V) $(4) $(6) $(VIRUS_RUN) scripts/ir_drop.tcl
 
-define ir_check
+# The analysis keeps its report and maps when the drop is over the limit,
+# and fails where the script stopped before its verdict or left out a file.
+# ir-part and ir-top judge the limit from the verdict in the log.
+IR_FILES = $(1)_ir.rpt $(1)_ir.txt $(1)_VDD_ir.png $(1)_VSS_ir.png $(1)_VDD_voltage.csv $(1)_VSS_voltage.csv
+
+define ir_analysis
 	@mkdir -p $(5)
+	@rm -f $(addprefix $(5)/,$(call IR_FILES,$(1)))
 	@status=0; $(call IR_RUN,$(1),$(2),$(3),$(4),$(5),$(6)) > $(5)/$(1)_ir.log 2>&1 || status=$$?; \
-	sed -n '/^IR drop of/,$$p' $(5)/$(1)_ir.log; \
-	if [ $$status -ne 0 ] && ! grep -q '^IR FAIL' $(5)/$(1)_ir.log; then tail -n 20 $(5)/$(1)_ir.log; fi; \
-	test $$status -eq 0 && grep -q '^IR PASS$$' $(5)/$(1)_ir.log
+	verdict=$$(grep -E '^IR (PASS$$|FAIL: )' $(5)/$(1)_ir.log | tail -n 1 || true); \
+	case "$$status:$$verdict" in \
+	  "0:IR PASS" | "1:IR FAIL: "*) ;; \
+	  *) tail -n 20 $(5)/$(1)_ir.log; echo "$(1): the IR analysis stopped (exit $$status) before its verdict"; exit 1 ;; \
+	esac; \
+	if grep -q '^\[ERROR' $(5)/$(1)_ir.log; then grep '^\[ERROR' $(5)/$(1)_ir.log; exit 1; fi; \
+	for file in $(call IR_FILES,$(1)); do \
+	  test -s $(5)/$$file || { echo "$(1): the IR analysis left no $(5)/$$file"; exit 1; }; \
+	done; \
+	sed -n '/^IR drop of/,$$p' $(5)/$(1)_ir.log
+endef
+
+# $(1) level, $(2) folder
+define ir_verdict
+	@grep -qx 'IR PASS' $(2)/$(1)_ir.log || { grep '^IR FAIL' $(2)/$(1)_ir.log; exit 1; }
+	@echo "$(1): IR PASS"
 endef
 
 # The maps are about 8 um a pixel.
@@ -172,10 +191,10 @@ PART_FEEDS = IR_FEED=ends IR_FEED_LAYER=TopMetal1 IR_MAP_WIDTH=120
 TOP_FEEDS  = IR_FEED=ports IR_FEED_LAYER=TopMetal2 IR_FEEDS_PER_EDGE=3 IR_MAP_WIDTH=500
 
 $(IR_BUILD)/corr_part/corr_part_ir.rpt: $(VIRUS_BUILD)/corr_part_virus.txt $(PART_FINAL).odb scripts/ir_drop.tcl
-	$(call ir_check,corr_part,$(PART_FINAL),$(POWER_LIBS_TYP),$(PART_FEEDS),$(IR_BUILD)/corr_part)
+	$(call ir_analysis,corr_part,$(PART_FINAL),$(POWER_LIBS_TYP),$(PART_FEEDS),$(IR_BUILD)/corr_part)
 
 $(IR_BUILD)/forth_corr/forth_corr_ir.rpt: $(VIRUS_BUILD)/forth_corr_virus.txt $(TOP_FINAL).odb scripts/ir_drop.tcl
-	$(call ir_check,forth_corr,$(TOP_FINAL),$(POWER_LIBS_TYP) $(TOP_VIEWS)/corr_part_typ.lib,$(TOP_FEEDS),$(IR_BUILD)/forth_corr)
+	$(call ir_analysis,forth_corr,$(TOP_FINAL),$(POWER_LIBS_TYP) $(TOP_VIEWS)/corr_part_typ.lib,$(TOP_FEEDS),$(IR_BUILD)/forth_corr)
 
 # The bad grid must fail at the limit, not earlier.
 .PHONY: ir-case-part
@@ -197,11 +216,23 @@ ir-case-part: $(VIRUS_BUILD)/corr_part_virus.txt $(PART_FINAL).odb scripts/ir_dr
 virus-scan-part:     $(VIRUS_BUILD)/corr_part_scan.saif
 virus-workload-part: $(VIRUS_BUILD)/corr_part_workload.saif
 virus-power-part:    $(VIRUS_BUILD)/corr_part_virus.txt
-ir-part:             $(IR_BUILD)/corr_part/corr_part_ir.rpt
 virus-scan-top:      $(VIRUS_BUILD)/forth_corr_scan.saif
 virus-workload-top:  $(VIRUS_BUILD)/forth_corr_workload.saif
 virus-power-top:     $(VIRUS_BUILD)/forth_corr_virus.txt
-ir-top:              $(IR_BUILD)/forth_corr/forth_corr_ir.rpt
+
+ir-part: $(IR_BUILD)/corr_part/corr_part_ir.rpt
+	$(call ir_verdict,corr_part,$(IR_BUILD)/corr_part)
+
+ir-top: $(IR_BUILD)/forth_corr/forth_corr_ir.rpt
+	$(call ir_verdict,forth_corr,$(IR_BUILD)/forth_corr)
+
+# The activity of both viruses and the drop maps of both levels, whatever
+# the drop
+VIRUS_ACTIVITY = $(foreach level,corr_part forth_corr,$(VIRUS_BUILD)/$(level)_scan.saif $(VIRUS_BUILD)/$(level)_workload.saif)
+IR_MAPS        = $(foreach level,corr_part forth_corr,$(IR_BUILD)/$(level)/$(level)_VDD_ir.png $(IR_BUILD)/$(level)/$(level)_VSS_ir.png)
+
+.PHONY: virus-maps
+virus-maps: $(VIRUS_ACTIVITY) $(IR_BUILD)/corr_part/corr_part_ir.rpt $(IR_BUILD)/forth_corr/forth_corr_ir.rpt
 
 .PHONY: virus-clean
 virus-clean:
