@@ -459,37 +459,56 @@ ci: gpl-part check-floorplan equiv-part check-early-part check-early-top check-f
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
-# The views of the block for chip integration, gathered in one folder: the
-# merged GDS, the top's LEF and timing views (written as the partition's,
-# one corner a session, from constraints without set_driving_cell), the
-# final netlist, parasitics and constraints, the partition views, the virus
-# activity and the IR maps.
-HANDOFF     = $(BUILD)/handoff
-TOP_RESULTS = $(BUILD)/forth_corr/results
+# The views of the block for chip integration, gathered in one folder after
+# both levels are built. Every step must succeed. The virus and IR runs give
+# their activity and maps whatever the drop, since the IR limit is judged by
+# make virus-checks and sign-off.
+HANDOFF       = $(BUILD)/handoff
+HANDOFF_MODES = func shift capture mbist
+TOP_RESULTS   = $(BUILD)/forth_corr/results
 
-.PHONY: handoff
-# The virus and IR runs are checks of their own, which make signoff judges.
-# Here only their activity files and maps are needed, so a miss of the IR
-# limit does not stop the hand-off, while a missing file does.
-handoff: layouts
-	-$(MAKE) --no-print-directory PART_VIEWS=routed virus-checks
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/views/logs $(HANDOFF)/views/reports $(HANDOFF)/partition $(HANDOFF)/virus $(HANDOFF)/ir
-	cp $(TOP_RESULTS)/6_final.odb $(HANDOFF)/views/
-	$(foreach c,$(PART_CORNERS),$(call corner_spef,$(TOP_RESULTS)/6_final.spef,$(c),$(HANDOFF)/views/forth_corr_$(c).spef) &&) true
-	grep -v '^set_driving_cell' $(TOP_RESULTS)/6_final.sdc > $(HANDOFF)/views/6_final.sdc
-	$(foreach c,$(PART_CORNERS),$(forth_corr_ORFS) PART_RESULTS=$(abspath $(ROUTED_VIEWS)) RESULTS_DIR=$(abspath $(HANDOFF))/views \
-	  LOG_DIR=$(abspath $(HANDOFF))/views/logs REPORTS_DIR=$(abspath $(HANDOFF))/views/reports VIEW_CORNER=$(c) \
+# The top's views for the SoC are written as the partition's, one corner a
+# session, with the routed partition views inside.
+SOC_VIEWS    = $(BUILD)/forth_corr/views
+SOC_ABSTRACT = $(SOC_VIEWS)/forth_corr.lef $(foreach c,$(PART_CORNERS),$(SOC_VIEWS)/forth_corr_$(c).lib)
+SOC_SPEF     = $(foreach c,$(PART_CORNERS),$(SOC_VIEWS)/forth_corr_$(c).spef)
+
+$(SOC_ABSTRACT) $(SOC_SPEF) &: $(forth_corr_STAMPS)/6_2_eco.done $(ROUTED_ABSTRACT) flow/common/abstract.tcl \
+                              tools/abstract_hooks.tcl
+	rm -rf $(SOC_VIEWS)
+	mkdir -p $(SOC_VIEWS)/logs $(SOC_VIEWS)/reports
+	cp $(TOP_RESULTS)/6_final.odb $(SOC_VIEWS)/
+	$(foreach c,$(PART_CORNERS),$(call corner_spef,$(TOP_RESULTS)/6_final.spef,$(c),$(SOC_VIEWS)/forth_corr_$(c).spef) &&) true
+	grep -v '^set_driving_cell' $(TOP_RESULTS)/6_final.sdc > $(SOC_VIEWS)/6_final.sdc
+	$(foreach c,$(PART_CORNERS),$(forth_corr_ORFS) PART_RESULTS=$(abspath $(ROUTED_VIEWS)) RESULTS_DIR=$(abspath $(SOC_VIEWS)) \
+	  LOG_DIR=$(abspath $(SOC_VIEWS))/logs REPORTS_DIR=$(abspath $(SOC_VIEWS))/reports VIEW_CORNER=$(c) \
 	  ABSTRACT_EDGE=$(ABSTRACT_EDGE) ABSTRACT_HOOKS=$(abspath tools/abstract_hooks.tcl) \
 	  RUN_SCRIPT=$(abspath flow/common/abstract.tcl) RUN_LOG_NAME_STEM=abstract_$(c) run &&) true
+
+.PHONY: handoff handoff-views
+handoff: layouts
+	$(MAKE) --no-print-directory PART_VIEWS=routed handoff-views
+
+# The rules of the virus activity read the routed partition views, so the
+# gathering runs only with them.
+ifeq ($(PART_VIEWS),routed)
+handoff-views: $(SOC_ABSTRACT) $(SOC_SPEF) $(ROUTED_ABSTRACT) $(ROUTED_SPEF) virus-maps timing-model-check timing-model-case
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/partition $(HANDOFF)/virus $(HANDOFF)/ir
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/forth_corr.gds
 	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/forth_corr.v
-	cp constraints/forth_corr_*.sdc $(HANDOFF)/
-	cp $(ROUTED_VIEWS)/corr_part.lef $(ROUTED_VIEWS)/corr_part.gds $(ROUTED_VIEWS)/corr_part_*.lib $(HANDOFF)/partition/
+	cp $(SOC_ABSTRACT) $(SOC_SPEF) $(HANDOFF)/
+	cp $(foreach m,$(HANDOFF_MODES),constraints/forth_corr_$(m).sdc) $(HANDOFF)/
+	cp $(ROUTED_VIEWS)/corr_part.gds $(ROUTED_ABSTRACT) $(ROUTED_SPEF) $(HANDOFF)/partition/
 	cp $(PART_RESULTS)/6_final.v $(HANDOFF)/partition/corr_part.v
-	cp $(BUILD)/virus/*.saif $(HANDOFF)/virus/
-	cp $(BUILD)/ir/corr_part/*.png $(BUILD)/ir/forth_corr/*.png $(HANDOFF)/ir/
-	mv $(HANDOFF)/views/forth_corr.lef $(HANDOFF)/views/forth_corr_*.lib $(HANDOFF)/views/forth_corr_*.spef $(HANDOFF)/
+	cp $(foreach m,$(HANDOFF_MODES),constraints/corr_part_$(m).sdc) $(HANDOFF)/partition/
+	cp $(VIRUS_ACTIVITY) $(HANDOFF)/virus/
+	cp $(IR_MAPS) $(foreach level,corr_part forth_corr,$(IR_BUILD)/$(level)/$(level)_ir.rpt) $(HANDOFF)/ir/
+	@echo "Hand-off views in $(HANDOFF):"; cd $(HANDOFF) && find . -type f | sort | xargs ls -l | awk '{ printf "  %12d  %s\n", $$5, $$9 }'
+else
+handoff-views:
+	@echo "handoff-views reads the routed partition views: run make handoff, or give PART_VIEWS=routed"; exit 1
+endif
 
 # ------------------------------------------------------------------------------
 # Whole sign-off

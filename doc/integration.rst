@@ -95,28 +95,80 @@ share (see the IR record).
 5 Hand-off views
 ================
 
-``make handoff`` builds the views below from a clean checkout and gathers
-them in ``build/handoff``. None of them is kept in the repository. The
-LEF abstracts keep each block's own shapes within 2 um of its boundary, so
-that wires from outside reach the pins. The partition's abstract also
-leaves TopMetal1 open beyond the span of its supply straps, where the top
-draws each strap on to its own grid.
+5.1 Views
+---------
+
+``make handoff`` builds both levels from a clean checkout and gathers the
+views below in ``build/handoff``, with those of ``corr_part`` in its
+``partition`` folder. Every step must succeed, and none of the views is
+kept in the repository. The LEF abstracts keep each block's own shapes
+within 2 um of its boundary, so that wires from outside reach the pins.
+The partition's abstract also leaves TopMetal1 open beyond the span of
+its supply straps, where the top draws each strap on to its own grid.
+
+The views are listed below.
 
 ======================  ==================================================
 View                    Contents
 ======================  ==================================================
-GDS                     merged layout of the top with its partitions
-LEF                     abstract with pins, supply taps and obstructions
-Liberty                 timing model at slow (1.08 V, 125 C), typical
-                        (1.2 V, 25 C) and fast (1.32 V, -40 C)
-Netlist                 Verilog of the final top, scan chains stitched
-SPEF                    parasitics at maximum, typical and minimum RC
-SDC                     constraints for ``func``, ``shift``, ``capture``
-                        and ``mbist``
-Partition views         LEF and Liberty of ``corr_part``
-Virus activity          switching activity of the workload run
-IR maps                 static IR drop of each level under the virus
+GDS                     merged layout of the top with its partitions, and
+                        the partition's own
+LEF                     abstract with pins, supply taps and obstructions,
+                        of each level
+Liberty                 timing model of each level at slow (1.08 V,
+                        125 C), typical (1.2 V, 25 C) and fast (1.32 V,
+                        -40 C)
+Netlist                 Verilog of each level's final layout, scan chains
+                        stitched
+SPEF                    parasitics of each level at slow, typical and
+                        fast, with 1.12, 1 and 0.88 times the nominal
+                        capacitance at nominal resistance
+SDC                     constraints of each level for ``func``, ``shift``,
+                        ``capture`` and ``mbist``
+Virus activity          SAIF of the workload and of scan shift, of each
+                        level on its routed netlist
+IR maps                 static drop of VDD and VSS of each level at 1.25
+                        times the virus power, with the drop report
 ======================  ==================================================
+
+The SPEF factors are those of sign-off's extraction, and every Liberty
+view is written from the SPEF of its own corner. The IR maps are written
+whatever the drop, since the limit is judged by ``make virus-checks`` and
+by sign-off. Note that the SDC files source the sign-off command's
+helper for the mean clock arrival (``/opt/signoff/sdc.tcl``).
+
+5.2 Timing model
+----------------
+
+Each corner's Liberty view is written in a session of its own from the
+routed database, from the functional constraints less
+``set_driving_cell`` and from that corner's SPEF. The clock-to-output
+arcs carry no derate, so the level above applies its own. The setup and
+hold arcs of the inputs already hold the constraints' 5% early and late
+derates on the block's own clock and data paths, because a timer does
+not derate a check arc again. Without derates at the level above they
+read about 0.14 to 0.22 ns pessimistic.
+
+The hand-off checks the partition's views against flat timing of its
+routed netlist with the same SPEF (``make timing-model-check``). Nine
+port paths, five inputs to their first registers and four registers to
+outputs in both clock domains, are timed for setup and hold at slow and
+fast. Both sides take the clocks from the ports, the functional mode,
+the 5% derates, a 0.12 ns slew at every input and a 15 fF load at every
+output. The tolerance is 10 ps on every figure. Since both sides read
+the same netlist, parasitics and cell libraries, the model differs only
+by its table lookup between index points and by one arc standing for all
+paths of a port. A larger difference is a fault of the model or of the
+parasitics it was written from, and 10 ps is a fifth of the 50 ps hold
+uncertainty that the level above keeps.
+
+On the routed partition of the third pass every figure was within 4 ps
+(run "Partition views against flat timing" in the run records). Views
+written from the nominal SPEF at every corner, as before that run, failed
+on 34 of 36 figures, by up to 0.233 ns for setup at slow. A view with the
+setup and hold arcs of ``smp_valid`` swapped
+(``tests/cases/timing_model_swapped.sed``) must fail the check, and
+``make timing-model-case`` confirms that it does.
 
 
 6 Host software
