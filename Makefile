@@ -570,6 +570,13 @@ pictures: images image-routed-part image-routed-top
 	$(foreach level,corr_part forth_corr,convert $(BUILD)/$(level)/placed.png -colors 32 PNG8:doc/images/$(level)_placed.png &&) true
 	$(foreach level,corr_part forth_corr,convert $(BUILD)/$(level)/routed.png -resize 50% -colors 32 PNG8:doc/images/$(level)_routed.png &&) true
 
+# The drop maps of both levels for the IR record, with 16 colours. The maps
+# come from the routed layouts, with the routed partition views.
+.PHONY: ir-pictures
+ir-pictures:
+	$(MAKE) --no-print-directory PART_VIEWS=routed virus-maps
+	scripts/ir_pictures.sh $(IR_BUILD) doc/images
+
 # ------------------------------------------------------------------------------
 # Clean
 # ------------------------------------------------------------------------------

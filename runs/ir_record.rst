@@ -58,7 +58,10 @@ and corner on both.
 The targets are ``make virus-power-part ir-part`` and, for the top,
 ``make virus-power-top ir-top``. Each run writes the power report, the
 worst drop, the ten worst instances of each net and a drop map of each
-net into ``build/virus`` and ``build/ir``.
+net into ``build/virus`` and ``build/ir``. The analysis keeps its report
+and maps when the drop is over the limit, and ``ir-part`` and ``ir-top``
+then fail on the verdict. ``make virus-maps`` gives the activity and the
+maps of both levels without judging the limit.
 
 2 Run 1: the routed partition
 =============================
@@ -178,7 +181,43 @@ over the partitions before its IR check can pass. The voltage file gives
 each partition one node at its centre, and whether the solver spreads a
 partition's current over its pins was not established.
 
-4 Not checked
+4 Drop maps
+===========
+
+The drop maps of the third pass's layouts are kept in ``doc/images``.
+They were written by runs 2 and 5 of the table in section 1, whose
+layouts are those of the record "Third pass", and ``make ir-pictures``
+(``scripts/ir_pictures.sh``) reduced them to 16 colours. The maps were
+made again from those layouts before the reduction, with the same files
+and figures. Each pixel is a bin of about 8 um and shows the worst drop
+of the instance pins in it, from blue at no drop through green and yellow
+to red at the net's worst drop, so colours compare only within one map.
+Bins without instance pins are grey, feed points are black squares, and
+a bin over the 12 mV limit would be white (there is none). The top's
+analysis gives each partition one node at its centre, so the partitions
+are grey in the top's maps. The partition's maps are drawn three times
+as large as the top's.
+
+The files are listed below.
+
+==========================  ==========  ====  ============  ======================
+File                        Level       Net   Red at (mV)   Run (section 1)
+==========================  ==========  ====  ============  ======================
+``corr_part_VDD_ir.png``    corr_part   VDD   3.65          2, third pass layout
+``corr_part_VSS_ir.png``    corr_part   VSS   3.14          2, third pass layout
+``forth_corr_VDD_ir.png``   forth_corr  VDD   6.73          5, third pass layout
+``forth_corr_VSS_ir.png``   forth_corr  VSS   7.26          5, third pass layout
+==========================  ==========  ====  ============  ======================
+
+.. image:: ../doc/images/corr_part_VDD_ir.png
+
+.. image:: ../doc/images/corr_part_VSS_ir.png
+
+.. image:: ../doc/images/forth_corr_VDD_ir.png
+
+.. image:: ../doc/images/forth_corr_VSS_ir.png
+
+5 Not checked
 =============
 
 The analysis is static and takes the average power over each window.
