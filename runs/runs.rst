@@ -51,6 +51,8 @@ No.  Run                          Stage reached         WNS      TNS     Hold   
      margin 25%
 28   corr_part, ECO margin 0.08,  ECO (stopped)         +0.108   --      +0.048  0         3      --          Third pass
      load repair at the limit
+29   corr_part, views from the    hand-off views        --       --      --      --        --     --          Partition views against flat timing
+     corner SPEF
 ===  ===========================  ====================  =======  ======  ======  ========  =====  ==========  =============================
 
 From run 5 on, hold is the worse of the slow and fast corners, and runs
@@ -65,4 +67,7 @@ figures (runs 24, 25 and 27 from ``signoff run --only`` on the trial layout), wi
 count for the whole runs and the router's for the others, and run 28 its ECO's own reading and the router's
 count. The sign-off command writes
 the whole runs' figures to ``runs/signoff.csv`` when it is given ``--record``.
+Run 29 changed no layout. It wrote the partition's views again from the
+corner parasitics, and its record gives the check of the views against
+flat timing.
 
