@@ -68,8 +68,11 @@ lock,design,bench,coverage,mutants` on both levels.
 Other targets: `make place-part`, `make abstract-part`, `make place-top`, `make final-part` and `make final-top`
 (clock tree, routing, fill and GDS), `make eco-part` and `make eco-top` (the routed repair in every mode),
 `make abstract-routed-part` (the partition's routed views), `make layouts` (both levels to GDS, ECOs included),
-`make handoff` (GDS, LEF, Liberty, netlist, SPEF, SDC, partition views, virus activity and IR maps in
-`build/handoff`), `make sim-checks` and `make routed-sim-checks` (scan shift through every chain, a four-state
+`make handoff` (GDS, LEF, Liberty, netlists, SPEF at each corner, SDC of every mode, virus activity and IR maps
+of both levels in `build/handoff`, with the timing model check), `make timing-model-check` and
+`make timing-model-case` (the partition's Liberty views against flat timing, and an altered view that must
+fail), `make virus-maps` (virus activity and drop maps whatever the drop), `make ir-pictures` (the drop maps
+in `doc/images`), `make sim-checks` and `make routed-sim-checks` (scan shift through every chain, a four-state
 start from X and memory BIST on the placed or routed netlists), `make clock-insertion`, `make flat-timing` and
 `make layout-figures` (the hierarchy scripts, with bad inputs in `make hierarchy-cases`), `make virus-checks`
 (virus power and IR drop at 1.25 times the larger virus), `make images`, `make pictures` (the committed PNGs,
