@@ -201,8 +201,11 @@ if { $view eq "flat" } {
 # ------------------------------------------------------------------------------
 # Both sessions are timed as the top times a partition: clocks propagated
 # from the ports, the functional mode, and the derates of the constraints.
-# No uncertainty is set, since it would cancel in the difference. The slew
-# and load are those of a port buffer driving a short wire.
+# The view's setup and hold arcs already hold those derates, and only its
+# clock-to-output arcs take them here, so without them the inputs would
+# read 0.14 to 0.22 ns apart. No uncertainty is set, since it would cancel
+# in the difference. The slew and load are those of a port buffer driving
+# a short wire.
 create_clock -name clk      -period  8.5 [get_ports clk]
 create_clock -name ring_clk -period 20.0 [get_ports ring_clk]
 set_propagated_clock [all_clocks]
