@@ -293,20 +293,38 @@ abstract-part: $(PART_ABSTRACT)
 # ------------------------------------------------------------------------------
 # Partition views from the routed layout
 # ------------------------------------------------------------------------------
-# The views are written from the routed database, its parasitics and its
-# constraints less set_driving_cell, which the timing model would otherwise
-# count into every arc from the clock port. Each corner has a session of its
-# own. The verdict on the routed result is printed with them, and the GDS
+# The views are written from the routed database, the corner's parasitics
+# and its constraints less set_driving_cell, which the timing model would
+# otherwise count into every arc from the clock port. Each corner has a
+# session of its own. Written from the nominal parasitics at every corner,
+# the slow view was up to 0.233 ns optimistic for setup and the fast one
+# 0.113 ns for hold against flat timing (timing-model-check). The verdict on the routed result is printed with them, and the GDS
 # goes beside them for the top's merge.
 # The LEF keeps the block's own shapes within ABSTRACT_EDGE of the boundary:
 # with every layer closed up to the edge, the top's wires to the pins
 # touched the obstruction (70 router shorts).
 ABSTRACT_EDGE = 2.0
 
-$(ROUTED_ABSTRACT) &: $(corr_part_STAMPS)/6_2_eco.done flow/common/abstract.tcl tools/abstract_hooks.tcl
+# Sign-off extracts the slow corner with 1.12 times the nominal capacitance
+# and the fast corner with 0.88 times, at nominal resistance. The corner
+# files are the final extraction with that factor in their C_UNIT, as in
+# sign-off's own files.
+SPEF_SCALE.slow = 1.12
+SPEF_SCALE.typ  = 1
+SPEF_SCALE.fast = 0.88
+
+# $(1) nominal SPEF, $(2) corner, $(3) corner SPEF
+corner_spef = sed '1,/^\*C_UNIT/s/^\*C_UNIT 1 PF$$/*C_UNIT $(SPEF_SCALE.$(2)) PF/' $(1) > $(3) && \
+  { test "$$(grep -m 1 '^\*C_UNIT' $(3))" = '*C_UNIT $(SPEF_SCALE.$(2)) PF' || \
+    { echo "$(1): no '*C_UNIT 1 PF' line to scale"; false; }; }
+
+ROUTED_SPEF = $(foreach c,$(PART_CORNERS),$(ROUTED_VIEWS)/corr_part_$(c).spef)
+
+$(ROUTED_ABSTRACT) $(ROUTED_SPEF) &: $(corr_part_STAMPS)/6_2_eco.done flow/common/abstract.tcl tools/abstract_hooks.tcl
 	rm -rf $(ROUTED_VIEWS)
 	mkdir -p $(ROUTED_VIEWS)/logs $(ROUTED_VIEWS)/reports
-	cp $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.spef $(ROUTED_VIEWS)/
+	cp $(PART_RESULTS)/6_final.odb $(ROUTED_VIEWS)/
+	$(foreach c,$(PART_CORNERS),$(call corner_spef,$(PART_RESULTS)/6_final.spef,$(c),$(ROUTED_VIEWS)/corr_part_$(c).spef) &&) true
 	grep -v '^set_driving_cell' $(PART_RESULTS)/6_final.sdc > $(ROUTED_VIEWS)/6_final.sdc
 	cp $(PART_RESULTS)/6_final.gds $(ROUTED_VIEWS)/corr_part.gds
 	$(foreach c,$(PART_CORNERS),$(corr_part_ORFS) RESULTS_DIR=$(abspath $(ROUTED_VIEWS)) \
@@ -317,6 +335,62 @@ $(ROUTED_ABSTRACT) &: $(corr_part_STAMPS)/6_2_eco.done flow/common/abstract.tcl 
 
 .PHONY: abstract-routed-part
 abstract-routed-part: $(ROUTED_ABSTRACT)
+
+# ------------------------------------------------------------------------------
+# Partition timing model against flat timing
+# ------------------------------------------------------------------------------
+# A few port paths are timed at slow and fast through the routed views and
+# flat on the routed netlist with the corner's parasitics, one session each,
+# and compared. The case model has the setup and hold arcs of one input
+# swapped by a sed recipe and must fail at the comparison.
+MODEL_CHECK   = $(BUILD)/timing_model
+MODEL_CORNERS = slow fast
+MODEL_CASE    = tests/cases/timing_model_swapped.sed
+MODEL_RUN     = $(PNR_RUN) scripts/timing_model.tcl
+
+# $(1) session log
+model_session = > $(1) 2>&1 || { tail -n 20 $(1); echo "timing model session failed, see $(1)"; exit 1; }
+
+# $(1) folder of the model sessions
+model_compare = MODEL_COMPARE=1 MODEL_FLAT_DIR=$(MODEL_CHECK) MODEL_DIR=$(1) MODEL_CORNERS="$(MODEL_CORNERS)" \
+  tclsh scripts/timing_model.tcl
+
+$(MODEL_CHECK)/flat_%.txt: $(PART_RESULTS)/6_final.v $(ROUTED_VIEWS)/corr_part_%.spef scripts/timing_model.tcl
+	@mkdir -p $(dir $@)
+	MODEL_VIEW=flat MODEL_CORNER=$* FIGURES_FILE=$@ PART_NETLIST=$(PART_RESULTS)/6_final.v \
+	PART_SPEF=$(ROUTED_VIEWS)/corr_part_$*.spef $(MODEL_RUN) $(call model_session,$(MODEL_CHECK)/flat_$*.log)
+
+$(MODEL_CHECK)/model_%.txt: $(PART_RESULTS)/6_final.v $(ROUTED_VIEWS)/corr_part_%.lib $(ROUTED_VIEWS)/corr_part.lef \
+                            scripts/timing_model.tcl
+	@mkdir -p $(dir $@)
+	MODEL_VIEW=model MODEL_CORNER=$* FIGURES_FILE=$@ PART_NETLIST=$(PART_RESULTS)/6_final.v \
+	PART_LIB=$(ROUTED_VIEWS)/corr_part_$*.lib PART_LEF=$(ROUTED_VIEWS)/corr_part.lef \
+	  $(MODEL_RUN) $(call model_session,$(MODEL_CHECK)/model_$*.log)
+
+$(MODEL_CHECK)/cases/corr_part_%.lib: $(ROUTED_VIEWS)/corr_part_%.lib $(MODEL_CASE)
+	@mkdir -p $(dir $@)
+	sed -f $(MODEL_CASE) $< > $@
+	@if cmp -s $< $@; then echo "$(MODEL_CASE) changed nothing in $<"; exit 1; fi
+
+$(MODEL_CHECK)/cases/model_%.txt: $(PART_RESULTS)/6_final.v $(MODEL_CHECK)/cases/corr_part_%.lib \
+                                  $(ROUTED_VIEWS)/corr_part.lef scripts/timing_model.tcl
+	MODEL_VIEW=model MODEL_CORNER=$* FIGURES_FILE=$@ PART_NETLIST=$(PART_RESULTS)/6_final.v \
+	PART_LIB=$(MODEL_CHECK)/cases/corr_part_$*.lib PART_LEF=$(ROUTED_VIEWS)/corr_part.lef \
+	  $(MODEL_RUN) $(call model_session,$(MODEL_CHECK)/cases/model_$*.log)
+
+.SECONDARY: $(foreach c,$(MODEL_CORNERS),$(MODEL_CHECK)/cases/corr_part_$(c).lib)
+
+.PHONY: timing-model-check timing-model-case
+timing-model-check: $(foreach c,$(MODEL_CORNERS),$(MODEL_CHECK)/flat_$(c).txt $(MODEL_CHECK)/model_$(c).txt)
+	$(call model_compare,$(MODEL_CHECK)) 2>&1 | tee $(MODEL_CHECK)/compare.txt
+
+timing-model-case: $(foreach c,$(MODEL_CORNERS),$(MODEL_CHECK)/flat_$(c).txt $(MODEL_CHECK)/cases/model_$(c).txt)
+	@status=0; $(call model_compare,$(MODEL_CHECK)/cases) > $(MODEL_CHECK)/cases/compare.txt 2>&1 || status=$$?; \
+	grep '^FAIL' $(MODEL_CHECK)/cases/compare.txt || true; \
+	if [ $$status -eq 0 ]; then echo "timing_model_swapped: the altered model passed"; exit 1; fi; \
+	if ! grep -q '^FAIL  slow setup smp_valid' $(MODEL_CHECK)/cases/compare.txt; then \
+	  echo "timing_model_swapped: failed before its check"; tail -n 20 $(MODEL_CHECK)/cases/compare.txt; exit 1; fi; \
+	echo "timing_model_swapped: failed as it must"
 
 # ------------------------------------------------------------------------------
 # Equivalence of the placed partition with its RTL
@@ -385,37 +459,56 @@ ci: gpl-part check-floorplan equiv-part check-early-part check-early-top check-f
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
-# The views of the block for chip integration, gathered in one folder: the
-# merged GDS, the top's LEF and timing views (written as the partition's,
-# one corner a session, from constraints without set_driving_cell), the
-# final netlist, parasitics and constraints, the partition views, the virus
-# activity and the IR maps.
-HANDOFF     = $(BUILD)/handoff
-TOP_RESULTS = $(BUILD)/forth_corr/results
+# The views of the block for chip integration, gathered in one folder after
+# both levels are built. Every step must succeed. The virus and IR runs give
+# their activity and maps whatever the drop, since the IR limit is judged by
+# make virus-checks and sign-off.
+HANDOFF       = $(BUILD)/handoff
+HANDOFF_MODES = func shift capture mbist
+TOP_RESULTS   = $(BUILD)/forth_corr/results
 
-.PHONY: handoff
-# The virus and IR runs are checks of their own, which make signoff judges.
-# Here only their activity files and maps are needed, so a miss of the IR
-# limit does not stop the hand-off, while a missing file does.
-handoff: layouts
-	-$(MAKE) --no-print-directory PART_VIEWS=routed virus-checks
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/views/logs $(HANDOFF)/views/reports $(HANDOFF)/partition $(HANDOFF)/virus $(HANDOFF)/ir
-	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(HANDOFF)/views/
-	grep -v '^set_driving_cell' $(TOP_RESULTS)/6_final.sdc > $(HANDOFF)/views/6_final.sdc
-	$(foreach c,$(PART_CORNERS),$(forth_corr_ORFS) PART_RESULTS=$(abspath $(ROUTED_VIEWS)) RESULTS_DIR=$(abspath $(HANDOFF))/views \
-	  LOG_DIR=$(abspath $(HANDOFF))/views/logs REPORTS_DIR=$(abspath $(HANDOFF))/views/reports VIEW_CORNER=$(c) \
+# The top's views for the SoC are written as the partition's, one corner a
+# session, with the routed partition views inside.
+SOC_VIEWS    = $(BUILD)/forth_corr/views
+SOC_ABSTRACT = $(SOC_VIEWS)/forth_corr.lef $(foreach c,$(PART_CORNERS),$(SOC_VIEWS)/forth_corr_$(c).lib)
+SOC_SPEF     = $(foreach c,$(PART_CORNERS),$(SOC_VIEWS)/forth_corr_$(c).spef)
+
+$(SOC_ABSTRACT) $(SOC_SPEF) &: $(forth_corr_STAMPS)/6_2_eco.done $(ROUTED_ABSTRACT) flow/common/abstract.tcl \
+                              tools/abstract_hooks.tcl
+	rm -rf $(SOC_VIEWS)
+	mkdir -p $(SOC_VIEWS)/logs $(SOC_VIEWS)/reports
+	cp $(TOP_RESULTS)/6_final.odb $(SOC_VIEWS)/
+	$(foreach c,$(PART_CORNERS),$(call corner_spef,$(TOP_RESULTS)/6_final.spef,$(c),$(SOC_VIEWS)/forth_corr_$(c).spef) &&) true
+	grep -v '^set_driving_cell' $(TOP_RESULTS)/6_final.sdc > $(SOC_VIEWS)/6_final.sdc
+	$(foreach c,$(PART_CORNERS),$(forth_corr_ORFS) PART_RESULTS=$(abspath $(ROUTED_VIEWS)) RESULTS_DIR=$(abspath $(SOC_VIEWS)) \
+	  LOG_DIR=$(abspath $(SOC_VIEWS))/logs REPORTS_DIR=$(abspath $(SOC_VIEWS))/reports VIEW_CORNER=$(c) \
 	  ABSTRACT_EDGE=$(ABSTRACT_EDGE) ABSTRACT_HOOKS=$(abspath tools/abstract_hooks.tcl) \
 	  RUN_SCRIPT=$(abspath flow/common/abstract.tcl) RUN_LOG_NAME_STEM=abstract_$(c) run &&) true
+
+.PHONY: handoff handoff-views
+handoff: layouts
+	$(MAKE) --no-print-directory PART_VIEWS=routed handoff-views
+
+# The rules of the virus activity read the routed partition views, so the
+# gathering runs only with them.
+ifeq ($(PART_VIEWS),routed)
+handoff-views: $(SOC_ABSTRACT) $(SOC_SPEF) $(ROUTED_ABSTRACT) $(ROUTED_SPEF) virus-maps timing-model-check timing-model-case
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/partition $(HANDOFF)/virus $(HANDOFF)/ir
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/forth_corr.gds
 	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/forth_corr.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/forth_corr.spef
-	cp constraints/forth_corr_*.sdc $(HANDOFF)/
-	cp $(ROUTED_VIEWS)/corr_part.lef $(ROUTED_VIEWS)/corr_part.gds $(ROUTED_VIEWS)/corr_part_*.lib $(HANDOFF)/partition/
+	cp $(SOC_ABSTRACT) $(SOC_SPEF) $(HANDOFF)/
+	cp $(foreach m,$(HANDOFF_MODES),constraints/forth_corr_$(m).sdc) $(HANDOFF)/
+	cp $(ROUTED_VIEWS)/corr_part.gds $(ROUTED_ABSTRACT) $(ROUTED_SPEF) $(HANDOFF)/partition/
 	cp $(PART_RESULTS)/6_final.v $(HANDOFF)/partition/corr_part.v
-	cp $(BUILD)/virus/*.saif $(HANDOFF)/virus/
-	cp $(BUILD)/ir/corr_part/*.png $(BUILD)/ir/forth_corr/*.png $(HANDOFF)/ir/
-	mv $(HANDOFF)/views/forth_corr.lef $(HANDOFF)/views/forth_corr_*.lib $(HANDOFF)/
+	cp $(foreach m,$(HANDOFF_MODES),constraints/corr_part_$(m).sdc) $(HANDOFF)/partition/
+	cp $(VIRUS_ACTIVITY) $(HANDOFF)/virus/
+	cp $(IR_MAPS) $(foreach level,corr_part forth_corr,$(IR_BUILD)/$(level)/$(level)_ir.rpt) $(HANDOFF)/ir/
+	@echo "Hand-off views in $(HANDOFF):"; cd $(HANDOFF) && find . -type f | sort | xargs ls -l | awk '{ printf "  %12d  %s\n", $$5, $$9 }'
+else
+handoff-views:
+	@echo "handoff-views reads the routed partition views: run make handoff, or give PART_VIEWS=routed"; exit 1
+endif
 
 # ------------------------------------------------------------------------------
 # Whole sign-off
@@ -476,6 +569,13 @@ pictures: images image-routed-part image-routed-top
 	mkdir -p doc/images
 	$(foreach level,corr_part forth_corr,convert $(BUILD)/$(level)/placed.png -colors 32 PNG8:doc/images/$(level)_placed.png &&) true
 	$(foreach level,corr_part forth_corr,convert $(BUILD)/$(level)/routed.png -resize 50% -colors 32 PNG8:doc/images/$(level)_routed.png &&) true
+
+# The drop maps of both levels for the IR record, with 16 colours. The maps
+# come from the routed layouts, with the routed partition views.
+.PHONY: ir-pictures
+ir-pictures:
+	$(MAKE) --no-print-directory PART_VIEWS=routed virus-maps
+	scripts/ir_pictures.sh $(IR_BUILD) doc/images
 
 # ------------------------------------------------------------------------------
 # Clean
