@@ -18,7 +18,7 @@ source $::env(LAYER_PARASITICS_FILE)
 # Modes and scenes
 # ------------------------------------------------------------------------------
 # The flow repairs in the functional mode alone, where clk and ring_clk are
-# bounded without a hold check. In the test modes both carry the test
+# bounded without a hold check. In the test modes both trees take the test
 # clock and those paths are timed for hold, so the repair sees every mode
 # that sign-off judges for hold, each at the corner where it binds. The
 # functional scenes keep the corner names, which the stage reports use.

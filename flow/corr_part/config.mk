@@ -165,22 +165,6 @@ export ROUTE_HOLD_LIMIT     = 0.05
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/common/pre_detail_route.tcl
 
 # ------------------------------------------------------------------------------
-# ECO on the routed partition
-# ------------------------------------------------------------------------------
-# The ECO times the routed database with the sign-off run's own parasitics,
-# so its margins cover only the nets that it routes again.
-export ECO_HOLD_MARGIN = 0.03
-export ECO_CAP_MARGIN  = 5
-
-# The flow repairs against the functional constraints, which bound the paths
-# between clk and ring_clk without a hold check. In capture both pins carry
-# the test clock, and sign-off then found 31 such paths up to 0.2 ns short of
-# hold. The ECO therefore repairs against the capture constraints, which
-# time every register path of the functional mode for hold, and these too. Setup
-# is not judged in that mode (40 ns), so sign-off must follow the ECO.
-export ECO_SDC = $(FLOW_DIR)/../constraints/corr_part_capture.sdc
-
-# ------------------------------------------------------------------------------
 # Finish
 # ------------------------------------------------------------------------------
 # Fill cells only, because the kit's decap cells break rule M1.b.

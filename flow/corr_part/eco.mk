@@ -4,8 +4,8 @@
 
 # The flow repairs against the functional constraints, which bound the paths
 # between clk and ring_clk without a hold check. In capture and shift both
-# pins carry the test clock, and sign-off found such paths up to 0.2 ns
-# short of hold, so the ECO repairs in those modes too, at both corners.
+# trees take the test clock from the clk pin, and those paths are timed for
+# hold, so the ECO repairs in those modes too, at both corners.
 corr_part_ECO_SCENES = func    $(abspath constraints/corr_part_func.sdc)    slow,fast \
                        capture $(abspath constraints/corr_part_capture.sdc) slow,fast \
                        shift   $(abspath constraints/corr_part_shift.sdc)   slow,fast
