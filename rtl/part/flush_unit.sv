@@ -134,28 +134,44 @@ module flush_unit (
   end
 
   // --------------------------------------------------------------------------
-  // Add
+  // Block sum operand
   // --------------------------------------------------------------------------
 
-  logic        phase_step;
+  // The step's sum leaves the holding register, two SRAM rows away, while
+  // its word is in the macro, so that the add starts from two registers at
+  // the macro pins.
   logic [13:0] block_i;
   logic [13:0] block_q;
-  logic [31:0] epoch_i;
-  logic [31:0] epoch_q;
+  logic [13:0] operand_i;
+  logic [13:0] operand_q;
 
-  assign phase_step = (tag_add_step == STEP_PHASE);
   always_comb begin
     block_i = '0;
     block_q = '0;
     for (int tap = 0; tap < 11; tap++) begin
-      if (tag_add_step == 4'(tap)) begin
+      if (tag_macro_step == 4'(tap)) begin
         block_i = hold_i[tap];
         block_q = hold_q[tap];
       end
     end
   end
-  assign epoch_i    = (reading ? read_i : 32'h0) + 32'($signed(block_i));
-  assign epoch_q    = (reading ? read_q : 32'h0) + 32'($signed(block_q));
+
+  always_ff @(posedge clk) begin
+    operand_i <= block_i;
+    operand_q <= block_q;
+  end
+
+  // --------------------------------------------------------------------------
+  // Add
+  // --------------------------------------------------------------------------
+
+  logic        phase_step;
+  logic [31:0] epoch_i;
+  logic [31:0] epoch_q;
+
+  assign phase_step = (tag_add_step == STEP_PHASE);
+  assign epoch_i    = (reading ? read_i : 32'h0) + 32'($signed(operand_i));
+  assign epoch_q    = (reading ? read_q : 32'h0) + 32'($signed(operand_q));
 
   // A stop during the flush drops the phase write-back, so that a host write
   // to the stopped channel's phase words is not overwritten.
