@@ -84,6 +84,23 @@ module corr_part #(
   assign scan_in_unused = scan_in;
 
   // --------------------------------------------------------------------------
+  // BIST start port register
+  // --------------------------------------------------------------------------
+
+  // The BIST engine and the register block are about 1.1 mm from the pin, so
+  // the start pulse is registered at the pin and every user sees it one
+  // cycle later.
+  logic in_bist_start;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      in_bist_start <= 1'b0;
+    end else begin
+      in_bist_start <= bist_start;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Slot sequencer
   // --------------------------------------------------------------------------
 
@@ -142,7 +159,7 @@ module corr_part #(
   channel_state u_channel_state (
     .clk                (clk),
     .rst_n              (core_rst_n),
-    .bist_start         (bist_start),
+    .bist_start         (in_bist_start),
     .bist_done          (bist_done),
     .bist_active        (bist_active),
     .start_event        (commit_start),
@@ -332,7 +349,7 @@ module corr_part #(
     .reg_status         (reg_status),
     .enable             (enable),
     .block_number       (block_number),
-    .bist_start         (bist_start),
+    .bist_start         (in_bist_start),
     .stop_event         (stop_event),
     .stop_channel       (stop_channel),
     .load_valid         (load_valid),
@@ -669,7 +686,7 @@ module corr_part #(
   ) u_mbist (
     .clk                 (clk),
     .rst_n               (core_rst_n),
-    .start               (bist_start),
+    .start               (in_bist_start),
     .done                (bist_done),
     .fail                (bist_fail),
     .ram2_bist_en        (ram2_bist_en),
