@@ -98,38 +98,42 @@ module acc_port (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      a_en    <= 1'b0;
-      a_addr  <= '0;
-      b_en_i  <= 1'b0;
-      b_en_q  <= 1'b0;
-      b_addr  <= '0;
-      b_din_i <= '0;
-      b_din_q <= '0;
+      a_en   <= 1'b0;
+      b_en_i <= 1'b0;
+      b_en_q <= 1'b0;
     end else begin
-      a_en   <= read_next & ~bist_active;
-      a_addr <= read_address_next;
+      a_en <= read_next & ~bist_active;
       if (flush_write_request) begin
-        b_en_i  <= ~bist_active;
-        b_en_q  <= ~bist_active;
-        b_addr  <= flush_write_address;
-        b_din_i <= flush_write_data_i;
-        b_din_q <= flush_write_data_q;
+        b_en_i <= ~bist_active;
+        b_en_q <= ~bist_active;
       end else if (update_write_grant) begin
-        b_en_i  <= 1'b1;
-        b_en_q  <= 1'b1;
-        b_addr  <= update_address;
-        b_din_i <= update_write_data_i;
-        b_din_q <= update_write_data_q;
+        b_en_i <= 1'b1;
+        b_en_q <= 1'b1;
       end else if (host_write_grant) begin
-        b_en_i  <= ~host_select_q;
-        b_en_q  <= host_select_q;
-        b_addr  <= host_address;
-        b_din_i <= host_write_data;
-        b_din_q <= host_write_data;
+        b_en_i <= ~host_select_q;
+        b_en_q <= host_select_q;
       end else begin
         b_en_i <= 1'b0;
         b_en_q <= 1'b0;
       end
+    end
+  end
+
+  // Addresses and write data count only with their enables.
+  always_ff @(posedge clk) begin
+    a_addr <= read_address_next;
+    if (flush_write_request) begin
+      b_addr  <= flush_write_address;
+      b_din_i <= flush_write_data_i;
+      b_din_q <= flush_write_data_q;
+    end else if (update_write_grant) begin
+      b_addr  <= update_address;
+      b_din_i <= update_write_data_i;
+      b_din_q <= update_write_data_q;
+    end else if (host_write_grant) begin
+      b_addr  <= host_address;
+      b_din_i <= host_write_data;
+      b_din_q <= host_write_data;
     end
   end
 

@@ -7,7 +7,6 @@ module adder_tree #(
   parameter int WIDTH = 8 + $clog2(LANES)
 ) (
   input  logic                         clk,
-  input  logic                         rst_n,
   input  logic [LANES-1:0][10:0][7:0]  product_i,
   input  logic [LANES-1:0][10:0][7:0]  product_q,
   output logic [10:0][WIDTH-1:0]       sum_i,
@@ -32,14 +31,9 @@ module adder_tree #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sum_i <= '0;
-      sum_q <= '0;
-    end else begin
-      sum_i <= total_i;
-      sum_q <= total_q;
-    end
+  always_ff @(posedge clk) begin
+    sum_i <= total_i;
+    sum_q <= total_q;
   end
 
 endmodule

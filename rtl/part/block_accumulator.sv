@@ -85,14 +85,9 @@ module block_accumulator #(
     .gclk        (accumulator_gclk)
   );
 
-  always_ff @(posedge accumulator_gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      accumulator_i <= '0;
-      accumulator_q <= '0;
-    end else begin
-      accumulator_i <= total_i;
-      accumulator_q <= total_q;
-    end
+  always_ff @(posedge accumulator_gclk) begin
+    accumulator_i <= total_i;
+    accumulator_q <= total_q;
   end
 
   clock_gate u_hold_gate (
@@ -102,14 +97,9 @@ module block_accumulator #(
     .gclk        (hold_gclk)
   );
 
-  always_ff @(posedge hold_gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      hold_i <= '0;
-      hold_q <= '0;
-    end else begin
-      hold_i <= total_i;
-      hold_q <= total_q;
-    end
+  always_ff @(posedge hold_gclk) begin
+    hold_i <= total_i;
+    hold_q <= total_q;
   end
 
 endmodule

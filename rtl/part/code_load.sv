@@ -50,16 +50,10 @@ module code_load (
   );
 
   // Word w of channel c goes to the even or odd macro at {c, w[5:1]}.
-  always_ff @(posedge data_gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_odd     <= 1'b0;
-      write_address <= '0;
-      write_data    <= '0;
-    end else begin
-      write_odd     <= code_addr[0];
-      write_address <= {code_addr[9:6], code_addr[5:1]};
-      write_data    <= code_data;
-    end
+  always_ff @(posedge data_gclk) begin
+    write_odd     <= code_addr[0];
+    write_address <= {code_addr[9:6], code_addr[5:1]};
+    write_data    <= code_data;
   end
 
   // --------------------------------------------------------------------------

@@ -6,7 +6,6 @@ module code_window #(
   parameter int LANES = 4
 ) (
   input  logic                  clk,
-  input  logic                  rst_n,
   input  logic                  test_enable,
   input  logic [63:0]           even_word,
   input  logic [63:0]           odd_word,
@@ -41,12 +40,8 @@ module code_window #(
     .gclk        (window_gclk)
   );
 
-  always_ff @(posedge window_gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      window <= '0;
-    end else begin
-      window <= assembled;
-    end
+  always_ff @(posedge window_gclk) begin
+    window <= assembled;
   end
 
   // --------------------------------------------------------------------------

@@ -523,7 +523,6 @@ module corr_part #(
     .LANES (LANES)
   ) u_code_window (
     .clk           (clk),
-    .rst_n         (core_rst_n),
     .test_enable   (test_enable),
     .even_word     (code_even_word),
     .odd_word      (code_odd_word),
@@ -547,7 +546,6 @@ module corr_part #(
 
     replica_generator u_replica (
       .clk           (clk),
-      .rst_n         (core_rst_n),
       .chips         (lane_chips[lane]),
       .quarter       (lane_code[lane][1:0]),
       .boc_negative  (boc_negative),
@@ -557,7 +555,6 @@ module corr_part #(
 
     sample_lane u_sample_lane (
       .clk           (clk),
-      .rst_n         (core_rst_n),
       .sample        (beat_data[8*lane +: 8]),
       .carrier_index (lane_carrier[lane]),
       .boc_negative  (boc_negative),
@@ -584,7 +581,6 @@ module corr_part #(
     .WIDTH (SUM_WIDTH)
   ) u_adder_tree (
     .clk       (clk),
-    .rst_n     (core_rst_n),
     .product_i (product_i),
     .product_q (product_q),
     .sum_i     (sum_i),

@@ -128,16 +128,17 @@ module nco_unit #(
 
   always_ff @(posedge phase_gclk or negedge rst_n) begin
     if (!rst_n) begin
-      prefetch_carrier_phase <= '0;
-      prefetch_code_phase    <= '0;
-      prefetch_slot_channel  <= '0;
-      prefetch_active        <= 1'b0;
+      prefetch_slot_channel <= '0;
+      prefetch_active       <= 1'b0;
     end else begin
-      prefetch_carrier_phase <= carrier_phase_in;
-      prefetch_code_phase    <= code_phase_corrected;
-      prefetch_slot_channel  <= prefetch_channel;
-      prefetch_active        <= enable[prefetch_channel] | start_hit;
+      prefetch_slot_channel <= prefetch_channel;
+      prefetch_active       <= enable[prefetch_channel] | start_hit;
     end
+  end
+
+  always_ff @(posedge phase_gclk) begin
+    prefetch_carrier_phase <= carrier_phase_in;
+    prefetch_code_phase    <= code_phase_corrected;
   end
 
   // --------------------------------------------------------------------------
@@ -178,22 +179,13 @@ module nco_unit #(
     .gclk        (rate_gclk)
   );
 
-  always_ff @(posedge rate_gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      prefetch_carrier_rate   <= '0;
-      prefetch_code_rate      <= '0;
-      prefetch_relative_phase <= '0;
-      window_select           <= '0;
-      code_address_even       <= '0;
-      code_address_odd        <= '0;
-    end else begin
-      prefetch_carrier_rate   <= carrier_rate_in;
-      prefetch_code_rate      <= code_rate_in;
-      prefetch_relative_phase <= relative_phase;
-      window_select           <= (window_word == 6'd63) ? 2'd2 : {1'b0, window_word[0]};
-      code_address_even       <= {prefetch_slot_channel, even_index};
-      code_address_odd        <= {prefetch_slot_channel, window_word[5:1]};
-    end
+  always_ff @(posedge rate_gclk) begin
+    prefetch_carrier_rate   <= carrier_rate_in;
+    prefetch_code_rate      <= code_rate_in;
+    prefetch_relative_phase <= relative_phase;
+    window_select           <= (window_word == 6'd63) ? 2'd2 : {1'b0, window_word[0]};
+    code_address_even       <= {prefetch_slot_channel, even_index};
+    code_address_odd        <= {prefetch_slot_channel, window_word[5:1]};
   end
 
   // The code address registers hold the same cycle as the rate commit, so the
@@ -238,18 +230,17 @@ module nco_unit #(
 
   always_ff @(posedge derived_gclk or negedge rst_n) begin
     if (!rst_n) begin
-      prefetch_code_rate3        <= '0;
-      prefetch_carrier_rate3     <= '0;
-      prefetch_code_phase_end    <= '0;
-      prefetch_carrier_phase_end <= '0;
-      prefetch_last              <= 1'b0;
+      prefetch_last <= 1'b0;
     end else begin
-      prefetch_code_rate3        <= {1'b0, prefetch_code_rate} + {prefetch_code_rate, 1'b0};
-      prefetch_carrier_rate3     <= prefetch_carrier_rate + {prefetch_carrier_rate[30:0], 1'b0};
-      prefetch_code_phase_end    <= epoch_end ? code_phase_wrapped : code_phase_end[31:0];
-      prefetch_carrier_phase_end <= prefetch_carrier_phase + {prefetch_carrier_rate[25:0], 6'h00};
-      prefetch_last              <= epoch_end;
+      prefetch_last <= epoch_end;
     end
+  end
+
+  always_ff @(posedge derived_gclk) begin
+    prefetch_code_rate3        <= {1'b0, prefetch_code_rate} + {prefetch_code_rate, 1'b0};
+    prefetch_carrier_rate3     <= prefetch_carrier_rate + {prefetch_carrier_rate[30:0], 1'b0};
+    prefetch_code_phase_end    <= epoch_end ? code_phase_wrapped : code_phase_end[31:0];
+    prefetch_carrier_phase_end <= prefetch_carrier_phase + {prefetch_carrier_rate[25:0], 6'h00};
   end
 
   // --------------------------------------------------------------------------
@@ -291,18 +282,17 @@ module nco_unit #(
 
   always_ff @(posedge current_gclk or negedge rst_n) begin
     if (!rst_n) begin
-      current_code_rate         <= '0;
-      current_carrier_rate      <= '0;
-      current_code_phase_end    <= '0;
-      current_carrier_phase_end <= '0;
-      current_last              <= 1'b0;
+      current_last <= 1'b0;
     end else begin
-      current_code_rate         <= prefetch_code_rate;
-      current_carrier_rate      <= prefetch_carrier_rate;
-      current_code_phase_end    <= prefetch_code_phase_end;
-      current_carrier_phase_end <= prefetch_carrier_phase_end;
-      current_last              <= prefetch_last;
+      current_last <= prefetch_last;
     end
+  end
+
+  always_ff @(posedge current_gclk) begin
+    current_code_rate         <= prefetch_code_rate;
+    current_carrier_rate      <= prefetch_carrier_rate;
+    current_code_phase_end    <= prefetch_code_phase_end;
+    current_carrier_phase_end <= prefetch_carrier_phase_end;
   end
 
   // --------------------------------------------------------------------------
@@ -333,11 +323,8 @@ module nco_unit #(
       assign carrier_offset = prefetch_carrier_rate * 32'(lane);
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        code_phase    <= '0;
-        carrier_phase <= '0;
-      end else if (block_load) begin
+    always_ff @(posedge clk) begin
+      if (block_load) begin
         code_phase    <= {prefetch_relative_phase, 6'h00} + code_offset;
         carrier_phase <= prefetch_carrier_phase + carrier_offset;
       end else begin
@@ -367,18 +354,17 @@ module nco_unit #(
 
   always_ff @(posedge flush_gclk or negedge rst_n) begin
     if (!rst_n) begin
-      flush_code_rate     <= '0;
-      flush_carrier_rate  <= '0;
-      flush_code_phase    <= '0;
-      flush_carrier_phase <= '0;
-      flush_last          <= 1'b0;
+      flush_last <= 1'b0;
     end else begin
-      flush_code_rate     <= current_code_rate;
-      flush_carrier_rate  <= current_carrier_rate;
-      flush_code_phase    <= current_code_phase_end;
-      flush_carrier_phase <= current_carrier_phase_end;
-      flush_last          <= current_last;
+      flush_last <= current_last;
     end
+  end
+
+  always_ff @(posedge flush_gclk) begin
+    flush_code_rate     <= current_code_rate;
+    flush_carrier_rate  <= current_carrier_rate;
+    flush_code_phase    <= current_code_phase_end;
+    flush_carrier_phase <= current_carrier_phase_end;
   end
 
   // --------------------------------------------------------------------------

@@ -63,18 +63,11 @@ module nco_update (
       .gclk        (entry_gclk)
     );
 
-    always_ff @(posedge entry_gclk or negedge rst_n) begin
-      if (!rst_n) begin
-        channel      <= '0;
-        carrier_rate <= '0;
-        code_rate    <= '0;
-        correction   <= '0;
-      end else begin
-        channel      <= nco_channel;
-        carrier_rate <= nco_carrier_rate;
-        code_rate    <= nco_code_rate;
-        correction   <= nco_correction;
-      end
+    always_ff @(posedge entry_gclk) begin
+      channel      <= nco_channel;
+      carrier_rate <= nco_carrier_rate;
+      code_rate    <= nco_code_rate;
+      correction   <= nco_correction;
     end
 
     assign entry_channel[entry]      = channel;

@@ -4,7 +4,6 @@
 // ============================================================================
 module replica_generator (
   input  logic       clk,
-  input  logic       rst_n,
   input  logic [2:0] chips,
   input  logic [1:0] quarter,
   output logic [4:0] boc_negative,
@@ -21,18 +20,11 @@ module replica_generator (
   logic chip_after;
   logic [1:0] prompt_quarter;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      chip_before    <= 1'b0;
-      chip_prompt    <= 1'b0;
-      chip_after     <= 1'b0;
-      prompt_quarter <= '0;
-    end else begin
-      chip_before    <= chips[0];
-      chip_prompt    <= chips[1];
-      chip_after     <= chips[2];
-      prompt_quarter <= quarter;
-    end
+  always_ff @(posedge clk) begin
+    chip_before    <= chips[0];
+    chip_prompt    <= chips[1];
+    chip_after     <= chips[2];
+    prompt_quarter <= quarter;
   end
 
   // --------------------------------------------------------------------------

@@ -4,7 +4,6 @@
 // ============================================================================
 module sample_lane (
   input  logic                   clk,
-  input  logic                   rst_n,
   input  logic [7:0]             sample,
   input  logic [2:0]             carrier_index,
   input  logic [4:0]             boc_negative,
@@ -50,14 +49,9 @@ module sample_lane (
   logic signed [6:0] stage_i;
   logic signed [6:0] stage_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage_i <= '0;
-      stage_q <= '0;
-    end else begin
-      stage_i <= wiped_i;
-      stage_q <= wiped_q;
-    end
+  always_ff @(posedge clk) begin
+    stage_i <= wiped_i;
+    stage_q <= wiped_q;
   end
 
   // --------------------------------------------------------------------------

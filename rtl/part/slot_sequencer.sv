@@ -28,17 +28,18 @@ module slot_sequencer (
   logic [15:0] in_block;
   logic        frame_valid;
 
-  // A beat without smp_valid enters as zero samples, so it adds nothing.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_start <= 1'b0;
-      in_data  <= '0;
-      in_block <= '0;
     end else begin
       in_start <= smp_start;
-      in_data  <= smp_valid ? smp_data : 32'h0;
-      in_block <= smp_block;
     end
+  end
+
+  // A beat without smp_valid enters as zero samples, so it adds nothing.
+  always_ff @(posedge clk) begin
+    in_data  <= smp_valid ? smp_data : 32'h0;
+    in_block <= smp_block;
   end
 
   // --------------------------------------------------------------------------
@@ -52,16 +53,18 @@ module slot_sequencer (
     if (!rst_n) begin
       position     <= '0;
       frame_valid  <= 1'b0;
-      beat_data    <= '0;
       block_number <= '0;
     end else begin
       position    <= position_next;
       frame_valid <= frame_valid_next;
-      beat_data   <= in_data;
       if (in_start) begin
         block_number <= in_block;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_data <= in_data;
   end
 
   // --------------------------------------------------------------------------
