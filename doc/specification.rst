@@ -1170,12 +1170,16 @@ routed yet.
 14 RTL freeze
 =============
 
-The RTL is frozen at the sources of commit ``19906fa``, the last commit that
-changed ``rtl/``. The first routing of both levels called for no RTL change,
-so every later fix is made in the constraints, the floorplan, the clock
-tree and the ECO. A later RTL change needs a reason from a report, a review
-finding or a failing test. The one open review finding that would change
-the RTL is SP-5 (sideband prompt taps that feed no output).
+The RTL is frozen at the sources of commit ``19906fa``. The routed
+partition then called for three changes of the partition RTL, each named
+by its reports (record "First full pass", sections 1 to 3, and record
+"Second pass", section 4): the operand register of the flush add
+(section 3.2), resets on control registers only (section 8) and the
+``bist_start`` port register (section 9.3). Every other later fix is made
+in the constraints, the floorplan, the clock tree and the ECO. A later
+RTL change needs a reason from a report, a review finding or a failing
+test. The one open review finding that would change the RTL is SP-5
+(sideband prompt taps that feed no output).
 
 The routed outlines and the measured cell counts at the freeze are given
 below. Cells are counted after synthesis, before scan, the clock tree and
@@ -1188,6 +1192,11 @@ Level                       Die (um)                Area (mm2)  Cells measured  
 ``forth_corr`` (own logic)  4131.36 x 1874.88       7.746       25,960          9,626
 Block                       4131.36 x 1874.88       7.746       about 100,800   21,970
 ==========================  ======================  ==========  ==============  =========
+
+Synthesis of the partition with the three changes (``make synth-part``)
+gives 18,726 cells and 3,115 registers, against 18,711 and 3,086 above,
+and the core reset then reaches 458 registers instead of 2,673. The
+partition has not been laid out again since.
 
 The plan estimated 17,000 cells for a partition, 14,000 for the top's own
 logic and 82,000 for the block. Most of the top's excess is registers in
