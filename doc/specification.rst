@@ -880,9 +880,9 @@ The flags that travel with these words are reset: the prefetched
 channel and its active flag, the epoch-end flags, the stage and step
 tags and the enables of both SRAM ports. The partition register block
 keeps the reset on its request words and read data, which the branches
-of its request state machine write. The holding register is
-loaded in the cycle of a flush accept and read only by the steps of that
-flush, and an accumulator is read only after the first beat of its slot has
+of its request state machine write. The holding register is loaded in
+the cycle of a flush accept and read only by the steps of that flush,
+and an accumulator is read only after the first beat of its slot has
 written it. After a core reset the words above are unknown in a
 four-state simulation, and no control output depends on them until a
 valid has selected them.
@@ -940,9 +940,9 @@ the five engines with one pulse on a TAP command and collects done and
 fail. Each partition registers the pulse at its ``bist_start`` pin,
 because the pin and the BIST engine are about 1.1 mm apart (record
 "First full pass", section 1). The partition's engine, its channel
-disable and its refusal of ring requests therefore act one cycle after
-the pulse reaches the pin, and the partition engines start one cycle
-after the top's engine.
+disable and its refusal of ring requests therefore take the pulse one
+cycle after it reaches the pin, and the partition engines start one
+cycle after the top's engine.
 A run disables every channel and leaves the contents undefined, and a
 core reset aborts it. What a run does at the ports is given in the
 interface specification (section 10).
