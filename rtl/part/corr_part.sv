@@ -95,6 +95,23 @@ module corr_part #(
   assign scan_in_unused = scan_in;
 
   // --------------------------------------------------------------------------
+  // BIST start port register
+  // --------------------------------------------------------------------------
+
+  // The BIST engine and the register block are about 1.1 mm from the pin, so
+  // the start pulse is registered at the pin and every user sees it one
+  // cycle later.
+  logic in_bist_start;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      in_bist_start <= 1'b0;
+    end else begin
+      in_bist_start <= bist_start;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Slot sequencer
   // --------------------------------------------------------------------------
 
@@ -153,7 +170,7 @@ module corr_part #(
   channel_state u_channel_state (
     .clk                (clk),
     .rst_n              (core_rst_n),
-    .bist_start         (bist_start),
+    .bist_start         (in_bist_start),
     .bist_done          (bist_done),
     .bist_active        (bist_active),
     .start_event        (commit_start),
@@ -343,7 +360,7 @@ module corr_part #(
     .reg_status         (reg_status),
     .enable             (enable),
     .block_number       (block_number),
-    .bist_start         (bist_start),
+    .bist_start         (in_bist_start),
     .stop_event         (stop_event),
     .stop_channel       (stop_channel),
     .load_valid         (load_valid),
@@ -517,7 +534,6 @@ module corr_part #(
     .LANES (LANES)
   ) u_code_window (
     .clk           (clk),
-    .rst_n         (core_rst_n),
     .test_enable   (test_enable),
     .even_word     (code_even_word),
     .odd_word      (code_odd_word),
@@ -541,7 +557,6 @@ module corr_part #(
 
     replica_generator u_replica (
       .clk           (clk),
-      .rst_n         (core_rst_n),
       .chips         (lane_chips[lane]),
       .quarter       (lane_code[lane][1:0]),
       .boc_negative  (boc_negative),
@@ -551,7 +566,6 @@ module corr_part #(
 
     sample_lane u_sample_lane (
       .clk           (clk),
-      .rst_n         (core_rst_n),
       .sample        (beat_data[8*lane +: 8]),
       .carrier_index (lane_carrier[lane]),
       .boc_negative  (boc_negative),
@@ -578,7 +592,6 @@ module corr_part #(
     .WIDTH (SUM_WIDTH)
   ) u_adder_tree (
     .clk       (clk),
-    .rst_n     (core_rst_n),
     .product_i (product_i),
     .product_q (product_q),
     .sum_i     (sum_i),
@@ -680,7 +693,7 @@ module corr_part #(
   ) u_mbist (
     .clk                 (clk),
     .rst_n               (core_rst_n),
-    .start               (bist_start),
+    .start               (in_bist_start),
     .done                (bist_done),
     .fail                (bist_fail),
     .ram2_bist_en        (ram2_bist_en),
