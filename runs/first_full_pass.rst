@@ -166,17 +166,17 @@ The project's flat scripts read both routed netlists with their own
 parasitics (``make clock-insertion flat-timing layout-figures
 PART_VIEWS=routed``). The clock figures are given below.
 
-=====================================  ========  =======  ======
-Figure (flat, slow, func)              Measured  Limit    Result
-=====================================  ========  =======  ======
-Insertion, every register and SRAM     4.835 ns  5.1 ns   pass
-Insertion, north output registers      3.232 ns  3.2 ns   miss
-Insertion, any other register          4.835 ns  3.9 ns   miss
-Skew across the hierarchy              1.629 ns  0.7 ns   miss
-Partition ``clk`` pins                 1.978 to 2.014 ns  --  --
-Partition registers                    3.874 to 4.468 ns  --  --
-Top registers (without north outputs)  up to 4.835 ns     --  --
-=====================================  ========  =======  ======
+=====================================  ==================  =======  ======
+Figure (flat, slow, func)              Measured            Limit    Result
+=====================================  ==================  =======  ======
+Insertion, every register and SRAM     4.835 ns            5.1 ns   pass
+Insertion, north output registers      3.232 ns            3.2 ns   miss
+Insertion, any other register          4.835 ns            3.9 ns   miss
+Skew across the hierarchy              1.629 ns            0.7 ns   miss
+Partition ``clk`` pins                 1.978 to 2.014 ns   --       --
+Partition registers                    3.874 to 4.468 ns   --       --
+Top registers (without north outputs)  up to 4.835 ns      --       --
+=====================================  ==================  =======  ======
 
 The tree builder balances the top's registers against the partitions'
 own trees, whose latest registers come 2.45 ns after their pin, while the
