@@ -45,8 +45,9 @@ FORCE:
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
-LIBS_SLOW = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-            $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+CELLS_SLOW = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAMS_SLOW = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+LIBS_SLOW  = $(CELLS_SLOW) $(SRAMS_SLOW)
 LEFS      = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
             $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
 
@@ -101,6 +102,35 @@ $(SYNTH_TOP)/forth_corr.v: $(SYNTH_TOP)/inputs.stamp
 .PHONY: synth-part synth-top
 synth-part: $(SYNTH_PART)/corr_part.v
 synth-top:  $(SYNTH_TOP)/forth_corr.v
+
+# ------------------------------------------------------------------------------
+# Cell counts by unit
+# ------------------------------------------------------------------------------
+# Both synthesized netlists, counted by the RTL unit that each cell serves,
+# with the area from the slow Liberty. The truncated case netlist must fail
+# before any table is written.
+CELL_COUNTS     = $(BUILD)/cell_counts
+CELL_COUNT_CASE = tests/cases/cell_counts_truncated.v
+
+$(CELL_COUNTS)/corr_part.txt: $(SYNTH_PART)/corr_part.v scripts/cell_counts.py | cell-counts-case
+	python3 scripts/cell_counts.py --top corr_part --lib $(CELLS_SLOW) --macro-lib $(SRAMS_SLOW) \
+	  --netlist $< --output $@
+
+$(CELL_COUNTS)/forth_corr.txt: $(SYNTH_TOP)/forth_corr.v $(TOP_VIEWS)/corr_part_slow.lib scripts/cell_counts.py \
+                               | cell-counts-case
+	python3 scripts/cell_counts.py --top forth_corr --lib $(CELLS_SLOW) \
+	  --macro-lib $(SRAMS_SLOW) $(TOP_VIEWS)/corr_part_slow.lib --netlist $< --output $@
+
+.PHONY: cell-counts cell-counts-case
+cell-counts: $(CELL_COUNTS)/corr_part.txt $(CELL_COUNTS)/forth_corr.txt
+
+cell-counts-case:
+	@mkdir -p $(CELL_COUNTS)
+	@if python3 scripts/cell_counts.py --top corr_part --lib $(CELLS_SLOW) --netlist $(CELL_COUNT_CASE) \
+	  > $(CELL_COUNTS)/case.log 2>&1; then echo "cell_counts_truncated: the cut netlist was counted"; exit 1; fi
+	@if ! grep -q 'the file ends inside a statement' $(CELL_COUNTS)/case.log; then \
+	  echo "cell_counts_truncated: failed before its check"; cat $(CELL_COUNTS)/case.log; exit 1; fi
+	@echo "cell_counts_truncated: failed as it must, $$(cat $(CELL_COUNTS)/case.log)"
 
 # ------------------------------------------------------------------------------
 # Floorplan and placement
