@@ -394,6 +394,7 @@ def assign_units(netlist, cells):
             method[index] = 'name'
             if cells[cell]['kind'] == 'macro' and '.' not in name:
                 blocks.add(index)
+                method[index] = 'block'
 
     # the one unit that reads a cell, through unassigned cells
     def reach(start, neighbours):
@@ -453,7 +454,11 @@ def number(value):
 def report(netlist, cells, unit, method, top):
     rows = defaultdict(lambda: {'copies': set(), 'register': 0, 'gate': 0, 'logic': 0,
                                 'area': 0.0, 'macro': 0, 'macro_area': 0.0})
+    blocks = defaultdict(list)
     for index, (name, cell, _) in enumerate(netlist.instances):
+        if method[index] == 'block':
+            blocks[cell].append(name)
+            continue
         row = rows[unit[index] or 'glue']
         if unit[index] and method[index] == 'name':
             row['copies'].add(unit_of(name)[1])
@@ -492,9 +497,11 @@ def report(netlist, cells, unit, method, top):
         cells_text += [value.rjust(width) for value, width in zip(values[1:], widths[1:])]
         return '  '.join(cells_text).rstrip()
 
-    lines.append(f"{top}: {number(standard + totals['macro'])} cells, of which {number(totals['macro'])} "
-                 f"macros and {number(totals['register'])} registers; standard-cell area "
-                 f"{number(totals['area'])} um2, macro area {number(totals['macro_area'])} um2")
+    lines.append(f"{top}: {number(standard + totals['macro'])} cells, {number(totals['register'])} registers, "
+                 f"{number(totals['macro'])} macro(s); standard-cell area {number(totals['area'])} um2, "
+                 f"macro area {number(totals['macro_area'])} um2")
+    for cell, names in sorted(blocks.items()):
+        lines.append(f"Blocks counted apart: {len(names)} {cell} ({', '.join(sorted(names))})")
     counts = defaultdict(int)
     for kind in method:
         counts[kind] += 1
