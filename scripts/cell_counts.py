@@ -511,10 +511,8 @@ def report(netlist, cells, unit, method, top):
     lines.append(rule)
     lines.append(format_line(COLUMNS))
     lines.append(rule)
-    for values in table[:-1]:
+    for values in table:
         lines.append(format_line(values))
-    lines.append(rule)
-    lines.append(format_line(table[-1]))
     lines.append(rule)
     return '\n'.join(lines) + '\n'
 
