@@ -28,9 +28,9 @@ top's extra cells are.
 ==========================  ===================  ===========  =========
 Level                       Customer's estimate  Synthesized  Registers
 ==========================  ===================  ===========  =========
-``corr_part`` (each)        17,000               18,716       3,086
-``forth_corr`` (own logic)  14,000               29,282       10,117
-Block                       82,000               104,146      22,461
+``corr_part`` (each)        17,000               18,707       3,115
+``forth_corr`` (own logic)  14,000               29,248       10,117
+Block                       82,000               104,076      22,577
 ==========================  ===================  ===========  =========
 
 Other figures marked as estimates are replaced by measured ones at RTL
@@ -1014,7 +1014,7 @@ result.
 
 Both levels are counted by unit on their synthesized netlists, before
 scan, the clock tree and repair. The figures below were made by ``make
-cell-counts`` on the sources of commit ``5481e49``, with the top
+cell-counts`` on the sources of commit ``ee14633``, with the top
 synthesized against the views of the placed partition. Synthesis keeps
 the RTL path only in the names of registers, clock gates and SRAMs.
 Every other cell is counted in the one unit whose named cells read it,
@@ -1028,30 +1028,30 @@ its unit.
 ===========================  ======  =========  ===========  ======  ======  ==========  ======
 Unit                         Copies  Registers  Clock gates   Logic   Cells  Area (um2)  Macros
 ===========================  ======  =========  ===========  ======  ======  ==========  ======
-``u_nco_unit``                    1        817            5   3,852   4,674      76,609
-``u_adder_tree``                  1        220            0   3,805   4,025      47,855
-``u_block_accumulator``           1        630            2   1,491   2,123      46,649
-``g_lane[*].u_replica``           4         20            0   1,580   1,600      15,695
-``u_registers``                   1        122            0     746     868      12,509
-``u_ring_node``                   1        226            0     563     789      15,851
-``g_lane[*].u_sample_lane``       4         56            0     656     712       9,685
-``u_acc_port``                    1         92            0     385     477       8,105
-``u_code_window``                 1        128            1     337     466       9,285
-``u_channel_state``               1         98            0     354     452       7,755
-``u_mbist``                       1         46            0     373     419       5,758
-``u_flush_unit``                  1        101            1     293     395       7,556
-``u_slot_sequencer``              1        106            0     206     312       6,894
-``u_nco_update``                  1        145            2      34     181       7,435
-``u_code_even``                   1         66            0      49     115       3,587       1
-``u_code_odd``                    1         66            0      14      80       3,395       1
+``u_nco_unit``                    1        817            5   3,851   4,673      76,646
+``u_adder_tree``                  1        220            0   3,815   4,035      47,757
+``u_block_accumulator``           1        630            2   1,494   2,126      46,509
+``g_lane[*].u_replica``           4         20            0   1,587   1,607      15,562
+``u_registers``                   1        122            0     695     817      12,358
+``u_ring_node``                   1        226            0     556     782      15,831
+``g_lane[*].u_sample_lane``       4         56            0     647     703       9,633
+``u_flush_unit``                  1        129            1     537     667      11,394
+``u_acc_port``                    1         92            0     448     540       8,606
+``u_code_window``                 1        128            1     336     465       9,240
+``u_channel_state``               1         98            0     332     430       7,602
+``u_mbist``                       1         46            0     369     415       5,773
+``u_slot_sequencer``              1        106            0     221     327       6,990
+``u_nco_update``                  1        145            2      34     181       7,444
+``u_code_even``                   1         66            0      47     113       3,580       1
+``u_code_odd``                    1         66            0      13      79       3,391       1
 ``u_code_load``                   1         75            1       0      76       3,705
-``u_acc_q``                       1         34            0       7      41       1,725       1
-``u_acc_i``                       1         34            0       6      40       1,720       1
-``u_core_reset``                  1          2            0       1       3         107
+``u_acc_q``                       1         34            0       6      40       1,720       1
+``u_acc_i``                       1         34            0       5      39       1,725       1
+``u_core_reset``                  1          3            0       6       9         201
 ``u_ring_reset``                  1          2            0       0       2          98
 ``u_ring_clock_mux``              1          0            0       1       1          20
-glue                                         0            0     865     865       8,811
-Total                                    3,086           12  15,618  18,716     300,810       4
+glue                                         0            0     580     580       5,993
+Total                                    3,115           12  15,580  18,707     301,780       4
 ===========================  ======  =========  ===========  ======  ======  ==========  ======
 
 The top's own units are listed below, without the four partitions.
@@ -1059,23 +1059,23 @@ The top's own units are listed below, without the four partitions.
 ===============================  ======  =========  ===========  ======  ======  ==========  ======
 Unit                             Copies  Registers  Clock gates   Logic   Cells  Area (um2)  Macros
 ===============================  ======  =========  ===========  ======  ======  ==========  ======
-``g_epoch_port[*].u_front_end``       4      4,440           68   6,846  11,354     285,070
-``u_epoch_processor``                 1      1,766            9   5,927   7,702     141,266       1
-``u_sample_buffer``                   1      1,120            2   1,140   2,262      66,298
-``u_dump_output``                     1      1,101            8   1,100   2,209      65,003
-``g_epoch_port[*].u_nco_port``        4        772            8   1,402   2,182      50,261
-``u_code_router``                     1        390            1   1,029   1,420      27,886
-``u_ring_node``                       1        226            0     561     787      15,746
-``u_registers``                       1        163            0     599     762      13,261
-``u_mbist``                           1         65            0     201     266       5,022
-``u_tap``                             1         68            0     193     261       4,933
+``g_epoch_port[*].u_front_end``       4      4,440           68   6,816  11,324     284,665
+``u_epoch_processor``                 1      1,766            9   5,918   7,693     141,244       1
+``u_sample_buffer``                   1      1,120            2   1,131   2,253      66,284
+``u_dump_output``                     1      1,101            8   1,090   2,199      64,902
+``g_epoch_port[*].u_nco_port``        4        772            8   1,418   2,198      50,594
+``u_code_router``                     1        390            1   1,035   1,426      27,988
+``u_ring_node``                       1        226            0     552     778      15,711
+``u_registers``                       1        163            0     610     773      13,350
+``u_mbist``                           1         65            0     206     271       5,049
+``u_tap``                             1         68            0     193     261       4,936
 ``u_core_reset_sync``                 1          2            0       1       3         107
 ``u_ring_reset_sync``                 1          2            0       0       2          98
 ``u_jtag_reset_sync``                 1          2            0       0       2          98
 ``u_core_clock_mux``                  1          0            0       1       1          20
 ``u_ring_clock_mux``                  1          0            0       1       1          20
-glue                                             0            0      68      68         579
-Total                                       10,117           96  19,069  29,282     675,668       1
+glue                                             0            0      63      63         544
+Total                                       10,117           96  19,035  29,248     675,609       1
 ===============================  ======  =========  ===========  ======  ======  ==========  ======
 
 The top's own logic is twice the estimate, and a third of it is
@@ -1084,24 +1084,24 @@ at the same time. The sample buffer holds two halves of 64 samples of 8
 bits (1,024 registers), the dump FIFO holds 16 beats of 64 bits (1,024)
 and each NCO update port queues two updates.
 
-The four epoch front ends take 11,354 cells, 39% of the top's own logic.
+The four epoch front ends take 11,324 cells, 39% of the top's own logic.
 Each registers its partition's dump port, because the dump returns cross
 the die, forms the magnitudes in a 32-bit pipeline of three stages, and
 builds one record while it holds the previous one. Four partitions can
 therefore end an epoch in the same slot without a stall (section 4.3).
 The fix for review finding SP-5 (section 14) added the two 34-bit
 sideband prompt sums and their shift to every front end. The sources
-before that fix (commit ``c5dafe1``), synthesized and counted in the
-same way, gave 8,266 cells for the front ends, 7,430 for the epoch
-processor and 25,957 for the top's own logic. The fix therefore added
-3,088 cells to the front ends and 272 to the epoch processor. The epoch
+before that fix (commit ``c5dafe1``), synthesized with the same script,
+constraints and partition views and counted in the same way, gave 8,243 cells for the front ends, 7,483 for the epoch
+processor and 25,973 for the top's own logic. The fix therefore added
+3,081 cells to the front ends and 210 to the epoch processor. The epoch
 processor holds the two discriminators and the two loop filters, whose
 shifts are set at run time (section 6.11), and the bump-jump test
 (section 6.12), at an initiation interval of 4 cycles.
 
-The partition's standard-cell area of 0.301 mm2 after synthesis is close
-to the 0.307 mm2 that the plan derived below, although it has 1,700
-cells more than the estimate.
+The partition's standard-cell area of 0.302 mm2 after synthesis is close
+to the 0.307 mm2 that the plan derived below, although it has about
+1,700 cells more than the estimate.
 
 The outlines were first derived from the customer's estimates, as shown
 below, and the figures of the trial placement are given beside them.
