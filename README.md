@@ -46,7 +46,7 @@ levels on the frozen RTL: the partition of the first full pass and the top route
 | Throughput | 16,000 channel-samples per 1000 cycles | 16,000 | bench `+test=workload` |
 | Epoch update latency | at most 100 cycles | 31 cycles | bench `+test=epoch_latency` |
 | Scan shift and memory BIST in simulation on the final netlists | pass | pass on the routed netlists of both levels | `make routed-sim-checks`, Third pass |
-| Cells (estimate) | about 82,000 | about 100,800 after synthesis (partition 18,707, top's own logic 25,960) | First full pass |
+| Cells (estimate) | about 82,000 | 104,076 standard cells after synthesis of the current sources (partition 18,707, top's own logic 29,248), about 100,800 in the frozen sources of the layouts | `make cell-counts`, First full pass |
 
 ## Building and checking
 
@@ -75,7 +75,8 @@ fail), `make virus-maps` (virus activity and drop maps whatever the drop), `make
 in `doc/images`), `make sim-checks` and `make routed-sim-checks` (scan shift through every chain, a four-state
 start from X and memory BIST on the placed or routed netlists), `make clock-insertion`, `make flat-timing` and
 `make layout-figures` (the hierarchy scripts, with bad inputs in `make hierarchy-cases`), `make virus-checks`
-(virus power and IR drop at 1.25 times the larger virus), `make images`, `make pictures` (the committed PNGs,
+(virus power and IR drop at 1.25 times the larger virus), `make cell-counts` (cells, registers and area of both
+synthesized netlists by RTL unit, after a cut netlist that must fail), `make images`, `make pictures` (the committed PNGs,
 reduced to 32 colours), `make clean`. The routed top reads the routed partition views with `PART_VIEWS=routed`.
 `make signoff` rebuilds both levels to GDS and runs the sign-off command whole on each, one after the other, and
 the project's scripts. Results go to `build/`, which is never committed.
