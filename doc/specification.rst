@@ -1333,10 +1333,10 @@ Level                       Die (um)                Area (mm2)  Cells measured  
 Block                       4131.36 x 1874.88       7.746       about 100,800   21,970
 ==========================  ======================  ==========  ==============  =========
 
-Synthesis of the partition with the three changes (``make synth-part``)
-gives 18,726 cells and 3,115 registers, against 18,711 and 3,086 above,
-and the core reset then reaches 458 registers instead of 2,673. The
-partition has not been laid out again since.
+Synthesis of the partition with the three changes and the ``ring_clk``
+tree's mux (``make synth-part``, sources of commit ``ee14633``) gives
+18,711 cells and 3,115 registers, against 18,711 and 3,086 above, and the
+core reset then reaches 458 registers instead of 2,673.
 
 The counts of the current sources by unit, with the cells that the SP-5
 fix added, are given in section 10.1, and the customer's estimates in
