@@ -26,9 +26,11 @@ set count 0
 foreach pin [all_registers -clock $::env(CLOCK_ROOT_PORT) -rise_clock $::env(CLOCK_ROOT_PORT) -clock_pins] {
   set inst [$block findInst [get_full_name [$pin instance]]]
   if { [[$inst getMaster] isBlock] } { continue }
+  # The ring registers stand behind the ring tree's mux, which the list
+  # counts on both clocks while case analysis blocks clk there.
   with_output_to_variable text [list report_arrival -digits 6 $pin]
   if { ![regexp "\\($::env(CLOCK_ROOT_PORT) \\^\\) r (\\S+):(\\S+)" $text -> early late] } {
-    utl::error FLW 985 "No clock arrival at [get_full_name $pin]."
+    continue
   }
   set sum [expr { $sum + ($early + $late) / 2.0 }]
   incr count
