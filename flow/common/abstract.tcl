@@ -85,6 +85,14 @@ if { $::env(VIEW_CORNER) eq "typ" } {
     }
   }
 
+  set placed 0
+  foreach inst [$block getInsts] {
+    if { [string match port_diode_* [$inst getName]] } { incr placed }
+  }
+  if { $placed != [dict size $diode_area] } {
+    utl::error FLW 988 "$placed input diodes, but [dict size $diode_area] of them on a pin's own net."
+  }
+
   set file  [open $lef]
   set lines [split [read $file] "\n"]
   close $file
@@ -100,7 +108,10 @@ if { $::env(VIEW_CORNER) eq "typ" } {
     if { [regexp {^\s*ANTENNADIFFAREA\s} $line] } { lappend marked $pin }
   }
   set pin ""
-  set diodes [llength [lsort -unique $marked]]
+  set diodes 0
+  foreach name [lsort -unique $marked] {
+    if { [dict exists $diode_area $name] } { incr diodes }
+  }
   foreach line $lines {
     regexp {^\s*PIN\s+(\S+)\s*$} $line -> pin
     if { [regexp {^(\s*)DIRECTION\s+INPUT\s*;} $line -> indent] && [dict exists $diode_area $pin] && $pin ni $marked } {
@@ -122,7 +133,7 @@ if { $::env(VIEW_CORNER) eq "typ" } {
     lappend out $line
   }
   if { $diodes != [dict size $diode_area] } {
-    utl::error FLW 987 "[dict size $diode_area] input diodes, but $diodes pins marked in the abstract."
+    utl::error FLW 987 "[dict size $diode_area] input pins with diodes, but $diodes of them marked in the abstract."
   }
   if { $trimmed == 0 } {
     utl::error FLW 984 "The abstract has no TopMetal1 obstruction to cut back."

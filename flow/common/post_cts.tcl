@@ -256,15 +256,19 @@ foreach bterm [$block getBTerms] {
   if { [$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports } { continue }
   set net [$bterm getNet]
   if { $net eq "NULL" } { continue }
+  # An input's antenna diode stays on the pin's own net.
   set direct 0
+  set loads {}
   foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] && ![is_buffer_master [[$iterm getInst] getMaster]] } {
-      set direct 1
-    }
+    set master [[$iterm getInst] getMaster]
+    if { ![$iterm isInputSignal] } { continue }
+    if { [info exists ::env(PORT_DIODE_CELL)] && [$master getName] eq $::env(PORT_DIODE_CELL) } { continue }
+    lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if { ![is_buffer_master $master] } { set direct 1 }
   }
   if { !$direct } { continue }
   set stem [string map {[ _ ] {}} [$bterm getName]]
-  insert_buffer -net [$net getName] -buffer_cell $::env(INPUT_PORT_BUFFER) \
+  insert_buffer -load_pins [get_pins $loads] -buffer_cell $::env(INPUT_PORT_BUFFER) \
     -buffer_name ${stem}_input -net_name ${stem}_buffered
   puts "Input port [$bterm getName]: buffered"
 }
@@ -274,7 +278,12 @@ set kept 0
 foreach bterm [$block getBTerms] {
   if { [$bterm getName] in $clock_ports || [$bterm getNet] eq "NULL" } { continue }
   if { [$bterm getIoType] ni {INPUT OUTPUT} || [$bterm getSigType] in {POWER GROUND} } { continue }
-  set iterms [[$bterm getNet] getITerms]
+  set iterms {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if { [info exists ::env(PORT_DIODE_CELL)] &&
+         [[[$iterm getInst] getMaster] getName] eq $::env(PORT_DIODE_CELL) } { continue }
+    lappend iterms $iterm
+  }
   if { [$bterm getIoType] eq "INPUT" && [llength $iterms] != 1 } { continue }
   foreach iterm $iterms {
     if { [$bterm getIoType] eq "OUTPUT" && ![$iterm isOutputSignal] } { continue }
