@@ -22,8 +22,7 @@ The customer's estimate is about 82,000 cells for the block, about
 17,000 in each partition and 14,000 in the top's own logic. The design
 is larger. Synthesis of the current sources gives the standard-cell
 counts below, before scan, the clock tree and repair, and the 17 SRAMs
-come on top of them. Section 10.1 gives the counts by unit and where the
-top's extra cells are.
+come on top of them.
 
 ==========================  ===================  ===========  =========
 Level                       Customer's estimate  Synthesized  Registers
@@ -33,13 +32,12 @@ Level                       Customer's estimate  Synthesized  Registers
 Block                       82,000               104,076      22,577
 ==========================  ===================  ===========  =========
 
-Other figures marked as estimates are replaced by measured ones at RTL
-freeze.
+Section 10.1 gives the counts by unit and where the top's extra cells
+are.
 
 The port list, the register map and the protocols are given in the
-*Forth-CORR interface specification*. The port
-budgets are derived in the
-*Forth-CORR port timing budgets*.
+*Forth-CORR interface specification*. The port budgets are derived in
+the *Forth-CORR port timing budgets*.
 
 
 2 Data flow and rates
@@ -164,7 +162,7 @@ Stage  Work
 
 Every SRAM output is captured by a register placed at the macro pins,
 with no logic in between. The flush is pipelined as read, capture, add
-and write, in 12 steps: steps 0 to 10 handle the tap words and step 11
+and write, in 12 steps. Steps 0 to 10 handle the tap words and step 11
 the phase write-back and the rate beat of the dump. The cycles of one
 step are given below, counted from the cycle in which it is issued.
 
@@ -180,7 +178,7 @@ Cycle  Work of one flush step
 4      macro write, dump beat at the partition pins
 =====  ================================================================
 
-The holding register stands with the block accumulators in the
+The holding register is placed with the block accumulators in the
 correlator band, two SRAM rows north of the accumulator SRAM ports
 (section 10.2). The step's block sum crosses that distance in cycle 2,
 while the macro reads, and the operand register is placed beside the
@@ -214,10 +212,11 @@ and a channel moved to a new satellite starts clean.
 
 An epoch update is applied only while the channel is enabled and
 expects one. The flush that ends an epoch sets that expectation, and a
-stop, a start or a memory BIST run before the update arrives clears it. The partition then discards the update and still
-answers ``nco_done``, so a stop followed by a quick restart never
-applies the old satellite's update to the new one. What a stop does to
-a flush under way is given in the interface specification (section 10).
+stop, a start or a memory BIST run before the update arrives clears it.
+The partition then discards the update and still answers ``nco_done``,
+so a stop followed by a quick restart never applies the old satellite's
+update to the new one. What a stop does to a flush under way is given
+in the interface specification (section 10).
 
 3.4 Pending loads
 -----------------
@@ -799,11 +798,12 @@ The core clock enters at the south-west corner. A trunk of fixed buffers
 runs north in the west margin and east along the south edge of the top
 strip to the core clock mux at the middle of the strip. From the mux an
 H-tree of fixed buffers reaches the four partition ``clk`` pins (the
-middle of each north edge): a buffer beside the mux drives one branch to
+middle of each north edge). A buffer beside the mux drives one branch to
 the middle of each pair of partitions, where a second buffer drives the
-two pins, so all four paths have equal length and equal buffers. The top's own registers hang on a separate tree from the same
-mux, whose root delay brings their mean arrival to the mean arrival of
-the partitions' registers. A partition's tree starts at its pin with no
+two pins, so all four paths have equal length and equal buffers. The
+top's own registers are clocked by a separate tree from the same mux,
+whose root delay brings their mean arrival to the mean arrival of the
+partitions' registers. A partition's tree starts at its pin with no
 added delay.
 
 Every register and SRAM clock pin of both levels lies in one window of
@@ -811,9 +811,11 @@ at most 0.7 ns that ends no later than 3.9 ns after the port edge at the
 slow corner. The window is the spread of the late arrivals, with the 5%
 derate, over all these pins. The difference between the early and the
 late arrival on one register pair's clock path is charged to that pair's
-setup and hold checks, not to the window. The north-edge outputs set the earlier limit. The output
-budget of 4.3 ns leaves ``8.5 - 4.3 - 0.25 = 3.95 ns`` from the ``clk``
-port edge to the output pin. The registers that drive ``dump_*`` and
+setup and hold checks, not to the window.
+
+The north-edge outputs set the earlier limit. The output budget of
+4.3 ns leaves ``8.5 - 4.3 - 0.25 = 3.95 ns`` from the ``clk`` port edge
+to the output pin. The registers that drive ``dump_*`` and
 ``code_ready`` are therefore clocked at most 3.2 ns after the port edge,
 which leaves about 0.75 ns for clock-to-output, the output buffer and
 the wire. The split is given below.
@@ -834,11 +836,11 @@ The 0.7 ns window is split into 0.05 ns between the four partition pins,
 partitions' mean. The partition's share includes its SRAM clock pins,
 whose lead for input hold stays inside it. The window's end depends on
 where the partitions' trees fall in their share, so it is not expected
-to reach 3.2 ns. The north output registers therefore hang on early
-branches of their own, fed by one root buffer from the first net of the
-top's tree that leaves room for them, and they lie at the early end of
-the window. The sign-off configuration lists them as registers clocked
-apart for pin timing. The port budgets count from the mean clock arrival
+to reach 3.2 ns. The north output registers are therefore clocked from
+early branches of their own, fed by one root buffer from the first net
+of the top's tree that leaves room for them, and they lie at the early
+end of the window. The sign-off configuration lists them as registers
+clocked apart for pin timing. The port budgets count from the mean clock arrival
 at the block's registers, so the SoC balances its own clock to the
 block's insertion (see the integration notes).
 
@@ -863,9 +865,10 @@ Reset              Effect
 =================  ===================================================
 ``rst_n``          Every channel disabled, a pending start and the
                    pending loads cancelled, FIFOs emptied, registers
-                   at reset values, block counter cleared. SRAM contents are
-                   undefined and must be reloaded. A BIST run is
-                   aborted. Ring requests for any node are refused.
+                   at reset values, block counter cleared. SRAM
+                   contents are undefined and must be reloaded. A BIST
+                   run is aborted. Ring requests for any node are
+                   refused.
 ``ring_rst_n``     Ring nodes drop every packet in transit. A request
                    in flight is lost and the host times out and
                    retries. The core goes on tracking.
@@ -941,15 +944,14 @@ Mode       ``test_mode``    ``scan_en``  Clocks
 =========  ===============  ===========  ==================================
 
 In ``shift`` every clock gate is open, because ``scan_en`` drives its
-test enable, and the asynchronous resets are held inactive. Scan
-capture (``test_mode`` 1, ``scan_en`` 0) runs every domain on
-``jtag_tck``. In both test modes a partition's ring registers take the
-test clock from its ``clk`` pin through its ring clock mux, and its
-``ring_clk`` pin is unused. The TAP data
-registers are clocked by ``jtag_tck`` directly while the core registers
-get it through the mux and the tree. Capture is therefore timed as a
-fourth mode, ``capture``, with no asynchronous exception between the
-domains, and hold must be closed in it.
+test enable, and the asynchronous resets are held inactive. Scan capture
+(``test_mode`` 1, ``scan_en`` 0) runs every domain on ``jtag_tck``. In
+both test modes a partition's ring registers take the test clock from
+its ``clk`` pin through its ring clock mux, and its ``ring_clk`` pin is
+unused. The TAP data registers are clocked by ``jtag_tck`` directly
+while the core registers get it through the mux and the tree. Capture is
+therefore timed as a fourth mode, ``capture``, with no asynchronous
+exception between the domains, and hold must be closed in it.
 
 9.2 Scan chains
 ---------------
@@ -959,10 +961,10 @@ register, which control the test. Each partition has 4 chains and the
 top 4, 20 in all (port map in the interface specification). The chains
 are stitched by location after placement, with lock-up elements where a
 chain crosses a tree or a domain. In the RTL the scan outputs are tied
-low. The plan estimated about 700 registers per chain. In the trial
-placement a partition chain holds 766 to 769 registers and a top chain
-2,400 to 2,404, because the top's own logic holds three times the
-registers of a partition on the same number of chains.
+low. The top's own logic holds three times the registers of a partition
+on the same number of chains, so a top chain is about three times as
+long as a partition chain. The chain lengths of the routed layouts are
+given in the integration notes (section 7.1).
 
 9.3 Memory BIST
 ---------------
@@ -1089,23 +1091,24 @@ Each registers its partition's dump port, because the dump returns cross
 the die, forms the magnitudes in a 32-bit pipeline of three stages, and
 builds one record while it holds the previous one. Four partitions can
 therefore end an epoch in the same slot without a stall (section 4.3).
-The fix for review finding SP-5 (section 14) added the two 34-bit
-sideband prompt sums and their shift to every front end. The sources
-before that fix (commit ``c5dafe1``), synthesized with the same script,
-constraints and partition views and counted in the same way, gave 8,243 cells for the front ends, 7,483 for the epoch
-processor and 25,973 for the top's own logic. The fix therefore added
-3,081 cells to the front ends and 210 to the epoch processor. The epoch
-processor holds the two discriminators and the two loop filters, whose
-shifts are set at run time (section 6.11), and the bump-jump test
-(section 6.12), at an initiation interval of 4 cycles.
+The two 34-bit sideband prompt sums of every front end and their shift
+(section 6.11) take 3,081 cells of the front ends and 210 of the epoch
+processor. These are the differences from the sources before the fix
+for review finding SP-5 (commit ``c5dafe1``, section 14), which gave
+8,243 cells for the front ends, 7,483 for the epoch processor and
+25,973 for the top's own logic with the same script, constraints and
+partition views, counted in the same way. The epoch processor holds the
+two discriminators and the two loop filters, whose shifts are set at run
+time (section 6.11), and the bump-jump test (section 6.12), at an
+initiation interval of 4 cycles.
 
 The partition's standard-cell area of 0.302 mm2 after synthesis is close
 to the 0.307 mm2 that the plan derived below, although it has about
 1,700 cells more than the estimate.
 
-The outlines were first derived from the customer's estimates, as shown
-below, and the figures of the trial placement are given beside them.
-The outline is fixed at RTL freeze from measured area.
+The outlines are derived from the customer's estimates as shown below,
+beside the figures of record "Trial placement". The outlines fixed at
+RTL freeze from measured area are given in section 14.
 
 =========================  ==================  =========  ======================
 Item                       Plan                Basis      Trial placement
@@ -1135,8 +1138,8 @@ three 25 um channels are 3915 um wide, which leaves 85 um for the west
 and east margins in 4.0 mm. The partitions and a 0.5 mm strip take 1.75
 mm of the 1.82 mm height. The top outline is 2.20:1. The strip height
 follows from that ratio and not from the top's own area, so the strip
-is sparse. The plan expected under 20% utilization, and the trial
-placement gave 33.0% with the measured top logic. The room is left to
+is sparse, under 20% utilization with the estimated top logic and 33.0%
+with the measured one (record "Trial placement"). The room is left to
 the broadcast and dump buses and the clock tree.
 
 10.2 Partition
@@ -1144,9 +1147,9 @@ the broadcast and dump buses and the clock tree.
 
 SRAM pins are on the bottom edge, and Metal1 to Metal4 are blocked over
 the macros. The macros are therefore placed in pairs that face one logic
-band. The stack from north to south is given below. The macros are flush
-with the west edge, and the east column beside them (about 175 um)
-carries the north-south buses.
+band. They are flush with the west edge, and the east column beside them
+(about 175 um) carries the north-south buses. The stack from north to
+south is given below.
 
 =========================  ===========  ===========  =====================
 Row                        Orientation  Height (um)  Contents
@@ -1175,18 +1178,18 @@ on the east edge.
 10.3 Top
 --------
 
-The four partitions stand in a row along the south, 24.96 um apart, with
-``u_part0`` at the west. Each stands on the routing track grid (0.48 um
-across, 0.42 um up), so that its pins lie on the top's tracks, and the
-channel is the widest whole number of tracks within 25 um. The top's own logic is a strip along the north.
-The sample buffer is at the west end of the strip, near the sample
-input. The epoch processor and the loop state SRAM are at its middle,
-with the code router and the dump output near the north edge. The ring
-node is at the east end. The ring runs from the east edge to the top
-node, west to ``u_part0``, through the partitions in order and out from
-``u_part3`` on the east edge. The TAP and the BIST sequencer sit in the
-strip, and their south-edge ports reach it through a channel, which the
-40 ns test clock allows.
+The four partitions are placed in a row along the south, 24.96 um apart,
+with ``u_part0`` at the west. Each is placed on the routing track grid
+(0.48 um across, 0.42 um up), so that its pins lie on the top's tracks,
+and the channel is the widest whole number of tracks within 25 um. The
+top's own logic is a strip along the north. The sample buffer is at the
+west end of the strip, near the sample input. The epoch processor and
+the loop state SRAM are at its middle, with the code router and the dump
+output near the north edge. The ring node is at the east end. The ring
+runs from the east edge to the top node, west to ``u_part0``, through
+the partitions in order and out from ``u_part3`` on the east edge. The
+TAP and the BIST sequencer are placed in the strip, and their south-edge
+ports reach it through a channel, which the 40 ns test clock allows.
 
 
 11 Power grid and IR drop
@@ -1225,9 +1228,10 @@ The virus is the testbench's workload run: all 64 channels in full-BOC
 lock with epochs aligned, full-scale alternating samples, alternating
 code chips, ``dump_ready`` always high and every clock gate open. Scan
 shift with alternating chain loads is measured too, and the larger
-power sets the virus. On the routed layout of both levels the workload is
-the larger (record "Second pass": 159.6 mW against 116.4 mW for scan shift
-at the top, each partition counted at its own workload power).
+power sets the virus. On the routed layout of both levels the workload
+is the larger. In record "Second pass" the top drew 159.6 mW in the
+workload and 116.4 mW in scan shift, each partition counted at its own
+workload power.
 
 
 12 Targets
@@ -1288,9 +1292,8 @@ Target                                     Check
 ``make sim-checks`` runs all six. ``make sim-cases`` runs the partition
 checks on bad netlists (swapped or bypassed scan registers, an open
 control output, a stuck SRAM output), on each of which its check must
-fail. All six checks ran on the placed netlists of both levels and
-passed. They have not run on routed netlists, because no level has been
-routed yet.
+fail. All six checks passed on the routed netlists of both levels
+(record "Third pass", section 5).
 
 
 14 RTL freeze

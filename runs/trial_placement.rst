@@ -33,7 +33,7 @@ Cell area after placement   366,095 um2       808,422 um2
 Outline                     987.84 x 1285.20  4121.76 x 1871.10
 Aspect ratio                1.301             2.203
 Utilization (placed)        49.3%             33.0%
-Scan chains                 4 (769 to 766)    4
+Scan chains                 4 (769 to 766)    4 (2,404 to 2,400)
 WNS / TNS                   +0.740 / 0        +1.459 / 0
 Hold (ideal clocks)         -0.376            -0.448
 ==========================  ================  ================
