@@ -14,9 +14,10 @@ Forth-CORR has five interfaces besides its clocks and resets: the sample
 input, the code load port, the dump output, the register ring and the
 test access port with the scan ports. Every valid/ready port is
 registered at the boundary, and no port accepts a transfer while the
-logic behind it is in reset. The interfaces are listed below. Their
-budgets are given in the *Forth-CORR integration notes* and derived in the *Forth-CORR port timing budgets*. The arithmetic behind every field is given in the
-*Forth-CORR specification*.
+logic behind it is in reset. The budgets of the interfaces are given in
+the *Forth-CORR integration notes* and derived in the *Forth-CORR port
+timing budgets*. The arithmetic behind every field is given in the
+*Forth-CORR specification*. The interfaces are listed below.
 
 ====================  ==================  ========================
 Interface             Edge                Clock
@@ -34,8 +35,8 @@ Scan                  south               ``jtag_tck``, shift mode
 2 Ports of forth_corr
 =====================
 
-The ports of the top level are listed below. Directions are seen from
-the block.
+Directions are seen from the block. The ports of the top level are
+listed below.
 
 =====================  ===  =====  ============  ===========================
 Port                   Dir  Width  Clock         Function
@@ -77,9 +78,9 @@ chains, and ``k = 4 + 4p + j`` is chain ``j`` of ``u_part<p>``.
 ====================
 
 The partition has the parameter ``LANES`` (4, never overridden, and the
-only value the RTL implements). Its ports are listed below. All data
-ports are on ``clk`` except the ring ports, and every input is
-registered at the boundary.
+only value the RTL implements). All data ports are on ``clk`` except the
+ring ports, and every input is registered at the boundary. The ports are
+listed below.
 
 ======================  ===  =====  ======  ==================================
 Port                    Dir  Width  Edge    Function
@@ -287,8 +288,8 @@ Beat   Bits      Field
 3      [15:0]    data [15:0]
 =====  ========  ==============================================
 
-The packet types are listed below. A response carries the type of its
-request plus 8.
+A response carries the type of its request plus 8. The packet types
+are listed below.
 
 ======  ===================
 Type    Packet
@@ -363,10 +364,10 @@ restarts such a channel instead of repeating the write.
 8.1 Top node
 ------------
 
-The top node (node 0) holds the registers below. All registers are 32
-bits wide at word addresses. Unused bits read as 0. Writes to the
-read-only registers (``ID``, ``BLOCK``, ``LATENCY``) are answered done
-and change nothing. Any other address is answered with status 2.
+All registers are 32 bits wide at word addresses, and unused bits read
+as 0. Writes to the read-only registers (``ID``, ``BLOCK``,
+``LATENCY``) are answered done and change nothing. Any other address is
+answered with status 2. The top node (node 0) holds the registers below.
 
 ================  ==========  ======  ===============  =====================================
 Address           Name        Access  Reset            Contents
@@ -402,10 +403,11 @@ until no epoch record is held at the top or in the epoch processor.
 8.2 Partition nodes
 -------------------
 
-Each partition node (node ``1 + part_id``) holds the registers below.
-Writes to the read-only registers (``ID``, ``ENABLE``, ``BLOCK``) are
-answered done and change nothing, and reads of ``START`` and ``STOP``
-return 0. Any other address is answered with status 2.
+Writes to the read-only registers (``ID``, ``ENABLE``, ``BLOCK``) of a
+partition node are answered done and change nothing, and reads of
+``START`` and ``STOP`` return 0. Any other address is answered with
+status 2. Each partition node (node ``1 + part_id``) holds the registers
+below.
 
 ================  ==========  ======  ==================  ==================================
 Address           Name        Access  Reset               Contents
@@ -441,7 +443,7 @@ is pending, or the block used equals the pending block, the channel's bit
 is set in the mask and the write is answered at once with status 0 and
 the block used as data. A start for another block while starts are
 pending is held and answered only once every pending start has taken
-effect; its block used is then worked out from ``BLOCK`` at that time.
+effect. Its block used is then worked out from ``BLOCK`` at that time.
 Each channel in the mask starts at its prefetch for the pending block,
 and its bit then clears. ``ENABLE`` reads 0 for a channel whose start is
 still pending.
@@ -707,9 +709,9 @@ Requests during the run             Every node refuses requests (status 1),
 ======================
 
 The partitions take the block's ``rst_n`` and ``ring_rst_n`` directly,
-so no partition is reset alone. Each reset of the block alone has the
-effect at the ports given below. The internal effect is described in the
-specification.
+so no partition is reset alone. The internal effect of each reset is
+described in the specification. Each reset of the block alone has the
+effect at the ports given below.
 
 ==============  ==============================  ==============================  ==============================
 Ports           ``rst_n`` low                   ``ring_rst_n`` low              ``jtag_trst_n`` low
@@ -739,13 +741,12 @@ A reset in mid-traffic also has the effects below.
   it. The core side of a node completes a request that it holds and
   discards its response (section 7.3).
 * A TAP reset abandons an instruction or data scan in progress and ends
-  the start request
-  level. If that level had risen less than two ``clk`` cycles before, a
+  the start request level. If that level had risen less than two ``clk`` cycles before, a
   run may or may not start, and ``busy`` in MBIST_STATUS shows which.
 
-The behaviour in the first cycles after each reset ends is given below.
 The synchronizers release two cycles of the domain's own clock after the
-reset port rises.
+reset port rises. The behaviour in the first cycles after each reset
+ends is given below.
 
 ==================  =============================================================
 Reset released      First access after release
@@ -774,7 +775,7 @@ The TAP follows the IEEE 1149.1 state machine, with TDI and TMS taken on
 the rising edge of ``jtag_tck`` and TDO changed on the falling edge. It
 has no boundary-scan register. ``jtag_tdo`` is driven low outside the
 shift states. The instruction register is 4 bits long and captures
-0001. The instructions are listed below. Every other code selects
+0001. The instructions are listed below, and every other code selects
 BYPASS.
 
 =====  ==============  ======  ==============================================
@@ -797,6 +798,7 @@ level falls at the next Capture-DR or Capture-IR and in
 Test-Logic-Reset, so every new write of a 1 gives a new rise. The
 sequencer starts a run on a rise that it sees while it is idle, and
 ignores a rise during a run. A level raised while the core is in reset,
-or still high when a core reset ends, starts no run: the sequencer
-counts no rise until three cycles after the core reset ends. A run passes when
-``busy`` is 0, every done bit is 1 and every fail bit is 0.
+or still high when a core reset ends, starts no run, because the
+sequencer counts no rise until three cycles after the core reset ends. A
+run passes when ``busy`` is 0, every done bit is 1 and every fail bit is
+0.
