@@ -28,8 +28,8 @@ Level                       Outline (um)            Ratio
 ``corr_part`` (each)        990.24 x 1288.98        1.302:1
 ==========================  ======================  ==========
 
-The four partitions stand in a row along the south edge, and the top's
-own logic fills a strip along the north edge.
+The four partitions are placed in a row along the south edge, and the
+top's own logic fills a strip along the north edge.
 
 
 2 Pins and supply
@@ -38,10 +38,10 @@ own logic fills a strip along the north edge.
 2.1 Pins
 --------
 
-Every signal pin lies on the edge listed below. The pin placer sets each
-pin's position within its span, and the LEF abstract gives the final
-positions. The north and south pins are on Metal2 and the west and east
-pins on Metal3.
+The pin placer sets each pin's position within its span, and the LEF
+abstract gives the final positions. The north and south pins are on
+Metal2 and the west and east pins on Metal3. Every signal pin lies on
+the edge listed below.
 
 =================================================  ======  =========================
 Ports                                              Edge    Span (um)
@@ -121,12 +121,12 @@ roots through plain multiplexer cells, so it changes only while
 --------------------------------------
 
 The insertion of ``clk`` from its port to the block's registers at the
-slow corner is budgeted and measured as shown below, where the north
-output registers are those of ``dump_*`` and ``code_ready``. The measured
+slow corner is budgeted and measured as shown below. The north output
+registers are those of ``dump_*`` and ``code_ready``. The measured
 figures come from the flat insertion script on the routed netlists of
-record "Third pass" (section 5, ``make clock-insertion``). They will
-change with the next layout, whose clock tree is to bring the window
-back within its budget, and the record gives no mean arrival.
+record "Third pass" (section 5, ``make clock-insertion``), which gives
+no mean arrival. They will change with the next layout, whose clock tree
+is to bring the window back within its budget.
 
 =======================================  ==============  =====================
 Registers                                Budget          Third pass
@@ -142,8 +142,9 @@ arcs at the ``clk`` pin. The layout tool writes them from the routed
 database with propagated clocks and a source latency of 0, one view per
 corner. An SoC timing run with these views therefore sees the latency
 inside every setup, hold and clock-to-output arc. Section 4 gives the
-clock reference of the port budgets. No run record covers ``make handoff`` on the layout of record "Third pass", so
-the views' own figures are not given here.
+clock reference of the port budgets. No run record covers ``make
+handoff`` on the layout of record "Third pass", so the views' own
+figures are not given here.
 
 3.3 Resets
 ----------
@@ -176,8 +177,9 @@ mode the block holds its synchronized resets inactive.
 4 Port timing
 =============
 
-The port budgets on the SoC side are listed below. The derivation and
-the partition budgets are in the *Forth-CORR port timing budgets*.
+The derivation of the port budgets and the partition budgets are in the
+*Forth-CORR port timing budgets*. The port budgets on the SoC side are
+listed below.
 
 ==========================  ============  ==========================================
 Ports                       Clock         Budget
@@ -274,10 +276,8 @@ parasitics it was written from, and 10 ps is a fifth of the 50 ps hold
 uncertainty that the level above keeps.
 
 On the routed partition of the third pass every figure was within 4 ps
-(run "Partition views against flat timing" in the run records). Views
-written from the nominal SPEF at every corner, as before that run, failed
-on 34 of 36 figures, by up to 0.233 ns for setup at slow. A view with the
-setup and hold arcs of ``smp_valid`` swapped
+(record "Partition views against flat timing"). A view with the setup
+and hold arcs of ``smp_valid`` swapped
 (``tests/cases/timing_model_swapped.sed``) must fail the check, and
 ``make timing-model-case`` confirms that it does.
 
@@ -304,16 +304,16 @@ the ring packet format are in the interface specification.
 5. Load the primary code of each channel through the code port, words 0
    to 63, with bits 60 to 63 of word 63 repeating chips 0 to 3.
 6. Read ``BLOCK`` and choose a start block far enough ahead for every
-   START that follows (about one block per two requests; ``BLOCK + 40``
-   covers 64 channels). One block is 2.176 us.
+   START that follows (about one block per two requests, so
+   ``BLOCK + 40`` covers 64 channels). One block is 2.176 us.
 7. For each channel, write the carrier phase, carrier rate, code phase
    and code rate that hold at the first sample of the start block.
 8. Send START with that block for each channel. Each is answered at once
    with the block used. If the answer names another block, the named one
-   was too near; write the phases for the block given, which still go
+   was too near. Write the phases for the block given, which still go
    straight to the SRAM because the channel starts only at that block.
 
-The host keeps exactly one ring request outstanding. It sends the next
+The host keeps one ring request outstanding. It sends the next
 request only after the response has left ``ring_out``, and retries after
 a time-out, as the interface specification states.
 
