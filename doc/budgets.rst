@@ -1,6 +1,7 @@
-.. ============================================================================
-.. budgets.rst : port budgets of the partition and the top
-.. ============================================================================
+.. =====================================================================
+.. budgets.rst
+.. Port budgets of the partition and the top
+.. =====================================================================
 
 ==============================
 Forth-CORR port timing budgets
@@ -9,9 +10,9 @@ Forth-CORR port timing budgets
 The four partitions (``corr_part``) are hardened once and placed in a row
 along the south edge of the top (``forth_corr``). Every path between a
 partition and the top's own logic, and every path from a partition to a top
-port, is therefore timed in two separate runs. This document derives the
-partition's port budgets from the specification's port limits for the top and
-from the clock budget, so that the two runs together close the whole path.
+port, is therefore timed in two separate runs. The partition's port budgets
+follow from the specification's port limits for the top and from the clock
+budget, so that the two runs together close the whole path.
 
 1 Clock budget
 ==============
@@ -20,8 +21,8 @@ The core clock enters at the south-west corner. A trunk of fixed buffers
 carries it to the core clock mux at the middle of the top strip, an H-tree
 of fixed buffers carries it on to the middle of each partition's north edge,
 and the partition's own tree carries it to its registers and SRAMs. The
-top's own registers hang on a separate tree from the mux, delayed to the
-partitions' mean arrival, so every register of the hierarchy sits in one
+top's own registers are clocked by a separate tree from the mux, delayed to
+the partitions' mean arrival, so every register of the hierarchy lies in one
 window. The budget is given in the table below.
 
 =============================================  ===============
@@ -42,11 +43,11 @@ Window across the hierarchy                    0.7 ns
 The window is the spread of the late arrivals, with the 5% derate, over
 every register and SRAM clock pin, as the flat clock check measures it.
 The split follows from the layouts of the third pass (run table row 26,
-flat clock figures of that layout), which the table below compares with
-this budget. There the tree builder took the clock from the mux to the
-partition pins in 0.74 ns, each partition added a root buffer to bring its
-mean to 1.8 ns, and the top's registers were balanced to the partitions'
-latest register rather than to their mean.
+flat clock figures of that layout). There the tree builder took the clock
+from the mux to the partition pins in 0.74 ns, each partition added a root
+buffer to bring its mean to 1.8 ns, and the top's registers were balanced
+to the partitions' latest register rather than to their mean. The table
+below compares that layout with this budget.
 
 =============================================  ===========  ==========
 Segment (slow corner)                          Third pass   Budget
@@ -95,10 +96,10 @@ top's share of every path that crosses the boundary.
 3 Top ports
 ===========
 
-The specification's limits fix the budgets of the top's ports, given in the
-table below. Every valid/ready port is registered at the boundary, so these
-budgets reach into a partition only through the register ring and the scan
-chains, which pass the top without a register of their own.
+Every valid/ready port is registered at the boundary, so the budgets of the
+top's ports reach into a partition only through the register ring and the
+scan chains, which pass the top without a register of their own. The
+specification's limits fix these budgets, given in the table below.
 
 ================  ========================================  ========  ======  =========  ==========
 Interface         Ports                                     Clock     Period  Input max  Output max
@@ -122,12 +123,12 @@ The outputs ``code_ready`` and ``dump_*`` leave the top on its north edge with
 8.5 - 4.3 - 0.25 = 3.95 ns remain for the launching register's clock to
 output, the output buffer and the route to the pin.
 
-With the plan's first split of 2.3 ns to the partition pins and 2.3 ns inside,
+With an even split of 2.3 ns to the partition pins and 2.3 ns inside,
 every register would be clocked about 4.6 ns after the edge at the ``clk``
 port, and these paths would miss by 0.65 ns before any cell delay. The
-insertion is therefore budgeted from these outputs: their registers are
+insertion is therefore budgeted from these outputs. Their registers are
 clocked at most 3.2 ns after the port edge, which leaves about 0.75 ns for
-clock to output, buffer and wire, and every other register lies within the
+clock to output, buffer and wire. Every other register lies within the
 0.7 ns window above them, so no register is clocked later than 3.9 ns.
 
 Sign-off counts the budget from the mean register arrival, as section 2
@@ -150,9 +151,9 @@ register or register to pin). The top keeps D - 0.7 ns for its side, or
 D - 0.7 ns - B where the path also ends on a top port with budget B.
 
 The top's share is the larger one on the core clock, since the sample
-broadcast and the dump returns span the die. The sample buffer sits at the
-west end of the strip and the farthest partition pin about 3.4 mm east of it,
-while every partition port is registered in the port band behind its pin.
+broadcast and the dump returns span the die. The sample buffer is placed at
+the west end of the strip and the farthest partition pin about 3.4 mm east of
+it, while every partition port is registered in the port band behind its pin.
 The budgets are given in the table below.
 
 ================  ========================================  ==========  ===========  ===============  =========
@@ -205,18 +206,18 @@ crossing keeps a bound.
 8 Modes
 =======
 
-The constraints cover four modes at each level, listed in the table below.
-Capture is timed in addition to the three modes of the plan. In it every
-domain runs on ``jtag_tck`` with no exception between the domains, so hold
-between them is closed there.
+Capture is timed in addition to the three modes of the specification. In it
+every domain runs on ``jtag_tck`` with no exception between the domains, so
+hold between them is closed there. The constraints cover four modes at each
+level, listed in the table below.
 
 =======  =============  ===========  ========================================================
 Mode     ``test_mode``  ``scan_en``  Clocks
 =======  =============  ===========  ========================================================
 func     0              0            clk 8.5 ns, ring_clk 20 ns, jtag_tck 40 ns
 mbist    0              0            clk 8.5 ns, ring_clk 20 ns, jtag_tck 40 ns
-shift    1              1            jtag_tck 40 ns (partition: clk 40 ns, both trees)
-capture  1              timed        jtag_tck 40 ns (partition: clk 40 ns, both trees)
+shift    1              1            jtag_tck 40 ns (partition clk 40 ns, both trees)
+capture  1              timed        jtag_tck 40 ns (partition clk 40 ns, both trees)
 =======  =============  ===========  ========================================================
 
 In the partition's test modes the ring clock mux passes ``clk`` to the ring
