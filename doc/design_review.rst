@@ -17,10 +17,10 @@ from the second. The rows SP were found while the plan was refined into
 the specification. The rows CR come from the review of the changed clock
 plan (H-tree to the partition pins, the top's tree at the partitions'
 mean, the ring tree on ``clk`` in test mode), which had the requirements
-and the plan alone. Every fault shown has been fixed in the
-*Forth-CORR specification*, and every high or
-medium row names the testbench run (``+test=NAME``), assertion or flow
-run that covers it. The findings are listed below.
+and the plan alone. Every fix is written into the *Forth-CORR
+specification*, a fix that no layout meets yet is marked open, and every
+high or medium row names the testbench run (``+test=NAME``), assertion
+or flow run that covers it. The findings are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -121,8 +121,8 @@ run that covers it. The findings are listed below.
        the 0.7 ns skew.
      - medium
      - Balanced tree from the middle of the strip to the four partition
-       pins. Skew split into 0.2 ns between pins, 0.4 ns inside a
-       partition and 0.1 ns margin.
+       pins. The 0.7 ns window is split between the pins, the inside of a
+       partition and the top's own tree (specification, section 7.2).
      - flat insertion and skew script on every top run
    * - DR-10
      - With 3 lanes, 12 channels of 22 cycles take 264 cycles of a
@@ -169,20 +169,15 @@ run that covers it. The findings are listed below.
        is 0.65 ns late. Synthesis with an ideal clock passes, and
        clocking only these registers earlier breaks the skew limit.
      - high
-     - The north output registers get at most 3.2 ns of insertion and all
-       other registers at most 3.9 ns, split into 1.7 ns to 1.9 ns up to
-       the partition pins and 1.6 ns to 2.0 ns inside. The integration
-       notes state the clock reference of the port budgets. In the second
-       pass the north output registers are clocked at most 2.889 ns
-       after the port edge on branches of their own, and sign-off lists
-       them as clocked apart for pin timing. The top's other registers
-       still come at up to 4.86 ns (3.9 ns planned) and the partitions'
-       at up to 4.50 ns, so the skew across the hierarchy is 2.045 ns and
-       the case is still open.
+     - The north output registers get at most 3.2 ns of insertion on
+       early branches of their own and all other registers at most
+       3.9 ns, split as the specification gives (section 7.2). Sign-off
+       lists the north output registers as clocked apart for pin timing,
+       and the integration notes state the clock reference of the port
+       budgets. Open, because the skew across the hierarchy misses 0.7 ns
+       on every layout so far (record "Third pass", section 5).
      - flat insertion and skew script (``make clock-insertion``), sign-off
-       port timing of the top (second pass: insertion and skew fail,
-       sign-off clocks pass)
-       after the clock tree
+       port timing of the top
    * - SR-2
      - The ring has only valid and data. A host write to an NCO word stays
        pending for up to 256 cycles and a loop state write waits, so a
@@ -213,18 +208,15 @@ run that covers it. The findings are listed below.
        this.
      - high
      - A capture-mode timing run with every domain on ``jtag_tck`` and no
-       asynchronous exceptions between them, with hold closed. The
-       constraints of the mode are written. In the first full pass each
-       level met capture hold alone (partition +0.067 ns, top +0.109 ns),
-       but flat timing found -0.300 ns inside the partitions between
-       ``clk`` and ``ring_clk``, where the test clock reaches the
-       ``ring_clk`` registers 0.6 ns after the ``clk`` registers at fast
-       (-0.255 ns in the second pass). Feeding both clock muxes from one
-       test clock net aligned the partitions' pins but put the top's
-       ring-domain registers 2 ns before its core registers, so the case
-       is still open.
+       asynchronous exceptions between them, with hold closed. Inside a
+       partition the ``ring_clk`` tree starts at a clock mux that selects
+       the ``clk`` pin in the test modes, so both trees take the test
+       clock from one pin (specification, section 7.1). Open, because the
+       layouts recorded so far predate that mux and miss flat hold in
+       shift and capture inside the partitions (record "Third pass",
+       section 5).
      - sign-off capture mode of both levels, flat timing in capture
-       (``make flat-timing``; second pass: fails flat)
+       (``make flat-timing``)
    * - SR-5
      - ``rst_n`` falling 0.5 ns after an edge that accesses a code SRAM
        clears the address and control registers inside the macro's hold
@@ -251,7 +243,7 @@ run that covers it. The findings are listed below.
        north output registers at 3.10 ns, 1.05 times the late minus 0.95
        times the early arrival of a register pair gives 0.74 to 0.77 ns.
      - high
-     - Fixed in the text: the window is the spread of the derated late
+     - Fixed in the text. The window is the spread of the derated late
        arrivals over every register and SRAM clock pin, as the
        project's flat clock check measures it. The early and late
        difference on a register pair's clock path is charged to that
@@ -299,7 +291,7 @@ run that covers it. The findings are listed below.
        has a buffer at the mux and one at the middle of each pair, with
        the branches unbuffered on the upper layers. A trial on the third
        pass's placement gave the mux output at 1.21 ns and the pins at
-       1.65 ns (budgets, section 1).
+       1.65 ns (*Forth-CORR port timing budgets*, section 1).
      - trial in the budgets document, flat clock check
    * - CR-6
      - The SRAM clock lead has no figure, and the partition's share
@@ -368,7 +360,7 @@ run that covers it. The findings are listed below.
 2 Not reviewed
 ==============
 
-Nobody has yet checked the following:
+The following points have not been reviewed:
 
 * the ring node's four-phase handshake and its synchronizers,
 * how the scan chains cross clock domains,
