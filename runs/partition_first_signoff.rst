@@ -14,7 +14,7 @@ Partition first sign-off run
 partition routing trial (``build/corr_part/results/6_final.def`` and
 ``6_final.gds``), with the RTL, bench and constraints of commit
 ``2a1dde9`` and the testbench as it stood during its rework. It took 29
-minutes. Verdict: SIGNOFF FAIL.
+minutes, and its verdict was SIGNOFF FAIL.
 
 2 Results
 =========
@@ -24,31 +24,40 @@ decks included. The failures were of two kinds: pending rows under which
 nothing failed any more, and items that wait for the testbench or for a
 layout rebuilt from the current RTL. The checks are listed below.
 
-==========================  ==========================================================
-Check                       Result
-==========================  ==========================================================
-slack                       78 of 78 (four modes, three corners)
-clocks, electrical          32 of 32 and 37 of 37
-sdc, constrained,           all items
-exceptions
-drc, lvs                    no violation (the SRAM macros are black boxes to the
-                            decks; density was not checked)
-placement, routing,         no violation; the only failure was the stale pending
-antenna, grid, macros,      row of each
-corners, parasitics,
-crossings, equiv
-structure                   one latch not listed: ``scan_lockup_3_0``, the chain's
-                            lock-up latch
-rtl                         146 of 3,069 registers differ, in the partition register
-                            block: the layout predates the change that answers a
-                            START at once
-bench, coverage, mutants,   the testbench was being reworked, and its runs were
-gatesim                     renamed, so the configuration named runs that no longer
-                            existed
-power, ir                   the workload run failed on the routed netlist, which
-                            predates the START change
-record                      no row in the run figures file yet
-==========================  ==========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - slack
+     - 78 of 78 (four modes, three corners)
+   * - clocks, electrical
+     - 32 of 32 and 37 of 37
+   * - sdc, constrained, exceptions
+     - all items
+   * - drc, lvs
+     - no violation (the SRAM macros are black boxes to the decks, and
+       density was not checked)
+   * - placement, routing, antenna, grid, macros, corners, parasitics,
+       crossings, equiv
+     - no violation, and the only failure was the stale pending row of
+       each
+   * - structure
+     - one latch not listed, ``scan_lockup_3_0``, the chain's lock-up
+       latch
+   * - rtl
+     - 146 of 3,069 registers differ, in the partition register block,
+       because the layout predates the change that answers a START at
+       once
+   * - bench, coverage, mutants, gatesim
+     - the testbench was being reworked, and its runs were renamed, so
+       the configuration named runs that no longer existed
+   * - power, ir
+     - the workload run failed on the routed netlist, which predates the
+       START change
+   * - record
+     - no row in the run figures file yet
 
 Gate simulation from a random start also fired the SRAM wrapper's guard
 check at the first clock edge, before reset had acted (``fails from
