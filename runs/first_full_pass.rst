@@ -18,10 +18,10 @@ own unless they are marked as sign-off's.
 The first global route of the session missed setup at slow by 1.705 ns
 and hold at fast by 0.495 ns. At global route the latest clock sink had
 moved from 1.81 ns (after the tree) to 2.68 ns. The worst paths showed the
-cause, as in the lines below from the failing-path report: the router had
-led long port nets and clock trunks over Metal2 round the SRAM rows, and
-the net from ``bist_start`` to the BIST controller (1.1 mm apart) took
-2.1 ns of wire, 13 times its delay on the upper layers::
+cause. The router had led long port nets and clock trunks over Metal2
+round the SRAM rows, and the net from ``bist_start`` to the BIST controller
+(1.1 mm apart) took 2.1 ns of wire, 13 times its delay on the upper layers,
+as the line below from the failing-path report shows::
 
     end                           start       slack    wire    distance  length  per_mm  best_per_mm
     u_mbist.index[2]$_DFFE_PP0P_  bist_start  -1798.2  2102.2  1135.95   1483.9  2327.6  180.4
@@ -141,7 +141,7 @@ The first attempts showed three faults, each fixed before the next run:
 * The tree builder moved the unfixed trunk buffers next to the root, and
   the port then drove 3.4 mm of wire (1.34 ns).
 * The tree took ``buf_1`` and ``buf_2`` cells to balance the top against
-  the partitions' own trees, and once routed they drove up to 0.38 pF:
+  the partitions' own trees, and once routed they drove up to 0.38 pF, so
   the top's registers came at 5.85 ns. With ``buf_4`` and larger they
   come at 4.64 ns (mean, flat) and 4.84 ns at most.
 * The router left 124 markers: 70 shorts where wires to the partitions'
@@ -197,9 +197,9 @@ path in shift at fast runs from ``u_part0/u_ring_node.core_alive``
 The top has to bring the test clock to the two pins of each partition
 together.
 
-The layout figures are: partition 990.24 x 1288.98 um (1.302:1), top
-4131.36 x 1874.88 um (2.204:1), three channels of 25.00 um, and partition
-utilization 54.9%.
+The partition measures 990.24 x 1288.98 um (1.302:1) and the top
+4131.36 x 1874.88 um (2.204:1), with three channels of 25.00 um and a
+partition utilization of 54.9%.
 
 6 Virus power and IR drop
 =========================
@@ -207,9 +207,9 @@ utilization 54.9%.
 On the routed partition the workload virus (36.91 mW at typical) is
 larger than the scan-shift virus (18.67 mW), and at 1.25 times it the
 partition drops 3.65 mV on VDD and 3.14 mV on VSS from its 32 feed points
-a net, against 12 mV (``make virus-power-part ir-part``; record in the
-IR record). Sign-off's own power of the same workload is 41.16 mW; scaled
-to it, the drop is 4.1 mV.
+a net, against 12 mV (``make virus-power-part ir-part``, record "Virus
+power and IR drop"). Sign-off's own power of the same workload is
+41.16 mW, and scaled to it the drop is 4.1 mV.
 
 7 Top sign-off
 ==============
@@ -253,17 +253,21 @@ partitions' current drawn at their centres.
 8 A second top pass that was not kept
 =====================================
 
-A second pass of the top tried three fixes at once: the test clock's
-input of the core clock mux delayed by ten ``buf_4`` cells, which brought
-the partitions' ``clk`` pins within 0.063 ns of their ``ring_clk`` pins in
-the test modes (the ring pins had come 1.29 ns later at slow); the early
-branches fed only from nets with fewer than eight loads; and antenna
-repair with a 30% margin after global route. The north output registers
-then came at 3.30 ns, the router left two markers and one antenna net, and
-test-mode hold at the top fell to -1.87 ns at slow, since the delayed test
-clock now reaches the core tree after the test clock's own registers. The
-ECO undid its first three rounds, and the pass was stopped. The flow was
-set back to the first pass, whose sign-off runs are recorded above.
+A second pass of the top tried three fixes at once:
+
+* the test clock's input of the core clock mux delayed by ten ``buf_4``
+  cells, which brought the partitions' ``clk`` pins within 0.063 ns of
+  their ``ring_clk`` pins in the test modes (the ring pins had come
+  1.29 ns later at slow),
+* the early branches fed only from nets with fewer than eight loads,
+* antenna repair with a 30% margin after global route.
+
+The north output registers then came at 3.30 ns, the router left two
+markers and one antenna net, and test-mode hold at the top fell to -1.87
+ns at slow, since the delayed test clock now reaches the core tree after
+the test clock's own registers. The ECO undid its first three rounds, and
+the pass was stopped. The flow was set back to the first pass, whose
+sign-off runs are recorded above.
 
 9 Open
 ======
