@@ -11,9 +11,10 @@ The pass kept the partition of the first full pass as it was (its routed
 and repaired database, RTL of commit ``19906fa``) and took the top through
 clock tree, routing, ECO and GDS again, with the fixes that the first
 pass's sign-off called for. Both levels then ran sign-off whole with
-``--record``, and the top's run had not ended at the session's stop. The flow's threads stayed at eight. A top run at four
-threads gave the same figures in every stage, so the top's results do not
-depend on the thread count.
+``--record``, and the top's run had not ended at the session's stop. The
+flow's threads stayed at eight. A top run at four threads gave the same
+figures in every stage, so the top's results do not depend on the thread
+count.
 
 1 The first pass's top run
 ==========================
@@ -88,7 +89,7 @@ Not kept:
   core clock mux's net (the tree builder had fed it through eight more
   buffers) brought the partitions' two clock pins together, but left the
   top's ring-domain registers 2 ns before its core registers in capture
-  mode: test-mode hold before the ECO fell from -0.47 to -1.40 ns at slow,
+  mode. Test-mode hold before the ECO fell from -0.47 to -1.40 ns at slow,
   and the ECO could not repair ``u_code_router.count[0]`` (-0.95 ns).
 - Early branches from tree nets with room. Limiting each feed net to eight
   loads without roots of their own spread the branches over two nets,
@@ -125,11 +126,12 @@ kit's decks among them.
 5 Top layout and sign-off
 =========================
 
-The routed top of the whole run (flow of commit ``21d0aa0``) had no router
-marker and no antenna net by the flow's own check. The ECO closed its own reading in every scene (the
-table gives the worst of each, in ns, with the wire delays scaled to
-sign-off's corners). The 828 partition input diodes and 51 ring hops are
-in place, and the two early roots feed five and four branch buffers.
+The routed top of the whole run (flow of commit ``21d0aa0``) had no
+router marker and no antenna net by the flow's own check. The ECO closed
+its own reading in every scene (the table gives the worst of each, in
+ns, with the wire delays scaled to sign-off's corners). The 828
+partition input diodes and 51 ring hops are in place, and the two early
+roots feed five and four branch buffers.
 
 ==============  =============  ============  ===========  ==========
 Scene           Setup before   Hold before   Setup after  Hold after
@@ -144,11 +146,12 @@ The top's whole run (``signoff run signoff/forth_corr.toml --record``)
 had not ended when the session stopped, 2 hours and 43 minutes after its
 start, since its extra DRC decks 0 and 4 were still running. It has no
 final line and wrote no figures to ``runs/signoff.csv``. Every other
-check had ended. It passed every timing item: setup +0.208 ns at slow and hold +0.075 ns at
-fast in every mode, clocks (the north output registers listed as clocked
-apart), electrical (every clock buffer within the fanout of 8), antenna,
-power, LVS and the function checks, among them mutants and gate
-simulation with the new bench run. Its misses are below::
+check had ended. It passed every timing item, with setup +0.208 ns at
+slow and hold +0.075 ns at fast in every mode, and it passed clocks (the
+north output registers listed as clocked apart), electrical (every clock
+buffer within the fanout of 8), antenna, power, LVS and the function
+checks, among them mutants and gate simulation with the new bench run.
+Its misses are below::
 
     OPEN  ir           0 of 2 items passed
       fail drop/VDD: 1.5983 % (at most 0.8), 19.2 mV at u_part3 (3571.08, 712.255)
@@ -157,7 +160,7 @@ simulation with the new bench run. Its misses are below::
          and extra decks 1, 2, 3 and 5 clean; extra decks 0 and 4 (front-end and
          latch-up rules) had not ended after 2 hours when the session stopped
 
-The 60 markers of the main deck lie at the partitions' pins: 47 (M2.b)
+The 60 markers of the main deck lie at the partitions' pins, 47 (M2.b)
 at the inner ends of north pins, 13 (M3.b) at ``u_part0``'s west ring
 pins, each an edge pair 0.19 um apart with a 5 nm offset, where a top wire
 ends against the partition's own metal beside the pin. The first pass's
@@ -166,7 +169,7 @@ main deck was clean. The cut-back obstructions of the abstract (section
 partition's own wires join them. After the run the abstract was set back
 and the ring hops were freed (commit ``aed77c0``). That top routed with no
 marker, and its ECO closed setup at +0.039 ns and hold at +0.029 ns in
-every scene; it has had no sign-off run. The three minimum-area markers
+every scene. It has had no sign-off run. The three minimum-area markers
 of the first pass's extra deck 5 are gone.
 
 The layout pictures of the README and ``doc/images`` show the layout of
@@ -207,8 +210,9 @@ balanced against the partitions' latest registers at up to 4.86 ns. The
 flat hold miss is inside the partitions, from ``clk`` to ``ring_clk``
 registers, as in the first pass. The top's scan virus is 116.38 mW and
 its workload 159.61 mW, with each partition counted at its own workload
-power; the first pass's record gives no top virus power. The top's hottest points are the partitions' centres, where the
-drop analysis puts each partition's whole current, and the clock trunk
+power. The first pass's record gives no top virus power. The top's
+hottest points are the partitions' centres, where the drop analysis puts
+each partition's whole current, and the clock trunk
 and repair buffers in the side margins at mid height.
 
 7 Trial for the next pass
@@ -225,8 +229,8 @@ antenna,grid,power,ir``):
   Metal3 run of the sample broadcast, which the diode beside the pin
   joined only from Metal4. With the long nets off Metal3 the antenna
   check passed. Global routing then read hold at -0.096 ns at fast, over
-  the flow's gate of -0.05 ns, and the trial raised the gate to 0.10 ns;
-  the ECO closed hold at +0.032 ns and setup at +0.061 ns.
+  the flow's gate of -0.05 ns, and the trial raised the gate to 0.10 ns.
+  The ECO closed hold at +0.032 ns and setup at +0.061 ns.
 - South taps landing on the lowest TopMetal2 strap that reaches over the
   partitions' south ends, instead of the margin's lowest strap. Fed at
   the margin, the partitions' TopMetal1 straps drew their current through
