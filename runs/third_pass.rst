@@ -131,10 +131,11 @@ Trials that were not kept:
 The top of commit ``1188da2`` routed with no marker, and its ECO closed
 +0.319 ns setup at slow and +0.031 ns hold at fast by its own reading
 (+0.036 and -0.064 ns before). It ran whole with ``--record``, with the
-extra DRC rules left out (section 3), in 42 minutes. Every timing
-item passed: setup +0.360 ns at slow and hold +0.064 ns at fast, the worst
-of all four modes. Clocks, power, grid, routing, LVS and the function
-checks passed, and so did the IR drop::
+kit's extra DRC rules left out as the note in the lines below states, in
+42 minutes. Every timing item passed, with setup +0.360 ns at slow and
+hold +0.064 ns at fast, the worst of all four modes. Clocks, power,
+grid, routing, LVS and the function checks passed, and so did the IR
+drop::
 
     PASS  ir           2 of 2 items passed, 1388 s
     PASS  lvs          11 of 11 items passed, 1914 s
@@ -154,8 +155,8 @@ long Metal3 run of the sample broadcast reaches the partition pin, and
 the diode beside the pin is joined from Metal4. The flow's own antenna
 check found no net on this layout, so its repair never ran. The
 capacitance pin drives a net that the ECO's load repair, with its 15%
-margin, read under the limit; at 25% the pin stayed over (section 3).
-The kit's main, front-end and well decks found no marker: the 64
+margin, read under the limit, and at 25% the pin stayed over (section
+3). The kit's main, front-end and well decks found no marker. The 64
 spacing markers of section 1 are gone with the partitions on the track
 grid. The extra decks did not run. The levels item fails because the
 partition's own whole run is not signed off (its slack and electrical
@@ -224,8 +225,8 @@ pass has these steps, each with its cause above:
   each input pin, so that no top wire into a partition pin depends on
   the layer at which the router joins the top's diode. That needs a
   partition run and a new partition sign-off.
-- The capacitance pin: the ECO's load repair reads that net's load more
-  than 25% under sign-off's; the net's extraction in both is to be
+- The capacitance pin. The ECO's load repair reads that net's load more
+  than 25% under sign-off's, and the net's extraction in both is to be
   compared before any margin is changed.
 - Partition: the ECO round of section 6, with marker nets routed again.
 - Clock budget and test clock at the partitions, as in the second pass's
