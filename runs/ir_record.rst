@@ -51,9 +51,9 @@ and 18.1 mV (second pass) against the top's 9.6 mV share. A trial with
 the south taps moved onto the strap over the partitions' ends read 14.1
 and 10.6 mV (record "Second pass", section 7). The grid trials of the
 third pass and sign-off's figures on its layout are in the record "Third
-pass", sections 2 and 4. Timing on the third pass's layout is no worse
-than on the second pass's: sign-off's slack check passes in every mode
-and corner on both.
+pass", sections 2 and 4. Sign-off's slack check passes in every mode and
+corner on the layouts of both the second and the third pass, so timing
+on the third pass's layout is no worse.
 
 The targets are ``make virus-power-part ir-part`` and, for the top,
 ``make virus-power-top ir-top``. Each run writes the power report, the
@@ -94,11 +94,12 @@ Workload   156,672      36.84      9.27    9.77    5.17    12.60   99.1
 
 The workload virus is twice the scan virus, mostly because the clock
 runs 4.7 times faster and the two accumulator SRAMs are read on 13 and
-written on 12 of every 16 cycles (5.6 mW each). The activity column is the share of the
-connected pins whose net was known for at least 99% of the window. In the
-workload, 766 pins (0.9%) lie on nets that are unknown for part of it,
-mostly behind the ``nco_*`` inputs, which the top leaves unknown while
-``nco_valid`` is low, and they count no toggles there.
+written on 12 of every 16 cycles (5.6 mW each). The activity column is
+the share of the connected pins whose net was known for at least 99% of
+the window. In the workload, 766 pins (0.9%) lie on nets that are
+unknown for part of it, mostly behind the ``nco_*`` inputs, which the
+top leaves unknown while ``nco_valid`` is low, and they count no toggles
+there.
 
 The simulator records only the nets of the partition's own level, and
 the script gives each net's toggles to every pin on it. The scan power
@@ -227,5 +228,5 @@ shift drop, is not analysed. The simulation has no delays, so glitches
 are not counted, which "Glitch-Aware Pattern Generation and Optimization
 Framework for Power-Safe Scan Test" (abstract) shows to matter for peak
 power. Scan capture is not a virus here. The sign-off command's own power
-and IR checks have not run on this layout. The top has no routed layout
-yet, so no top figures are recorded.
+and IR checks did not run on the layout of run 1. Their figures on later
+layouts are given in section 1 and in the records of the passes.
