@@ -2,14 +2,6 @@
 # ==============================================================================
 # scan_chain_map.py : scan chain order as a testbench include
 # ==============================================================================
-"""Turn the flow's chain report into SystemVerilog for the scan shift bench.
-
-Each level is given as REPORT:PREFIX:FIRST, where PREFIX is the hierarchical
-path of that level's instance under the bench and FIRST is the number of its
-first chain at the bench's ports. The include defines the chain count, the
-length of every chain in flops, and a task that hands every scan flop's Q to
-the bench's check_flop(chain, position, value).
-"""
 
 import argparse
 import re
@@ -45,8 +37,10 @@ def verilog_name(name):
 
 
 def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--level", action="append", required=True, metavar="REPORT:PREFIX:FIRST")
+    parser = argparse.ArgumentParser(description="Scan chain order of the flow's chain reports as a testbench include.")
+    parser.add_argument("--level", action="append", required=True, metavar="REPORT:PREFIX:FIRST",
+                        help="chain report of one level, the path of that level's instance under the bench, "
+                             "and the number of its first chain at the bench's ports")
     parser.add_argument("--chains", type=int, required=True, help="chains at the bench's ports")
     parser.add_argument("-o", "--output", required=True)
     options = parser.parse_args()
@@ -67,6 +61,7 @@ def main():
     if sorted(lengths) != list(range(options.chains)):
         sys.exit(f"chains {sorted(lengths)} do not cover 0..{options.chains - 1}")
 
+    # Chain count, lengths and flop checks
     with open(options.output, "w") as out:
         out.write(f"localparam int CHAIN_COUNT = {options.chains};\n")
         out.write("localparam int CHAIN_LENGTH [CHAIN_COUNT] = '{"
