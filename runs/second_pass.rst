@@ -127,11 +127,11 @@ kit's decks among them.
 =========================
 
 The routed top of the whole run (flow of commit ``21d0aa0``) had no
-router marker and no antenna net by the flow's own check. The ECO closed
-its own reading in every scene (the table gives the worst of each, in
-ns, with the wire delays scaled to sign-off's corners). The 828
+router marker and no antenna net by the flow's own check. The 828
 partition input diodes and 51 ring hops are in place, and the two early
-roots feed five and four branch buffers.
+roots feed five and four branch buffers. The ECO closed its own reading
+in every scene, as the table below shows (the worst of each scene, in
+ns, with the wire delays scaled to sign-off's corners).
 
 ==============  =============  ============  ===========  ==========
 Scene           Setup before   Hold before   Setup after  Hold after
@@ -183,7 +183,8 @@ levels (``make clock-insertion flat-timing layout-figures
 PART_VIEWS=routed``), and the virus and IR scripts on the routed
 databases (``make virus-checks PART_VIEWS=routed``). Scan shift through
 all 20 chains, the four-state start and memory BIST passed on the routed
-netlists (``make routed-sim-checks``).
+netlists (``make routed-sim-checks``). The figures of both passes are
+given below.
 
 ================================================  ================  ==============  ===========
 Figure                                            First full pass   This pass       Limit

@@ -173,7 +173,7 @@ parasitics and databases of both levels (``make clock-insertion
 flat-timing layout-figures virus-checks sim-checks PART_VIEWS=routed``,
 the last on copies of the routed databases). Scan shift through every
 chain, the four-state start and memory BIST passed on the routed
-netlists.
+netlists. The figures of both passes are given below.
 
 ================================================  ================  ==============  ===========
 Figure                                            Second pass       This pass       Limit
