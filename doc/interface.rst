@@ -460,8 +460,9 @@ the same way at block ``B`` (section 10.2).
 
 A write of a channel number to ``STOP`` disables it at once, and the
 response follows at once with data 0. A stop clears the channel's bit in
-the pending start mask and cancels its pending correction. An epoch update of the stopped run is discarded when it reaches the
-partition. A stop during a flush is covered in section 10.
+the pending start mask and cancels its pending correction. An epoch
+update of the stopped run is discarded when it reaches the partition. A
+stop during a flush is covered in section 10.
 
 The host computes the channel's phases for the first sample of block
 ``B``, writes them while the channel is disabled and then sends
