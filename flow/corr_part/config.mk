@@ -39,6 +39,11 @@ endif
 # BAND_SHARES divide the height left by the SRAMs among the port,
 # correlator and flush bands.
 export PLACE_SITE       = CoreSite
+
+# Outline frozen with the RTL (specification section 14): the sizing below
+# gave it from the frozen netlist, and the limits hold the die area to it.
+export DIE_AREA  = 0 0 990.24 1288.98
+export CORE_AREA = 7.68 7.56 982.56 1281.42
 export ASPECT_RATIO     = 1.3
 export CELL_UTILIZATION = 0.52
 export PLACE_GROWTH     = 0.10

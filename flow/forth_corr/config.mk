@@ -38,6 +38,11 @@ endif
 # Floorplan
 # ------------------------------------------------------------------------------
 export PLACE_SITE       = CoreSite
+
+# Outline frozen with the RTL (specification section 14), as the partition
+# row and the strip gave it, and held to it by the limits' die area.
+export DIE_AREA  = 0 0 4131.36 1874.88
+export CORE_AREA = 7.68 7.56 4123.68 1867.32
 export ASPECT_RATIO     = 2.2
 export PARTITION_GAP    = 25.0
 export SIDE_MARGIN      = 40.0
