@@ -292,10 +292,10 @@ run that covers it. The findings are listed below.
        them and no output depends on them, so their logic serves no
        function and no test can see a fault in it.
      - low
-     - Open. Either the carrier loop uses the sideband prompts in
-       pull-in, or the dump record carries the prompt envelope; the
-       choice waits for the next review of the epoch processor.
-     - none yet (a surviving mutant of the testbench, see the test plan)
+     - In sideband pull-in the carrier discriminator is formed from the
+       two sideband prompt taps, whose summed Costas terms follow the
+       carrier error alone. Full-BOC lock keeps the full-BOC prompt.
+     - ``+test=pullin_carrier``
 
 
 2 Not reviewed
@@ -308,6 +308,7 @@ Nobody has yet checked the following:
 * glitches at the test clock muxes when ``test_mode`` changes,
 * the depth of the epoch processor against the 100-cycle update (one
   estimate gave about 90 cycles, a thin margin),
+* the pull-in carrier discriminator that fixed SP-5,
 * routing tracks in the east column of a partition,
 * IR drop against a real power figure,
 * the rules that the specification added after both reviews (ring

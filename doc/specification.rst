@@ -611,10 +611,11 @@ For each dump beat the front end forms the magnitude::
 as a 32-bit unsigned saturating value, with ``|-2^31| = 2^31``. From the
 11 taps it forms ``magVE``, ``magE``, ``magP``, ``magL``, ``magVL`` and the
 sideband envelopes ``envE = mag(USB_E) + mag(LSB_E)`` and
-``envL = mag(USB_L) + mag(LSB_L)``, each saturating at 32 bits. The
-prompt envelope feeds no output and is not formed. The front end also
-keeps the full-BOC prompt sums ``I_P`` and ``Q_P`` and the two dumped
-rates.
+``envL = mag(USB_L) + mag(LSB_L)``, each saturating at 32 bits. No
+prompt envelope is formed. For the carrier discriminator the front end
+also keeps the prompt sums of the full-BOC tap (``I_P``, ``Q_P``) and of
+both sidebands (``I_USB_P``, ``Q_USB_P``, ``I_LSB_P``, ``Q_LSB_P``), and
+it keeps the two dumped rates.
 
 6.11 Epoch processor
 --------------------
@@ -633,17 +634,34 @@ w3      ``{31'b0, mode}``, mode 1 is full-BOC lock
 ======  ==============================================================
 
 The normalization of a signed value ``x`` by an unsigned sum ``s`` is
-``norm(x, s) = x >>> max(0, bitlength(s) - 16)``. The sums
-``dE + dL`` and ``|I_P| + |Q_P|`` are formed with 33 bits and do not
-saturate. ``sat17`` saturates to
-17-bit signed. The discriminators are::
+``norm(x, s) = x >>> max(0, bitlength(s) - 16)``. ``sat17`` saturates to
+17-bit signed. The sums and differences below are formed at the widths
+given and never saturate, and absolute values are exact as in
+section 6.10.
+
+In sideband pull-in (mode 0) the carrier discriminator is formed from
+the two sideband prompt taps. The prompt phase error of each sideband is
+the carrier error plus or minus the subcarrier error, so the sum of the
+two sidebands' Costas terms follows the carrier alone and does not
+suffer the ambiguity of the full-BOC prompt during pull-in. In full-BOC
+lock (mode 1) the full-BOC prompt is used. The discriminators are::
 
     (dE, dL)  = mode ? (magE, magL) : (envE, envL)
-    d         = dL - dE                                  34-bit signed
-    code_disc = sat17(norm(d, dE + dL))
+    d         = dL - dE                                         34-bit signed
+    e         = dE + dL                                         33 bits
+    code_disc = sat17(norm(d, e))
 
-    x         = (I_P < 0) ? -Q_P : Q_P                   33-bit signed
-    carr_disc = sat17(norm(x, |I_P| + |Q_P|))
+    xU        = (I_USB_P < 0) ? -Q_USB_P : Q_USB_P              33-bit signed
+    xL        = (I_LSB_P < 0) ? -Q_LSB_P : Q_LSB_P              33-bit signed
+    sU        = |I_USB_P| + |Q_USB_P| + |I_LSB_P| + |Q_LSB_P|   34 bits
+    xF        = (I_P < 0) ? -Q_P : Q_P                          33-bit signed
+    sF        = |I_P| + |Q_P|                                   33 bits
+    x         = mode ? xF : xU + xL                             34-bit signed
+    s         = mode ? sF : sU
+    carr_disc = sat17(norm(x, s))
+
+``mode`` is the mode read from ``w3`` before the update, which is 0 in a
+first epoch (section 6.13).
 
 The loop filters use wrapping 32-bit arithmetic, with
 ``term(d, sh) = ((d sign-extended to 48 bits) << 16) >>> sh`` taken to
@@ -1067,12 +1085,17 @@ routed yet.
 14 RTL freeze
 =============
 
-The RTL is frozen at the sources of commit ``19906fa``, the last commit that
-changed ``rtl/``. The first routing of both levels called for no RTL change,
-so every later fix is made in the constraints, the floorplan, the clock
-tree and the ECO. A later RTL change needs a reason from a report, a review
-finding or a failing test. The one open review finding that would change
-the RTL is SP-5 (sideband prompt taps that feed no output).
+The RTL is frozen at the sources of commit ``19906fa``. The first routing of
+both levels called for no RTL change, so every later fix is made in the
+constraints, the floorplan, the clock tree and the ECO. A later RTL change
+needs a reason from a report, a review finding or a failing test.
+
+Review finding SP-5 (sideband prompt taps that fed no output) is the one
+such reason so far. Its fix lets the sideband prompt sums drive the
+carrier discriminator in pull-in (sections 6.10 and 6.11). It changes the
+epoch front ends and the epoch processor of the top, and leaves the
+partition, the ports, the dump record and the update latency as they
+were.
 
 The routed outlines and the measured cell counts at the freeze are given
 below. Cells are counted after synthesis, before scan, the clock tree and
