@@ -52,6 +52,7 @@ package corr_model_pkg;
     logic [31:0] code_rate;
     int          correction;
     logic [31:0] state [4];
+    bit          mode;
     logic [16:0] code_disc;
     logic [16:0] carr_disc;
     logic [63:0] beat0;
@@ -94,6 +95,12 @@ package corr_model_pkg;
 
     // expected dump records
     logic [127:0] records      [CHANNELS][$];
+
+    // sums and mode of each channel's latest epoch
+    int unsigned epochs_ended  [CHANNELS];
+    logic [31:0] epoch_i       [CHANNELS][TAPS];
+    logic [31:0] epoch_q       [CHANNELS][TAPS];
+    bit          epoch_mode    [CHANNELS];
 
     bit          seen_block;
     logic [15:0] last_block;
@@ -143,6 +150,8 @@ package corr_model_pkg;
           loop_state[ch][w]   = 'x;
         end
         records[ch].delete();
+        epochs_ended[ch] = 0;
+        epoch_mode[ch]   = 0;
       end
       seen_block      = 0;
       last_block      = '0;
@@ -502,6 +511,11 @@ package corr_model_pkg;
                           bumpjump, gains);
       initial_epoch[ch] = 0;
 
+      epochs_ended[ch]++;
+      epoch_i[ch]    = dump_i;
+      epoch_q[ch]    = dump_q;
+      epoch_mode[ch] = result.mode;
+
       // loop state, NCO update, record
       for (int w = 0; w < 4; w++)
         loop_state[ch][w] = result.state[w];
@@ -561,6 +575,31 @@ package corr_model_pkg;
       return v[31:0];
     endfunction
 
+    // sign(I) * Q of one prompt, 33-bit signed
+    static function longint costas(logic [31:0] i, logic [31:0] q);
+      longint value = longint'($signed(q));
+      return i[31] ? -value : value;
+    endfunction
+
+    // Pull-in sums the terms of the two sideband prompts and normalizes by
+    // the sum of their four absolute values, which is 34 bits wide and never
+    // saturates. Full-BOC lock takes the full-BOC prompt alone.
+    static function logic [16:0] carrier_disc(bit mode, logic [31:0] dump_i [TAPS],
+                                              logic [31:0] dump_q [TAPS]);
+      longint x;
+      longint sum;
+      if (mode) begin
+        x   = costas(dump_i[TAP_P], dump_q[TAP_P]);
+        sum = abs32(dump_i[TAP_P]) + abs32(dump_q[TAP_P]);
+      end else begin
+        x   = costas(dump_i[TAP_USB_P], dump_q[TAP_USB_P]) +
+              costas(dump_i[TAP_LSB_P], dump_q[TAP_LSB_P]);
+        sum = abs32(dump_i[TAP_USB_P]) + abs32(dump_q[TAP_USB_P]) +
+              abs32(dump_i[TAP_LSB_P]) + abs32(dump_q[TAP_LSB_P]);
+      end
+      return sat17(norm(x, sum));
+    endfunction
+
     static function logic [7:0] sat8_inc(logic [7:0] value);
       return (value == 8'hFF) ? value : value + 8'd1;
     endfunction
@@ -578,7 +617,6 @@ package corr_model_pkg;
       longint        mag [5];
       longint        env_e, env_l;
       longint        d_early, d_late;
-      longint        i_p, q_p, x;
       logic [31:0]   w0, w1, w2, w3;
       logic [7:0]    epoch_count, lock_cnt, vl_cnt, ve_cnt;
       logic [7:0]    threshold, lock_count;
@@ -615,10 +653,8 @@ package corr_model_pkg;
       r.code_disc = sat17(norm(d_late - d_early, longint'(d_early + d_late)));
 
       // carrier discriminator
-      i_p         = longint'($signed(dump_i[TAP_P]));
-      q_p         = longint'($signed(dump_q[TAP_P]));
-      x           = (i_p < 0) ? -q_p : q_p;
-      r.carr_disc = sat17(norm(x, abs32(dump_i[TAP_P]) + abs32(dump_q[TAP_P])));
+      r.mode      = mode;
+      r.carr_disc = carrier_disc(mode, dump_i, dump_q);
 
       // loop filters
       w0             = w0 + term(r.carr_disc, gains_reg[12:8]);
