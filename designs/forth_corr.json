@@ -63,7 +63,7 @@
       "+test=workload",
       "+test=epoch_latency",
       "+test=update_read",
-      "+test=pullin",
+      "+test=pullin+pullin_carrier",
       "+test=codeload",
       "+test=dump",
       "+test=ring",

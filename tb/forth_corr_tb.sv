@@ -386,6 +386,12 @@ module forth_corr_tb;
   bit           watch [CHANNELS];
   logic [31:0]  nco_history [longint];
   logic [31:0]  phase_before [longint];
+  logic [31:0]  carrier_offset [CHANNELS];
+
+  // carrier discriminator cases met by the model's epochs
+  bit           carrier_watch [CHANNELS];
+  int unsigned  carrier_epochs [CHANNELS];
+  int           carrier_cases [string];
 
   logic [127:0] dut_records [CHANNELS][$];
   int           rec_count [CHANNELS];
@@ -474,6 +480,44 @@ module forth_corr_tb;
     readbacks = keep;
   endfunction
 
+  function automatic void count_case(string name);
+    if (carrier_cases.exists(name))
+      carrier_cases[name]++;
+    else
+      carrier_cases[name] = 1;
+  endfunction
+
+  // Counts the cases of the carrier discriminator that the channel's latest
+  // epoch met, in the form of the mode it ran in.
+  function automatic void tally_carrier(int ch);
+    logic [31:0]     sums_i [TAPS];
+    logic [31:0]     sums_q [TAPS];
+    logic [16:0]     sideband;
+    logic [16:0]     full;
+    logic [16:0]     used;
+    longint unsigned total;
+    sums_i   = model.epoch_i[ch];
+    sums_q   = model.epoch_q[ch];
+    sideband = corr_model::carrier_disc(1'b0, sums_i, sums_q);
+    full     = corr_model::carrier_disc(1'b1, sums_i, sums_q);
+    used     = model.epoch_mode[ch] ? full : sideband;
+    if (model.epoch_mode[ch]) begin
+      count_case("full-BOC epochs");
+      count_case(sums_i[TAP_P][31] ? "full-BOC I_P < 0" : "full-BOC I_P >= 0");
+    end else begin
+      total = corr_model::abs32(sums_i[TAP_USB_P]) + corr_model::abs32(sums_q[TAP_USB_P]) +
+              corr_model::abs32(sums_i[TAP_LSB_P]) + corr_model::abs32(sums_q[TAP_LSB_P]);
+      count_case("pull-in epochs");
+      count_case(sums_i[TAP_USB_P][31] ? "I_USB_P < 0" : "I_USB_P >= 0");
+      count_case(sums_i[TAP_LSB_P][31] ? "I_LSB_P < 0" : "I_LSB_P >= 0");
+      count_case(corr_model::bit_length(total) > 16 ? "sideband sum shifted" : "sideband sum not shifted");
+      if (sideband != full)
+        count_case("prompts disagree");
+    end
+    if (used != 17'h0)
+      count_case(used[16] ? "discriminator < 0" : "discriminator > 0");
+  endfunction
+
   function automatic void feed_one();
     model_op_t    keep [$];
     logic [7:0]   samples [64];
@@ -502,6 +546,10 @@ module forth_corr_tb;
       if (watch[ch])
         for (int word = 0; word < 4; word++)
           nco_history[history_key(ch, word, number + 1)] = model.nco_read(ch, word);
+      if (carrier_watch[ch] && model.epochs_ended[ch] != carrier_epochs[ch]) begin
+        carrier_epochs[ch] = model.epochs_ended[ch];
+        tally_carrier(ch);
+      end
       match_channel(ch);
     end
     check_readbacks(number);
@@ -1013,11 +1061,15 @@ module forth_corr_tb;
     model_ops.delete();
     readbacks.delete();
     model.core_reset();
+    carrier_cases.delete();
     for (int ch = 0; ch < channel_count; ch++) begin
       dut_records[ch].delete();
-      rec_count[ch] = 0;
-      started[ch]   = 1'b0;
-      watch[ch]     = 1'b0;
+      rec_count[ch]      = 0;
+      started[ch]        = 1'b0;
+      watch[ch]          = 1'b0;
+      carrier_offset[ch] = 32'h0;
+      carrier_watch[ch]  = 1'b0;
+      carrier_epochs[ch] = 0;
     end
   endfunction
 
@@ -1278,7 +1330,8 @@ module forth_corr_tb;
   task automatic write_on_track(input int ch, input int number, input longint offset,
                                 input logic [31:0] carrier_rate);
     logic [31:0] carrier_phase;
-    carrier_phase = 32'(longint'(number - track_reference) * 64 * longint'(carrier_rate));
+    carrier_phase = 32'(longint'(number - track_reference) * 64 * longint'(carrier_rate)) +
+                    carrier_offset[ch];
     setup_nco(ch, carrier_phase, carrier_rate, 32'(wrap_phase(track_at(number) + offset)),
               32'(track_rate));
     watch[ch] = 1'b1;
@@ -1942,6 +1995,130 @@ module forth_corr_tb;
     foreach (side[i])
       readback_nco(side[i], 2);
     wait_blocks(1);
+  endtask
+
+  // ===========================================================================
+  // Run: pullin_carrier (carrier discriminator from the sideband prompts)
+  // ===========================================================================
+
+  // Moves a running channel's code phase forward by whole code periods of
+  // 1023 chips, which keeps the replica on the signal, so that its epoch ends
+  // at least 'blocks_left' blocks after the next one. The write is sent just
+  // after the channel's slot, so its next prefetch is the one for that block.
+  task automatic shorten_epoch(input int ch, input int blocks_left);
+    longint period;
+    longint phase;
+    longint jump;
+    int     number;
+    int     at_block;
+    period = 64'd1023 << 20;
+    wait_block_position(4 * (ch % 16) + 2);
+    number = next_block();
+    phase_ahead(ch, number, phase);
+    jump = 0;
+    while (phase + jump + period + longint'(blocks_left) * RATE_085 < EPOCH)
+      jump += period;
+    write_nco(ch, 2, 32'(phase + jump), at_block);
+    if (at_block != number)
+      fail($sformatf("code phase of channel %0d written for block %0d applied at block %0d",
+                     ch, number, at_block));
+  endtask
+
+  // The carrier rate in the partition and the loop state at the top, one
+  // block after the channels' latest updates, against the model.
+  task automatic check_carrier(input int list [$], input string what);
+    logic [31:0] value;
+    wait_blocks(1);
+    feed_model(0);
+    foreach (list[i]) begin
+      reg_read(1 + list[i] / 16, REG_NCO + 16'((list[i] % 16) * 4 + 1), value);
+      if (value !== model.nco_read(list[i], 1))
+        fail($sformatf("%s: carrier rate of channel %0d read %h, the model holds %h", what, list[i],
+                       value, model.nco_read(list[i], 1)));
+      for (int w = 0; w < 4; w += 3) begin
+        reg_read(0, REG_LOOP + 16'(list[i] * 4 + w), value);
+        if (value !== model.loop_state_read(list[i], w))
+          fail($sformatf("%s: loop state word %0d of channel %0d read %h, the model holds %h", what,
+                         w, list[i], value, model.loop_state_read(list[i], w)));
+      end
+    end
+  endtask
+
+  // Eight channels, two in each partition, sit on one strong signal with
+  // their code aligned and their carrier phases in the eight octants, so the
+  // sideband and full-BOC prompts take every sign. A lock count of 0 keeps
+  // them in sideband pull-in, the code loop is frozen and the carrier loop
+  // runs. The first epoch is 3 blocks long and the next two at least 16,
+  // so the sideband sums fall below and above 2^16. Channels 2 and 37 (I_P of
+  // opposite signs) run their third epoch in full-BOC lock, set through
+  // their loop state.
+  task automatic test_pullin_carrier();
+    int          list     [$] = '{2, 21, 37, 56, 10, 27, 45, 62};
+    int          locked   [$] = '{2, 37};
+    int          blocks   [$];
+    longint      offsets  [$];
+    logic [31:0] carriers [$];
+    string       needed   [$] = '{"prompts disagree", "discriminator > 0", "discriminator < 0",
+                                  "I_USB_P < 0", "I_USB_P >= 0", "I_LSB_P < 0", "I_LSB_P >= 0",
+                                  "sideband sum shifted", "sideband sum not shifted",
+                                  "full-BOC I_P < 0", "full-BOC I_P >= 0"};
+
+    dump_ready_mode = READY_ALWAYS;
+    make_code(0, CODE_RANDOM);
+    sig_code      = code_image[0];
+    sig_amplitude = 7;
+    sig_noise     = 1;
+    foreach (list[i]) begin
+      code_image[list[i]] = code_image[0];
+      load_code(list[i]);
+      carrier_offset[list[i]] = (32'(i) << 29) + (32'd1 << 28);
+      carrier_watch[list[i]]  = 1'b1;
+    end
+    start_stream(SMP_SIGNAL);
+    sync_block_number();
+    write_top(REG_BUMPJUMP, 32'h0000_0000);
+    write_top(REG_GAINS, 32'h1F1F_1410);
+
+    // first epoch, three blocks from the start
+    plan_group(list, blocks);
+    set_track(blocks[0], EPOCH - 3 * RATE_085, RATE_085);
+    align_signal(blocks[0], track_at(blocks[0]), RATE_085);
+    start_group(list, offsets, carriers, blocks);
+    wait_all_records(list, 1, 12);
+    foreach (list[i])
+      shorten_epoch(list[i], 16);
+    check_carrier(list, "pullin_carrier, first epoch");
+
+    // second epoch, then full-BOC lock for two channels
+    wait_all_records(list, 2, 40);
+    foreach (list[i])
+      shorten_epoch(list[i], 16);
+    foreach (locked[i])
+      write_loop_state(locked[i], 3, 32'h1);
+    check_carrier(list, "pullin_carrier, second epoch");
+
+    // third epoch
+    wait_all_records(list, 3, 40);
+    check_carrier(list, "pullin_carrier, third epoch");
+    foreach (list[i]) begin
+      bit mode = 1'b0;
+      foreach (locked[k])
+        mode |= (locked[k] == list[i]);
+      if (last_record[list[i]][57] !== mode)
+        fail($sformatf("pullin_carrier: channel %0d ended its third epoch in mode %b, expected %b",
+                       list[i], last_record[list[i]][57], mode));
+    end
+
+    // cases met
+    feed_model(0);
+    foreach (carrier_cases[name])
+      $display("pullin_carrier: %-26s in %0d epochs", name, carrier_cases[name]);
+    foreach (needed[i])
+      if (!carrier_cases.exists(needed[i]))
+        fail($sformatf("pullin_carrier: no epoch with %s", needed[i]));
+    if (carrier_cases.exists("prompts disagree") &&
+        carrier_cases["prompts disagree"] != carrier_cases["pull-in epochs"])
+      fail("pullin_carrier: a pull-in epoch whose prompts give the same discriminator");
   endtask
 
   // ===========================================================================
@@ -2773,46 +2950,35 @@ module forth_corr_tb;
   // Run selection
   // ===========================================================================
 
-  initial begin
-    model = new();
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    if (!$value$plusargs("stop_lead=%d", stop_lead))
-      stop_lead = 0;
-    ring_trace   = $test$plusargs("ring_trace");
-    record_trace = $test$plusargs("record_trace");
-    void'($urandom(seed));
-    case (test_name)
-      "workload": watchdog_cycles = 90000;
-      "mbist":    watchdog_cycles = 60000;
-      default:    watchdog_cycles = 50000;
+  task automatic run_test(input string name);
+    case (name)
+      "workload":       test_workload();
+      "epoch_latency":  test_epoch_latency();
+      "update_read":    test_update_read();
+      "pullin":         test_pullin();
+      "pullin_carrier": test_pullin_carrier();
+      "codeload":       test_codeload();
+      "dump":           test_dump();
+      "ring":           test_ring();
+      "mbist":          test_mbist();
+      "resets":         test_resets();
+      "window":         test_window();
+      "epochs":         test_epochs();
+      "startstop":      test_startstop();
+      default:          fail($sformatf("unknown run %s", name));
     endcase
-    $display("run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+  endtask
 
-    dump_ready_mode = READY_ALWAYS;
-    sig_amplitude   = 3;
-    sig_noise       = 1;
-    power_up();
-
-    case (test_name)
-      "workload":      test_workload();
-      "epoch_latency": test_epoch_latency();
-      "update_read":   test_update_read();
-      "pullin":        test_pullin();
-      "codeload":      test_codeload();
-      "dump":          test_dump();
-      "ring":          test_ring();
-      "mbist":         test_mbist();
-      "resets":        test_resets();
-      "window":        test_window();
-      "epochs":        test_epochs();
-      "startstop":     test_startstop();
-      default:         fail($sformatf("unknown run %s", test_name));
+  function automatic longint test_budget(string name);
+    case (name)
+      "workload": return 90000;
+      "mbist":    return 60000;
+      default:    return 50000;
     endcase
+  endfunction
 
-    // stop the stream on a block boundary and judge every record
+  // stop the stream on a block boundary and judge every record
+  task automatic judge_test(input string name);
     while (ring_busy)
       @(posedge clk);
     if (smp_run)
@@ -2824,8 +2990,62 @@ module forth_corr_tb;
       drain_model(0);
     if (readbacks.size() > 0)
       fail($sformatf("%0d NCO readbacks were never judged", readbacks.size()));
-    $display("run %s: %0d cycles, %0d ring requests, %0d dump beats, %0d records matched", test_name,
+    readbacks.delete();
+    $display("run %s: %0d cycles, %0d ring requests, %0d dump beats, %0d records matched", name,
              cycle, ring_requests, dump_beats, records_matched);
+  endtask
+
+  // The next test of a chained run starts from a core reset, with the
+  // block numbers counted from 0 again.
+  task automatic restart_core();
+    pulse_core_reset(12, period_ns * 0.4);
+    nco_history.delete();
+    phase_before.delete();
+    dump_ready_mode = READY_ALWAYS;
+    sig_amplitude   = 3;
+    sig_noise       = 1;
+    wait_cycles(8);
+  endtask
+
+  // '+test=a+b' runs test a, then test b after a core reset, in one run.
+  initial begin
+    string names [$];
+    int    from;
+
+    model = new();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("stop_lead=%d", stop_lead))
+      stop_lead = 0;
+    ring_trace   = $test$plusargs("ring_trace");
+    record_trace = $test$plusargs("record_trace");
+    void'($urandom(seed));
+    from = 0;
+    for (int k = 0; k <= test_name.len(); k++)
+      if (k == test_name.len() || test_name[k] == "+") begin
+        names.push_back(test_name.substr(from, k - 1));
+        from = k + 1;
+      end
+    $display("run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+
+    dump_ready_mode = READY_ALWAYS;
+    sig_amplitude   = 3;
+    sig_noise       = 1;
+    watchdog_cycles = test_budget(names[0]);
+    for (int ch = 0; ch < CHANNELS; ch++)
+      carrier_offset[ch] = 32'h0;
+    power_up();
+
+    foreach (names[i]) begin
+      if (i > 0) begin
+        restart_core();
+        watchdog_cycles = cycle + test_budget(names[i]);
+      end
+      run_test(names[i]);
+      judge_test(names[i]);
+    end
     finish_bench();
   end
 
