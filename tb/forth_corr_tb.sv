@@ -502,12 +502,12 @@ module forth_corr_tb;
     full     = corr_model::carrier_disc(1'b1, sums_i, sums_q);
     used     = model.epoch_mode[ch] ? full : sideband;
     if (model.epoch_mode[ch]) begin
-      count_case("full-BOC epochs");
+      count_case("full-BOC lock");
       count_case(sums_i[TAP_P][31] ? "full-BOC I_P < 0" : "full-BOC I_P >= 0");
     end else begin
       total = corr_model::abs32(sums_i[TAP_USB_P]) + corr_model::abs32(sums_q[TAP_USB_P]) +
               corr_model::abs32(sums_i[TAP_LSB_P]) + corr_model::abs32(sums_q[TAP_LSB_P]);
-      count_case("pull-in epochs");
+      count_case("pull-in");
       count_case(sums_i[TAP_USB_P][31] ? "I_USB_P < 0" : "I_USB_P >= 0");
       count_case(sums_i[TAP_LSB_P][31] ? "I_LSB_P < 0" : "I_LSB_P >= 0");
       count_case(corr_model::bit_length(total) > 16 ? "sideband sum shifted" : "sideband sum not shifted");
@@ -2112,12 +2112,12 @@ module forth_corr_tb;
     // cases met
     feed_model(0);
     foreach (carrier_cases[name])
-      $display("pullin_carrier: %-26s in %0d epochs", name, carrier_cases[name]);
+      $display("pullin_carrier: case '%s' in %0d epochs", name, carrier_cases[name]);
     foreach (needed[i])
       if (!carrier_cases.exists(needed[i]))
         fail($sformatf("pullin_carrier: no epoch with %s", needed[i]));
     if (carrier_cases.exists("prompts disagree") &&
-        carrier_cases["prompts disagree"] != carrier_cases["pull-in epochs"])
+        carrier_cases["prompts disagree"] != carrier_cases["pull-in"])
       fail("pullin_carrier: a pull-in epoch whose prompts give the same discriminator");
   endtask
 
