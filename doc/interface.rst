@@ -145,8 +145,9 @@ The partition's own transfers are described below.
   come in consecutive cycles. After a strobe that follows an idle frame
   a flush step can wait one cycle for the prefetch, which leaves a gap
   inside the record, so the receiver takes the beats by ``dump_index``.
-* BIST. ``bist_start`` is a single-cycle pulse. ``bist_done`` and
-  ``bist_fail`` are levels, cleared by the next start.
+* BIST. ``bist_start`` is a single-cycle pulse, registered at the pin
+  like every other input. ``bist_done`` and ``bist_fail`` are levels,
+  cleared by the next start.
 
 The timing of these transfers at the partition pins is fixed by the
 partition's schedule. It is given below in ``clk`` cycles.
@@ -168,6 +169,7 @@ First flush read to ``dump_valid`` with index 0       3 (flush-to-dump
                                                       delay)
 ``nco_valid`` to ``nco_done``                         2 with port B free,
                                                       at most about 14
+``bist_start`` to ``bist_done`` and ``bist_fail``     2, both low
 ====================================================  ======================
 
 A code beat at the pins is written one cycle later, so the write rule

@@ -164,13 +164,36 @@ Stage  Work
 Every SRAM output is captured by a register placed at the macro pins,
 with no logic in between. The flush is pipelined as read, capture, add
 and write, in 12 steps: steps 0 to 10 handle the tap words and step 11
-the phase write-back and the rate beat of the dump. The same channel is
-never flushed in two adjacent slots, so the flush needs no bypass. A
-flush step waits while the prefetch holds port A, which happens only
-after a strobe that follows an idle frame. The first dump beat leaves
-the partition a fixed delay after the first flush read (the
-flush-to-dump delay, interface specification section 3), which is part
-of the epoch update latency (section 4.3).
+the phase write-back and the rate beat of the dump. The cycles of one
+step are given below, counted from the cycle in which it is issued.
+
+=====  ================================================================
+Cycle  Work of one flush step
+=====  ================================================================
+0      step issued, port A address and enable registered
+1      macro read
+2      read word in the capture register, and the step's block sum
+       selected from the holding register into the operand register
+3      add of the capture and operand registers, port B write data and
+       dump beat registered
+4      macro write, dump beat at the partition pins
+=====  ================================================================
+
+The holding register stands with the block accumulators in the
+correlator band, two SRAM rows north of the accumulator SRAM ports
+(section 10.2). The step's block sum crosses that distance in cycle 2,
+while the macro reads, and the operand register is placed beside the
+accumulator SRAMs with the capture registers. Both inputs of the adder
+are therefore registers at the macro pins. The holding register loads
+at a flush start and then holds for at least 16 cycles, which covers
+every step of the flush, a prefetch wait included.
+
+The same channel is never flushed in two adjacent slots, so the flush
+needs no bypass. A flush step waits while the prefetch holds port A,
+which happens only after a strobe that follows an idle frame. The first
+dump beat leaves the partition a fixed delay after the first flush read
+(the flush-to-dump delay, interface specification section 3), which is
+part of the epoch update latency (section 4.3).
 
 3.3 Channel enable
 ------------------
@@ -381,9 +404,39 @@ slot remain free, and they serve the epoch updates and the ring
 accesses. The code SRAMs are read once each per slot at a fixed beat, and
 code writes use the other 15 beats.
 
+Each port serves one request per cycle. The requests are listed below
+in order of priority, and a request that loses waits for a later cycle.
+The host requests are the ring accesses to the NCO words (words 11 and
+12).
+
+====  =======================================================
+Port  Requests, highest priority first
+====  =======================================================
+A     prefetch read, flush read, host read
+B     flush write, epoch update write, host write
+====  =======================================================
+
 Port B never writes the address that port A reads in the same cycle,
-because the macro has no conflict handling. An assertion in the two-port
-wrapper checks this.
+because the macro has no conflict handling. A read in any later cycle
+returns the written word. The requests keep the rule as follows.
+
+* A flush write reaches the macro three cycles after the read of its
+  word (section 3.2). The flush reads of the same cycle belong to later
+  steps of the same channel. The prefetches during the flush of
+  channel ``c - 1`` read channels ``c + 1`` and ``c + 2``, so the phase
+  write-back (word 11) never meets the prefetch of its channel, which
+  comes a block later.
+* A host read is not served in a cycle in which the flush writes the
+  same word, and waits for the next free cycle.
+* An epoch update is not served in a cycle in which port A reads its
+  rate word, whichever request reads it, and waits. The ordering at the
+  ports is given in the interface specification (section 10).
+* A host write waits while an epoch update is requested and while
+  port A reads the same word.
+
+An assertion in the two-port wrapper checks the rule at the macro pins,
+and one in the port scheduler checks that a flush write never meets a
+read of its word.
 
 5.5 Timing of the macros
 ------------------------
@@ -786,11 +839,10 @@ Each clock domain has its own reset (``rst_n``, ``ring_rst_n``,
 ``jtag_trst_n``). A reset is asserted asynchronously and released
 through a synchronizer in each level. The partitions receive the raw
 ``rst_n`` and ``ring_rst_n`` and synchronize them themselves. In test
-mode the synchronized resets are held inactive. Control and port
-registers have asynchronous resets, and data registers behind clock
-gates have none. No port accepts a transfer while the logic behind it
-is in reset. The effect of each reset alone is given below.
-What the ports show is listed in the interface specification.
+mode the synchronized resets are held inactive. No port accepts a
+transfer while the logic behind it is in reset. The effect of each reset
+alone is given below. What the ports show is listed in the interface
+specification.
 
 =================  ===================================================
 Reset              Effect
@@ -807,6 +859,51 @@ Reset              Effect
                    released through a two-stage synchronizer. A BIST
                    run is not stopped and its result stays readable.
 =================  ===================================================
+
+Each reset reaches only the registers that need a known value: control
+state, valids and tags, counters, flags, state machines, every register
+that drives an output port, and every register that can be read before
+it is first written (``BLOCK``, for example). Data registers that are
+always written before they are read, and read only under a valid, have
+no reset. They are listed below for the partition, with the event that
+writes them and the signal that qualifies every read.
+
+======================  =================================  ===================  ======================
+Unit                    Registers without reset            Written              Read under
+======================  =================================  ===================  ======================
+Slot sequencer          beat input, beat, block number     every cycle          frame valid, strobe
+                        input
+NCO unit                prefetched phases and rates,       prefetch             stage valid, code
+                        window choice, code addresses,                          read, flush start
+                        derived rates and end phases
+NCO unit                block words, flush copies          block load, last     stage valid, flush
+                                                           beat                 start
+NCO unit                lane code and carrier phases       block load           stage valid
+Code load               write address, macro select,       code beat            write valid
+                        write data
+Code window             window                             block load           stage valid
+Replica generators      chips and quarter                  every cycle          stage valid
+Sample lanes            wiped sample                       every cycle          stage valid
+Adder trees             lane sums                          every cycle          stage valid
+Block accumulators      accumulators                       first beat of a      stage valid
+                                                           slot
+Block accumulators      holding register                   flush start          flush accept
+Flush unit              operand register                   every cycle          step tags
+Accumulator port        addresses, write data              with the request     port enables
+SRAM wrappers           capture register                   every cycle          read tags
+NCO update              queue entries                      update pulse         entry valid
+======================  =================================  ===================  ======================
+
+The flags that travel with these words are reset: the prefetched
+channel and its active flag, the epoch-end flags, the stage and step
+tags and the enables of both SRAM ports. The partition register block
+keeps the reset on its request words and read data, which the branches
+of its request state machine write. The holding register is
+loaded in the cycle of a flush accept and read only by the steps of that
+flush, and an accumulator is read only after the first beat of its slot has
+written it. After a core reset the words above are unknown in a
+four-state simulation, and no control output depends on them until a
+valid has selected them.
 
 
 9 Modes and test
@@ -857,14 +954,20 @@ tests the loop state SRAM, and engines 1 to 4 test the four SRAMs of
 ``u_part0`` to ``u_part3``. Each runs March C- through the BIST ports,
 with an all-0 background and then an all-1 background. It writes a
 two-port macro on port B and reads it on port A. The sequencer starts
-the five engines together on a TAP command and collects done and fail.
+the five engines with one pulse on a TAP command and collects done and
+fail. Each partition registers the pulse at its ``bist_start`` pin,
+because the pin and the BIST engine are about 1.1 mm apart (record
+"First full pass", section 1). The partition's engine, its channel
+disable and its refusal of ring requests therefore act one cycle after
+the pulse reaches the pin, and the partition engines start one cycle
+after the top's engine.
 A run disables every channel and leaves the contents undefined, and a
 core reset aborts it. What a run does at the ports is given in the
 interface specification (section 10).
 
 An engine drives all its memories from one 9-bit address counter, and
 the two-port macros take part only below address 256. Its steps are
-listed below, in ``clk`` cycles.
+listed below, in ``clk`` cycles from the start at the engine.
 
 ===================================================  ============
 Step                                                 Cycles
