@@ -62,7 +62,7 @@
     "plusargs": [
       "+test=workload",
       "+test=epoch_latency",
-      "+test=update_read",
+      "+test=update_read+flush_meet",
       "+test=pullin+pullin_carrier",
       "+test=codeload",
       "+test=dump",

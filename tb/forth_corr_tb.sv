@@ -1729,6 +1729,213 @@ module forth_corr_tb;
   endtask
 
   // ===========================================================================
+  // Run: flush_meet (requests that meet a flush on one accumulator word)
+  // ===========================================================================
+
+  typedef struct {
+    int          ch;
+    int          word;
+    int          number;
+    realtime     launch;
+    logic [31:0] value;
+  } timed_read_t;
+
+  timed_read_t timed_reads [$];
+
+  // Reads an NCO word on the first ring_clk edge at least 'delay' after the
+  // last sample of block 'number', from which the broadcast of that block
+  // starts a fixed number of cycles later.
+  task automatic read_in_frame(input int ch, input int word, input int number, input realtime delay);
+    timed_read_t entry;
+    realtime     reference;
+    wait_for_block(number);
+    reference = block_end_time[number - block_offset];
+    if ($realtime > reference + delay)
+      fail($sformatf("read of channel %0d word %0d sent %0.1f ns after block %0d, planned at %0.1f ns",
+                     ch, word, $realtime - reference, number, delay));
+    do
+      @(posedge ring_clk);
+    while ($realtime < reference + delay);
+    entry.ch     = ch;
+    entry.word   = word;
+    entry.number = number;
+    entry.launch = $realtime - reference;
+    reg_read(1 + ch / 16, REG_NCO + 16'((ch % 16) * 4 + word), entry.value);
+    timed_reads.push_back(entry);
+  endtask
+
+  // Every timed read of the given words returns the word as the model held
+  // it before or after its block, and reads that return the new word were
+  // launched no earlier than those that return the old one, give or take
+  // one ring_clk period. Words that the block left unchanged are not
+  // counted.
+  task automatic judge_timed_reads(input string what, input bit words [4], output int olds,
+                                   output int news, output realtime latest_old,
+                                   output realtime earliest_new);
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    longint      key;
+    feed_model(0);
+    olds         = 0;
+    news         = 0;
+    latest_old   = -1.0e9;
+    earliest_new = 1.0e9;
+    foreach (timed_reads[i]) begin
+      if (!words[timed_reads[i].word])
+        continue;
+      key = history_key(timed_reads[i].ch, timed_reads[i].word, timed_reads[i].number);
+      if (!nco_history.exists(key) || !nco_history.exists(key + 1)) begin
+        fail($sformatf("%s: the model has no word %0d of channel %0d around block %0d", what,
+                       timed_reads[i].word, timed_reads[i].ch, timed_reads[i].number));
+        continue;
+      end
+      old_word = nco_history[key];
+      new_word = nco_history[key + 1];
+      if (timed_reads[i].value === new_word && new_word !== old_word) begin
+        news++;
+        if (timed_reads[i].launch < earliest_new)
+          earliest_new = timed_reads[i].launch;
+      end else if (timed_reads[i].value === old_word && new_word !== old_word) begin
+        olds++;
+        if (timed_reads[i].launch > latest_old)
+          latest_old = timed_reads[i].launch;
+      end else if (timed_reads[i].value !== old_word) begin
+        fail($sformatf("%s: word %0d of channel %0d read %h in block %0d, %0.1f ns after its last sample; the model held %h before the block and %h after",
+                       what, timed_reads[i].word, timed_reads[i].ch, timed_reads[i].value,
+                       timed_reads[i].number, timed_reads[i].launch, old_word, new_word));
+      end
+    end
+    if (latest_old > earliest_new + 20.0)
+      fail($sformatf("%s: a read launched at %0.1f ns returned the old word after one at %0.1f ns returned the new",
+                     what, latest_old, earliest_new));
+    $display("%s: %0d reads returned the old word (latest launched at %0.1f ns), %0d the new (earliest at %0.1f ns)",
+             what, olds, latest_old, news, earliest_new);
+  endtask
+
+  // Ends a running channel's epoch at block 'number'. The code phase write
+  // is sent after the channel's slot, so it applies at the next block.
+  task automatic end_epoch_at(input int ch, input int number);
+    int first;
+    int at_block;
+    wait_block_position(4 * (ch % 16) + 2);
+    first = next_block();
+    if (number - first < 2) begin
+      fail($sformatf("epoch end of channel %0d at block %0d asked for in block %0d", ch, number, first));
+      return;
+    end
+    write_nco(ch, 2, 32'(EPOCH - longint'(number - first) * RATE_085 - CHIP / 4), at_block);
+    if (at_block != first)
+      fail($sformatf("code phase of channel %0d written for block %0d applied at block %0d", ch,
+                     first, at_block));
+  endtask
+
+  // Channel 23 holds slot 7 of partition 1. Its phase words (word 11 of
+  // both accumulator SRAMs) are read in one block after another, at launch
+  // times swept across its phase write-back: first in 40 ns steps over most
+  // of the block, then in 4 ns steps around the point where the old word
+  // gives way to the new. Each read must return the phase before or after
+  // the write-back, in launch order.
+  //
+  // Then channels 21, 23 and 31 of partition 1 end their epochs in one
+  // block, six times, and so do up to three slot-5 channels of the other
+  // partitions. The back end takes the slot-5 records in turn, starting
+  // after partition 1, so each of them delays the update of channel 21 by
+  // four cycles and moves it across the flush writes of channel 23. A
+  // phase or rate word of channel 23 is read across its write-back or its
+  // own update, and a stopped channel's words are written and read back.
+  // The block after each epoch end follows an idle frame of 3 to 13 cycles,
+  // so the epoch-ending flush of channel 31 in slot 0 waits for the
+  // prefetch at a different step each time.
+  task automatic test_flush_meet();
+    localparam int TARGET  = 23;
+    localparam int STOPPED = 24;
+    localparam int COARSE  = 24;
+    localparam int FINE    = 24;
+    localparam int TRIALS  = 6;
+    int          list [$] = '{21, 23, 31, 37, 53, 5};
+    int          rivals [6] = '{0, 1, 2, 3, 1, 2};
+    int          ending [$];
+    int          blocks [$];
+    longint      offsets [$];
+    logic [31:0] carriers [$];
+    int          expected [$];
+    bit          phases [4] = '{1'b1, 1'b0, 1'b1, 1'b0};
+    bit          rates [4] = '{1'b0, 1'b1, 1'b0, 1'b1};
+    int          olds;
+    int          news;
+    realtime     latest_old;
+    realtime     earliest_new;
+    realtime     centre;
+    int          number;
+    logic [31:0] data;
+    int          at_block;
+
+    dump_ready_mode = READY_ALWAYS;
+    start_stream(SMP_RANDOM);
+    sync_block_number();
+    write_top(REG_BUMPJUMP, 32'h0000_0000);
+    write_top(REG_GAINS, GAINS_FROZEN);
+    foreach (list[i]) begin
+      make_code(list[i], CODE_RANDOM);
+      load_code(list[i]);
+      offsets.push_back(longint'(i) * 300 * CHIP);
+      carriers.push_back(32'h0135_7000 * (i + 1));
+    end
+    plan_group(list, blocks);
+    set_track(blocks[0], 40 * CHIP, RATE_085);
+    start_group(list, offsets, carriers, blocks);
+
+    // Phase words against the write-back, coarse then fine. Every block
+    // follows an idle frame, so the flush of channel 31 waits at a step that
+    // changes from block to block.
+    for (int k = 0; k < COARSE; k++) begin
+      smp_stretch = 2 + k % 12;
+      read_in_frame(TARGET, 2 * (k % 2), next_block(), 600.0 + 40.0 * k);
+    end
+    judge_timed_reads("flush_meet, coarse sweep", phases, olds, news, latest_old, earliest_new);
+    if (olds == 0 || news == 0) begin
+      fail("flush_meet: the coarse sweep did not cross the phase write-back");
+      return;
+    end
+    centre = (latest_old + earliest_new) / 2.0;
+    for (int k = 0; k < FINE; k++) begin
+      smp_stretch = 2 + k % 12;
+      read_in_frame(TARGET, 2 * (k % 2), next_block(), centre - 48.0 + 4.0 * k);
+    end
+    judge_timed_reads("flush_meet, fine sweep", phases, olds, news, latest_old, earliest_new);
+    if (news < 4 || olds < 4)
+      fail("flush_meet: the fine sweep did not straddle the phase write-back");
+
+    // epoch ends that meet the flush of channel 23
+    timed_reads.delete();
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      ending = list[0:2 + rivals[trial]];
+      ending.sort() with (item % 16);
+      expected.delete();
+      foreach (ending[i])
+        expected.push_back(rec_count[ending[i]] + 1);
+      number = next_block() + 2 + 2 * ending.size();
+      foreach (ending[i])
+        end_epoch_at(ending[i], number);
+      wait_for_block(number);
+      smp_stretch = 3 + 2 * trial;
+      if (trial % 2 == 0)
+        read_in_frame(TARGET, trial % 4, number, centre - 60.0 + 20.0 * trial);
+      else
+        read_in_frame(TARGET, trial % 4, number, centre + 40.0 * trial);
+      data = $urandom;
+      write_nco(STOPPED, trial % 4, data, at_block);
+      readback_nco(STOPPED, trial % 4, 1'b1, data);
+      foreach (ending[i])
+        wait_records(ending[i], expected[i], 4);
+    end
+    judge_timed_reads("flush_meet, phase words at epoch ends", phases, olds, news, latest_old,
+                      earliest_new);
+    judge_timed_reads("flush_meet, rate words at epoch ends", rates, olds, news, latest_old,
+                      earliest_new);
+  endtask
+
+  // ===========================================================================
   // Run: window (word pair at chip 0 and past 4092, high rates)
   // ===========================================================================
 
@@ -2955,6 +3162,7 @@ module forth_corr_tb;
       "workload":       test_workload();
       "epoch_latency":  test_epoch_latency();
       "update_read":    test_update_read();
+      "flush_meet":     test_flush_meet();
       "pullin":         test_pullin();
       "pullin_carrier": test_pullin_carrier();
       "codeload":       test_codeload();
