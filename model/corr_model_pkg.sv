@@ -586,18 +586,13 @@ package corr_model_pkg;
     // saturates. Full-BOC lock takes the full-BOC prompt alone.
     static function logic [16:0] carrier_disc(bit mode, logic [31:0] dump_i [TAPS],
                                               logic [31:0] dump_q [TAPS]);
-      longint x;
-      longint sum;
-      if (mode) begin
-        x   = costas(dump_i[TAP_P], dump_q[TAP_P]);
-        sum = abs32(dump_i[TAP_P]) + abs32(dump_q[TAP_P]);
-      end else begin
-        x   = costas(dump_i[TAP_USB_P], dump_q[TAP_USB_P]) +
-              costas(dump_i[TAP_LSB_P], dump_q[TAP_LSB_P]);
-        sum = abs32(dump_i[TAP_USB_P]) + abs32(dump_q[TAP_USB_P]) +
-              abs32(dump_i[TAP_LSB_P]) + abs32(dump_q[TAP_LSB_P]);
-      end
-      return sat17(norm(x, sum));
+      if (mode)
+        return sat17(norm(costas(dump_i[TAP_P], dump_q[TAP_P]),
+                          abs32(dump_i[TAP_P]) + abs32(dump_q[TAP_P])));
+      return sat17(norm(costas(dump_i[TAP_USB_P], dump_q[TAP_USB_P]) +
+                        costas(dump_i[TAP_LSB_P], dump_q[TAP_LSB_P]),
+                        abs32(dump_i[TAP_USB_P]) + abs32(dump_q[TAP_USB_P]) +
+                        abs32(dump_i[TAP_LSB_P]) + abs32(dump_q[TAP_LSB_P])));
     endfunction
 
     static function logic [7:0] sat8_inc(logic [7:0] value);
