@@ -1188,13 +1188,18 @@ routed yet.
 14 RTL freeze
 =============
 
-The RTL is frozen at the sources of commit ``19906fa``. The first routing of
-both levels called for no RTL change, so every later fix is made in the
-constraints, the floorplan, the clock tree and the ECO. A later RTL change
-needs a reason from a report, a review finding or a failing test.
+The RTL is frozen at the sources of commit ``19906fa``. The routed
+partition then called for three changes of the partition RTL, each named
+by its reports (record "First full pass", sections 1 to 3, and record
+"Second pass", section 4): the operand register of the flush add
+(section 3.2), resets on control registers only (section 8) and the
+``bist_start`` port register (section 9.3). Every other later fix is made
+in the constraints, the floorplan, the clock tree and the ECO. A later
+RTL change needs a reason from a report, a review finding or a failing
+test.
 
 Review finding SP-5 (sideband prompt taps that fed no output) is the one
-such reason so far. Its fix, in commit ``9e1d47b``, lets the sideband
+such finding so far. Its fix, in commit ``9e1d47b``, lets the sideband
 prompt sums drive the carrier discriminator in pull-in (sections 6.10
 and 6.11). It changes the epoch front ends and the epoch processor of the
 top, and leaves the partition, the ports, the dump record and the update
@@ -1202,8 +1207,8 @@ latency as they were. Synthesis of the top alone, with the partition as
 a black box, gave 25,995 cells (9,626 registers) on the frozen sources
 and 29,323 cells (10,117 registers) with the fix. Each front end forms
 two 34-bit sums and a shift, and carries 39 more bits in its record. No
-layout has yet been built from the fixed sources, so the table below and
-every layout figure still come from the frozen ones.
+layout has yet been built from the changed sources, so the table below
+and every layout figure still come from the frozen ones.
 
 The routed outlines and the measured cell counts at the freeze are given
 below. Cells are counted after synthesis, before scan, the clock tree and
@@ -1216,6 +1221,11 @@ Level                       Die (um)                Area (mm2)  Cells measured  
 ``forth_corr`` (own logic)  4131.36 x 1874.88       7.746       25,960          9,626
 Block                       4131.36 x 1874.88       7.746       about 100,800   21,970
 ==========================  ======================  ==========  ==============  =========
+
+Synthesis of the partition with the three changes (``make synth-part``)
+gives 18,726 cells and 3,115 registers, against 18,711 and 3,086 above,
+and the core reset then reaches 458 registers instead of 2,673. The
+partition has not been laid out again since.
 
 The plan estimated 17,000 cells for a partition, 14,000 for the top's own
 logic and 82,000 for the block. Most of the top's excess is registers in
