@@ -62,8 +62,8 @@
     "plusargs": [
       "+test=workload",
       "+test=epoch_latency",
-      "+test=update_read",
-      "+test=pullin",
+      "+test=update_read+flush_meet",
+      "+test=pullin+pullin_carrier",
       "+test=codeload",
       "+test=dump",
       "+test=ring",

@@ -386,6 +386,12 @@ module forth_corr_tb;
   bit           watch [CHANNELS];
   logic [31:0]  nco_history [longint];
   logic [31:0]  phase_before [longint];
+  logic [31:0]  carrier_offset [CHANNELS];
+
+  // carrier discriminator cases met by the model's epochs
+  bit           carrier_watch [CHANNELS];
+  int unsigned  carrier_epochs [CHANNELS];
+  int           carrier_cases [string];
 
   logic [127:0] dut_records [CHANNELS][$];
   int           rec_count [CHANNELS];
@@ -474,6 +480,44 @@ module forth_corr_tb;
     readbacks = keep;
   endfunction
 
+  function automatic void count_case(string name);
+    if (carrier_cases.exists(name))
+      carrier_cases[name]++;
+    else
+      carrier_cases[name] = 1;
+  endfunction
+
+  // Counts the cases of the carrier discriminator that the channel's latest
+  // epoch met, in the form of the mode it ran in.
+  function automatic void tally_carrier(int ch);
+    logic [31:0]     sums_i [TAPS];
+    logic [31:0]     sums_q [TAPS];
+    logic [16:0]     sideband;
+    logic [16:0]     full;
+    logic [16:0]     used;
+    longint unsigned total;
+    sums_i   = model.epoch_i[ch];
+    sums_q   = model.epoch_q[ch];
+    sideband = corr_model::carrier_disc(1'b0, sums_i, sums_q);
+    full     = corr_model::carrier_disc(1'b1, sums_i, sums_q);
+    used     = model.epoch_mode[ch] ? full : sideband;
+    if (model.epoch_mode[ch]) begin
+      count_case("full-BOC lock");
+      count_case(sums_i[TAP_P][31] ? "full-BOC I_P < 0" : "full-BOC I_P >= 0");
+    end else begin
+      total = corr_model::abs32(sums_i[TAP_USB_P]) + corr_model::abs32(sums_q[TAP_USB_P]) +
+              corr_model::abs32(sums_i[TAP_LSB_P]) + corr_model::abs32(sums_q[TAP_LSB_P]);
+      count_case("pull-in");
+      count_case(sums_i[TAP_USB_P][31] ? "I_USB_P < 0" : "I_USB_P >= 0");
+      count_case(sums_i[TAP_LSB_P][31] ? "I_LSB_P < 0" : "I_LSB_P >= 0");
+      count_case(corr_model::bit_length(total) > 16 ? "sideband sum shifted" : "sideband sum not shifted");
+      if (sideband != full)
+        count_case("prompts disagree");
+    end
+    if (used != 17'h0)
+      count_case(used[16] ? "discriminator < 0" : "discriminator > 0");
+  endfunction
+
   function automatic void feed_one();
     model_op_t    keep [$];
     logic [7:0]   samples [64];
@@ -502,6 +546,10 @@ module forth_corr_tb;
       if (watch[ch])
         for (int word = 0; word < 4; word++)
           nco_history[history_key(ch, word, number + 1)] = model.nco_read(ch, word);
+      if (carrier_watch[ch] && model.epochs_ended[ch] != carrier_epochs[ch]) begin
+        carrier_epochs[ch] = model.epochs_ended[ch];
+        tally_carrier(ch);
+      end
       match_channel(ch);
     end
     check_readbacks(number);
@@ -1013,11 +1061,15 @@ module forth_corr_tb;
     model_ops.delete();
     readbacks.delete();
     model.core_reset();
+    carrier_cases.delete();
     for (int ch = 0; ch < channel_count; ch++) begin
       dut_records[ch].delete();
-      rec_count[ch] = 0;
-      started[ch]   = 1'b0;
-      watch[ch]     = 1'b0;
+      rec_count[ch]      = 0;
+      started[ch]        = 1'b0;
+      watch[ch]          = 1'b0;
+      carrier_offset[ch] = 32'h0;
+      carrier_watch[ch]  = 1'b0;
+      carrier_epochs[ch] = 0;
     end
   endfunction
 
@@ -1278,7 +1330,8 @@ module forth_corr_tb;
   task automatic write_on_track(input int ch, input int number, input longint offset,
                                 input logic [31:0] carrier_rate);
     logic [31:0] carrier_phase;
-    carrier_phase = 32'(longint'(number - track_reference) * 64 * longint'(carrier_rate));
+    carrier_phase = 32'(longint'(number - track_reference) * 64 * longint'(carrier_rate)) +
+                    carrier_offset[ch];
     setup_nco(ch, carrier_phase, carrier_rate, 32'(wrap_phase(track_at(number) + offset)),
               32'(track_rate));
     watch[ch] = 1'b1;
@@ -1676,6 +1729,213 @@ module forth_corr_tb;
   endtask
 
   // ===========================================================================
+  // Run: flush_meet (requests that meet a flush on one accumulator word)
+  // ===========================================================================
+
+  typedef struct {
+    int          ch;
+    int          word;
+    int          number;
+    realtime     launch;
+    logic [31:0] value;
+  } timed_read_t;
+
+  timed_read_t timed_reads [$];
+
+  // Reads an NCO word on the first ring_clk edge at least 'delay' after the
+  // last sample of block 'number', from which the broadcast of that block
+  // starts a fixed number of cycles later.
+  task automatic read_in_frame(input int ch, input int word, input int number, input realtime delay);
+    timed_read_t entry;
+    realtime     reference;
+    wait_for_block(number);
+    reference = block_end_time[number - block_offset];
+    if ($realtime > reference + delay)
+      fail($sformatf("read of channel %0d word %0d sent %0.1f ns after block %0d, planned at %0.1f ns",
+                     ch, word, $realtime - reference, number, delay));
+    do
+      @(posedge ring_clk);
+    while ($realtime < reference + delay);
+    entry.ch     = ch;
+    entry.word   = word;
+    entry.number = number;
+    entry.launch = $realtime - reference;
+    reg_read(1 + ch / 16, REG_NCO + 16'((ch % 16) * 4 + word), entry.value);
+    timed_reads.push_back(entry);
+  endtask
+
+  // Every timed read of the given words returns the word as the model held
+  // it before or after its block, and reads that return the new word were
+  // launched no earlier than those that return the old one, give or take
+  // one ring_clk period. Words that the block left unchanged are not
+  // counted.
+  task automatic judge_timed_reads(input string what, input bit words [4], output int olds,
+                                   output int news, output realtime latest_old,
+                                   output realtime earliest_new);
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    longint      key;
+    feed_model(0);
+    olds         = 0;
+    news         = 0;
+    latest_old   = -1.0e9;
+    earliest_new = 1.0e9;
+    foreach (timed_reads[i]) begin
+      if (!words[timed_reads[i].word])
+        continue;
+      key = history_key(timed_reads[i].ch, timed_reads[i].word, timed_reads[i].number);
+      if (!nco_history.exists(key) || !nco_history.exists(key + 1)) begin
+        fail($sformatf("%s: the model has no word %0d of channel %0d around block %0d", what,
+                       timed_reads[i].word, timed_reads[i].ch, timed_reads[i].number));
+        continue;
+      end
+      old_word = nco_history[key];
+      new_word = nco_history[key + 1];
+      if (timed_reads[i].value === new_word && new_word !== old_word) begin
+        news++;
+        if (timed_reads[i].launch < earliest_new)
+          earliest_new = timed_reads[i].launch;
+      end else if (timed_reads[i].value === old_word && new_word !== old_word) begin
+        olds++;
+        if (timed_reads[i].launch > latest_old)
+          latest_old = timed_reads[i].launch;
+      end else if (timed_reads[i].value !== old_word) begin
+        fail($sformatf("%s: word %0d of channel %0d read %h in block %0d, %0.1f ns after its last sample; the model held %h before the block and %h after",
+                       what, timed_reads[i].word, timed_reads[i].ch, timed_reads[i].value,
+                       timed_reads[i].number, timed_reads[i].launch, old_word, new_word));
+      end
+    end
+    if (latest_old > earliest_new + 20.0)
+      fail($sformatf("%s: a read launched at %0.1f ns returned the old word after one at %0.1f ns returned the new",
+                     what, latest_old, earliest_new));
+    $display("%s: %0d reads returned the old word (latest launched at %0.1f ns), %0d the new (earliest at %0.1f ns)",
+             what, olds, latest_old, news, earliest_new);
+  endtask
+
+  // Ends a running channel's epoch at block 'number'. The code phase write
+  // is sent after the channel's slot, so it applies at the next block.
+  task automatic end_epoch_at(input int ch, input int number);
+    int first;
+    int at_block;
+    wait_block_position(4 * (ch % 16) + 2);
+    first = next_block();
+    if (number - first < 2) begin
+      fail($sformatf("epoch end of channel %0d at block %0d asked for in block %0d", ch, number, first));
+      return;
+    end
+    write_nco(ch, 2, 32'(EPOCH - longint'(number - first) * RATE_085 - CHIP / 4), at_block);
+    if (at_block != first)
+      fail($sformatf("code phase of channel %0d written for block %0d applied at block %0d", ch,
+                     first, at_block));
+  endtask
+
+  // Channel 23 holds slot 7 of partition 1. Its phase words (word 11 of
+  // both accumulator SRAMs) are read in one block after another, at launch
+  // times swept across its phase write-back: first in 40 ns steps over most
+  // of the block, then in 4 ns steps around the point where the old word
+  // gives way to the new. Each read must return the phase before or after
+  // the write-back, in launch order.
+  //
+  // Then channels 21, 23 and 31 of partition 1 end their epochs in one
+  // block, six times, and so do up to three slot-5 channels of the other
+  // partitions. The back end takes the slot-5 records in turn, starting
+  // after partition 1, so each of them delays the update of channel 21 by
+  // four cycles and moves it across the flush writes of channel 23. A
+  // phase or rate word of channel 23 is read across its write-back or its
+  // own update, and a stopped channel's words are written and read back.
+  // The block after each epoch end follows an idle frame of 3 to 13 cycles,
+  // so the epoch-ending flush of channel 31 in slot 0 waits for the
+  // prefetch at a different step each time.
+  task automatic test_flush_meet();
+    localparam int TARGET  = 23;
+    localparam int STOPPED = 24;
+    localparam int COARSE  = 24;
+    localparam int FINE    = 24;
+    localparam int TRIALS  = 6;
+    int          list [$] = '{21, 23, 31, 37, 53, 5};
+    int          rivals [6] = '{0, 1, 2, 3, 1, 2};
+    int          ending [$];
+    int          blocks [$];
+    longint      offsets [$];
+    logic [31:0] carriers [$];
+    int          expected [$];
+    bit          phases [4] = '{1'b1, 1'b0, 1'b1, 1'b0};
+    bit          rates [4] = '{1'b0, 1'b1, 1'b0, 1'b1};
+    int          olds;
+    int          news;
+    realtime     latest_old;
+    realtime     earliest_new;
+    realtime     centre;
+    int          number;
+    logic [31:0] data;
+    int          at_block;
+
+    dump_ready_mode = READY_ALWAYS;
+    start_stream(SMP_RANDOM);
+    sync_block_number();
+    write_top(REG_BUMPJUMP, 32'h0000_0000);
+    write_top(REG_GAINS, GAINS_FROZEN);
+    foreach (list[i]) begin
+      make_code(list[i], CODE_RANDOM);
+      load_code(list[i]);
+      offsets.push_back(longint'(i) * 300 * CHIP);
+      carriers.push_back(32'h0135_7000 * (i + 1));
+    end
+    plan_group(list, blocks);
+    set_track(blocks[0], 40 * CHIP, RATE_085);
+    start_group(list, offsets, carriers, blocks);
+
+    // Phase words against the write-back, coarse then fine. Every block
+    // follows an idle frame, so the flush of channel 31 waits at a step that
+    // changes from block to block.
+    for (int k = 0; k < COARSE; k++) begin
+      smp_stretch = 2 + k % 12;
+      read_in_frame(TARGET, 2 * (k % 2), next_block(), 600.0 + 40.0 * k);
+    end
+    judge_timed_reads("flush_meet, coarse sweep", phases, olds, news, latest_old, earliest_new);
+    if (olds == 0 || news == 0) begin
+      fail("flush_meet: the coarse sweep did not cross the phase write-back");
+      return;
+    end
+    centre = (latest_old + earliest_new) / 2.0;
+    for (int k = 0; k < FINE; k++) begin
+      smp_stretch = 2 + k % 12;
+      read_in_frame(TARGET, 2 * (k % 2), next_block(), centre - 48.0 + 4.0 * k);
+    end
+    judge_timed_reads("flush_meet, fine sweep", phases, olds, news, latest_old, earliest_new);
+    if (news < 4 || olds < 4)
+      fail("flush_meet: the fine sweep did not straddle the phase write-back");
+
+    // epoch ends that meet the flush of channel 23
+    timed_reads.delete();
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      ending = list[0:2 + rivals[trial]];
+      ending.sort() with (item % 16);
+      expected.delete();
+      foreach (ending[i])
+        expected.push_back(rec_count[ending[i]] + 1);
+      number = next_block() + 2 + 2 * ending.size();
+      foreach (ending[i])
+        end_epoch_at(ending[i], number);
+      wait_for_block(number);
+      smp_stretch = 3 + 2 * trial;
+      if (trial % 2 == 0)
+        read_in_frame(TARGET, trial % 4, number, centre - 60.0 + 20.0 * trial);
+      else
+        read_in_frame(TARGET, trial % 4, number, centre + 40.0 * trial);
+      data = $urandom;
+      write_nco(STOPPED, trial % 4, data, at_block);
+      readback_nco(STOPPED, trial % 4, 1'b1, data);
+      foreach (ending[i])
+        wait_records(ending[i], expected[i], 4);
+    end
+    judge_timed_reads("flush_meet, phase words at epoch ends", phases, olds, news, latest_old,
+                      earliest_new);
+    judge_timed_reads("flush_meet, rate words at epoch ends", rates, olds, news, latest_old,
+                      earliest_new);
+  endtask
+
+  // ===========================================================================
   // Run: window (word pair at chip 0 and past 4092, high rates)
   // ===========================================================================
 
@@ -1942,6 +2202,130 @@ module forth_corr_tb;
     foreach (side[i])
       readback_nco(side[i], 2);
     wait_blocks(1);
+  endtask
+
+  // ===========================================================================
+  // Run: pullin_carrier (carrier discriminator from the sideband prompts)
+  // ===========================================================================
+
+  // Moves a running channel's code phase forward by whole code periods of
+  // 1023 chips, which keeps the replica on the signal, so that its epoch ends
+  // at least 'blocks_left' blocks after the next one. The write is sent just
+  // after the channel's slot, so its next prefetch is the one for that block.
+  task automatic shorten_epoch(input int ch, input int blocks_left);
+    longint period;
+    longint phase;
+    longint jump;
+    int     number;
+    int     at_block;
+    period = 64'd1023 << 20;
+    wait_block_position(4 * (ch % 16) + 2);
+    number = next_block();
+    phase_ahead(ch, number, phase);
+    jump = 0;
+    while (phase + jump + period + longint'(blocks_left) * RATE_085 < EPOCH)
+      jump += period;
+    write_nco(ch, 2, 32'(phase + jump), at_block);
+    if (at_block != number)
+      fail($sformatf("code phase of channel %0d written for block %0d applied at block %0d",
+                     ch, number, at_block));
+  endtask
+
+  // The carrier rate in the partition and the loop state at the top, one
+  // block after the channels' latest updates, against the model.
+  task automatic check_carrier(input int list [$], input string what);
+    logic [31:0] value;
+    wait_blocks(1);
+    feed_model(0);
+    foreach (list[i]) begin
+      reg_read(1 + list[i] / 16, REG_NCO + 16'((list[i] % 16) * 4 + 1), value);
+      if (value !== model.nco_read(list[i], 1))
+        fail($sformatf("%s: carrier rate of channel %0d read %h, the model holds %h", what, list[i],
+                       value, model.nco_read(list[i], 1)));
+      for (int w = 0; w < 4; w += 3) begin
+        reg_read(0, REG_LOOP + 16'(list[i] * 4 + w), value);
+        if (value !== model.loop_state_read(list[i], w))
+          fail($sformatf("%s: loop state word %0d of channel %0d read %h, the model holds %h", what,
+                         w, list[i], value, model.loop_state_read(list[i], w)));
+      end
+    end
+  endtask
+
+  // Eight channels, two in each partition, sit on one strong signal with
+  // their code aligned and their carrier phases in the eight octants, so the
+  // sideband and full-BOC prompts take every sign. A lock count of 0 keeps
+  // them in sideband pull-in, the code loop is frozen and the carrier loop
+  // runs. The first epoch is 3 blocks long and the next two at least 16,
+  // so the sideband sums fall below and above 2^16. Channels 2 and 37 (I_P of
+  // opposite signs) run their third epoch in full-BOC lock, set through
+  // their loop state.
+  task automatic test_pullin_carrier();
+    int          list     [$] = '{2, 21, 37, 56, 10, 27, 45, 62};
+    int          locked   [$] = '{2, 37};
+    int          blocks   [$];
+    longint      offsets  [$];
+    logic [31:0] carriers [$];
+    string       needed   [$] = '{"prompts disagree", "discriminator > 0", "discriminator < 0",
+                                  "I_USB_P < 0", "I_USB_P >= 0", "I_LSB_P < 0", "I_LSB_P >= 0",
+                                  "sideband sum shifted", "sideband sum not shifted",
+                                  "full-BOC I_P < 0", "full-BOC I_P >= 0"};
+
+    dump_ready_mode = READY_ALWAYS;
+    make_code(0, CODE_RANDOM);
+    sig_code      = code_image[0];
+    sig_amplitude = 7;
+    sig_noise     = 1;
+    foreach (list[i]) begin
+      code_image[list[i]] = code_image[0];
+      load_code(list[i]);
+      carrier_offset[list[i]] = (32'(i) << 29) + (32'd1 << 28);
+      carrier_watch[list[i]]  = 1'b1;
+    end
+    start_stream(SMP_SIGNAL);
+    sync_block_number();
+    write_top(REG_BUMPJUMP, 32'h0000_0000);
+    write_top(REG_GAINS, 32'h1F1F_1410);
+
+    // first epoch, three blocks from the start
+    plan_group(list, blocks);
+    set_track(blocks[0], EPOCH - 3 * RATE_085, RATE_085);
+    align_signal(blocks[0], track_at(blocks[0]), RATE_085);
+    start_group(list, offsets, carriers, blocks);
+    wait_all_records(list, 1, 12);
+    foreach (list[i])
+      shorten_epoch(list[i], 16);
+    check_carrier(list, "pullin_carrier, first epoch");
+
+    // second epoch, then full-BOC lock for two channels
+    wait_all_records(list, 2, 40);
+    foreach (list[i])
+      shorten_epoch(list[i], 16);
+    foreach (locked[i])
+      write_loop_state(locked[i], 3, 32'h1);
+    check_carrier(list, "pullin_carrier, second epoch");
+
+    // third epoch
+    wait_all_records(list, 3, 40);
+    check_carrier(list, "pullin_carrier, third epoch");
+    foreach (list[i]) begin
+      bit mode = 1'b0;
+      foreach (locked[k])
+        mode |= (locked[k] == list[i]);
+      if (last_record[list[i]][57] !== mode)
+        fail($sformatf("pullin_carrier: channel %0d ended its third epoch in mode %b, expected %b",
+                       list[i], last_record[list[i]][57], mode));
+    end
+
+    // cases met
+    feed_model(0);
+    foreach (carrier_cases[name])
+      $display("pullin_carrier: case '%s' in %0d epochs", name, carrier_cases[name]);
+    foreach (needed[i])
+      if (!carrier_cases.exists(needed[i]))
+        fail($sformatf("pullin_carrier: no epoch with %s", needed[i]));
+    if (carrier_cases.exists("prompts disagree") &&
+        carrier_cases["prompts disagree"] != carrier_cases["pull-in"])
+      fail("pullin_carrier: a pull-in epoch whose prompts give the same discriminator");
   endtask
 
   // ===========================================================================
@@ -2773,46 +3157,36 @@ module forth_corr_tb;
   // Run selection
   // ===========================================================================
 
-  initial begin
-    model = new();
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    if (!$value$plusargs("stop_lead=%d", stop_lead))
-      stop_lead = 0;
-    ring_trace   = $test$plusargs("ring_trace");
-    record_trace = $test$plusargs("record_trace");
-    void'($urandom(seed));
-    case (test_name)
-      "workload": watchdog_cycles = 90000;
-      "mbist":    watchdog_cycles = 60000;
-      default:    watchdog_cycles = 50000;
+  task automatic run_test(input string name);
+    case (name)
+      "workload":       test_workload();
+      "epoch_latency":  test_epoch_latency();
+      "update_read":    test_update_read();
+      "flush_meet":     test_flush_meet();
+      "pullin":         test_pullin();
+      "pullin_carrier": test_pullin_carrier();
+      "codeload":       test_codeload();
+      "dump":           test_dump();
+      "ring":           test_ring();
+      "mbist":          test_mbist();
+      "resets":         test_resets();
+      "window":         test_window();
+      "epochs":         test_epochs();
+      "startstop":      test_startstop();
+      default:          fail($sformatf("unknown run %s", name));
     endcase
-    $display("run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+  endtask
 
-    dump_ready_mode = READY_ALWAYS;
-    sig_amplitude   = 3;
-    sig_noise       = 1;
-    power_up();
-
-    case (test_name)
-      "workload":      test_workload();
-      "epoch_latency": test_epoch_latency();
-      "update_read":   test_update_read();
-      "pullin":        test_pullin();
-      "codeload":      test_codeload();
-      "dump":          test_dump();
-      "ring":          test_ring();
-      "mbist":         test_mbist();
-      "resets":        test_resets();
-      "window":        test_window();
-      "epochs":        test_epochs();
-      "startstop":     test_startstop();
-      default:         fail($sformatf("unknown run %s", test_name));
+  function automatic longint test_budget(string name);
+    case (name)
+      "workload": return 90000;
+      "mbist":    return 60000;
+      default:    return 50000;
     endcase
+  endfunction
 
-    // stop the stream on a block boundary and judge every record
+  // stop the stream on a block boundary and judge every record
+  task automatic judge_test(input string name);
     while (ring_busy)
       @(posedge clk);
     if (smp_run)
@@ -2824,8 +3198,62 @@ module forth_corr_tb;
       drain_model(0);
     if (readbacks.size() > 0)
       fail($sformatf("%0d NCO readbacks were never judged", readbacks.size()));
-    $display("run %s: %0d cycles, %0d ring requests, %0d dump beats, %0d records matched", test_name,
+    readbacks.delete();
+    $display("run %s: %0d cycles, %0d ring requests, %0d dump beats, %0d records matched", name,
              cycle, ring_requests, dump_beats, records_matched);
+  endtask
+
+  // The next test of a chained run starts from a core reset, with the
+  // block numbers counted from 0 again.
+  task automatic restart_core();
+    pulse_core_reset(12, period_ns * 0.4);
+    nco_history.delete();
+    phase_before.delete();
+    dump_ready_mode = READY_ALWAYS;
+    sig_amplitude   = 3;
+    sig_noise       = 1;
+    wait_cycles(8);
+  endtask
+
+  // '+test=a+b' runs test a, then test b after a core reset, in one run.
+  initial begin
+    string names [$];
+    int    from;
+
+    model = new();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("stop_lead=%d", stop_lead))
+      stop_lead = 0;
+    ring_trace   = $test$plusargs("ring_trace");
+    record_trace = $test$plusargs("record_trace");
+    void'($urandom(seed));
+    from = 0;
+    for (int k = 0; k <= test_name.len(); k++)
+      if (k == test_name.len() || test_name[k] == "+") begin
+        names.push_back(test_name.substr(from, k - 1));
+        from = k + 1;
+      end
+    $display("run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+
+    dump_ready_mode = READY_ALWAYS;
+    sig_amplitude   = 3;
+    sig_noise       = 1;
+    watchdog_cycles = test_budget(names[0]);
+    for (int ch = 0; ch < CHANNELS; ch++)
+      carrier_offset[ch] = 32'h0;
+    power_up();
+
+    foreach (names[i]) begin
+      if (i > 0) begin
+        restart_core();
+        watchdog_cycles = cycle + test_budget(names[i]);
+      end
+      run_test(names[i]);
+      judge_test(names[i]);
+    end
     finish_bench();
   end
 
