@@ -72,14 +72,37 @@ if { [llength $sram_pins] == 0 } {
   error "no SRAM of $sram_masters found"
 }
 
-# Lock-up latches open on the falling edge and are left out.
+# Lock-up latches open on the falling edge and are left out. The list also
+# holds the ring registers behind a partition's ring tree mux, which case
+# analysis gives to ring_clk in this mode; a register that no clock reaches
+# stops the check.
+proc other_clock_reaches {pin} {
+  global clock_name
+  with_output_to_variable text { report_arrival -digits 4 $pin }
+  foreach line [split $text "\n"] {
+    if { [regexp {^\((\S+) \^\) r (\S+):(\S+)} [string trim $line] -> clock early late] &&
+         $clock ne $clock_name && [string is double -strict $late] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 set register_names {}
+set other_clock 0
 foreach pin [all_registers -clock $clock_name -clock_pins -edge_triggered] {
   set name [get_full_name $pin]
   if { $name in $sram_pins } {
     continue
   }
-  dict set arrival $name [late_arrival $pin]
+  if { [catch { late_arrival $pin } time] } {
+    if { [other_clock_reaches $pin] } {
+      incr other_clock
+      continue
+    }
+    error $time
+  }
+  dict set arrival $name $time
   dict set scope $name [scope_of $name]
   lappend register_names $name
 }
@@ -197,6 +220,7 @@ foreach {key label figure limit} $checks {
   puts [format "%-38s %8.3f %8.3f  %s" $label $figure $limit [expr { $passed ? "PASS" : "FAIL" }]]
   lappend figures $key [format %.3f $figure]
 }
+lappend figures other_clock_pins $other_clock
 lappend figures result [expr { $failed ? "fail" : "pass" }]
 
 set stream [open $figures_file w]

@@ -164,16 +164,6 @@ if { [info exists ::env(PARTITION_CLOCK_FILE)] && $::env(PARTITION_CLOCK_FILE) n
     [expr { $pin_sum / $pin_count }] $target]
 }
 
-set core_mean $target
-if { $target > 0 } {
-  set core_mean [add_root_delay $clock $root_net $target]
-}
-
-# Band trees (partition)
-# Each band's tree hangs on a tap of the spine (spine.tcl), and the bands
-# nearer the pin are delayed in front of their taps to the latest band's
-# mean. A small buffer there drives the tap alone, which gives steps of
-# about 0.1 ns, where one behind the tap drove the band's tree (0.3 ns).
 proc pins_mean { clock pins } {
   set sum 0.0
   set count 0
@@ -186,6 +176,58 @@ proc pins_mean { clock pins } {
   if { $count == 0 } { utl::error FLW 974 "No clock arrivals at the band's sinks." }
   return [expr { $sum / $count }]
 }
+
+# Delay buffers behind the driver of a net until the mean arrival at the
+# given pins reaches the target.
+proc delay_net_until { clock pin pins target } {
+  set block [ord::get_db_block]
+  set dbu   [$block getDefUnits]
+  set net   [get_full_name [get_nets -of_objects [get_pins $pin]]]
+  lassign [[$block findInst [get_full_name [[get_pins $pin] instance]]] getLocation] x y
+  set x [expr { double($x) / $dbu }]
+  set y [expr { double($y) / $dbu }]
+  estimate_parasitics -placement
+  set mean [pins_mean $clock $pins]
+  set step $::env(CLOCK_DELAY_STEP)
+  set added 0
+  while { $mean + $step / 2.0 < $target && $added < $::env(CLOCK_ROOT_BUFFERS_MAX) } {
+    set stem [string map {/ _} $pin]_delay_$added
+    insert_buffer -net $net -buffer_cell $::env(CLOCK_ROOT_BUFFER) \
+      -buffer_name $stem -net_name ${stem}_net -location [list $x $y]
+    set net [get_full_name [get_nets -of_objects [get_pins [get_full_name [lindex [get_cells $stem*] end]]/X]]]
+    incr added
+    estimate_parasitics -placement
+    set previous $mean
+    set mean [pins_mean $clock $pins]
+    set step [expr { $mean - $previous }]
+  }
+  puts [format "Clock delay: %d buffers behind %s, mean arrival %.3f ns (target %.3f ns)" $added $pin $mean $target]
+  return $mean
+}
+
+# The top's registers behind clock gates are set at the partitions' mean,
+# and those without a gate (their own root, trunk.tcl) at the gated mean.
+set core_mean $target
+if { [info exists ::clock_free_pins] && $target > 0 } {
+  set gated_pins {}
+  foreach sink [sink_arrivals $clock slow] {
+    lassign $sink time name macro pin
+    if { $macro || $pin in $::clock_free_pins } { continue }
+    lappend gated_pins $pin
+  }
+  set root_pin [get_full_name [lindex [get_cells clk_top_root*] end]]/X
+  set free_pin [get_full_name [lindex [get_cells clk_top_free*] end]]/X
+  set gated_mean [delay_net_until $clock $root_pin $gated_pins $target]
+  delay_net_until $clock $free_pin $::clock_free_pins $gated_mean
+} elseif { $target > 0 } {
+  set core_mean [add_root_delay $clock $root_net $target]
+}
+
+# Band trees (partition)
+# Each band's tree hangs on a tap of the spine (spine.tcl), and the bands
+# nearer the pin are delayed in front of their taps to the latest band's
+# mean. A small buffer there drives the tap alone, which gives steps of
+# about 0.1 ns, where one behind the tap drove the band's tree (0.3 ns).
 
 if { [info exists ::clock_bands] } {
   estimate_parasitics -placement

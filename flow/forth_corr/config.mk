@@ -116,17 +116,22 @@ export CLOCK_TRUNK_LAYERS = Metal4-TopMetal1
 export CLOCK_H_OFFSET     = 24.0
 export CLOCK_TOP_ROOT_BUFFER = sg13g2_buf_16
 export CLOCK_TOP_NET      = clk_top
+export CLOCK_TREE_ROOTS   = u_ring_clock_mux.u_cell/X jtag_tck
+export CLOCK_GATE_CELLS   = sg13g2_*lgcp*
+export CLOCK_GATE_CLOCK_PIN = CLK
+export CLOCK_GATE_OUT_PIN = GCLK
 export PRE_CTS_TCL        = $(FLOW_DIR)/forth_corr/trunk.tcl
 
-# The tree builder ignores the partitions' insertion in their views, since
-# the H-tree feeds them, and the root delay then sets the top's registers at
-# the partitions' mean arrival.
+# The partitions hang on the H-tree, so the tree builder balances the top's
+# own registers alone, and the root delay then sets them at the partitions'
+# mean arrival. Told to ignore the time behind gates as well
+# (-no_insertion_delay), it left the top's gated branches 2.1 ns apart.
 export CTS_SKEW_LIMIT = 0.20
 include $(FLOW_DIR)/../tools/flow_options.mk
 # Buffers of the tree are at least buf_4: after routing, buf_1 and buf_2
 # cells that the tree builder had chosen to balance against the partitions
 # drove up to 0.38 pF and took the top's registers from 5.17 to 5.85 ns.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -no_insertion_delay \
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
                   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} $(CTS_TOOL_ARGS)
 
 export SRAM_CLOCK_CELLS       = RM_IHPSG13_*
@@ -135,8 +140,9 @@ export SRAM_CLOCK_BUFFER      = sg13g2_buf_2
 export CLOCK_MATCHED_PORTS    =
 export CLOCK_ROOT_BUFFER      = sg13g2_buf_8
 export CLOCK_ROOT_BUFFERS_MAX = 12
+export CLOCK_DELAY_STEP       = 0.10
 export CLOCK_INSERTION_TARGET = 0.0
-export CLOCK_DELAY_PIN        = clk_top_root*/X
+export CLOCK_DELAY_PIN        = clk_top_free*/X
 export PARTITION_CELL         = corr_part
 export PARTITION_CLOCK_FILE   = $(PART_RESULTS)/corr_part_clock_slow.txt
 export INPUT_PORT_BUFFER      = sg13g2_buf_4

@@ -144,6 +144,22 @@ insert_buffer -load_pins [get_pins $top_loads] -buffer_cell $::env(CLOCK_TOP_ROO
 foreach inst $::h_insts {
   set_dont_touch [get_cells [$inst getName]]
 }
+# The registers without a clock gate get a root of their own, since the
+# tree builder does not balance the branches behind the gates against them
+# (its trees behind the gates are deeper), and post_cts.tcl then delays
+# that root alone to the partitions' mean arrival.
+set free_loads {}
+foreach iterm [[[[$block findInst [get_full_name [lindex [get_cells clk_top_root*] end]]] findITerm X] getNet] getITerms] {
+  if { ![$iterm isInputSignal] } { continue }
+  set inst [$iterm getInst]
+  if { [string match $::env(CLOCK_GATE_CELLS) [[$inst getMaster] getName]] } { continue }
+  lappend free_loads [$inst getName]/[[$iterm getMTerm] getName]
+}
+insert_buffer -load_pins [get_pins $free_loads] -buffer_cell $::env(CLOCK_TOP_ROOT_BUFFER) \
+  -buffer_name clk_top_free -net_name clk_top_free -location [list [um $root_x] [um $h_y]]
+set ::clock_free_pins $free_loads
+puts "Clock top tree: [llength $free_loads] loads without a clock gate behind clk_top_free"
+
 set_dont_touch [get_nets $::h_nets]
 keep_nets_on_layers $::h_nets $::env(CLOCK_TRUNK_LAYERS)
 detailed_placement
@@ -152,3 +168,44 @@ foreach inst $::h_insts {
 }
 puts [format "Clock H-tree: %d buffers to %d partition pins, top tree on %s with %d loads" \
   [llength $::h_insts] [llength $pins] $::env(CLOCK_TOP_NET) [llength $top_loads]]
+
+# ------------------------------------------------------------------------------
+# Nets for the tree builder
+# ------------------------------------------------------------------------------
+# The tree builder builds the trees of the listed nets alone. Given the whole
+# clock, it balanced the top's registers against the partitions' own trees
+# (third pass, their latest register), and told to ignore insertion delays
+# it also ignored the time behind the clock gates and left the top's gated
+# branches 2.1 ns apart. The list holds the top's clock tree behind
+# clk_top_root, the ring clock behind its mux, the test clock at its port,
+# and every net behind a clock gate of these.
+proc gated_nets { net } {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } { continue }
+    set inst [$iterm getInst]
+    if { ![string match $::env(CLOCK_GATE_CELLS) [[$inst getMaster] getName]] } { continue }
+    if { [[$iterm getMTerm] getName] ne $::env(CLOCK_GATE_CLOCK_PIN) } { continue }
+    set out [[$inst findITerm $::env(CLOCK_GATE_OUT_PIN)] getNet]
+    if { $out ne "NULL" } { lappend nets {*}[gated_nets $out] }
+  }
+  return $nets
+}
+
+set roots [list [get_full_name [get_nets -of_objects [get_pins clk_top_root*/X]]] \
+             [get_full_name [get_nets -of_objects [get_pins clk_top_free*/X]]]]
+foreach name $::env(CLOCK_TREE_ROOTS) {
+  if { [string match */* $name] } {
+    lappend roots [get_full_name [get_nets -of_objects [get_pins $name]]]
+  } else {
+    lappend roots [[[$block findBTerm $name] getNet] getName]
+  }
+}
+set tree_nets {}
+foreach root $roots {
+  foreach net [gated_nets [$block findNet $root]] {
+    lappend tree_nets [$net getName]
+  }
+}
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[lsort -unique $tree_nets]}"
+puts "Clock tree nets: [llength [lsort -unique $tree_nets]] nets from [llength $roots] roots"
