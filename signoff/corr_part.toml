@@ -114,11 +114,6 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 # ------------------------------------------------------------------------------
 # Structure
 # ------------------------------------------------------------------------------
-[[allow]]
-what   = "latch"
-names  = ["scan_lockup_*"]
-reason = "lock-up latches that the scan stitching puts where a chain passes from one clock tree to another"
-
 # ------------------------------------------------------------------------------
 # Crossings and asynchronous inputs
 # ------------------------------------------------------------------------------
