@@ -29,11 +29,17 @@ foreach { mode sdc corners } $::env(ECO_SCENES) {
   read_sdc $sdc
   set_propagated_clock [all_clocks]
 
-  # Sign-off extracts the slow corner with about 11% more resistance and
-  # capacitance than nominal, and the fast one with 11% less, while the
-  # repair extracts nominal values. The wire delays are scaled to match.
-  set_timing_derate -late  -net_delay [expr { 1.05 * $::env(ECO_WIRE_LATE) }]
-  set_timing_derate -early -net_delay [expr { 0.95 * $::env(ECO_WIRE_EARLY) }]
+  # Sign-off scales the nominal capacitance by 1.12 at slow and 0.88 at
+  # fast, while the repair extracts nominal values, so the data wires are
+  # scaled to the later and the earlier corner. A clock's launch and
+  # capture paths share a corner at sign-off, so the clock wires keep the
+  # 5% derate alone: scaled as well, they read the top's test-mode hold
+  # 2.3 ns worse than sign-off (capture, third pass's flow, -2.27 against
+  # -0.90 ns), where a 3.4 mm trunk carries the clock.
+  set_timing_derate -late  -net_delay -data [expr { 1.05 * $::env(ECO_WIRE_LATE) }]
+  set_timing_derate -early -net_delay -data [expr { 0.95 * $::env(ECO_WIRE_EARLY) }]
+  set_timing_derate -late  -net_delay -clock 1.05
+  set_timing_derate -early -net_delay -clock 0.95
   foreach corner [split $corners ,] {
     set scene [expr { $mode eq "func" ? $corner : "${mode}_$corner" }]
     define_scene $scene -mode $mode -liberty $::env([string toupper $corner]_LIB_FILES)

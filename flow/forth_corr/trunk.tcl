@@ -170,6 +170,48 @@ puts [format "Clock H-tree: %d buffers to %d partition pins, top tree on %s with
   [llength $::h_insts] [llength $pins] $::env(CLOCK_TOP_NET) [llength $top_loads]]
 
 # ------------------------------------------------------------------------------
+# Test clock feeds
+# ------------------------------------------------------------------------------
+# In the test modes the test clock reaches every core register through the
+# clock muxes. Built as one tree with the TAP's registers, the test clock
+# was padded by 13 buffers ahead of the ring clock's mux (a trial, 4.7 ns
+# there and 6.6 ns at the top's ring node), so each mux input gets a fixed
+# buffer beside the mux, and the tree builder builds the TAP's own tree
+# behind jtag_tap_root.
+set test_net [[$block findBTerm $::env(TEST_CLOCK_PORT)] getNet]
+set feeds {}
+set index 0
+foreach name $::env(TEST_CLOCK_MUXES) {
+  set mux_inst [$block findInst $name]
+  lassign [$mux_inst getLocation] x y
+  set pin $name/$::env(TEST_CLOCK_MUX_PIN)
+  insert_buffer -load_pins [get_pins $pin] -buffer_cell $::env(CLOCK_TRUNK_BUFFER) \
+    -buffer_name jtag_feed_$index -net_name jtag_feed_$index -location [list [um $x] [um $y]]
+  lappend feeds [get_full_name [lindex [get_cells jtag_feed_$index*] end]]
+  incr index
+}
+set tap_loads {}
+foreach iterm [$test_net getITerms] {
+  if { ![$iterm isInputSignal] } { continue }
+  set name [[$iterm getInst] getName]
+  if { $name in $feeds } { continue }
+  lappend tap_loads $name/[[$iterm getMTerm] getName]
+}
+set port_box [[$block findBTerm $::env(TEST_CLOCK_PORT)] getBBox]
+insert_buffer -load_pins [get_pins $tap_loads] -buffer_cell $::env(CLOCK_TOP_ROOT_BUFFER) \
+  -buffer_name jtag_tap_root -net_name jtag_tap_root \
+  -location [list [um [$port_box xMin]] [um [expr { [$port_box yMin] + round(20 * $dbu) }]]]
+set feed_nets [list [$test_net getName]]
+foreach feed $feeds {
+  set_dont_touch [get_cells $feed]
+  lappend feed_nets [get_full_name [get_nets -of_objects [get_pins $feed/X]]]
+}
+set_dont_touch [get_nets $feed_nets]
+keep_nets_on_layers $feed_nets $::env(CLOCK_TRUNK_LAYERS)
+detailed_placement
+puts "Test clock: [llength $feeds] mux feeds, [llength $tap_loads] loads behind jtag_tap_root"
+
+# ------------------------------------------------------------------------------
 # Nets for the tree builder
 # ------------------------------------------------------------------------------
 # The tree builder builds the trees of the listed nets alone. Given the whole
@@ -177,8 +219,8 @@ puts [format "Clock H-tree: %d buffers to %d partition pins, top tree on %s with
 # (third pass, their latest register), and told to ignore insertion delays
 # it also ignored the time behind the clock gates and left the top's gated
 # branches 2.1 ns apart. The list holds the top's clock tree behind
-# clk_top_root, the ring clock behind its mux, the test clock at its port,
-# and every net behind a clock gate of these.
+# clk_top_root and clk_top_free, the ring clock behind its mux, the TAP's
+# test clock, and every net behind a clock gate of these.
 proc gated_nets { net } {
   set nets [list $net]
   foreach iterm [$net getITerms] {
@@ -193,7 +235,8 @@ proc gated_nets { net } {
 }
 
 set roots [list [get_full_name [get_nets -of_objects [get_pins clk_top_root*/X]]] \
-             [get_full_name [get_nets -of_objects [get_pins clk_top_free*/X]]]]
+             [get_full_name [get_nets -of_objects [get_pins clk_top_free*/X]]] \
+             [get_full_name [get_nets -of_objects [get_pins jtag_tap_root*/X]]]]
 foreach name $::env(CLOCK_TREE_ROOTS) {
   if { [string match */* $name] } {
     lappend roots [get_full_name [get_nets -of_objects [get_pins $name]]]
