@@ -12,8 +12,9 @@ corr_part_ECO_SCENES = func    $(abspath constraints/corr_part_func.sdc)    slow
 # Sign-off read the flush's dump path (u_flush_unit.tag_add_step to
 # dump_data, from the flush band to the port band) 0.22 ns short of the
 # ECO's own reading on the fourth pass's first layout (-0.067 against
-# +0.158 ns), so the ECO keeps that much setup margin.
-corr_part_ECO_SETUP_MARGIN = 0.25
+# +0.158 ns). With the clock wires no longer scaled, the ECO reads that
+# layout 0.13 ns better again, so it keeps 0.40 ns of setup margin.
+corr_part_ECO_SETUP_MARGIN = 0.40
 corr_part_ECO_HOLD_MARGIN  = 0.03
 
 # Wire delay scale of sign-off's extraction against nominal (1.11 squared
