@@ -2258,10 +2258,12 @@ module forth_corr_tb;
   // runs. The first epoch is 3 blocks long and the next two at least 16,
   // so the sideband sums fall below and above 2^16. Channels 2 and 37 (I_P of
   // opposite signs) run their third epoch in full-BOC lock, set through
-  // their loop state.
+  // their loop state. The channels are then stopped one at a time, and
+  // ENABLE must show each stop alone.
   task automatic test_pullin_carrier();
     int          list     [$] = '{2, 21, 37, 56, 10, 27, 45, 62};
     int          locked   [$] = '{2, 37};
+    logic [15:0] running  [4];
     int          blocks   [$];
     longint      offsets  [$];
     logic [31:0] carriers [$];
@@ -2326,6 +2328,18 @@ module forth_corr_tb;
     if (carrier_cases.exists("prompts disagree") &&
         carrier_cases["prompts disagree"] != carrier_cases["pull-in"])
       fail("pullin_carrier: a pull-in epoch whose prompts give the same discriminator");
+
+    // stops one at a time, each seen alone in ENABLE
+    for (int part = 0; part < 4; part++)
+      running[part] = 16'h0000;
+    foreach (list[i])
+      running[list[i] / 16][list[i] % 16] = 1'b1;
+    foreach (list[i]) begin
+      stop_channel(list[i]);
+      running[list[i] / 16][list[i] % 16] = 1'b0;
+      reg_expect(1 + list[i] / 16, REG_ENABLE, 32'(running[list[i] / 16]), 32'h0000_FFFF,
+                 $sformatf("pullin_carrier: ENABLE after the STOP of channel %0d", list[i]));
+    end
   endtask
 
   // ===========================================================================
