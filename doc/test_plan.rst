@@ -20,11 +20,13 @@ records of different channels may interleave.
 
 The testbench applies ``clk`` at 8.5 ns, ``ring_clk`` at 20 ns and
 ``jtag_tck`` at 40 ns. It keeps to one outstanding ring request, as a
-host must. A run is selected with ``+test=NAME``. Every run has a
-watchdog, and the last line of a passing run is ``BENCH PASS``. There
-are at most 12 runs, which take under 40 s together. The testbench runs
-in the four-state simulator and in Verilator, which the sign-off command
-uses.
+host must. A test is selected with ``+test=NAME``. Sign-off allows at
+most 12 runs, which must take under 40 s together, so one run can hold
+several tests as ``+test=A+B``. The tests then run in turn, each judged
+in full before the next starts from a core reset. Every test has a
+watchdog, and the last line of a passing run is ``BENCH PASS``. The
+testbench runs in the four-state simulator and in Verilator, which the
+sign-off command uses.
 
 Runs that need short epochs use code rates up to the limit of 0.9 chip
 per sample, at which every rule of the specification still holds.
@@ -33,65 +35,88 @@ per sample, at which every rule of the specification still holds.
 2 Runs
 ======
 
-The runs, what each checks and the review rows that each covers are
-listed below.
+The tests, what each checks and the review rows that each covers are
+listed below. Two runs hold two tests each: ``+test=update_read+flush_meet``
+and ``+test=pullin+pullin_carrier``.
 
-=================  ==========================================================  ==================
-Run                Checks                                                      Rows
-=================  ==========================================================  ==================
-``workload``       The power virus: all 64 channels in full-BOC lock with      DR-10
-                   epochs aligned, full-scale alternating samples,
-                   alternating code chips, ``dump_ready`` always high and
-                   every clock gate open. Measures the throughput over whole
-                   block periods and prints ``FIGURE
-                   channel_samples_per_kcycle`` (goal 16000). Its activity is
-                   the functional virus for power.
-``epoch_latency``  One epoch update without contention, from the first read    none
-                   of the last flush to ``nco_done``. Prints ``FIGURE
-                   epoch_update_cycles`` (goal at most 100) and checks the
-                   ``LATENCY`` register against it.
-``update_read``    A ring read of channel 6's code rate, swept in 4 ns steps   DR-4
-                   across the cycle in which its epoch update writes the
-                   word. Channel 54 ends its epochs in the same block, so
-                   the update of channel 6 waits one record and meets port
-                   A in a cycle without a prefetch. Every read returns the
-                   old or the new rate, and exactly the reads that meet the
-                   update delay it by one cycle, which ``LATENCY`` shows.
-``pullin``         Sideband pull-in from the initial state, the switch to      none
-                   full-BOC lock after the lock count, and bump-jump
-                   corrections in both directions from a side peak.
-``codeload``       Code loads at full rate for idle channels while others      DR-5
-                   track, with ``code_ready`` stalls, against the model.
-``dump``           ``dump_ready`` held low until records are dropped whole,    DR-1
-                   ``DROPS`` and ``STATUS[0]``, per-channel order, and no
-                   record from a disabled channel.
-``ring``           Every register read and written, unknown address and node,  DR-4, SR-2, SP-2
-                   NCO writes to an enabled channel at every slot offset,
-                   loop state writes mid-epoch and right after an update, a
-                   rate write against an update, and back-to-back requests.
-``mbist``          Memory BIST through the TAP on all 17 SRAMs, channels       DR-7
-                   disabled and ring requests refused during the run, each
-                   reset alone in the middle of a run, a start raised in a
-                   core reset, and TAP scans through the Pause states.
-``resets``         Each reset alone in mid-traffic, with an access in the      DR-12, SR-2, SR-5,
-                   first cycle after it ends. ``rst_n`` released at four       SP-2
-                   phases of the block, requests refused during a core reset,
-                   codes and NCO words reloaded after it, a ring reset in
-                   the middle of a packet and the retry after it.
-``window``         Block starts below half a chip with a code image whose      DR-3, SP-1
-                   chips 4088 to 4095 and 0 to 3 all differ, blocks that end
-                   past chip 4092, and high code rates.
-``epochs``         A block with ``p0 + rate`` exactly 4092 chips, a backward   DR-2, DR-6
-                   correction with the phase below half a chip, a forward
-                   correction, and exactly one record per epoch with its
-                   epoch count. A forward correction that waits at 4092
-                   chips cannot occur below the rate limit.
-``startstop``      Starts at named, past and far blocks, a start held behind   DR-1, SR-3, SR-6
-                   pending starts for another block, stops, a stop clearing a
-                   pending start, a channel moved to a new satellite
-                   mid-epoch, a stop between an epoch's end and its update,
-                   and a code-phase write against a pending correction.
-=================  ==========================================================  ==================
+==================  ==========================================================  ==================
+Test                Checks                                                      Rows
+==================  ==========================================================  ==================
+``workload``        The power virus: all 64 channels in full-BOC lock with      DR-10
+                    epochs aligned, full-scale alternating samples,
+                    alternating code chips, ``dump_ready`` always high and
+                    every clock gate open. Measures the throughput over whole
+                    block periods and prints ``FIGURE
+                    channel_samples_per_kcycle`` (goal 16000). Its activity is
+                    the functional virus for power.
+``epoch_latency``   One epoch update without contention, from the first read    none
+                    of the last flush to ``nco_done``. Prints ``FIGURE
+                    epoch_update_cycles`` (goal at most 100) and checks the
+                    ``LATENCY`` register against it.
+``update_read``     A ring read of channel 6's code rate, swept in 4 ns steps   DR-4
+                    across the cycle in which its epoch update writes the
+                    word. Channel 54 ends its epochs in the same block, so
+                    the update of channel 6 waits one record and meets port
+                    A in a cycle without a prefetch. Every read returns the
+                    old or the new rate, and exactly the reads that meet the
+                    update delay it by one cycle, which ``LATENCY`` shows.
+``flush_meet``      Reads of channel 23's phase words swept across its phase    DR-4
+                    write-back, first in 40 ns and then in 4 ns steps. Each
+                    read returns the model's word before or after the block,
+                    and the new word only from a later launch. Epoch ends in
+                    one block with up to three records of other partitions
+                    ahead of channel 21's, so its update meets channel 23's
+                    flush writes in several cycles, with reads of channel
+                    23's phase and rate words and writes to a stopped
+                    channel. An idle frame of 2 to 13 cycles before each
+                    block makes the slot-0 flush of channel 31 wait for the
+                    prefetch at every step, epoch-ending flushes included.
+``pullin``          Sideband pull-in from the initial state, the switch to      none
+                    full-BOC lock after the lock count, and bump-jump
+                    corrections in both directions from a side peak.
+``pullin_carrier``  Eight channels on one strong signal in pull-in, with        SP-5
+                    carrier phases in the eight octants and the carrier loop
+                    running. After each epoch the carrier rate in the
+                    partition and loop state words 0 and 3 are read and
+                    compared with the model. The run fails unless its epochs
+                    reach both signs of the discriminator and of ``I_USB_P``
+                    and ``I_LSB_P``, a normalization shift and none, sideband
+                    and full-BOC prompts that disagree in every pull-in
+                    epoch, and full-BOC epochs with ``I_P`` of both signs.
+                    The channels are then stopped one at a time, and
+                    ``ENABLE`` must show each stop alone.
+``codeload``        Code loads at full rate for idle channels while others      DR-5
+                    track, with ``code_ready`` stalls, against the model.
+``dump``            ``dump_ready`` held low until records are dropped whole,    DR-1
+                    ``DROPS`` and ``STATUS[0]``, per-channel order, and no
+                    record from a disabled channel.
+``ring``            Every register read and written, unknown address and node,  DR-4, SR-2, SP-2
+                    NCO writes to an enabled channel at every slot offset,
+                    loop state writes mid-epoch and right after an update, a
+                    rate write against an update, and back-to-back requests.
+``mbist``           Memory BIST through the TAP on all 17 SRAMs, channels       DR-7
+                    disabled and ring requests refused during the run, each
+                    reset alone in the middle of a run, a start raised in a
+                    core reset, and TAP scans through the Pause states.
+``resets``          Each reset alone in mid-traffic, with an access in the      DR-12, SR-2, SR-5,
+                    first cycle after it ends. ``rst_n`` released at four       SP-2
+                    phases of the block, requests refused during a core reset,
+                    codes and NCO words reloaded after it, a ring reset in
+                    the middle of a packet and the retry after it.
+``window``          Block starts below half a chip with a code image whose      DR-3, SP-1
+                    chips 4088 to 4095 and 0 to 3 all differ, blocks that end
+                    past chip 4092, and high code rates.
+``epochs``          A block with ``p0 + rate`` exactly 4092 chips, a backward   DR-2, DR-6
+                    correction with the phase below half a chip, a forward
+                    correction, and exactly one record per epoch with its
+                    epoch count. A forward correction that waits at 4092
+                    chips cannot occur below the rate limit.
+``startstop``       Starts at named, past and far blocks, a start held behind   DR-1, SR-3, SR-6
+                    pending starts for another block, stops, a stop clearing a
+                    pending start, a channel moved to a new satellite
+                    mid-epoch, a stop between an epoch's end and its update,
+                    and a code-phase write against a pending correction.
+==================  ==========================================================  ==================
 
 
 3 Assertions
@@ -191,39 +216,46 @@ Size of the synthesized netlist                       DR-8, DR-10
 6 Surviving mutants
 ===================
 
-The mutant check of the top level passed its bars (26 of 30 caught in the
-draw over all modules, 16 of 20 in control logic). The survivors are
-listed below with the test that each still needs.
+The mutant checks below ran on the RTL with the SP-5 change of the epoch
+processor and the partition changes named in the specification's RTL
+freeze section. Every run's first epoch is in sideband pull-in, so a
+fault in the sideband prompt taps now changes a dump record. The draws
+changed with the RTL. ``signoff run signoff/forth_corr.toml --only
+coverage,mutants -j 4`` caught 28 of 30 in the draw over all modules
+(bar 26) and 18 of 20 in control logic (bar 14), and the runs covered
+97.8% of the lines and 97.7% of the branches. A sideband prompt product
+sign of partition 3 (mutant 24) was caught by ``codeload``. Partition
+3's STOP register, with its request match stuck at 0 (mutant 93),
+survived until ``pullin_carrier`` stopped channels other than local
+channel 0 there. The survivors are listed below with the test that each
+still needs.
 
 =========================================================  ==================================================
 Survivor                                                   Test needed
 =========================================================  ==================================================
-bump-jump counter compare, bit 4 stuck at 0                a bump-jump threshold above 16, reached
+front end 0, bit 25 of the sideband prompt sum stuck at 0  none that is short: ``sU`` reaches 2^25 only after
+in the choice of the normalization shift                   at least 2,341 blocks of the largest possible
+                                                           sideband sums (224 per sample), more than a 4 ms
+                                                           epoch holds at the nominal code rate
 1P wrapper BIST read enable held during a BIST write       none in simulation: the macro model ignores it
-USB_P product sign stuck                                   none until the sideband prompts feed an output
-                                                           (review row SP-5)
-NCO update port ``done_seen`` inverted                     two updates of one partition in flight at once
-NCO update port second-entry push stuck at 1               the same (the second queue entry is not covered)
-STOP register load stuck                                   a STOP of one channel after a STOP of another
+NCO update port second-entry push stuck at 1               two updates of one partition in flight at once
 correction update for every channel                        pending corrections on two channels of one
                                                            partition when only one is updated
-BIST engine exit constant bit                              BIST status read at the cycle the engine leaves
 =========================================================  ==================================================
 
+The survivors of the earlier draws (the bump-jump counter compare, the
+``done_seen`` bit of the NCO update port and the BIST engine exit) were
+not drawn this time, and their tests are still missing.
 
-The partition's own draw over all modules caught 25 of 30 (the bar is
-26) before ``+test=update_read`` was added. The conflict interlock of the
-accumulator port survived because it changes only when an epoch update
-is written. The kit's SRAM model returns the old word on a same-cycle
-read and write, and no run put a ring read of a rate word on the cycle
-of its update. The wrapper assertion that would catch the same-cycle
-access is not part of the mutated RTL. The new run places that read
-and sees the one cycle in ``LATENCY``. With it,
-``signoff run signoff/corr_part.toml --only bench,mutants -j 4`` caught
-26 of 30 in the draw over all modules and 20 of 20 in control logic,
-and mutant 29 (``read_next`` stuck at 0 in ``update_conflict``) was
-caught by ``update_read``. The four survivors left are listed below
-with the reason why no test at the ports sees them.
+``signoff run signoff/corr_part.toml --only coverage,mutants -j 4``
+caught 26 of 30 in the draw over all modules (bar 26) and 20 of 20 in
+control logic, with 97.1% of the lines and 96.2% of the branches
+covered. The partition's draw after its reset change had held a
+survivor that inverted lane 3's prompt sideband phasor. It is now
+caught by ``epoch_latency``, since the prompt sideband sums drive the
+carrier discriminator of every first epoch. The four survivors left are
+those of the earlier draw, listed below with the reason why no test at
+the ports sees them.
 
 =========================================================  ==================================================
 Survivor                                                   Reason
@@ -237,6 +269,13 @@ BIST march element order                                   fault-free SRAM model
 1P wrapper BIST read enable during a BIST write            the engine never compares write cycles
 =========================================================  ==================================================
 
+A host read that meets the phase write-back of its word in the same
+cycle would read the old word from the kit's SRAM model, which is also
+an outcome that the interface allows. ``flush_meet`` therefore cannot
+tell a read that waited from one that collided, and the assertions in
+the two-port wrapper and the port scheduler, which the mutant check
+leaves out, are the only check of that rule.
+
 
 7 Status
 ========
@@ -244,7 +283,21 @@ BIST march element order                                   fault-free SRAM model
 The six netlist checks ran on the placed netlists of both levels and
 passed, and each partition check failed on its bad netlist as it must.
 They have not run on routed netlists, since no level is routed yet. The
-floorplan and scan target check runs in CI. On the current RTL most
-testbench runs fail, and the open sign-off items give the first failure.
-The other scripts of section 4 have not run. Results are kept with the
-run records.
+floorplan and scan target check runs in CI. The other scripts of
+section 4 have not run. Results are kept with the run records.
+
+With the SP-5 change and the partition changes, all twelve runs pass at
+both levels (``--only design,bench``), in about 16 s of simulation at
+the top. On the frozen RTL every run fails on the carrier discriminator
+of its first pull-in epoch, which the model now forms from the sideband
+prompts. The first failure of ``pullin_carrier`` alone on the frozen RTL
+is shown below.
+
+::
+
+    ERROR  dump record of channel 2 differs from the model
+      model: I_P 6526 Q_P -2564 ch 2 mode 0 corr 00 epoch 1 code_disc 202 carr_disc 13052
+      dut:   I_P 6526 Q_P -2564 ch 2 mode 0 corr 00 epoch 1 code_disc 202 carr_disc -2564
+
+The netlist simulations of the sign-off command have not run on the
+changed RTL, because no netlist has been built from it.
