@@ -183,6 +183,7 @@ export CLOCK_NET_LENGTH         = 100000
 export PRE_GLOBAL_ROUTE_TCL     = $(FLOW_DIR)/forth_corr/pre_global_route.tcl
 export PARTITION_MASTERS        = corr_part
 export PARTITION_HOP_LAYERS     = Metal3-Metal3
+export PARTITION_RING_PINS      = ring_in_* ring_out_*
 export POST_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/common/post_global_route.tcl
 
 ifneq ($(filter do-5_%,$(MAKECMDGOALS)),)

@@ -16,15 +16,29 @@ set dbu   [$block getDefUnits]
 # a spacing marker against the partition's obstruction that the router kept
 # through every round and through a second route of the net, so these nets
 # are kept to one straight wire on the pins' layer.
+# The nets from the last partition's ring outputs to the east edge meet
+# the same obstruction (one such marker on the fourth pass's first top,
+# which two second routes in the ECO kept), so every net at a ring pin of
+# a partition's side edge is kept there as well.
 set hops {}
 foreach net [$block getNets] {
   set iterms [$net getITerms]
-  if { [llength $iterms] != 2 || [llength [$net getBTerms]] != 0 } { continue }
-  set inside 1
+  set ring 0
+  set others 0
   foreach iterm $iterms {
-    if { [lsearch -exact $::env(PARTITION_MASTERS) [[[$iterm getInst] getMaster] getName]] < 0 } { set inside 0 }
+    set master [[$iterm getInst] getMaster]
+    if { [lsearch -exact $::env(PARTITION_MASTERS) [$master getName]] >= 0 } {
+      foreach pattern $::env(PARTITION_RING_PINS) {
+        if { [string match $pattern [[$iterm getMTerm] getName]] } { incr ring }
+      }
+    } else {
+      incr others
+    }
   }
-  if { $inside } { lappend hops [$net getName] }
+  if { $ring == 0 } { continue }
+  if { $ring == 2 && $others == 0 && [llength [$net getBTerms]] == 0 || $ring == 1 } {
+    lappend hops [$net getName]
+  }
 }
 keep_nets_on_layers $hops $::env(PARTITION_HOP_LAYERS)
-puts "Partition hops: [llength $hops] nets kept on $::env(PARTITION_HOP_LAYERS)."
+puts "Partition ring nets: [llength $hops] nets kept on $::env(PARTITION_HOP_LAYERS)."
