@@ -170,6 +170,81 @@ puts [format "Clock H-tree: %d buffers to %d partition pins, top tree on %s with
   [llength $::h_insts] [llength $pins] $::env(CLOCK_TOP_NET) [llength $top_loads]]
 
 # ------------------------------------------------------------------------------
+# Core reset distribution
+# ------------------------------------------------------------------------------
+# rst_n enters beside clk and reaches the four partitions and the top's
+# synchronizers within the 8.5 ns bound of an asynchronous input. Left to
+# the load repair it became a chain of 33 small buffers from the corner to
+# u_part3 (8.59 ns, 0.09 ns over the bound, fourth pass's first top), so it
+# follows the clock's trunk and H-tree on fixed buffers of its own.
+set reset_port [$block findBTerm $::env(RESET_PORT)]
+
+# The repairs of placement buffered the net already: those buffers go, so
+# that every load is on the port's net again.
+set reset_buffers {}
+set nets [list [$reset_port getNet]]
+while { [llength $nets] > 0 } {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } { continue }
+    set inst [$iterm getInst]
+    if { ![string match $::env(RESET_BUFFER_CELLS) [[$inst getMaster] getName]] } { continue }
+    lappend reset_buffers [$inst getName]
+    lappend nets [[$inst findITerm X] getNet]
+  }
+}
+if { [llength $reset_buffers] > 0 } {
+  remove_buffers {*}$reset_buffers
+}
+puts "Core reset: [llength $reset_buffers] buffers of placement removed"
+
+set reset_pins {}
+foreach pin $pins {
+  lassign $pin x name
+  set inst [lindex [split $name /] 0]
+  lappend reset_pins [list $x $inst/$::env(RESET_PORT)]
+}
+set reset_y [expr { $h_y + round($::env(RESET_OFFSET) * $dbu) }]
+set ::reset_insts {}
+proc reset_buffer_at { name loads x y } {
+  insert_buffer -load_pins [get_pins $loads] -buffer_cell $::env(CLOCK_TRUNK_BUFFER) \
+    -buffer_name $name -net_name $name -location [list [um $x] [um $y]]
+  set cell [get_full_name [lindex [get_cells $name*] end]]
+  lappend ::reset_insts [[ord::get_db_block] findInst $cell]
+  return $cell
+}
+set reset_west [reset_buffer_at rst_h_west [list [lindex $reset_pins 0 1] [lindex $reset_pins 1 1]] $west_x $reset_y]
+set reset_east [reset_buffer_at rst_h_east [list [lindex $reset_pins 2 1] [lindex $reset_pins 3 1]] $east_x $reset_y]
+reset_buffer_at rst_h_root [list $reset_west/A $reset_east/A] $root_x $reset_y
+
+# The trunk buffers take every load left on the port's net, the top's
+# synchronizers with the H-tree's root, from the root back to the port.
+set reset_nets {}
+set index 0
+foreach place $places {
+  lassign $place x y
+  set name rst_trunk_$index
+  insert_buffer -net [[$reset_port getNet] getName] -buffer_cell $::env(CLOCK_TRUNK_BUFFER) \
+    -buffer_name $name -net_name $name \
+    -location [list [um [expr { $x + round($::env(RESET_OFFSET) * $dbu) }]] [um [expr { $y + round($::env(RESET_OFFSET) * $dbu) }]]]
+  lappend ::reset_insts [$block findInst [get_full_name [lindex [get_cells $name*] end]]]
+  incr index
+}
+foreach inst $::reset_insts {
+  set_dont_touch [get_cells [$inst getName]]
+  lappend reset_nets [[[$inst findITerm X] getNet] getName]
+}
+lappend reset_nets [[$reset_port getNet] getName]
+set_dont_touch [get_nets $reset_nets]
+keep_nets_on_layers $reset_nets $::env(CLOCK_TRUNK_LAYERS)
+detailed_placement
+foreach inst $::reset_insts {
+  $inst setPlacementStatus FIRM
+}
+puts "Core reset: [llength $::reset_insts] fixed buffers to [llength $reset_pins] partition pins and the top's synchronizers"
+
+# ------------------------------------------------------------------------------
 # Test clock feeds
 # ------------------------------------------------------------------------------
 # In the test modes the test clock reaches every core register through the
