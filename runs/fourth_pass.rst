@@ -1,0 +1,213 @@
+.. =====================================================================
+.. fourth_pass.rst
+.. Record of the fourth pass, closure by class
+.. =====================================================================
+
+=============
+Fourth pass
+=============
+
+The pass took both levels through the flow again with the changes that
+the third pass's reports called for, class by class: the partition's
+timing structure in the RTL, a new clock structure at both levels, one
+test clock per partition, antenna diodes inside the partition, the ECO's
+parasitics, and the sideband prompt taps of review row SP-5. The sources
+are those of commit ``ee14633`` with the reference model and testbench
+of commit ``a9e4978``, and the outlines are the frozen ones. The flow
+ran on eight to ten threads. A partition takes about 8 minutes from
+synthesis to its routed database and 5 more for its ECO; the top about
+15 minutes, ECO included.
+
+1 Partition timing structure
+============================
+
+The third pass's partition missed setup at slow by 1.705 ns at global
+route and by 1.061 ns routed, before its ECO. The records named three
+causes, and each was fixed in the RTL (specification sections 3.2, 8 and
+9.3; commits ``2238bfa``, ``3caf603`` and ``836f759``):
+
+* The flush add read its block-sum operand from the block accumulators'
+  holding register in the correlator band, two SRAM rows north of the
+  accumulator SRAMs, so the path from the read capture register to the
+  write register crossed 749 um with 4.2 ns of wire. The operand is now
+  registered beside the accumulator SRAMs one cycle earlier, while the
+  macro reads, so both adder inputs are registers at the macro pins and
+  no cycle is added.
+* ``bist_start`` is registered at the pin (it took 2.1 ns of wire at
+  global route to the BIST engine 1.1 mm away).
+* Only control registers keep a reset, so the core reset reaches 458
+  registers instead of 2,673.
+
+The testbench runs ``+test=flush_meet`` (host reads, epoch updates and
+prefetch waits on a flush) and ``+test=update_read`` cover the new
+pipeline's rules. The figures of the partition before its ECO are given
+below, each with the flow's own nominal extraction.
+
+==================================  ===========  ===========
+Figure, slow corner                 Third pass   Fourth pass
+==================================  ===========  ===========
+Setup WNS at global route (ns)      -0.238       +0.306
+Setup WNS routed, before ECO (ns)   -1.061       +0.413
+Hold WNS routed, fast (ns)          +0.072       +0.084
+==================================  ===========  ===========
+
+The routed setup before the ECO is thus within the period with 4.9% to
+spare, against the 2% that the closure asks for.
+
+2 Partition clock
+=================
+
+Metal1 to Metal4 are closed over the SRAMs, so a tree branch that the
+tree builder drew across an SRAM row was routed round it through the east
+column. The third pass's partition tree had 0.15 ns of skew at the tree,
+1.24 ns at global route and 0.59 ns routed, and a root buffer took its
+mean to 1.8 ns. The clock now runs from the pin down a spine of fixed
+``sg13g2_buf_16`` in the east column to a tap at the middle of each logic
+band (``flow/corr_part/spine.tcl``). The tree builder builds each band's
+tree, and the bands nearer the pin are delayed in front of their taps to
+the latest band's mean. The partition adds no root delay. The figures are
+given below (slow corner, every register and SRAM clock pin).
+
+====================================  ===========  ===========
+Partition clock                       Third pass   Fourth pass
+====================================  ===========  ===========
+Insertion at the tree (ns)            1.66-1.81    1.26-1.51
+Insertion at global route (ns)        1.99-3.23    1.47-2.15
+Insertion routed (ns)                 1.76-2.35    1.40-1.87
+Skew routed (ns)                      0.585        0.468
+Hold buffers at global route          1,627        952
+====================================  ===========  ===========
+
+The fourth pass also inserted 427 hold buffers at the tree and 42 in the
+ECO. Trials on the third pass's placement (the frozen RTL with the input
+diodes) compared the two structures at global route: without the spine,
+1.93 to 2.39 ns and 1,026 hold buffers; with it, 1.41 to 1.88 ns and 489.
+
+3 Top clock
+===========
+
+The trunk from the south-west port now has a ``sg13g2_buf_16`` every
+900 um instead of 450 um, since a buffer takes about 0.15 ns at slow and
+a millimetre of the upper layers a few tens of picoseconds. From the core
+clock mux an H-tree of fixed buffers reaches the four partition pins:
+one beside the mux and one between each pair of partitions. The top's
+own registers hang on trees that the tree builder builds from a list of
+nets (``flow/forth_corr/trunk.tcl``): the tree behind ``clk_top_root``,
+which feeds the clock gates, the registers without a gate behind
+``clk_top_free``, the ring clock behind its mux, the TAP's test clock
+behind ``jtag_tap_root``, and every net behind a clock gate. Each clock
+mux's test input has a fixed buffer of its own. ``post_cts.tcl`` delays
+the gated registers to the partitions' mean arrival (the mean at their
+pins plus the mean inside a partition, which the partition's views now
+record) and the free ones to the gated mean. The north output registers
+keep their early branches.
+
+Several variants were tried at the clock tree on the same placement
+(placement parasitics, slow corner, top registers without the partitions).
+They are listed below, the last one kept.
+
+==============================================  ==============  =================
+Top tree variant                                Registers (ns)  Note
+==============================================  ==============  =================
+Whole clock, partitions on the H-tree           3.19-4.53       balanced to the
+                                                                partitions' latest
+Whole clock, insertion delays ignored           2.29-4.32       gated branches
+                                                                2.1 ns apart
+Listed nets, one root, delayed                  2.19-4.19       free registers
+                                                                overshot
+Listed nets, gated and free roots delayed       2.25-4.25       483 registers
+apart, test clock at its port                                   behind two record
+                                                                gates at 4.0 or
+                                                                later; shift hold
+                                                                -2.76 ns
+Same, fixed test clock feeds to the muxes       2.25-3.66       kept (the flow's
+                                                                own tree stage)
+==============================================  ==============  =================
+
+The flat clock figures of the routed layouts (``make clock-insertion``,
+slow corner, every register and SRAM clock pin) are given below.
+
+====================================  ===========  ===========  =======
+Flat clock figure                     Third pass   Fourth pass  Limit
+====================================  ===========  ===========  =======
+Partition ``clk`` pins (ns)           1.84-1.91    1.59-1.64    --
+Partition registers and SRAMs (ns)    3.75-4.43    2.96-3.51    --
+Top registers (ns)                    2.93-4.61    2.21-3.88    --
+North output registers, latest (ns)   3.043        2.644        3.2
+Any other register, latest (ns)       4.614        3.880        3.9
+Insertion, latest (ns)                4.614        3.880        5.1
+Skew across the hierarchy (ns)        1.684        1.668        0.7
+====================================  ===========  ===========  =======
+
+The insertion limits are now met. The window is still 1.668 ns wide. Its
+early end is the north output registers, which the early branches put at
+2.21 to 2.64 ns, and its late end a few top registers at up to 3.88 ns.
+Without the north registers the partitions and the top's bulk lie within
+about 0.9 ns. The front ends' record gates each feed 414 registers spread
+over up to 2.5 mm of the strip, so the trees behind them are the deepest
+of the top (up to 21 buffers at the tree in one trial).
+
+4 Test-mode clocking
+====================
+
+In the third pass the top's two test clock muxes put the test clock on a
+partition's ``clk`` pin and its ``ring_clk`` pin through two different
+trees, at about 1.86 ns and 1.40 ns, while the partition's own shift and
+capture runs timed both pins as ideal. Flat hold missed by 0.296 ns at
+fast inside the partitions. The partition's ``ring_clk`` tree now starts
+at a clock mux of its own, which selects the ``clk`` pin when
+``test_mode`` is 1 (commit ``0889ab6``, specification section 7.1), and
+the partition's shift and capture constraints have one test clock on
+``clk``. The scan stitching then sees one clock domain and puts no
+lock-up latch (3,115 flops in four chains). The flat figures are given
+in section 9.
+
+5 Antenna diodes
+================
+
+The third pass's top sign-off found the sample broadcast at
+``u_part1/smp_block[0]`` at ratio 453.9 against 200: a Metal3 run reached
+the partition pin before the top's diode, which the router joined from
+Metal4, and the flow's own antenna check saw none. Each partition input
+other than a clock now gets an ``sg13g2_antennanp`` just inside its pin,
+placed before legalization (224 diodes, ``flow/corr_part/diodes.tcl``),
+and the routed abstract names the diode's area on each such pin
+(``ANTENNADIFFAREA``), so the top's checks count it. The top's own diodes
+beside the partition pins are gone. The first layout of the pass showed
+that the post-tree port buffering put its buffers in front of the diodes
+too, which left no diode on a pin's net. The buffers now take every load
+but the diode, and the abstract stops where a diode has left its pin's
+net.
+
+6 ECO parasitics and loads
+==========================
+
+Sign-off's open capacitance pin of the third pass's top (``max_cap21020/X``,
+a ``sg13g2_buf_1``) was compared in three extractions of the same layout.
+
+==================================  ===============
+Extraction of net ``net20719``      Wire capacitance
+==================================  ===============
+ECO's own (nominal rules)           282.3 fF
+Sign-off's typical corner           274.7 fF
+Sign-off's slow corner              307.7 fF
+Sign-off's fast corner              241.8 fF
+==================================  ===============
+
+The ECO's extraction is thus within 3% of sign-off's typical one, and
+sign-off scales capacitance by 1.12 at slow and 0.88 at fast, which the
+15% load margin covers. The pin failed because the ECO's antenna repair
+had added a diode to the net after the last load repair, 566 um east and
+220 um north of the driver. The ECO now repairs loads again on the final
+routes after its antenna repair.
+
+The ECO had also scaled every wire's delay to the later and the earlier
+corner (1.05 x 1.23 late, 0.95 x 0.79 early). On a clock, whose launch and
+capture paths share one corner at sign-off, that read the top's test-mode
+hold 2.3 ns worse than sign-off where a 3.4 mm trunk carries the test
+clock (capture at slow, -2.27 against -0.90 ns on the same layout), and
+the repair could not close it. The scale now applies to data wires only,
+and clock wires keep the 5% derate. With that, the partition's ECO reads
+setup 0.13 ns better than before, so its setup margin went from 0.03 ns
+(sign-off read the first layout's dump path 0.22 ns short of the ECO) to
+0.40 ns.
