@@ -3,19 +3,19 @@ corr_part,bench_channel_samples_per_kcycle,16000
 corr_part,bench_epoch_update_cycles,31
 corr_part,bench_virus_from_ns,217766
 corr_part,bench_virus_to_ns,374438
-corr_part,cell_area_um2,411355
+corr_part,cell_area_um2,401661
 corr_part,core_area_um2,1.24186e+06
 corr_part,die_area_um2,1.2764e+06
-corr_part,excepted_endpoints,1144
+corr_part,excepted_endpoints,1476
 corr_part,exceptions,35
-corr_part,hold_slack_ns,0.066561
+corr_part,hold_slack_ns,0.021804
 corr_part,max_delays_ns,8.5
 corr_part,period_ns,8.5
-corr_part,power_mw,41.1572
-corr_part,setup_slack_ns,-0.012851
+corr_part,power_mw,38.9057
+corr_part,setup_slack_ns,0.212586
 corr_part,synth_cells,18707
-corr_part,timed_endpoints,35690
-corr_part,wire_length_um,2.46505e+06
+corr_part,timed_endpoints,31533
+corr_part,wire_length_um,2.01675e+06
 forth_corr,bench_channel_samples_per_kcycle,16000
 forth_corr,bench_epoch_update_cycles,31
 forth_corr,bench_virus_from_ns,217766
