@@ -175,7 +175,8 @@ or flow run that covers it. The findings are listed below.
        lists the north output registers as clocked apart for pin timing,
        and the integration notes state the clock reference of the port
        budgets. Open, because the skew across the hierarchy misses 0.7 ns
-       on every layout so far (record "Third pass", section 5).
+       on every layout so far (1.651 ns in record "Fourth pass",
+       section 10, where the insertion is down to 3.926 ns).
      - flat insertion and skew script (``make clock-insertion``), sign-off
        port timing of the top
    * - SR-2
@@ -211,10 +212,11 @@ or flow run that covers it. The findings are listed below.
        asynchronous exceptions between them, with hold closed. Inside a
        partition the ``ring_clk`` tree starts at a clock mux that selects
        the ``clk`` pin in the test modes, so both trees take the test
-       clock from one pin (specification, section 7.1). Open, because the
-       layouts recorded so far predate that mux and miss flat hold in
-       shift and capture inside the partitions (record "Third pass",
-       section 5).
+       clock from one pin (specification, section 7.1). On the fourth
+       pass's layout the partition's own shift and capture runs pass
+       hold, and no flat hold path is worse than -0.056 ns (scan inputs
+       into the partitions, record "Fourth pass", section 10). Open until
+       flat hold passes.
      - sign-off capture mode of both levels, flat timing in capture
        (``make flat-timing``)
    * - SR-5
@@ -267,10 +269,11 @@ or flow run that covers it. The findings are listed below.
        hold cells and the ``jtag_*`` port registers lie far from the
        test clock's mean.
      - medium
-     - Open. The hold cells are placed by the top's repair in capture,
-       and sign-off's port check of the ``jtag_*`` ports passes on the
-       third pass. A root delay on the TAP's branch is the fix if a
-       later layout fails it.
+     - Open. The third pass passed sign-off's port check of the
+       ``jtag_*`` ports. The fourth pass, which gives the TAP's registers
+       a tree of their own, fails it (1.85 ns against 1.2 ns, record
+       "Fourth pass", section 9). A root delay on the TAP's tree to the
+       core registers' test clock mean is the fix.
      - sign-off slack in shift and capture
    * - CR-4
      - At the top the partition's timing view ties ``ring_in_*`` and

@@ -124,17 +124,17 @@ The insertion of ``clk`` from its port to the block's registers at the
 slow corner is budgeted and measured as shown below. The north output
 registers are those of ``dump_*`` and ``code_ready``. The measured
 figures come from the flat insertion script on the routed netlists of
-record "Third pass" (section 5, ``make clock-insertion``), which gives
-no mean arrival. They will change with the next layout, whose clock tree
-is to bring the window back within its budget.
+record "Fourth pass" (``make clock-insertion``). The mean arrival over
+every register and SRAM clock pin of the block is 3.22 ns there.
 
 =======================================  ==============  =====================
-Registers                                Budget          Third pass
+Registers                                Budget          Fourth pass
 =======================================  ==============  =====================
-North output registers                   at most 3.2 ns  at most 3.043 ns
-Every other register and SRAM            at most 3.9 ns  at most 4.614 ns
-Window, earliest to latest               0.7 ns          1.684 ns (2.930 to
-                                                         4.614 ns)
+North output registers                   at most 3.2 ns  2.27 to 2.70 ns
+Partition registers and SRAMs            at most 3.9 ns  3.02 to 3.54 ns
+Every other top register and SRAM        at most 3.9 ns  at most 3.93 ns
+Window, earliest to latest               0.7 ns          1.65 ns (2.27 to
+                                                         3.93 ns)
 =======================================  ==============  =====================
 
 The Liberty views of the block count this insertion into their timing

@@ -801,10 +801,19 @@ H-tree of fixed buffers reaches the four partition ``clk`` pins (the
 middle of each north edge). A buffer beside the mux drives one branch to
 the middle of each pair of partitions, where a second buffer drives the
 two pins, so all four paths have equal length and equal buffers. The
-top's own registers are clocked by a separate tree from the same mux,
-whose root delay brings their mean arrival to the mean arrival of the
-partitions' registers. A partition's tree starts at its pin with no
-added delay.
+top's own registers are clocked by separate trees from the same mux: one
+for the registers behind clock gates and one for those without. Their
+root delays bring the gated registers' mean arrival to the mean arrival
+of the partitions' registers, and the others' to the gated mean. The
+core reset ``rst_n`` follows the trunk and the H-tree on fixed buffers of
+its own, and each clock mux's test input has a fixed buffer beside the
+mux.
+
+In a partition the clock runs from the pin down a spine of fixed buffers
+in the east column to a tap at the middle of each logic band (section
+10.2), because Metal1 to Metal4 are closed over the SRAMs. Each band has
+its own tree, and the bands nearer the pin are delayed in front of their
+taps to the latest band's mean. The partition adds no other delay.
 
 Every register and SRAM clock pin of both levels lies in one window of
 at most 0.7 ns that ends no later than 3.9 ns after the port edge at the

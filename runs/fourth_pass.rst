@@ -211,3 +211,148 @@ and clock wires keep the 5% derate. With that, the partition's ECO reads
 setup 0.13 ns better than before, so its setup margin went from 0.03 ns
 (sign-off read the first layout's dump path 0.22 ns short of the ECO) to
 0.40 ns.
+
+7 Utilization and hold buffers
+==============================
+
+The third pass's partition came to 54.9% of the core less the SRAMs,
+with 1,627 hold buffers inserted at global route against clock arrivals
+up to 0.9 ns later than the routed tree's. With the spine the global
+route's clock estimate stays within 0.3 ns of the routed tree, and the
+partition now has 427 hold buffers from the tree, 952 from global route
+and 42 from the ECO. The routed partition fills 53.6% (``make
+layout-figures``; band 50 to 54%, target 52%). A trial repaired only
+setup at global route and left hold to the tree and the ECO: on the
+third pass's placement it inserted 18 hold buffers there, but global
+route then read setup at -0.663 ns and hold at -0.879 ns at fast, beyond
+the verdict's limits, so it was not kept.
+
+8 Sideband prompt taps and planned size
+=======================================
+
+Review row SP-5 found that the sideband prompt correlators fed no output.
+In sideband pull-in the carrier discriminator is now formed from the two
+sideband prompt taps (specification section 6.11), which follows the
+carrier without the full-BOC prompt's ambiguity. The testbench run
+``+test=pullin+pullin_carrier`` fails on the frozen RTL and passes on the
+new one. The change adds 3,081 cells to the four epoch front ends and 210
+to the epoch processor, with no cycle added. The planned size is
+corrected in the specification (sections 1 and 10.1) with counts by unit
+from ``make cell-counts``: 18,707 cells a partition and 29,248 in the
+top's own logic, 104,076 for the block against the customer's 82,000.
+
+9 Sign-off runs
+===============
+
+The partition's layout of run 32 was run whole with ``--record``
+(``signoff run signoff/corr_part.toml``, 46 minutes). Every item passed
+but the mutant draw, as the lines below show::
+
+    PASS  slack        78 of 78 items passed, 1337 s
+    PASS  electrical   37 of 37 items passed, 1335 s
+    PASS  antenna      1 of 1 items passed, 191 s
+    PASS  lvs          11 of 11 items passed, 1014 s
+    PASS  ir           2 of 2 items passed, 1733 s
+    FAIL  mutants      1 of 2 items passed, 2559 s
+      fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+    PASS  drc          3 of 3 items passed, 2765 s
+    SIGNOFF FAIL corr_part (not signed off): 28 passed; failed: mutants
+
+Its figures are setup +0.213 ns and hold +0.022 ns (worst over every mode
+and corner), clock latency 1.641 ns with 0.512 ns of skew, port skew
+0.332 ns, power 38.91 mW at the workload and an IR drop of 1.90 mV
+(0.16%). The survivors are listed in ``signoff/pending``
+(``corr_part:mutants:all``). The same layout's first run, with the ECO's
+setup margin at 0.03 ns, had read setup at -0.067 ns on the flush's dump
+path and passed electrical; it was stopped after the slack check.
+
+The top's layout of run 36 was run whole with ``--record``
+(``signoff run signoff/forth_corr.toml``). Antenna, electrical, LVS,
+power, routing, the function checks and hold in every mode and corner
+passed, so the third pass's antenna and capacitance misses are gone.
+Setup and the clock checks failed::
+
+    FAIL  slack        88 of 90 items passed, 1165 s
+      fail setup/func/slow_1p08V_125C: -0.15845 ns (at least 0), code_data[11] to u_code_router.storage[2][11]$_DFFE_PP_/D; 73 of 21162 endpoints miss, by 3.89 ns in all
+    FAIL  clocks       24 of 32 items passed, 1544 s
+      fail slew/func/typ_1p20V_25C: 476.53 ps (at most 150), u_code_router.code_ready$_DFF_PP0_/CLK; 13 of 10119 pins over
+      fail port_skew/shift/slow_1p08V_125C/jtag_tck: 1.8523 ns (at most 1.2), u_tap.jtag_tdo$_DFF_NP0_/CLK at 1.709, mean 3.561; 10 of 361 port registers over
+
+The setup misses are code load inputs, each behind five hold delay cells
+(3.2 ns) that the hold repairs put there. Which mode's hold check called
+for them was not traced in this pass. The clock checks point at a likely
+cause, review row CR-3: the TAP's registers now have a tree of their own
+at 1.0 to 1.7 ns, while the core registers take the test clock through
+the muxes at about 3.5 ns, so the test clock's port registers lie 1.85 ns
+from its mean, and inputs timed against that mean in the test modes need
+hold delay that the functional mode then pays for. The clock slew miss is
+the early branch of ``code_ready``, a single register far from the other
+north output registers. The top has 7,305 hold buffers (3,365 from the
+tree stage, 3,050 from global route and 890 from the ECO).
+
+10 Project scripts
+==================
+
+The project's own scripts ran on the routed layouts of runs 32 and 36.
+Their figures are given below.
+
+==========================================  ===============  =================  ======
+Check                                       Limit            Fourth pass        Result
+==========================================  ===============  =================  ======
+Flat insertion, latest (slow)               5.1 ns           3.926 ns           pass
+North output registers, latest              3.2 ns           2.700 ns           pass
+Other registers and SRAMs, latest           3.9 ns           3.926 ns           miss
+Skew across the hierarchy                   0.7 ns           1.651 ns           miss
+Flat setup, func and mbist, slow            0 ns             -0.102 ns          miss
+Flat hold, shift and capture, fast          0 ns             -0.056 ns          miss
+Partition utilization (routed)              50 to 54%        53.6%              pass
+Outline, channels                           2.2:1, 1.3:1,    2.204:1, 1.302:1,  pass
+                                            25 um            24.96 um
+IR at 1.25 x virus, partition (VDD, VSS)    12 mV            2.30, 2.27 mV      pass
+IR at 1.25 x virus, top (VDD, VSS)          12 mV            6.21, 6.41 mV      pass
+Virus power, top (workload, scan)           --               150.2, 114.6 mW    --
+Scan shift, four-state, memory BIST,        pass             pass               pass
+routed netlists of both levels
+==========================================  ===============  =================  ======
+
+The flat setup miss is the top's own north-edge logic (the dump output's
+count and the code router's storage and ``code_ready``), and the flat
+hold miss runs from the top's scan inputs into the partitions' first
+chain registers. No flat hold path is worse than -0.056 ns, against
+-0.296 ns between a partition's ``clk`` and ``ring_clk`` registers in
+the third pass. The scan shift check ran through all 20 chains of the
+whole block (22,564 flops, the longest 2,526) and the four chains of the
+partition alone (``make routed-sim-checks``).
+
+11 Not kept
+===========
+
+* The first partition layout of the pass sized its outline from the new
+  netlist (1005.12 x 1307.88 um), over the limits' die area goal; both
+  outlines are now frozen in the configuration.
+* The port buffering after the tree put its buffers in front of the new
+  input diodes (section 5).
+* Setup repair alone at global route (section 7).
+* Top tree variants (section 3), and an H-tree with a buffer every 500 um
+  and at each branch point, which brought the partition pins to 1.98 ns
+  against 1.65 ns with two buffers.
+* The first top ECO of the pass stopped on one Metal3 marker at u_part3's
+  east ring pins; nets at the partitions' side ring pins are now kept on
+  Metal3.
+* The first top of the pass missed the 8.5 ns bound of ``rst_n`` into
+  ``u_part3`` by 0.086 ns through 33 small buffers; the reset now follows
+  the clock's trunk and H-tree on fixed buffers (1.36 ns to the pins).
+
+12 Open
+=======
+
+The partition's whole run passes every item but its mutant draw (25 of
+30, bar 26), so it is not signed off.
+At the top, setup at slow misses by 0.158 ns on code load inputs, the
+clock checks miss on the TAP's port skew and one clock slew, and the
+levels item waits for the partition. The window of 0.7 ns is not met
+(1.651 ns), nor the 3.9 ns for the latest other register (3.926 ns). The
+next steps are a root delay on the TAP's tree to the core registers'
+test clock mean, the ``code_ready`` branch placed with the other north
+registers, a later early branch for the north output registers, and the
+front ends' record registers kept near their gates.

@@ -42,6 +42,16 @@ No.  Layout                          Scan mW   Work mW   Virus mW  VDD mV  VSS m
      (partition straps joined past                                                 the west side margin at mid height (x 25
      their ends, 15 um TopMetal2,                                                  to 36 um, y 798 to 964 um), then the
      partitions on the track grid)                                                 partitions' centres (6.5 mV on VDD)
+6    corr_part, fourth pass (clock   16.64     34.47     34.47     2.30    2.27    VDD: adder tree sum registers at the
+     spine, new RTL; sign-off setup                                                east edge of the correlator band (974,
+     +0.213 ns, hold +0.022 ns)                                                    428 um); VSS: lane 0 stage registers
+                                                                                   and the correlator band's clock leaf
+                                                                                   (814, 560 um)
+7    forth_corr, fourth pass (H-     114.61    150.23    150.23    6.21    6.41    VDD: a buffer of the TAP's clock tree in
+     tree, trunk every 900 um,                                                     the east margin (4092, 874 um), then the
+     fixed reset and test clock                                                    partitions' centres; VSS: the
+     feeds; sign-off setup -0.158                                                  partitions' centres (6.4 mV)
+     ns, hold passes)
 ===  ==============================  ========  ========  ========  ======  ======  ========================================
 
 The top's rows count each partition at its own workload power. The first
@@ -53,7 +63,13 @@ and 10.6 mV (record "Second pass", section 7). The grid trials of the
 third pass and sign-off's figures on its layout are in the record "Third
 pass", sections 2 and 4. Sign-off's slack check passes in every mode and
 corner on the layouts of both the second and the third pass, so timing
-on the third pass's layout is no worse.
+on the third pass's layout is no worse. The fourth pass's clock changes
+(rows 6 and 7) lowered the drop at both levels. Its partition's timing
+improved (sign-off setup +0.213 ns against -0.013 ns), while its top
+missed setup at slow by 0.158 ns on code load inputs that the test-mode
+hold repair had padded (record "Fourth pass", section 9), so timing at
+the top is worse than in the third pass there, for a cause outside the
+clock tree's drop.
 
 The targets are ``make virus-power-part ir-part`` and, for the top,
 ``make virus-power-top ir-top``. Each run writes the power report, the
@@ -204,10 +220,10 @@ The files are listed below.
 ==========================  ==========  ====  ============  ======================
 File                        Level       Net   Red at (mV)   Run (section 1)
 ==========================  ==========  ====  ============  ======================
-``corr_part_VDD_ir.png``    corr_part   VDD   3.65          2, third pass layout
-``corr_part_VSS_ir.png``    corr_part   VSS   3.14          2, third pass layout
-``forth_corr_VDD_ir.png``   forth_corr  VDD   6.73          5, third pass layout
-``forth_corr_VSS_ir.png``   forth_corr  VSS   7.26          5, third pass layout
+``corr_part_VDD_ir.png``    corr_part   VDD   2.30          6, fourth pass layout
+``corr_part_VSS_ir.png``    corr_part   VSS   2.27          6, fourth pass layout
+``forth_corr_VDD_ir.png``   forth_corr  VDD   6.21          7, fourth pass layout
+``forth_corr_VSS_ir.png``   forth_corr  VSS   6.41          7, fourth pass layout
 ==========================  ==========  ====  ============  ======================
 
 .. image:: ../doc/images/corr_part_VDD_ir.png

@@ -53,6 +53,19 @@ No.  Run                          Stage reached         WNS      TNS     Hold   
      load repair at the limit
 29   corr_part, views from the    hand-off views        --       --      --      --        --     --          Partition views against flat timing
      corner SPEF
+30   corr_part, fourth pass,      GDS                   +0.553   0.000   +0.032  0         0      --          Fourth pass
+     outline from the netlist
+     (not kept)
+31   corr_part, frozen outline,   whole sign-off        -0.067   --      --      0         0      --          Fourth pass
+     ECO margin 0.03              (stopped)
+32   corr_part, ECO margin 0.40,  whole sign-off        +0.213   0.000   +0.022  0         0      401,661     Fourth pass
+     clock wires unscaled
+33   forth_corr, whole clock,     ECO                   +0.445   --      -0.902  0         0      --          Fourth pass
+     insertion delays ignored
+34   forth_corr, listed tree      ECO (stopped)         --       --      --      0         1      --          Fourth pass
+     nets, test clock feeds
+35   forth_corr, ring nets on     ECO and GDS           -0.086   --      --      0         0      --          Fourth pass
+     Metal3
 ===  ===========================  ====================  =======  ======  ======  ========  =====  ==========  =============================
 
 From run 5 on, hold is the worse of the slow and fast corners, and runs

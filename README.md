@@ -9,44 +9,45 @@ protocols are in `doc/interface.rst`.
 
 ![Routed top level, supply straps hidden](doc/images/forth_corr_routed.png)
 
-The block is **not signed off**. The RTL is frozen (sources of commit `19906fa`), and both levels have been taken
-through clock tree, routing, ECO and GDS at full size and through whole sign-off runs (records "First full pass",
-"Second pass" and "Third pass"). The partition passes every item but two: setup at slow by 0.013 ns on two
-endpoints with recovery by 0.0007 ns, and the slew limit on five pins. The top's layout of the third pass (flow
-of commit `1188da2`) passes setup and hold in every mode and corner, clocks, power, the IR limit (7.53 mV against
-its 9.6 mV share at the workload power), the kit's main, front-end and well DRC decks, LVS and the function
-checks. It misses the antenna rule on one net (ratio 453.9 against 200) and the capacitance limit on one pin
-(310.3 fF against 300 fF), and its levels item fails because the partition is not signed off.
+The block is **not signed off**. The RTL was frozen at the sources of commit `19906fa` and changed since for
+reasons that reports and the review gave (specification, section 14); the fourth pass (record "Fourth pass")
+took both levels through the flow again on the sources of commit `ee14633` with the testbench of `a9e4978`.
+The partition's whole sign-off run passes every item but its mutant draw (25 of 30 caught, bar 26): setup
++0.213 ns and hold +0.022 ns in every mode and corner, electrical, antenna, DRC and LVS with the kit's decks,
+and IR. The top's whole run passes antenna, electrical, hold in every mode and corner, power, LVS and the
+function checks; it misses setup at slow by 0.158 ns on code load inputs that the hold repairs padded, the
+test clock's port skew (1.85 ns against 1.2 ns) and one clock slew (477 ps against 150 ps), and its levels
+item waits for the partition.
 
 The top's sign-off runs leave out the kit's extra DRC rules, as the command's release run does above 10,000
-cells. Its extra decks 0 and 4 were still running after 2.4 and 3.2 hours in two whole runs, the partition passes
-every extra deck, and the top passed extra decks 1, 2, 3 and 5 on the second pass's layout. The project's own
-checks miss the clock skew across the hierarchy (1.684 ns against 0.7 ns), the insertion of the registers other
-than the north outputs (4.614 ns against 3.9 ns), flat hold in the test modes inside the partitions (-0.296 ns)
-and partition utilization (54.9%). Every miss is listed in `signoff/pending` with its figure.
+cells: its extra decks 0 and 4 were still running after 2.4 and 3.2 hours in two whole runs of earlier
+passes, while the partition passes every extra deck. The project's own checks miss the clock window across
+the hierarchy (1.651 ns against 0.7 ns), the latest register other than the north outputs (3.926 ns against
+3.9 ns), flat setup (-0.102 ns, the top's north-edge logic) and flat hold in the test modes (-0.056 ns, scan
+inputs into the partitions). Every miss is listed in `signoff/pending` with its figure.
 
 ## Targets and results
 
-Figures come from the runs named in the table (records in `runs/`). "Third pass" is the routed layout of both
-levels on the frozen RTL: the partition of the first full pass and the top routed again with the flow at commit
-`1188da2`. `runs/signoff.csv` holds the figures of both levels' whole runs (`signoff run ... --record`).
+Figures come from the runs named in the table (records in `runs/`). "Fourth pass" is the routed layout of both
+levels at commit `ee14633` (sources) with the flow of this commit; `runs/signoff.csv` holds the figures of both
+levels' whole runs (`signoff run ... --record`).
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV | closed in every mode | partition -0.013 ns (2 endpoints, sign-off of the same layout in the second pass); top +0.360 ns (sign-off); flat +0.210 ns | Third pass |
-| Hold, slow and fast | closed in every mode | partition +0.067 ns (second pass), top +0.064 ns (sign-off); flat -0.296 ns in shift and capture, inside the partitions | Third pass |
-| Core clock insertion delay | at most 5.1 ns | 4.614 ns at most (flat, slow) | Third pass, `make clock-insertion` |
-| Skew across the hierarchy | at most 0.7 ns | 1.684 ns (flat, north output registers at 3.043 ns included) | Third pass |
-| Partition utilization | 52% | 54.9% routed | Third pass, `make layout-figures` |
-| Outline | top 2.2:1, partitions 1.3:1 | 2.204:1 (4131.36 x 1874.88 um), 1.302:1 (990.24 x 1288.98 um) | Third pass |
-| Channels between partitions | at most 25 um | 24.96 um | Third pass |
-| Layers | partition signals Metal1 to Metal5, top to TopMetal1 | partition routed on Metal2 to Metal5, grid on Metal5 and TopMetal1; top signals to TopMetal1, TopMetal2 for power | Third pass |
-| DRC and LVS | clean, no waiver | partition clean with the kit's decks; top clean with the main, front-end and well decks (extra rules left out, see above) and LVS clean | Third pass |
-| Static IR drop at 1.25 x virus power | at most 24 mV (12 mV per level) | partition 3.65 mV VDD, 3.14 mV VSS; top 6.73 mV VDD, 7.26 mV VSS (sign-off at the workload power: 7.53 and 7.31 mV against 9.6 mV) | Third pass, IR record |
+| Setup, slow corner, 5% OCV | closed in every mode | partition +0.213 ns (sign-off); top -0.158 ns (sign-off, code load inputs); flat -0.102 ns | Fourth pass |
+| Hold, slow and fast | closed in every mode | partition +0.022 ns, top passes in every mode (sign-off); flat -0.056 ns in shift and capture at scan inputs | Fourth pass |
+| Core clock insertion delay | at most 5.1 ns | 3.926 ns at most (flat, slow) | Fourth pass, `make clock-insertion` |
+| Skew across the hierarchy | at most 0.7 ns | 1.651 ns (north output registers at 2.27 ns included) | Fourth pass |
+| Partition utilization | 52% | 53.6% routed (band 50 to 54%) | Fourth pass, `make layout-figures` |
+| Outline | top 2.2:1, partitions 1.3:1 | 2.204:1 (4131.36 x 1874.88 um), 1.302:1 (990.24 x 1288.98 um) | Fourth pass |
+| Channels between partitions | at most 25 um | 24.96 um | Fourth pass |
+| Layers | partition signals Metal1 to Metal5, top to TopMetal1 | partition routed on Metal2 to Metal5, grid on Metal5 and TopMetal1; top signals to TopMetal1, TopMetal2 for power | Fourth pass |
+| DRC and LVS | clean, no waiver | partition clean with the kit's decks; top: see the record (extra rules left out, see above) | Fourth pass |
+| Static IR drop at 1.25 x virus power | at most 24 mV (12 mV per level) | partition 2.30 mV VDD, 2.27 mV VSS; top 6.21 mV VDD, 6.41 mV VSS | Fourth pass, IR record rows 6 and 7 |
 | Throughput | 16,000 channel-samples per 1000 cycles | 16,000 | bench `+test=workload` |
 | Epoch update latency | at most 100 cycles | 31 cycles | bench `+test=epoch_latency` |
-| Scan shift and memory BIST in simulation on the final netlists | pass | pass on the routed netlists of both levels | `make routed-sim-checks`, Third pass |
-| Cells (estimate) | about 82,000 | 104,076 standard cells after synthesis of the current sources (partition 18,707, top's own logic 29,248), about 100,800 in the frozen sources of the layouts | `make cell-counts`, First full pass |
+| Scan shift and memory BIST in simulation on the final netlists | pass | pass on the routed netlists of both levels and of the whole block (20 chains) | `make routed-sim-checks`, Fourth pass |
+| Cells (estimate) | about 82,000 | 104,076 standard cells after synthesis (partition 18,707, top's own logic 29,248) | `make cell-counts` |
 
 ## Building and checking
 
