@@ -267,16 +267,19 @@ setup margin at 0.03 ns, had read setup at -0.067 ns on the flush's dump
 path and passed electrical; it was stopped after the slack check.
 
 The top's layout of run 36 was run whole with ``--record``
-(``signoff run signoff/forth_corr.toml``). Antenna, electrical, LVS,
-power, routing, the function checks and hold in every mode and corner
-passed, so the third pass's antenna and capacitance misses are gone.
-Setup and the clock checks failed::
+(``signoff run signoff/forth_corr.toml``, 44 minutes). Antenna,
+electrical, LVS, DRC (main, front-end and well decks), power, IR, routing,
+the function checks, the mutant draw and hold in every mode and corner
+(+0.024 ns) passed, so the third pass's antenna and capacitance misses are
+gone. Setup and the clock checks failed, and the levels item stays open
+while the partition is not signed off::
 
     FAIL  slack        88 of 90 items passed, 1165 s
       fail setup/func/slow_1p08V_125C: -0.15845 ns (at least 0), code_data[11] to u_code_router.storage[2][11]$_DFFE_PP_/D; 73 of 21162 endpoints miss, by 3.89 ns in all
     FAIL  clocks       24 of 32 items passed, 1544 s
       fail slew/func/typ_1p20V_25C: 476.53 ps (at most 150), u_code_router.code_ready$_DFF_PP0_/CLK; 13 of 10119 pins over
       fail port_skew/shift/slow_1p08V_125C/jtag_tck: 1.8523 ns (at most 1.2), u_tap.jtag_tdo$_DFF_NP0_/CLK at 1.709, mean 3.561; 10 of 361 port registers over
+    SIGNOFF FAIL forth_corr (not signed off): 27 passed; failed: slack, clocks; open: levels
 
 The setup misses are code load inputs, each behind five hold delay cells
 (3.2 ns) that the hold repairs put there. Which mode's hold check called

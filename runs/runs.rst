@@ -66,6 +66,8 @@ No.  Run                          Stage reached         WNS      TNS     Hold   
      nets, test clock feeds
 35   forth_corr, ring nets on     ECO and GDS           -0.086   --      --      0         0      --          Fourth pass
      Metal3
+36   forth_corr, reset on fixed   whole sign-off        -0.158   -3.890  +0.024  0         0      --          Fourth pass
+     buffers
 ===  ===========================  ====================  =======  ======  ======  ========  =====  ==========  =============================
 
 From run 5 on, hold is the worse of the slow and fast corners, and runs

@@ -14,8 +14,8 @@ reasons that reports and the review gave (specification, section 14); the fourth
 took both levels through the flow again on the sources of commit `ee14633` with the testbench of `a9e4978`.
 The partition's whole sign-off run passes every item but its mutant draw (25 of 30 caught, bar 26): setup
 +0.213 ns and hold +0.022 ns in every mode and corner, electrical, antenna, DRC and LVS with the kit's decks,
-and IR. The top's whole run passes antenna, electrical, hold in every mode and corner, power, LVS and the
-function checks; it misses setup at slow by 0.158 ns on code load inputs that the hold repairs padded, the
+and IR. The top's whole run passes antenna, electrical, hold in every mode and corner, power, IR, DRC (main,
+front-end and well decks), LVS and the function checks; it misses setup at slow by 0.158 ns on code load inputs that the hold repairs padded, the
 test clock's port skew (1.85 ns against 1.2 ns) and one clock slew (477 ps against 150 ps), and its levels
 item waits for the partition.
 
@@ -42,7 +42,7 @@ levels' whole runs (`signoff run ... --record`).
 | Outline | top 2.2:1, partitions 1.3:1 | 2.204:1 (4131.36 x 1874.88 um), 1.302:1 (990.24 x 1288.98 um) | Fourth pass |
 | Channels between partitions | at most 25 um | 24.96 um | Fourth pass |
 | Layers | partition signals Metal1 to Metal5, top to TopMetal1 | partition routed on Metal2 to Metal5, grid on Metal5 and TopMetal1; top signals to TopMetal1, TopMetal2 for power | Fourth pass |
-| DRC and LVS | clean, no waiver | partition clean with the kit's decks; top: see the record (extra rules left out, see above) | Fourth pass |
+| DRC and LVS | clean, no waiver | partition clean with the kit's decks; top clean with the main, front-end and well decks (extra rules left out, see above) and LVS clean | Fourth pass |
 | Static IR drop at 1.25 x virus power | at most 24 mV (12 mV per level) | partition 2.30 mV VDD, 2.27 mV VSS; top 6.21 mV VDD, 6.41 mV VSS | Fourth pass, IR record rows 6 and 7 |
 | Throughput | 16,000 channel-samples per 1000 cycles | 16,000 | bench `+test=workload` |
 | Epoch update latency | at most 100 cycles | 31 cycles | bench `+test=epoch_latency` |
