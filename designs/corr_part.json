@@ -58,7 +58,7 @@
       "+test=codeload",
       "+test=dump",
       "+test=ring",
-      "+test=mbist",
+      "+test=mbist+mbist_meet",
       "+test=resets",
       "+test=window",
       "+test=epochs",

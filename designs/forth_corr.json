@@ -67,7 +67,7 @@
       "+test=codeload",
       "+test=dump",
       "+test=ring",
-      "+test=mbist",
+      "+test=mbist+mbist_meet",
       "+test=resets",
       "+test=window",
       "+test=epochs",

@@ -3017,6 +3017,143 @@ module forth_corr_tb;
   endtask
 
   // ===========================================================================
+  // Run: mbist_meet (BIST starts inside flushes and epoch updates)
+  // ===========================================================================
+
+  // A start in two parts: the instruction and a 0 first, then the DR scan
+  // of the 1 at a set time. Its Update-DR comes five jtag_tck edges after
+  // the call, and the task returns on the edge after it.
+  task automatic mbist_arm();
+    logic [63:0] value;
+    tap_instruction(IR_MBIST_CTRL);
+    tap_scan_dr(1, 64'h0, value);
+  endtask
+
+  task automatic mbist_fire_at(input realtime when, output realtime updated);
+    logic [63:0] value;
+    while ($realtime < when - 200.0)
+      @(posedge clk);
+    tap_scan_dr(1, 64'h1, value);
+    updated = $realtime - 40.0;
+  endtask
+
+  // A record that the run cut is missing at the port, and one that it did
+  // not cut must match the model. Stale model records are dropped here, so
+  // that they never meet the records of the next start.
+  task automatic judge_cut_records(input int list [$], input int expected [$], output int sent,
+                                   output int cut);
+    feed_model(0);
+    sent = 0;
+    cut  = 0;
+    foreach (list[i]) begin
+      if (rec_count[list[i]] > expected[i])
+        sent++;
+      while (model.records_pending(list[i]) > 0) begin
+        void'(model.pop_record(list[i]));
+        cut++;
+      end
+      if (dut_records[list[i]].size() > 0)
+        fail($sformatf("mbist_meet: channel %0d sent %0d records after the run, first: %s", list[i],
+                       dut_records[list[i]].size(), describe(dut_records[list[i]][0])));
+      dut_records[list[i]].delete();
+    end
+  endtask
+
+  // All 16 channels of partition 0 end their first epoch in block 'number',
+  // so its frame is filled with epoch-ending flushes, dump beats and the
+  // epoch updates that return for them. A memory BIST run is started at a
+  // different point of that frame each time, stepped by 3.2 slots so that
+  // the starts fall on different steps of a flush. Each run must pass, clear
+  // every enable and cut or finish each record whole. The channels are then
+  // reloaded and restarted, and their records must match the model again.
+  task automatic test_mbist_meet();
+    localparam int     STARTS = 6;
+    localparam realtime FIRST = 150.0;
+    localparam realtime STEP  = 435.2;
+    int          list [$];
+    int          expected [$];
+    logic [15:0] none_on [4];
+    logic [10:0] status;
+    logic [31:0] data;
+    int          number;
+    int          sent;
+    int          cut;
+    int          sent_total;
+    int          cut_total;
+    int          at_block;
+    realtime     reference;
+    realtime     raised;
+
+    for (int part = 0; part < 4; part++)
+      none_on[part] = 16'h0000;
+    for (int ch = 0; ch < 16; ch++)
+      list.push_back(ch);
+
+    dump_ready_mode = READY_ALWAYS;
+    start_stream(SMP_RANDOM);
+    sync_block_number();
+    write_top(REG_GAINS, GAINS_FROZEN);
+    foreach (list[i]) begin
+      make_code(list[i], CODE_RANDOM);
+      load_code(list[i]);
+    end
+    sent_total = 0;
+    cut_total  = 0;
+
+    for (int trial = 0; trial < STARTS; trial++) begin
+
+      // first epochs of all 16 channels end in block 'number'
+      start_on_fresh_track(list, EPOCH - RATE_085 / 2);
+      number = start_at[list[$]] + 2;
+      expected.delete();
+      foreach (list[i])
+        expected.push_back(rec_count[list[i]]);
+      foreach (list[i])
+        queue_op(OP_STOP, list[i], 0, 64'h0, 0, number + 1);
+
+      // start at FIRST + trial * STEP after the last sample of the block
+      wait_for_block(number - 1);
+      mbist_arm();
+      wait_for_block(number);
+      reference = block_end_time[number - block_offset];
+      mbist_fire_at(reference + FIRST + STEP * trial, raised);
+      mbist_expect_busy();
+      mbist_wait(status);
+      mbist_expect_pass(status, $sformatf("mbist_meet start %0d", trial));
+      check_enables(none_on, "mbist_meet, after the run");
+      foreach (list[i])
+        started[list[i]] = 1'b0;
+
+      wait_blocks(2);
+      judge_cut_records(list, expected, sent, cut);
+      $display("%0t ns  mbist_meet: start raised %0.1f ns after block %0d, %0d records sent, %0d cut",
+               $time, raised - reference, number, sent, cut);
+      sent_total += sent;
+      cut_total  += cut;
+
+      // the accumulator SRAM takes host writes of a stopped channel again
+      data = $urandom;
+      write_nco(list[trial], 1, data, at_block);
+      reg_expect(1, REG_NCO + 16'(trial * 4 + 1), data, 32'hFFFF_FFFF, "mbist_meet, NCO word after the run");
+
+      // codes are undefined after the run
+      foreach (list[i])
+        load_code(list[i]);
+    end
+    if (sent_total == 0 || cut_total == 0)
+      fail($sformatf("mbist_meet: the starts did not fall inside the flushes (%0d records sent, %0d cut)",
+                     sent_total, cut_total));
+
+    // the channels track again after the last run
+    expected.delete();
+    foreach (list[i])
+      expected.push_back(rec_count[list[i]] + 1);
+    start_on_fresh_track(list, EPOCH - RATE_085 / 2);
+    foreach (list[i])
+      wait_records(list[i], expected[i], 12);
+  endtask
+
+  // ===========================================================================
   // Run: resets (each domain alone, mid-traffic, access right after)
   // ===========================================================================
 
@@ -3183,6 +3320,7 @@ module forth_corr_tb;
       "dump":           test_dump();
       "ring":           test_ring();
       "mbist":          test_mbist();
+      "mbist_meet":     test_mbist_meet();
       "resets":         test_resets();
       "window":         test_window();
       "epochs":         test_epochs();
@@ -3195,6 +3333,7 @@ module forth_corr_tb;
     case (name)
       "workload": return 90000;
       "mbist":    return 60000;
+      "mbist_meet": return 160000;
       default:    return 50000;
     endcase
   endfunction
