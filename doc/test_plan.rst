@@ -36,8 +36,8 @@ per sample, at which every rule of the specification still holds.
 ======
 
 The tests, what each checks and the review rows that each covers are
-listed below. Two runs hold two tests each: ``+test=update_read+flush_meet``
-and ``+test=pullin+pullin_carrier``.
+listed below. Three runs hold two tests each: ``+test=update_read+flush_meet``,
+``+test=pullin+pullin_carrier`` and ``+test=mbist+mbist_meet``.
 
 ==================  ==========================================================  ==================
 Test                Checks                                                      Rows
@@ -98,6 +98,17 @@ Test                Checks                                                      
                     disabled and ring requests refused during the run, each
                     reset alone in the middle of a run, a start raised in a
                     core reset, and TAP scans through the Pause states.
+``mbist_meet``      All 16 channels of partition 0 end their first epoch in     DR-7
+                    one block, and a BIST run is started at six points of the
+                    frame that flushes it, 190 to 2342 ns after the block's
+                    last sample and 3.2 slots apart, so that each start falls
+                    on another step of a flush or an epoch update. Every run
+                    must pass with its status readable through the TAP, and
+                    leave every channel disabled. Each record of the block is
+                    either cut whole or sent as the model gives it, and the
+                    starts must give both. A stopped channel's NCO word is
+                    written and read back after each run, and the channels
+                    track again after their codes and NCO words are reloaded.
 ``resets``          Each reset alone in mid-traffic, with an access in the      DR-12, SR-2, SR-5,
                     first cycle after it ends. ``rst_n`` released at four       SP-2
                     phases of the block, requests refused during a core reset,
@@ -248,26 +259,42 @@ The survivors of the earlier draws (the bump-jump counter compare, the
 not drawn this time, and their tests are still missing.
 
 ``signoff run signoff/corr_part.toml --only coverage,mutants -j 4``
-caught 26 of 30 in the draw over all modules (bar 26) and 20 of 20 in
+on the current RTL, with ``mbist_meet`` in the bench, caught 25 of 30 in
+the draw over all modules (bar 26, so the check fails) and 20 of 20 in
 control logic, with 97.1% of the lines and 96.2% of the branches
-covered. The partition's draw after its reset change had held a
-survivor that inverted lane 3's prompt sideband phasor. It is now
-caught by ``epoch_latency``, since the prompt sideband sums drive the
-carrier discriminator of every first epoch. The four survivors left are
-those of the earlier draw, listed below with the reason why no test at
-the ports sees them.
+covered. The draw is that of the run without ``mbist_meet``, and so is
+every verdict. The five survivors are listed below with the reason why
+no run at the ports sees them.
 
 =========================================================  ==================================================
 Survivor                                                   Reason
 =========================================================  ==================================================
-flush accept, ``~bist_active`` term stuck at 1             redundant, since a BIST start clears every enable
-                                                           on the same edge
-update write grant, ``~bist_active`` term stuck at 1       redundant, since a BIST start clears the expected
-                                                           updates on the same edge
-BIST march element order                                   fault-free SRAM models give the same result in
+flush accept, ``~bist_active`` term stuck at 1             no effect at the ports in ``mbist_meet``, whose
+(``flush_unit.sv`` line 67)                                six starts fall before, inside and after the
+                                                           block's 16 epoch-ending flushes and its updates
+update write grant, ``~bist_active`` term stuck at 1       no effect at the ports in the same six starts
+(``acc_port.sv`` line 90)
+BIST march element order (``mbist_engine.sv`` line 83)     fault-free SRAM models give the same result in
                                                            either order
-1P wrapper BIST read enable during a BIST write            the engine never compares write cycles
+1P wrapper BIST read enable during a BIST write            the macro model ignores it, and the engine never
+(``sram_1p_512x64.sv`` line 74)                            compares write cycles
+``test_mode`` at the ring clock mux select                 not observable at the top in RTL simulation,
+(``clock_mux.sv`` line 16)                                 because in test mode the top puts the test clock
+                                                           on both partition clock pins, so either input of
+                                                           the mux carries the same clock
 =========================================================  ==================================================
+
+For both ``~bist_active`` terms the specification gives the outcome at
+the ports of a BIST start against a flush or an epoch update (interface
+specification, section 10.6, and specification, sections 3.3 and 9.3).
+Every start in ``mbist_meet`` met that outcome with and without the
+mutant: the run passed, every enable read 0, each record was cut whole
+or sent as the model gives it, and the channels tracked again after a
+reload. The specification leaves the SRAM contents after a run
+undefined, so the run checks them only through a host write and read
+back and through the records that follow the reload. A proof that the
+two terms change no output was undecided within the mutant check's
+time, so they stay listed as survivors.
 
 A host read that meets the phase write-back of its word in the same
 cycle would read the old word from the kit's SRAM model, which is also
@@ -287,8 +314,10 @@ floorplan and scan target check runs in CI. The other scripts of
 section 4 have not run. Results are kept with the run records.
 
 With the SP-5 change and the partition changes, all twelve runs pass at
-both levels (``--only design,bench``), in about 16 s of simulation at
-the top. On the frozen RTL every run fails on the carrier discriminator
+both levels (``--only lock,design,bench``). With ``mbist_meet`` chained
+to ``mbist`` they take 21.1 s of simulation at the top and 20.2 s at the
+partition, against 16.8 s before. ``mbist_meet`` has run only in
+Verilator, not yet in the four-state simulator. On the frozen RTL every run fails on the carrier discriminator
 of its first pull-in epoch, which the model now forms from the sideband
 prompts. The first failure of ``pullin_carrier`` alone on the frozen RTL
 is shown below.
