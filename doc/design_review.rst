@@ -272,8 +272,11 @@ or flow run that covers it. The findings are listed below.
      - Open. The third pass passed sign-off's port check of the
        ``jtag_*`` ports. The fourth pass, which gives the TAP's registers
        a tree of their own, fails it (1.85 ns against 1.2 ns, record
-       "Fourth pass", section 9). A root delay on the TAP's tree to the
-       core registers' test clock mean is the fix.
+       "Fourth pass", section 9). Fixed in the flow: the TAP's tree is
+       delayed to the core registers' test clock mean, and on that
+       layout (run 37) a run of sign-off's slack and clock checks alone
+       passes the port skew and test-mode hold. Open until a whole run
+       confirms it.
      - sign-off slack in shift and capture
    * - CR-4
      - At the top the partition's timing view ties ``ring_in_*`` and

@@ -807,7 +807,8 @@ root delays bring the gated registers' mean arrival to the mean arrival
 of the partitions' registers, and the others' to the gated mean. The
 core reset ``rst_n`` follows the trunk and the H-tree on fixed buffers of
 its own, and each clock mux's test input has a fixed buffer beside the
-mux.
+mux. The TAP's registers have a tree of their own from the test clock
+port, delayed to the mean arrival of the core registers' test clock.
 
 In a partition the clock runs from the pin down a spine of fixed buffers
 in the east column to a tap at the middle of each logic band (section

@@ -68,6 +68,8 @@ No.  Run                          Stage reached         WNS      TNS     Hold   
      Metal3
 36   forth_corr, reset on fixed   whole sign-off        -0.158   -3.890  +0.024  0         0      --          Fourth pass
      buffers
+37   forth_corr, TAP's tree       slack, clocks only    +0.675   --      +0.033  0         0      --          Fourth pass
+     delayed (CR-3)               (ECO's own reading)
 ===  ===========================  ====================  =======  ======  ======  ========  =====  ==========  =============================
 
 From run 5 on, hold is the worse of the slow and fast corners, and runs
@@ -84,5 +86,12 @@ count. The sign-off command writes
 the whole runs' figures to ``runs/signoff.csv`` when it is given ``--record``.
 Run 29 changed no layout. It wrote the partition's views again from the
 corner parasitics, and its record gives the check of the views against
-flat timing.
+flat timing. Runs 30 to 37 are the fourth pass. Runs 31, 32
+and 36 give sign-off's figures (31 stopped after its slack check) with
+the kit's main DRC deck's count, run 33 the flow's routed setup and
+sign-off's test-mode hold from a run of its slack check alone, run 35
+the top's own timing with the partition's views on the flow's
+extraction, and runs 30, 34 and 37 the flow's own figures and the
+router's count (run 37 its ECO's own reading, with sign-off's slack
+check passing in a run of its own).
 

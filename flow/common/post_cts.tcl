@@ -223,6 +223,29 @@ if { [info exists ::clock_free_pins] && $target > 0 } {
   set core_mean [add_root_delay $clock $root_net $target]
 }
 
+# The TAP's registers take the test clock directly, the core registers
+# through the clock muxes. The TAP's tree is delayed to the core's test
+# clock mean: the partitions' mean, less the core clock's arrival at the
+# mux, plus the test clock's (review row CR-3).
+if { [info exists ::env(TEST_CLOCK_PORT)] && $target > 0 } {
+  set mux $::env(CLOCK_ROOT_CELL)
+  estimate_parasitics -placement
+  set clock_at_mux [clock_arrival_at [get_pins $mux/$::env(CLOCK_MUX_PIN)] $clock slow]
+  set test_at_mux  [clock_arrival_at [get_pins $mux/$::env(TEST_CLOCK_MUX_PIN)] $::env(TEST_CLOCK_PORT) slow]
+  if { $clock_at_mux eq "" || $test_at_mux eq "" } {
+    utl::error FLW 975 "No clock arrival at the core clock mux's inputs."
+  }
+  set test_target [expr { $target - $clock_at_mux + $test_at_mux }]
+  # In the functional mode the muxes pass the core clock, so the test
+  # clock reaches only the TAP's registers.
+  set tap_pins {}
+  foreach pin [all_registers -clock $::env(TEST_CLOCK_PORT) -clock_pins] {
+    lappend tap_pins [get_full_name $pin]
+  }
+  set tap_pin [get_full_name [lindex [get_cells jtag_tap_root*] end]]/X
+  delay_net_until $::env(TEST_CLOCK_PORT) $tap_pin $tap_pins $test_target
+}
+
 # Band trees (partition)
 # Each band's tree hangs on a tap of the spine (spine.tcl), and the bands
 # nearer the pin are delayed in front of their taps to the latest band's

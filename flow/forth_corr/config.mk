@@ -123,6 +123,7 @@ export RESET_OFFSET       = 8.0
 export RESET_BUFFER_CELLS = sg13g2_buf_*
 export TEST_CLOCK_MUXES   = u_core_clock_mux.u_cell u_ring_clock_mux.u_cell
 export TEST_CLOCK_MUX_PIN = A1
+export CLOCK_MUX_PIN      = A0
 export CLOCK_GATE_CELLS   = sg13g2_*lgcp*
 export CLOCK_GATE_CLOCK_PIN = CLK
 export CLOCK_GATE_OUT_PIN = GCLK

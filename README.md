@@ -17,7 +17,9 @@ The partition's whole sign-off run passes every item but its mutant draw (25 of 
 and IR. The top's whole run passes antenna, electrical, hold in every mode and corner, power, IR, DRC (main,
 front-end and well decks), LVS and the function checks; it misses setup at slow by 0.158 ns on code load inputs that the hold repairs padded, the
 test clock's port skew (1.85 ns against 1.2 ns) and one clock slew (477 ps against 150 ps), and its levels
-item waits for the partition.
+item waits for the partition. With the TAP's clock tree delayed to the core's test clock mean (the flow of
+this commit, run 37), a run of the top's slack and clock checks alone passes setup, hold and the port skew
+and leaves the one clock slew; that layout has had no whole run.
 
 The top's sign-off runs leave out the kit's extra DRC rules, as the command's release run does above 10,000
 cells: its extra decks 0 and 4 were still running after 2.4 and 3.2 hours in two whole runs of earlier
