@@ -327,6 +327,35 @@ the third pass. The scan shift check ran through all 20 chains of the
 whole block (22,564 flops, the longest 2,526) and the four chains of the
 partition alone (``make routed-sim-checks``).
 
+10.1 The TAP's tree delayed
+--------------------------
+
+After run 36 the TAP's tree was delayed to the core registers' test
+clock mean (review row CR-3): the partitions' mean arrival, less the
+core clock's arrival at the core clock mux and plus the test clock's
+(``post_cts.tcl``). Twelve buffers took the TAP's registers to 3.13 ns
+against a target of 3.20 ns. The top was built again from its tree
+stage (run 37), and its ECO read test-mode hold at -0.642 ns before the
+repair instead of -1.697 ns, and setup at +0.617 ns instead of +0.175 ns.
+It added 138 hold buffers instead of 890. Sign-off's slack, clocks,
+electrical and antenna checks alone (``signoff run
+signoff/forth_corr.toml --only slack,clocks,electrical,antenna``) then
+gave these lines::
+
+    PASS  antenna      1 of 1 items passed, 115 s
+    PASS  electrical   37 of 37 items passed, 256 s
+    FAIL  slack        90 of 91 items passed, 258 s
+      fail pending/*: nothing fails under the pending row forth_corr:slack: remove the row
+    OPEN  clocks       28 of 32 items passed, 456 s
+      fail slew/func/typ_1p20V_25C: 471.34 ps (at most 150), u_code_router.code_ready$_DFF_PP0_/CLK; 8 of 10119 pins over
+
+Setup, hold and the test clock's port skew thus pass on this layout,
+and the clock slew of ``code_ready``'s early branch is left. The flat
+clock figures are 3.901 ns at most (other registers, limit 3.9 ns),
+2.666 ns for the north output registers and a window of 1.641 ns. This
+layout had no whole run in the pass, so the pending rows of the top keep
+the figures of run 36.
+
 11 Not kept
 ===========
 
@@ -355,7 +384,9 @@ At the top, setup at slow misses by 0.158 ns on code load inputs, the
 clock checks miss on the TAP's port skew and one clock slew, and the
 levels item waits for the partition. The window of 0.7 ns is not met
 (1.651 ns), nor the 3.9 ns for the latest other register (3.926 ns). The
-next steps are a root delay on the TAP's tree to the core registers'
-test clock mean, the ``code_ready`` branch placed with the other north
-registers, a later early branch for the north output registers, and the
-front ends' record registers kept near their gates.
+TAP's tree delayed to the core registers' test clock mean (section 10.1)
+closed setup and the port skew on run 37, which had no whole run. The
+next steps are a whole run of that layout, the ``code_ready`` branch
+placed with the other north registers, a later early branch for the
+north output registers, and the front ends' record registers kept near
+their gates.
