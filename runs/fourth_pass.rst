@@ -328,7 +328,7 @@ whole block (22,564 flops, the longest 2,526) and the four chains of the
 partition alone (``make routed-sim-checks``).
 
 10.1 The TAP's tree delayed
---------------------------
+---------------------------
 
 After run 36 the TAP's tree was delayed to the core registers' test
 clock mean (review row CR-3): the partitions' mean arrival, less the
