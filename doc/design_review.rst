@@ -361,7 +361,25 @@ or flow run that covers it. The findings are listed below.
        two sideband prompt taps, whose summed Costas terms follow the
        carrier error alone. Full-BOC lock keeps the full-BOC prompt.
      - ``+test=pullin_carrier``
-
+   * - SP-6
+     - A partition ring request that reaches the register block in the
+       cycle of the ``bist_start`` pulse or the cycle after is served,
+       where the interface specification (section 10.6) answers it with
+       status 1. A ``START`` in that window is accepted, and the channel
+       can start on untested NCO words.
+     - medium
+     - Open. Found by reading the RTL against the interface
+       specification; the RTL change waits for a testbench run that
+       shows the fault, as the freeze asks.
+     - none yet
+   * - SP-7
+     - The specification (section 6.9) says that a stop cancels a
+       pending host load, but the load holds the register block until
+       it is applied, so the stop is served afterwards and finds none.
+     - low
+     - Open. The interface specification (section 9.1) states what the
+       RTL does; the specification's sentence is to follow it.
+     - none yet
 
 2 Not reviewed
 ==============
