@@ -161,6 +161,7 @@ export EARLY_CLOCK_PORTS       = dump_valid dump_last dump_data[*] code_ready
 export EARLY_CLOCK_TARGET      = 3.12
 export EARLY_CLOCK_ROOM        = 0.60
 export EARLY_CLOCK_FANOUT      = 8
+export EARLY_CLOCK_SPAN        = 400
 export EARLY_CLOCK_PIN         = CLK
 export EARLY_CLOCK_BUFFER      = sg13g2_buf_8
 export EARLY_CLOCK_ROOT_BUFFER = sg13g2_buf_16

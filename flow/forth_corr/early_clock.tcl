@@ -51,15 +51,32 @@ foreach inst $registers {
 puts "Early clock: [llength $registers] north output registers, [llength $late] clocked after $::env(EARLY_CLOCK_TARGET) ns."
 
 # ------------------------------------------------------------------------------
-# Groups by place
+# Clusters by place
 # ------------------------------------------------------------------------------
-# Registers are taken from west to east, so each group stays close together.
+# Registers are taken from west to east, and a cluster ends where the next
+# register lies more than EARLY_CLOCK_SPAN um east of the cluster's first.
+# The fourth pass grouped by count alone, so the code_ready register, 2.8 mm
+# west of the dump registers, shared their branch and its clock slew reached
+# 471 ps against 150 ps.
 set ordered {}
 foreach entry $late {
   lassign [[lindex $entry 0] getLocation] x y
   lappend ordered [list $x $y {*}$entry]
 }
 set ordered [lsort -integer -index 0 $ordered]
+
+set span [expr { round($::env(EARLY_CLOCK_SPAN) * $dbu) }]
+set clusters {}
+set cluster {}
+foreach member $ordered {
+  if { [llength $cluster] > 0 && [lindex $member 0] - [lindex $cluster 0 0] > $span } {
+    lappend clusters $cluster
+    set cluster {}
+  }
+  lappend cluster $member
+}
+if { [llength $cluster] > 0 } { lappend clusters $cluster }
+puts "Early clock: [llength $clusters] clusters within $::env(EARLY_CLOCK_SPAN) um"
 
 proc clock_input { inst } {
   foreach iterm [$inst getITerms] {
@@ -70,75 +87,88 @@ proc clock_input { inst } {
   return NULL
 }
 
+# ------------------------------------------------------------------------------
+# Roots and branches of each cluster
+# ------------------------------------------------------------------------------
 # The first full pass hung nine branch buffers on one net of the tree, which
 # then drove ten pins (the kit's fanout limit is 8), and each branch drew a
-# long wire from wherever that net lay. The branches now hang on root
-# buffers of their own, placed beside the driver of the feed net, which is
-# the first net of the clock path with an arrival that leaves
+# long wire from wherever that net lay. Each cluster's branches now hang on
+# root buffers of its own, placed beside the driver of the cluster's feed
+# net, which is the first net of its clock path with an arrival that leaves
 # EARLY_CLOCK_ROOM for the root and the branch.
-if { [llength $ordered] == 0 } { return }
-set branch_count [expr { ([llength $ordered] + $::env(EARLY_CLOCK_FANOUT) - 1) / $::env(EARLY_CLOCK_FANOUT) }]
-set root_count [expr { ($branch_count + $::env(EARLY_CLOCK_FEED_MAX) - 1) / $::env(EARLY_CLOCK_FEED_MAX) }]
-set inst [lindex $ordered 0 2]
-set net [[$inst findITerm $::env(EARLY_CLOCK_PIN)] getNet]
-set feed NULL
-while { $net ne "NULL" } {
-  set driver [driver_of $net]
-  if { $driver eq "NULL" } { break }
-  set arrival [pin_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-  if { $arrival ne "" && $arrival <= $::env(EARLY_CLOCK_TARGET) - $::env(EARLY_CLOCK_ROOM) &&
-       [$net getITermCount] - 1 + $root_count <= $::env(EARLY_CLOCK_FEED_MAX) } {
-    set feed $net
-    break
-  }
-  set net [clock_input [$driver getInst]]
-}
-if { $feed eq "NULL" } {
-  utl::error FLW 963 "No clock net early enough for [$inst getName]."
-}
-
-# Each root drives at most EARLY_CLOCK_FEED_MAX branches.
-set root_master [[ord::get_db] findMaster $::env(EARLY_CLOCK_ROOT_BUFFER)]
-set roots {}
-set root_nets {}
-for { set index 0 } { $index < $root_count } { incr index } {
-  set root [odb::dbInst_create $block $root_master early_clock_root_$index]
-  set root_net [odb::dbNet_create $block early_clock_root_${index}_net]
-  $root_net setSigType CLOCK
-  $root setLocation {*}[[[driver_of $feed] getInst] getLocation]
-  $root setPlacementStatus PLACED
-  [$root findITerm $::env(EARLY_CLOCK_BUFFER_IN)] connect $feed
-  [$root findITerm $::env(EARLY_CLOCK_BUFFER_OUT)] connect $root_net
-  lappend roots $root
-  lappend root_nets $root_net
-}
-puts "Early clock: $root_count root buffers on [$feed getName]"
-
-# branches of up to EARLY_CLOCK_FANOUT registers
+set root_master   [[ord::get_db] findMaster $::env(EARLY_CLOCK_ROOT_BUFFER)]
 set buffer_master [[ord::get_db] findMaster $::env(EARLY_CLOCK_BUFFER)]
+set cluster_roots {}
+set root_total 0
 set group 0
-for { set first 0 } { $first < [llength $ordered] } { incr first $::env(EARLY_CLOCK_FANOUT) } {
-  set members [lrange $ordered $first [expr { $first + $::env(EARLY_CLOCK_FANOUT) - 1 }]]
-  set sum_x 0
-  set sum_y 0
-  foreach member $members {
-    incr sum_x [lindex $member 0]
-    incr sum_y [lindex $member 1]
+
+foreach cluster $clusters {
+  set branch_count [expr { ([llength $cluster] + $::env(EARLY_CLOCK_FANOUT) - 1) / $::env(EARLY_CLOCK_FANOUT) }]
+  set root_count [expr { ($branch_count + $::env(EARLY_CLOCK_FEED_MAX) - 1) / $::env(EARLY_CLOCK_FEED_MAX) }]
+
+  set inst [lindex $cluster 0 2]
+  set net [[$inst findITerm $::env(EARLY_CLOCK_PIN)] getNet]
+  set feed NULL
+  while { $net ne "NULL" } {
+    set driver [driver_of $net]
+    if { $driver eq "NULL" } { break }
+    set arrival [pin_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    if { $arrival ne "" && $arrival <= $::env(EARLY_CLOCK_TARGET) - $::env(EARLY_CLOCK_ROOM) &&
+         [$net getITermCount] - 1 + $root_count <= $::env(EARLY_CLOCK_FEED_MAX) } {
+      set feed $net
+      break
+    }
+    set net [clock_input [$driver getInst]]
   }
-  set name early_clock_$group
-  set buffer [odb::dbInst_create $block $buffer_master $name]
-  set leaf [odb::dbNet_create $block ${name}_net]
-  $leaf setSigType CLOCK
-  $buffer setLocation [expr { $sum_x / [llength $members] }] [expr { $sum_y / [llength $members] }]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm $::env(EARLY_CLOCK_BUFFER_IN)] connect [lindex $root_nets [expr { $group * $root_count / $branch_count }]]
-  [$buffer findITerm $::env(EARLY_CLOCK_BUFFER_OUT)] connect $leaf
-  foreach member $members {
-    set clock_pin [[lindex $member 2] findITerm $::env(EARLY_CLOCK_PIN)]
-    $clock_pin disconnect
-    $clock_pin connect $leaf
+  if { $feed eq "NULL" } {
+    utl::error FLW 963 "No clock net early enough for [$inst getName]."
   }
-  incr group
+
+  set roots {}
+  set root_nets {}
+  for { set index 0 } { $index < $root_count } { incr index } {
+    set root [odb::dbInst_create $block $root_master early_clock_root_$root_total]
+    set root_net [odb::dbNet_create $block early_clock_root_${root_total}_net]
+    $root_net setSigType CLOCK
+    $root setLocation {*}[[[driver_of $feed] getInst] getLocation]
+    $root setPlacementStatus PLACED
+    [$root findITerm $::env(EARLY_CLOCK_BUFFER_IN)] connect $feed
+    [$root findITerm $::env(EARLY_CLOCK_BUFFER_OUT)] connect $root_net
+    lappend roots $root
+    lappend root_nets $root_net
+    incr root_total
+  }
+  puts "Early clock: [llength $cluster] registers from x [expr { [lindex $cluster 0 0] / $dbu }] um, $root_count root buffers on [$feed getName]"
+
+  set branch 0
+  for { set first 0 } { $first < [llength $cluster] } { incr first $::env(EARLY_CLOCK_FANOUT) } {
+    set members [lrange $cluster $first [expr { $first + $::env(EARLY_CLOCK_FANOUT) - 1 }]]
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      incr sum_x [lindex $member 0]
+      incr sum_y [lindex $member 1]
+    }
+    set name early_clock_$group
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set leaf [odb::dbNet_create $block ${name}_net]
+    $leaf setSigType CLOCK
+    $buffer setLocation [expr { $sum_x / [llength $members] }] [expr { $sum_y / [llength $members] }]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm $::env(EARLY_CLOCK_BUFFER_IN)] connect [lindex $root_nets [expr { $branch * $root_count / $branch_count }]]
+    [$buffer findITerm $::env(EARLY_CLOCK_BUFFER_OUT)] connect $leaf
+    foreach member $members {
+      set clock_pin [[lindex $member 2] findITerm $::env(EARLY_CLOCK_PIN)]
+      $clock_pin disconnect
+      $clock_pin connect $leaf
+    }
+    incr branch
+    incr group
+  }
+
+  set registers_of_cluster {}
+  foreach member $cluster { lappend registers_of_cluster [lindex $member 2] }
+  lappend cluster_roots [list $roots $registers_of_cluster]
 }
 puts "Early clock: $group branches of up to $::env(EARLY_CLOCK_FANOUT) registers"
 
@@ -149,8 +179,8 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------------------
 # Roots still late
 # ------------------------------------------------------------------------------
-# The roots move up the tree, a level at a time, while the latest of these
-# registers comes after the target.
+# A cluster's roots move up the tree, a level at a time, while the latest of
+# its registers comes after the target.
 proc latest_of { registers } {
   set latest 0.0
   foreach inst $registers {
@@ -160,29 +190,27 @@ proc latest_of { registers } {
   return $latest
 }
 
-for { set pass 0 } { $pass < $::env(EARLY_CLOCK_PASSES) } { incr pass } {
-  set latest [latest_of $registers]
-  if { $latest <= $::env(EARLY_CLOCK_TARGET) } { break }
-  set net [[[lindex $roots 0] findITerm $::env(EARLY_CLOCK_BUFFER_IN)] getNet]
-  while { 1 } {
-    set driver [driver_of $net]
-    if { $driver eq "NULL" } { set net NULL; break }
-    set net [clock_input [$driver getInst]]
-    if { $net eq "NULL" || [$net getITermCount] - 1 + $root_count <= $::env(EARLY_CLOCK_FEED_MAX) } { break }
+foreach entry $cluster_roots {
+  lassign $entry roots cluster_registers
+  for { set pass 0 } { $pass < $::env(EARLY_CLOCK_PASSES) } { incr pass } {
+    set latest [latest_of $cluster_registers]
+    if { $latest <= $::env(EARLY_CLOCK_TARGET) } { break }
+    set net [[[lindex $roots 0] findITerm $::env(EARLY_CLOCK_BUFFER_IN)] getNet]
+    while { 1 } {
+      set driver [driver_of $net]
+      if { $driver eq "NULL" } { set net NULL; break }
+      set net [clock_input [$driver getInst]]
+      if { $net eq "NULL" || [$net getITermCount] - 1 + [llength $roots] <= $::env(EARLY_CLOCK_FEED_MAX) } { break }
+    }
+    if { $net eq "NULL" } { break }
+    foreach root $roots {
+      set input [$root findITerm $::env(EARLY_CLOCK_BUFFER_IN)]
+      $input disconnect
+      $input connect $net
+    }
+    puts [format "Early clock: latest at %.3f ns, roots of [[lindex $roots 0] getName] moved up to %s" $latest [$net getName]]
+    estimate_parasitics -placement
   }
-  if { $net eq "NULL" } { break }
-  foreach root $roots {
-    set input [$root findITerm $::env(EARLY_CLOCK_BUFFER_IN)]
-    $input disconnect
-    $input connect $net
-  }
-  puts [format "Early clock: latest at %.3f ns, roots moved up to %s" $latest [$net getName]]
-  estimate_parasitics -placement
 }
 
-set latest 0.0
-foreach inst $registers {
-  set arrival [pin_arrival [$inst getName]/$::env(EARLY_CLOCK_PIN)]
-  if { $arrival ne "" } { set latest [expr { max($latest, $arrival) }] }
-}
-puts [format "Early clock: north output registers now clocked at most %.3f ns after the port edge." $latest]
+puts [format "Early clock: north output registers now clocked at most %.3f ns after the port edge." [latest_of $registers]]
