@@ -325,7 +325,12 @@ abstract-part: $(PART_ABSTRACT)
 # ------------------------------------------------------------------------------
 # The views are written from the routed database, the corner's parasitics
 # and its constraints less set_driving_cell, which the timing model would
-# otherwise count into every arc from the clock port. Each corner has a
+# otherwise count into every arc from the clock port. The case analysis on
+# scan_en and scan_in goes too, so that the views carry the scan inputs'
+# setup and hold arcs: without them the top's test modes saw no check at
+# the partitions' scan inputs, and flat hold missed by 0.056 ns there in the
+# fourth pass. test_mode stays at 0, since the chains start on clk
+# registers. Each corner has a
 # session of its own. Written from the nominal parasitics at every corner,
 # the slow view was up to 0.233 ns optimistic for setup and the fast one
 # 0.113 ns for hold against flat timing (timing-model-check). The verdict on the routed result is printed with them, and the GDS
@@ -355,7 +360,8 @@ $(ROUTED_ABSTRACT) $(ROUTED_SPEF) &: $(corr_part_STAMPS)/6_2_eco.done flow/commo
 	mkdir -p $(ROUTED_VIEWS)/logs $(ROUTED_VIEWS)/reports
 	cp $(PART_RESULTS)/6_final.odb $(ROUTED_VIEWS)/
 	$(foreach c,$(PART_CORNERS),$(call corner_spef,$(PART_RESULTS)/6_final.spef,$(c),$(ROUTED_VIEWS)/corr_part_$(c).spef) &&) true
-	grep -v '^set_driving_cell' $(PART_RESULTS)/6_final.sdc > $(ROUTED_VIEWS)/6_final.sdc
+	grep -v -e '^set_driving_cell' -e '^set_case_analysis 0 \[get_ports {scan_' $(PART_RESULTS)/6_final.sdc > $(ROUTED_VIEWS)/6_final.sdc
+	grep -q '^set_case_analysis 0 \[get_ports {test_mode}\]' $(ROUTED_VIEWS)/6_final.sdc
 	cp $(PART_RESULTS)/6_final.gds $(ROUTED_VIEWS)/corr_part.gds
 	$(foreach c,$(PART_CORNERS),$(corr_part_ORFS) RESULTS_DIR=$(abspath $(ROUTED_VIEWS)) \
 	  LOG_DIR=$(abspath $(ROUTED_VIEWS))/logs REPORTS_DIR=$(abspath $(ROUTED_VIEWS))/reports \
