@@ -58,7 +58,7 @@
       "+test=codeload",
       "+test=dump",
       "+test=ring",
-      "+test=mbist+mbist_meet",
+      "+test=mbist+mbist_meet+mbist_abort",
       "+test=resets",
       "+test=window",
       "+test=epochs",

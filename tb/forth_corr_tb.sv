@@ -3154,6 +3154,61 @@ module forth_corr_tb;
   endtask
 
   // ===========================================================================
+  // Run: mbist_abort (core reset inside march element 2)
+  // ===========================================================================
+
+  // The partition engines take the start on the fourth clk edge after the
+  // first one that sees the MBIST_CTRL level: two synchronizer flops, the
+  // sequencer's pulse and the partition's pin register. Element 2 of the
+  // first background passes address 255 at cycle 2,069 of the engine and
+  // ends at cycle 2,581, so the reset falls in the middle, at index 384.
+  localparam int BIST_START_EDGES = 4;
+  localparam int ABORT_CYCLE      = 2325;
+
+  task automatic test_mbist_abort();
+    int          near_channels [$] = '{0, 2, 5, 7};
+    int          far_channels [$]  = '{1, 6};
+    logic [63:0] value;
+    logic [15:0] none_on [4];
+
+    for (int part = 0; part < 4; part++)
+      none_on[part] = 16'h0000;
+
+    tap_reset();
+    dump_ready_mode = READY_ALWAYS;
+    start_stream(SMP_RANDOM);
+    sync_block_number();
+
+    // start through the TAP, then a core reset alone at ABORT_CYCLE
+    mbist_arm();
+    tap_scan_dr(1, 64'h1, value);
+    wait_cycles(BIST_START_EDGES + ABORT_CYCLE - 1);
+    pulse_core_reset(12, period_ns * 0.4, 1'b1);
+    wait_cycles(8);
+
+    tap_instruction(IR_MBIST_STATUS);
+    tap_scan_dr(11, 64'h0, value);
+    if (value[10:0] !== 11'h0)
+      fail($sformatf("mbist_abort: MBIST_STATUS %b after the core reset, expected 0", value[10:0]));
+    check_enables(none_on, "mbist_abort, after the core reset");
+
+    // Element 2 writes the all-0 background going up, so every NCO word
+    // is 0 here. Run downwards it would not yet have reached these
+    // channels, whose words would still hold the 1s of element 1.
+    for (int part = 0; part < 4; part++)
+      foreach (near_channels[i])
+        for (int word = 0; word < 4; word++)
+          if (part == 0 || word == 0 || word == 3)
+            reg_expect(1 + part, REG_NCO + 16'(near_channels[i] * 4 + word), 32'h0, 32'hFFFF_FFFF,
+                       $sformatf("mbist_abort, channel %0d after a reset in march element 2",
+                                 part * 16 + near_channels[i]));
+    foreach (far_channels[i])
+      reg_expect(1, REG_NCO + 16'((15 - far_channels[i]) * 4 + 2), 32'h0, 32'hFFFF_FFFF,
+                 $sformatf("mbist_abort, channel %0d after a reset in march element 2",
+                           15 - far_channels[i]));
+  endtask
+
+  // ===========================================================================
   // Run: resets (each domain alone, mid-traffic, access right after)
   // ===========================================================================
 
@@ -3321,6 +3376,7 @@ module forth_corr_tb;
       "ring":           test_ring();
       "mbist":          test_mbist();
       "mbist_meet":     test_mbist_meet();
+      "mbist_abort":    test_mbist_abort();
       "resets":         test_resets();
       "window":         test_window();
       "epochs":         test_epochs();
