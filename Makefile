@@ -556,6 +556,9 @@ endif
 SIGNOFF_RUNS = $(BUILD)/signoff
 SIGNOFF_JOBS ?= 8
 
+# SIGNOFF_FLAGS takes --record, which renews runs/signoff.csv, or --release.
+SIGNOFF_FLAGS ?=
+
 # The netlist simulations again, on the routed databases of both levels.
 .PHONY: routed-sim-checks
 routed-sim-checks:
@@ -568,8 +571,8 @@ layouts: abstract-routed-part
 
 signoff: layouts
 	@failed=""; \
-	signoff run signoff/corr_part.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/corr_part || failed="$$failed corr_part"; \
-	signoff run signoff/forth_corr.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/forth_corr || failed="$$failed forth_corr"; \
+	signoff run signoff/corr_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/corr_part || failed="$$failed corr_part"; \
+	signoff run signoff/forth_corr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/forth_corr || failed="$$failed forth_corr"; \
 	for check in hierarchy-checks hierarchy-cases routed-sim-checks virus-checks; do \
 	  $(MAKE) --no-print-directory PART_VIEWS=routed $$check || failed="$$failed $$check"; \
 	done; \
