@@ -175,10 +175,22 @@ module forth_corr_tb;
     forever #10.0 ring_clk = ~ring_clk;
   end
 
+  // A run can stretch one low phase of jtag_tck by tck_pause, which the
+  // TAP allows, to move its edges against ring_clk.
+  realtime tck_pause;
+
   initial begin
-    jtag_tck = 1'b0;
+    jtag_tck  = 1'b0;
+    tck_pause = 0.0;
     #7.3;
-    forever #20.0 jtag_tck = ~jtag_tck;
+    forever begin
+      #20.0 jtag_tck = 1'b1;
+      #20.0 jtag_tck = 1'b0;
+      if (tck_pause > 0.0) begin
+        #(tck_pause);
+        tck_pause = 0.0;
+      end
+    end
   end
 
   // ===========================================================================
@@ -3209,6 +3221,221 @@ module forth_corr_tb;
   endtask
 
   // ===========================================================================
+  // Run: mbist_request (partition requests against the BIST start)
+  // ===========================================================================
+
+  localparam realtime TCK_PERIOD       = 40.0;
+  localparam realtime RING_PERIOD      = 20.0;
+  localparam realtime RESPONSE_LIMIT   = 10000.0;
+  localparam int      REQUEST_START    = 0;
+  localparam int      REQUEST_NCO      = 1;
+  localparam int      REQUEST_STOP     = 2;
+  localparam int      START_AHEAD      = 44;
+
+  realtime clk_edge_time;
+  realtime ring_edge_time;
+
+  always @(posedge clk)
+    clk_edge_time = $realtime;
+
+  always @(posedge ring_clk)
+    ring_edge_time = $realtime;
+
+  // first clk edge after time 'when', which is never on an edge here
+  function automatic realtime clk_edge_after(realtime when);
+    return clk_edge_time + period_ns * ($floor((when - clk_edge_time) / period_ns) + 1.0);
+  endfunction
+
+  // Two idle TAP cycles and a one-bit DR scan that begin just after a
+  // jtag_tck edge pass the Update-DR edge eight edges later. The bench's
+  // ring and test clocks keep a fixed phase, which leaves gaps of more than
+  // a clk period between the reachable offsets, so the task holds the next
+  // low phase of jtag_tck by up to 340 ns. It picks the hold that lets a
+  // ring_clk edge lie closest to 'offset' clk periods from the first clk
+  // edge after the Update-DR edge, and returns on the jtag_tck edge that
+  // begins the scan. The ring_clk edge drives the request's first beat.
+  localparam int RISE_EDGES = 8;
+
+  task automatic place_request(input real offset, output realtime update, output realtime launch,
+                               output real placed_offset);
+    realtime first_edge;
+    realtime candidate;
+    realtime begin_edge;
+    realtime pause;
+    real     best;
+    real     error;
+
+    @(posedge jtag_tck);
+    best = 1.0e9;
+    for (int step = 0; step < 680; step++) begin
+      begin_edge = $realtime + TCK_PERIOD + 0.5 * step;
+      first_edge = clk_edge_after(begin_edge + RISE_EDGES * TCK_PERIOD);
+      for (int m = 2; m < 48; m++) begin
+        candidate = ring_edge_time + m * RING_PERIOD;
+        error     = (candidate - first_edge) / period_ns - offset;
+        if (candidate > begin_edge + 2 * RING_PERIOD && error * error < best) begin
+          best          = error * error;
+          pause         = 0.5 * step;
+          update        = begin_edge + RISE_EDGES * TCK_PERIOD;
+          launch        = candidate;
+          placed_offset = (candidate - first_edge) / period_ns;
+        end
+      end
+    end
+    tck_pause = pause;
+    @(posedge jtag_tck);
+  endtask
+
+  // Sends one request placed against the BIST start and returns its status
+  // and the time from its first beat to the response. The run is aborted
+  // by a core reset RESPONSE_LIMIT after the launch when 'abort' is set,
+  // which also answers a request still held in the partition.
+  task automatic meet_bist_start(input int kind, input int ch, input real offset, input bit abort,
+                                 input logic [31:0] data, output logic [7:0] status,
+                                 output realtime delay, output real placed);
+    logic [63:0] value;
+    logic [31:0] response;
+    logic [15:0] address;
+    realtime     update;
+    realtime     launch;
+    realtime     answered_at;
+    bit          answered;
+    bit          returned;
+
+    case (kind)
+      REQUEST_START: address = REG_START;
+      REQUEST_STOP:  address = REG_STOP;
+      default:       address = REG_NCO + 16'(ch * 4 + 1);
+    endcase
+    returned = 1'b0;
+    mbist_arm();
+    place_request(offset, update, launch, placed);
+    if ((placed - offset) * (placed - offset) > 0.0025)
+      fail($sformatf("mbist_request: offset %0.2f placed at %0.2f", offset, placed));
+    fork
+      begin
+        tap_idle();
+        tap_idle();
+        tap_scan_dr(1, 64'h1, value);
+        if ($realtime > update + 0.01 || $realtime < update - 0.01)
+          fail($sformatf("mbist_request: Update-DR edge at %0.1f ns, planned %0.1f ns", $realtime, update));
+      end
+      begin
+        while ($realtime < launch - 1.5 * RING_PERIOD)
+          @(posedge ring_clk);
+        ring_access(RING_WRITE, 1, address, data, status, response, answered, 6000);
+        answered_at = $realtime;
+        returned    = 1'b1;
+        if (!answered)
+          status = 8'hFF;
+      end
+      begin
+        while ($realtime < launch + RESPONSE_LIMIT && !returned)
+          @(posedge clk);
+        if (abort || !returned) begin
+          while ($realtime < launch + RESPONSE_LIMIT)
+            @(posedge clk);
+          pulse_core_reset(12, period_ns * 0.4, 1'b1);
+        end
+      end
+    join
+    delay = answered_at - launch;
+  endtask
+
+  // Each trial sends one request whose first beat goes out 'offset' clk
+  // periods from the first clk edge after the Update-DR edge. An NCO write
+  // to a stopped channel and a STOP are sent at every offset and followed
+  // by a core reset that ends the run early. A START names a block far
+  // ahead and is followed by the whole run, which takes 0.1 ms, so it is
+  // sent at every other offset only.
+  task automatic test_mbist_request();
+    real         offsets [$] = '{-17.5, -17.0, -16.5, -16.0, -15.5, -15.0, -14.5, -14.0, -13.5};
+    int          kinds [3]   = '{REQUEST_START, REQUEST_NCO, REQUEST_STOP};
+    string       names [3]   = '{"START", "NCO write", "STOP"};
+    string       failing [3];
+    string       problem;
+    logic [15:0] none_on [4];
+    logic [31:0] value;
+    logic [10:0] bist_status;
+    logic [7:0]  status;
+    logic [31:0] data;
+    realtime     delay;
+    real         placed;
+    int          named;
+    int          beats_before;
+    int          ch;
+
+    for (int part = 0; part < 4; part++)
+      none_on[part] = 16'h0000;
+
+    tap_reset();
+    dump_ready_mode = READY_ALWAYS;
+    start_stream(SMP_RANDOM);
+    sync_block_number();
+
+    foreach (offsets[i])
+      foreach (kinds[k]) begin
+        if (kinds[k] == REQUEST_START && i % 2 == 1)
+          continue;
+        problem      = "";
+        beats_before = dump_beats;
+        case (kinds[k])
+          REQUEST_START: begin
+            ch    = 5;
+            named = current_block() + START_AHEAD;
+            data  = {named[15:0], 12'h000, 4'(ch)};
+          end
+          REQUEST_NCO: begin
+            ch   = 9;
+            data = $urandom;
+          end
+          default: begin
+            ch   = 3;
+            data = 32'(ch);
+          end
+        endcase
+
+        meet_bist_start(kinds[k], ch, offsets[i], kinds[k] != REQUEST_START, data, status, delay, placed);
+        $display("%0t ns  mbist_request: %s at offset %0.2f, status %0d after %0.0f ns", $time, names[k], placed,
+                 status, delay);
+        if (status > STATUS_REFUSED)
+          problem = $sformatf("answered status %0d", status);
+        else if (delay > RESPONSE_LIMIT)
+          problem = $sformatf("got no response within the host time-out of %0.0f us, only the core reset that ends the run answered it (status %0d after %0.1f us)",
+                              RESPONSE_LIMIT / 1000.0, status, delay / 1000.0);
+
+        // A START answered 0 must have been taken before the run, which
+        // clears it, so the channel stays disabled past the named block.
+        if (kinds[k] == REQUEST_START) begin
+          mbist_wait(bist_status);
+          mbist_expect_pass(bist_status, $sformatf("mbist_request offset %0.2f", offsets[i]));
+          wait_for_block(named + 1);
+          reg_read(1, REG_ENABLE, value);
+          if (value[15:0] != 16'h0000 && problem == "") begin
+            problem = $sformatf("answered status %0d, and ENABLE reads %h at block %0d after the run",
+                                status, value[15:0], current_block());
+            reg_write(1, REG_STOP, 32'(ch), value);
+          end
+        end else begin
+          wait_cycles(8);
+          sync_block_number();
+        end
+        check_enables(none_on, "mbist_request, after the run");
+        if (dump_beats != beats_before && problem == "")
+          problem = $sformatf("was followed by %0d dump beats", dump_beats - beats_before);
+        dut_records[ch].delete();
+
+        if (problem != "") begin
+          fail($sformatf("mbist_request: %s at offset %0.2f %s", names[k], offsets[i], problem));
+          failing[k] = {failing[k], $sformatf(" %0.2f", offsets[i])};
+        end
+      end
+
+    foreach (kinds[k])
+      $display("mbist_request: %s fails at offsets%s", names[k], failing[k].len() > 0 ? failing[k] : " none");
+  endtask
+
+  // ===========================================================================
   // Run: resets (each domain alone, mid-traffic, access right after)
   // ===========================================================================
 
@@ -3377,6 +3604,7 @@ module forth_corr_tb;
       "mbist":          test_mbist();
       "mbist_meet":     test_mbist_meet();
       "mbist_abort":    test_mbist_abort();
+      "mbist_request":  test_mbist_request();
       "resets":         test_resets();
       "window":         test_window();
       "epochs":         test_epochs();
@@ -3390,6 +3618,7 @@ module forth_corr_tb;
       "workload": return 90000;
       "mbist":    return 60000;
       "mbist_meet": return 160000;
+      "mbist_request": return 300000;
       default:    return 50000;
     endcase
   endfunction
