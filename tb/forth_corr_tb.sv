@@ -3287,9 +3287,10 @@ module forth_corr_tb;
   endtask
 
   // Sends one request placed against the BIST start and returns its status
-  // and the time from its first beat to the response. The run is aborted
-  // by a core reset RESPONSE_LIMIT after the launch when 'abort' is set,
-  // which also answers a request still held in the partition.
+  // and the time from its first beat to the response. A core reset aborts
+  // the run once the response is in when 'abort' is set, and in any case
+  // RESPONSE_LIMIT after the launch, which answers a request still held in
+  // the partition.
   task automatic meet_bist_start(input int kind, input int ch, input real offset, input bit abort,
                                  input logic [31:0] data, output logic [7:0] status,
                                  output realtime delay, output real placed);
@@ -3332,11 +3333,8 @@ module forth_corr_tb;
       begin
         while ($realtime < launch + RESPONSE_LIMIT && !returned)
           @(posedge clk);
-        if (abort || !returned) begin
-          while ($realtime < launch + RESPONSE_LIMIT)
-            @(posedge clk);
+        if (abort || !returned)
           pulse_core_reset(12, period_ns * 0.4, 1'b1);
-        end
       end
     join
     delay = answered_at - launch;
@@ -3344,12 +3342,13 @@ module forth_corr_tb;
 
   // Each trial sends one request whose first beat goes out 'offset' clk
   // periods from the first clk edge after the Update-DR edge. An NCO write
-  // to a stopped channel and a STOP are sent at every offset and followed
-  // by a core reset that ends the run early. A START names a block far
+  // to a stopped channel and a STOP are sent at every offset, and a core
+  // reset ends their runs early. A START names a block far
   // ahead and is followed by the whole run, which takes 0.1 ms, so it is
-  // sent at every other offset only.
+  // sent at every third offset only.
   task automatic test_mbist_request();
-    real         offsets [$] = '{-17.5, -17.0, -16.5, -16.0, -15.5, -15.0, -14.5, -14.0, -13.5};
+    real         offsets [$] = '{-20.5, -20.0, -19.5, -19.0, -18.5, -18.0, -17.5, -17.0, -16.5, -16.0, -15.5,
+                                 -15.0, -14.5, -14.0, -13.5};
     int          kinds [3]   = '{REQUEST_START, REQUEST_NCO, REQUEST_STOP};
     string       names [3]   = '{"START", "NCO write", "STOP"};
     string       failing [3];
@@ -3375,7 +3374,7 @@ module forth_corr_tb;
 
     foreach (offsets[i])
       foreach (kinds[k]) begin
-        if (kinds[k] == REQUEST_START && i % 2 == 1)
+        if (kinds[k] == REQUEST_START && i % 3 != 0)
           continue;
         problem      = "";
         beats_before = dump_beats;
