@@ -995,6 +995,21 @@ A run disables every channel and leaves the contents undefined, and a
 core reset aborts it. What a run does at the ports is given in the
 interface specification (section 10).
 
+The march elements are listed below for a background ``D``. An up
+element takes the addresses from 0 to the last and a down element from
+the last to 0.
+
+=======  =====  ==========================
+Element  Order  Operations at each address
+=======  =====  ==========================
+0        up     write ``D``
+1        up     read ``D``, write ``~D``
+2        up     read ``~D``, write ``D``
+3        down   read ``D``, write ``~D``
+4        down   read ``~D``, write ``D``
+5        down   read ``D``
+=======  =====  ==========================
+
 An engine drives all its memories from one 9-bit address counter, and
 the two-port macros take part only below address 256. Its steps are
 listed below, in ``clk`` cycles from the start at the engine.
