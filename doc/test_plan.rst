@@ -36,8 +36,9 @@ per sample, at which every rule of the specification still holds.
 ======
 
 The tests, what each checks and the review rows that each covers are
-listed below. Three runs hold two tests each: ``+test=update_read+flush_meet``,
-``+test=pullin+pullin_carrier`` and ``+test=mbist+mbist_meet``.
+listed below. Four runs hold more than one test:
+``+test=update_read+flush_meet``, ``+test=pullin+pullin_carrier``,
+``+test=mbist+mbist_meet+mbist_abort`` and ``+test=ring+mbist_request``.
 
 ==================  ==========================================================  ==================
 Test                Checks                                                      Rows
@@ -109,6 +110,27 @@ Test                Checks                                                      
                     starts must give both. A stopped channel's NCO word is
                     written and read back after each run, and the channels
                     track again after their codes and NCO words are reloaded.
+``mbist_abort``     A BIST run started through the TAP is cut by ``rst_n``      DR-7
+                    alone 2,325 cycles after the partition engines start, in
+                    the middle of march element 2 of the all-0 background.
+                    ``MBIST_STATUS`` and every ``ENABLE`` must then read 0,
+                    and the NCO words of channels 0, 2, 5 and 7 of every
+                    partition and of channels 9 and 14 of partition 0 must
+                    read 0.
+``mbist_request``   Partition requests against the BIST start. Each trial       SP-6
+                    raises the ``MBIST_CTRL`` level through the TAP and sends
+                    one request to partition 0, whose first beat leaves at a
+                    set offset from the first ``clk`` edge after the Update-DR
+                    edge, from -20.5 to -13.5 periods in half-period steps. An
+                    NCO write to the stopped channel 9 and a STOP of channel 3
+                    are sent at every offset, and a core reset ends each of
+                    their runs once the response is in. A START of channel 5
+                    for a block 44 ahead is sent at every third offset and
+                    followed by the whole run. Every response must have status
+                    0 or 1 and arrive within the host time-out of 10 us. After
+                    each run ``ENABLE`` must read 0 in every partition, for a
+                    START one block after the named one, and no dump beat may
+                    follow.
 ``resets``          Each reset alone in mid-traffic, with an access in the      DR-12, SR-2, SR-5,
                     first cycle after it ends. ``rst_n`` released at four       SP-2
                     phases of the block, requests refused during a core reset,
@@ -129,6 +151,37 @@ Test                Checks                                                      
                     and a code-phase write against a pending correction.
 ==================  ==========================================================  ==================
 
+
+The specification leaves the SRAM contents undefined after a core reset
+(section 5.6), because a reset can corrupt the word under access.
+``mbist_abort`` reads them all the same, because the engine has fixed
+them at its reset. Element 2 (read 1, write 0, up) has written 0 into
+every accumulator word once its address passes 255, 2,069 cycles after
+the engine's start, and element 3 writes them again only from cycle
+3,093. The reset at cycle 2,325 lies halfway through the upper half of
+element 2, where the engine accesses the code SRAMs alone (address 384).
+The word under access, the only one that the reset can corrupt, is
+therefore no accumulator word. A probe in a scratch copy of the
+testbench found the engine of ``u_part0`` at element 2, index 384 of the
+all-0 background when ``rst_n`` fell. Run downwards, element 2 would
+have come down only to address 127 by then, and the words of channels
+0 to 7 would still hold the 1s of element 1.
+
+``mbist_request`` covers the two cycles in which the partition's register
+block still serves a request against the start (review row SP-6), with
+a margin of at least one cycle on either side for the synchronizers of
+the ring node and of the sequencer. The four-state simulator serves a
+request about two periods earlier than Verilator, so the offsets span
+the window of both (-16.0 to -14.5 in Verilator, -18.5 to -17.0 in the
+four-state simulator). The testbench's ring and test clocks keep a fixed
+phase, which leaves gaps of more than a ``clk`` period between the
+offsets that they can reach. Each trial therefore holds one low phase of
+``jtag_tck`` by up to 340 ns, which the TAP allows, and places its
+request to within a twentieth of a period. A START costs a whole run of
+0.09 ms, so it is sent at every third offset, which still falls inside
+a two-period window. A STOP served in those cycles changes nothing at
+the ports, because the run disables every channel anyway, so only its
+status and delay are judged.
 
 3 Assertions
 ============
@@ -264,7 +317,7 @@ the draw over all modules (bar 26, so the check fails) and 20 of 20 in
 control logic, with 97.1% of the lines and 96.2% of the branches
 covered. The draw is that of the run without ``mbist_meet``, and so is
 every verdict. The five survivors are listed below with the reason why
-no run at the ports sees them.
+no run at the ports saw them, or the run that has caught one since.
 
 =========================================================  ==================================================
 Survivor                                                   Reason
@@ -274,8 +327,10 @@ flush accept, ``~bist_active`` term stuck at 1             no effect at the port
                                                            block's 16 epoch-ending flushes and its updates
 update write grant, ``~bist_active`` term stuck at 1       no effect at the ports in the same six starts
 (``acc_port.sv`` line 90)
-BIST march element order (``mbist_engine.sv`` line 83)     fault-free SRAM models give the same result in
-                                                           either order
+BIST march element order (``mbist_engine.sv`` line 83)     caught by ``mbist_abort``, which reads the
+                                                           accumulator words after a core reset inside
+                                                           element 2 (fault-free SRAM models give the same
+                                                           BIST result in either order)
 1P wrapper BIST read enable during a BIST write            the macro model ignores it, and the engine never
 (``sram_1p_512x64.sv`` line 74)                            compares write cycles
 ``test_mode`` at the ring clock mux select                 not observable at the top in RTL simulation,
@@ -283,6 +338,22 @@ BIST march element order (``mbist_engine.sv`` line 83)     fault-free SRAM model
                                                            on both partition clock pins, so either input of
                                                            the mux carries the same clock
 =========================================================  ==================================================
+
+With ``mbist_abort`` chained to ``mbist`` and ``mbist_meet``, and before
+``mbist_request`` joined the bench,
+``signoff run signoff/corr_part.toml --only mutants -j 4`` caught 26 of
+30 over all modules (bar 26) and 20 of 20 in control logic.
+``mbist_abort`` caught the element order (bit 0 of ``element`` stuck at
+1 in ``element >= 3'd3``), and the other four survivors of the table
+stayed. The check failed only because the pending row for the draw had
+nothing left under it. Coverage was not run with it. With
+``mbist_request`` in the bench the check fails until the SP-6 change,
+because every run must pass without a mutant. The same mutation applied
+to a copy of the engine by ``tests/cases/mbist_element_order.sed`` makes
+``+test=mbist_abort`` fail at its first read, and the run passes on the
+RTL as it is::
+
+    27673000 ns  ERROR  mbist_abort, channel 0 after a reset in march element 2: node 1 address 0100 read ffffffff, expected 00000000 (mask ffffffff)
 
 For both ``~bist_active`` terms the specification gives the outcome at
 the ports of a BIST start against a flush or an epoch update (interface
@@ -316,8 +387,8 @@ section 4 have not run. Results are kept with the run records.
 With the SP-5 change and the partition changes, all twelve runs pass at
 both levels (``--only lock,design,bench``). With ``mbist_meet`` chained
 to ``mbist`` they take 21.1 s of simulation at the top and 20.2 s at the
-partition, against 16.8 s before. ``mbist_meet`` has run only in
-Verilator, not yet in the four-state simulator. On the frozen RTL every run fails on the carrier discriminator
+partition, against 16.8 s before. ``mbist_meet`` has since run in the
+four-state simulator too, chained as in the bench, and passed. On the frozen RTL every run fails on the carrier discriminator
 of its first pull-in epoch, which the model now forms from the sideband
 prompts. The first failure of ``pullin_carrier`` alone on the frozen RTL
 is shown below.
@@ -327,6 +398,46 @@ is shown below.
     ERROR  dump record of channel 2 differs from the model
       model: I_P 6526 Q_P -2564 ch 2 mode 0 corr 00 epoch 1 code_disc 202 carr_disc 13052
       dut:   I_P 6526 Q_P -2564 ch 2 mode 0 corr 00 epoch 1 code_disc 202 carr_disc -2564
+
+With ``mbist_abort`` and ``mbist_request`` added, ``signoff run
+signoff/corr_part.toml --only design,bench -j 4`` passes eleven of the
+twelve runs and fails ``+test=ring+mbist_request``, as review row SP-6
+predicts, and the top's configuration gives the same result. The twelve
+runs take 23.2 s of simulation at the partition and 21.3 s at the top.
+The run stays in the bench as a listed miss
+until the partition's register block refuses a request in the cycle of
+its ``bist_start`` pulse and the cycle after. Its first failure is shown
+below.
+
+::
+
+    700713000 ns  ERROR  mbist_request: START at offset -16.00 answered status 0, and ENABLE reads 0020 at block 46 after the run
+
+The outcome at each offset in Verilator is listed below. The cycle in
+which the request reaches the register block, counted from the cycle of
+the ``bist_start`` pulse there, was read from a probe in a scratch copy
+of the testbench, and a request marked refused never leaves the ring
+node. A failing START is answered 0 and channel 5 then starts after the
+run (``ENABLE`` reads ``0020``). A failing NCO write waits in the
+register block for the end of the run, and only the core reset 10 us
+after its launch answers it (status 1).
+
+================  ============  ==================  =========  ====
+Offset (periods)  Cycle         START               NCO write  STOP
+================  ============  ==================  =========  ====
+-20.5 to -17.5    -5 to -2      0, then cleared     0          0
+-17.0, -16.5      -1            not sent            1          0
+-16.0, -15.5      0             fails at -16.0      fails      0
+-15.0, -14.5      1             fails at -14.5      fails      0
+-14.0, -13.5      refused       not sent            1          1
+================  ============  ==================  =========  ====
+
+A STOP in the pulse's cycle or the one after is answered 0, which the
+ports cannot tell from a STOP served before the run. In the four-state
+simulator, with the kit's cell and SRAM models, ``mbist_request`` fails
+with the START at -17.5 and the NCO writes at -18.5 to -17.0,
+``+test=mbist+mbist_meet+mbist_abort`` passes, and ``mbist_abort`` fails
+on the element order as it does in Verilator.
 
 The netlist simulations of the sign-off command have not run on the
 changed RTL, because no netlist has been built from it.
