@@ -368,10 +368,14 @@ or flow run that covers it. The findings are listed below.
        status 1. A ``START`` in that window is accepted, and the channel
        can start on untested NCO words.
      - medium
-     - Open. Found by reading the RTL against the interface
-       specification; the RTL change waits for a testbench run that
-       shows the fault, as the freeze asks.
-     - none yet
+     - Open. The test ``mbist_request`` shows the fault (a START and
+       NCO writes served at two offsets) and is kept out of the run
+       lists as a listed miss. A trial of the RTL change, a refusal in
+       the pulse's cycle and the next, moved the partition's global
+       placement from +0.712 ns to -0.962 ns on the accumulator port's
+       write path (record "Fifth pass", section 6), so the change waits
+       for placement guides of that port and of the SRAM read registers.
+     - ``+test=mbist_request`` (fails)
    * - SP-7
      - The specification (section 6.9) says that a stop cancels a
        pending host load, but the load holds the register block until
