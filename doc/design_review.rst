@@ -381,9 +381,10 @@ or flow run that covers it. The findings are listed below.
        pending host load, but the load holds the register block until
        it is applied, so the stop is served afterwards and finds none.
      - low
-     - Open. The interface specification (section 9.1) states what the
-       RTL does; the specification's sentence is to follow it.
-     - none yet
+     - Fixed in the specification (section 6.9), which now states what
+       the RTL does and the interface specification (section 10.2) gives:
+       a stop is served after the load.
+     - none (a specification sentence)
 
 2 Not reviewed
 ==============

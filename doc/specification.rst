@@ -647,9 +647,11 @@ update's rate, and the ring response follows that write. A host phase
 load is stored by the block's write-back like any phase.
 
 Every epoch update replaces the channel's pending correction with its
-own, also when its own is none. A stop or a memory BIST run cancels
-the pending correction and the pending host load, and a start cancels
-the pending correction. Prefetches take place only while blocks flow,
+own, also when its own is none. A stop cancels the pending
+correction, and a memory BIST run cancels the pending correction and the
+pending host load. A stop never meets a pending host load, because the
+load holds the partition's register block until it is applied. A start
+cancels the pending correction. Prefetches take place only while blocks flow,
 so a pending load waits while none do.
 The block number that a load applies to is reported in the ring
 response of the write (see the interface specification).
