@@ -153,6 +153,7 @@ stage_files.3_5_place_dp          = common/report_placement.tcl
 
 # $(1) level, $(2) netlist, $(3) constraints, $(4) views of blocks that it holds
 define level_rules
+$(1)_BLOCK_VIEWS = $(4)
 $(1)_DIR     = $(BUILD)/$(1)
 $(1)_RESULTS = $(BUILD)/$(1)/results
 $(1)_STAMPS  = $(BUILD)/$(1)/stamps
@@ -177,7 +178,7 @@ endef
 # $(1) level, $(2) stage, $(3) previous stage, $(4) copies that the next stage reads
 define stage_rules
 $$($(1)_STAMPS)/$(2).stamp: $$($(1)_STAMPS)/$(3).done FORCE
-	$$(call content_stamp,$$($(1)_RESULTS)/$(3).odb flow/$(1)/config.mk \
+	$$(call content_stamp,$$($(1)_RESULTS)/$(3).odb flow/$(1)/config.mk $$($(1)_BLOCK_VIEWS) \
 	  $(wildcard $(addprefix flow/,$(subst LEVEL,$(1),$(stage_files.$(2))))))
 
 $$($(1)_STAMPS)/$(2).done: $$($(1)_STAMPS)/$(2).stamp
@@ -234,7 +235,7 @@ endef
 
 define report_rules
 $$($(1)_STAMPS)/6_report.stamp: $$($(1)_STAMPS)/6_1_fill.done FORCE
-	$$(call content_stamp,$$($(1)_RESULTS)/6_1_fill.odb flow/$(1)/config.mk \
+	$$(call content_stamp,$$($(1)_RESULTS)/6_1_fill.odb flow/$(1)/config.mk $$($(1)_BLOCK_VIEWS) \
 	  flow/common/post_final_report.tcl flow/common/stage_report.tcl flow/common/parasitics.tcl)
 
 $$($(1)_STAMPS)/6_report.done: $$($(1)_STAMPS)/6_report.stamp
@@ -277,7 +278,7 @@ include flow/corr_part/eco.mk flow/forth_corr/eco.mk
 # $(1) level
 define eco_rules
 $$($(1)_STAMPS)/6_2_eco.stamp: $$($(1)_STAMPS)/gds.done FORCE
-	$$(call content_stamp,$$($(1)_RESULTS)/6_1_fill.odb flow/$(1)/config.mk flow/$(1)/eco.mk flow/common/eco.tcl \
+	$$(call content_stamp,$$($(1)_RESULTS)/6_1_fill.odb flow/$(1)/config.mk $$($(1)_BLOCK_VIEWS) flow/$(1)/eco.mk flow/common/eco.tcl \
 	  tools/route_hooks.tcl flow/common/stage_report.tcl flow/common/parasitics.tcl \
 	  $$(wildcard constraints/$(1)_*.sdc))
 
