@@ -574,7 +574,7 @@ signoff: layouts
 	@failed=""; \
 	signoff run signoff/corr_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/corr_part || failed="$$failed corr_part"; \
 	signoff run signoff/forth_corr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/forth_corr || failed="$$failed forth_corr"; \
-	for check in hierarchy-checks hierarchy-cases routed-sim-checks virus-checks; do \
+	for check in clock-insertion flat-timing layout-figures hierarchy-cases routed-sim-checks virus-checks; do \
 	  $(MAKE) --no-print-directory PART_VIEWS=routed $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "Failed:$$failed"; exit 1; fi

@@ -102,4 +102,4 @@ hierarchy-cases:
 	  TIMING_MODE=func TIMING_CORNER=slow TIMING_SDC=constraints/forth_corr_func.sdc \
 	  FIGURES_FILE=$(HIER_OUT)/cases/boundary_path_slow/flat_func_slow.txt $(PNR_RUN) scripts/flat_timing.tcl && \
 	  TIMING_SUMMARY_DIR=$(HIER_OUT)/cases/boundary_path_slow TIMING_VIEWS=flat TIMING_MODES=func TIMING_CORNERS=slow \
-	  tclsh scripts/flat_timing.tcl,setup .* top -> u_part3)
+	  tclsh scripts/flat_timing.tcl,setup +-1[0-9]\.[0-9]+ +top -> u_part[0-3] )
