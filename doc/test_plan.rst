@@ -295,7 +295,10 @@ sign of partition 3 (mutant 24) was caught by ``codeload``. Partition
 3's STOP register, with its request match stuck at 0 (mutant 93),
 survived until ``pullin_carrier`` stopped channels other than local
 channel 0 there. The survivors are listed below with the test that each
-still needs.
+still needs. The whole sign-off run of the fifth pass's clean build
+(record "Fifth pass", run 42) drew the same mutants over all modules
+(28 of 30) and one more survivor in control logic (17 of 20, bar 14),
+the last row of the table.
 
 =========================================================  ==================================================
 Survivor                                                   Test needed
@@ -308,6 +311,13 @@ in the choice of the normalization shift                   at least 2,341 blocks
 NCO update port second-entry push stuck at 1               two updates of one partition in flight at once
 correction update for every channel                        pending corrections on two channels of one
                                                            partition when only one is updated
+partition 2 ring node, framing register stuck at 1         none at the ports: every node leaves the ring
+(``ring_node.sv`` line 151)                                reset in the same ``ring_clk`` cycle, and the node
+                                                           ahead of a partition drops a cut packet itself and
+                                                           sends no beat in that cycle, so only the top's
+                                                           node, first on the ring, can see a fragment; a
+                                                           test needs the partitions' ring resets released
+                                                           apart, which the ports cannot do
 =========================================================  ==================================================
 
 The survivors of the earlier draws (the bump-jump counter compare, the

@@ -52,6 +52,15 @@ No.  Layout                          Scan mW   Work mW   Virus mW  VDD mV  VSS m
      fixed reset and test clock                                                    partitions' centres; VSS: the
      feeds; sign-off setup -0.158                                                  partitions' centres (6.4 mV)
      ns, hold passes)
+8    corr_part, fifth pass and       16.64     34.47     34.47     2.30    2.27    the same places as row 6: VDD at the
+     release 1.0 (RTL and flow of                                                  adder tree sum registers (974, 428 um),
+     row 6; sign-off setup +0.213                                                  VSS at lane 0 stage registers (814,
+     ns, hold +0.022 ns)                                                           560 um)
+9    forth_corr, fifth pass and      116.03    150.08    150.08    6.17    6.39    the partitions' centres, then a repair
+     release 1.0 (early clock                                                      buffer and a TAP tree buffer in the
+     branches grouped by place;                                                    east margin (4093 to 4095 um, 888 to
+     sign-off setup +0.464 ns,                                                     1134 um) and the clock trunk in the
+     hold +0.069 ns)                                                               west margin (26, 465 um)
 ===  ==============================  ========  ========  ========  ======  ======  ========================================
 
 The top's rows count each partition at its own workload power. The first
@@ -69,7 +78,15 @@ improved (sign-off setup +0.213 ns against -0.013 ns), while its top
 missed setup at slow by 0.158 ns on code load inputs that the test-mode
 hold repair had padded (record "Fourth pass", section 9), so timing at
 the top is worse than in the third pass there, for a cause outside the
-clock tree's drop.
+clock tree's drop. Rows 8 and 9 are the released layout of both levels
+(record "Fifth pass", runs 41 and 42, and record "Release 1.0"). The
+partition's RTL and flow are those of row 6, and its figures equal
+row 6's. The top's clock change of the
+fifth pass (early branches grouped by place) left the drop within
+0.04 mV of row 7, and sign-off setup rose from -0.158 ns to +0.464 ns
+and hold from +0.024 ns to +0.069 ns, so timing is no worse. Level by
+level the drops are 2.30 and 6.39 mV at most, 8.69 mV together against
+24 mV.
 
 The targets are ``make virus-power-part ir-part`` and, for the top,
 ``make virus-power-top ir-top``. Each run writes the power report, the
@@ -201,12 +218,11 @@ partition's current over its pins was not established.
 4 Drop maps
 ===========
 
-The drop maps of the third pass's layouts are kept in ``doc/images``.
-They were written by runs 2 and 5 of the table in section 1, whose
-layouts are those of the record "Third pass", and ``make ir-pictures``
-(``scripts/ir_pictures.sh``) reduced them to 16 colours. The maps were
-made again from those layouts before the reduction, with the same files
-and figures. Each pixel is a bin of about 8 um and shows the worst drop
+The drop maps of the released layouts (rows 8 and 9 of the table in
+section 1) are kept in ``doc/images``. ``make ir-pictures``
+(``scripts/ir_pictures.sh``) wrote them from the clean build of record
+"Fifth pass" (commit ``eea9a93``) and reduced them to 16 colours.
+Each pixel is a bin of about 8 um and shows the worst drop
 of the instance pins in it, from blue at no drop through green and yellow
 to red at the net's worst drop, so colours compare only within one map.
 Bins without instance pins are grey, feed points are black squares, and
@@ -220,10 +236,10 @@ The files are listed below.
 ==========================  ==========  ====  ============  ======================
 File                        Level       Net   Red at (mV)   Run (section 1)
 ==========================  ==========  ====  ============  ======================
-``corr_part_VDD_ir.png``    corr_part   VDD   2.30          6, fourth pass layout
-``corr_part_VSS_ir.png``    corr_part   VSS   2.27          6, fourth pass layout
-``forth_corr_VDD_ir.png``   forth_corr  VDD   6.21          7, fourth pass layout
-``forth_corr_VSS_ir.png``   forth_corr  VSS   6.41          7, fourth pass layout
+``corr_part_VDD_ir.png``    corr_part   VDD   2.30          8, release 1.0 layout
+``corr_part_VSS_ir.png``    corr_part   VSS   2.27          8, release 1.0 layout
+``forth_corr_VDD_ir.png``   forth_corr  VDD   6.17          9, release 1.0 layout
+``forth_corr_VSS_ir.png``   forth_corr  VSS   6.39          9, release 1.0 layout
 ==========================  ==========  ====  ============  ======================
 
 .. image:: ../doc/images/corr_part_VDD_ir.png

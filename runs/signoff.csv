@@ -20,16 +20,16 @@ forth_corr,bench_channel_samples_per_kcycle,16000
 forth_corr,bench_epoch_update_cycles,31
 forth_corr,bench_virus_from_ns,217766
 forth_corr,bench_virus_to_ns,374438
-forth_corr,cell_area_um2,1.03001e+06
+forth_corr,cell_area_um2,1.02726e+06
 forth_corr,core_area_um2,7.65477e+06
 forth_corr,die_area_um2,7.7458e+06
 forth_corr,excepted_endpoints,552
 forth_corr,exceptions,35
-forth_corr,hold_slack_ns,0.024013
+forth_corr,hold_slack_ns,0.069053
 forth_corr,max_delays_ns,8.5
 forth_corr,period_ns,8.5
-forth_corr,power_mw,171.615
-forth_corr,setup_slack_ns,-0.158447
+forth_corr,power_mw,171.486
+forth_corr,setup_slack_ns,0.464024
 forth_corr,synth_cells,29205
-forth_corr,timed_endpoints,97880
-forth_corr,wire_length_um,4.79006e+06
+forth_corr,timed_endpoints,97916
+forth_corr,wire_length_um,4.87314e+06
