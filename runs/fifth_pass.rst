@@ -243,5 +243,25 @@ that shows it is a listed miss (section 6). The top's 7,594 hold buffers
 have not been traced to the checks that asked for them, and the ECO's
 extraction reads some paths up to 0.34 ns more hopefully than
 sign-off's (section 4): in run 42 the ECO read worst setup at +0.747 ns
-and sign-off at +0.464 ns. The two extractions have not been compared
-net by net.
+and sign-off at +0.464 ns. Sign-off's worst path of run 42
+(``done_seen`` to ``nco_code_rate[28]`` in epoch port 0) was timed
+once more on the routed top in a session of the layout tool's timer,
+with the same libraries and constraints, once with the flow's nominal
+SPEF and once with sign-off's slow SPEF. The figures are listed below.
+
+=====================================  ===============  ===============
+Figure                                 Nominal SPEF     Sign-off SPEF
+=====================================  ===============  ===============
+Slack                                  +0.902 ns        +0.463 ns
+Data arrival                           9.830 ns         10.326 ns
+Launch clock arrival                   3.536 ns         3.632 ns
+Load of ``_31854_`` (a22oi_1), delay   0.111 pF, 1.264  0.125 pF, 1.403
+=====================================  ===============  ===============
+
+Sign-off's capacitances are 1.10 to 1.13 times the nominal ones at
+every stage, so each driver's delay grows with its load as well as each
+wire's. The ECO scales only the wire delay (``set_timing_derate
+-net_delay``) and keeps the clock wires at the 5% derate, so it misses
+the load's effect on the cells. Reading a SPEF scaled to each corner
+into that corner's scenes would remove the difference, and was not
+built in this pass.
