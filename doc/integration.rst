@@ -18,8 +18,8 @@ Its function, ports and registers are given in the
 *Forth-CORR interface specification*.
 
 The outline was fixed at RTL freeze (the specification, section 14). The
-layout of record "Third pass" (run 26 of the run table) has the outline
-below.
+layout of release 1.0 (record "Fifth pass", run 42, ``make
+layout-figures``) has the outline below.
 
 ==========================  ======================  ==========
 Level                       Outline (um)            Ratio
@@ -46,7 +46,7 @@ the edge listed below.
 =================================================  ======  =========================
 Ports                                              Edge    Span (um)
 =================================================  ======  =========================
-``clk``                                            south   x = 20.00
+``clk``                                            south   x = 20.16
 ``rst_n``                                          south   x 25 to 60
 ``smp_*``                                          west    y 1356.54 to 1874.88
 ``code_*``, ``dump_*``                             north   whole edge
@@ -79,18 +79,18 @@ taps to the partitions and 12 mV inside a partition. None of it is left
 to the SoC grid, so the SoC's own drop up to the taps adds to the
 block's and must fit the SoC's own budget.
 
-On the layout of record "Third pass" the drops of the two levels add up
-to 10.4 mV at most. The rest of the 24 mV is margin of the present
+On the layout of release 1.0 the drops of the two levels add up to
+8.7 mV at most. The rest of the 24 mV is margin of the present
 layout only, and the figures are estimates (section 8). They are listed
-below at 1.25 times the virus power, with the runs of the record "Virus
-power and IR drop" that made them.
+below at 1.25 times the virus power, with the rows of the record "Virus
+power and IR drop" that give them.
 
 ===========================  ========  ========  =================================
 Level                        VDD mV    VSS mV    Run
 ===========================  ========  ========  =================================
-Top, taps to partitions      6.73      7.26      run 5 (layout of "Third pass")
-Partition, feeds to cells    3.65      3.14      run 2
-Sum                          10.38     10.40     both rows
+Top, taps to partitions      6.17      6.39      row 9 (release 1.0)
+Partition, feeds to cells    2.30      2.27      row 8 (release 1.0)
+Sum                          8.47      8.66      both rows
 Limit                        24        24        specification, section 11
 ===========================  ========  ========  =================================
 
@@ -124,27 +124,32 @@ The insertion of ``clk`` from its port to the block's registers at the
 slow corner is budgeted and measured as shown below. The north output
 registers are those of ``dump_*`` and ``code_ready``. The measured
 figures come from the flat insertion script on the routed netlists of
-record "Fourth pass" (``make clock-insertion``). The mean arrival over
-every register and SRAM clock pin of the block is 3.22 ns there.
+release 1.0 (record "Fifth pass", run 42, ``make clock-insertion``). The
+mean arrival over every register and SRAM clock pin of the block is
+3.18 ns there, and the partitions' ``clk`` pins are reached at 1.62 ns.
 
 =======================================  ==============  =====================
-Registers                                Budget          Fourth pass
+Registers                                Budget          Release 1.0
 =======================================  ==============  =====================
-North output registers                   at most 3.2 ns  2.27 to 2.70 ns
-Partition registers and SRAMs            at most 3.9 ns  3.02 to 3.54 ns
-Every other top register and SRAM        at most 3.9 ns  at most 3.93 ns
-Window, earliest to latest               0.7 ns          1.65 ns (2.27 to
-                                                         3.93 ns)
+North output registers                   at most 3.2 ns  3.05 to 3.11 ns
+Partition registers and SRAMs            at most 3.9 ns  2.99 to 3.49 ns
+Every other top register and SRAM        at most 3.9 ns  2.53 to 3.70 ns
+Window, earliest to latest               0.7 ns          1.17 ns (2.53 to
+                                                         3.70 ns), missed
 =======================================  ==============  =====================
+
+The window is missed because the top's gated clock branches are not
+balanced against its free ones. Sign-off's timing of both levels and
+flat timing of the whole block pass in every mode and corner with these
+arrivals (record "Fifth pass", sections 4 and 5).
 
 The Liberty views of the block count this insertion into their timing
 arcs at the ``clk`` pin. The layout tool writes them from the routed
 database with propagated clocks and a source latency of 0, one view per
 corner. An SoC timing run with these views therefore sees the latency
 inside every setup, hold and clock-to-output arc. Section 4 gives the
-clock reference of the port budgets. No run record covers ``make
-handoff`` on the layout of record "Third pass", so the views' own
-figures are not given here.
+clock reference of the port budgets. ``make handoff`` ran on the build
+of release 1.0 (record "Release 1.0"), and every step of it succeeded.
 
 3.3 Resets
 ----------
@@ -266,7 +271,9 @@ The hand-off checks the partition's views against flat timing of its
 routed netlist with the same SPEF (``make timing-model-check``). Nine
 port paths, five inputs to their first registers and four registers to
 outputs in both clock domains, are timed for setup and hold at slow and
-fast. Both sides take the clocks from the ports, the functional mode,
+fast, and ``scan_in[0]`` for hold only (its setup reads 12 ps apart,
+a table read that the 40 ns test clock does not weigh), 38 figures in
+all. Both sides take the clocks from the ports, the functional mode,
 the 5% derates, a 0.12 ns slew at every input and a 15 fF load at every
 output. The tolerance is 10 ps on every figure. Since both sides read
 the same netlist, parasitics and cell libraries, the model differs only
@@ -275,7 +282,8 @@ paths of a port. A larger difference is a fault of the model or of the
 parasitics it was written from, and 10 ps is a fifth of the 50 ps hold
 uncertainty that the level above keeps.
 
-On the routed partition of the third pass every figure was within 4 ps
+On the routed partition of release 1.0 all 38 figures were within
+1.4 ps (record "Release 1.0"), and on that of the third pass within 4 ps
 (record "Partition views against flat timing"). A view with the setup
 and hold arcs of ``smp_valid`` swapped
 (``tests/cases/timing_model_swapped.sed``) must fail the check, and
@@ -346,20 +354,19 @@ specification shows (section 2). Chains 0 to 3 are the top's own and
 chains 4 to 19 are the partitions' four chains each. Their lengths are
 listed below.
 
-=====================  ======  ===============  ====================================
+=====================  ======  ===============  ===================================
 Chains                 Count   Registers each   Run
-=====================  ======  ===============  ====================================
-Top, ``scan_in[3:0]``  4       up to 2,404      "Virus power and IR drop", section
-                                                3 (top stitched on its
-                                                global-route database)
-Partition              16      up to 772        "Virus power and IR drop", section
-                                                2.1 (routed partition)
-=====================  ======  ===============  ====================================
+=====================  ======  ===============  ===================================
+Top, ``scan_in[3:0]``  4       up to 2,526      "Fifth pass", run 42 (10,104 in
+                                                all)
+Partition              16      up to 779        "Fifth pass", run 41 (3,115 in
+                                                each partition)
+=====================  ======  ===============  ===================================
 
-All 20 chains shift together, so a pattern load takes 2,404 shifts
-(96.2 us at 25 MHz). The stitching of the routed top was not recorded
-with its lengths. Scan shift through every chain passed on the routed
-netlists of both levels (record "Third pass", section 5). With
+All 20 chains shift together, so a pattern load takes 2,526 shifts
+(101.0 us at 25 MHz). Scan shift through every chain of the whole block
+(22,564 flops) and of the partition alone passed on the routed netlists
+of release 1.0 (``make routed-sim-checks``, record "Release 1.0"). With
 ``test_mode`` at 1, every clock root is driven from ``jtag_tck`` and the
 resets are held inactive. ``scan_en`` at 1 shifts the chains at up to
 25 MHz, and ``scan_en`` at 0 with one pulse of ``jtag_tck`` captures.
@@ -387,8 +394,9 @@ the host drives it through the TAP as follows.
    to 4 are the partitions.
 
 A core reset aborts the run. A TAP reset does not stop it, and its
-result stays readable. Memory BIST passed on the routed netlists of both
-levels (record "Third pass", section 5).
+result stays readable. Memory BIST of all 17 SRAMs passed on the routed
+netlists of the whole block and of the partition alone for release 1.0
+(``make routed-sim-checks``, record "Release 1.0").
 
 7.3 SRAM contents
 -----------------
@@ -413,21 +421,21 @@ listed below.
 ==========================  ===================  ====================================================
 Figure                      Run                  Basis
 ==========================  ===================  ====================================================
-Top IR drop                 "Virus power and IR  Each partition is an abstract whose current is
-                            drop" run 5, "Third  drawn at one node at its centre. This holds for
-                            pass" section 4      6.73 and 7.26 mV and for sign-off's 7.53 and
-                                                 7.31 mV.
-Virus power and IR drops    "Virus power and IR  Power at the typical corner (1.2 V, 25 C) only,
-                            drop" runs 2 and 5   with the typical views of the cells and SRAMs
-                                                 (partition 36.91 mW, top 159.85 mW).
-Top sign-off timing         Third pass, run 26   The partitions enter through their Liberty timing
-                                                 model and LEF abstract, so paths into them are
-                                                 estimated (setup +0.360 ns, hold +0.064 ns). The
+Top IR drop                 IR record row 9,     Each partition is an abstract whose current is
+                            "Fifth pass" run 42  drawn at one node at its centre. This holds for
+                                                 6.17 and 6.39 mV and for sign-off's 7.16 mV.
+Virus power and IR drops    IR record rows 8     Power at the typical corner (1.2 V, 25 C) only,
+                            and 9                with the typical views of the cells and SRAMs
+                                                 (partition 34.47 mW, top 150.08 mW).
+Top sign-off timing         "Fifth pass", run    The partitions enter through their Liberty timing
+                            42                   model and LEF abstract, so paths into them are
+                                                 estimated (setup +0.464 ns, hold +0.069 ns). The
                                                  flat run of the same layout reads both netlists
-                                                 and gives setup +0.210 ns and hold -0.296 ns
-                                                 (shift and capture, inside the partitions).
-Liberty views of the block  not run yet          A timing model of the routed block, whose arcs
-                                                 stand in for the netlist.
+                                                 and gives setup +0.549 ns and hold +0.025 ns.
+Liberty views of the block  "Release 1.0"        A timing model of the routed block, whose arcs
+                            (``make handoff``)   stand in for the netlist. The partition's views
+                                                 read within 1.4 ps of flat timing on 38 port
+                                                 figures; the top's views were not compared.
 ==========================  ===================  ====================================================
 
 The outline, the pins, the taps, the clock insertion and the flat timing

@@ -1256,9 +1256,9 @@ lock with epochs aligned, full-scale alternating samples, alternating
 code chips, ``dump_ready`` always high and every clock gate open. Scan
 shift with alternating chain loads is measured too, and the larger
 power sets the virus. On the routed layout of both levels the workload
-is the larger. In record "Second pass" the top drew 159.6 mW in the
-workload and 116.4 mW in scan shift, each partition counted at its own
-workload power.
+is the larger. On the layout of release 1.0 the top draws 150.1 mW in
+the workload and 116.0 mW in scan shift, each partition counted at its
+own workload power (IR record, row 9).
 
 
 12 Targets
@@ -1319,8 +1319,8 @@ Target                                     Check
 ``make sim-checks`` runs all six. ``make sim-cases`` runs the partition
 checks on bad netlists (swapped or bypassed scan registers, an open
 control output, a stuck SRAM output), on each of which its check must
-fail. All six checks passed on the routed netlists of both levels
-(record "Third pass", section 5).
+fail. All six checks passed on the routed netlists of both levels of
+release 1.0 (record "Release 1.0").
 
 
 14 RTL freeze

@@ -70,6 +70,21 @@ No.  Run                          Stage reached         WNS      TNS     Hold   
      buffers
 37   forth_corr, TAP's tree       slack, clocks only    +0.675   --      +0.033  0         0      --          Fourth pass
      delayed (CR-3)               (ECO's own reading)
+38   forth_corr, early branches   slack, clocks only    +0.383   --      +0.060  0         0      --          Fifth pass
+     by place (views of two
+     builds, not kept)
+39   corr_part, clean build at    whole sign-off        +0.213   0.000   +0.022  0         0      401,661     Fifth pass
+     ``e49e59a``
+40   forth_corr, clean build at   whole sign-off        -0.002   --      --      0         --     --          Fifth pass
+     ``e49e59a``, ECO margin      (stopped)
+     0.30
+41   corr_part, clean build at    whole sign-off        +0.213   0.000   +0.022  0         0      401,661     Fifth pass
+     ``eea9a93``
+42   forth_corr, clean build at   whole sign-off        +0.464   0.000   +0.069  0         0      1,027,259   Fifth pass
+     ``eea9a93``, ECO margin
+     0.70
+43   corr_part, release 1.0       release sign-off      +0.213   0.000   +0.022  0         0      401,661     Release 1.0
+44   forth_corr, release 1.0      release sign-off      +0.464   0.000   +0.069  0         0      1,027,259   Release 1.0
 ===  ===========================  ====================  =======  ======  ======  ========  =====  ==========  =============================
 
 From run 5 on, hold is the worse of the slow and fast corners, and runs
@@ -94,4 +109,13 @@ the top's own timing with the partition's views on the flow's
 extraction, and runs 30, 34 and 37 the flow's own figures and the
 router's count (run 37 its ECO's own reading, with sign-off's slack
 check passing in a run of its own).
+Runs 38 to 42 are the fifth pass. Run 38 gives sign-off's figures from
+a run of its slack and clock checks alone, on a top placed against the
+partition views of an earlier build. Runs 39 to 42 are two builds from
+a fresh clone with an empty build folder (``make signoff``), with
+sign-off's figures and the kit's main DRC deck's count; run 40 was
+stopped before its mutant and DRC checks ended, and its hold figure was
+not kept. Runs 43 and 44 are the
+release runs (``signoff run ... --release``) on the build of runs 41 and
+42, and their figures are sign-off's.
 

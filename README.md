@@ -9,46 +9,44 @@ protocols are in `doc/interface.rst`.
 
 ![Routed top level, supply straps hidden](doc/images/forth_corr_routed.png)
 
-The block is **not signed off**. The RTL was frozen at the sources of commit `19906fa` and changed since for
-reasons that reports and the review gave (specification, section 14); the fourth pass (record "Fourth pass")
-took both levels through the flow again on the sources of commit `ee14633` with the testbench of `a9e4978`.
-The partition's whole sign-off run passes every item but its mutant draw (25 of 30 caught, bar 26): setup
-+0.213 ns and hold +0.022 ns in every mode and corner, electrical, antenna, DRC and LVS with the kit's decks,
-and IR. The top's whole run passes antenna, electrical, hold in every mode and corner, power, IR, DRC (main,
-front-end and well decks), LVS and the function checks; it misses setup at slow by 0.158 ns on code load inputs that the hold repairs padded, the
-test clock's port skew (1.85 ns against 1.2 ns) and one clock slew (477 ps against 150 ps), and its levels
-item waits for the partition. With the TAP's clock tree delayed to the core's test clock mean (the flow of
-this commit, run 37), a run of the top's slack and clock checks alone passes setup, hold and the port skew
-and leaves the one clock slew; that layout has had no whole run.
+Release 1.0 is the commit tagged `v1.0`. **The design is not signed off**, because one of the project's own
+checks misses its target. Both levels give SIGNOFF PASS: the sign-off command's release runs (`signoff run
+signoff/corr_part.toml --release` and `signoff run signoff/forth_corr.toml --release`) passed for `corr_part` and
+for `forth_corr` on a build from a fresh clone with an empty build folder (`make signoff THREADS=10
+SIGNOFF_FLAGS=--record` at commit `eea9a93`, whose whole runs passed too; later commits change only the project's
+own checks, the records and the documents). The project's clock insertion check misses the clock window across the
+hierarchy, 1.167 ns against 0.7 ns, after four passes (2.045, 1.684, 1.651 and 1.167 ns), because the tree
+builder does not balance the top's gated clock branches against its free ones. It is listed in `signoff/pending`.
+Every other check of the project passes. Review row SP-6 is open (a partition request in the cycle of the memory
+BIST start or the next is served), and its test `+test=mbist_request` is a listed miss kept out of the run lists
+(test plan, section 6). The release record is "Release 1.0" in `runs/`.
 
-The top's sign-off runs leave out the kit's extra DRC rules, as the command's release run does above 10,000
-cells: its extra decks 0 and 4 were still running after 2.4 and 3.2 hours in two whole runs of earlier
-passes, while the partition passes every extra deck. The project's own checks miss the clock window across
-the hierarchy (1.651 ns against 0.7 ns), the latest register other than the north outputs (3.926 ns against
-3.9 ns), flat setup (-0.102 ns, the top's north-edge logic) and flat hold in the test modes (-0.056 ns, scan
-inputs into the partitions). Every miss is listed in `signoff/pending` with its figure.
+The release runs leave out the kit's extra DRC rules at both levels, since each has over 10,000 cells. The
+partition's whole run 41 ran them and passed every extra deck. The top's whole runs leave them out too, because its
+extra decks 0 and 4 were still running after 2.4 and 3.2 hours in two whole runs of earlier passes.
 
 ## Targets and results
 
-Figures come from the runs named in the table (records in `runs/`). "Fourth pass" is the routed layout of both
-levels at commit `ee14633` (sources) with the flow of this commit; `runs/signoff.csv` holds the figures of both
-levels' whole runs (`signoff run ... --record`).
+Figures come from the runs named in the table (records in `runs/`). Runs 41 and 42 are the whole sign-off runs of
+the build of commit `eea9a93` (record "Fifth pass"), and runs 43 and 44 the release runs on the same build (record
+"Release 1.0"); `runs/signoff.csv` holds the figures of runs 41 and 42 (`signoff run ... --record`), against which
+the release runs compared theirs.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV | closed in every mode | partition +0.213 ns (sign-off); top -0.158 ns (sign-off, code load inputs); flat -0.102 ns | Fourth pass |
-| Hold, slow and fast | closed in every mode | partition +0.022 ns, top passes in every mode (sign-off); flat -0.056 ns in shift and capture at scan inputs | Fourth pass |
-| Core clock insertion delay | at most 5.1 ns | 3.926 ns at most (flat, slow) | Fourth pass, `make clock-insertion` |
-| Skew across the hierarchy | at most 0.7 ns | 1.651 ns (north output registers at 2.27 ns included) | Fourth pass |
-| Partition utilization | 52% | 53.6% routed (band 50 to 54%) | Fourth pass, `make layout-figures` |
-| Outline | top 2.2:1, partitions 1.3:1 | 2.204:1 (4131.36 x 1874.88 um), 1.302:1 (990.24 x 1288.98 um) | Fourth pass |
-| Channels between partitions | at most 25 um | 24.96 um | Fourth pass |
-| Layers | partition signals Metal1 to Metal5, top to TopMetal1 | partition routed on Metal2 to Metal5, grid on Metal5 and TopMetal1; top signals to TopMetal1, TopMetal2 for power | Fourth pass |
-| DRC and LVS | clean, no waiver | partition clean with the kit's decks; top clean with the main, front-end and well decks (extra rules left out, see above) and LVS clean | Fourth pass |
-| Static IR drop at 1.25 x virus power | at most 24 mV (12 mV per level) | partition 2.30 mV VDD, 2.27 mV VSS; top 6.21 mV VDD, 6.41 mV VSS | Fourth pass, IR record rows 6 and 7 |
-| Throughput | 16,000 channel-samples per 1000 cycles | 16,000 | bench `+test=workload` |
-| Epoch update latency | at most 100 cycles | 31 cycles | bench `+test=epoch_latency` |
-| Scan shift and memory BIST in simulation on the final netlists | pass | pass on the routed netlists of both levels and of the whole block (20 chains) | `make routed-sim-checks`, Fourth pass |
+| Setup, slow corner, 5% OCV | closed in every mode | partition +0.213 ns, top +0.464 ns (sign-off); flat +0.549 ns | runs 41, 42, 43, 44; `make flat-timing` |
+| Hold, slow and fast | closed in every mode | partition +0.022 ns, top +0.069 ns (sign-off); flat +0.025 ns | runs 41, 42, 43, 44; `make flat-timing` |
+| Core clock insertion delay | at most 5.1 ns | 3.700 ns at most (flat, slow); north output registers 3.111 ns (at most 3.2) | run 42, `make clock-insertion` |
+| Skew across the hierarchy | at most 0.7 ns | 1.167 ns (missed, open) | run 42, `make clock-insertion` |
+| Partition utilization | 52% | 53.6% routed (band 50 to 54%) | run 41, `make layout-figures` |
+| Outline | top 2.2:1, partitions 1.3:1 | 2.204:1 (4131.36 x 1874.88 um), 1.302:1 (990.24 x 1288.98 um) | run 42, `make layout-figures` |
+| Channels between partitions | at most 25 um | 24.96 um | run 42, `make layout-figures` |
+| Layers | partition signals Metal1 to Metal5, top to TopMetal1 | partition routed on Metal2 to Metal5, grid on Metal5 and TopMetal1; top signals to TopMetal1, TopMetal2 for power | runs 41, 42 |
+| DRC and LVS | clean, no waiver | partition clean with every deck of the kit; top clean with the main, front-end and well decks (extra rules left out, see above); LVS clean at both levels | runs 41 to 44 |
+| Static IR drop at 1.25 x virus power | at most 24 mV (12 mV per level) | partition 2.30 mV VDD, 2.27 mV VSS; top 6.17 mV VDD, 6.39 mV VSS | runs 41, 42, IR record rows 8 and 9 |
+| Throughput | 16,000 channel-samples per 1000 cycles | 16,000 | bench `+test=workload`, runs 41, 42 |
+| Epoch update latency | at most 100 cycles | 31 cycles | bench `+test=epoch_latency`, runs 41, 42 |
+| Scan shift and memory BIST in simulation on the final netlists | pass | pass on the routed netlists of both levels and of the whole block (20 chains, 17 SRAMs) | `make routed-sim-checks`, runs 41, 42 |
 | Cells (estimate) | about 82,000 | 104,076 standard cells after synthesis (partition 18,707, top's own logic 29,248) | `make cell-counts` |
 
 ## Building and checking
