@@ -74,6 +74,35 @@ layout-figures:
 hierarchy-checks: clock-insertion flat-timing layout-figures
 
 # ------------------------------------------------------------------------------
+# Top clock branches and hold buffers (reports)
+# ------------------------------------------------------------------------------
+# The top's clock sinks by branch at slow, and its hold buffers by the
+# worst hold check through each at fast, one session a mode.
+.PHONY: clock-branches hold-buffers
+clock-branches hold-buffers: THREADS = $(HIER_THREADS)
+
+clock-branches:
+	@mkdir -p $(HIER_OUT)
+	$(HIER_LOAD) TIMING_CORNER=slow TIMING_SDC=constraints/forth_corr_func.sdc \
+	BRANCH_TABLE=$(HIER_OUT)/clock_branches.txt \
+	  $(PNR_RUN) scripts/clock_branches.tcl > $(HIER_OUT)/clock_branches.log 2>&1 || \
+	  { tail -n 20 $(HIER_OUT)/clock_branches.log; exit 1; }
+	cat $(HIER_OUT)/clock_branches.txt
+
+HOLD_MODES = func shift capture
+
+hold-buffers:
+	@mkdir -p $(HIER_OUT)/hold
+	for mode in $(HOLD_MODES); do \
+	  $(HIER_LOAD) TIMING_CORNER=fast TIMING_MODE=$$mode TIMING_SDC=constraints/forth_corr_$$mode.sdc \
+	  HOLD_TABLE=$(HIER_OUT)/hold/hold_$$mode.txt \
+	    $(PNR_RUN) scripts/clock_branches.tcl > $(HIER_OUT)/hold/hold_$$mode.log 2>&1 || \
+	    { tail -n 20 $(HIER_OUT)/hold/hold_$$mode.log; exit 1; }; \
+	done
+	HOLD_SUMMARY_DIR=$(HIER_OUT)/hold HOLD_MODES="$(HOLD_MODES)" tclsh scripts/clock_branches.tcl \
+	  | tee $(HIER_OUT)/hold/summary.txt
+
+# ------------------------------------------------------------------------------
 # Bad inputs
 # ------------------------------------------------------------------------------
 # Each case must fail, and at the check that it is meant for.
