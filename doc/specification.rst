@@ -804,9 +804,21 @@ middle of each north edge). A buffer beside the mux drives one branch to
 the middle of each pair of partitions, where a second buffer drives the
 two pins, so all four paths have equal length and equal buffers. The
 top's own registers are clocked by separate trees from the same mux: one
-for the registers behind clock gates and one for those without. Their
-root delays bring the gated registers' mean arrival to the mean arrival
-of the partitions' registers, and the others' to the gated mean. The
+for the registers behind clock gates and one for those without. The
+tree builder builds the tree behind each clock gate on its own and
+balances the gates' clock pins, not the registers behind them, so a gate
+with a few registers clocks them earlier than one with hundreds spread
+along the strip (release 1.0: 2.53 ns for 5 registers, up to 3.70 ns for
+414, from gate outputs within 2.29 to 2.52 ns). Each gated branch is
+therefore built to one target arrival, the mean arrival of the
+partitions' registers: after the tree is built, a gate whose registers'
+mean arrival lies more than half a buffer's delay before the target gets
+buffers between its output and its tree until the mean reaches the
+target, and a gate at or after the target keeps its tree. The branches
+are judged at the slow corner on the placement's estimated wires, one
+buffer a round for every branch still early. A root delay then brings
+the gated registers' mean to the same target if it still lies before
+it, and the root of the registers without a gate to the gated mean. The
 core reset ``rst_n`` follows the trunk and the H-tree on fixed buffers of
 its own, and each clock mux's test input has a fixed buffer beside the
 mux. The TAP's registers have a tree of their own from the test clock

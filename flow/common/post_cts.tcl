@@ -205,6 +205,115 @@ proc delay_net_until { clock pin pins target } {
   return $mean
 }
 
+# ------------------------------------------------------------------------------
+# Gated branches (top)
+# ------------------------------------------------------------------------------
+# The tree builder builds the tree behind each clock gate on its own, and
+# balances the gates' clock pins, not the registers behind them: on the
+# fifth pass a gate with 5 registers clocked them at 2.53 ns and one with
+# 414 at 3.70 ns, from gate outputs that all lay within 2.29 to 2.52 ns.
+# Each gate whose registers' mean arrival at the slow corner lies more than
+# half a buffer's delay before the target gets buffers of
+# CLOCK_BRANCH_BUFFER between its output and the tree behind it, one a
+# round for every such gate, until its mean reaches the target. Gates later
+# than the target keep their tree.
+proc gate_of_sink { inst_name pin_name } {
+  set block [ord::get_db_block]
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set net [$iterm getNet]
+  for { set level 0 } { $net ne "NULL" && $level < 40 } { incr level } {
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if { [$candidate isOutputSignal] } { set driver $candidate; break }
+    }
+    if { $driver eq "NULL" } { return "" }
+    set inst [$driver getInst]
+    if { [string match $::env(CLOCK_GATE_CELLS) [[$inst getMaster] getName]] } {
+      return [$inst getName]
+    }
+    if { ![is_buffer_master [$inst getMaster]] } { return "" }
+    set net NULL
+    foreach candidate [$inst getITerms] {
+      if { [$candidate isInputSignal] && [$candidate getNet] ne "NULL" } { set net [$candidate getNet] }
+    }
+  }
+  return ""
+}
+
+proc is_buffer_master { master } {
+  return [get_property [lindex [get_lib_cells */[$master getName]] 0] is_buffer]
+}
+
+proc gate_means { clock groups } {
+  set means [dict create]
+  dict for { gate pins } $groups {
+    dict set means $gate [pins_mean $clock $pins]
+  }
+  return $means
+}
+
+if { [info exists ::env(CLOCK_BRANCH_BUFFER)] && $::env(CLOCK_BRANCH_BUFFER) ne "" && $target > 0 } {
+  set dbu [$block getDefUnits]
+  estimate_parasitics -placement
+  set groups [dict create]
+  foreach sink [sink_arrivals $clock slow] {
+    lassign $sink time name macro pin
+    if { $macro } { continue }
+    set gate [gate_of_sink $name [lindex [split $pin /] end]]
+    if { $gate eq "" } { continue }
+    dict lappend groups $gate $pin
+  }
+  if { [dict size $groups] == 0 } { utl::error FLW 976 "No registers behind a clock gate of $clock." }
+
+  set means [gate_means $clock $groups]
+  set before $means
+  set step  [dict create]
+  set chain [dict create]
+  dict for { gate mean } $means {
+    dict set step $gate $::env(CLOCK_DELAY_STEP)
+    dict set chain $gate [get_full_name [get_nets -of_objects [get_pins $gate/$::env(CLOCK_GATE_OUT_PIN)]]]
+  }
+  set added [dict create]
+  for { set round 0 } { $round < $::env(CLOCK_BRANCH_BUFFERS_MAX) } { incr round } {
+    set lifted 0
+    dict for { gate mean } $means {
+      if { $mean + [dict get $step $gate] / 2.0 >= $target } { continue }
+      lassign [[$block findInst $gate] getLocation] x y
+      set net [dict get $chain $gate]
+      set stem [string map {/ _ . _ [ _ ] _} $gate]_branch_$round
+      catch { unset_dont_touch [get_nets $net] }
+      insert_buffer -net $net -buffer_cell $::env(CLOCK_BRANCH_BUFFER) \
+        -buffer_name $stem -net_name ${stem}_net -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
+      set new_net [get_full_name [get_nets -of_objects [get_pins [get_full_name [lindex [get_cells $stem*] end]]/X]]]
+      [$block findNet $new_net] setSigType CLOCK
+      dict set chain $gate $new_net
+      dict incr added $gate
+      incr lifted
+    }
+    if { $lifted == 0 } { break }
+    estimate_parasitics -placement
+    set previous $means
+    set means [gate_means $clock $groups]
+    dict for { gate mean } $means {
+      set moved [expr { $mean - [dict get $previous $gate] }]
+      if { $moved > 0.01 } { dict set step $gate $moved }
+    }
+    puts "Clock branches: round $round, $lifted gates lifted"
+  }
+  set total 0
+  foreach gate [lsort [dict keys $means]] {
+    set count [expr { [dict exists $added $gate] ? [dict get $added $gate] : 0 }]
+    incr total $count
+    puts [format "Clock branch %-60s %4d registers %2d buffers, mean %.3f -> %.3f ns" $gate \
+      [llength [dict get $groups $gate]] $count [dict get $before $gate] [dict get $means $gate]]
+  }
+  set low  [tcl::mathfunc::min {*}[dict values $means]]
+  set high [tcl::mathfunc::max {*}[dict values $means]]
+  puts [format "Clock branches: %d gates, %d buffers, gate means %.3f to %.3f ns (target %.3f ns)" \
+    [dict size $means] $total $low $high $target]
+  detailed_placement
+}
+
 # The top's registers behind clock gates are set at the partitions' mean,
 # and those without a gate (their own root, trunk.tcl) at the gated mean.
 set core_mean $target
@@ -307,10 +416,6 @@ if { [info exists ::env(EARLY_CLOCK_TCL)] && $::env(EARLY_CLOCK_TCL) ne "" } {
 # the scan inputs, so each input that still drives logic directly gets a
 # buffer here. Timing repair removed port buffers in a trial, so every buffer
 # right at a port is then kept from the repairs.
-proc is_buffer_master { master } {
-  return [get_property [lindex [get_lib_cells */[$master getName]] 0] is_buffer]
-}
-
 set clock_ports {}
 foreach each_clock [all_clocks] {
   foreach source [get_property $each_clock sources] {

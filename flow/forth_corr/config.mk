@@ -150,15 +150,20 @@ export CLOCK_ROOT_BUFFERS_MAX = 12
 export CLOCK_DELAY_STEP       = 0.10
 export CLOCK_INSERTION_TARGET = 0.0
 export CLOCK_DELAY_PIN        = clk_top_free*/X
+
+# Buffers between each early clock gate and its tree (post_cts.tcl)
+export CLOCK_BRANCH_BUFFER      = sg13g2_buf_4
+export CLOCK_BRANCH_BUFFERS_MAX = 14
 export PARTITION_CELL         = corr_part
 export PARTITION_CLOCK_FILE   = $(PART_RESULTS)/corr_part_clock_slow.txt
 export INPUT_PORT_BUFFER      = sg13g2_buf_4
 
 # The registers of the north outputs are clocked early, within the skew
-# window (specification section 7).
+# window (specification section 7). The target is read on the placement's
+# estimated wires, and the routed arrivals came 0.19 to 0.27 ns later.
 export EARLY_CLOCK_TCL         = $(FLOW_DIR)/forth_corr/early_clock.tcl
 export EARLY_CLOCK_PORTS       = dump_valid dump_last dump_data[*] code_ready
-export EARLY_CLOCK_TARGET      = 3.12
+export EARLY_CLOCK_TARGET      = 2.85
 export EARLY_CLOCK_ROOM        = 0.60
 export EARLY_CLOCK_FANOUT      = 8
 export EARLY_CLOCK_SPAN        = 400
