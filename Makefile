@@ -279,13 +279,15 @@ include flow/corr_part/eco.mk flow/forth_corr/eco.mk
 define eco_rules
 $$($(1)_STAMPS)/6_2_eco.stamp: $$($(1)_STAMPS)/gds.done FORCE
 	$$(call content_stamp,$$($(1)_RESULTS)/6_1_fill.odb flow/$(1)/config.mk $$($(1)_BLOCK_VIEWS) flow/$(1)/eco.mk flow/common/eco.tcl \
+	  flow/common/corner_rules.tcl \
 	  tools/route_hooks.tcl flow/common/stage_report.tcl flow/common/parasitics.tcl \
 	  $$(wildcard constraints/$(1)_*.sdc))
 
 $$($(1)_STAMPS)/6_2_eco.done: $$($(1)_STAMPS)/6_2_eco.stamp
 	$$($(1)_ORFS) CORNERS="slow fast" ECO_SCENES="$$($(1)_ECO_SCENES)" ECO_SETUP_MARGIN=$$($(1)_ECO_SETUP_MARGIN) \
 	  ECO_HOLD_MARGIN=$$($(1)_ECO_HOLD_MARGIN) ECO_WIRE_LATE=$$($(1)_ECO_WIRE_LATE) \
-	  ECO_WIRE_EARLY=$$($(1)_ECO_WIRE_EARLY) ECO_LOAD_MARGIN=$$($(1)_ECO_LOAD_MARGIN) RUN_SCRIPT=$$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=6_2_eco run
+	  ECO_WIRE_EARLY=$$($(1)_ECO_WIRE_EARLY) ECO_LOAD_MARGIN=$$($(1)_ECO_LOAD_MARGIN) \
+	  ECO_CORNER_RULES=$$($(1)_ECO_CORNER_RULES) ECO_SLOW_CAP=$$(SPEF_SCALE.slow) ECO_FAST_CAP=$$(SPEF_SCALE.fast) RUN_SCRIPT=$$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=6_2_eco run
 	rm -rf $$($(1)_DIR)/eco
 	mkdir -p $$($(1)_DIR)/eco/logs $$($(1)_DIR)/eco/reports
 	cp $$($(1)_RESULTS)/6_2_eco.odb $$($(1)_DIR)/eco/6_1_fill.odb
@@ -566,6 +568,17 @@ routed-sim-checks:
 	$(MAKE) --no-print-directory sim-checks PART_ODB=$(PART_RESULTS)/6_final.odb \
 	  TOP_ODB=$(BUILD)/forth_corr/results/6_final.odb SIM_BUILD=$(BUILD)/sim_routed
 
+# The routed repair's slack against the last sign-off run's, endpoint by
+# endpoint, at each level (scripts/eco_agreement.py): a report, no check.
+.PHONY: eco-agreement
+eco-agreement:
+	@mkdir -p $(HIER_OUT)
+	for level in corr_part forth_corr; do \
+	  echo "Routed repair against sign-off: $$level"; \
+	  python3 scripts/eco_agreement.py --eco $(BUILD)/$$level/reports/6_2_eco_endpoints.tsv \
+	    --signoff $(SIGNOFF_RUNS)/$$level/timing --output $(HIER_OUT)/eco_agreement_$$level.txt || exit 1; \
+	done
+
 .PHONY: signoff layouts
 layouts: abstract-routed-part
 	$(MAKE) --no-print-directory PART_VIEWS=routed eco-top
@@ -574,7 +587,7 @@ signoff: layouts
 	@failed=""; \
 	signoff run signoff/corr_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/corr_part || failed="$$failed corr_part"; \
 	signoff run signoff/forth_corr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/forth_corr || failed="$$failed forth_corr"; \
-	for check in clock-insertion flat-timing layout-figures hierarchy-cases routed-sim-checks virus-checks; do \
+	for check in clock-insertion flat-timing layout-figures hierarchy-cases routed-sim-checks virus-checks eco-agreement; do \
 	  $(MAKE) --no-print-directory PART_VIEWS=routed $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "Failed:$$failed"; exit 1; fi

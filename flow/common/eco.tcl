@@ -3,7 +3,15 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] stage_report.tcl]
+source [file join [file dirname [info script]] corner_rules.tcl]
 source $::env(ROUTE_HOOKS)
+
+# With ECO_CORNER_RULES = 1 the repair extracts each sign-off corner as
+# sign-off does (corner_rules.tcl): setup is repaired on the slow corner's
+# capacitance and hold on the fast corner's. Otherwise it extracts nominal
+# values and scales the data wires' delay by ECO_WIRE_LATE and
+# ECO_WIRE_EARLY.
+set corner_rules [expr { [info exists ::env(ECO_CORNER_RULES)] && $::env(ECO_CORNER_RULES) == 1 }]
 
 # ------------------------------------------------------------------------------
 # Libraries and layout
@@ -36,10 +44,12 @@ foreach { mode sdc corners } $::env(ECO_SCENES) {
   # 5% derate alone: scaled as well, they read the top's test-mode hold
   # 2.3 ns worse than sign-off (capture, third pass's flow, -2.27 against
   # -0.90 ns), where a 3.4 mm trunk carries the clock.
-  set_timing_derate -late  -net_delay -data [expr { 1.05 * $::env(ECO_WIRE_LATE) }]
-  set_timing_derate -early -net_delay -data [expr { 0.95 * $::env(ECO_WIRE_EARLY) }]
-  set_timing_derate -late  -net_delay -clock 1.05
-  set_timing_derate -early -net_delay -clock 0.95
+  if { !$corner_rules } {
+    set_timing_derate -late  -net_delay -data [expr { 1.05 * $::env(ECO_WIRE_LATE) }]
+    set_timing_derate -early -net_delay -data [expr { 0.95 * $::env(ECO_WIRE_EARLY) }]
+    set_timing_derate -late  -net_delay -clock 1.05
+    set_timing_derate -early -net_delay -clock 0.95
+  }
   foreach corner [split $corners ,] {
     set scene [expr { $mode eq "func" ? $corner : "${mode}_$corner" }]
     define_scene $scene -mode $mode -liberty $::env([string toupper $corner]_LIB_FILES)
@@ -49,12 +59,55 @@ foreach { mode sdc corners } $::env(ECO_SCENES) {
 set_mode func
 
 set rules $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $rules
-report_stage 6_2_eco_before
-foreach scene $scenes {
-  puts [format "ECO before: %-14s setup %7.3f  hold %7.3f" $scene \
-    [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
+if { $corner_rules } {
+  set rules_slow [write_corner_rules $rules $::env(RESULTS_DIR)/eco_slow.rules $::env(ECO_SLOW_CAP)]
+  set rules_fast [write_corner_rules $rules $::env(RESULTS_DIR)/eco_fast.rules $::env(ECO_FAST_CAP)]
 }
+
+# Setup of every scene as the slow corner's extraction gives it, hold as
+# the fast corner's does; with nominal extraction, both from one.
+proc report_scenes { label } {
+  global corner_rules rules rules_slow rules_fast scenes
+  set setup [dict create]
+  set hold  [dict create]
+  foreach { side file } [expr { $corner_rules ? [list max $rules_slow min $rules_fast] : [list both $rules] }] {
+    extract_parasitics -for_timing -ext_model_file $file
+    foreach scene $scenes {
+      if { $side in {max both} } { dict set setup $scene [sta::worst_slack -max -scene $scene] }
+      if { $side in {min both} } { dict set hold  $scene [sta::worst_slack -min -scene $scene] }
+    }
+  }
+  foreach scene $scenes {
+    puts [format "ECO %-7s %-14s setup %7.3f  hold %7.3f" $label $scene [dict get $setup $scene] [dict get $hold $scene]]
+  }
+}
+
+# The worst endpoints of each scene, setup as the slow extraction reads
+# them and hold as the fast one does, for the comparison with sign-off's
+# timer (eco-agreement).
+proc write_worst_endpoints { path count } {
+  global corner_rules rules rules_slow rules_fast scenes
+  set stream [open $path w]
+  puts $stream "# scene check endpoint slack_ns (eco.tcl, [expr { $corner_rules ? "corner rules" : "nominal rules and wire scales" }])"
+  foreach { side file } [expr { $corner_rules ? [list max $rules_slow min $rules_fast] : [list max $rules min $rules] }] {
+    extract_parasitics -for_timing -ext_model_file $file
+    foreach scene $scenes {
+      foreach path [find_timing_paths -path_delay $side -scene $scene -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+        puts $stream [format "%s\t%s\t%s\t%.4f" $scene [expr { $side eq "max" ? "setup" : "hold" }] \
+          [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+      }
+    }
+  }
+  close $stream
+}
+
+if { $corner_rules } {
+  extract_parasitics -for_timing -ext_model_file $rules_slow
+} else {
+  extract_parasitics -for_timing -ext_model_file $rules
+}
+report_stage 6_2_eco_before
+report_scenes before
 
 # ------------------------------------------------------------------------------
 # Repair
@@ -65,14 +118,34 @@ remove_fillers
 
 # Slew and capacitance are repaired first with the margin that the 11%
 # of sign-off's slow extraction needs, and the changed nets routed again.
+if { $corner_rules } {
+  extract_parasitics -for_timing -ext_model_file $rules_slow
+}
 global_route -start_incremental
 repair_design -cap_margin $::env(ECO_LOAD_MARGIN) -slew_margin $::env(ECO_LOAD_MARGIN)
 detailed_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
 
-repair_routed_layout $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $rules \
-  $::env(MIN_ROUTING_LAYER) $::env(MAX_ROUTING_LAYER)
+if { $corner_rules } {
+  # Setup and loads on the slow corner's extraction, then hold on the fast
+  # corner's. The fast extraction reads setup better than the slow one, so
+  # the hold repair keeps the setup margin plus that difference, as read on
+  # the worst slow scene before it.
+  repair_routed_setup $::env(ECO_SETUP_MARGIN) $rules_slow $::env(MIN_ROUTING_LAYER) $::env(MAX_ROUTING_LAYER)
+  extract_parasitics -for_timing -ext_model_file $rules_slow
+  set setup_slow [sta::worst_slack -max]
+  extract_parasitics -for_timing -ext_model_file $rules_fast
+  set setup_fast [sta::worst_slack -max]
+  set hold_setup_margin [expr { $::env(ECO_SETUP_MARGIN) + max(0.0, $setup_fast - $setup_slow) }]
+  puts [format "ECO hold repair: worst setup %.3f ns on the slow extraction, %.3f ns on the fast one, setup margin %.3f ns" \
+    $setup_slow $setup_fast $hold_setup_margin]
+  repair_routed_layout $hold_setup_margin $::env(ECO_HOLD_MARGIN) $rules_fast \
+    $::env(MIN_ROUTING_LAYER) $::env(MAX_ROUTING_LAYER)
+} else {
+  repair_routed_layout $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $rules \
+    $::env(MIN_ROUTING_LAYER) $::env(MAX_ROUTING_LAYER)
+}
 
 # ------------------------------------------------------------------------------
 # Clean route, antennas and fill
@@ -97,7 +170,7 @@ repair_antenna_nets $route_args
 # 275 fF at sign-off's typical extraction and 310 fF at its slow one, which
 # scales the typical capacitance by 1.12. Loads are therefore repaired
 # again on the final routes, with the margin that covers that scale.
-extract_parasitics -for_timing -ext_model_file $rules
+extract_parasitics -for_timing -ext_model_file [expr { $corner_rules ? $rules_slow : $rules }]
 global_route -start_incremental
 repair_design -cap_margin $::env(ECO_LOAD_MARGIN) -slew_margin $::env(ECO_LOAD_MARGIN)
 detailed_placement
@@ -150,12 +223,10 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-extract_parasitics -for_timing -ext_model_file $rules
+extract_parasitics -for_timing -ext_model_file [expr { $corner_rules ? $rules_slow : $rules }]
 report_stage 6_2_eco
-foreach scene $scenes {
-  puts [format "ECO after:  %-14s setup %7.3f  hold %7.3f" $scene \
-    [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
-}
+report_scenes after
+write_worst_endpoints $::env(REPORTS_DIR)/6_2_eco_endpoints.tsv 100
 
 write_db $::env(RESULTS_DIR)/6_2_eco.odb
 write_def $::env(RESULTS_DIR)/6_2_eco.def

@@ -23,3 +23,6 @@ corr_part_ECO_HOLD_MARGIN  = 0.03
 corr_part_ECO_WIRE_LATE   = 1.23
 corr_part_ECO_WIRE_EARLY  = 0.79
 corr_part_ECO_LOAD_MARGIN = 15
+
+# Nominal extraction with the wire scales above.
+corr_part_ECO_CORNER_RULES = 0
