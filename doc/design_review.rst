@@ -17,7 +17,9 @@ from the second. The rows SP were found while the plan was refined into
 the specification. The rows CR come from the review of the changed clock
 plan (H-tree to the partition pins, the top's tree at the partitions'
 mean, the ring tree on ``clk`` in test mode), which had the requirements
-and the plan alone. Every fix is written into the *Forth-CORR
+and the plan alone. The rows CK come from the review of the gated-branch
+clock plan of release 1.1, which also had the requirements and the plan
+alone. Every fix is written into the *Forth-CORR
 specification*, a fix that no layout meets yet is marked open, and every
 high or medium row names the testbench run (``+test=NAME``), assertion
 or flow run that covers it. The findings are listed below.
@@ -385,6 +387,116 @@ or flow run that covers it. The findings are listed below.
        the RTL does and the interface specification (section 10.2) gives:
        a stop is served after the load.
      - none (a specification sentence)
+   * - CK-1
+     - A gate after the target keeps its tree, and nothing moves a late
+       gate earlier: a gate whose registers lie 0.35 ns after the target
+       takes the window past the top's share.
+     - high
+     - No fix in the plan: the late gates (the four record gates, the
+       first sample buffer half and the epoch processor's bank 0, 300 to
+       512 registers each along the strip) set the window's end, and the
+       routed window check judges it.
+     - ``make clock-insertion``
+   * - CK-2
+     - A branch is judged by its mean, while the window is set by its
+       earliest and latest registers: a gate on target with registers
+       from 3.15 to 3.55 ns passes the rule.
+     - medium
+     - No change: the gates' own spreads were 0.02 to 0.20 ns on the
+       routed release 1.0 top (``make clock-branches``), and the routed
+       window check judges the extremes.
+     - ``make clock-insertion``
+   * - CK-3
+     - The buffer and the stop rule were not named, so the gate means
+       could spread wider than the top's share.
+     - medium
+     - Fixed in the specification (section 7.2): ``sg13g2_buf_4`` beside
+       the gate, one a round, and a branch stops within half its last
+       measured step of the target.
+     - ``make clock-insertion``
+   * - CK-4
+     - A root delay after the lifting moves every gate, the late ones
+       too, and the free root followed the gated mean away from the
+       target.
+     - medium
+     - Fixed: with the branches lifted the gated root gets no delay, and
+       the free root aims at the target (specification, section 7.2).
+     - ``make clock-insertion``
+   * - CK-5
+     - Inside a partition the tree builder treats gates the same way and
+       could spread a band's gated branches past the partition's 0.5 ns
+       share.
+     - low
+     - No change: the routed partition's registers spread 0.49 to
+       0.50 ns in every pass, within its share, and the partition's tree
+       is left as it is while the top reaches the window alone.
+     - ``make clock-insertion``
+   * - CK-6
+     - Branches padded at slow can arrive early at fast against trees
+       made of wire, which opens hold gaps that no budget covers.
+     - medium
+     - No change in the plan: hold is repaired and signed off at both
+       corners in every mode, and the hold buffers are counted by branch
+       pair (``make hold-buffers``).
+     - signoff ``slack``, ``make flat-timing``
+   * - CK-7
+     - The target had no stated source.
+     - medium
+     - Fixed in the specification (section 7.2): the partitions' pin
+       arrival plus the registers' mean that the routed partition's slow
+       view records.
+     - ``make clock-insertion``
+   * - CK-8
+     - Port budgets counted from the mean arrival against budgets counted
+       from the port edge read differently in the SoC.
+     - low
+     - No change in this plan: the budgets and the integration notes
+       already state the reference, and the north output registers stay
+       clocked apart.
+     - signoff ``clocks``
+   * - CK-9
+     - The north output registers' range and their place in the window
+       check were not stated.
+     - medium
+     - Fixed in the specification (section 7.2): they lie between the
+       window's start and 3.2 ns and stay in the window check.
+     - ``make clock-insertion``
+   * - CK-10
+     - In the test modes the top's ``ring_clk`` tree runs from its mux on
+       ``jtag_tck`` far earlier than the core registers, so hold into the
+       core registers needs padding.
+     - low
+     - No change: flat timing closes hold in shift and capture at both
+       corners, and the ring tree's test-mode alignment is unchanged from
+       release 1.0.
+     - ``make flat-timing``
+   * - CK-11
+     - The clock and ``test_mode`` value in memory BIST were not stated
+       in section 7.
+     - low
+     - No change: section 9.1 gives the modes, and memory BIST runs on
+       ``clk`` with ``test_mode`` at 0 (mode ``mbist``).
+     - signoff ``slack`` (mode ``mbist``)
+   * - CK-12
+     - Nothing bounds the skew between the partitions' ``ring_clk``
+       pins.
+     - low
+     - No change: the top's run times every ring hop for setup and hold.
+     - signoff ``slack``
+   * - CK-13
+     - The clock tree budget table gave 2.85 ns for the partition
+       registers' earliest arrival, while its segments add to 2.95 ns.
+     - low
+     - Fixed in the specification (section 7.2).
+     - none (a table figure)
+   * - CK-14
+     - The place of the delay buffers was not stated, and a cluster
+       beside the mux would add to the drop there under the virus.
+     - low
+     - Fixed in the specification (section 7.2): each gate's buffers
+       stand beside the gate, along the strip. The IR record has a row
+       for the change.
+     - ``make virus-checks``
 
 2 Not reviewed
 ==============

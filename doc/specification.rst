@@ -810,15 +810,20 @@ balances the gates' clock pins, not the registers behind them, so a gate
 with a few registers clocks them earlier than one with hundreds spread
 along the strip (release 1.0: 2.53 ns for 5 registers, up to 3.70 ns for
 414, from gate outputs within 2.29 to 2.52 ns). Each gated branch is
-therefore built to one target arrival, the mean arrival of the
-partitions' registers: after the tree is built, a gate whose registers'
-mean arrival lies more than half a buffer's delay before the target gets
-buffers between its output and its tree until the mean reaches the
-target, and a gate at or after the target keeps its tree. The branches
-are judged at the slow corner on the placement's estimated wires, one
-buffer a round for every branch still early. A root delay then brings
-the gated registers' mean to the same target if it still lies before
-it, and the root of the registers without a gate to the gated mean. The
+therefore built to one target arrival. The target is the arrival at the
+partitions' ``clk`` pins plus the mean arrival of a partition's registers
+behind its pin, which the routed partition's slow timing view records.
+After the tree is built, a gate whose registers' mean arrival lies more
+than half a buffer's delay before the target gets ``sg13g2_buf_4``
+buffers, placed beside the gate, between its output and its tree. Each
+round adds one buffer to every branch still early and measures the step
+that it gave, and a branch stops once its mean lies within half its
+last step of the target. A gate at or after the target keeps its tree.
+The branches are judged at the slow corner on the placement's estimated
+wires, and the window is judged again on the routed layout. The gated
+root gets no delay of its own, since that would only move the late
+gates further out, and the root of the registers without a gate is
+delayed to the target if its mean lies before it. The
 core reset ``rst_n`` follows the trunk and the H-tree on fixed buffers of
 its own, and each clock mux's test input has a fixed buffer beside the
 mux. The TAP's registers have a tree of their own from the test clock
@@ -850,7 +855,7 @@ Segment                                                Insertion
 ``clk`` port to the core clock mux output (trunk)      1.1 to 1.3 ns
 Mux output to the partition ``clk`` pins (H-tree)      0.4 to 0.5 ns
 Partition ``clk`` pin to its registers and SRAMs       1.45 to 1.95 ns
-Partition registers from the ``clk`` port              2.85 to 3.75 ns
+Partition registers from the ``clk`` port              2.95 to 3.75 ns
 Top registers from the ``clk`` port                    the same window
 North output registers from the ``clk`` port           at most 3.2 ns
 =====================================================  ===============
@@ -860,11 +865,12 @@ The 0.7 ns window is split into 0.05 ns between the four partition pins,
 partitions' mean. The partition's share includes its SRAM clock pins,
 whose lead for input hold stays inside it. The window's end depends on
 where the partitions' trees fall in their share, so it is not expected
-to reach 3.2 ns. The north output registers are therefore clocked from
-early branches of their own, fed by one root buffer from the first net
-of the top's tree that leaves room for them, and they lie at the early
-end of the window. The sign-off configuration lists them as registers
-clocked apart for pin timing. The port budgets count from the mean clock arrival
+to end by 3.2 ns. The north output registers are therefore clocked from
+early branches of their own, fed by root buffers from the first net of
+the top's free tree that leaves room for them, and they lie between the
+window's start and 3.2 ns. They stay in the window check. The sign-off
+configuration lists them as registers clocked apart for pin timing. The
+port budgets count from the mean clock arrival
 at the block's registers, so the SoC balances its own clock to the
 block's insertion (see the integration notes).
 

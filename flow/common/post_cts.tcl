@@ -311,11 +311,15 @@ if { [info exists ::env(CLOCK_BRANCH_BUFFER)] && $::env(CLOCK_BRANCH_BUFFER) ne 
   set high [tcl::mathfunc::max {*}[dict values $means]]
   puts [format "Clock branches: %d gates, %d buffers, gate means %.3f to %.3f ns (target %.3f ns)" \
     [dict size $means] $total $low $high $target]
+  set branch_means $means
   detailed_placement
 }
 
 # The top's registers behind clock gates are set at the partitions' mean,
 # and those without a gate (their own root, trunk.tcl) at the gated mean.
+# Where each gate's branch has been lifted to the target already, a delay
+# at the gated root would only move the gates after the target further
+# out, so the gated root gets none and the free root aims at the target.
 set core_mean $target
 if { [info exists ::clock_free_pins] && $target > 0 } {
   set gated_pins {}
@@ -326,8 +330,15 @@ if { [info exists ::clock_free_pins] && $target > 0 } {
   }
   set root_pin [get_full_name [lindex [get_cells clk_top_root*] end]]/X
   set free_pin [get_full_name [lindex [get_cells clk_top_free*] end]]/X
-  set gated_mean [delay_net_until $clock $root_pin $gated_pins $target]
-  delay_net_until $clock $free_pin $::clock_free_pins $gated_mean
+  if { [info exists branch_means] } {
+    estimate_parasitics -placement
+    set gated_mean [pins_mean $clock $gated_pins]
+    puts [format "Clock delay: none behind %s, gated mean arrival %.3f ns (target %.3f ns)" $root_pin $gated_mean $target]
+    delay_net_until $clock $free_pin $::clock_free_pins $target
+  } else {
+    set gated_mean [delay_net_until $clock $root_pin $gated_pins $target]
+    delay_net_until $clock $free_pin $::clock_free_pins $gated_mean
+  }
 } elseif { $target > 0 } {
   set core_mean [add_root_delay $clock $root_net $target]
 }
