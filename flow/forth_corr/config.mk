@@ -159,12 +159,13 @@ export PARTITION_CLOCK_FILE   = $(PART_RESULTS)/corr_part_clock_slow.txt
 export INPUT_PORT_BUFFER      = sg13g2_buf_4
 
 # The registers of the north outputs are clocked early, within the skew
-# window (specification section 7). The target is read on the placement's
-# estimated wires, and the routed arrivals came 0.19 to 0.27 ns later.
+# window (specification section 7). They are aimed between the floor and
+# the target on the placement's estimated wires, from a feed early enough
+# for the root, the branch and the delays in front of them (the room).
 export EARLY_CLOCK_TCL         = $(FLOW_DIR)/forth_corr/early_clock.tcl
 export EARLY_CLOCK_PORTS       = dump_valid dump_last dump_data[*] code_ready
-export EARLY_CLOCK_TARGET      = 2.85
-export EARLY_CLOCK_ROOM        = 0.60
+export EARLY_CLOCK_TARGET      = 3.12
+export EARLY_CLOCK_ROOM        = 0.85
 export EARLY_CLOCK_FANOUT      = 8
 export EARLY_CLOCK_SPAN        = 400
 export EARLY_CLOCK_PIN         = CLK
@@ -174,6 +175,9 @@ export EARLY_CLOCK_BUFFER_IN   = A
 export EARLY_CLOCK_BUFFER_OUT  = X
 export EARLY_CLOCK_FEED_MAX    = 8
 export EARLY_CLOCK_PASSES      = 3
+export EARLY_CLOCK_FLOOR       = 3.00
+export EARLY_CLOCK_DELAY_BUFFER = sg13g2_buf_4
+export EARLY_CLOCK_DELAYS_MAX  = 8
 
 export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_SDC        = $(RESULTS_DIR)/1_2_yosys.sdc

@@ -38,17 +38,25 @@ if { [llength $registers] == 0 } {
   utl::error FLW 962 "No registers drive $::env(EARLY_CLOCK_PORTS)."
 }
 
+# Registers after the floor, where one is given, get branches of their
+# own: on the free tree's leaves their routed arrival came 0.19 ns after
+# the estimate, against 0.01 ns on an early branch.
+set select_after $::env(EARLY_CLOCK_TARGET)
+if { [info exists ::env(EARLY_CLOCK_FLOOR)] && $::env(EARLY_CLOCK_FLOOR) ne "" } {
+  set select_after $::env(EARLY_CLOCK_FLOOR)
+}
+
 estimate_parasitics -placement
 set late {}
 foreach inst $registers {
   set clock_pin [$inst findITerm $::env(EARLY_CLOCK_PIN)]
   if { $clock_pin eq "NULL" } { continue }
   set arrival [pin_arrival [$inst getName]/$::env(EARLY_CLOCK_PIN)]
-  if { $arrival ne "" && $arrival > $::env(EARLY_CLOCK_TARGET) } {
+  if { $arrival ne "" && $arrival > $select_after } {
     lappend late [list $inst $arrival]
   }
 }
-puts "Early clock: [llength $registers] north output registers, [llength $late] clocked after $::env(EARLY_CLOCK_TARGET) ns."
+puts "Early clock: [llength $registers] north output registers, [llength $late] clocked after $select_after ns."
 
 # ------------------------------------------------------------------------------
 # Clusters by place
@@ -209,6 +217,51 @@ foreach entry $cluster_roots {
       $input connect $net
     }
     puts [format "Early clock: latest at %.3f ns, roots of [[lindex $roots 0] getName] moved up to %s" $latest [$net getName]]
+    estimate_parasitics -placement
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Roots early
+# ------------------------------------------------------------------------------
+# With the gated branches lifted to the partitions' mean, the window starts
+# near the partitions' earliest registers, and a cluster fed from the free
+# root came 0.5 ns before it. Buffers go in front of a cluster's roots while
+# its latest register lies more than half a step before EARLY_CLOCK_FLOOR.
+if { [info exists ::env(EARLY_CLOCK_FLOOR)] && $::env(EARLY_CLOCK_FLOOR) ne "" } {
+  set delay_master [[ord::get_db] findMaster $::env(EARLY_CLOCK_DELAY_BUFFER)]
+  set delay_count 0
+  foreach entry $cluster_roots {
+    lassign $entry roots cluster_registers
+    set latest [latest_of $cluster_registers]
+    set step 0.10
+    set added 0
+    while { $latest + $step / 2.0 < $::env(EARLY_CLOCK_FLOOR) && $added < $::env(EARLY_CLOCK_DELAYS_MAX) } {
+      set feed [[[lindex $roots 0] findITerm $::env(EARLY_CLOCK_BUFFER_IN)] getNet]
+      set delay [odb::dbInst_create $block $delay_master early_clock_delay_$delay_count]
+      set delayed [odb::dbNet_create $block early_clock_delay_${delay_count}_net]
+      $delayed setSigType CLOCK
+      $delay setLocation {*}[[lindex $roots 0] getLocation]
+      $delay setPlacementStatus PLACED
+      [$delay findITerm $::env(EARLY_CLOCK_BUFFER_IN)] connect $feed
+      [$delay findITerm $::env(EARLY_CLOCK_BUFFER_OUT)] connect $delayed
+      foreach root $roots {
+        set input [$root findITerm $::env(EARLY_CLOCK_BUFFER_IN)]
+        $input disconnect
+        $input connect $delayed
+      }
+      incr delay_count
+      incr added
+      estimate_parasitics -placement
+      set previous $latest
+      set latest [latest_of $cluster_registers]
+      if { $latest - $previous > 0.01 } { set step [expr { $latest - $previous }] }
+    }
+    puts [format "Early clock: %d delay buffers in front of [[lindex $roots 0] getName], latest at %.3f ns" $added $latest]
+  }
+  if { $delay_count > 0 } {
+    global_connect
+    detailed_placement
     estimate_parasitics -placement
   }
 }
