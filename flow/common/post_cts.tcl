@@ -280,7 +280,7 @@ if { [info exists ::env(CLOCK_BRANCH_BUFFER)] && $::env(CLOCK_BRANCH_BUFFER) ne 
       if { $mean + [dict get $step $gate] / 2.0 >= $target } { continue }
       lassign [[$block findInst $gate] getLocation] x y
       set net [dict get $chain $gate]
-      set stem [string map {/ _ . _ [ _ ] _} $gate]_branch_$round
+      set stem [regsub -all {[^A-Za-z0-9_]+} $gate _]_branch_$round
       catch { unset_dont_touch [get_nets $net] }
       insert_buffer -net $net -buffer_cell $::env(CLOCK_BRANCH_BUFFER) \
         -buffer_name $stem -net_name ${stem}_net -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]]
