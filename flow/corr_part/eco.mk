@@ -9,20 +9,18 @@
 corr_part_ECO_SCENES = func    $(abspath constraints/corr_part_func.sdc)    slow,fast \
                        capture $(abspath constraints/corr_part_capture.sdc) slow,fast \
                        shift   $(abspath constraints/corr_part_shift.sdc)   slow,fast
-# Sign-off read the flush's dump path (u_flush_unit.tag_add_step to
-# dump_data, from the flush band to the port band) 0.22 ns short of the
-# ECO's own reading on the fourth pass's first layout (-0.067 against
-# +0.158 ns). With the clock wires no longer scaled, the ECO reads that
-# layout 0.13 ns better again, so it keeps 0.40 ns of setup margin.
-corr_part_ECO_SETUP_MARGIN = 0.40
+# The repair extracts each corner as sign-off does (flow/common/corner_rules.tcl).
+# On a trial of the fifth pass's layout it read setup at slow 0.245 ns where
+# sign-off read 0.296 ns, and no endpoint of the 40 compared read better
+# in the repair than in sign-off by more than 0.001 ns (make eco-agreement).
+# The nominal extraction with wire scales had read setup up to 0.22 ns
+# better than sign-off and needed a 0.40 ns margin.
+corr_part_ECO_CORNER_RULES = 1
+corr_part_ECO_SETUP_MARGIN = 0.15
 corr_part_ECO_HOLD_MARGIN  = 0.03
 
-# Wire delay scale of sign-off's extraction against nominal (1.11 squared
-# and 0.89 squared for resistance and capacitance together), and the load
-# margin in percent.
+# Wire delay scales of the nominal extraction (1.11 squared and 0.89
+# squared), unused with the corner rules, and the load margin in percent.
 corr_part_ECO_WIRE_LATE   = 1.23
 corr_part_ECO_WIRE_EARLY  = 0.79
 corr_part_ECO_LOAD_MARGIN = 15
-
-# Nominal extraction with the wire scales above.
-corr_part_ECO_CORNER_RULES = 0
