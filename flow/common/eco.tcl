@@ -128,11 +128,14 @@ global_route -end_incremental
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
 
 if { $corner_rules } {
-  # Setup and loads on the slow corner's extraction, then hold on the fast
-  # corner's. The fast extraction reads setup better than the slow one, so
-  # the hold repair keeps the setup margin plus that difference, as read on
-  # the worst slow scene before it.
-  repair_routed_setup $::env(ECO_SETUP_MARGIN) $rules_slow $::env(MIN_ROUTING_LAYER) $::env(MAX_ROUTING_LAYER)
+  # Setup, hold and loads on the slow corner's extraction, then hold again
+  # on the fast corner's. The fast extraction reads setup better than the
+  # slow one, so the second repair keeps the setup margin plus that
+  # difference, as read on the worst slow scene before it. A first repair
+  # of setup alone lost every round on the top, since each one worsened
+  # the test-mode hold that it did not mend.
+  repair_routed_layout $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $rules_slow \
+    $::env(MIN_ROUTING_LAYER) $::env(MAX_ROUTING_LAYER)
   extract_parasitics -for_timing -ext_model_file $rules_slow
   set setup_slow [sta::worst_slack -max]
   extract_parasitics -for_timing -ext_model_file $rules_fast
