@@ -28,10 +28,3 @@ proc repair_routed_layout { setup_margin hold_margin rules min_layer max_layer }
     -route_args [list -bottom_routing_layer $min_layer -top_routing_layer $max_layer]
 }
 
-# As repair_routed_layout, for setup, slew and capacitance alone: hold is
-# left to a later call.
-proc repair_routed_setup { setup_margin rules min_layer max_layer } {
-  repair_routed_timing -setup_margin $setup_margin -skip_hold -all_gains \
-    -extract_args [list -ext_model_file $rules] \
-    -route_args [list -bottom_routing_layer $min_layer -top_routing_layer $max_layer]
-}
