@@ -218,7 +218,7 @@ place-top:      $(forth_corr_STAMPS)/3_5_place_dp.done
 # verdict of the global route, and the final report gives the verdict on the
 # routed result. The final report writes its own DEF, without the routing
 # keep-outs, so it has a rule of its own.
-stage_files.4_1_cts      = LEVEL/trunk.tcl LEVEL/early_clock.tcl LEVEL/spine.tcl LEVEL/bands.tcl common/post_cts.tcl common/stage_report.tcl ../tools/flow_options.mk
+stage_files.4_1_cts      = LEVEL/trunk.tcl LEVEL/late_gates.tcl LEVEL/early_clock.tcl LEVEL/spine.tcl LEVEL/bands.tcl common/post_cts.tcl common/stage_report.tcl ../tools/flow_options.mk
 stage_files.5_1_grt      = ../tools/route_hooks.tcl LEVEL/pre_global_route.tcl common/pre_global_route.tcl common/post_global_route.tcl common/stage_report.tcl
 stage_files.5_2_route    = common/pre_detail_route.tcl
 stage_files.5_3_fillcell =

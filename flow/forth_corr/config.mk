@@ -151,9 +151,14 @@ export CLOCK_DELAY_STEP       = 0.10
 export CLOCK_INSERTION_TARGET = 0.0
 export CLOCK_DELAY_PIN        = clk_top_free*/X
 
-# Buffers between each early clock gate and its tree (post_cts.tcl)
+# Buffers between each early clock gate and its tree (post_cts.tcl), and an
+# earlier feed for each late one (late_gates.tcl)
 export CLOCK_BRANCH_BUFFER      = sg13g2_buf_4
 export CLOCK_BRANCH_BUFFERS_MAX = 14
+export CLOCK_BRANCH_LATE        = 0.10
+export CLOCK_BRANCH_ROOM        = 0.15
+export CLOCK_BRANCH_ROOT_BUFFER = sg13g2_buf_16
+export CLOCK_FANOUT_MAX         = 8
 export PARTITION_CELL         = corr_part
 export PARTITION_CLOCK_FILE   = $(PART_RESULTS)/corr_part_clock_slow.txt
 export INPUT_PORT_BUFFER      = sg13g2_buf_4
@@ -162,7 +167,7 @@ export INPUT_PORT_BUFFER      = sg13g2_buf_4
 # window (specification section 7). They are aimed between the floor and
 # the target on the placement's estimated wires, from a feed early enough
 # for the root, the branch and the delays in front of them (the room).
-export EARLY_CLOCK_TCL         = $(FLOW_DIR)/forth_corr/early_clock.tcl
+export EARLY_CLOCK_TCL         = $(FLOW_DIR)/forth_corr/late_gates.tcl
 export EARLY_CLOCK_PORTS       = dump_valid dump_last dump_data[*] code_ready
 export EARLY_CLOCK_TARGET      = 3.12
 export EARLY_CLOCK_ROOM        = 0.85
