@@ -146,6 +146,10 @@ foreach cluster $clusters {
     lappend root_nets $root_net
     incr root_total
   }
+  # The roots' nets run far to the branches, on the trunk layers, whose
+  # wires come out close to the estimate: on Metal2 and Metal3 the code_ready
+  # register's branch came 0.32 ns after it.
+  keep_nets_on_layers [lmap net $root_nets { $net getName }] $::env(CLOCK_TRUNK_LAYERS)
   puts "Early clock: [llength $cluster] registers from x [expr { [lindex $cluster 0 0] / $dbu }] um, $root_count root buffers on [$feed getName]"
 
   set branch 0
