@@ -180,7 +180,7 @@ export EARLY_CLOCK_BUFFER_IN   = A
 export EARLY_CLOCK_BUFFER_OUT  = X
 export EARLY_CLOCK_FEED_MAX    = 8
 export EARLY_CLOCK_PASSES      = 3
-export EARLY_CLOCK_FLOOR       = 2.95
+export EARLY_CLOCK_FLOOR       = 2.85
 export EARLY_CLOCK_DELAY_BUFFER = sg13g2_buf_4
 export EARLY_CLOCK_DELAYS_MAX  = 8
 
