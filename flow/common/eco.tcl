@@ -122,6 +122,54 @@ if { $corner_rules } {
   extract_parasitics -for_timing -ext_model_file $rules_slow
 }
 global_route -start_incremental
+
+# Long clock leaves
+# Register clock pins more than ECO_CLOCK_LEAF_REACH um from their leaf
+# driver get a buffer of their own beside them. On the top of release 1.1
+# a leaf of 250 um gave its two far registers 194 ps of clock slew at the
+# typical corner, against 150 ps.
+if { [info exists ::env(ECO_CLOCK_LEAF_REACH)] && $::env(ECO_CLOCK_LEAF_REACH) ne "" } {
+  set block [ord::get_db_block]
+  set dbu   [$block getDefUnits]
+  set reach [expr { $::env(ECO_CLOCK_LEAF_REACH) * $dbu }]
+  set split 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" } { continue }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } { set driver $iterm }
+    }
+    if { $driver eq "NULL" } { continue }
+    lassign [$driver getAvgXY] - driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK" } { continue }
+      if { [string match $::env(CLOCK_GATE_CELLS) [[[$iterm getInst] getMaster] getName]] } { continue }
+      lassign [$iterm getAvgXY] - x y
+      if { abs($x - $driver_x) + abs($y - $driver_y) > $reach } {
+        lappend far [list [[$iterm getInst] getName]/CLK $x $y]
+      }
+    }
+    if { [llength $far] == 0 } { continue }
+    set xs [lmap entry $far { lindex $entry 1 }]
+    set ys [lmap entry $far { lindex $entry 2 }]
+    if { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+         [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > $reach } {
+      puts "Clock leaves: [$net getName] has far registers on several sides, left as it is"
+      continue
+    }
+    set x [expr { ([tcl::mathop::+ {*}$xs]) / double([llength $xs]) / $dbu }]
+    set y [expr { ([tcl::mathop::+ {*}$ys]) / double([llength $ys]) / $dbu }]
+    set stem [regsub -all {[^A-Za-z0-9_]+} [$net getName] _]_far
+    insert_buffer -load_pins [get_pins [lmap entry $far { lindex $entry 0 }]] \
+      -buffer_cell $::env(ECO_CLOCK_LEAF_BUFFER) -buffer_name $stem -net_name ${stem}_net -location [list $x $y]
+    [$block findNet [get_full_name [get_nets -of_objects [get_pins [get_full_name [lindex [get_cells $stem*] end]]/X]]]] setSigType CLOCK
+    incr split
+    puts "Clock leaves: [llength $far] registers of [$net getName] behind a buffer at ([format %.1f $x], [format %.1f $y]) um"
+  }
+  puts "Clock leaves: $split nets split"
+}
+
 repair_design -cap_margin $::env(ECO_LOAD_MARGIN) -slew_margin $::env(ECO_LOAD_MARGIN)
 detailed_placement
 global_route -end_incremental

@@ -18,3 +18,8 @@ forth_corr_ECO_HOLD_MARGIN  = 0.03
 forth_corr_ECO_WIRE_LATE   = 1.23
 forth_corr_ECO_WIRE_EARLY  = 0.79
 forth_corr_ECO_LOAD_MARGIN = 15
+
+# Register clock pins farther than this from their leaf driver, in um, get a
+# buffer of their own (long clock leaves)
+forth_corr_ECO_CLOCK_LEAF_REACH  = 150
+forth_corr_ECO_CLOCK_LEAF_BUFFER = sg13g2_buf_8
