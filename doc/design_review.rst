@@ -392,10 +392,12 @@ or flow run that covers it. The findings are listed below.
        gate earlier: a gate whose registers lie 0.35 ns after the target
        takes the window past the top's share.
      - high
-     - No fix in the plan: the late gates (the four record gates, the
-       first sample buffer half and the epoch processor's bank 0, 300 to
-       512 registers each along the strip) set the window's end, and the
-       routed window check judges it.
+     - Fixed after the first release build, whose first record gate
+       came at 3.79 to 3.91 ns: a gate more than 0.10 ns late takes its
+       clock from an earlier net of the tree and is delayed back to the
+       target (specification, section 7.2). The free tree has no such
+       feed, and on the release build its registers set the window's
+       end (3.76 ns, record "Release 1.1"). Open for the free tree.
      - ``make clock-insertion``
    * - CK-2
      - A branch is judged by its mean, while the window is set by its

@@ -18,7 +18,7 @@ Its function, ports and registers are given in the
 *Forth-CORR interface specification*.
 
 The outline was fixed at RTL freeze (the specification, section 14). The
-layout of release 1.0 (record "Fifth pass", run 42, ``make
+layout of release 1.1 (record "Release 1.1", run 53, ``make
 layout-figures``) has the outline below.
 
 ==========================  ======================  ==========
@@ -79,7 +79,7 @@ taps to the partitions and 12 mV inside a partition. None of it is left
 to the SoC grid, so the SoC's own drop up to the taps adds to the
 block's and must fit the SoC's own budget.
 
-On the layout of release 1.0 the drops of the two levels add up to
+On the layout of release 1.1 the drops of the two levels add up to
 8.7 mV at most. The rest of the 24 mV is margin of the present
 layout only, and the figures are estimates (section 8). They are listed
 below at 1.25 times the virus power, with the rows of the record "Virus
@@ -88,9 +88,9 @@ power and IR drop" that give them.
 ===========================  ========  ========  =================================
 Level                        VDD mV    VSS mV    Run
 ===========================  ========  ========  =================================
-Top, taps to partitions      6.17      6.39      row 9 (release 1.0)
-Partition, feeds to cells    2.30      2.27      row 8 (release 1.0)
-Sum                          8.47      8.66      both rows
+Top, taps to partitions      6.19      6.41      row 11 (release 1.1)
+Partition, feeds to cells    2.30      2.27      row 10 (release 1.1)
+Sum                          8.49      8.68      both rows
 Limit                        24        24        specification, section 11
 ===========================  ========  ========  =================================
 
@@ -124,24 +124,25 @@ The insertion of ``clk`` from its port to the block's registers at the
 slow corner is budgeted and measured as shown below. The north output
 registers are those of ``dump_*`` and ``code_ready``. The measured
 figures come from the flat insertion script on the routed netlists of
-release 1.0 (record "Fifth pass", run 42, ``make clock-insertion``). The
+release 1.1 (record "Release 1.1", run 53, ``make clock-insertion``). The
 mean arrival over every register and SRAM clock pin of the block is
-3.18 ns there, and the partitions' ``clk`` pins are reached at 1.62 ns.
+3.30 ns there, and the partitions' ``clk`` pins are reached at 1.69 ns.
 
 =======================================  ==============  =====================
-Registers                                Budget          Release 1.0
+Registers                                Budget          Release 1.1
 =======================================  ==============  =====================
-North output registers                   at most 3.2 ns  3.05 to 3.11 ns
-Partition registers and SRAMs            at most 3.9 ns  2.99 to 3.49 ns
-Every other top register and SRAM        at most 3.9 ns  2.53 to 3.70 ns
-Window, earliest to latest               0.7 ns          1.17 ns (2.53 to
-                                                         3.70 ns), missed
+North output registers                   at most 3.2 ns  2.99 to 3.20 ns
+Partition registers and SRAMs            at most 3.9 ns  3.06 to 3.55 ns
+Every other top register and SRAM        at most 3.9 ns  3.17 to 3.83 ns
+Window, earliest to latest               0.7 ns          0.83 ns (2.99 to
+                                                         3.83 ns), missed
 =======================================  ==============  =====================
 
-The window is missed because the top's gated clock branches are not
-balanced against its free ones. Sign-off's timing of both levels and
-flat timing of the whole block pass in every mode and corner with these
-arrivals (record "Fifth pass", sections 4 and 5).
+The window is missed at its late end by the top's registers without a
+clock gate, and at its early end by the north dump registers (record
+"Release 1.1", section 2). Sign-off's timing of both levels and flat
+timing of the whole block pass in every mode and corner with these
+arrivals (record "Release 1.1", section 3).
 
 The Liberty views of the block count this insertion into their timing
 arcs at the ``clk`` pin. The layout tool writes them from the routed
@@ -149,7 +150,7 @@ database with propagated clocks and a source latency of 0, one view per
 corner. An SoC timing run with these views therefore sees the latency
 inside every setup, hold and clock-to-output arc. Section 4 gives the
 clock reference of the port budgets. ``make handoff`` ran on the build
-of release 1.0 (record "Release 1.0"), and every step of it succeeded.
+of release 1.1 (record "Release 1.1"), and every step of it succeeded.
 
 3.3 Resets
 ----------
@@ -282,8 +283,9 @@ paths of a port. A larger difference is a fault of the model or of the
 parasitics it was written from, and 10 ps is a fifth of the 50 ps hold
 uncertainty that the level above keeps.
 
-On the routed partition of release 1.0 all 38 figures were within
-1.4 ps (record "Release 1.0"), and on that of the third pass within 4 ps
+On the routed partition of release 1.1 all 38 figures were within
+1.5 ps (record "Release 1.1"), on that of release 1.0 within 1.4 ps, and
+on that of the third pass within 4 ps
 (record "Partition views against flat timing"). A view with the setup
 and hold arcs of ``smp_valid`` swapped
 (``tests/cases/timing_model_swapped.sed``) must fail the check, and
@@ -357,16 +359,16 @@ listed below.
 =====================  ======  ===============  ===================================
 Chains                 Count   Registers each   Run
 =====================  ======  ===============  ===================================
-Top, ``scan_in[3:0]``  4       up to 2,526      "Fifth pass", run 42 (10,104 in
-                                                all)
-Partition              16      up to 779        "Fifth pass", run 41 (3,115 in
+Top, ``scan_in[3:0]``  4       up to 2,526      "Release 1.1", run 53 (10,104
+                                                in all)
+Partition              16      up to 779        "Release 1.1", run 51 (3,115 in
                                                 each partition)
 =====================  ======  ===============  ===================================
 
 All 20 chains shift together, so a pattern load takes 2,526 shifts
 (101.0 us at 25 MHz). Scan shift through every chain of the whole block
 (22,564 flops) and of the partition alone passed on the routed netlists
-of release 1.0 (``make routed-sim-checks``, record "Release 1.0"). With
+of release 1.1 (``make routed-sim-checks``, record "Release 1.1"). With
 ``test_mode`` at 1, every clock root is driven from ``jtag_tck`` and the
 resets are held inactive. ``scan_en`` at 1 shifts the chains at up to
 25 MHz, and ``scan_en`` at 0 with one pulse of ``jtag_tck`` captures.
@@ -395,8 +397,8 @@ the host drives it through the TAP as follows.
 
 A core reset aborts the run. A TAP reset does not stop it, and its
 result stays readable. Memory BIST of all 17 SRAMs passed on the routed
-netlists of the whole block and of the partition alone for release 1.0
-(``make routed-sim-checks``, record "Release 1.0").
+netlists of the whole block and of the partition alone for release 1.1
+(``make routed-sim-checks``, record "Release 1.1").
 
 7.3 SRAM contents
 -----------------

@@ -818,7 +818,10 @@ than half a buffer's delay before the target gets ``sg13g2_buf_4``
 buffers, placed beside the gate, between its output and its tree. Each
 round adds one buffer to every branch still early and measures the step
 that it gave, and a branch stops once its mean lies within half its
-last step of the target. A gate at or after the target keeps its tree.
+last step of the target. A gate more than 0.10 ns after the target takes
+its clock from an earlier net of the tree, through a root buffer of its
+own beside that net's driver, and delay buffers in front of that root
+bring its mean back to the target.
 The branches are judged at the slow corner on the placement's estimated
 wires, and the window is judged again on the routed layout. The gated
 root gets no delay of its own, since that would only move the late
@@ -867,8 +870,9 @@ whose lead for input hold stays inside it. The window's end depends on
 where the partitions' trees fall in their share, so it is not expected
 to end by 3.2 ns. The north output registers are therefore clocked from
 early branches of their own, fed by root buffers from the first net of
-the top's free tree that leaves room for them, and they lie between the
-window's start and 3.2 ns. They stay in the window check. The sign-off
+the top's free tree that leaves room for them, with delay buffers in
+front of those roots that bring their latest register to a floor. They
+must lie between the window's start and 3.2 ns. They stay in the window check. The sign-off
 configuration lists them as registers clocked apart for pin timing. The
 port budgets count from the mean clock arrival
 at the block's registers, so the SoC balances its own clock to the

@@ -61,6 +61,16 @@ No.  Layout                          Scan mW   Work mW   Virus mW  VDD mV  VSS m
      branches grouped by place;                                                    east margin (4093 to 4095 um, 888 to
      sign-off setup +0.464 ns,                                                     1134 um) and the clock trunk in the
      hold +0.069 ns)                                                               west margin (26, 465 um)
+10   corr_part, release 1.1          16.65     34.48     34.48     2.30    2.27    the same places as row 8: VDD at the
+     (repair on corner                                                             adder tree sum registers (974, 428 um),
+     extraction; sign-off setup                                                    VSS at lane 0 stage registers (814,
+     +0.296 ns, hold +0.041 ns)                                                    560 um)
+11   forth_corr, release 1.1         115.90    150.34    150.34    6.19    6.41    the partitions' centres, then the TAP
+     (gated branches to one                                                        tree buffer in the east margin (4095,
+     target, late gates fed                                                        986 um), the clock trunk in the west
+     earlier, long leaves split;                                                   margin (26, 465 um) and the north
+     sign-off setup +0.115 ns,                                                     clock roots at the strip's middle
+     hold +0.022 ns)                                                               (2064, 1387 um)
 ===  ==============================  ========  ========  ========  ======  ======  ========================================
 
 The top's rows count each partition at its own workload power. The first
@@ -86,7 +96,16 @@ fifth pass (early branches grouped by place) left the drop within
 0.04 mV of row 7, and sign-off setup rose from -0.158 ns to +0.464 ns
 and hold from +0.024 ns to +0.069 ns, so timing is no worse. Level by
 level the drops are 2.30 and 6.39 mV at most, 8.69 mV together against
-24 mV.
+24 mV. Rows 10 and 11 are release 1.1 (record "Release 1.1"). The top's
+clock change adds 213 branch buffers beside the gates along the strip,
+7 feed buffers, 3 delay buffers and 91 buffers of split clock leaves,
+and moved no hot spot: the worst drop rose by 0.02 mV on each net, and the north clock
+roots at the strip's middle (5.74 mV) stay below the partitions'
+centres. Sign-off setup fell from +0.464 to +0.115 ns and hold from
++0.069 to +0.022 ns, both still met, for causes outside the drop (the
+worst setup paths now run from the ``dump_ready`` and ``code_valid``
+inputs into registers clocked before the block's mean arrival, record
+"Release 1.1", section 3). The drops are 2.30 and 6.41 mV at most, 8.71 mV together.
 
 The targets are ``make virus-power-part ir-part`` and, for the top,
 ``make virus-power-top ir-top``. Each run writes the power report, the

@@ -85,6 +85,26 @@ No.  Run                          Stage reached         WNS      TNS     Hold   
      0.70
 43   corr_part, release 1.0       release sign-off      +0.213   0.000   +0.022  0         0      401,661     Release 1.0
 44   forth_corr, release 1.0      release sign-off      +0.464   0.000   +0.069  0         0      1,027,259   Release 1.0
+45   forth_corr, early gates      ECO                   +0.733   0.000   +0.032  0         0      --          Release 1.1
+     lifted (attempt 1)
+46   forth_corr, north floor      ECO                   +0.712   0.000   +0.031  0         0      --          Release 1.1
+     2.85 ns (attempt 2)
+47   forth_corr, corner ECO,      ECO                   +0.421   0.000   +0.031  0         0      --          Release 1.1
+     setup first (attempt 3)
+48   corr_part, corner ECO        slack only            +0.296   0.000   +0.041  0         --     --          Release 1.1
+49   forth_corr, build of         slack, clocks only    +0.636   0.000   +0.035  0         --     --          Release 1.1
+     ``4461057`` (attempt 4)
+50   forth_corr, late gates       routed, before ECO    --       --      --      0         --     --          Release 1.1
+     (attempt 5)
+51   corr_part, release 1.1       whole sign-off        +0.296   0.000   +0.041  0         0      401,840     Release 1.1
+52   forth_corr, build of         whole sign-off        +0.124   0.000   +0.022  0         0      999,530     Release 1.1
+     ``3501339`` (attempt 6),
+     clock slew fails
+53   forth_corr, release 1.1      whole sign-off        +0.115   0.000   +0.022  0         0      1,002,000   Release 1.1
+     (attempt 7)
+54   corr_part, release 1.1       release sign-off      +0.296   0.000   +0.041  0         0      401,840     Release 1.1
+55   forth_corr, release 1.1      release sign-off,     --       --      --      0         --     --          Release 1.1
+                                  DRC unfinished
 ===  ===========================  ====================  =======  ======  ======  ========  =====  ==========  =============================
 
 From run 5 on, hold is the worse of the slow and fast corners, and runs
@@ -118,4 +138,13 @@ stopped before its mutant and DRC checks ended, and its hold figure was
 not kept. Runs 43 and 44 are the
 release runs (``signoff run ... --release``) on the build of runs 41 and
 42, and their figures are sign-off's.
+Runs 45 to 55 are the pass of release 1.1 (record "Release 1.1"). Runs
+45 to 47 give the routed repair's own figures (run 47 on the slow
+corner's extraction), runs 48 and 49 sign-off's from runs of a few
+checks, and run 50 the routed clock figures alone. Runs 51 to 53 are
+whole runs on the release clone, with the kit's main DRC deck's count
+(run 52 failed on clock slew at two registers, and its top was repaired
+again before run 53), and runs 54 and 55 the release runs. Run 55 has
+no verdict: its slack check passed, and its DRC deck was still running
+when the release was landed.
 
