@@ -217,8 +217,10 @@ or flow run that covers it. The findings are listed below.
        clock from one pin (specification, section 7.1). On the fourth
        pass's layout the partition's own shift and capture runs pass
        hold, and no flat hold path is worse than -0.056 ns (scan inputs
-       into the partitions, record "Fourth pass", section 10). Open until
-       flat hold passes.
+       into the partitions, record "Fourth pass", section 10). Closed on
+       release 1.1: flat hold is +0.031 ns in every mode, capture
+       included (``make flat-timing`` on the release 1.1 build, record
+       "Release 1.1").
      - sign-off capture mode of both levels, flat timing in capture
        (``make flat-timing``)
    * - SR-5
@@ -277,8 +279,9 @@ or flow run that covers it. The findings are listed below.
        "Fourth pass", section 9). Fixed in the flow: the TAP's tree is
        delayed to the core registers' test clock mean, and on that
        layout (run 37) a run of sign-off's slack and clock checks alone
-       passes the port skew and test-mode hold. Open until a whole run
-       confirms it.
+       passes the port skew and test-mode hold. Closed on release 1.1:
+       the whole runs 51 and 53 give SIGNOFF PASS at both levels, with
+       the port skew and hold in shift and capture among their checks.
      - sign-off slack in shift and capture
    * - CR-4
      - At the top the partition's timing view ties ``ring_in_*`` and

@@ -89,7 +89,7 @@ Port                    Dir  Width  Edge    Function
 ``ring_clk``            in   1      north   ring clock, unused in test
 ``rst_n``               in   1      north   core reset, synchronized inside
 ``ring_rst_n``          in   1      north   ring reset, synchronized inside
-``test_mode``           in   1      north   test mode
+``test_mode``           in   1      south   test mode
 ``scan_en``             in   1      south   scan shift enable
 ``scan_in``             in   4      south   chain inputs
 ``scan_out``            out  4      south   chain outputs
@@ -216,8 +216,8 @@ A beat is transferred in every cycle in which ``code_valid`` and
 ``code_ready`` are both 1. ``code_ready`` comes from a register and does
 not depend on ``code_addr``. It is 0 while the four-beat FIFO is full,
 while the core is in reset and during a memory BIST run. The router
-empties the FIFO at one beat per cycle, except in the one cycle per
-slot that the code write rule of section 3 excludes, so it sustains 15
+empties the FIFO at one beat per cycle, except at beat 5 of every slot,
+in idle frames too (the code write rule of section 3), so it sustains 15
 beats in 16 cycles.
 A full load of 64 channels takes about 4,400 cycles (37 us).
 
@@ -324,7 +324,10 @@ block number of section 9 where it applies, and 0 otherwise.
 
 A request is refused (status 1) when the core domain of the node is in
 reset or a memory BIST run is active. The refusal is sent at once,
-without crossing into ``clk``. If the core enters reset while a request
+without crossing into ``clk``. Its first beat leaves ``ring_out`` 15
+``ring_clk`` cycles after the request's first beat entered ``ring_in``,
+counted as in section 7.1, at every node, when no packet follows the
+request. If the core enters reset while a request
 is in flight, the node answers refused too, and whether the access took
 place is undefined.
 
@@ -480,8 +483,10 @@ is 0. A write to an enabled channel becomes the partition's pending host
 load. It is applied at the channel's next prefetch, in the order that
 the specification gives (section 6.9). A rate is also written to its
 SRAM word after that prefetch, and a phase is stored by the block's
-write-back. The response is sent after that, with the number of the
-block that first uses the value. The NCO words of a running channel are
+write-back. The response to a rate load follows the rate's SRAM write,
+and the response to a phase load is sent at the prefetch, before the
+write-back stores the phase. Both carry the number of the block that
+first uses the value. The NCO words of a running channel are
 therefore never overwritten by the slot that holds it.
 
 
@@ -784,7 +789,8 @@ Code   Instruction     Length  Data register
 =====  ==============  ======  ==============================================
 0001   IDCODE          32      0x1F0C_0001, selected after reset
 1111   BYPASS          1       bypass
-1000   MBIST_CTRL      1       start request, a level set by an update of 1
+1000   MBIST_CTRL      1       start request, a level set by an update of 1,
+                               captures 0 in Capture-DR
 1001   MBIST_STATUS    11      [0] busy, [5:1] done, [10:6] fail, per engine
 =====  ==============  ======  ==============================================
 
