@@ -23,6 +23,7 @@ module epoch_front_end
   output logic          record_valid,
   output epoch_record_t record,
   input  logic          record_take,
+  input  logic          bist_active,
   output logic          record_lost
 );
 
@@ -298,19 +299,29 @@ module epoch_front_end
   // --------------------------------------------------------------------------
 
   // Beat 11 leaves the magnitude pipeline last, so it marks a whole record.
+  // From the cycle of a memory BIST start the back end takes no record, while
+  // beats already sent by a partition still finish records here. A record
+  // that finishes into a full holding register during the run is cut: the
+  // held record stays and is processed after the run.
   logic          record_done;
+  logic          record_full;
+  logic          record_cut;
+  logic          record_load;
   logic          record_clk;
   logic          record_contended;
   epoch_record_t held;
 
   assign record_done = mag_valid & (mag_index == 4'd11);
-  assign record_lost = record_done & record_valid & ~record_take;
+  assign record_full = record_valid & ~record_take;
+  assign record_cut  = record_done & record_full & bist_active;
+  assign record_load = record_done & ~record_cut;
+  assign record_lost = record_done & record_full & ~bist_active;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       record_valid     <= 1'b0;
       record_contended <= 1'b0;
-    end else if (record_done) begin
+    end else if (record_load) begin
       record_valid     <= 1'b1;
       record_contended <= 1'b0;
     end else if (record_take) begin
@@ -322,7 +333,7 @@ module epoch_front_end
 
   clock_gate u_record_gate (
     .clk         (clk),
-    .enable      (record_done),
+    .enable      (record_load),
     .test_enable (scan_en),
     .gclk        (record_clk)
   );
@@ -357,7 +368,8 @@ module epoch_front_end
   // --------------------------------------------------------------------------
 
   // The back end takes one record every four cycles and a partition ends at
-  // most one epoch per 16-cycle slot, so a held record is always gone in time.
+  // most one epoch per 16-cycle slot, so outside a memory BIST run a held
+  // record is always gone in time.
   record_not_lost : assert property (@(posedge clk)
     !rst_n || !record_lost);
 

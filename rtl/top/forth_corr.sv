@@ -508,6 +508,7 @@ module forth_corr
       .record_valid (record_valid[part]),
       .record       (records[part]),
       .record_take  (record_take[part]),
+      .bist_active  (bist_active),
       .record_lost  (record_lost[part])
     );
 
