@@ -111,6 +111,23 @@ module part_registers (
   assign start_accept  = (start_mask == 16'h0)
                        || (state == PENDING_START && used_block == start_block);
 
+  // The ring node refuses from the cycle after the start pulse, when the
+  // partition's BIST flag is up. In the pulse's cycle and the next, this block
+  // refuses every request it holds or receives itself, and keeps the start
+  // mask clear, so that nothing taken around the pulse is done after the run.
+  logic bist_start_last;
+  logic bist_refuse;
+
+  assign bist_refuse = bist_start | bist_start_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_start_last <= 1'b0;
+    end else begin
+      bist_start_last <= bist_start;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state           <= IDLE;
@@ -134,7 +151,7 @@ module part_registers (
         start_mask[commit_channel] <= 1'b0;
       end
 
-      if (bist_start && state != IDLE) begin
+      if (bist_refuse && (state != IDLE || reg_req)) begin
         state      <= IDLE;
         reg_done   <= 1'b1;
         reg_rdata  <= '0;
@@ -253,7 +270,7 @@ module part_registers (
         endcase
       end
 
-      if (bist_start) begin
+      if (bist_refuse) begin
         start_mask <= '0;
       end
     end
