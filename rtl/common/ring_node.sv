@@ -332,6 +332,30 @@ module ring_node (
   core_state_t core_state;
   logic        request_lost;
 
+  // After a core reset the ring side may still hold req high for a request
+  // that it is about to refuse, or that the core side took before the reset.
+  // The core side takes a request only after it has seen req low since its
+  // reset. req_clk is the synchronizer's reset value for the first two
+  // cycles, so it is looked at from the third cycle on.
+  logic [1:0]  req_sync_fill;
+  logic        req_seen_low;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_sync_fill <= '0;
+      req_seen_low  <= 1'b0;
+    end else begin
+      req_sync_fill <= {req_sync_fill[0], 1'b1};
+      if (req_sync_fill[1] && !req_clk) begin
+        req_seen_low <= 1'b1;
+      end
+    end
+  end
+
+  logic request_take;
+
+  assign request_take = (core_state == CORE_IDLE) && req_seen_low && req_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_state   <= CORE_IDLE;
@@ -343,10 +367,10 @@ module ring_node (
       case (core_state)
         CORE_IDLE: begin
           request_lost <= 1'b0;
-          if (req_clk && refuse) begin
+          if (request_take && refuse) begin
             ack        <= 1'b1;
             core_state <= CORE_ACK;
-          end else if (req_clk) begin
+          end else if (request_take) begin
             reg_req    <= 1'b1;
             core_state <= CORE_WAIT;
           end
@@ -375,9 +399,6 @@ module ring_node (
   end
 
   // Request fields cross here, qualified by req_clk (see request fields).
-  logic request_take;
-
-  assign request_take = (core_state == CORE_IDLE) && req_clk;
 
   always_ff @(posedge clk) begin
     if (request_take) begin
