@@ -567,8 +567,10 @@ The six sideband taps (5 to 10) are USB_E, USB_P, USB_L, LSB_E, LSB_P
 and LSB_L. E sits at ``q - 2^25``, P at ``q`` and L at ``q + 2^25``. The
 chip value ``c`` is found as for the full-BOC taps. The subcarrier
 quadrant ``u = t[25:24]`` selects the phasor ``(x, y)``, which is
-``(1, 1)``, ``(-1, 1)``, ``(-1, -1)`` or ``(1, -1)`` for ``u`` = 0 to 3
-(45 + 90u degrees). The products are::
+``(1, -1)``, ``(1, 1)``, ``(-1, 1)`` or ``(-1, -1)`` for ``u`` = 0 to 3
+(-45 + 90u degrees). For the sine-phased subcarrier of section 6.4 both
+sideband prompts then lie at the carrier phase error, as the full-BOC
+prompt does. The products are::
 
     upper sideband:  c * (WI*x + WQ*y,  WQ*x - WI*y)
     lower sideband:  c * (WI*x - WQ*y,  WQ*x + WI*y)

@@ -63,17 +63,19 @@ module replica_generator (
   // --------------------------------------------------------------------------
 
   // Early, prompt and late use the -2, 0 and +2 taps. The phasor of quarter u
-  // is (x, y) with x negative for u = 1, 2 and y negative for u = 2, 3; the
-  // product takes (A, -B) or (B, A), with A = WI + WQ and B = WI - WQ, times
-  // the sign of c * x. The lower sideband swaps exactly when the upper does
-  // not, since its phasor is the conjugate.
+  // is (x, y) at -45 + 90u degrees, with x negative for u = 2, 3 and y
+  // negative for u = 0, 3, so that both sideband prompts of a sine-phased
+  // subcarrier lie on the full-BOC prompt. The product takes (A, -B) when
+  // x = y and (B, A) otherwise, with A = WI + WQ and B = WI - WQ, times the
+  // sign of c * x. The lower sideband swaps exactly when the upper does not,
+  // since its phasor is the conjugate.
   for (genvar side = 0; side < 3; side++) begin : g_side
     localparam int TAP = 2 * side;
     logic x_negative;
 
-    assign x_negative          = tap_quarter[TAP][1] ^ tap_quarter[TAP][0];
+    assign x_negative          = tap_quarter[TAP][1];
     assign side_negative[side] = tap_chip[TAP] ^ x_negative;
-    assign upper_swap[side]    = tap_quarter[TAP][0];
+    assign upper_swap[side]    = ~tap_quarter[TAP][0];
   end
 
 endmodule
