@@ -328,8 +328,12 @@ without crossing into ``clk``. Its first beat leaves ``ring_out`` 15
 ``ring_clk`` cycles after the request's first beat entered ``ring_in``,
 counted as in section 7.1, at every node, when no packet follows the
 request. If the core enters reset while a request
-is in flight, the node answers refused too, and whether the access took
-place is undefined.
+is in flight, the node answers refused too. After a core reset the node
+takes a request only once the handshake has been seen idle, so a refused
+request is never carried out after the reset. Whatever it did before the
+reset is undone by the reset itself, since the registers return to their
+reset values, every channel stops and the SRAM contents become
+undefined.
 
 A response waits for a cycle with no input beat and then goes out as
 four beats. It carries the node's own number and echoes the address. A
@@ -690,7 +694,10 @@ Run start, channels running         Every channel is disabled, and the pending
                                     discarded and answered.
 Run start, partition request        A request in flight in a partition's core
                                     side, a held start or a pending host load
-                                    too, is answered with status 1.
+                                    too, is answered with status 1. So is a
+                                    request that reaches the partition's
+                                    register block in the cycle of the start
+                                    or the next, and nothing is done for it.
 Run start, top request              A register access is served as usual. A loop
                                     state access waits for the end of the run
                                     (section 10.4).
@@ -703,6 +710,11 @@ Run start, record held at top       The record is processed after the run, from
                                     is a first-epoch record. Its dump record is
                                     sent with the fields that this gives, and
                                     the partition discards its update.
+Run start, second record at top     A record that finishes at the top during
+                                    the run while the partition's held record
+                                    is still there is cut, with its dump
+                                    beats. It is not counted in ``DROPS``, and
+                                    no update is sent for it.
 Requests during the run             Every node refuses requests (status 1),
                                     ``code_ready`` is 0 and the processor takes
                                     no record. A partition node serves requests
@@ -737,8 +749,8 @@ Ports           ``rst_n`` low                   ``ring_rst_n`` low              
 
 A reset in mid-traffic also has the effects below.
 
-* A core reset answers a ring request in flight with status 1, and
-  whether its access took place is undefined (section 7.2). It can cut a
+* A core reset answers a ring request in flight with status 1, and the
+  request is not carried out after the reset (section 7.2). It can cut a
   record after its first beat, so a beat without ``dump_last`` may be
   followed by the first beat of a later record. A reset that falls
   during an SRAM access can corrupt the word.

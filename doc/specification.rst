@@ -321,7 +321,12 @@ fewer than two updates queued at the top or in the processor, because
 the top queues at most two updates per partition. A record that finds
 its front end's holding register still full is lost, counted in
 ``DROPS`` and ``STATUS[0]``, and fires an assertion. This cannot happen
-while each partition ends at most one epoch per slot. A dump record that
+while each partition ends at most one epoch per slot and no memory BIST
+run is active. From the cycle of a run start the back end takes no
+record, while beats already sent by a partition still finish records. A
+record that finds the holding register full during the run is cut,
+without a count, and the held record is processed after the run
+(interface specification, section 10.6). A dump record that
 does not fit whole into the dump FIFO is dropped and counted, but the
 NCO update and the loop state write still take place.
 
