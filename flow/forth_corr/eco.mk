@@ -5,13 +5,15 @@
 forth_corr_ECO_SCENES = func    $(abspath constraints/forth_corr_func.sdc)    slow,fast \
                         capture $(abspath constraints/forth_corr_capture.sdc) slow,fast \
                         shift   $(abspath constraints/forth_corr_shift.sdc)   slow,fast
-# The repair extracts each corner as sign-off does (flow/common/corner_rules.tcl)
-# and keeps the partition's 0.15 ns setup margin. On the nominal extraction
-# with wire scales it had read setup up to 0.34 ns better than sign-off
-# (fifth pass: ECO +0.338 ns, sign-off -0.002 ns) and kept 0.70 ns.
+# The repair extracts each corner as sign-off does (flow/common/corner_rules.tcl).
+# Its port paths read up to 0.168 ns better than in sign-off (release 1.1),
+# so the setup margin is 0.20 ns. The hold margin is 0.06 ns, because flat
+# timing reads the test-clock output ports up to 0.042 ns worse than the
+# top's own view, whose partition latency comes from the timing model
+# (dump_data[16] in shift mode at fast: +0.040 ns top, -0.002 ns flat).
 forth_corr_ECO_CORNER_RULES = 1
-forth_corr_ECO_SETUP_MARGIN = 0.15
-forth_corr_ECO_HOLD_MARGIN  = 0.03
+forth_corr_ECO_SETUP_MARGIN = 0.20
+forth_corr_ECO_HOLD_MARGIN  = 0.06
 
 # Wire delay scales of the nominal extraction, unused with the corner
 # rules, and the load margin in percent.
