@@ -123,7 +123,7 @@ reason = "asserted asynchronously and released through reset_sync in the domain 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring_node.req", "u_ring_node.ack", "u_ring_node.core_alive", "u_ring_node.core_accepting"]
+from   = ["u_ring_node.req", "u_ring_node.ack", "u_ring_node.core_accepting"]
 reason = "handshake and status levels of the ring node, each taken through sync_2ff"
 
 [[crossing]]

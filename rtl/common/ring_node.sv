@@ -59,9 +59,7 @@ module ring_node (
   logic ack;
   logic req_clk;
   logic ack_ring;
-  logic core_alive;
   logic core_accepting;
-  logic core_alive_ring;
   logic core_accepting_ring;
 
   sync_2ff #(.WIDTH(1)) u_req_sync (
@@ -78,11 +76,11 @@ module ring_node (
     .q     (ack_ring)
   );
 
-  sync_2ff #(.WIDTH(2)) u_core_sync (
+  sync_2ff #(.WIDTH(1)) u_core_sync (
     .clk   (ring_clk),
     .rst_n (ring_rst_n),
-    .d     ({core_alive, core_accepting}),
-    .q     ({core_alive_ring, core_accepting_ring})
+    .d     (core_accepting),
+    .q     (core_accepting_ring)
   );
 
   // --------------------------------------------------------------------------
@@ -238,7 +236,7 @@ module ring_node (
         end
 
         RING_WAIT: begin
-          if (ack_ring || !core_alive_ring) begin
+          if (ack_ring) begin
             req        <= 1'b0;
             ring_state <= RING_RESPOND;
           end
@@ -262,11 +260,10 @@ module ring_node (
   end
 
   // Response fields. A request is refused without crossing when the core is
-  // in reset or busy with BIST, and also when the core reset comes while the
-  // request waits for its acknowledge.
+  // in reset or busy with BIST. Once req is up, only the core side answers,
+  // since the ring side's view of the core reset is two ring_clk cycles old.
   assign response_capture = (ring_state == RING_WAIT) && ack_ring;
-  assign response_refuse  = (request_done && (ring_state == RING_IDLE) && !core_accepting_ring)
-                         || ((ring_state == RING_WAIT) && !ack_ring && !core_alive_ring);
+  assign response_refuse  = request_done && (ring_state == RING_IDLE) && !core_accepting_ring;
 
   always_ff @(posedge ring_clk) begin
     if (response_capture) begin
@@ -315,10 +312,8 @@ module ring_node (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      core_alive     <= 1'b0;
       core_accepting <= 1'b0;
     end else begin
-      core_alive     <= 1'b1;
       core_accepting <= !refuse;
     end
   end
@@ -332,13 +327,14 @@ module ring_node (
   core_state_t core_state;
   logic        request_lost;
 
-  // After a core reset the ring side may still hold req high for a request
-  // that it is about to refuse, or that the core side took before the reset.
-  // The core side takes a request only after it has seen req low since its
-  // reset. req_clk is the synchronizer's reset value for the first two
-  // cycles, so it is looked at from the third cycle on.
+  // A request whose req is already up when the core leaves reset met the
+  // reset, and the core side may have taken it before. It is answered with
+  // status 1 and not issued, and a request is taken only after req has been
+  // seen low since the reset. req_clk is the synchronizer's reset value for
+  // the first two cycles, so it is looked at from the third cycle on.
   logic [1:0]  req_sync_fill;
   logic        req_seen_low;
+  logic        request_stale;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -354,7 +350,8 @@ module ring_node (
 
   logic request_take;
 
-  assign request_take = (core_state == CORE_IDLE) && req_seen_low && req_clk;
+  assign request_take  = (core_state == CORE_IDLE) && req_seen_low && req_clk;
+  assign request_stale = (core_state == CORE_IDLE) && req_sync_fill[1] && !req_seen_low && req_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -367,7 +364,7 @@ module ring_node (
       case (core_state)
         CORE_IDLE: begin
           request_lost <= 1'b0;
-          if (request_take && refuse) begin
+          if ((request_take && refuse) || request_stale) begin
             ack        <= 1'b1;
             core_state <= CORE_ACK;
           end else if (request_take) begin
@@ -412,7 +409,7 @@ module ring_node (
   // ack_ring rises. They have no reset, so a core reset cannot change them
   // under that capture.
   always_ff @(posedge clk) begin
-    if (request_take && refuse) begin
+    if ((request_take && refuse) || request_stale) begin
       core_status <= STATUS_REFUSED;
       core_rdata  <= '0;
     end else if ((core_state == CORE_WAIT) && reg_done) begin
