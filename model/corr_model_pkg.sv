@@ -454,9 +454,9 @@ package corr_model_pkg;
           t     = q + (longint'(j) - 1) * HALF_CHIP_26;
           index = (t >>> 26) + offset - base;
 
-          // phasor (x, y) of quadrant u, x negative for u = 1, 2, y for u = 2, 3
-          x_negative = t[24] ^ t[25];
-          y_negative = t[25];
+          // phasor (x, y) at -45 + 90u degrees, x negative for u = 2, 3, y for u = 0, 3
+          x_negative = t[25];
+          y_negative = ~(t[24] ^ t[25]);
           wi_x = x_negative ? -wi : wi;
           wq_x = x_negative ? -wq : wq;
           wi_y = y_negative ? -wi : wi;

@@ -523,8 +523,10 @@ module forth_corr_tb;
       count_case(sums_i[TAP_USB_P][31] ? "I_USB_P < 0" : "I_USB_P >= 0");
       count_case(sums_i[TAP_LSB_P][31] ? "I_LSB_P < 0" : "I_LSB_P >= 0");
       count_case(corr_model::bit_length(total) > 16 ? "sideband sum shifted" : "sideband sum not shifted");
-      if (sideband != full)
+      if (sideband != full) begin
         count_case("prompts disagree");
+        count_case($sformatf("prompts disagree in partition %0d", ch / 16));
+      end
     end
     if (used != 17'h0)
       count_case(used[16] ? "discriminator < 0" : "discriminator > 0");
@@ -2337,9 +2339,15 @@ module forth_corr_tb;
     foreach (needed[i])
       if (!carrier_cases.exists(needed[i]))
         fail($sformatf("pullin_carrier: no epoch with %s", needed[i]));
-    if (carrier_cases.exists("prompts disagree") &&
-        carrier_cases["prompts disagree"] != carrier_cases["pull-in"])
-      fail("pullin_carrier: a pull-in epoch whose prompts give the same discriminator");
+
+    // The sideband prompts lie on the full-BOC prompt, so the two terms
+    // differ only through their own normalization. Each front end forms
+    // its own sideband sums, so each partition needs a pull-in epoch in
+    // which a record made from the full-BOC term would differ.
+    for (int part = 0; part < 4; part++)
+      if (!carrier_cases.exists($sformatf("prompts disagree in partition %0d", part)))
+        fail($sformatf("pullin_carrier: no pull-in epoch of partition %0d whose prompts give different discriminators",
+                       part));
 
     // stops one at a time, each seen alone in ENABLE
     for (int part = 0; part < 4; part++)
