@@ -69,6 +69,7 @@ module forth_corr_tb;
   localparam int SMP_RANDOM    = 0;
   localparam int SMP_ALTERNATE = 1;
   localparam int SMP_SIGNAL    = 2;
+  localparam int SMP_CARRIER   = 3;
 
   // code images
   localparam int CODE_RANDOM    = 0;
@@ -267,6 +268,12 @@ module forth_corr_tb;
   int           sig_amplitude;
   int           sig_noise;
 
+  // carrier source: the same code on a carrier, with Gaussian noise
+  real          sig_level;
+  real          sig_sigma;
+  longint       sig_carrier_origin;
+  longint       sig_carrier_rate;
+
   function automatic logic [3:0] clamp4(int value);
     if (value > 7)
       return 4'sd7;
@@ -281,11 +288,22 @@ module forth_corr_tb;
     return int'($urandom_range(2 * sig_noise)) - sig_noise;
   endfunction
 
+  function automatic real gauss();
+    real u1;
+    real u2;
+    u1 = (real'($urandom) + 1.0) / 4294967296.0;
+    u2 = real'($urandom) / 4294967296.0;
+    return $sqrt(-2.0 * $ln(u1)) * $cos(6.283185307179586 * u2);
+  endfunction
+
   function automatic logic [7:0] make_sample(longint index);
-    longint phase;
-    int     chip;
-    int     value;
-    bit     code_bit;
+    longint      phase;
+    int          chip;
+    int          value;
+    bit          code_bit;
+    logic [31:0] carrier;
+    real         level;
+    real         angle;
     case (smp_mode)
       SMP_ALTERNATE:
         return index[0] ? 8'h88 : 8'h77;
@@ -299,6 +317,20 @@ module forth_corr_tb;
         if (phase[25])
           value = -value;
         return {clamp4(value + noise()), clamp4(noise())};
+      end
+      SMP_CARRIER: begin
+        phase = (sig_origin + index * sig_rate) % (EPOCH << 6);
+        if (phase < 0)
+          phase += EPOCH << 6;
+        chip     = int'(phase >> 26);
+        code_bit = sig_code[chip / 64][chip % 64];
+        level    = code_bit ? -sig_level : sig_level;
+        if (phase[25])
+          level = -level;
+        carrier = 32'(sig_carrier_origin + index * sig_carrier_rate);
+        angle   = 6.283185307179586 * real'(carrier) / 4294967296.0;
+        return {clamp4(int'(level * $cos(angle) + sig_sigma * gauss())),
+                clamp4(int'(level * $sin(angle) + sig_sigma * gauss()))};
       end
       default:
         return 8'($urandom);
@@ -2226,7 +2258,7 @@ module forth_corr_tb;
   // 1023 chips, which keeps the replica on the signal, so that its epoch ends
   // at least 'blocks_left' blocks after the next one. The write is sent just
   // after the channel's slot, so its next prefetch is the one for that block.
-  task automatic shorten_epoch(input int ch, input int blocks_left);
+  task automatic shorten_epoch(input int ch, input int blocks_left, input longint rate = RATE_085);
     longint period;
     longint phase;
     longint jump;
@@ -2237,7 +2269,7 @@ module forth_corr_tb;
     number = next_block();
     phase_ahead(ch, number, phase);
     jump = 0;
-    while (phase + jump + period + longint'(blocks_left) * RATE_085 < EPOCH)
+    while (phase + jump + period + longint'(blocks_left) * rate < EPOCH)
       jump += period;
     write_nco(ch, 2, 32'(phase + jump), at_block);
     if (at_block != number)
@@ -2359,6 +2391,86 @@ module forth_corr_tb;
       running[list[i] / 16][list[i] % 16] = 1'b0;
       reg_expect(1 + list[i] / 16, REG_ENABLE, 32'(running[list[i] / 16]), 32'h0000_FFFF,
                  $sformatf("pullin_carrier: ENABLE after the STOP of channel %0d", list[i]));
+    end
+  endtask
+
+  // ===========================================================================
+  // Run: pullin_phase (carrier phase reached in sideband pull-in)
+  // ===========================================================================
+
+  localparam longint RATE_02437     = 64'd16354430;
+  localparam longint CARRIER_RATE   = 64'd1717987;
+  localparam logic [31:0] PHASE_ERROR = 32'd343597384;
+  localparam int     PHASE_EPOCHS   = 8;
+  localparam int     PHASE_SETTLED  = 5;
+  localparam real    PHASE_BAND     = 30.0;
+
+  // angle of the full-BOC prompt of a record, in degrees
+  function automatic real prompt_angle(logic [127:0] record);
+    return $atan2(real'($signed(record[95:64])), real'($signed(record[127:96]))) * 180.0 /
+           3.141592653589793;
+  endfunction
+
+  // Two channels pull in on one clean BOC(1,1) signal at 0.2437 chip and
+  // 0.0004 carrier cycle per sample, with their code within 0.001 chip and
+  // their carrier 0.08 cycle either side of it. A lock count of 0 keeps
+  // them in sideband pull-in. The full-BOC prompt of every record from the
+  // fifth epoch on must lie within 30 degrees of 0 or 180.
+  //
+  // Every epoch is cut to one code period of 1023 chips by a code phase
+  // jump, to keep the run short. The carrier shifts are then two below
+  // 0x1210, so that the loop moves the phase as far per epoch as it would
+  // over whole epochs.
+  task automatic test_pullin_phase();
+    int          list     [$] = '{5, 42};
+    int          blocks   [$];
+    longint      offsets  [$];
+    logic [31:0] carriers [$];
+    real         angle;
+    real         distance;
+
+    dump_ready_mode = READY_ALWAYS;
+    make_code(0, CODE_RANDOM);
+    sig_code  = code_image[0];
+    sig_level = 3.2;
+    sig_sigma = 0.8;
+    foreach (list[i]) begin
+      code_image[list[i]] = code_image[0];
+      load_code(list[i]);
+      offsets.push_back(CHIP / 1000);
+      carriers.push_back(32'(CARRIER_RATE));
+    end
+    carrier_offset[list[0]] = -PHASE_ERROR;
+    carrier_offset[list[1]] = PHASE_ERROR;
+    start_stream(SMP_CARRIER);
+    sync_block_number();
+    write_top(REG_BUMPJUMP, 32'h2EE0_0000);
+    write_top(REG_GAINS, 32'h1A18_100E);
+
+    // signal and channels on one track, first epoch 1023 chips
+    plan_group(list, blocks);
+    set_track(blocks[0], 64'd3069 << 20, RATE_02437);
+    align_signal(blocks[0], track_at(blocks[0]), RATE_02437);
+    sig_carrier_rate   = CARRIER_RATE;
+    sig_carrier_origin = -longint'(blocks[0] - block_offset) * 64 * CARRIER_RATE;
+    start_group(list, offsets, carriers, blocks);
+
+    for (int epoch = 1; epoch <= PHASE_EPOCHS; epoch++) begin
+      wait_all_records(list, epoch, 80);
+      foreach (list[i]) begin
+        angle    = prompt_angle(last_record[list[i]]);
+        distance = (angle < 0.0) ? -angle : angle;
+        if (distance > 90.0)
+          distance = 180.0 - distance;
+        $display("%0t ns  pullin_phase: channel %0d epoch %0d, full-BOC prompt at %0.1f degrees",
+                 $time, list[i], epoch, angle);
+        if (epoch >= PHASE_SETTLED && distance > PHASE_BAND)
+          fail($sformatf("pullin_phase: channel %0d epoch %0d, full-BOC prompt at %0.1f degrees, %0.1f from 0 or 180",
+                         list[i], epoch, angle, distance));
+      end
+      if (epoch < PHASE_EPOCHS)
+        foreach (list[i])
+          shorten_epoch(list[i], 16, RATE_02437);
     end
   endtask
 
@@ -3605,6 +3717,7 @@ module forth_corr_tb;
       "flush_meet":     test_flush_meet();
       "pullin":         test_pullin();
       "pullin_carrier": test_pullin_carrier();
+      "pullin_phase":   test_pullin_phase();
       "codeload":       test_codeload();
       "dump":           test_dump();
       "ring":           test_ring();
@@ -3626,6 +3739,7 @@ module forth_corr_tb;
       "mbist":    return 60000;
       "mbist_meet": return 160000;
       "mbist_request": return 300000;
+      "pullin_phase": return 200000;
       default:    return 50000;
     endcase
   endfunction
