@@ -3185,7 +3185,7 @@ module forth_corr_tb;
         cut++;
       end
       if (dut_records[list[i]].size() > 0)
-        fail($sformatf("mbist_meet: channel %0d sent %0d records after the run, first: %s", list[i],
+        fail($sformatf("channel %0d sent %0d records after the BIST run, first: %s", list[i],
                        dut_records[list[i]].size(), describe(dut_records[list[i]][0])));
       dut_records[list[i]].delete();
     end
@@ -3555,6 +3555,119 @@ module forth_corr_tb;
   endtask
 
   // ===========================================================================
+  // Run: mbist_records (BIST start among the records of every partition)
+  // ===========================================================================
+
+  // All 64 channels start at one block on one track at rate 52,000,000,
+  // which reaches code phase 4000 chips four blocks later, so every first
+  // epoch ends in the block after that and each front end passes 16
+  // records in its frame. The sequencer starts a BIST run while partition
+  // 3 holds a finished record that the back end has not yet taken and its
+  // next record is arriving, which an Update-DR edge 48 to 51 cycles after
+  // the block's last sample gives in Verilator, and 96 to 99 cycles for
+  // the next records. No record may be lost: DROPS and STATUS[0] stay 0,
+  // and each record is cut whole or sent as the model gives it.
+  localparam longint RECORDS_PHASE = 64'd4000 << 20;
+  localparam longint RECORDS_RATE  = 64'd52000000;
+
+  // Raises the MBIST_CTRL level at time 'when', after mbist_arm. Two idle
+  // cycles and a one-bit DR scan from a jtag_tck edge reach Update-DR eight
+  // edges later, and the low phase before the first of them is held so
+  // that the Update-DR edge falls exactly on 'when'.
+  task automatic mbist_fire_exact(input realtime when);
+    logic [63:0] value;
+    realtime     pause;
+    @(posedge jtag_tck);
+    while (when - $realtime - 9 * TCK_PERIOD >= TCK_PERIOD)
+      @(posedge jtag_tck);
+    pause = when - $realtime - 9 * TCK_PERIOD;
+    if (pause < 0.0)
+      fail($sformatf("BIST start planned at %0.1f ns is too close", when));
+    tck_pause = pause;
+    @(posedge jtag_tck);
+    tap_idle();
+    tap_idle();
+    tap_scan_dr(1, 64'h1, value);
+    if ($realtime > when + 0.01 || $realtime < when - 0.01)
+      fail($sformatf("Update-DR edge at %0.1f ns, planned %0.1f ns", $realtime, when));
+  endtask
+
+  task automatic test_mbist_records();
+    int          delays [$] = '{49, 97};
+    int          list [$];
+    int          expected [$];
+    int          blocks [$];
+    longint      offsets [$];
+    logic [31:0] carriers [$];
+    logic [15:0] none_on [4];
+    logic [10:0] status;
+    int          number;
+    int          sent;
+    int          cut;
+    realtime     reference;
+    realtime     raised;
+
+    if ($test$plusargs("records_delay")) begin
+      delays.delete();
+      delays.push_back(0.0);
+      void'($value$plusargs("records_delay=%d", delays[0]));
+    end
+    for (int part = 0; part < 4; part++)
+      none_on[part] = 16'h0000;
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      list.push_back(ch);
+      make_code(ch, CODE_RANDOM);
+    end
+
+    tap_reset();
+    dump_ready_mode = READY_ALWAYS;
+    start_stream(SMP_RANDOM);
+    sync_block_number();
+    write_top(REG_GAINS, GAINS_FROZEN);
+
+    foreach (delays[trial]) begin
+
+      // every channel again, since the run leaves the memories undefined
+      foreach (list[i])
+        load_code(list[i]);
+      plan_group(list, blocks);
+      set_track(blocks[0] + 4, RECORDS_PHASE, RECORDS_RATE);
+      start_group(list, offsets, carriers, blocks);
+      number = track_epoch_end(blocks[0]);
+      expected.delete();
+      foreach (list[i]) begin
+        expected.push_back(rec_count[list[i]]);
+        queue_op(OP_STOP, list[i], 0, 64'h0, 0, number + 1);
+      end
+
+      // Update-DR half a period after the edge 'delay' cycles past the
+      // block's last sample, planned from the block before, since the
+      // stream sends a block every 256 cycles
+      wait_for_block(number - 1);
+      reference = block_end_time[number - 1 - block_offset] + 256 * period_ns;
+      raised    = reference + (delays[trial] + 0.5) * period_ns;
+      mbist_arm();
+      mbist_fire_exact(raised);
+      if (block_end_time[number - block_offset] != reference)
+        fail($sformatf("mbist_records: block %0d ended at %0.1f ns, planned %0.1f ns", number,
+                       block_end_time[number - block_offset], reference));
+      mbist_expect_busy();
+      mbist_wait(status);
+      mbist_expect_pass(status, $sformatf("mbist_records start %0d", trial));
+      check_enables(none_on, "mbist_records, after the run");
+      foreach (list[i])
+        started[list[i]] = 1'b0;
+
+      wait_blocks(2);
+      judge_cut_records(list, expected, sent, cut);
+      $display("%0t ns  mbist_records: start raised %0d.5 cycles after block %0d, %0d records sent, %0d cut",
+               $time, delays[trial], number, sent, cut);
+      reg_expect(0, REG_DROPS, 32'h0, 32'h0000_FFFF, "mbist_records, DROPS after the run");
+      reg_expect(0, REG_STATUS, 32'h0, 32'h0000_0001, "mbist_records, STATUS after the run");
+    end
+  endtask
+
+  // ===========================================================================
   // Run: resets (each domain alone, mid-traffic, access right after)
   // ===========================================================================
 
@@ -3725,6 +3838,7 @@ module forth_corr_tb;
       "mbist_meet":     test_mbist_meet();
       "mbist_abort":    test_mbist_abort();
       "mbist_request":  test_mbist_request();
+      "mbist_records":  test_mbist_records();
       "resets":         test_resets();
       "window":         test_window();
       "epochs":         test_epochs();
@@ -3739,6 +3853,7 @@ module forth_corr_tb;
       "mbist":    return 60000;
       "mbist_meet": return 160000;
       "mbist_request": return 300000;
+      "mbist_records": return 120000;
       "pullin_phase": return 200000;
       default:    return 50000;
     endcase
