@@ -3668,6 +3668,96 @@ module forth_corr_tb;
   endtask
 
   // ===========================================================================
+  // Run: reset_request (short core resets against a register request)
+  // ===========================================================================
+
+  // Each trial sends one request and pulls rst_n low 'fall' clk cycles
+  // after its first beat is driven on ring_in, for 'low' cycles. A request
+  // answered refused must have done nothing: GAINS and BUMPJUMP hold their
+  // reset values after the reset, and a START of channel 0 of partition 0
+  // leaves ENABLE at 0. A write answered done may have been served before
+  // or after the reset. The START names block 2, which is two blocks ahead
+  // of the restarted count, so a start served after the reset shows in
+  // ENABLE four blocks later.
+  localparam int REQUEST_CHANNEL  = 0;
+  localparam int REQUEST_GAINS    = 1;
+  localparam int REQUEST_BUMPJUMP = 2;
+
+  task automatic test_reset_request();
+    string       names [3] = '{"START", "GAINS write", "BUMPJUMP write"};
+    int          nodes [3] = '{1, 0, 0};
+    logic [15:0] addresses [3];
+    logic [31:0] data [3];
+    int          refused [3];
+    logic [7:0]  status;
+    logic [31:0] response;
+    logic [31:0] gains;
+    logic [31:0] bumpjump;
+    logic [31:0] enable;
+    bit          answered;
+
+    addresses = '{REG_START, REG_GAINS, REG_BUMPJUMP};
+    data      = '{{16'd2, 16'h0000}, 32'hC76F_B741, 32'h2EE0_0000};
+    dump_ready_mode = READY_ALWAYS;
+    start_stream(SMP_RANDOM);
+    wait_blocks(2);
+
+    foreach (names[kind]) begin
+      refused[kind] = 0;
+      for (int low = 3; low <= 6; low++)
+        for (int fall = 9; fall <= 24; fall++) begin
+          fork
+            ring_access(RING_WRITE, nodes[kind], addresses[kind], data[kind], status, response, answered,
+                        400);
+            begin
+              wait (ring_in_valid);
+              repeat (fall - 1) @(posedge clk);
+              pulse_core_reset(low, period_ns * 0.4, 1'b1);
+            end
+          join
+          if (!answered || status > STATUS_REFUSED) begin
+            fail($sformatf("reset_request: %s with rst_n low at %0d for %0d cycles: answered %0b status %0d",
+                           names[kind], fall, low, answered, status));
+            continue;
+          end
+          if (status == STATUS_REFUSED)
+            refused[kind]++;
+
+          // registers after the reset
+          wait_cycles(40);
+          if (kind == REQUEST_CHANNEL) begin
+            wait_blocks(4);
+            reg_read(1, REG_ENABLE, enable);
+            if (enable[15:0] != 16'h0000) begin
+              if (status == STATUS_REFUSED)
+                fail($sformatf("reset_request: START refused with rst_n low at %0d for %0d cycles, ENABLE reads %h after the reset",
+                               fall, low, enable[15:0]));
+              reg_write(1, REG_STOP, 32'h0, response);
+            end
+            dut_records[0].delete();
+          end else begin
+            reg_read(0, REG_GAINS, gains);
+            reg_read(0, REG_BUMPJUMP, bumpjump);
+            if (status == STATUS_REFUSED && (gains !== GAINS_RESET || bumpjump !== BUMPJUMP_RESET))
+              fail($sformatf("reset_request: %s refused with rst_n low at %0d for %0d cycles, GAINS %h BUMPJUMP %h after the reset",
+                             names[kind], fall, low, gains, bumpjump));
+            if (status == STATUS_DONE && kind == REQUEST_GAINS && gains !== GAINS_RESET &&
+                gains !== (data[kind] & GAINS_MASK))
+              fail($sformatf("reset_request: GAINS write done with rst_n low at %0d for %0d cycles, GAINS reads %h",
+                             fall, low, gains));
+            if (status == STATUS_DONE && kind == REQUEST_BUMPJUMP && bumpjump !== BUMPJUMP_RESET &&
+                bumpjump !== data[kind])
+              fail($sformatf("reset_request: BUMPJUMP write done with rst_n low at %0d for %0d cycles, BUMPJUMP reads %h",
+                             fall, low, bumpjump));
+          end
+        end
+      $display("reset_request: %s refused in %0d of 64 trials", names[kind], refused[kind]);
+      if (refused[kind] == 0)
+        fail($sformatf("reset_request: no %s met the reset", names[kind]));
+    end
+  endtask
+
+  // ===========================================================================
   // Run: resets (each domain alone, mid-traffic, access right after)
   // ===========================================================================
 
@@ -3839,6 +3929,7 @@ module forth_corr_tb;
       "mbist_abort":    test_mbist_abort();
       "mbist_request":  test_mbist_request();
       "mbist_records":  test_mbist_records();
+      "reset_request":  test_reset_request();
       "resets":         test_resets();
       "window":         test_window();
       "epochs":         test_epochs();
@@ -3854,6 +3945,7 @@ module forth_corr_tb;
       "mbist_meet": return 160000;
       "mbist_request": return 300000;
       "mbist_records": return 120000;
+      "reset_request": return 200000;
       "pullin_phase": return 200000;
       default:    return 50000;
     endcase
