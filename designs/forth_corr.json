@@ -64,13 +64,13 @@
       "+test=epoch_latency",
       "+test=update_read+flush_meet",
       "+test=pullin+pullin_carrier",
-      "+test=codeload",
+      "+test=codeload+mbist_records",
       "+test=dump",
-      "+test=ring",
+      "+test=ring+mbist_request",
       "+test=mbist+mbist_meet+mbist_abort",
       "+test=resets",
       "+test=window",
-      "+test=epochs",
+      "+test=epochs+pullin_phase",
       "+test=startstop"
     ]
   },
