@@ -36,12 +36,13 @@ per sample, at which every rule of the specification still holds.
 ======
 
 The tests, what each checks and the review rows that each covers are
-listed below. Three runs hold more than one test:
-``+test=update_read+flush_meet``, ``+test=pullin+pullin_carrier`` and
-``+test=mbist+mbist_meet+mbist_abort``. The test ``mbist_request`` fails
-on the current RTL (review row SP-6) and stays out of the run lists of
-both design descriptions until the RTL change. It runs when it is named
-(``+test=mbist_request``).
+listed below. Six runs hold more than one test:
+``+test=update_read+flush_meet``, ``+test=pullin+pullin_carrier``,
+``+test=codeload+mbist_records``, ``+test=ring+mbist_request``,
+``+test=mbist+mbist_meet+mbist_abort`` and ``+test=epochs+pullin_phase``.
+The test ``reset_request`` fails on the current RTL (section 7) and
+stays out of the run lists of both design descriptions as a listed miss.
+It runs when it is named (``+test=reset_request``).
 
 ==================  ==========================================================  ==================
 Test                Checks                                                      Rows
@@ -84,11 +85,26 @@ Test                Checks                                                      
                     partition and loop state words 0 and 3 are read and
                     compared with the model. The run fails unless its epochs
                     reach both signs of the discriminator and of ``I_USB_P``
-                    and ``I_LSB_P``, a normalization shift and none, sideband
-                    and full-BOC prompts that disagree in every pull-in
-                    epoch, and full-BOC epochs with ``I_P`` of both signs.
+                    and ``I_LSB_P``, a normalization shift and none, a
+                    pull-in epoch in every partition whose sideband and
+                    full-BOC terms give different discriminators, and
+                    full-BOC epochs with ``I_P`` of both signs. The sideband
+                    prompts lie on the full-BOC prompt, so the two terms
+                    differ only through their normalization.
                     The channels are then stopped one at a time, and
                     ``ENABLE`` must show each stop alone.
+``pullin_phase``    Two channels pull in on one clean BOC(1,1) signal: 4-bit    SP-5
+                    samples of amplitude 3.2 with Gaussian noise of standard
+                    deviation 0.8, 0.2437 chip and 0.0004 carrier cycle per
+                    sample. Their code is 0.001 chip late and their carrier
+                    0.08 cycle either side of the signal's. ``BUMPJUMP`` is
+                    0x2EE00000, which keeps them in sideband pull-in. Every
+                    epoch is cut to 1023 chips by a code phase jump, and
+                    ``GAINS`` is 0x1A18100E, whose carrier shifts are two
+                    below those for whole epochs, so that the loop moves the
+                    phase as far per epoch. From the fifth of eight epochs
+                    the full-BOC prompt of every record must lie within 30
+                    degrees of 0 or 180.
 ``codeload``        Code loads at full rate for idle channels while others      DR-5
                     track, with ``code_ready`` stalls, against the model.
 ``dump``            ``dump_ready`` held low until records are dropped whole,    DR-1
@@ -134,6 +150,26 @@ Test                Checks                                                      
                     each run ``ENABLE`` must read 0 in every partition, for a
                     START one block after the named one, and no dump beat may
                     follow.
+``mbist_records``   All 64 channels end their first epoch in one block (rate    DR-7
+                    52,000,000, code phase 4000 chips in the block before),
+                    and a BIST run starts while partition 3's front end holds
+                    a finished record that the back end has not taken and its
+                    next record arrives. The Update-DR edge is placed 49 and
+                    97 cycles after the block's last sample, inside the
+                    windows of 48 to 51 and 96 to 99 cycles that give this
+                    in Verilator. ``DROPS`` and
+                    ``STATUS[0]`` must read 0 after the run, and every record
+                    is cut whole or sent as the model gives it.
+``reset_request``   A write of ``GAINS`` (0xC76FB741), a write of               SR-2
+                    ``BUMPJUMP`` (0x2EE00000) and a START of the idle channel
+                    0, each met by ``rst_n`` falling 9 to 24 ``clk`` cycles
+                    after the request's first beat is driven on ``ring_in``
+                    and held low for 3 to 6 cycles (64 trials each). After
+                    a request answered with status 1, ``GAINS`` must read
+                    0x0A0E080C, ``BUMPJUMP`` 0x08000404 and ``ENABLE`` 0
+                    four blocks after the reset. A write answered 0 leaves
+                    the reset value or the written one. Each request must be
+                    refused at least once.
 ``resets``          Each reset alone in mid-traffic, with an access in the      DR-12, SR-2, SR-5,
                     first cycle after it ends. ``rst_n`` released at four       SP-2
                     phases of the block, requests refused during a core reset,
@@ -359,10 +395,9 @@ With ``mbist_abort`` chained to ``mbist`` and ``mbist_meet``, and before
 ``mbist_abort`` caught the element order (bit 0 of ``element`` stuck at
 1 in ``element >= 3'd3``), and the other four survivors of the table
 stayed. The check failed only because the pending row for the draw had
-nothing left under it. Coverage was not run with it. With
-``mbist_request`` in the run lists the check would fail until the SP-6
-change, because every run must pass without a mutant, so it is kept out
-of them. The same mutation applied
+nothing left under it. Coverage was not run with it. The mutant check
+has not run since ``mbist_request``, ``mbist_records`` and
+``pullin_phase`` joined the run lists. The same mutation applied
 to a copy of the engine by ``tests/cases/mbist_element_order.sed`` makes
 ``+test=mbist_abort`` fail at its first read, and the run passes on the
 RTL as it is::
@@ -398,58 +433,24 @@ They have not run on routed netlists, since no level is routed yet. The
 floorplan and scan target check runs in CI. The other scripts of
 section 4 have not run. Results are kept with the run records.
 
-With the SP-5 change and the partition changes, all twelve runs pass at
-both levels (``--only lock,design,bench``). With ``mbist_meet`` chained
-to ``mbist`` they take 21.1 s of simulation at the top and 20.2 s at the
-partition, against 16.8 s before. ``mbist_meet`` has since run in the
-four-state simulator too, chained as in the bench, and passed. On the frozen RTL every run fails on the carrier discriminator
-of its first pull-in epoch, which the model now forms from the sideband
-prompts. The first failure of ``pullin_carrier`` alone on the frozen RTL
-is shown below.
+All twelve runs of both run lists pass on the current RTL.
+``signoff run signoff/forth_corr.toml --only design,bench -j 4`` took
+15.9 s of simulation, and the same run of ``signoff/corr_part.toml``
+took 21.0 s. ``mbist_request`` passes at every offset from -20.5 to
+-13.5 periods, so review row SP-6 is covered by a passing run. The four-state
+simulator has not run the current RTL, nor the tests ``mbist_records``,
+``reset_request`` and ``pullin_phase``.
 
-::
+``reset_request`` is a listed miss. Run alone in Verilator
+(``+test=reset_request``), every GAINS and BUMPJUMP trial passes, 33 of
+64 of each being refused. A START refused with ``rst_n`` falling 10 or
+11 cycles after its first beat and held low for 3 cycles leaves channel
+0 enabled after the reset, where the specification (section 8) disables
+every channel::
 
-    ERROR  dump record of channel 2 differs from the model
-      model: I_P 6526 Q_P -2564 ch 2 mode 0 corr 00 epoch 1 code_disc 202 carr_disc 13052
-      dut:   I_P 6526 Q_P -2564 ch 2 mode 0 corr 00 epoch 1 code_disc 202 carr_disc -2564
+    23173000 ns  ERROR  reset_request: START refused with rst_n low at 10 for 3 cycles, ENABLE reads 0001 after the reset
+    33013000 ns  ERROR  reset_request: START refused with rst_n low at 11 for 3 cycles, ENABLE reads 0001 after the reset
 
-With ``mbist_request`` chained to ``ring`` in the run lists,
-``signoff run signoff/corr_part.toml --only design,bench -j 4`` passed
-eleven of the twelve runs and failed ``+test=ring+mbist_request``, as
-review row SP-6 predicts, and the top's configuration gave the same
-result. The twelve runs took 23.2 s of simulation at the partition and
-21.3 s at the top. The test stays in the testbench as a listed miss, out
-of the run lists, until the partition's register block refuses a request
-in the cycle of its ``bist_start`` pulse and the cycle after. Its first
-failure is shown below.
-
-::
-
-    700713000 ns  ERROR  mbist_request: START at offset -16.00 answered status 0, and ENABLE reads 0020 at block 46 after the run
-
-The outcome at each offset in Verilator is listed below. The cycle in
-which the request reaches the register block, counted from the cycle of
-the ``bist_start`` pulse there, was read from a probe in a scratch copy
-of the testbench, and a request marked refused never leaves the ring
-node. A failing START is answered 0 and channel 5 then starts after the
-run (``ENABLE`` reads ``0020``). A failing NCO write waits in the
-register block for the end of the run, and only the core reset 10 us
-after its launch answers it (status 1).
-
-================  ============  ==================  =========  ====
-Offset (periods)  Cycle         START               NCO write  STOP
-================  ============  ==================  =========  ====
--20.5 to -17.5    -5 to -2      0, then cleared     0          0
--17.0, -16.5      -1            not sent            1          0
--16.0, -15.5      0             fails at -16.0      fails      0
--15.0, -14.5      1             fails at -14.5      fails      0
--14.0, -13.5      refused       not sent            1          1
-================  ============  ==================  =========  ====
-
-A STOP in the pulse's cycle or the one after is answered 0, which the
-ports cannot tell from a STOP served before the run. In the four-state
-simulator, with the kit's cell and SRAM models, ``mbist_request`` fails
-with the START at -17.5 and the NCO writes at -18.5 to -17.0,
-``+test=mbist+mbist_meet+mbist_abort`` passes, and ``mbist_abort`` fails
-on the element order as it does in Verilator.
-
+Chained after ``resets``, only the START at 11 cycles fails. The test
+stays out of the run lists until the RTL refuses such a START with
+nothing done.
