@@ -395,9 +395,12 @@ With ``mbist_abort`` chained to ``mbist`` and ``mbist_meet``, and before
 ``mbist_abort`` caught the element order (bit 0 of ``element`` stuck at
 1 in ``element >= 3'd3``), and the other four survivors of the table
 stayed. The check failed only because the pending row for the draw had
-nothing left under it. Coverage was not run with it. The mutant check
-has not run since ``mbist_request``, ``mbist_records`` and
-``pullin_phase`` joined the run lists. The same mutation applied
+nothing left under it. Coverage was not run with it. With the current
+RTL and run lists, which hold ``mbist_request``, ``mbist_records`` and
+``pullin_phase``, the same command passed, catching 26 of 30 over all
+modules and 20 of 20 in control logic. The survivors are the four of the
+table other than the element order. The top's mutant check and coverage
+have not run with these run lists. The same mutation applied
 to a copy of the engine by ``tests/cases/mbist_element_order.sed`` makes
 ``+test=mbist_abort`` fail at its first read, and the run passes on the
 RTL as it is::
