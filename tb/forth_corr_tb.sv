@@ -69,6 +69,7 @@ module forth_corr_tb;
   localparam int SMP_RANDOM    = 0;
   localparam int SMP_ALTERNATE = 1;
   localparam int SMP_SIGNAL    = 2;
+  localparam int SMP_CARRIER   = 3;
 
   // code images
   localparam int CODE_RANDOM    = 0;
@@ -267,6 +268,12 @@ module forth_corr_tb;
   int           sig_amplitude;
   int           sig_noise;
 
+  // carrier source: the same code on a carrier, with Gaussian noise
+  real          sig_level;
+  real          sig_sigma;
+  longint       sig_carrier_origin;
+  longint       sig_carrier_rate;
+
   function automatic logic [3:0] clamp4(int value);
     if (value > 7)
       return 4'sd7;
@@ -281,11 +288,22 @@ module forth_corr_tb;
     return int'($urandom_range(2 * sig_noise)) - sig_noise;
   endfunction
 
+  function automatic real gauss();
+    real u1;
+    real u2;
+    u1 = (real'($urandom) + 1.0) / 4294967296.0;
+    u2 = real'($urandom) / 4294967296.0;
+    return $sqrt(-2.0 * $ln(u1)) * $cos(6.283185307179586 * u2);
+  endfunction
+
   function automatic logic [7:0] make_sample(longint index);
-    longint phase;
-    int     chip;
-    int     value;
-    bit     code_bit;
+    longint      phase;
+    int          chip;
+    int          value;
+    bit          code_bit;
+    logic [31:0] carrier;
+    real         level;
+    real         angle;
     case (smp_mode)
       SMP_ALTERNATE:
         return index[0] ? 8'h88 : 8'h77;
@@ -299,6 +317,20 @@ module forth_corr_tb;
         if (phase[25])
           value = -value;
         return {clamp4(value + noise()), clamp4(noise())};
+      end
+      SMP_CARRIER: begin
+        phase = (sig_origin + index * sig_rate) % (EPOCH << 6);
+        if (phase < 0)
+          phase += EPOCH << 6;
+        chip     = int'(phase >> 26);
+        code_bit = sig_code[chip / 64][chip % 64];
+        level    = code_bit ? -sig_level : sig_level;
+        if (phase[25])
+          level = -level;
+        carrier = 32'(sig_carrier_origin + index * sig_carrier_rate);
+        angle   = 6.283185307179586 * real'(carrier) / 4294967296.0;
+        return {clamp4(int'(level * $cos(angle) + sig_sigma * gauss())),
+                clamp4(int'(level * $sin(angle) + sig_sigma * gauss()))};
       end
       default:
         return 8'($urandom);
@@ -523,8 +555,10 @@ module forth_corr_tb;
       count_case(sums_i[TAP_USB_P][31] ? "I_USB_P < 0" : "I_USB_P >= 0");
       count_case(sums_i[TAP_LSB_P][31] ? "I_LSB_P < 0" : "I_LSB_P >= 0");
       count_case(corr_model::bit_length(total) > 16 ? "sideband sum shifted" : "sideband sum not shifted");
-      if (sideband != full)
+      if (sideband != full) begin
         count_case("prompts disagree");
+        count_case($sformatf("prompts disagree in partition %0d", ch / 16));
+      end
     end
     if (used != 17'h0)
       count_case(used[16] ? "discriminator < 0" : "discriminator > 0");
@@ -2224,7 +2258,7 @@ module forth_corr_tb;
   // 1023 chips, which keeps the replica on the signal, so that its epoch ends
   // at least 'blocks_left' blocks after the next one. The write is sent just
   // after the channel's slot, so its next prefetch is the one for that block.
-  task automatic shorten_epoch(input int ch, input int blocks_left);
+  task automatic shorten_epoch(input int ch, input int blocks_left, input longint rate = RATE_085);
     longint period;
     longint phase;
     longint jump;
@@ -2235,7 +2269,7 @@ module forth_corr_tb;
     number = next_block();
     phase_ahead(ch, number, phase);
     jump = 0;
-    while (phase + jump + period + longint'(blocks_left) * RATE_085 < EPOCH)
+    while (phase + jump + period + longint'(blocks_left) * rate < EPOCH)
       jump += period;
     write_nco(ch, 2, 32'(phase + jump), at_block);
     if (at_block != number)
@@ -2337,9 +2371,15 @@ module forth_corr_tb;
     foreach (needed[i])
       if (!carrier_cases.exists(needed[i]))
         fail($sformatf("pullin_carrier: no epoch with %s", needed[i]));
-    if (carrier_cases.exists("prompts disagree") &&
-        carrier_cases["prompts disagree"] != carrier_cases["pull-in"])
-      fail("pullin_carrier: a pull-in epoch whose prompts give the same discriminator");
+
+    // The sideband prompts lie on the full-BOC prompt, so the two terms
+    // differ only through their own normalization. Each front end forms
+    // its own sideband sums, so each partition needs a pull-in epoch in
+    // which a record made from the full-BOC term would differ.
+    for (int part = 0; part < 4; part++)
+      if (!carrier_cases.exists($sformatf("prompts disagree in partition %0d", part)))
+        fail($sformatf("pullin_carrier: no pull-in epoch of partition %0d whose prompts give different discriminators",
+                       part));
 
     // stops one at a time, each seen alone in ENABLE
     for (int part = 0; part < 4; part++)
@@ -2351,6 +2391,86 @@ module forth_corr_tb;
       running[list[i] / 16][list[i] % 16] = 1'b0;
       reg_expect(1 + list[i] / 16, REG_ENABLE, 32'(running[list[i] / 16]), 32'h0000_FFFF,
                  $sformatf("pullin_carrier: ENABLE after the STOP of channel %0d", list[i]));
+    end
+  endtask
+
+  // ===========================================================================
+  // Run: pullin_phase (carrier phase reached in sideband pull-in)
+  // ===========================================================================
+
+  localparam longint RATE_02437     = 64'd16354430;
+  localparam longint CARRIER_RATE   = 64'd1717987;
+  localparam logic [31:0] PHASE_ERROR = 32'd343597384;
+  localparam int     PHASE_EPOCHS   = 8;
+  localparam int     PHASE_SETTLED  = 5;
+  localparam real    PHASE_BAND     = 30.0;
+
+  // angle of the full-BOC prompt of a record, in degrees
+  function automatic real prompt_angle(logic [127:0] record);
+    return $atan2(real'($signed(record[95:64])), real'($signed(record[127:96]))) * 180.0 /
+           3.141592653589793;
+  endfunction
+
+  // Two channels pull in on one clean BOC(1,1) signal at 0.2437 chip and
+  // 0.0004 carrier cycle per sample, with their code within 0.001 chip and
+  // their carrier 0.08 cycle either side of it. A lock count of 0 keeps
+  // them in sideband pull-in. The full-BOC prompt of every record from the
+  // fifth epoch on must lie within 30 degrees of 0 or 180.
+  //
+  // Every epoch is cut to one code period of 1023 chips by a code phase
+  // jump, to keep the run short. The carrier shifts are then two below
+  // 0x1210, so that the loop moves the phase as far per epoch as it would
+  // over whole epochs.
+  task automatic test_pullin_phase();
+    int          list     [$] = '{5, 42};
+    int          blocks   [$];
+    longint      offsets  [$];
+    logic [31:0] carriers [$];
+    real         angle;
+    real         distance;
+
+    dump_ready_mode = READY_ALWAYS;
+    make_code(0, CODE_RANDOM);
+    sig_code  = code_image[0];
+    sig_level = 3.2;
+    sig_sigma = 0.8;
+    foreach (list[i]) begin
+      code_image[list[i]] = code_image[0];
+      load_code(list[i]);
+      offsets.push_back(CHIP / 1000);
+      carriers.push_back(32'(CARRIER_RATE));
+    end
+    carrier_offset[list[0]] = -PHASE_ERROR;
+    carrier_offset[list[1]] = PHASE_ERROR;
+    start_stream(SMP_CARRIER);
+    sync_block_number();
+    write_top(REG_BUMPJUMP, 32'h2EE0_0000);
+    write_top(REG_GAINS, 32'h1A18_100E);
+
+    // signal and channels on one track, first epoch 1023 chips
+    plan_group(list, blocks);
+    set_track(blocks[0], 64'd3069 << 20, RATE_02437);
+    align_signal(blocks[0], track_at(blocks[0]), RATE_02437);
+    sig_carrier_rate   = CARRIER_RATE;
+    sig_carrier_origin = -longint'(blocks[0] - block_offset) * 64 * CARRIER_RATE;
+    start_group(list, offsets, carriers, blocks);
+
+    for (int epoch = 1; epoch <= PHASE_EPOCHS; epoch++) begin
+      wait_all_records(list, epoch, 80);
+      foreach (list[i]) begin
+        angle    = prompt_angle(last_record[list[i]]);
+        distance = (angle < 0.0) ? -angle : angle;
+        if (distance > 90.0)
+          distance = 180.0 - distance;
+        $display("%0t ns  pullin_phase: channel %0d epoch %0d, full-BOC prompt at %0.1f degrees",
+                 $time, list[i], epoch, angle);
+        if (epoch >= PHASE_SETTLED && distance > PHASE_BAND)
+          fail($sformatf("pullin_phase: channel %0d epoch %0d, full-BOC prompt at %0.1f degrees, %0.1f from 0 or 180",
+                         list[i], epoch, angle, distance));
+      end
+      if (epoch < PHASE_EPOCHS)
+        foreach (list[i])
+          shorten_epoch(list[i], 16, RATE_02437);
     end
   endtask
 
@@ -3065,7 +3185,7 @@ module forth_corr_tb;
         cut++;
       end
       if (dut_records[list[i]].size() > 0)
-        fail($sformatf("mbist_meet: channel %0d sent %0d records after the run, first: %s", list[i],
+        fail($sformatf("channel %0d sent %0d records after the BIST run, first: %s", list[i],
                        dut_records[list[i]].size(), describe(dut_records[list[i]][0])));
       dut_records[list[i]].delete();
     end
@@ -3435,6 +3555,209 @@ module forth_corr_tb;
   endtask
 
   // ===========================================================================
+  // Run: mbist_records (BIST start among the records of every partition)
+  // ===========================================================================
+
+  // All 64 channels start at one block on one track at rate 52,000,000,
+  // which reaches code phase 4000 chips four blocks later, so every first
+  // epoch ends in the block after that and each front end passes 16
+  // records in its frame. The sequencer starts a BIST run while partition
+  // 3 holds a finished record that the back end has not yet taken and its
+  // next record is arriving, which an Update-DR edge 48 to 51 cycles after
+  // the block's last sample gives in Verilator, and 96 to 99 cycles for
+  // the next records. No record may be lost: DROPS and STATUS[0] stay 0,
+  // and each record is cut whole or sent as the model gives it.
+  localparam longint RECORDS_PHASE = 64'd4000 << 20;
+  localparam longint RECORDS_RATE  = 64'd52000000;
+
+  // Raises the MBIST_CTRL level at time 'when', after mbist_arm. Two idle
+  // cycles and a one-bit DR scan from a jtag_tck edge reach Update-DR eight
+  // edges later, and the low phase before the first of them is held so
+  // that the Update-DR edge falls exactly on 'when'.
+  task automatic mbist_fire_exact(input realtime when);
+    logic [63:0] value;
+    realtime     pause;
+    @(posedge jtag_tck);
+    while (when - $realtime - 9 * TCK_PERIOD >= TCK_PERIOD)
+      @(posedge jtag_tck);
+    pause = when - $realtime - 9 * TCK_PERIOD;
+    if (pause < 0.0)
+      fail($sformatf("BIST start planned at %0.1f ns is too close", when));
+    tck_pause = pause;
+    @(posedge jtag_tck);
+    tap_idle();
+    tap_idle();
+    tap_scan_dr(1, 64'h1, value);
+    if ($realtime > when + 0.01 || $realtime < when - 0.01)
+      fail($sformatf("Update-DR edge at %0.1f ns, planned %0.1f ns", $realtime, when));
+  endtask
+
+  task automatic test_mbist_records();
+    int          delays [$] = '{49, 97};
+    int          list [$];
+    int          expected [$];
+    int          blocks [$];
+    longint      offsets [$];
+    logic [31:0] carriers [$];
+    logic [15:0] none_on [4];
+    logic [10:0] status;
+    int          number;
+    int          sent;
+    int          cut;
+    realtime     reference;
+    realtime     raised;
+
+    if ($test$plusargs("records_delay")) begin
+      delays.delete();
+      delays.push_back(0.0);
+      void'($value$plusargs("records_delay=%d", delays[0]));
+    end
+    for (int part = 0; part < 4; part++)
+      none_on[part] = 16'h0000;
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      list.push_back(ch);
+      make_code(ch, CODE_RANDOM);
+    end
+
+    tap_reset();
+    dump_ready_mode = READY_ALWAYS;
+    start_stream(SMP_RANDOM);
+    sync_block_number();
+    write_top(REG_GAINS, GAINS_FROZEN);
+
+    foreach (delays[trial]) begin
+
+      // every channel again, since the run leaves the memories undefined
+      foreach (list[i])
+        load_code(list[i]);
+      plan_group(list, blocks);
+      set_track(blocks[0] + 4, RECORDS_PHASE, RECORDS_RATE);
+      start_group(list, offsets, carriers, blocks);
+      number = track_epoch_end(blocks[0]);
+      expected.delete();
+      foreach (list[i]) begin
+        expected.push_back(rec_count[list[i]]);
+        queue_op(OP_STOP, list[i], 0, 64'h0, 0, number + 1);
+      end
+
+      // Update-DR half a period after the edge 'delay' cycles past the
+      // block's last sample, planned from the block before, since the
+      // stream sends a block every 256 cycles
+      wait_for_block(number - 1);
+      reference = block_end_time[number - 1 - block_offset] + 256 * period_ns;
+      raised    = reference + (delays[trial] + 0.5) * period_ns;
+      mbist_arm();
+      mbist_fire_exact(raised);
+      if (block_end_time[number - block_offset] != reference)
+        fail($sformatf("mbist_records: block %0d ended at %0.1f ns, planned %0.1f ns", number,
+                       block_end_time[number - block_offset], reference));
+      mbist_expect_busy();
+      mbist_wait(status);
+      mbist_expect_pass(status, $sformatf("mbist_records start %0d", trial));
+      check_enables(none_on, "mbist_records, after the run");
+      foreach (list[i])
+        started[list[i]] = 1'b0;
+
+      wait_blocks(2);
+      judge_cut_records(list, expected, sent, cut);
+      $display("%0t ns  mbist_records: start raised %0d.5 cycles after block %0d, %0d records sent, %0d cut",
+               $time, delays[trial], number, sent, cut);
+      reg_expect(0, REG_DROPS, 32'h0, 32'h0000_FFFF, "mbist_records, DROPS after the run");
+      reg_expect(0, REG_STATUS, 32'h0, 32'h0000_0001, "mbist_records, STATUS after the run");
+    end
+  endtask
+
+  // ===========================================================================
+  // Run: reset_request (short core resets against a register request)
+  // ===========================================================================
+
+  // Each trial sends one request and pulls rst_n low 'fall' clk cycles
+  // after its first beat is driven on ring_in, for 'low' cycles. A request
+  // answered refused must have done nothing: GAINS and BUMPJUMP hold their
+  // reset values after the reset, and a START of channel 0 of partition 0
+  // leaves ENABLE at 0. A write answered done may have been served before
+  // or after the reset. The START names block 2, which is two blocks ahead
+  // of the restarted count, so a start served after the reset shows in
+  // ENABLE four blocks later.
+  localparam int REQUEST_CHANNEL  = 0;
+  localparam int REQUEST_GAINS    = 1;
+  localparam int REQUEST_BUMPJUMP = 2;
+
+  task automatic test_reset_request();
+    string       names [3] = '{"START", "GAINS write", "BUMPJUMP write"};
+    int          nodes [3] = '{1, 0, 0};
+    logic [15:0] addresses [3];
+    logic [31:0] data [3];
+    int          refused [3];
+    logic [7:0]  status;
+    logic [31:0] response;
+    logic [31:0] gains;
+    logic [31:0] bumpjump;
+    logic [31:0] enable;
+    bit          answered;
+
+    addresses = '{REG_START, REG_GAINS, REG_BUMPJUMP};
+    data      = '{{16'd2, 16'h0000}, 32'hC76F_B741, 32'h2EE0_0000};
+    dump_ready_mode = READY_ALWAYS;
+    start_stream(SMP_RANDOM);
+    wait_blocks(2);
+
+    foreach (names[kind]) begin
+      refused[kind] = 0;
+      for (int low = 3; low <= 6; low++)
+        for (int fall = 9; fall <= 24; fall++) begin
+          fork
+            ring_access(RING_WRITE, nodes[kind], addresses[kind], data[kind], status, response, answered,
+                        400);
+            begin
+              wait (ring_in_valid);
+              repeat (fall - 1) @(posedge clk);
+              pulse_core_reset(low, period_ns * 0.4, 1'b1);
+            end
+          join
+          if (!answered || status > STATUS_REFUSED) begin
+            fail($sformatf("reset_request: %s with rst_n low at %0d for %0d cycles: answered %0b status %0d",
+                           names[kind], fall, low, answered, status));
+            continue;
+          end
+          if (status == STATUS_REFUSED)
+            refused[kind]++;
+
+          // registers after the reset
+          wait_cycles(40);
+          if (kind == REQUEST_CHANNEL) begin
+            wait_blocks(4);
+            reg_read(1, REG_ENABLE, enable);
+            if (enable[15:0] != 16'h0000) begin
+              if (status == STATUS_REFUSED)
+                fail($sformatf("reset_request: START refused with rst_n low at %0d for %0d cycles, ENABLE reads %h after the reset",
+                               fall, low, enable[15:0]));
+              reg_write(1, REG_STOP, 32'h0, response);
+            end
+            dut_records[0].delete();
+          end else begin
+            reg_read(0, REG_GAINS, gains);
+            reg_read(0, REG_BUMPJUMP, bumpjump);
+            if (status == STATUS_REFUSED && (gains !== GAINS_RESET || bumpjump !== BUMPJUMP_RESET))
+              fail($sformatf("reset_request: %s refused with rst_n low at %0d for %0d cycles, GAINS %h BUMPJUMP %h after the reset",
+                             names[kind], fall, low, gains, bumpjump));
+            if (status == STATUS_DONE && kind == REQUEST_GAINS && gains !== GAINS_RESET &&
+                gains !== (data[kind] & GAINS_MASK))
+              fail($sformatf("reset_request: GAINS write done with rst_n low at %0d for %0d cycles, GAINS reads %h",
+                             fall, low, gains));
+            if (status == STATUS_DONE && kind == REQUEST_BUMPJUMP && bumpjump !== BUMPJUMP_RESET &&
+                bumpjump !== data[kind])
+              fail($sformatf("reset_request: BUMPJUMP write done with rst_n low at %0d for %0d cycles, BUMPJUMP reads %h",
+                             fall, low, bumpjump));
+          end
+        end
+      $display("reset_request: %s refused in %0d of 64 trials", names[kind], refused[kind]);
+      if (refused[kind] == 0)
+        fail($sformatf("reset_request: no %s met the reset", names[kind]));
+    end
+  endtask
+
+  // ===========================================================================
   // Run: resets (each domain alone, mid-traffic, access right after)
   // ===========================================================================
 
@@ -3597,6 +3920,7 @@ module forth_corr_tb;
       "flush_meet":     test_flush_meet();
       "pullin":         test_pullin();
       "pullin_carrier": test_pullin_carrier();
+      "pullin_phase":   test_pullin_phase();
       "codeload":       test_codeload();
       "dump":           test_dump();
       "ring":           test_ring();
@@ -3604,6 +3928,8 @@ module forth_corr_tb;
       "mbist_meet":     test_mbist_meet();
       "mbist_abort":    test_mbist_abort();
       "mbist_request":  test_mbist_request();
+      "mbist_records":  test_mbist_records();
+      "reset_request":  test_reset_request();
       "resets":         test_resets();
       "window":         test_window();
       "epochs":         test_epochs();
@@ -3618,6 +3944,9 @@ module forth_corr_tb;
       "mbist":    return 60000;
       "mbist_meet": return 160000;
       "mbist_request": return 300000;
+      "mbist_records": return 120000;
+      "reset_request": return 200000;
+      "pullin_phase": return 200000;
       default:    return 50000;
     endcase
   endfunction
