@@ -68,7 +68,7 @@
       "+test=dump",
       "+test=ring+mbist_request",
       "+test=mbist+mbist_meet+mbist_abort",
-      "+test=resets",
+      "+test=resets+reset_request",
       "+test=window",
       "+test=epochs+pullin_phase",
       "+test=startstop"

@@ -373,14 +373,15 @@ or flow run that covers it. The findings are listed below.
        status 1. A ``START`` in that window is accepted, and the channel
        can start on untested NCO words.
      - medium
-     - Open. The test ``mbist_request`` shows the fault (a START and
-       NCO writes served at two offsets) and is kept out of the run
-       lists as a listed miss. A trial of the RTL change, a refusal in
-       the pulse's cycle and the next, moved the partition's global
-       placement from +0.712 ns to -0.962 ns on the accumulator port's
-       write path (record "Fifth pass", section 6), so the change waits
-       for placement guides of that port and of the SRAM read registers.
-     - ``+test=mbist_request`` (fails)
+     - Fixed in release 1.2. The register block keeps a copy of the
+       pulse and refuses every request that it holds or receives in the
+       pulse's cycle and the next, and keeps the start mask clear in
+       both, so a request there is answered with status 1 and nothing
+       is done. The accumulator port's write path, which the change had
+       pushed to -0.962 ns at global placement in a trial, swings there
+       with small netlist changes, and the partition routes from a
+       global-route miss of up to 0.35 ns (record "Release 1.2").
+     - ``+test=ring+mbist_request``
    * - SP-7
      - The specification (section 6.9) says that a stop cancels a
        pending host load, but the load holds the register block until

@@ -327,13 +327,13 @@ reset or a memory BIST run is active. The refusal is sent at once,
 without crossing into ``clk``. Its first beat leaves ``ring_out`` 15
 ``ring_clk`` cycles after the request's first beat entered ``ring_in``,
 counted as in section 7.1, at every node, when no packet follows the
-request. If the core enters reset while a request
-is in flight, the node answers refused too. After a core reset the node
-takes a request only once the handshake has been seen idle, so a refused
-request is never carried out after the reset. Whatever it did before the
-reset is undone by the reset itself, since the registers return to their
-reset values, every channel stops and the SRAM contents become
-undefined.
+request. A request whose crossing has begun when
+the core enters reset is answered with status 1 once the core has left
+reset, and it is not carried out after the reset. Whatever it did before the reset is undone
+by the reset itself, since the registers return to their reset values,
+every channel stops and the SRAM contents become undefined. A request
+whose crossing begins after the core has left reset is served as
+usual.
 
 A response waits for a cycle with no input beat and then goes out as
 four beats. It carries the node's own number and echoes the address. A

@@ -36,13 +36,11 @@ per sample, at which every rule of the specification still holds.
 ======
 
 The tests, what each checks and the review rows that each covers are
-listed below. Six runs hold more than one test:
+listed below. Seven runs hold more than one test:
 ``+test=update_read+flush_meet``, ``+test=pullin+pullin_carrier``,
 ``+test=codeload+mbist_records``, ``+test=ring+mbist_request``,
-``+test=mbist+mbist_meet+mbist_abort`` and ``+test=epochs+pullin_phase``.
-The test ``reset_request`` fails on the current RTL (section 7) and
-stays out of the run lists of both design descriptions as a listed miss.
-It runs when it is named (``+test=reset_request``).
+``+test=mbist+mbist_meet+mbist_abort``, ``+test=resets+reset_request``
+and ``+test=epochs+pullin_phase``.
 
 ==================  ==========================================================  ==================
 Test                Checks                                                      Rows
@@ -444,16 +442,12 @@ took 21.0 s. ``mbist_request`` passes at every offset from -20.5 to
 simulator has not run the current RTL, nor the tests ``mbist_records``,
 ``reset_request`` and ``pullin_phase``.
 
-``reset_request`` is a listed miss. Run alone in Verilator
-(``+test=reset_request``), every GAINS and BUMPJUMP trial passes, 33 of
-64 of each being refused. A START refused with ``rst_n`` falling 10 or
-11 cycles after its first beat and held low for 3 cycles leaves channel
-0 enabled after the reset, where the specification (section 8) disables
-every channel::
+``reset_request`` runs chained after ``resets`` in both run lists. In
+the two-state simulator it passes every one of its 192 trials on the
+current RTL. On the RTL before the ring node answered a request that
+met a core reset from the core side alone, it failed at the START
+trials with ``rst_n`` falling 10 and 11 cycles after the first beat and
+held low for 3 cycles, where the START was refused yet left channel 0
+enabled::
 
     23173000 ns  ERROR  reset_request: START refused with rst_n low at 10 for 3 cycles, ENABLE reads 0001 after the reset
-    33013000 ns  ERROR  reset_request: START refused with rst_n low at 11 for 3 cycles, ENABLE reads 0001 after the reset
-
-Chained after ``resets``, only the START at 11 cycles fails. The test
-stays out of the run lists until the RTL refuses such a START with
-nothing done.

@@ -164,8 +164,11 @@ export CAP_MARGIN = 12
 endif
 
 # Setup read 0.01 to 0.76 ns better once routed and extracted than at
-# global routing in the trial runs, so a small miss there still routes.
-export ROUTE_SETUP_LIMIT    = 0.25
+# global routing in the trial runs, and the routed repair keeps a margin,
+# so a small miss there still routes. The limit is 0.35 ns because one
+# flush write path into the accumulator port (u_acc_port.b_din_i) swings
+# from +0.1 to -0.33 ns at global routing with small netlist changes.
+export ROUTE_SETUP_LIMIT    = 0.35
 export ROUTE_HOLD_LIMIT     = 0.05
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/common/pre_detail_route.tcl
 
