@@ -310,6 +310,40 @@ eco-part: $(corr_part_STAMPS)/6_2_eco.done
 eco-top:  $(forth_corr_STAMPS)/6_2_eco.done
 
 # ------------------------------------------------------------------------------
+# Top: delay cells on the routed repair's last hold misses
+# ------------------------------------------------------------------------------
+# The routed repair found no room for hold cells at the top's ring node in
+# the test modes. A scripted stage on its database puts a delay cell in front
+# of each register data pin still below the hold margin in any scene (and a
+# buffer in front of each such output port's buffer), routes them and writes
+# the final views again.
+HOLD_FIX_CELL      = sg13g2_dlygate4sd1_1
+HOLD_FIX_PORT_CELL = sg13g2_buf_1
+
+$(forth_corr_STAMPS)/6_3_hold.stamp: $(forth_corr_STAMPS)/6_2_eco.done FORCE
+	$(call content_stamp,$(forth_corr_RESULTS)/6_2_eco.odb flow/forth_corr/hold_fix.tcl flow/forth_corr/eco.mk \
+	  flow/common/corner_rules.tcl flow/common/stage_report.tcl $(wildcard constraints/forth_corr_*.sdc))
+
+$(forth_corr_STAMPS)/6_3_hold.done: $(forth_corr_STAMPS)/6_3_hold.stamp
+	$(forth_corr_ORFS) CORNERS="slow fast" ECO_SCENES="$(forth_corr_ECO_SCENES)" ECO_HOLD_MARGIN=$(forth_corr_ECO_HOLD_MARGIN) \
+	  ECO_SLOW_CAP=$(SPEF_SCALE.slow) ECO_FAST_CAP=$(SPEF_SCALE.fast) HOLD_FIX_CELL=$(HOLD_FIX_CELL) \
+	  HOLD_FIX_PORT_CELL=$(HOLD_FIX_PORT_CELL) RUN_SCRIPT=$(abspath flow/forth_corr/hold_fix.tcl) RUN_LOG_NAME_STEM=6_3_hold run
+	rm -rf $(forth_corr_DIR)/hold
+	mkdir -p $(forth_corr_DIR)/hold/logs $(forth_corr_DIR)/hold/reports
+	cp $(forth_corr_RESULTS)/6_3_hold.odb $(forth_corr_DIR)/hold/6_1_fill.odb
+	cp $(forth_corr_RESULTS)/6_1_fill.sdc $(forth_corr_DIR)/hold/6_1_fill.sdc
+	cp $(forth_corr_DIR)/reports/6_3_hold_drc.rpt $(forth_corr_DIR)/hold/reports/5_route_drc.rpt
+	$(forth_corr_ORFS) CORNERS="slow fast" RESULTS_DIR=$(abspath $(forth_corr_DIR)/hold) LOG_DIR=$(abspath $(forth_corr_DIR)/hold)/logs \
+	  REPORTS_DIR=$(abspath $(forth_corr_DIR)/hold)/reports do-6_report do-gds
+	cp $(forth_corr_RESULTS)/6_1_fill.sdc $(forth_corr_DIR)/hold/6_final.sdc
+	cp $(addprefix $(forth_corr_DIR)/hold/,$(ECO_FINAL)) $(forth_corr_RESULTS)/
+	cp $(forth_corr_DIR)/hold/reports/6_final_summary.txt $(forth_corr_DIR)/hold/reports/6_final_verdict.txt $(forth_corr_DIR)/reports/
+	touch $@
+
+.PHONY: hold-top
+hold-top: $(forth_corr_STAMPS)/6_3_hold.done
+
+# ------------------------------------------------------------------------------
 # Partition abstract
 # ------------------------------------------------------------------------------
 # The top reads the placed partition as a LEF abstract and a timing view
@@ -513,7 +547,7 @@ SOC_VIEWS    = $(BUILD)/forth_corr/views
 SOC_ABSTRACT = $(SOC_VIEWS)/forth_corr.lef $(foreach c,$(PART_CORNERS),$(SOC_VIEWS)/forth_corr_$(c).lib)
 SOC_SPEF     = $(foreach c,$(PART_CORNERS),$(SOC_VIEWS)/forth_corr_$(c).spef)
 
-$(SOC_ABSTRACT) $(SOC_SPEF) &: $(forth_corr_STAMPS)/6_2_eco.done $(ROUTED_ABSTRACT) flow/common/abstract.tcl \
+$(SOC_ABSTRACT) $(SOC_SPEF) &: $(forth_corr_STAMPS)/6_3_hold.done $(ROUTED_ABSTRACT) flow/common/abstract.tcl \
                               tools/abstract_hooks.tcl
 	rm -rf $(SOC_VIEWS)
 	mkdir -p $(SOC_VIEWS)/logs $(SOC_VIEWS)/reports
@@ -582,7 +616,7 @@ eco-agreement:
 
 .PHONY: signoff layouts
 layouts: abstract-routed-part
-	$(MAKE) --no-print-directory PART_VIEWS=routed eco-top
+	$(MAKE) --no-print-directory PART_VIEWS=routed hold-top
 
 signoff: layouts
 	@failed=""; \
@@ -608,7 +642,8 @@ endef
 
 $(foreach level,corr_part forth_corr,$(eval $(call image_rules,$(level),floorplan,2_4_floorplan_pdn)))
 $(foreach level,corr_part forth_corr,$(eval $(call image_rules,$(level),placed,3_5_place_dp)))
-$(foreach level,corr_part forth_corr,$(eval $(call image_rules,$(level),routed,6_2_eco,6_final)))
+$(eval $(call image_rules,corr_part,routed,6_2_eco,6_final))
+$(eval $(call image_rules,forth_corr,routed,6_3_hold,6_final))
 
 .PHONY: image-routed-part image-routed-top
 image-routed-part: $(BUILD)/corr_part/routed.png
