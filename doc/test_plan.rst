@@ -394,11 +394,36 @@ With ``mbist_abort`` chained to ``mbist`` and ``mbist_meet``, and before
 1 in ``element >= 3'd3``), and the other four survivors of the table
 stayed. The check failed only because the pending row for the draw had
 nothing left under it. Coverage was not run with it. With the current
-RTL and run lists, which hold ``mbist_request``, ``mbist_records`` and
-``pullin_phase``, the same command passed, catching 26 of 30 over all
-modules and 20 of 20 in control logic. The survivors are the four of the
-table other than the element order. The top's mutant check and coverage
-have not run with these run lists. The same mutation applied
+RTL and run lists, which hold ``mbist_request``, ``mbist_records``,
+``reset_request`` and ``pullin_phase``, the whole sign-off runs of
+release 1.2 passed the mutant check at both levels: 26 of 30 over all
+modules and 20 of 20 in control logic at the partition (run 64), 27 of
+30 and 16 of 20 at the top (run 65), with coverage passing at both. The
+partition's survivors are the four of the table other than the element
+order. The top's seven survivors in run 65 are listed below. Two of
+them undo part of this release's RTL changes where no test looks, so the
+tests need to reach every partition: ``reset_request`` sends its START
+to partition 0 alone, and ``mbist_records`` loses its record at
+partition 3 alone.
+
+=========================================================  ==================================================
+Mutant at the top (run 65)                                 Why no run fails
+=========================================================  ==================================================
+``req_sync_fill[1] && !req_clk`` stuck at 1 in             ``reset_request`` exercises the ring nodes of the
+``u_part2.u_ring_node.req_seen_low``                       top and of partition 0 only
+``record_cut`` stuck at 0 in ``record_load`` of front      ``mbist_records`` makes a record finish into a
+end 1                                                      full holding register at front end 3 only
+``sideband_sum[25]`` stuck at 0 in the sideband shift of   no run drives a sideband sum to bit 25 at front
+front end 0                                                end 0
+``~bist_we`` stuck at 1 at ``A_BIST_REN`` of a code SRAM   the 1P wrapper case of the table above
+``retire & ~tail_valid`` stuck at 1 in ``push_tail`` of    not read
+NCO port 2
+``update_event`` decode stuck at 1 in partition 2's        not read
+``correction_valid``
+``framed`` stuck at 1 in partition 2's ring node           not read
+=========================================================  ==================================================
+
+The same mutation applied
 to a copy of the engine by ``tests/cases/mbist_element_order.sed`` makes
 ``+test=mbist_abort`` fail at its first read, and the run passes on the
 RTL as it is::
@@ -428,19 +453,18 @@ leaves out, are the only check of that rule.
 7 Status
 ========
 
-The six netlist checks ran on the placed netlists of both levels and
-passed, and each partition check failed on its bad netlist as it must.
-They have not run on routed netlists, since no level is routed yet. The
-floorplan and scan target check runs in CI. The other scripts of
-section 4 have not run. Results are kept with the run records.
+The scripts of section 4 run on the routed layouts in ``make signoff``,
+and their results on release 1.2 are given in the record "Release 1.2".
+On that build ``make hierarchy-cases`` ran too, and each hierarchy
+script failed on its bad input as it must. The floorplan and scan
+target check runs in CI.
 
-All twelve runs of both run lists pass on the current RTL.
-``signoff run signoff/forth_corr.toml --only design,bench -j 4`` took
-15.9 s of simulation, and the same run of ``signoff/corr_part.toml``
-took 21.0 s. ``mbist_request`` passes at every offset from -20.5 to
--13.5 periods, so review row SP-6 is covered by a passing run. The four-state
-simulator has not run the current RTL, nor the tests ``mbist_records``,
-``reset_request`` and ``pullin_phase``.
+All twelve runs of both run lists pass on the current RTL, in the whole
+sign-off runs of release 1.2 and in CI. ``mbist_request`` passes at
+every offset from -20.5 to -13.5 periods, so review row SP-6 is covered
+by a passing run. The project's four-state simulator has not run the
+bench on the current RTL, so ``mbist_records``, ``reset_request`` and
+``pullin_phase`` have run in two-state simulation only.
 
 ``reset_request`` runs chained after ``resets`` in both run lists. In
 the two-state simulator it passes every one of its 192 trials on the

@@ -71,6 +71,16 @@ No.  Layout                          Scan mW   Work mW   Virus mW  VDD mV  VSS m
      earlier, long leaves split;                                                   margin (26, 465 um) and the north
      sign-off setup +0.115 ns,                                                     clock roots at the strip's middle
      hold +0.022 ns)                                                               (2064, 1387 um)
+12   corr_part, release 1.2          17.05     33.70     33.70     2.50    2.30    VDD at the flush clock branch and the
+     (RTL changes of release 1.2;                                                  flush adders in the east column (969,
+     sign-off setup +0.237 ns,                                                     427 um and 900, 374 um), VSS at load
+     hold +0.061 ns)                                                               buffers beside the accumulator (722,
+                                                                                   461 um)
+13   forth_corr, release 1.2         117.04    147.59    147.59    6.07    6.28    the TAP tree buffer in the east margin
+     (hold-fix stage on the                                                        (4095, 964 um) and the partitions'
+     routed repair; sign-off                                                       centres, then the north clock roots
+     setup +0.230 ns, hold                                                      at the strip's middle (2076, 1388 um)
+     +0.042 ns)
 ===  ==============================  ========  ========  ========  ======  ======  ========================================
 
 The top's rows count each partition at its own workload power. The first
@@ -96,7 +106,12 @@ fifth pass (early branches grouped by place) left the drop within
 0.04 mV of row 7, and sign-off setup rose from -0.158 ns to +0.464 ns
 and hold from +0.024 ns to +0.069 ns, so timing is no worse. Level by
 level the drops are 2.30 and 6.39 mV at most, 8.69 mV together against
-24 mV. Rows 10 and 11 are release 1.1 (record "Release 1.1"). The top's
+24 mV. Rows 12 and 13 are release 1.2 (record "Release 1.2", runs 64
+and 65), whose RTL changes and new placement moved the partition's VDD
+hot spot to the flush logic and raised its drop by 0.20 mV, while the
+top's drop fell by 0.12 mV on VDD and 0.13 mV on VSS. Together the
+levels read 8.57 mV on VDD and 8.58 mV on VSS against 24 mV. Rows 10 and
+11 are release 1.1 (record "Release 1.1"). The top's
 clock change adds 213 branch buffers beside the gates along the strip,
 7 feed buffers, 3 delay buffers and 91 buffers of split clock leaves,
 and moved no hot spot: the worst drop rose by 0.02 mV on each net, and the north clock
@@ -237,10 +252,10 @@ partition's current over its pins was not established.
 4 Drop maps
 ===========
 
-The drop maps of the released layouts (rows 8 and 9 of the table in
-section 1) are kept in ``doc/images``. ``make ir-pictures``
-(``scripts/ir_pictures.sh``) wrote them from the clean build of record
-"Fifth pass" (commit ``eea9a93``) and reduced them to 16 colours.
+The drop maps of the released layouts (rows 12 and 13 of the table in
+section 1) are kept in ``doc/images``. ``scripts/ir_pictures.sh`` wrote
+them from the maps of ``make virus-checks`` on the build of release 1.2
+(record "Release 1.2") and reduced them to 16 colours.
 Each pixel is a bin of about 8 um and shows the worst drop
 of the instance pins in it, from blue at no drop through green and yellow
 to red at the net's worst drop, so colours compare only within one map.
@@ -255,10 +270,10 @@ The files are listed below.
 ==========================  ==========  ====  ============  ======================
 File                        Level       Net   Red at (mV)   Run (section 1)
 ==========================  ==========  ====  ============  ======================
-``corr_part_VDD_ir.png``    corr_part   VDD   2.30          8, release 1.0 layout
-``corr_part_VSS_ir.png``    corr_part   VSS   2.27          8, release 1.0 layout
-``forth_corr_VDD_ir.png``   forth_corr  VDD   6.17          9, release 1.0 layout
-``forth_corr_VSS_ir.png``   forth_corr  VSS   6.39          9, release 1.0 layout
+``corr_part_VDD_ir.png``    corr_part   VDD   2.50          12, release 1.2 layout
+``corr_part_VSS_ir.png``    corr_part   VSS   2.30          12, release 1.2 layout
+``forth_corr_VDD_ir.png``   forth_corr  VDD   6.07          13, release 1.2 layout
+``forth_corr_VSS_ir.png``   forth_corr  VSS   6.28          13, release 1.2 layout
 ==========================  ==========  ====  ============  ======================
 
 .. image:: ../doc/images/corr_part_VDD_ir.png

@@ -105,6 +105,23 @@ No.  Run                          Stage reached         WNS      TNS     Hold   
 54   corr_part, release 1.1       release sign-off      +0.296   0.000   +0.041  0         0      401,840     Release 1.1
 55   forth_corr, release 1.1      release sign-off,     --       --      --      0         --     --          Release 1.1
                                   DRC unfinished
+56   corr_part, first three RTL   sign-off less         +0.262   --      +0.039  0         0      400,195     Release 1.2
+     changes (``41704d4``)        function checks
+57   forth_corr, first three RTL  sign-off less         +0.277   --      +0.038  0         0      1,010,225   Release 1.2
+     changes (``41704d4``)        function checks
+58   forth_corr, repair margins   ECO                   +0.204   --      +0.061  0         --     --          Release 1.2
+     0.20 and 0.06
+59   corr_part, second ring node  global route (stop)   -0.325   -0.462  +0.086  0         --     --          Release 1.2
+     change (``9c85893``)
+60   corr_part, routes from       ECO                   +0.171   --      +0.099  0         --     --          Release 1.2
+     -0.35 ns
+61   forth_corr, hold at global   global route (stop)   +0.493   --      -0.135  0         --     --          Release 1.2
+     route
+62   forth_corr, routes from a    ECO                   +0.249   --      -0.046  0         --     --          Release 1.2
+     hold miss of 0.15 ns
+63   forth_corr, hold-fix stage   hold fix              +0.240   --      +0.033  0         --     --          Release 1.2
+64   corr_part, release 1.2       whole sign-off        +0.237   0.000   +0.061  0         0      393,208     Release 1.2
+65   forth_corr, release 1.2      whole sign-off        +0.230   0.000   +0.042  0         0      1,020,368   Release 1.2
 ===  ===========================  ====================  =======  ======  ======  ========  =====  ==========  =============================
 
 From run 5 on, hold is the worse of the slow and fast corners, and runs
@@ -147,4 +164,10 @@ whole runs on the release clone, with the kit's main DRC deck's count
 again before run 53), and runs 54 and 55 the release runs. Run 55 has
 no verdict: its slack check passed, and its DRC deck was still running
 when the release was landed.
+Runs 56 and 57 give sign-off's figures from runs that left out the
+function group (power and IR drop failed, since the reference model
+still had the old phasors), runs 58 to 63 the flow's own figures (run 62:
+its worst test-mode hold, which the hold-fix stage of run 63 mends), and
+runs 64 and 65 are the whole runs of release 1.2 with the kit's DRC
+deck's count.
 

@@ -3,33 +3,33 @@ corr_part,bench_channel_samples_per_kcycle,16000
 corr_part,bench_epoch_update_cycles,31
 corr_part,bench_virus_from_ns,217766
 corr_part,bench_virus_to_ns,374438
-corr_part,cell_area_um2,401841
+corr_part,cell_area_um2,393208
 corr_part,core_area_um2,1.24186e+06
 corr_part,die_area_um2,1.2764e+06
-corr_part,excepted_endpoints,1476
+corr_part,excepted_endpoints,1448
 corr_part,exceptions,35
-corr_part,hold_slack_ns,0.040878
+corr_part,hold_slack_ns,0.061431
 corr_part,max_delays_ns,8.5
 corr_part,period_ns,8.5
-corr_part,power_mw,38.9122
-corr_part,setup_slack_ns,0.295694
-corr_part,synth_cells,18707
-corr_part,timed_endpoints,31533
-corr_part,wire_length_um,2.01577e+06
+corr_part,power_mw,38.0548
+corr_part,setup_slack_ns,0.237192
+corr_part,synth_cells,18790
+corr_part,timed_endpoints,31544
+corr_part,wire_length_um,1.92723e+06
 forth_corr,bench_channel_samples_per_kcycle,16000
 forth_corr,bench_epoch_update_cycles,31
 forth_corr,bench_virus_from_ns,217766
 forth_corr,bench_virus_to_ns,374438
-forth_corr,cell_area_um2,1.00201e+06
+forth_corr,cell_area_um2,1.02037e+06
 forth_corr,core_area_um2,7.65477e+06
 forth_corr,die_area_um2,7.7458e+06
-forth_corr,excepted_endpoints,552
+forth_corr,excepted_endpoints,548
 forth_corr,exceptions,35
-forth_corr,hold_slack_ns,0.021706
+forth_corr,hold_slack_ns,0.041868
 forth_corr,max_delays_ns,8.5
 forth_corr,period_ns,8.5
-forth_corr,power_mw,171.715
-forth_corr,setup_slack_ns,0.115468
-forth_corr,synth_cells,29219
+forth_corr,power_mw,168.689
+forth_corr,setup_slack_ns,0.229738
+forth_corr,synth_cells,29241
 forth_corr,timed_endpoints,97916
-forth_corr,wire_length_um,4.77754e+06
+forth_corr,wire_length_um,4.84375e+06

@@ -9,57 +9,59 @@ protocols are in `doc/interface.rst`.
 
 ![Routed top level, supply straps hidden](doc/images/forth_corr_routed.png)
 
-Releases are named by commit. Release 1.1 is the layout built at commit `cda37f1`; the commits after it change
-only the records, the documents, the committed pictures, `runs/signoff.csv` and `signoff/pending`. Release 1.0 is
-commit `dbbc96e`, whose layout was built at commit `eea9a93`. **The design is not signed off**, because one of the
-project's own checks misses its target: the clock window across the hierarchy is 0.832 ns on release 1.1 against
-0.7 ns, after five passes (2.045, 1.684, 1.651, 1.167 and 0.772 ns on this pass's best build). It is listed in
-`signoff/pending`. Every other check of the project passes. Release 1.1 builds every gated branch of the top's
-clock tree to one target arrival and feeds the latest gates from earlier in the tree; what is left is the free
-tree, whose routed arrivals came 0.5 ns after the estimate on which the clock stage judges it, and the north dump
-registers at the window's start (record "Release 1.1", section 2). Both levels give SIGNOFF PASS in their whole
-sign-off runs (runs 51 and 53). The release run of `corr_part` (`signoff run signoff/corr_part.toml --release`,
-run 54) gave SIGNOFF PASS. The release run of `forth_corr` (run 55) had passed its 26 other checks when release
-1.1 was landed, while the kit's main DRC deck was still running after an hour, so it has no verdict; the top's
-whole run 53 passed that deck on the same GDS. Review row SP-6 is open (a partition request in the cycle of the memory BIST start or the next is
-served), and its test `+test=mbist_request` is a listed miss kept out of the run lists (test plan, section 6).
+Releases are named by commit. Release 1.2 is the layout built at commit `da2c429`; the commits after it change
+only the records, the documents, the committed pictures, `runs/signoff.csv` and `signoff/pending`. Release 1.1 is
+commit `a6cf4aa` (layout built at `cda37f1`) and release 1.0 commit `dbbc96e`. Release 1.2 carries four RTL
+changes, each with a bench test that fails before it and passes after it (record "Release 1.2"): a record that
+finishes at a front end into a full holding register during a memory BIST run is cut instead of lost
+(`mbist_records`), a partition request in the cycle of the BIST start or the next is refused (review row SP-6,
+`mbist_request`), a request that met a short core reset is answered with status 1 and not carried out after the
+reset (`reset_request`), and the sideband phasors sit at -45 + 90u degrees so that sideband pull-in holds the
+carrier on the full-BOC prompt (`pullin_phase`). All twelve runs of each run list pass.
 
-Release 1.1 was built in one clone with an empty build folder, but not by a single `make signoff`: the partition's
-layout and whole run come from `make signoff` at commit `4461057`, the top was rebuilt at commit `3501339` and its
-routed repair redone at `cda37f1` with the partition's repair held by `make -o` (record "Release 1.1" gives each
-step). A `make signoff` at `cda37f1` from an empty build folder has not been run. The routed repair of both levels
-now extracts each corner as sign-off does; its slack against sign-off's, endpoint by endpoint, is given by `make
-eco-agreement`.
+**The design is not signed off**, because one of the project's own checks misses its target: the clock window
+across the hierarchy is 0.769 ns on release 1.2 against 0.7 ns, and the north output registers reach 3.246 ns
+against 3.2 ns (`make clock-insertion`). An intermediate build of the same pass met both (0.672 ns), so the
+window moves with each placement of the partition, whose own registers now spread over 0.407 ns (0.256 ns on that
+build). It is listed in `signoff/pending`. Every other check of the project passes, and both levels give
+SIGNOFF PASS in their whole sign-off runs (runs 64 and 65). Seven mutants survive the top's run (27 of 30 and 16 of
+20 caught, above the bars), two of them in this release's changes at partitions that the new tests do not reach;
+they are listed in the test plan (section 6).
 
-The release runs leave out the kit's extra DRC rules at both levels, since each has over 10,000 cells. The
-partition's whole runs ran them and passed every extra deck. At the top, a whole run with the extra rules on the
-release 1.0 layout was stopped after 1 h 52 min: the main, front-end and well decks and extra decks 1 and 2 had
-passed, while extra decks 0 and 4 were still running after 1 h 36 min and 1 h 21 min, and 3 and 5 after about
-10 minutes (record "Release 1.1", section 5). Those four decks have not run to their end on any top layout.
+Release 1.2 was built by `make layouts THREADS=8` in one build folder that started empty, brought up commit by
+commit as the record gives. Every stage of both levels ran again after the last change of its settings, and the
+stages are repeatable on pinned threads, so the layout should equal what `make layouts` gives from an empty folder at
+`da2c429`; that single build has not been run. The top's last stage is a scripted
+hold fix on the routed repair's database (`flow/forth_corr/hold_fix.tcl`), which put 66 delay cells and buffers
+on test-mode hold misses at the top's ring node that the repair left. No script of an earlier ECO or metal change
+is kept outside the flow: every change of this release was made by a new layout.
+
+The whole runs of both levels leave out the kit's extra DRC rules at the top, since it has over 10,000 cells (the
+partition's whole run passes every extra deck). On release 1.0's layout the top's extra decks 1 and 2 passed,
+while decks 0, 3, 4 and 5 have not run to their end on any top layout.
 
 ## Targets and results
 
-Figures come from the runs named in the table (records in `runs/`). Runs 51 and 53 are the whole sign-off runs of
-release 1.1 and runs 54 and 55 its release runs, the second without a verdict (record "Release 1.1"); `runs/signoff.csv` holds the figures of runs
-51 and 53 (`signoff run ... --record`), against which the release runs compared theirs. The project's checks ran on
-the same build.
+Figures come from the runs named in the table (records in `runs/`). Runs 64 and 65 are the whole sign-off runs of
+release 1.2 (record "Release 1.2"); `runs/signoff.csv` holds their figures (`signoff run ... --record`). The
+project's checks ran on the same build.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV | closed in every mode | partition +0.296 ns, top +0.115 ns (sign-off); flat +0.214 ns | runs 51, 53, 54; `make flat-timing` |
-| Hold, slow and fast | closed in every mode | partition +0.041 ns, top +0.022 ns (sign-off); flat +0.031 ns | runs 51, 53, 54; `make flat-timing` |
-| Core clock insertion delay | at most 5.1 ns | 3.825 ns at most (flat, slow); north output registers 3.196 ns (at most 3.2) | run 53, `make clock-insertion` |
-| Skew across the hierarchy | at most 0.7 ns | 0.832 ns (missed, open) | run 53, `make clock-insertion` |
-| Partition utilization | 52% | 53.6% routed (band 50 to 54%) | run 51, `make layout-figures` |
-| Outline | top 2.2:1, partitions 1.3:1 | 2.204:1 (4131.36 x 1874.88 um), 1.302:1 (990.24 x 1288.98 um) | run 53, `make layout-figures` |
-| Channels between partitions | at most 25 um | 24.96 um | run 53, `make layout-figures` |
-| Layers | partition signals Metal1 to Metal5, top to TopMetal1 | partition routed on Metal2 to Metal5, grid on Metal5 and TopMetal1; top signals to TopMetal1, TopMetal2 for power | runs 51, 53 |
-| DRC and LVS | clean, no waiver | partition clean with every deck of the kit; top clean with the main, front-end and well decks (extra decks 1 and 2 clean on release 1.0's layout, the others unfinished, see above); LVS clean at both levels | runs 51, 53, 54 |
-| Static IR drop at 1.25 x virus power | at most 24 mV (12 mV per level) | partition 2.30 mV VDD, 2.27 mV VSS; top 6.19 mV VDD, 6.41 mV VSS | runs 51, 53, IR record rows 10 and 11 |
-| Throughput | 16,000 channel-samples per 1000 cycles | 16,000 | bench `+test=workload`, runs 51, 53 |
-| Epoch update latency | at most 100 cycles | 31 cycles | bench `+test=epoch_latency`, runs 51, 53 |
-| Scan shift and memory BIST in simulation on the final netlists | pass | pass on the routed netlists of both levels and of the whole block (20 chains, 17 SRAMs) | `make routed-sim-checks` on release 1.1 |
-| Cells (estimate) | about 82,000 | 104,076 standard cells after synthesis (partition 18,707, top's own logic 29,248) | `make cell-counts` |
+| Setup, slow corner, 5% OCV | closed in every mode | partition +0.237 ns, top +0.230 ns (sign-off); flat +0.246 ns | runs 64, 65; `make flat-timing` |
+| Hold, slow and fast | closed in every mode | partition +0.061 ns, top +0.042 ns (sign-off); flat +0.029 ns | runs 64, 65; `make flat-timing` |
+| Core clock insertion delay | at most 5.1 ns | 3.630 ns at most (flat, slow); north output registers 3.246 ns (at most 3.2, missed, open) | run 65, `make clock-insertion` |
+| Skew across the hierarchy | at most 0.7 ns | 0.769 ns (missed, open) | run 65, `make clock-insertion` |
+| Partition utilization | 52% | 52.5% routed (band 50 to 54%) | run 64, `make layout-figures` |
+| Outline | top 2.2:1, partitions 1.3:1 | 2.204:1 (4131.36 x 1874.88 um), 1.302:1 (990.24 x 1288.98 um) | run 65, `make layout-figures` |
+| Channels between partitions | at most 25 um | 24.96 um | run 65, `make layout-figures` |
+| Layers | partition signals Metal1 to Metal5, top to TopMetal1 | partition routed on Metal2 to Metal5, grid on Metal5 and TopMetal1; top signals to TopMetal1, TopMetal2 for power | runs 64, 65 |
+| DRC and LVS | clean, no waiver | partition clean with every deck of the kit; top clean with the main, front-end and well decks (extra decks 1 and 2 clean on release 1.0's layout, the others unfinished, see above); LVS clean at both levels | runs 64, 65 |
+| Static IR drop at 1.25 x virus power | at most 24 mV (12 mV per level) | partition 2.50 mV VDD, 2.30 mV VSS; top 6.07 mV VDD, 6.28 mV VSS | `make virus-checks`, IR record rows 12 and 13; sign-off's own IR check passes in runs 64, 65 |
+| Throughput | 16,000 channel-samples per 1000 cycles | 16,000 | bench `+test=workload`, runs 64, 65 |
+| Epoch update latency | at most 100 cycles | 31 cycles | bench `+test=epoch_latency`, runs 64, 65 |
+| Scan shift and memory BIST in simulation on the final netlists | pass | pass on the routed netlists of both levels and of the whole block (20 chains, 17 SRAMs) | `make routed-sim-checks` on release 1.2 |
+| Cells (estimate) | about 82,000 | 104,384 standard cells after synthesis (partition 18,790, top's own logic 29,224) | `make cell-counts` |
 
 ## Building and checking
 
@@ -79,7 +81,8 @@ partition against the RTL, `signoff run --early` on both levels, and `signoff ru
 lock,design,bench,coverage,mutants` on both levels.
 
 Other targets: `make place-part`, `make abstract-part`, `make place-top`, `make final-part` and `make final-top`
-(clock tree, routing, fill and GDS), `make eco-part` and `make eco-top` (the routed repair in every mode),
+(clock tree, routing, fill and GDS), `make eco-part` and `make eco-top` (the routed repair in every mode), `make hold-top` (the top's delay cells
+on the repair's last hold misses),
 `make abstract-routed-part` (the partition's routed views), `make layouts` (both levels to GDS, ECOs included),
 `make handoff` (GDS, LEF, Liberty, netlists, SPEF at each corner, SDC of every mode, virus activity and IR maps
 of both levels in `build/handoff`, with the timing model check), `make timing-model-check` and
@@ -92,7 +95,9 @@ start from X and memory BIST on the placed or routed netlists), `make clock-inse
 eco-agreement` (the routed repair's slack against the last sign-off run's), `make virus-checks`
 (virus power and IR drop at 1.25 times the larger virus), `make cell-counts` (cells, registers and area of both
 synthesized netlists by RTL unit, after a cut netlist that must fail), `make images`, `make pictures` (the committed PNGs,
-reduced to 32 colours), `make clean`. The routed top reads the routed partition views with `PART_VIEWS=routed`.
+reduced to 32 colours), `make clean`. The routed top reads the routed partition views with `PART_VIEWS=routed`. Any target that reaches the
+top's synthesis or stages (`cell-counts`, `images`, `place-top` and so on) rebuilds them in place from the views it
+is given, so after a routed build it must be given `PART_VIEWS=routed` too.
 `make signoff` rebuilds both levels to GDS and runs the sign-off command whole on each, one after the other, and
 the project's scripts. Results go to `build/`, which is never committed.
 
