@@ -142,10 +142,15 @@ Power, mW                       38.91         38.05         --            168.69
 Mutants caught, all / control   26/30, 20/20  26/30, 20/20  --            27/30, 16/20
 ==============================  ============  ============  ============  ============
 
-The verdict lines of the two runs::
+The release runs (``signoff run ... --release``, runs 66 and 67), which
+leave out the kit's extra DRC rules at both levels and compare their
+figures with those that runs 64 and 65 recorded, followed on the same
+build. The verdict lines of the four runs::
 
     SIGNOFF PASS corr_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS forth_corr: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS corr_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS forth_corr: 31 passed; not applicable: frozen, rebuilt, faults
 
 The project's checks ran on the same build. Flat timing passes in every
 mode (setup +0.246 ns at slow, hold +0.029 ns at fast in the test
@@ -192,9 +197,6 @@ change moved. The north output registers' latest arrival rose from
 * The routed repair finds no room for hold cells at the top's ring node
   in the test modes. The hold-fix stage mends what it leaves, and the
   cause (the cells' surroundings at the ring node) was not traced.
-* The release runs of both levels (``--release``) were started on this
-  build after the whole runs, and their results are given in section 4
-  where they finished.
 * Seven mutants survive the top's mutant check (test plan, section 6).
   Two of them undo part of this release's changes where the new tests
   do not look: ``reset_request`` drives the ring nodes of the top and

@@ -122,6 +122,8 @@ No.  Run                          Stage reached         WNS      TNS     Hold   
 63   forth_corr, hold-fix stage   hold fix              +0.240   --      +0.033  0         --     --          Release 1.2
 64   corr_part, release 1.2       whole sign-off        +0.237   0.000   +0.061  0         0      393,208     Release 1.2
 65   forth_corr, release 1.2      whole sign-off        +0.230   0.000   +0.042  0         0      1,020,368   Release 1.2
+66   corr_part, release 1.2       release sign-off      +0.237   0.000   +0.061  0         0      393,208     Release 1.2
+67   forth_corr, release 1.2      release sign-off      +0.230   0.000   +0.042  0         0      1,020,368   Release 1.2
 ===  ===========================  ====================  =======  ======  ======  ========  =====  ==========  =============================
 
 From run 5 on, hold is the worse of the slow and fast corners, and runs
@@ -168,6 +170,6 @@ Runs 56 and 57 give sign-off's figures from runs that left out the
 function group (power and IR drop failed, since the reference model
 still had the old phasors), runs 58 to 63 the flow's own figures (run 62:
 its worst test-mode hold, which the hold-fix stage of run 63 mends), and
-runs 64 and 65 are the whole runs of release 1.2 with the kit's DRC
-deck's count.
+runs 64 and 65 are the whole runs of release 1.2 and runs 66 and 67
+its release runs, with the kit's DRC deck's count.
 

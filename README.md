@@ -24,7 +24,8 @@ across the hierarchy is 0.769 ns on release 1.2 against 0.7 ns, and the north ou
 against 3.2 ns (`make clock-insertion`). An intermediate build of the same pass met both (0.672 ns), so the
 window moves with each placement of the partition, whose own registers now spread over 0.407 ns (0.256 ns on that
 build). It is listed in `signoff/pending`. Every other check of the project passes, and both levels give
-SIGNOFF PASS in their whole sign-off runs (runs 64 and 65). Seven mutants survive the top's run (27 of 30 and 16 of
+SIGNOFF PASS in their whole sign-off runs (runs 64 and 65) and in their release runs (`signoff run ...
+--release`, runs 66 and 67). Seven mutants survive the top's run (27 of 30 and 16 of
 20 caught, above the bars), two of them in this release's changes at partitions that the new tests do not reach;
 they are listed in the test plan (section 6).
 
@@ -43,8 +44,9 @@ while decks 0, 3, 4 and 5 have not run to their end on any top layout.
 ## Targets and results
 
 Figures come from the runs named in the table (records in `runs/`). Runs 64 and 65 are the whole sign-off runs of
-release 1.2 (record "Release 1.2"); `runs/signoff.csv` holds their figures (`signoff run ... --record`). The
-project's checks ran on the same build.
+release 1.2 and runs 66 and 67 its release runs (record "Release 1.2"); `runs/signoff.csv` holds the figures of runs
+64 and 65 (`signoff run ... --record`), against which the release runs compared theirs. The project's checks ran on
+the same build.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
