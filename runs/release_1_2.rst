@@ -49,8 +49,9 @@ content, so no later stage changed. The partition's whole sign-off
 (run 64) came from ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on
 the build of ``2c7c18b``, whose partition is that of ``da2c429``. The
 top's whole run (run 65, ``signoff run signoff/forth_corr.toml -j 8
---record``) and the project's checks, in the order of ``make signoff``,
-followed on the build of ``da2c429``.
+--record``) followed on the build of ``da2c429``. The project's checks
+of ``make signoff`` ran on that build beside run 65, and ``make
+eco-agreement``, which reads the run's timing, after it.
 
 
 1 Layout steps
