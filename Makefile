@@ -310,13 +310,15 @@ eco-part: $(corr_part_STAMPS)/6_2_eco.done
 eco-top:  $(forth_corr_STAMPS)/6_2_eco.done
 
 # ------------------------------------------------------------------------------
-# Top: delay cells on the routed repair's last hold misses
+# Top: north output clock trim and delay cells on the last hold misses
 # ------------------------------------------------------------------------------
-# The routed repair found no room for hold cells at the top's ring node in
-# the test modes. A scripted stage on its database puts a delay cell in front
-# of each register data pin still below the hold margin in any scene (and a
-# buffer in front of each such output port's buffer), routes them and writes
-# the final views again.
+# A scripted stage on the routed repair's database first takes out early
+# clock delay buffers in front of north output registers that came out later
+# than the port budget allows. The routed repair found no room for hold
+# cells at the top's ring node in the test modes: the stage then puts a
+# delay cell in front of each register data pin still below the hold margin
+# in any scene (and a buffer in front of each such output port's buffer),
+# routes the changes and writes the final views again.
 HOLD_FIX_CELL      = sg13g2_dlygate4sd1_1
 HOLD_FIX_PORT_CELL = sg13g2_buf_1
 
@@ -327,7 +329,9 @@ $(forth_corr_STAMPS)/6_3_hold.stamp: $(forth_corr_STAMPS)/6_2_eco.done FORCE
 $(forth_corr_STAMPS)/6_3_hold.done: $(forth_corr_STAMPS)/6_3_hold.stamp
 	$(forth_corr_ORFS) CORNERS="slow fast" ECO_SCENES="$(forth_corr_ECO_SCENES)" ECO_HOLD_MARGIN=$(forth_corr_ECO_HOLD_MARGIN) \
 	  ECO_SLOW_CAP=$(SPEF_SCALE.slow) ECO_FAST_CAP=$(SPEF_SCALE.fast) HOLD_FIX_CELL=$(HOLD_FIX_CELL) \
-	  HOLD_FIX_PORT_CELL=$(HOLD_FIX_PORT_CELL) RUN_SCRIPT=$(abspath flow/forth_corr/hold_fix.tcl) RUN_LOG_NAME_STEM=6_3_hold run
+	  HOLD_FIX_PORT_CELL=$(HOLD_FIX_PORT_CELL) NORTH_CLOCK_TARGET=$(forth_corr_NORTH_CLOCK_TARGET) \
+	  NORTH_CLOCK_FLOOR=$(forth_corr_NORTH_CLOCK_FLOOR) NORTH_CLOCK_DELAY_PATTERN='$(forth_corr_NORTH_CLOCK_DELAY_PATTERN)' \
+	  RUN_SCRIPT=$(abspath flow/forth_corr/hold_fix.tcl) RUN_LOG_NAME_STEM=6_3_hold run
 	rm -rf $(forth_corr_DIR)/hold
 	mkdir -p $(forth_corr_DIR)/hold/logs $(forth_corr_DIR)/hold/reports
 	cp $(forth_corr_RESULTS)/6_3_hold.odb $(forth_corr_DIR)/hold/6_1_fill.odb

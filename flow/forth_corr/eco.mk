@@ -25,3 +25,13 @@ forth_corr_ECO_LOAD_MARGIN = 15
 # buffer of their own (long clock leaves)
 forth_corr_ECO_CLOCK_LEAF_REACH  = 150
 forth_corr_ECO_CLOCK_LEAF_BUFFER = sg13g2_buf_8
+
+# North output registers' clock after routing (hold_fix.tcl): the latest is
+# brought to at most the target, read with slow cells on the nominal
+# extraction as make clock-insertion reads it, 0.05 ns inside the 3.2 ns of
+# the north outputs' port budget (interface section 4) for the rerouting of
+# the changed nets, and none before the floor, which keeps them inside the
+# window that the partitions' SRAM clock pins open (2.861 ns on release 1.2).
+forth_corr_NORTH_CLOCK_TARGET        = 3.15
+forth_corr_NORTH_CLOCK_FLOOR         = 2.90
+forth_corr_NORTH_CLOCK_DELAY_PATTERN = early_clock_delay_*

@@ -1,5 +1,6 @@
 # ==============================================================================
-# hold_fix.tcl : delay cells on hold misses left by the routed repair
+# hold_fix.tcl : north output clock trim and delay cells on the hold misses
+#                left by the routed repair
 # ==============================================================================
 
 source [file join [file dirname [info script]] .. common stage_report.tcl]
@@ -41,6 +42,165 @@ proc report_hold { label } {
   foreach scene $scenes {
     puts [format "Hold fix %-7s %-14s hold %7.3f" $label $scene [sta::worst_slack -min -scene $scene]]
   }
+}
+
+# ------------------------------------------------------------------------------
+# North output registers' clock
+# ------------------------------------------------------------------------------
+# The delay buffers in front of the early clock's roots were chosen at the
+# top's placement, on estimated wires (post_cts.tcl, early_clock.tcl). Routed,
+# a cluster can come later than its estimate: on release 1.2 the code_ready
+# register's branch, 2.8 mm west of the dump registers, was clocked 3.246 ns
+# after the clk port at the slow corner, against the 3.2 ns that the north
+# outputs' port budget allows. While the latest north output register lies
+# after NORTH_CLOCK_TARGET, the delay buffer
+# nearest to it on its clock path is taken out, and its loads join its input
+# net. The gain of each removal is the buffer's delay and output wire, read
+# as the arrival at its loads less the arrival at its input; no removal may
+# bring a register of its branch before NORTH_CLOCK_FLOOR. Arrivals are
+# read as make clock-insertion reads them: slow cells on the nominal
+# extraction, whose rules also write the final SPEF. The slow corner's scaled
+# extraction, which the hold fix below uses, read the code_ready register
+# 0.137 ns later than that check on release 1.2 (3.383 against 3.246 ns). The
+# ports, the clock pin and the buffer pins are the early clock's (config.mk).
+proc late_clock_arrival { pin } {
+  with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
+  set head "($::env(CLOCK_ROOT_PORT) ^) r "
+  set at [string first $head $text]
+  if { $at < 0 } { return {} }
+  if { [scan [string range $text [expr { $at + [string length $head] }] end] %f:%f early late] != 2 } {
+    return {}
+  }
+  return $late
+}
+
+proc db_arrival { iterm } {
+  return [late_clock_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+}
+
+proc clock_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } { return $iterm }
+  }
+  return NULL
+}
+
+proc clock_input_net { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } { return [$iterm getNet] }
+  }
+  return NULL
+}
+
+# the register's nearest delay buffer up its clock path, or NULL
+proc nearest_delay { inst } {
+  set net [[$inst findITerm $::env(EARLY_CLOCK_PIN)] getNet]
+  for { set level 0 } { $level < 12 && $net ne "NULL" } { incr level } {
+    set driver [clock_driver $net]
+    if { $driver eq "NULL" } { return NULL }
+    if { [string match $::env(NORTH_CLOCK_DELAY_PATTERN) [[$driver getInst] getName]] } {
+      return [$driver getInst]
+    }
+    set net [clock_input_net [$driver getInst]]
+  }
+  return NULL
+}
+
+# registers below a clock net, through buffers
+proc registers_below { net } {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } { continue }
+    set inst [$iterm getInst]
+    if { [[$iterm getMTerm] getName] eq $::env(EARLY_CLOCK_PIN) } {
+      lappend found $inst
+    } elseif { [$inst findITerm $::env(EARLY_CLOCK_BUFFER_OUT)] ne "NULL" &&
+               [[$inst findITerm $::env(EARLY_CLOCK_BUFFER_OUT)] getNet] ne "NULL" } {
+      lappend found {*}[registers_below [[$inst findITerm $::env(EARLY_CLOCK_BUFFER_OUT)] getNet]]
+    }
+  }
+  return $found
+}
+
+set block [ord::get_db_block]
+extract_parasitics -for_timing -ext_model_file $rules
+
+set north {}
+foreach pin [get_fanin -to [get_ports $::env(EARLY_CLOCK_PORTS)] -startpoints_only -flat] {
+  if { [get_property $pin is_port] } { continue }
+  set inst [$block findInst [get_full_name [get_property $pin instance]]]
+  if { $inst eq "NULL" || [[$inst getMaster] isBlock] } { continue }
+  set arrival [db_arrival [$inst findITerm $::env(EARLY_CLOCK_PIN)]]
+  if { $arrival eq "" } {
+    utl::error FLW 987 "North clock trim: no slow-corner arrival at [$inst getName]."
+  }
+  dict set north [$inst getName] $arrival
+}
+if { [dict size $north] == 0 } {
+  utl::error FLW 988 "North clock trim: no registers drive $::env(EARLY_CLOCK_PORTS)."
+}
+
+set removed 0
+while { 1 } {
+  set latest_name ""
+  set latest -1.0
+  dict for { name arrival } $north {
+    if { $arrival > $latest } { set latest $arrival; set latest_name $name }
+  }
+  puts [format "North clock trim: latest register %s at %.3f ns (target %.3f)" $latest_name $latest $::env(NORTH_CLOCK_TARGET)]
+  if { $latest <= $::env(NORTH_CLOCK_TARGET) } { break }
+
+  set delay [nearest_delay [$block findInst $latest_name]]
+  if { $delay eq "NULL" } {
+    utl::warn FLW 989 "North clock trim: no delay buffer in front of $latest_name; left at $latest ns."
+    break
+  }
+  set in_iterm  [$delay findITerm $::env(EARLY_CLOCK_BUFFER_IN)]
+  set out_iterm [$delay findITerm $::env(EARLY_CLOCK_BUFFER_OUT)]
+  set in_net    [$in_iterm getNet]
+  set out_net   [$out_iterm getNet]
+  set in_at     [db_arrival $in_iterm]
+  set loads {}
+  set gain 0.0
+  foreach iterm [$out_net getITerms] {
+    if { [$iterm isOutputSignal] } { continue }
+    lappend loads $iterm
+    set gain [expr { max($gain, [db_arrival $iterm] - $in_at) }]
+  }
+  set branch [registers_below $out_net]
+  set earliest 1e9
+  foreach inst $branch {
+    if { [dict exists $north [$inst getName]] } {
+      set earliest [expr { min($earliest, [dict get $north [$inst getName]]) }]
+    }
+  }
+  if { $earliest - $gain < $::env(NORTH_CLOCK_FLOOR) } {
+    utl::warn FLW 990 [format "North clock trim: removing [$delay getName] would clock a register at %.3f ns, before %.3f." \
+      [expr { $earliest - $gain }] $::env(NORTH_CLOCK_FLOOR)]
+    break
+  }
+
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  $in_iterm disconnect
+  $out_iterm disconnect
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $out_net
+  if { [$in_net getWire] ne "NULL" } { odb::dbWire_destroy [$in_net getWire] }
+  foreach inst $branch {
+    if { [dict exists $north [$inst getName]] } {
+      dict set north [$inst getName] [expr { [dict get $north [$inst getName]] - $gain }]
+    }
+  }
+  puts [format "North clock trim: removed the delay buffer in front of %d register(s), about %.3f ns earlier" \
+    [llength $branch] $gain]
+  incr removed
+}
+puts "North clock trim: $removed delay buffer(s) removed"
+if { $removed > 0 } {
+  global_connect
 }
 
 # ------------------------------------------------------------------------------
@@ -126,6 +286,12 @@ global_connect
 check_placement -verbose
 
 report_hold after
+extract_parasitics -for_timing -ext_model_file $rules
+set latest 0.0
+foreach name [dict keys $north] {
+  set latest [expr { max($latest, [db_arrival [[$block findInst $name] findITerm $::env(EARLY_CLOCK_PIN)]]) }]
+}
+puts [format "North clock trim: after routing, latest north output register at %.3f ns" $latest]
 extract_parasitics -for_timing -ext_model_file $rules_slow
 foreach scene $scenes {
   puts [format "Hold fix after   %-14s setup %7.3f" $scene [sta::worst_slack -max -scene $scene]]
