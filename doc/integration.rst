@@ -18,7 +18,7 @@ Its function, ports and registers are given in the
 *Forth-CORR interface specification*.
 
 The outline was fixed at RTL freeze (the specification, section 14). The
-layout of release 1.1 (record "Release 1.1", run 53, ``make
+layout of release 1.3 (record "Release 1.3", run 70, ``make
 layout-figures``) has the outline below.
 
 ==========================  ======================  ==========
@@ -79,8 +79,8 @@ taps to the partitions and 12 mV inside a partition. None of it is left
 to the SoC grid, so the SoC's own drop up to the taps adds to the
 block's and must fit the SoC's own budget.
 
-On the layout of release 1.1 the drops of the two levels add up to
-8.7 mV at most. The rest of the 24 mV is margin of the present
+On the layout of release 1.3 the drops of the two levels add up to
+8.6 mV at most. The rest of the 24 mV is margin of the present
 layout only, and the figures are estimates (section 8). They are listed
 below at 1.25 times the virus power, with the rows of the record "Virus
 power and IR drop" that give them.
@@ -88,9 +88,9 @@ power and IR drop" that give them.
 ===========================  ========  ========  =================================
 Level                        VDD mV    VSS mV    Run
 ===========================  ========  ========  =================================
-Top, taps to partitions      6.19      6.41      row 11 (release 1.1)
-Partition, feeds to cells    2.30      2.27      row 10 (release 1.1)
-Sum                          8.49      8.68      both rows
+Top, taps to partitions      6.07      6.28      row 15 (release 1.3)
+Partition, feeds to cells    2.50      2.30      row 14 (release 1.3)
+Sum                          8.57      8.58      both rows
 Limit                        24        24        specification, section 11
 ===========================  ========  ========  =================================
 
@@ -124,25 +124,26 @@ The insertion of ``clk`` from its port to the block's registers at the
 slow corner is budgeted and measured as shown below. The north output
 registers are those of ``dump_*`` and ``code_ready``. The measured
 figures come from the flat insertion script on the routed netlists of
-release 1.1 (record "Release 1.1", run 53, ``make clock-insertion``). The
+release 1.3 (record "Release 1.3", run 70, ``make clock-insertion``). The
 mean arrival over every register and SRAM clock pin of the block is
-3.30 ns there, and the partitions' ``clk`` pins are reached at 1.69 ns.
+3.17 ns there, and the partitions' ``clk`` pins are reached at 1.69 to
+1.73 ns.
 
 =======================================  ==============  =====================
-Registers                                Budget          Release 1.1
+Registers                                Budget          Release 1.3
 =======================================  ==============  =====================
-North output registers                   at most 3.2 ns  2.99 to 3.20 ns
-Partition registers and SRAMs            at most 3.9 ns  3.06 to 3.55 ns
-Every other top register and SRAM        at most 3.9 ns  3.17 to 3.83 ns
-Window, earliest to latest               0.7 ns          0.83 ns (2.99 to
-                                                         3.83 ns), missed
+North output registers                   at most 3.2 ns  2.96 to 3.12 ns
+Partition registers and SRAMs            at most 3.9 ns  2.86 to 3.48 ns
+Every other top register and SRAM        at most 3.9 ns  2.97 to 3.63 ns
+Window, earliest to latest               0.7 ns          0.77 ns (2.86 to
+                                                         3.63 ns), missed
 =======================================  ==============  =====================
 
-The window is missed at its late end by the top's registers without a
-clock gate, and at its early end by the north dump registers (record
-"Release 1.1", section 2). Sign-off's timing of both levels and flat
-timing of the whole block pass in every mode and corner with these
-arrivals (record "Release 1.1", section 3).
+The window is missed at its early end by the partitions' code SRAM clock
+pins and at its late end by work registers of the top's front ends
+(record "Release 1.3", section 2). Sign-off's timing of both levels and
+flat timing of the whole block pass in every mode and corner with these
+arrivals (record "Release 1.3", section 2).
 
 The Liberty views of the block count this insertion into their timing
 arcs at the ``clk`` pin. The layout tool writes them from the routed
@@ -150,7 +151,10 @@ database with propagated clocks and a source latency of 0, one view per
 corner. An SoC timing run with these views therefore sees the latency
 inside every setup, hold and clock-to-output arc. Section 4 gives the
 clock reference of the port budgets. ``make handoff`` ran on the build
-of release 1.1 (record "Release 1.1"), and every step of it succeeded.
+of release 1.3 (record "Release 1.3", section 3). It wrote the top's
+views and the virus activity and drop maps, and stopped at the
+partition's timing model check (section 5.2), so it did not gather the
+views in ``build/handoff``.
 
 3.3 Resets
 ----------
@@ -283,10 +287,15 @@ paths of a port. A larger difference is a fault of the model or of the
 parasitics it was written from, and 10 ps is a fifth of the 50 ps hold
 uncertainty that the level above keeps.
 
-On the routed partition of release 1.1 all 38 figures were within
-1.5 ps (record "Release 1.1"), on that of release 1.0 within 1.4 ps, and
-on that of the third pass within 4 ps
-(record "Partition views against flat timing"). A view with the setup
+On the routed partition of release 1.3, which is release 1.2's layout,
+36 of the 38 figures are within 2.3 ps, and the two setup figures of
+``ring_in_valid`` miss the tolerance: the view reads 13.4 ps (slow) and
+11.9 ps (fast) more slack than flat timing (record "Release 1.3",
+section 3). The port's buffer stands 706 um from its pin on this layout,
+so the view folds a 140 fF wire into its table over the input slew. The
+path has 19.7 ns of slack on the 20 ns ring clock, but the check fails,
+and the partition's views of this release are not delivered as checked.
+A view with the setup
 and hold arcs of ``smp_valid`` swapped
 (``tests/cases/timing_model_swapped.sed``) must fail the check, and
 ``make timing-model-case`` confirms that it does.
@@ -359,16 +368,16 @@ listed below.
 =====================  ======  ===============  ===================================
 Chains                 Count   Registers each   Run
 =====================  ======  ===============  ===================================
-Top, ``scan_in[3:0]``  4       up to 2,526      "Release 1.1", run 53 (10,104
+Top, ``scan_in[3:0]``  4       up to 2,527      "Release 1.3", run 70 (10,104
                                                 in all)
-Partition              16      up to 779        "Release 1.1", run 51 (3,115 in
+Partition              16      up to 779        "Release 1.3", run 69 (3,116 in
                                                 each partition)
 =====================  ======  ===============  ===================================
 
-All 20 chains shift together, so a pattern load takes 2,526 shifts
-(101.0 us at 25 MHz). Scan shift through every chain of the whole block
-(22,564 flops) and of the partition alone passed on the routed netlists
-of release 1.1 (``make routed-sim-checks``, record "Release 1.1"). With
+All 20 chains shift together, so a pattern load takes 2,527 shifts
+(101.1 us at 25 MHz). Scan shift through every chain of the whole block
+(22,568 flops) and of the partition alone passed on the routed netlists
+of release 1.3 (``make routed-sim-checks``, record "Release 1.3"). With
 ``test_mode`` at 1, every clock root is driven from ``jtag_tck`` and the
 resets are held inactive. ``scan_en`` at 1 shifts the chains at up to
 25 MHz, and ``scan_en`` at 0 with one pulse of ``jtag_tck`` captures.
@@ -397,8 +406,8 @@ the host drives it through the TAP as follows.
 
 A core reset aborts the run. A TAP reset does not stop it, and its
 result stays readable. Memory BIST of all 17 SRAMs passed on the routed
-netlists of the whole block and of the partition alone for release 1.1
-(``make routed-sim-checks``, record "Release 1.1").
+netlists of the whole block and of the partition alone for release 1.3
+(``make routed-sim-checks``, record "Release 1.3").
 
 7.3 SRAM contents
 -----------------
@@ -423,21 +432,22 @@ listed below.
 ==========================  ===================  ====================================================
 Figure                      Run                  Basis
 ==========================  ===================  ====================================================
-Top IR drop                 IR record row 9,     Each partition is an abstract whose current is
-                            "Fifth pass" run 42  drawn at one node at its centre. This holds for
-                                                 6.17 and 6.39 mV and for sign-off's 7.16 mV.
-Virus power and IR drops    IR record rows 8     Power at the typical corner (1.2 V, 25 C) only,
-                            and 9                with the typical views of the cells and SRAMs
-                                                 (partition 34.47 mW, top 150.08 mW).
-Top sign-off timing         "Fifth pass", run    The partitions enter through their Liberty timing
-                            42                   model and LEF abstract, so paths into them are
-                                                 estimated (setup +0.464 ns, hold +0.069 ns). The
+Top IR drop                 IR record row 15,    Each partition is an abstract whose current is
+                            "Release 1.3" run    drawn at one node at its centre. This holds for
+                            70                   6.07 and 6.28 mV and for sign-off's 7.03 mV.
+Virus power and IR drops    IR record rows 14    Power at the typical corner (1.2 V, 25 C) only,
+                            and 15               with the typical views of the cells and SRAMs
+                                                 (partition 33.70 mW, top 147.58 mW).
+Top sign-off timing         "Release 1.3", run   The partitions enter through their Liberty timing
+                            70                   model and LEF abstract, so paths into them are
+                                                 estimated (setup +0.201 ns, hold +0.034 ns). The
                                                  flat run of the same layout reads both netlists
-                                                 and gives setup +0.549 ns and hold +0.025 ns.
-Liberty views of the block  "Release 1.0"        A timing model of the routed block, whose arcs
+                                                 and gives setup +0.278 ns and hold +0.020 ns.
+Liberty views of the block  "Release 1.3"        A timing model of the routed block, whose arcs
                             (``make handoff``)   stand in for the netlist. The partition's views
-                                                 read within 1.4 ps of flat timing on 38 port
-                                                 figures; the top's views were not compared.
+                                                 read within 2.3 ps of flat timing on 36 of 38
+                                                 port figures and 13.4 ps on the other two
+                                                 (section 5.2); the top's views were not compared.
 ==========================  ===================  ====================================================
 
 The outline, the pins, the taps, the clock insertion and the flat timing

@@ -79,8 +79,17 @@ No.  Layout                          Scan mW   Work mW   Virus mW  VDD mV  VSS m
 13   forth_corr, release 1.2         117.04    147.59    147.59    6.07    6.28    the TAP tree buffer in the east margin
      (hold-fix stage on the                                                        (4095, 964 um) and the partitions'
      routed repair; sign-off                                                       centres, then the north clock roots
-     setup +0.230 ns, hold                                                      at the strip's middle (2076, 1388 um)
+     setup +0.230 ns, hold                                                         at the strip's middle (2076, 1388 um)
      +0.042 ns)
+14   corr_part, release 1.3          17.05     33.70     33.70     2.50    2.30    the same places as row 12 (the same
+     (layout of release 1.2;                                                       layout)
+     sign-off setup +0.237 ns,
+     hold +0.061 ns)
+15   forth_corr, release 1.3         117.04    147.58    147.58    6.07    6.28    the same places as row 13: the TAP
+     (north clock trim before                                                      tree buffer in the east margin and
+     the hold fix; sign-off                                                        the partitions' centres, then the
+     setup +0.201 ns, hold                                                         north clock roots at the strip's
+     +0.034 ns)                                                                    middle
 ===  ==============================  ========  ========  ========  ======  ======  ========================================
 
 The top's rows count each partition at its own workload power. The first
@@ -110,7 +119,11 @@ level the drops are 2.30 and 6.39 mV at most, 8.69 mV together against
 and 65), whose RTL changes and new placement moved the partition's VDD
 hot spot to the flush logic and raised its drop by 0.20 mV, while the
 top's drop fell by 0.12 mV on VDD and 0.13 mV on VSS. Together the
-levels read 8.57 mV on VDD and 8.58 mV on VSS against 24 mV. Rows 10 and
+levels read 8.57 mV on VDD and 8.58 mV on VSS against 24 mV. Rows 14 and
+15 are release 1.3 (record "Release 1.3", runs 69 and 70), whose
+partition is release 1.2's and whose top lost two clock delay buffers
+and gained four hold cells in its last stage: every drop equals release
+1.2's to 0.01 mV, and the top's virus power fell by 0.01 mW. Rows 10 and
 11 are release 1.1 (record "Release 1.1"). The top's
 clock change adds 213 branch buffers beside the gates along the strip,
 7 feed buffers, 3 delay buffers and 91 buffers of split clock leaves,
@@ -252,10 +265,10 @@ partition's current over its pins was not established.
 4 Drop maps
 ===========
 
-The drop maps of the released layouts (rows 12 and 13 of the table in
+The drop maps of the released layouts (rows 14 and 15 of the table in
 section 1) are kept in ``doc/images``. ``scripts/ir_pictures.sh`` wrote
-them from the maps of ``make virus-checks`` on the build of release 1.2
-(record "Release 1.2") and reduced them to 16 colours.
+them from the maps of ``make virus-checks`` on the build of release 1.3
+(record "Release 1.3") and reduced them to 16 colours.
 Each pixel is a bin of about 8 um and shows the worst drop
 of the instance pins in it, from blue at no drop through green and yellow
 to red at the net's worst drop, so colours compare only within one map.
@@ -270,10 +283,10 @@ The files are listed below.
 ==========================  ==========  ====  ============  ======================
 File                        Level       Net   Red at (mV)   Run (section 1)
 ==========================  ==========  ====  ============  ======================
-``corr_part_VDD_ir.png``    corr_part   VDD   2.50          12, release 1.2 layout
-``corr_part_VSS_ir.png``    corr_part   VSS   2.30          12, release 1.2 layout
-``forth_corr_VDD_ir.png``   forth_corr  VDD   6.07          13, release 1.2 layout
-``forth_corr_VSS_ir.png``   forth_corr  VSS   6.28          13, release 1.2 layout
+``corr_part_VDD_ir.png``    corr_part   VDD   2.50          14, release 1.3 layout
+``corr_part_VSS_ir.png``    corr_part   VSS   2.30          14, release 1.3 layout
+``forth_corr_VDD_ir.png``   forth_corr  VDD   6.07          15, release 1.3 layout
+``forth_corr_VSS_ir.png``   forth_corr  VSS   6.28          15, release 1.3 layout
 ==========================  ==========  ====  ============  ======================
 
 .. image:: ../doc/images/corr_part_VDD_ir.png

@@ -124,6 +124,10 @@ No.  Run                          Stage reached         WNS      TNS     Hold   
 65   forth_corr, release 1.2      whole sign-off        +0.230   0.000   +0.042  0         0      1,020,368   Release 1.2
 66   corr_part, release 1.2       release sign-off      +0.237   0.000   +0.061  0         0      393,208     Release 1.2
 67   forth_corr, release 1.2      release sign-off      +0.230   0.000   +0.042  0         0      1,020,368   Release 1.2
+68   forth_corr, north clock      hold fix              +0.216   --      +0.025  0         --     --          Release 1.3
+     trim and hold fix
+69   corr_part, release 1.3       whole sign-off        +0.237   0.000   +0.061  0         0      393,208     Release 1.3
+70   forth_corr, release 1.3      whole sign-off        +0.201   0.000   +0.034  0         0      1,020,397   Release 1.3
 ===  ===========================  ====================  =======  ======  ======  ========  =====  ==========  =============================
 
 From run 5 on, hold is the worse of the slow and fast corners, and runs
@@ -172,4 +176,7 @@ still had the old phasors), runs 58 to 63 the flow's own figures (run 62:
 its worst test-mode hold, which the hold-fix stage of run 63 mends), and
 runs 64 and 65 are the whole runs of release 1.2 and runs 66 and 67
 its release runs, with the kit's DRC deck's count.
+Run 68 gives the flow's own figures of the top's last stage in release
+1.3 (its worst test-mode hold), and runs 69 and 70 are the whole runs of
+release 1.3, with the kit's DRC deck's count.
 

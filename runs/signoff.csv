@@ -20,16 +20,16 @@ forth_corr,bench_channel_samples_per_kcycle,16000
 forth_corr,bench_epoch_update_cycles,31
 forth_corr,bench_virus_from_ns,217766
 forth_corr,bench_virus_to_ns,374438
-forth_corr,cell_area_um2,1.02037e+06
+forth_corr,cell_area_um2,1.0204e+06
 forth_corr,core_area_um2,7.65477e+06
 forth_corr,die_area_um2,7.7458e+06
 forth_corr,excepted_endpoints,548
 forth_corr,exceptions,35
-forth_corr,hold_slack_ns,0.041868
+forth_corr,hold_slack_ns,0.033548
 forth_corr,max_delays_ns,8.5
 forth_corr,period_ns,8.5
-forth_corr,power_mw,168.689
-forth_corr,setup_slack_ns,0.229738
+forth_corr,power_mw,168.679
+forth_corr,setup_slack_ns,0.201218
 forth_corr,synth_cells,29241
 forth_corr,timed_endpoints,97916
-forth_corr,wire_length_um,4.84375e+06
+forth_corr,wire_length_um,4.84381e+06

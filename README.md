@@ -9,33 +9,40 @@ protocols are in `doc/interface.rst`.
 
 ![Routed top level, supply straps hidden](doc/images/forth_corr_routed.png)
 
-Releases are named by commit. Release 1.2 is the layout built at commit `da2c429`; the commits after it change
-only the records, the documents, the committed pictures, `runs/signoff.csv` and `signoff/pending`. Release 1.1 is
-commit `a6cf4aa` (layout built at `cda37f1`) and release 1.0 commit `dbbc96e`. Release 1.2 carries four RTL
-changes, each with a bench test that fails before it and passes after it (record "Release 1.2"): a record that
-finishes at a front end into a full holding register during a memory BIST run is cut instead of lost
-(`mbist_records`), a partition request in the cycle of the BIST start or the next is refused (review row SP-6,
-`mbist_request`), a request that met a short core reset is answered with status 1 and not carried out after the
-reset (`reset_request`), and the sideband phasors sit at -45 + 90u degrees so that sideband pull-in holds the
-carrier on the full-BOC prompt (`pullin_phase`). All twelve runs of each run list pass.
+Releases are named by commit. Release 1.3 is the layout built at commit `f75880d`; the commits after it change
+only the records, the documents, the committed pictures, `runs/signoff.csv` and `signoff/pending`. Release 1.2 is
+the layout built at `da2c429`, release 1.1 commit `a6cf4aa` (layout built at `cda37f1`) and release 1.0 commit
+`dbbc96e`. Release 1.3 has the RTL of release 1.2, which carries four RTL changes, each with a bench test that
+fails before it and passes after it (record "Release 1.2"): a record that finishes at a front end into a full
+holding register during a memory BIST run is cut instead of lost (`mbist_records`), a partition request in the
+cycle of the BIST start or the next is refused (review row SP-6, `mbist_request`), a request that met a short core
+reset is answered with status 1 and not carried out after the reset (`reset_request`), and the sideband phasors
+sit at -45 + 90u degrees so that sideband pull-in holds the carrier on the full-BOC prompt (`pullin_phase`). All
+twelve runs of each run list pass.
 
 **The design is not signed off**, because one of the project's own checks misses its target: the clock window
-across the hierarchy is 0.769 ns on release 1.2 against 0.7 ns, and the north output registers reach 3.246 ns
-against 3.2 ns (`make clock-insertion`). An intermediate build of the same pass met both (0.672 ns), so the
-window moves with each placement of the partition, whose own registers now spread over 0.407 ns (0.256 ns on that
-build). It is listed in `signoff/pending`. Every other check of the project passes, and both levels give
-SIGNOFF PASS in their whole sign-off runs (runs 64 and 65) and in their release runs (`signoff run ...
---release`, runs 66 and 67). Seven mutants survive the top's run (27 of 30 and 16 of
-20 caught, above the bars), two of them in this release's changes at partitions that the new tests do not reach;
-they are listed in the test plan (section 6).
+across the hierarchy is 0.769 ns on release 1.3 against 0.7 ns (`make clock-insertion`). It runs from the
+partitions' code SRAM clock pins (2.861 ns) to work registers of the top's front ends (3.630 ns) and moves with
+each placement of the partition, whose own registers spread over 0.407 ns. It is listed in `signoff/pending`. The
+north output registers (`dump_*`, `code_ready`) are clocked at most 3.118 ns after the `clk` port (limit 3.2 ns).
+Both levels give SIGNOFF PASS in their whole sign-off runs (runs 69 and 70), and every other check of the project
+passes on the release's layout except the partition's timing model check in `make handoff`: the Liberty view
+reads `ring_in_valid`'s setup 13.4 ps more optimistic than flat timing of the same netlist (tolerance 10 ps),
+because that port's buffer stands 706 um from its pin, so `make handoff` stops before it gathers the views (record
+"Release 1.3", section 3; `signoff/pending`). Seven mutants survive the top's run (27 of 30 and 16 of 20 caught,
+above the bars), two of them in release 1.2's changes at partitions that its new tests do not reach; they are
+listed in the test plan (section 6).
 
-Release 1.2 was built by `make layouts THREADS=8` in one build folder that started empty, brought up commit by
-commit as the record gives. Every stage of both levels ran again after the last change of its settings, and the
-stages are repeatable on pinned threads, so the layout should equal what `make layouts` gives from an empty folder at
-`da2c429`; that single build has not been run. The top's last stage is a scripted
-hold fix on the routed repair's database (`flow/forth_corr/hold_fix.tcl`), which put 66 delay cells and buffers
-on test-mode hold misses at the top's ring node that the repair left. No script of an earlier ECO or metal change
-is kept outside the flow: every change of this release was made by a new layout.
+Release 1.3 differs from release 1.2 only in the top's last stage, a scripted stage on the routed repair's
+database (`flow/forth_corr/hold_fix.tcl`, `make hold-top`). It first takes out early-clock delay buffers in front
+of north output registers that routing left later than 3.15 ns (two on this layout, where `code_ready`'s register
+had come at 3.246 ns), then puts delay cells and buffers on the test-mode hold misses at the top's ring node that
+the repair left (70 on this layout). Every other stage of both levels is release 1.2's, built by `make layouts
+THREADS=8` in one build folder that started empty and was brought up commit by commit (records "Release 1.2" and
+"Release 1.3"). The stages are repeatable on pinned threads (the routed repair, run again for this release, wrote a
+byte-identical database), so the layout should equal what `make layouts` gives from an empty folder at `f75880d`;
+that single build has not been run. No script of an earlier ECO or metal change is kept outside the flow: every
+change of this release and the last was made in the flow's stages.
 
 The whole runs of both levels leave out the kit's extra DRC rules at the top, since it has over 10,000 cells (the
 partition's whole run passes every extra deck). On release 1.0's layout the top's extra decks 1 and 2 passed,
@@ -43,26 +50,25 @@ while decks 0, 3, 4 and 5 have not run to their end on any top layout.
 
 ## Targets and results
 
-Figures come from the runs named in the table (records in `runs/`). Runs 64 and 65 are the whole sign-off runs of
-release 1.2 and runs 66 and 67 its release runs (record "Release 1.2"); `runs/signoff.csv` holds the figures of runs
-64 and 65 (`signoff run ... --record`), against which the release runs compared theirs. The project's checks ran on
-the same build.
+Figures come from the runs named in the table (records in `runs/`). Runs 69 and 70 are the whole sign-off runs of
+release 1.3 (record "Release 1.3"); `runs/signoff.csv` holds their figures (`signoff run ... --record`). The
+project's checks ran on the same build.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV | closed in every mode | partition +0.237 ns, top +0.230 ns (sign-off); flat +0.246 ns | runs 64, 65; `make flat-timing` |
-| Hold, slow and fast | closed in every mode | partition +0.061 ns, top +0.042 ns (sign-off); flat +0.029 ns | runs 64, 65; `make flat-timing` |
-| Core clock insertion delay | at most 5.1 ns | 3.630 ns at most (flat, slow); north output registers 3.246 ns (at most 3.2, missed, open) | run 65, `make clock-insertion` |
-| Skew across the hierarchy | at most 0.7 ns | 0.769 ns (missed, open) | run 65, `make clock-insertion` |
-| Partition utilization | 52% | 52.5% routed (band 50 to 54%) | run 64, `make layout-figures` |
-| Outline | top 2.2:1, partitions 1.3:1 | 2.204:1 (4131.36 x 1874.88 um), 1.302:1 (990.24 x 1288.98 um) | run 65, `make layout-figures` |
-| Channels between partitions | at most 25 um | 24.96 um | run 65, `make layout-figures` |
-| Layers | partition signals Metal1 to Metal5, top to TopMetal1 | partition routed on Metal2 to Metal5, grid on Metal5 and TopMetal1; top signals to TopMetal1, TopMetal2 for power | runs 64, 65 |
-| DRC and LVS | clean, no waiver | partition clean with every deck of the kit; top clean with the main, front-end and well decks (extra decks 1 and 2 clean on release 1.0's layout, the others unfinished, see above); LVS clean at both levels | runs 64, 65 |
-| Static IR drop at 1.25 x virus power | at most 24 mV (12 mV per level) | partition 2.50 mV VDD, 2.30 mV VSS; top 6.07 mV VDD, 6.28 mV VSS | `make virus-checks`, IR record rows 12 and 13; sign-off's own IR check passes in runs 64, 65 |
-| Throughput | 16,000 channel-samples per 1000 cycles | 16,000 | bench `+test=workload`, runs 64, 65 |
-| Epoch update latency | at most 100 cycles | 31 cycles | bench `+test=epoch_latency`, runs 64, 65 |
-| Scan shift and memory BIST in simulation on the final netlists | pass | pass on the routed netlists of both levels and of the whole block (20 chains, 17 SRAMs) | `make routed-sim-checks` on release 1.2 |
+| Setup, slow corner, 5% OCV | closed in every mode | partition +0.237 ns, top +0.201 ns (sign-off); flat +0.278 ns | runs 69, 70; `make flat-timing` |
+| Hold, slow and fast | closed in every mode | partition +0.061 ns, top +0.034 ns (sign-off); flat +0.020 ns | runs 69, 70; `make flat-timing` |
+| Core clock insertion delay | at most 5.1 ns | 3.630 ns at most (flat, slow); north output registers 3.118 ns at most (budget 3.2 ns) | run 70, `make clock-insertion` |
+| Skew across the hierarchy | at most 0.7 ns | 0.769 ns (missed, open) | run 70, `make clock-insertion` |
+| Partition utilization | 52% | 52.5% routed (band 50 to 54%) | run 69, `make layout-figures` |
+| Outline | top 2.2:1, partitions 1.3:1 | 2.204:1 (4131.36 x 1874.88 um), 1.302:1 (990.24 x 1288.98 um) | run 70, `make layout-figures` |
+| Channels between partitions | at most 25 um | 24.96 um | run 70, `make layout-figures` |
+| Layers | partition signals Metal1 to Metal5, top to TopMetal1 | partition routed on Metal2 to Metal5, grid on Metal5 and TopMetal1; top signals to TopMetal1, TopMetal2 for power | runs 69, 70 |
+| DRC and LVS | clean, no waiver | partition clean with every deck of the kit; top clean with the main, front-end and well decks (extra decks 1 and 2 clean on release 1.0's layout, the others unfinished, see above); LVS clean at both levels | runs 69, 70 |
+| Static IR drop at 1.25 x virus power | at most 24 mV (12 mV per level) | partition 2.50 mV VDD, 2.30 mV VSS; top 6.07 mV VDD, 6.28 mV VSS | `make virus-checks`, IR record rows 14 and 15; sign-off's own IR check passes in runs 69, 70 |
+| Throughput | 16,000 channel-samples per 1000 cycles | 16,000 | bench `+test=workload`, runs 69, 70 |
+| Epoch update latency | at most 100 cycles | 31 cycles | bench `+test=epoch_latency`, runs 69, 70 |
+| Scan shift and memory BIST in simulation on the final netlists | pass | pass on the routed netlists of both levels and of the whole block (20 chains, 17 SRAMs) | `make routed-sim-checks` on release 1.3 |
 | Cells (estimate) | about 82,000 | 104,384 standard cells after synthesis (partition 18,790, top's own logic 29,224) | `make cell-counts` |
 
 ## Building and checking
@@ -83,8 +89,8 @@ partition against the RTL, `signoff run --early` on both levels, and `signoff ru
 lock,design,bench,coverage,mutants` on both levels.
 
 Other targets: `make place-part`, `make abstract-part`, `make place-top`, `make final-part` and `make final-top`
-(clock tree, routing, fill and GDS), `make eco-part` and `make eco-top` (the routed repair in every mode), `make hold-top` (the top's delay cells
-on the repair's last hold misses),
+(clock tree, routing, fill and GDS), `make eco-part` and `make eco-top` (the routed repair in every mode), `make hold-top` (the top's north output
+clock trim and delay cells on the repair's last hold misses),
 `make abstract-routed-part` (the partition's routed views), `make layouts` (both levels to GDS, ECOs included),
 `make handoff` (GDS, LEF, Liberty, netlists, SPEF at each corner, SDC of every mode, virus activity and IR maps
 of both levels in `build/handoff`, with the timing model check), `make timing-model-check` and
