@@ -94,10 +94,15 @@ Mutants caught, all / control   26/30, 20/20  26/30, 20/20  27/30, 16/20  27/30,
 
 The top's setup slack fell by 0.029 ns where the north output registers
 now capture earlier. Its hold slack is the shift and capture modes' at
-fast. The verdict lines of the two runs::
+fast. The release runs (``signoff run ... --release``, runs 71 and 72),
+which leave out the kit's extra DRC rules at both levels and compare
+their figures with those that runs 69 and 70 recorded, followed on the
+same build, one after the other. The verdict lines of the four runs::
 
     SIGNOFF PASS corr_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS forth_corr: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS corr_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS forth_corr: 31 passed; not applicable: frozen, rebuilt, faults
 
 The project's checks of ``make signoff`` ran on the same build after the
 two runs. ``make clock-insertion`` meets three of its four limits::

@@ -128,6 +128,8 @@ No.  Run                          Stage reached         WNS      TNS     Hold   
      trim and hold fix
 69   corr_part, release 1.3       whole sign-off        +0.237   0.000   +0.061  0         0      393,208     Release 1.3
 70   forth_corr, release 1.3      whole sign-off        +0.201   0.000   +0.034  0         0      1,020,397   Release 1.3
+71   corr_part, release 1.3       release sign-off      +0.237   0.000   +0.061  0         0      393,208     Release 1.3
+72   forth_corr, release 1.3      release sign-off      +0.201   0.000   +0.034  0         0      1,020,397   Release 1.3
 ===  ===========================  ====================  =======  ======  ======  ========  =====  ==========  =============================
 
 From run 5 on, hold is the worse of the slow and fast corners, and runs
@@ -177,6 +179,7 @@ its worst test-mode hold, which the hold-fix stage of run 63 mends), and
 runs 64 and 65 are the whole runs of release 1.2 and runs 66 and 67
 its release runs, with the kit's DRC deck's count.
 Run 68 gives the flow's own figures of the top's last stage in release
-1.3 (its worst test-mode hold), and runs 69 and 70 are the whole runs of
-release 1.3, with the kit's DRC deck's count.
+1.3 (its worst test-mode hold), runs 69 and 70 are the whole runs of
+release 1.3 and runs 71 and 72 its release runs, with the kit's DRC
+deck's count.
 

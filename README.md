@@ -20,18 +20,18 @@ reset is answered with status 1 and not carried out after the reset (`reset_requ
 sit at -45 + 90u degrees so that sideband pull-in holds the carrier on the full-BOC prompt (`pullin_phase`). All
 twelve runs of each run list pass.
 
-**The design is not signed off**, because one of the project's own checks misses its target: the clock window
-across the hierarchy is 0.769 ns on release 1.3 against 0.7 ns (`make clock-insertion`). It runs from the
-partitions' code SRAM clock pins (2.861 ns) to work registers of the top's front ends (3.630 ns) and moves with
-each placement of the partition, whose own registers spread over 0.407 ns. It is listed in `signoff/pending`. The
-north output registers (`dump_*`, `code_ready`) are clocked at most 3.118 ns after the `clk` port (limit 3.2 ns).
-Both levels give SIGNOFF PASS in their whole sign-off runs (runs 69 and 70), and every other check of the project
-passes on the release's layout except the partition's timing model check in `make handoff`: the Liberty view
-reads `ring_in_valid`'s setup 13.4 ps more optimistic than flat timing of the same netlist (tolerance 10 ps),
-because that port's buffer stands 706 um from its pin, so `make handoff` stops before it gathers the views (record
-"Release 1.3", section 3; `signoff/pending`). Seven mutants survive the top's run (27 of 30 and 16 of 20 caught,
-above the bars), two of them in release 1.2's changes at partitions that its new tests do not reach; they are
-listed in the test plan (section 6).
+**The design is not signed off**, because two of the project's own checks miss their targets, both listed in
+`signoff/pending`. The clock window across the hierarchy is 0.769 ns on release 1.3 against 0.7 ns (`make
+clock-insertion`); it runs from the partitions' code SRAM clock pins (2.861 ns) to work registers of the top's
+front ends (3.630 ns) and moves with each placement of the partition, whose own registers spread over 0.407 ns.
+The partition's timing model check in `make handoff` reads `ring_in_valid`'s setup 13.4 ps more optimistic in the
+Liberty view than in flat timing of the same netlist (tolerance 10 ps), because that port's buffer stands 706 um
+from its pin, so `make handoff` stops before it gathers the views (record "Release 1.3", section 3). The north
+output registers (`dump_*`, `code_ready`) are clocked at most 3.118 ns after the `clk` port (limit 3.2 ns). Both
+levels give SIGNOFF PASS in their whole sign-off runs (runs 69 and 70) and in their release runs (`signoff run ...
+--release`, runs 71 and 72), and every other check of the project passes on the release's layout. Seven mutants
+survive the top's run (27 of 30 and 16 of 20 caught, above the bars), two of them in release 1.2's changes at
+partitions that its new tests do not reach; they are listed in the test plan (section 6).
 
 Release 1.3 differs from release 1.2 only in the top's last stage, a scripted stage on the routed repair's
 database (`flow/forth_corr/hold_fix.tcl`, `make hold-top`). It first takes out early-clock delay buffers in front
@@ -51,8 +51,9 @@ while decks 0, 3, 4 and 5 have not run to their end on any top layout.
 ## Targets and results
 
 Figures come from the runs named in the table (records in `runs/`). Runs 69 and 70 are the whole sign-off runs of
-release 1.3 (record "Release 1.3"); `runs/signoff.csv` holds their figures (`signoff run ... --record`). The
-project's checks ran on the same build.
+release 1.3 and runs 71 and 72 its release runs (record "Release 1.3"); `runs/signoff.csv` holds the figures of
+runs 69 and 70 (`signoff run ... --record`), against which the release runs compared theirs. The project's checks
+ran on the same build.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
