@@ -49,6 +49,15 @@ came out byte for byte as before (same checksum), and the partition, its
 views and every earlier stage of the top were not run again. The build
 folder was that of release 1.2.
 
+After the sign-off runs, ``make layouts THREADS=8`` ran once more at
+``f75880d`` in a fresh clone whose build folder started empty (20
+minutes). Both levels' netlists, DEFs and SPEFs, the partition's views
+and the top's final database came out byte for byte as those of the
+signed-off build (``md5sum``), and both GDS files, compared record by
+record with the date fields of the library and cell records left out,
+differ only in those dates. The released layout is therefore what
+``make layouts`` gives from an empty folder at this commit.
+
 The trim took out two delay buffers: the one in front of
 ``code_ready``'s root (about 0.148 ns) and one in front of the root of
 the 66 dump registers' branches, whose latest lay at 3.180 ns (about
@@ -184,6 +193,5 @@ so the top's layout; it is not part of this release.
 * The open items of release 1.2 that this release does not touch: the
   accumulator port's flush write path at placement, the cause of the
   hold misses at the top's ring node, seven surviving mutants at the
-  top, the new tests of release 1.2 in two-state simulation only, the
-  top's extra DRC decks 0, 3, 4 and 5, and a single ``make layouts``
-  from an empty folder, which has not been run at ``f75880d`` either.
+  top, the new tests of release 1.2 in two-state simulation only, and
+  the top's extra DRC decks 0, 3, 4 and 5.

@@ -37,11 +37,11 @@ Release 1.3 differs from release 1.2 only in the top's last stage, a scripted st
 database (`flow/forth_corr/hold_fix.tcl`, `make hold-top`). It first takes out early-clock delay buffers in front
 of north output registers that routing left later than 3.15 ns (two on this layout, where `code_ready`'s register
 had come at 3.246 ns), then puts delay cells and buffers on the test-mode hold misses at the top's ring node that
-the repair left (70 on this layout). Every other stage of both levels is release 1.2's, built by `make layouts
-THREADS=8` in one build folder that started empty and was brought up commit by commit (records "Release 1.2" and
-"Release 1.3"). The stages are repeatable on pinned threads (the routed repair, run again for this release, wrote a
-byte-identical database), so the layout should equal what `make layouts` gives from an empty folder at `f75880d`;
-that single build has not been run. No script of an earlier ECO or metal change is kept outside the flow: every
+the repair left (70 on this layout). Every other stage of both levels is release 1.2's. The release was signed off
+on a build folder brought up commit by commit (records "Release 1.2" and "Release 1.3"); a single `make layouts
+THREADS=8` from an empty folder in a fresh clone at `f75880d` then gave the same layout, with byte-identical
+netlists, DEFs, SPEFs, partition views and top database and GDS files equal apart from their date stamps (record
+"Release 1.3", section 1). No script of an earlier ECO or metal change is kept outside the flow: every
 change of this release and the last was made in the flow's stages.
 
 The whole runs of both levels leave out the kit's extra DRC rules at the top, since it has over 10,000 cells (the
