@@ -17,11 +17,10 @@ set port_clocks {
 }
 set checks {setup hold}
 
-# The scan input is compared for hold alone. Its setup arc read 0.012 ns
-# optimistic at both corners, a table read that the 40 ns test clock leaves
-# no weight, while the top's hold repair at the partitions' scan inputs
-# rests on the hold arc.
-set hold_only {scan_in[0]}
+# Ports compared for hold alone: none. Every port above is compared for
+# setup and hold, scan_in[0] too, whose pin on the south edge lies furthest
+# from its chain's first register.
+set hold_only {}
 
 # Both sessions read the same netlist, parasitics and cell libraries, so
 # the model can differ from flat timing only where it reduces the block to
