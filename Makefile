@@ -288,7 +288,8 @@ $$($(1)_STAMPS)/6_2_eco.done: $$($(1)_STAMPS)/6_2_eco.stamp
 	  ECO_HOLD_MARGIN=$$($(1)_ECO_HOLD_MARGIN) ECO_WIRE_LATE=$$($(1)_ECO_WIRE_LATE) \
 	  ECO_WIRE_EARLY=$$($(1)_ECO_WIRE_EARLY) ECO_LOAD_MARGIN=$$($(1)_ECO_LOAD_MARGIN) \
 	  ECO_CORNER_RULES=$$($(1)_ECO_CORNER_RULES) ECO_SLOW_CAP=$$(SPEF_SCALE.slow) ECO_FAST_CAP=$$(SPEF_SCALE.fast) \
-	  ECO_CLOCK_LEAF_REACH=$$($(1)_ECO_CLOCK_LEAF_REACH) ECO_CLOCK_LEAF_BUFFER=$$($(1)_ECO_CLOCK_LEAF_BUFFER) RUN_SCRIPT=$$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=6_2_eco run
+	  ECO_CLOCK_LEAF_REACH=$$($(1)_ECO_CLOCK_LEAF_REACH) ECO_CLOCK_LEAF_BUFFER=$$($(1)_ECO_CLOCK_LEAF_BUFFER) \
+	  ECO_PORT_CELL_REACH=$$($(1)_ECO_PORT_CELL_REACH) ECO_CLOSING_ROUNDS=$$($(1)_ECO_CLOSING_ROUNDS) RUN_SCRIPT=$$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=6_2_eco run
 	rm -rf $$($(1)_DIR)/eco
 	mkdir -p $$($(1)_DIR)/eco/logs $$($(1)_DIR)/eco/reports
 	cp $$($(1)_RESULTS)/6_2_eco.odb $$($(1)_DIR)/eco/6_1_fill.odb

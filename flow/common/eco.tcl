@@ -116,6 +116,87 @@ report_scenes before
 # gains.
 remove_fillers
 
+# Input cells at their pins
+# A partition's timing views fold the wire from an input pin to the input's
+# first cell into that input's setup and hold tables, which are read between
+# index points of the input slew, so a long wire there makes the view differ
+# from flat timing (make timing-model-check). The placer pulls a port buffer
+# towards its loads. With ECO_PORT_CELL_REACH set, the first cell of every
+# data input that lies further than that from its pin (um, pin centre to pin
+# centre) is therefore moved to the pin, the placement legalized and the
+# changed nets routed, before any repair; the repairs below then see its
+# longer output net. The pins' nets are then kept from the repairs, so that
+# no repair cell comes between a pin and its first cell and each input's
+# antenna diode stays on its pin's net (the abstract requires it). An input
+# with more than one cell on its pin's net, or whose first cell is fixed,
+# stops the stage.
+if { [info exists ::env(ECO_PORT_CELL_REACH)] && $::env(ECO_PORT_CELL_REACH) ne "" } {
+  set block [ord::get_db_block]
+  set dbu   [$block getDefUnits]
+  set core  [$block getCoreArea]
+  set reach [expr { $::env(ECO_PORT_CELL_REACH) * $dbu }]
+  set clock_ports {}
+  foreach each_clock [all_clocks] {
+    foreach source [get_property $each_clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  proc port_cell_distance { bterm iterm } {
+    set box [$bterm getBBox]
+    lassign [$iterm getAvgXY] - x y
+    return [expr { abs($x - ([$box xMin] + [$box xMax]) / 2.0) + abs($y - ([$box yMin] + [$box yMax]) / 2.0) }]
+  }
+  global_route -start_incremental
+  set moved {}
+  set farthest 0.0
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports } { continue }
+    set net [$bterm getNet]
+    if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} } { continue }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } { continue }
+      if { [info exists ::env(PORT_DIODE_CELL)] &&
+           [[[$iterm getInst] getMaster] getName] eq $::env(PORT_DIODE_CELL) } { continue }
+      lappend loads $iterm
+    }
+    if { [llength $loads] != 1 } {
+      utl::error FLW 1221 "Input [$bterm getName] has [llength $loads] cells on its pin's net, not one."
+    }
+    $net setDoNotTouch 1
+    set iterm [lindex $loads 0]
+    set inst  [$iterm getInst]
+    set distance [port_cell_distance $bterm $iterm]
+    set farthest [expr { max($farthest, $distance) }]
+    if { $distance <= $reach } { continue }
+    if { [$inst isFixed] || [[$inst getMaster] isBlock] } {
+      utl::error FLW 1222 "Input [$bterm getName]: first cell [$inst getName] lies [expr { round($distance / $dbu) }] um from its pin and cannot be moved."
+    }
+    set box    [$bterm getBBox]
+    set master [$inst getMaster]
+    set x [expr { round(([$box xMin] + [$box xMax] - [$master getWidth]) / 2.0) }]
+    set y [expr { round(([$box yMin] + [$box yMax] - [$master getHeight]) / 2.0) }]
+    set x [expr { max([$core xMin], min([$core xMax] - [$master getWidth], $x)) }]
+    set y [expr { max([$core yMin], min([$core yMax] - [$master getHeight], $y)) }]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend moved [list $bterm $iterm $distance]
+  }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+  set after 0.0
+  foreach entry $moved {
+    lassign $entry bterm iterm before
+    set distance [port_cell_distance $bterm $iterm]
+    set after [expr { max($after, $distance) }]
+    puts [format "Input cells: %-24s %-28s %6.1f um -> %6.1f um from its pin" [$bterm getName] \
+      [[$iterm getInst] getName] [expr { $before / $dbu }] [expr { $distance / $dbu }]]
+  }
+  puts [format "Input cells: %d moved to their pins (reach %.1f um); farthest before %.1f um, moved cells now at most %.1f um" \
+    [llength $moved] $::env(ECO_PORT_CELL_REACH) [expr { $farthest / $dbu }] [expr { $after / $dbu }]]
+}
+
 # Slew and capacitance are repaired first with the margin that the 11%
 # of sign-off's slow extraction needs, and the changed nets routed again.
 if { $corner_rules } {
@@ -175,13 +256,19 @@ detailed_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
 
-if { $corner_rules } {
-  # Setup, hold and loads on the slow corner's extraction, then hold again
-  # on the fast corner's. The fast extraction reads setup better than the
-  # slow one, so the second repair keeps the setup margin plus that
-  # difference, as read on the worst slow scene before it. A first repair
-  # of setup alone lost every round on the top, since each one worsened
-  # the test-mode hold that it did not mend.
+# Setup, hold and loads on the slow corner's extraction, then hold again
+# on the fast corner's. The fast extraction reads setup better than the
+# slow one, so the second repair keeps the setup margin plus that
+# difference, as read on the worst slow scene before it. A first repair
+# of setup alone lost every round on the top, since each one worsened
+# the test-mode hold that it did not mend.
+proc repair_timing_rounds {} {
+  global corner_rules rules rules_slow rules_fast
+  if { !$corner_rules } {
+    repair_routed_layout $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $rules \
+      $::env(MIN_ROUTING_LAYER) $::env(MAX_ROUTING_LAYER)
+    return
+  }
   repair_routed_layout $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $rules_slow \
     $::env(MIN_ROUTING_LAYER) $::env(MAX_ROUTING_LAYER)
   extract_parasitics -for_timing -ext_model_file $rules_slow
@@ -193,17 +280,14 @@ if { $corner_rules } {
     $setup_slow $setup_fast $hold_setup_margin]
   repair_routed_layout $hold_setup_margin $::env(ECO_HOLD_MARGIN) $rules_fast \
     $::env(MIN_ROUTING_LAYER) $::env(MAX_ROUTING_LAYER)
-} else {
-  repair_routed_layout $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $rules \
-    $::env(MIN_ROUTING_LAYER) $::env(MAX_ROUTING_LAYER)
 }
+repair_timing_rounds
 
 # ------------------------------------------------------------------------------
 # Clean route, antennas and fill
 # ------------------------------------------------------------------------------
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_2_eco_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1]
-detailed_route {*}$route_args
 
 proc repair_antenna_nets { route_args } {
   set rounds 0
@@ -213,21 +297,6 @@ proc repair_antenna_nets { route_args } {
     incr rounds
   }
 }
-repair_antenna_nets $route_args
-
-# Loads after the antenna repair
-# A diode that the antenna repair adds after the load repair lengthens its
-# net. On the third pass's top one such net of a buf_1 came to 282 fF here,
-# 275 fF at sign-off's typical extraction and 310 fF at its slow one, which
-# scales the typical capacitance by 1.12. Loads are therefore repaired
-# again on the final routes, with the margin that covers that scale.
-extract_parasitics -for_timing -ext_model_file [expr { $corner_rules ? $rules_slow : $rules }]
-global_route -start_incremental
-repair_design -cap_margin $::env(ECO_LOAD_MARGIN) -slew_margin $::env(ECO_LOAD_MARGIN)
-detailed_placement
-global_route -end_incremental
-detailed_route {*}$route_args
-repair_antenna_nets $route_args
 
 proc route_markers { report } {
   set markers 0
@@ -246,28 +315,78 @@ proc route_markers { report } {
   return [list $markers [lsort -unique $nets]]
 }
 
-# Markers left at a partition's pins
-# The router can end a wire too close to a partition's obstruction beside a
-# pin and not mend it in its own passes. The nets named in the report lose
-# their wires and are routed again, at most twice.
-lassign [route_markers $::env(REPORTS_DIR)/6_2_eco_drc.rpt] markers nets
-set retries 0
-while { $markers > 0 && [llength $nets] > 0 && $retries < 2 } {
-  puts "ECO routing: $markers markers, routing [llength $nets] nets again: $nets"
+proc finish_routes { route_args } {
+  global corner_rules rules rules_slow
+  detailed_route {*}$route_args
+  repair_antenna_nets $route_args
+
+  # Loads after the antenna repair
+  # A diode that the antenna repair adds after the load repair lengthens its
+  # net. On the third pass's top one such net of a buf_1 came to 282 fF here,
+  # 275 fF at sign-off's typical extraction and 310 fF at its slow one, which
+  # scales the typical capacitance by 1.12. Loads are therefore repaired
+  # again on the final routes, with the margin that covers that scale.
+  extract_parasitics -for_timing -ext_model_file [expr { $corner_rules ? $rules_slow : $rules }]
   global_route -start_incremental
-  foreach name $nets {
-    set net [[ord::get_db_block] findNet $name]
-    if { $net ne "NULL" && [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+  repair_design -cap_margin $::env(ECO_LOAD_MARGIN) -slew_margin $::env(ECO_LOAD_MARGIN)
+  detailed_placement
   global_route -end_incremental
   detailed_route {*}$route_args
+  repair_antenna_nets $route_args
+
+  # Markers left at a partition's pins
+  # The router can end a wire too close to a partition's obstruction beside a
+  # pin and not mend it in its own passes. The nets named in the report lose
+  # their wires and are routed again, at most twice.
   lassign [route_markers $::env(REPORTS_DIR)/6_2_eco_drc.rpt] markers nets
-  incr retries
+  set retries 0
+  while { $markers > 0 && [llength $nets] > 0 && $retries < 2 } {
+    puts "ECO routing: $markers markers, routing [llength $nets] nets again: $nets"
+    global_route -start_incremental
+    foreach name $nets {
+      set net [[ord::get_db_block] findNet $name]
+      if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    detailed_route {*}$route_args
+    lassign [route_markers $::env(REPORTS_DIR)/6_2_eco_drc.rpt] markers nets
+    incr retries
+  }
+  if { $markers > 0 } {
+    utl::error FLW 983 "ECO routing left $markers violations (6_2_eco_drc.rpt)."
+  }
 }
-if { $markers > 0 } {
-  utl::error FLW 983 "ECO routing left $markers violations (6_2_eco_drc.rpt)."
+finish_routes $route_args
+
+# Timing on the final routes
+# The clean route, the antenna repair and the last load repair change wires
+# after the timing repair, and a detour that a path's hold rested on can go
+# (the partition's flush write path into u_acc_q lost 0.20 ns of fast hold
+# that way in one layout run). With ECO_CLOSING_ROUNDS above zero, setup on the slow
+# extraction and hold on the fast one are read again in every scene, and
+# while either misses, the timing repair and the routes' finish run again,
+# at most that many times.
+if { [info exists ::env(ECO_CLOSING_ROUNDS)] && $::env(ECO_CLOSING_ROUNDS) ne "" } {
+  set closing 0
+  while { 1 } {
+    set setup_worst 1e9
+    set hold_worst  1e9
+    foreach { side file } [expr { $corner_rules ? [list max $rules_slow min $rules_fast] : [list both $rules] }] {
+      extract_parasitics -for_timing -ext_model_file $file
+      foreach scene $scenes {
+        if { $side in {max both} } { set setup_worst [expr { min($setup_worst, [sta::worst_slack -max -scene $scene]) }] }
+        if { $side in {min both} } { set hold_worst  [expr { min($hold_worst,  [sta::worst_slack -min -scene $scene]) }] }
+      }
+    }
+    puts [format "ECO final routes: worst setup %.3f ns, worst hold %.3f ns after %d closing rounds" \
+      $setup_worst $hold_worst $closing]
+    if { ($setup_worst >= 0.0 && $hold_worst >= 0.0) || $closing >= $::env(ECO_CLOSING_ROUNDS) } { break }
+    incr closing
+    repair_timing_rounds
+    finish_routes $route_args
+  }
 }
 
 filler_placement $::env(FILL_CELLS)

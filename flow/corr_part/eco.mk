@@ -24,3 +24,13 @@ corr_part_ECO_HOLD_MARGIN  = 0.03
 corr_part_ECO_WIRE_LATE   = 1.23
 corr_part_ECO_WIRE_EARLY  = 0.79
 corr_part_ECO_LOAD_MARGIN = 15
+
+# The first cell of each data input is taken to its pin when it lies further
+# than this from it (um), so that the timing views read the input's arcs on
+# a short pin wire (flow/common/eco.tcl, make timing-model-check).
+corr_part_ECO_PORT_CELL_REACH = 20
+
+# Rounds of timing repair after the routes' finish while setup or hold misses
+# in any scene (flow/common/eco.tcl). The top's last misses are mended by its
+# own hold stage (flow/forth_corr/hold_fix.tcl).
+corr_part_ECO_CLOSING_ROUNDS = 2
