@@ -12,6 +12,13 @@
 # gate's mean back to the target. On the build of commit 4461057 the
 # deepest gate's registers came at 3.79 to 3.91 ns routed, against the
 # partitions' 3.01 to 3.52 ns.
+#
+# The root of the registers without a gate (clk_top_free, trunk.tcl) is
+# treated like a gate here. Delays behind it can only make it later, and
+# with the partition views of release 1.4 the tree builder hung it 1.2 ns
+# below clk_top_root, so that its registers' mean lay 0.32 ns after the
+# target at this stage and came at 3.47 to 3.81 ns routed, 0.35 ns after
+# the latest gated branch's mean.
 
 proc output_of { net } {
   foreach iterm [$net getITerms] {
@@ -37,6 +44,16 @@ if { [info exists groups] && [info exists means] && $target > 0 } {
   set delay_master [[ord::get_db] findMaster $::env(CLOCK_BRANCH_BUFFER)]
   estimate_parasitics -placement
   set late_means [gate_means $clock $groups]
+  set branch_pins $groups
+  set free_root ""
+  if { [info exists ::clock_free_pins] } {
+    foreach cell [get_cells clk_top_free*] {
+      if { [regexp {^clk_top_free[0-9]*$} [get_full_name $cell]] } { set free_root [get_full_name $cell] }
+    }
+    if { $free_root eq "" } { utl::error FLW 1223 "No free clock root clk_top_free." }
+    dict set branch_pins $free_root $::clock_free_pins
+    dict set late_means $free_root [pins_mean $clock $::clock_free_pins]
+  }
 
   # earlier feeds
   set moved {}
@@ -44,7 +61,8 @@ if { [info exists groups] && [info exists means] && $target > 0 } {
     set late [expr { $mean - $target }]
     if { $late <= $::env(CLOCK_BRANCH_LATE) } { continue }
     set gate_inst   [$block findInst $gate]
-    set clock_iterm [$gate_inst findITerm $::env(CLOCK_GATE_CLOCK_PIN)]
+    set clock_pin   [expr { $gate eq $free_root ? $::env(EARLY_CLOCK_BUFFER_IN) : $::env(CLOCK_GATE_CLOCK_PIN) }]
+    set clock_iterm [$gate_inst findITerm $clock_pin]
     set gate_at     [iterm_arrival $clock_iterm $clock]
     set net  [$clock_iterm getNet]
     set feed NULL
@@ -90,7 +108,7 @@ if { [info exists groups] && [info exists means] && $target > 0 } {
     set delays 0
     foreach entry $moved {
       lassign $entry gate root
-      set pins [dict get $groups $gate]
+      set pins [dict get $branch_pins $gate]
       set mean [pins_mean $clock $pins]
       set step $::env(CLOCK_DELAY_STEP)
       set added 0
@@ -125,6 +143,9 @@ if { [info exists groups] && [info exists means] && $target > 0 } {
     set late_means [gate_means $clock $groups]
     puts [format "Late gates: %d moved, gate means now %.3f to %.3f ns" [llength $moved] \
       [tcl::mathfunc::min {*}[dict values $late_means]] [tcl::mathfunc::max {*}[dict values $late_means]]]
+    if { $free_root ne "" } {
+      puts [format "Late gates: registers behind %s now at %.3f ns mean" $free_root [pins_mean $clock $::clock_free_pins]]
+    }
   }
 }
 
