@@ -360,29 +360,36 @@ proc finish_routes { route_args } {
 }
 finish_routes $route_args
 
-# Timing on the final routes
+# Timing and loads on the final routes
 # The clean route, the antenna repair and the last load repair change wires
-# after the timing repair, and a detour that a path's hold rested on can go
-# (the partition's flush write path into u_acc_q lost 0.20 ns of fast hold
-# that way in one layout run). With ECO_CLOSING_ROUNDS above zero, setup on the slow
-# extraction and hold on the fast one are read again in every scene, and
-# while either misses, the timing repair and the routes' finish run again,
-# at most that many times.
+# after the timing repair, and a detour can come or go there: the
+# partition's flush write path into u_acc_q lost 0.20 ns of fast hold when
+# its detour went, and a delay cell's net of 278 um between its pins was
+# routed round an SRAM at 2064 um, 383 fF on sign-off's slow extraction
+# (one layout run each). With ECO_CLOSING_ROUNDS above zero, setup on the
+# slow extraction, hold on the fast one and the pins over their capacitance
+# or slew limit on the slow one are read again in every scene, and while
+# any misses, the timing repair and the routes' finish run again, at most
+# that many times.
 if { [info exists ::env(ECO_CLOSING_ROUNDS)] && $::env(ECO_CLOSING_ROUNDS) ne "" } {
   set closing 0
   while { 1 } {
     set setup_worst 1e9
     set hold_worst  1e9
+    set over_limits 0
     foreach { side file } [expr { $corner_rules ? [list max $rules_slow min $rules_fast] : [list both $rules] }] {
       extract_parasitics -for_timing -ext_model_file $file
+      if { $side in {max both} } {
+        set over_limits [expr { [sta::max_capacitance_violation_count] + [sta::max_slew_violation_count] }]
+      }
       foreach scene $scenes {
         if { $side in {max both} } { set setup_worst [expr { min($setup_worst, [sta::worst_slack -max -scene $scene]) }] }
         if { $side in {min both} } { set hold_worst  [expr { min($hold_worst,  [sta::worst_slack -min -scene $scene]) }] }
       }
     }
-    puts [format "ECO final routes: worst setup %.3f ns, worst hold %.3f ns after %d closing rounds" \
-      $setup_worst $hold_worst $closing]
-    if { ($setup_worst >= 0.0 && $hold_worst >= 0.0) || $closing >= $::env(ECO_CLOSING_ROUNDS) } { break }
+    puts [format "ECO final routes: worst setup %.3f ns, worst hold %.3f ns, %d pins over load limits after %d closing rounds" \
+      $setup_worst $hold_worst $over_limits $closing]
+    if { ($setup_worst >= 0.0 && $hold_worst >= 0.0 && $over_limits == 0) || $closing >= $::env(ECO_CLOSING_ROUNDS) } { break }
     incr closing
     repair_timing_rounds
     finish_routes $route_args

@@ -30,7 +30,7 @@ corr_part_ECO_LOAD_MARGIN = 15
 # a short pin wire (flow/common/eco.tcl, make timing-model-check).
 corr_part_ECO_PORT_CELL_REACH = 20
 
-# Rounds of timing repair after the routes' finish while setup or hold misses
-# in any scene (flow/common/eco.tcl). The top's last misses are mended by its
-# own hold stage (flow/forth_corr/hold_fix.tcl).
+# Rounds of timing and load repair after the routes' finish while setup, hold or
+# a load limit misses in any scene (flow/common/eco.tcl). The top's last misses are
+# mended by its own hold stage (flow/forth_corr/hold_fix.tcl).
 corr_part_ECO_CLOSING_ROUNDS = 2
