@@ -832,8 +832,10 @@ bring its mean back to the target.
 The branches are judged at the slow corner on the placement's estimated
 wires, and the window is judged again on the routed layout. The gated
 root gets no delay of its own, since that would only move the late
-gates further out, and the root of the registers without a gate is
-delayed to the target if its mean lies before it. The
+gates further out. The root of the registers without a gate is delayed
+to the target if its mean lies before it, and if its mean lies more than
+0.10 ns after it, it takes an earlier feed with delay buffers in front
+like a late gate. The
 core reset ``rst_n`` follows the trunk and the H-tree on fixed buffers of
 its own, and each clock mux's test input has a fixed buffer beside the
 mux. The TAP's registers have a tree of their own from the test clock

@@ -275,11 +275,33 @@ global_route -end_incremental
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_3_hold_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1]
 detailed_route {*}$route_args
+
+# Antennas
+# The clock trunk, the H-tree, the reset tree and the test clock's feeds
+# are kept from the repairs (trunk.tcl), which keeps the antenna repair
+# from them too: on the top rebuilt against the partition views of release
+# 1.4 the test clock's port net (jtag_tck) kept one violation through every
+# stage from routing on. Those nets are released for the antenna repair
+# alone, which gives them diodes, and kept
+# again after it.
 set rounds 0
 while { [check_antennas] > 0 && $rounds < 3 } {
+  set held {}
+  foreach net [$block getNets] {
+    if { [$net isDoNotTouch] } {
+      $net setDoNotTouch 0
+      lappend held $net
+    }
+  }
   repair_antennas
+  foreach net $held {
+    $net setDoNotTouch 1
+  }
   detailed_route {*}$route_args
   incr rounds
+}
+if { [check_antennas] > 0 } {
+  utl::error FLW 1224 "Antenna violations left after $rounds rounds of repair."
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
