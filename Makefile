@@ -322,6 +322,8 @@ eco-top:  $(forth_corr_STAMPS)/6_2_eco.done
 # routes the changes and writes the final views again.
 HOLD_FIX_CELL      = sg13g2_dlygate4sd1_1
 HOLD_FIX_PORT_CELL = sg13g2_buf_1
+CLOCK_PIN_SLEW_MAX = 0.15
+CLOCK_PIN_BUFFER   = sg13g2_buf_8
 
 $(forth_corr_STAMPS)/6_3_hold.stamp: $(forth_corr_STAMPS)/6_2_eco.done FORCE
 	$(call content_stamp,$(forth_corr_RESULTS)/6_2_eco.odb flow/forth_corr/hold_fix.tcl flow/forth_corr/eco.mk \
@@ -330,7 +332,7 @@ $(forth_corr_STAMPS)/6_3_hold.stamp: $(forth_corr_STAMPS)/6_2_eco.done FORCE
 $(forth_corr_STAMPS)/6_3_hold.done: $(forth_corr_STAMPS)/6_3_hold.stamp
 	$(forth_corr_ORFS) CORNERS="slow fast" ECO_SCENES="$(forth_corr_ECO_SCENES)" ECO_HOLD_MARGIN=$(forth_corr_ECO_HOLD_MARGIN) \
 	  ECO_SLOW_CAP=$(SPEF_SCALE.slow) ECO_FAST_CAP=$(SPEF_SCALE.fast) HOLD_FIX_CELL=$(HOLD_FIX_CELL) \
-	  HOLD_FIX_PORT_CELL=$(HOLD_FIX_PORT_CELL) NORTH_CLOCK_TARGET=$(forth_corr_NORTH_CLOCK_TARGET) \
+	  HOLD_FIX_PORT_CELL=$(HOLD_FIX_PORT_CELL) CLOCK_PIN_SLEW_MAX=$(CLOCK_PIN_SLEW_MAX) CLOCK_PIN_BUFFER=$(CLOCK_PIN_BUFFER) NORTH_CLOCK_TARGET=$(forth_corr_NORTH_CLOCK_TARGET) \
 	  NORTH_CLOCK_FLOOR=$(forth_corr_NORTH_CLOCK_FLOOR) NORTH_CLOCK_DELAY_PATTERN='$(forth_corr_NORTH_CLOCK_DELAY_PATTERN)' \
 	  RUN_SCRIPT=$(abspath flow/forth_corr/hold_fix.tcl) RUN_LOG_NAME_STEM=6_3_hold run
 	rm -rf $(forth_corr_DIR)/hold

@@ -204,6 +204,67 @@ if { $removed > 0 } {
 }
 
 # ------------------------------------------------------------------------------
+# Register clock pins with a slow clock edge
+# ------------------------------------------------------------------------------
+# Sign-off holds every register's clock pin to 150 ps of slew at the typical
+# corner. The routed repair splits long clock leaves by their registers'
+# distance from the leaf driver, but leaves a leaf with far registers on
+# several sides as it is: on the top of release 1.4 such a leaf had 1199 um
+# of wire for registers within 210 um of its driver, and one register's
+# clock pin had 173 ps at the typical corner in sign-off. Every register
+# clock pin whose slew, read with slow cells on the nominal extraction,
+# lies over CLOCK_PIN_SLEW_MAX (ns) gets a buffer (CLOCK_PIN_BUFFER) of its
+# own beside it, fed from the net in front of its leaf driver, so that the
+# buffer takes the leaf driver's place on its path: fed from the leaf net
+# itself, that register came 0.19 ns later, at the window's end. The slow
+# corner's slew lies above the typical corner's (194.7 against 173.2 ps on
+# that pin).
+extract_parasitics -for_timing -ext_model_file $rules
+set block [ord::get_db_block]
+set slow_pins {}
+foreach pin [all_registers -clock_pins] {
+  # the partitions' and the SRAM's clock pins are not registers' pins
+  if { [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] } { continue }
+  set slew [get_property $pin slew_max]
+  if { $slew ne "" && $slew > $::env(CLOCK_PIN_SLEW_MAX) } {
+    lappend slow_pins [list [get_full_name $pin] $slew]
+  }
+}
+set index 0
+foreach entry $slow_pins {
+  lassign $entry name slew
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  set owner [$iterm getInst]
+  set net   NULL
+  foreach candidate [[$iterm getNet] getITerms] {
+    if { [$candidate isOutputSignal] } {
+      foreach input [[$candidate getInst] getITerms] {
+        if { [$input isInputSignal] && [$input getNet] ne "NULL" } { set net [$input getNet] }
+      }
+    }
+  }
+  if { $net eq "NULL" } {
+    utl::error FLW 1225 "Clock pins: no net in front of the leaf driver of $name."
+  }
+  set cell  [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_PIN_BUFFER)] clock_pin_buffer_$index]
+  set wire  [odb::dbNet_create $block clock_pin_net_$index]
+  $wire setSigType CLOCK
+  $iterm disconnect
+  [$cell findITerm A] connect $net
+  [$cell findITerm X] connect $wire
+  $iterm connect $wire
+  lassign [$owner getLocation] x y
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  puts [format "Clock pins: %s at %.1f ps, behind a buffer of its own on %s" $name [expr { $slew * 1000 }] [$net getName]]
+  incr index
+}
+puts "Clock pins: $index over [expr { $::env(CLOCK_PIN_SLEW_MAX) * 1000 }] ps given a buffer"
+if { $index > 0 } {
+  global_connect
+}
+
+# ------------------------------------------------------------------------------
 # Endpoints below the margin
 # ------------------------------------------------------------------------------
 # The routed repair leaves some test-mode hold misses at the top's ring node,
