@@ -18,7 +18,7 @@ Its function, ports and registers are given in the
 *Forth-CORR interface specification*.
 
 The outline was fixed at RTL freeze (the specification, section 14). The
-layout of release 1.3 (record "Release 1.3", run 70, ``make
+layout of release 1.4 (record "Release 1.4", run 90, ``make
 layout-figures``) has the outline below.
 
 ==========================  ======================  ==========
@@ -79,7 +79,7 @@ taps to the partitions and 12 mV inside a partition. None of it is left
 to the SoC grid, so the SoC's own drop up to the taps adds to the
 block's and must fit the SoC's own budget.
 
-On the layout of release 1.3 the drops of the two levels add up to
+On the layout of release 1.4 the drops of the two levels add up to
 8.6 mV at most. The rest of the 24 mV is margin of the present
 layout only, and the figures are estimates (section 8). They are listed
 below at 1.25 times the virus power, with the rows of the record "Virus
@@ -88,9 +88,9 @@ power and IR drop" that give them.
 ===========================  ========  ========  =================================
 Level                        VDD mV    VSS mV    Run
 ===========================  ========  ========  =================================
-Top, taps to partitions      6.07      6.28      row 15 (release 1.3)
-Partition, feeds to cells    2.50      2.30      row 14 (release 1.3)
-Sum                          8.57      8.58      both rows
+Top, taps to partitions      6.07      6.27      row 17 (release 1.4)
+Partition, feeds to cells    2.49      2.28      row 16 (release 1.4)
+Sum                          8.56      8.55      both rows
 Limit                        24        24        specification, section 11
 ===========================  ========  ========  =================================
 
@@ -124,37 +124,35 @@ The insertion of ``clk`` from its port to the block's registers at the
 slow corner is budgeted and measured as shown below. The north output
 registers are those of ``dump_*`` and ``code_ready``. The measured
 figures come from the flat insertion script on the routed netlists of
-release 1.3 (record "Release 1.3", run 70, ``make clock-insertion``). The
+release 1.4 (record "Release 1.4", run 90, ``make clock-insertion``). The
 mean arrival over every register and SRAM clock pin of the block is
-3.17 ns there, and the partitions' ``clk`` pins are reached at 1.69 to
-1.73 ns.
+3.11 ns there, and the partitions' ``clk`` pins are reached at 1.67 to
+1.69 ns.
 
 =======================================  ==============  =====================
-Registers                                Budget          Release 1.3
+Registers                                Budget          Release 1.4
 =======================================  ==============  =====================
-North output registers                   at most 3.2 ns  2.96 to 3.12 ns
-Partition registers and SRAMs            at most 3.9 ns  2.86 to 3.48 ns
-Every other top register and SRAM        at most 3.9 ns  2.97 to 3.63 ns
-Window, earliest to latest               0.7 ns          0.77 ns (2.86 to
-                                                         3.63 ns), missed
+North output registers                   at most 3.2 ns  2.86 to 3.02 ns
+Partition registers and SRAMs            at most 3.9 ns  2.83 to 3.52 ns
+Every other top register and SRAM        at most 3.9 ns  up to 3.49 ns
+Window, earliest to latest               0.7 ns          0.69 ns (2.83 to
+                                                         3.52 ns)
 =======================================  ==============  =====================
 
-The window is missed at its early end by the partitions' code SRAM clock
-pins and at its late end by work registers of the top's front ends
-(record "Release 1.3", section 2). Sign-off's timing of both levels and
-flat timing of the whole block pass in every mode and corner with these
-arrivals (record "Release 1.3", section 2).
+The window runs from the partitions' code SRAM clock pins to the
+partitions' latest registers, and it has 10 ps to spare (record
+"Release 1.4", section 3). Sign-off's timing of both levels and flat
+timing of the whole block pass in every mode and corner with these
+arrivals (record "Release 1.4", section 3).
 
 The Liberty views of the block count this insertion into their timing
 arcs at the ``clk`` pin. The layout tool writes them from the routed
 database with propagated clocks and a source latency of 0, one view per
 corner. An SoC timing run with these views therefore sees the latency
 inside every setup, hold and clock-to-output arc. Section 4 gives the
-clock reference of the port budgets. ``make handoff`` ran on the build
-of release 1.3 (record "Release 1.3", section 3). It wrote the top's
-views and the virus activity and drop maps, and stopped at the
-partition's timing model check (section 5.2), so it did not gather the
-views in ``build/handoff``.
+clock reference of the port budgets. ``make handoff`` ran to its end on
+the build of release 1.4 and gathered the views in ``build/handoff``
+(record "Release 1.4", section 4).
 
 3.3 Resets
 ----------
@@ -273,29 +271,26 @@ not derate a check arc again. Without derates at the level above they
 read about 0.14 to 0.22 ns pessimistic.
 
 The hand-off checks the partition's views against flat timing of its
-routed netlist with the same SPEF (``make timing-model-check``). Nine
-port paths, five inputs to their first registers and four registers to
-outputs in both clock domains, are timed for setup and hold at slow and
-fast, and ``scan_in[0]`` for hold only (its setup reads 12 ps apart,
-a table read that the 40 ns test clock does not weigh), 38 figures in
-all. Both sides take the clocks from the ports, the functional mode,
-the 5% derates, a 0.12 ns slew at every input and a 15 fF load at every
-output. The tolerance is 10 ps on every figure. Since both sides read
-the same netlist, parasitics and cell libraries, the model differs only
-by its table lookup between index points and by one arc standing for all
-paths of a port. A larger difference is a fault of the model or of the
-parasitics it was written from, and 10 ps is a fifth of the 50 ps hold
-uncertainty that the level above keeps.
+routed netlist with the same SPEF (``make timing-model-check``). Ten
+port paths, six inputs to their first registers (``scan_in[0]`` among
+them) and four registers to outputs in both clock domains, are timed for
+setup and hold at slow and fast, 40 figures in all. Both sides take the
+clocks from the ports, the functional mode, the 5% derates, a 0.12 ns
+slew at every input and a 15 fF load at every output. The tolerance is
+10 ps on every figure. Since both sides read the same netlist,
+parasitics and cell libraries, the model differs only by its table
+lookup between index points and by one arc standing for all paths of a
+port. A larger difference is a fault of the model or of the parasitics
+it was written from, and 10 ps is a fifth of the 50 ps hold uncertainty
+that the level above keeps.
 
-On the routed partition of release 1.3, which is release 1.2's layout,
-36 of the 38 figures are within 2.3 ps, and the two setup figures of
-``ring_in_valid`` miss the tolerance: the view reads 13.4 ps (slow) and
-11.9 ps (fast) more slack than flat timing (record "Release 1.3",
-section 3). The port's buffer stands 706 um from its pin on this layout,
-so the view folds a 140 fF wire into its table over the input slew. The
-path has 19.7 ns of slack on the 20 ns ring clock, but the check fails,
-and the partition's views of this release are not delivered as checked.
-A view with the setup
+A view folds the wire from an input pin to the input's first cell into
+that input's setup and hold tables, so the partition's routed repair
+puts the first cell of every data input within reach of its pin (20 um
+from pin centre to cell pin, 29 um at most after legalization on
+release 1.4) and keeps the pins' nets free of repair cells. On the
+routed partition of release 1.4 all 40 figures lie within 2.5 ps of
+flat timing (record "Release 1.4", section 1). A view with the setup
 and hold arcs of ``smp_valid`` swapped
 (``tests/cases/timing_model_swapped.sed``) must fail the check, and
 ``make timing-model-case`` confirms that it does.
@@ -368,16 +363,16 @@ listed below.
 =====================  ======  ===============  ===================================
 Chains                 Count   Registers each   Run
 =====================  ======  ===============  ===================================
-Top, ``scan_in[3:0]``  4       up to 2,527      "Release 1.3", run 70 (10,104
+Top, ``scan_in[3:0]``  4       up to 2,527      "Release 1.4", run 90 (10,104
                                                 in all)
-Partition              16      up to 779        "Release 1.3", run 69 (3,116 in
+Partition              16      up to 779        "Release 1.4", run 89 (3,116 in
                                                 each partition)
 =====================  ======  ===============  ===================================
 
 All 20 chains shift together, so a pattern load takes 2,527 shifts
 (101.1 us at 25 MHz). Scan shift through every chain of the whole block
 (22,568 flops) and of the partition alone passed on the routed netlists
-of release 1.3 (``make routed-sim-checks``, record "Release 1.3"). With
+of release 1.4 (``make routed-sim-checks``, record "Release 1.4"). With
 ``test_mode`` at 1, every clock root is driven from ``jtag_tck`` and the
 resets are held inactive. ``scan_en`` at 1 shifts the chains at up to
 25 MHz, and ``scan_en`` at 0 with one pulse of ``jtag_tck`` captures.
@@ -406,8 +401,8 @@ the host drives it through the TAP as follows.
 
 A core reset aborts the run. A TAP reset does not stop it, and its
 result stays readable. Memory BIST of all 17 SRAMs passed on the routed
-netlists of the whole block and of the partition alone for release 1.3
-(``make routed-sim-checks``, record "Release 1.3").
+netlists of the whole block and of the partition alone for release 1.4
+(``make routed-sim-checks``, record "Release 1.4").
 
 7.3 SRAM contents
 -----------------
@@ -432,22 +427,22 @@ listed below.
 ==========================  ===================  ====================================================
 Figure                      Run                  Basis
 ==========================  ===================  ====================================================
-Top IR drop                 IR record row 15,    Each partition is an abstract whose current is
-                            "Release 1.3" run    drawn at one node at its centre. This holds for
-                            70                   6.07 and 6.28 mV and for sign-off's 7.03 mV.
-Virus power and IR drops    IR record rows 14    Power at the typical corner (1.2 V, 25 C) only,
-                            and 15               with the typical views of the cells and SRAMs
-                                                 (partition 33.70 mW, top 147.58 mW).
-Top sign-off timing         "Release 1.3", run   The partitions enter through their Liberty timing
-                            70                   model and LEF abstract, so paths into them are
-                                                 estimated (setup +0.201 ns, hold +0.034 ns). The
+Top IR drop                 IR record row 17,    Each partition is an abstract whose current is
+                            "Release 1.4" run    drawn at one node at its centre. This holds for
+                            90                   6.07 and 6.27 mV and for sign-off's 7.04 mV.
+Virus power and IR drops    IR record rows 16    Power at the typical corner (1.2 V, 25 C) only,
+                            and 17               with the typical views of the cells and SRAMs
+                                                 (partition 33.70 mW, top 147.16 mW).
+Top sign-off timing         "Release 1.4", run   The partitions enter through their Liberty timing
+                            90                   model and LEF abstract, so paths into them are
+                                                 estimated (setup +0.233 ns, hold +0.064 ns). The
                                                  flat run of the same layout reads both netlists
-                                                 and gives setup +0.278 ns and hold +0.020 ns.
-Liberty views of the block  "Release 1.3"        A timing model of the routed block, whose arcs
+                                                 and gives setup +0.299 ns and hold +0.041 ns.
+Liberty views of the block  "Release 1.4"        A timing model of the routed block, whose arcs
                             (``make handoff``)   stand in for the netlist. The partition's views
-                                                 read within 2.3 ps of flat timing on 36 of 38
-                                                 port figures and 13.4 ps on the other two
-                                                 (section 5.2); the top's views were not compared.
+                                                 read within 2.5 ps of flat timing on all 40 port
+                                                 figures (section 5.2); the top's views were not
+                                                 compared.
 ==========================  ===================  ====================================================
 
 The outline, the pins, the taps, the clock insertion and the flat timing

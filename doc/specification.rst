@@ -835,7 +835,9 @@ root gets no delay of its own, since that would only move the late
 gates further out. The root of the registers without a gate is delayed
 to the target if its mean lies before it, and if its mean lies more than
 0.10 ns after it, it takes an earlier feed with delay buffers in front
-like a late gate. The
+like a late gate. On the routed top, a register clock pin with more than
+150 ps of slew at the slow corner gets a buffer of its own, fed from the
+net in front of its leaf driver. The
 core reset ``rst_n`` follows the trunk and the H-tree on fixed buffers of
 its own, and each clock mux's test input has a fixed buffer beside the
 mux. The TAP's registers have a tree of their own from the test clock

@@ -396,19 +396,19 @@ stayed. The check failed only because the pending row for the draw had
 nothing left under it. Coverage was not run with it. With the current
 RTL and run lists, which hold ``mbist_request``, ``mbist_records``,
 ``reset_request`` and ``pullin_phase``, the whole sign-off runs of
-release 1.3, whose RTL is release 1.2's, passed the mutant check at both
+release 1.4, whose RTL is release 1.2's, passed the mutant check at both
 levels: 26 of 30 over all modules and 20 of 20 in control logic at the
-partition (run 69), 27 of 30 and 16 of 20 at the top (run 70), with
+partition (run 89), 27 of 30 and 16 of 20 at the top (run 90), with
 coverage passing at both. The partition's survivors are the four of the
-table other than the element order. The top's seven survivors in run 70
-are listed below, the same as in release 1.2's runs. Two of
+table other than the element order. The top's seven survivors in run 90
+are listed below, the same as in the runs of releases 1.2 and 1.3. Two of
 them undo part of release 1.2's RTL changes where no test looks, so the
 tests need to reach every partition: ``reset_request`` sends its START
 to partition 0 alone, and ``mbist_records`` loses its record at
 partition 3 alone.
 
 =========================================================  ==================================================
-Mutant at the top (run 70)                                 Why no run fails
+Mutant at the top (run 90)                                 Why no run fails
 =========================================================  ==================================================
 ``req_sync_fill[1] && !req_clk`` stuck at 1 in             ``reset_request`` exercises the ring nodes of the
 ``u_part2.u_ring_node.req_seen_low``                       top and of partition 0 only

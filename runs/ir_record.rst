@@ -90,6 +90,15 @@ No.  Layout                          Scan mW   Work mW   Virus mW  VDD mV  VSS m
      the hold fix; sign-off                                                        the partitions' centres, then the
      setup +0.201 ns, hold                                                         north clock roots at the strip's
      +0.034 ns)                                                                    middle
+16   corr_part, release 1.4          17.06     33.70     33.70     2.49    2.28    the same places as row 14: VDD at the
+     (inputs' first cells at                                                       flush clock branch in the east column
+     their pins; sign-off setup                                                    (969, 427 um), VSS at load buffers
+     +0.335 ns, hold +0.063 ns)                                                    beside the accumulator (722, 461 um)
+17   forth_corr, release 1.4         116.35    147.16    147.16    6.07    6.27    the partitions' centres, then the TAP
+     (rebuilt top, free clock                                                      tree buffer and a delay cell in the
+     root fed earlier; sign-off                                                    east margin (4095, 987 um and 4091,
+     setup +0.233 ns, hold                                                         828 um)
+     +0.064 ns)
 ===  ==============================  ========  ========  ========  ======  ======  ========================================
 
 The top's rows count each partition at its own workload power. The first
@@ -123,7 +132,13 @@ levels read 8.57 mV on VDD and 8.58 mV on VSS against 24 mV. Rows 14 and
 15 are release 1.3 (record "Release 1.3", runs 69 and 70), whose
 partition is release 1.2's and whose top lost two clock delay buffers
 and gained four hold cells in its last stage: every drop equals release
-1.2's to 0.01 mV, and the top's virus power fell by 0.01 mW. Rows 10 and
+1.2's to 0.01 mV, and the top's virus power fell by 0.01 mW. Rows 16
+and 17 are release 1.4 (record "Release 1.4", runs 89 and 90), whose
+partition moved the first cells of its inputs to their pins and whose
+top was built again: the partition's drops fell by 0.01 and 0.02 mV, and
+the top's virus power by 0.42 mW with its drops within 0.01 mV of row
+15; together the levels read 8.56 mV on VDD and 8.55 mV on VSS against
+24 mV. Rows 10 and
 11 are release 1.1 (record "Release 1.1"). The top's
 clock change adds 213 branch buffers beside the gates along the strip,
 7 feed buffers, 3 delay buffers and 91 buffers of split clock leaves,
@@ -265,10 +280,10 @@ partition's current over its pins was not established.
 4 Drop maps
 ===========
 
-The drop maps of the released layouts (rows 14 and 15 of the table in
+The drop maps of the released layouts (rows 16 and 17 of the table in
 section 1) are kept in ``doc/images``. ``scripts/ir_pictures.sh`` wrote
-them from the maps of ``make virus-checks`` on the build of release 1.3
-(record "Release 1.3") and reduced them to 16 colours.
+them from the maps of ``make virus-checks`` on the build of release 1.4
+(record "Release 1.4") and reduced them to 16 colours.
 Each pixel is a bin of about 8 um and shows the worst drop
 of the instance pins in it, from blue at no drop through green and yellow
 to red at the net's worst drop, so colours compare only within one map.
@@ -283,10 +298,10 @@ The files are listed below.
 ==========================  ==========  ====  ============  ======================
 File                        Level       Net   Red at (mV)   Run (section 1)
 ==========================  ==========  ====  ============  ======================
-``corr_part_VDD_ir.png``    corr_part   VDD   2.50          14, release 1.3 layout
-``corr_part_VSS_ir.png``    corr_part   VSS   2.30          14, release 1.3 layout
-``forth_corr_VDD_ir.png``   forth_corr  VDD   6.07          15, release 1.3 layout
-``forth_corr_VSS_ir.png``   forth_corr  VSS   6.28          15, release 1.3 layout
+``corr_part_VDD_ir.png``    corr_part   VDD   2.49          16, release 1.4 layout
+``corr_part_VSS_ir.png``    corr_part   VSS   2.28          16, release 1.4 layout
+``forth_corr_VDD_ir.png``   forth_corr  VDD   6.07          17, release 1.4 layout
+``forth_corr_VSS_ir.png``   forth_corr  VSS   6.27          17, release 1.4 layout
 ==========================  ==========  ====  ============  ======================
 
 .. image:: ../doc/images/corr_part_VDD_ir.png

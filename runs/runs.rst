@@ -130,6 +130,40 @@ No.  Run                          Stage reached         WNS      TNS     Hold   
 70   forth_corr, release 1.3      whole sign-off        +0.201   0.000   +0.034  0         0      1,020,397   Release 1.3
 71   corr_part, release 1.3       release sign-off      +0.237   0.000   +0.061  0         0      393,208     Release 1.3
 72   forth_corr, release 1.3      release sign-off      +0.201   0.000   +0.034  0         0      1,020,397   Release 1.3
+73   corr_part, inputs' first     ECO                   +0.190   --      -0.112  0         --     --          Release 1.4
+     cells at their pins
+74   corr_part, closing rounds    ECO                   +0.201   --      +0.067  0         --     --          Release 1.4
+     on setup and hold
+75   corr_part, pins' nets kept   ECO                   +0.252   --      +0.064  0         --     --          Release 1.4
+     from repairs
+76   forth_corr, rebuilt against  hold fix              +0.243   --      +0.062  0         --     --          Release 1.4
+     the new partition views
+77   forth_corr, free clock root  hold fix              +0.221   --      +0.060  0         --     --          Release 1.4
+     fed earlier
+78   corr_part, whole run of 75   whole sign-off        --       --      --      0         --     --          Release 1.4
+     (stopped, electrical fail)
+79   corr_part, closing rounds    ECO                   +0.252   --      +0.063  0         --     --          Release 1.4
+     on loads too
+80   corr_part, slack and         sign-off, 2 checks    +0.335   0.000   +0.063  0         --     --          Release 1.4
+     electrical checks
+81   forth_corr, against the      hold fix              +0.236   --      +0.062  0         --     --          Release 1.4
+     partition of run 79
+82   forth_corr, antenna repair   hold fix              +0.236   --      +0.062  0         --     --          Release 1.4
+     on kept nets
+83   corr_part, whole run of 79   whole sign-off        +0.335   0.000   +0.063  0         0      393,930     Release 1.4
+84   forth_corr, whole run of 82  whole sign-off        --       --      --      0         --     --          Release 1.4
+     (stopped, clock slew fail)
+85   forth_corr, clock leaves     hold fix              +0.076   --      +0.061  0         --     --          Release 1.4
+     split by groups
+86   forth_corr, run 82 again     hold fix              +0.236   --      +0.062  0         --     --          Release 1.4
+87   forth_corr, slow clock pin   hold fix              +0.236   --      +0.040  0         --     --          Release 1.4
+     fed from its leaf
+88   forth_corr, slow clock pin   hold fix              +0.236   --      +0.063  0         --     --          Release 1.4
+     fed in front of its leaf
+89   corr_part, release 1.4       whole sign-off        +0.335   0.000   +0.063  0         0      393,930     Release 1.4
+90   forth_corr, release 1.4      whole sign-off        +0.233   0.000   +0.064  0         0      995,382     Release 1.4
+91   corr_part, release 1.4       release sign-off      +0.335   0.000   +0.063  0         0      393,930     Release 1.4
+92   forth_corr, release 1.4      release sign-off      +0.233   0.000   +0.064  0         0      995,382     Release 1.4
 ===  ===========================  ====================  =======  ======  ======  ========  =====  ==========  =============================
 
 From run 5 on, hold is the worse of the slow and fast corners, and runs
@@ -182,4 +216,10 @@ Run 68 gives the flow's own figures of the top's last stage in release
 1.3 (its worst test-mode hold), runs 69 and 70 are the whole runs of
 release 1.3 and runs 71 and 72 its release runs, with the kit's DRC
 deck's count.
-
+Runs 73 to 92 are the pass of release 1.4 (record "Release 1.4"). Runs
+73 to 77, 79, 81, 82 and 85 to 88 give the flow's own figures of the
+partition's routed repair or of the top's last stage (hold at fast, the
+worst of all scenes), run 80 sign-off's from a run of its slack and
+electrical checks alone, and runs 78 and 84 whole runs that were stopped
+after a failed check. Runs 83, 89 and 90 are whole runs and runs 91 and
+92 the release runs, with the kit's DRC deck's count.
